@@ -1,0 +1,338 @@
+Lapua-TOE interface
+===================
+
+Lapua-TOE sees segments from the parser on its west port, sends delivered
+segments, punted segments and ACK requests east, and takes its commands from
+a register ring on the north edge. This page gives everything that is visible
+at the ports and in the registers, so that a testbench can be written from it.
+All multi-byte fields are little-endian in ``tdata`` bit order unless a table
+says otherwise: field bits ``[h:l]`` are ``tdata[h:l]``.
+
+Ports
+-----
+
+=====================  ====  =========  ============================================
+Port                   Dir   Width      Meaning
+=====================  ====  =========  ============================================
+``clk``                in    1          core clock, 1.0 GHz
+``ring_clk``           in    1          ring clock, 250 MHz, asynchronous to ``clk``
+``rst_n``              in    1          reset, active low, asynchronous assertion
+``scan_en``            in    1          scan shift enable
+``scan_in``            in    8          scan chain inputs
+``scan_out``           out   8          scan chain outputs
+``s_axis_tdata``       in    256        segment beats
+``s_axis_tkeep``       in    32         byte enables
+``s_axis_tlast``       in    1          last beat of a segment
+``s_axis_tvalid``      in    1
+``s_axis_tready``      out   1          driven by a flip-flop
+``m_dlv_tdata``        out   256        delivered segments
+``m_dlv_tkeep``        out   32
+``m_dlv_tlast``        out   1
+``m_dlv_tuser``        out   18         annotation, see below
+``m_dlv_tvalid``       out   1
+``m_dlv_tready``       in    1
+``m_punt_tdata``       out   256        punted segments
+``m_punt_tkeep``       out   32
+``m_punt_tlast``       out   1
+``m_punt_tuser``       out   18
+``m_punt_tvalid``      out   1
+``m_punt_tready``      in    1
+``m_ack_tdata``        out   60         ACK request word
+``m_ack_tvalid``       out   1
+``m_ack_tready``       in    1
+``ring_i_data``        in    32         ring word, in ``ring_clk``
+``ring_i_valid``       in    1
+``ring_i_sof``         in    1          first word of a frame
+``ring_o_data``        out   32
+``ring_o_valid``       out   1
+``ring_o_sof``         out   1
+=====================  ====  =========  ============================================
+
+Scan chains 0 to 6 hold ``clk`` flip-flops and chain 7 holds ``ring_clk``
+flip-flops. In the RTL, ``scan_out`` is tied low and ``scan_in`` is unread.
+Every stream follows AXI4-Stream: a beat moves in a cycle in which ``tvalid``
+and ``tready`` are both high, and a master never withdraws ``tvalid`` or
+changes a beat it is offering.
+
+Segment input
+-------------
+
+A segment is one descriptor beat followed by ``ceil(payload_len / 32)``
+payload beats, and ``s_axis_tlast`` is high on its last beat. The descriptor
+beat must have ``tkeep`` all ones. Payload byte ``k`` of a beat is
+``tdata[8k+7:8k]`` and the first payload byte of the segment is byte 0 of the
+first payload beat. Every payload beat but the last has ``tkeep`` all ones,
+and the last keeps its low ``payload_len mod 32`` bytes (all 32 when the
+remainder is 0).
+
+Descriptor beat:
+
+===========  =================  ===============================================
+Bits         Field              Meaning
+===========  =================  ===============================================
+``31:0``     ``src_ip``         IPv4 source address (the peer)
+``63:32``    ``dst_ip``         IPv4 destination address (this host)
+``79:64``    ``src_port``       TCP source port
+``95:80``    ``dst_port``       TCP destination port
+``127:96``   ``seq``            sequence number
+``159:128``  ``ack``            acknowledgment number
+``168:160``  ``flags``          FIN 160, SYN 161, RST 162, PSH 163, ACK 164,
+                                URG 165, ECE 166, CWR 167, NS 168
+``175:169``  reserved           carried, not interpreted
+``191:176``  ``window``         peer's advertised window
+``207:192``  ``payload_len``    TCP payload bytes, 0 to 65,535
+``209:208``  ``opt_kind``       0 no options, 1 timestamp only, 2 or 3 other
+``223:210``  reserved           carried, not interpreted
+``239:224``  ``hdr_sum``        parser's 16-bit one's-complement sum of the
+                                pseudo-header and the TCP header, checksum
+                                field included
+``255:240``  reserved           carried, not interpreted
+===========  =================  ===============================================
+
+The block accepts a descriptor at most every second cycle, and payload beats
+in every cycle. ``s_axis_tready`` is low while the reset or the init sweep
+is in progress, while the pipeline is stopped, in the cycle after a descriptor
+when the next beat would be a descriptor, and for one descriptor slot given to
+a waiting ring or timer access.
+
+Checksum
+~~~~~~~~
+
+Payload beats are summed as big-endian 16-bit words: word ``i`` of a beat is
+``{tdata[16i+7:16i], tdata[16i+15:16i+8]}``, and a byte with ``tkeep`` low
+counts as zero. The verdict is good when the one's-complement sum of
+``hdr_sum`` and every payload word, with end-around carry, is ``16'hFFFF``,
+and the segment's beats agree with ``payload_len`` (beat count and the last
+beat's ``tkeep``). Otherwise it is bad. A segment whose beats disagree with
+its length is treated exactly as a checksum failure.
+
+Connection table
+----------------
+
+The 1,024-entry context table is indexed by
+
+.. code-block:: text
+
+   x     = src_ip ^ dst_ip ^ {src_port, dst_port}
+   index = x[9:0] ^ x[19:10] ^ x[29:20] ^ {8'b0, x[31:30]}
+
+Firmware installs a connection at that index. Two tuples with one index
+cannot both be installed, and segments of the one not installed are punted.
+
+Context word (256 bits, written whole by an install, returned whole by a
+flush):
+
+===========  ================  ================================================
+Bits         Field             Meaning
+===========  ================  ================================================
+``95:0``     tuple             as descriptor bits 95:0
+``127:96``   ``rcv_nxt``       next expected sequence number
+``143:128``  ``rcv_wnd``       receive window in bytes
+``175:144``  ``snd_una``       last acknowledgment number received
+``191:176``  ``snd_wnd``       last window received
+``199:192``  ``ack_count``     data segments since the last ACK request
+``200``      ``fast_path``     connection installed and established
+``255:201``  reserved          kept as written
+===========  ================  ================================================
+
+After reset every entry reads zero, so every segment is punted with
+``NO_CONN`` until its connection is installed.
+
+Header prediction
+-----------------
+
+For each segment the context at its index is read (with every earlier update
+applied) and one outcome is chosen, in this order. Sequence comparisons are
+modulo 2^32: ``a`` is before ``b`` when ``(a - b)`` is negative as a 32-bit
+signed number. ``end = seq + payload_len`` and ``edge = rcv_nxt + rcv_wnd``.
+
+====  =============  ====  ===================================================
+Step  Outcome        Code  Condition
+====  =============  ====  ===================================================
+1     PUNT           1     ``fast_path`` clear or tuple differs (``NO_CONN``)
+2     PUNT           2     ACK clear, or any of FIN, SYN, RST, URG, ECE, CWR,
+                           NS set (``FLAGS``)
+3     PUNT           3     ``opt_kind`` 2 or 3 (``OPTIONS``)
+4     PUNT           4     ``seq`` before ``rcv_nxt``, or ``end`` after
+                           ``edge`` (``WINDOW``)
+5     PUNT           6     the range ``[seq, end)`` overlaps parked data of
+                           the connection (``OVERLAP``)
+6     DELIVER              ``seq == rcv_nxt``
+7     PUNT           7     ``payload_len`` 0 or over 2,048 (``UNPARKABLE``)
+8     PUNT           5     no free tracker entry (``FULL``)
+9     PARK                 otherwise
+====  =============  ====  ===================================================
+
+Punt codes 9 (``AGED``) and 10 (``FLUSHED``) mark parked segments released to
+firmware. Codes 0, 8 and 11 to 15 are not used.
+
+Context update
+~~~~~~~~~~~~~~
+
+Only a DELIVER with a good verdict changes the context. It sets ``snd_una``
+to ``ack`` and ``snd_wnd`` to ``window``. When ``payload_len`` is over zero it
+also moves ``rcv_nxt`` and counts the segment:
+
+- If parked entries of the connection start at ``end``, ``rcv_nxt`` moves to
+  the end of that run of adjacent entries, and the run is drained behind the
+  segment. Otherwise ``rcv_nxt = end``.
+- ``ack_count`` grows by one plus the number of drained entries, and the
+  connection's ACK-pending bit is set.
+- When the new ``ack_count`` reaches ``ACK_THRESHOLD`` (and that register is
+  not zero), an ACK request with reason COUNT is sent, ``ack_count`` is
+  cleared and the ACK-pending bit is cleared.
+
+A PARK with a good verdict takes a tracker entry and stores the segment. A
+PARK with a bad verdict is dropped and counted in ``PARK_DROPS``. A PUNT never
+changes the context.
+
+Out-of-order tracker
+~~~~~~~~~~~~~~~~~~~~
+
+The tracker holds ``OOO_ENTRIES`` parked segments (8 in this design), each
+with its connection, range, descriptor beat and a 2,048-byte payload slot.
+Entries of one connection never overlap. A run is a set of entries of one
+connection that are adjacent in sequence space.
+
+When a delivered segment drains a run, the run's segments follow it on
+``m_dlv`` immediately, in sequence order, each as its original descriptor beat
+and payload beats, before any later beat on ``m_dlv``. A delivered segment
+with a bad verdict drains nothing, and the run stays parked.
+
+Every ``2^AGE_SHIFT`` cycles each entry's age grows by one. An entry whose age
+reaches ``AGE_LIMIT`` (when that register is not zero) is released to
+``m_punt`` with code ``AGED``, unless a drain has claimed it. The order of
+released segments on ``m_punt`` relative to live punts is free, but each
+segment's beats stay together.
+
+Output streams
+--------------
+
+Delivered and punted segments keep the input format. ``tuser``:
+
+==========  ============  =====================================================
+Bits        Field         Meaning
+==========  ============  =====================================================
+``3:0``     ``code``      punt code on a punt descriptor beat, else 0
+``4``       ``desc``      1 on a descriptor beat
+``5``       ``replay``    1 on every beat of a segment sent from the tracker
+                          (drained, aged or flushed)
+``6``       ``verdict``   1 on the last beat of a segment
+``7``       ``good``      on the last beat: the checksum verdict; else 0
+``17:8``    ``index``     connection index on a descriptor beat, else 0
+==========  ============  =====================================================
+
+A replayed segment's verdict is always good, since only good segments are
+parked. Its descriptor beat and payload equal the parked segment's, with
+``tkeep`` rebuilt from ``payload_len``.
+
+In-order latency: with no drain, release, ring stall or east backpressure in
+the way, every beat of a delivered or punted segment appears on its east port
+exactly 11 cycles after the cycle in which it was accepted on the west port.
+
+ACK request word (``m_ack_tdata``):
+
+=========  ==========  ========================================================
+Bits       Field       Meaning
+=========  ==========  ========================================================
+``9:0``    ``index``   connection index
+``41:10``  ``ack``     acknowledgment number to send (``rcv_nxt``)
+``57:42``  ``window``  window to advertise (``rcv_wnd``)
+``59:58``  ``reason``  1 COUNT, 2 TIMER
+=========  ==========  ========================================================
+
+ACK requests of one connection leave in the order their triggers happened.
+
+Register ring
+-------------
+
+The ring runs in ``ring_clk``. A frame is exactly nine words in consecutive
+valid cycles: a header with ``sof`` high, then data words 1 to 8. Frames that
+are not for this node, and every frame once handled, leave on ``ring_o``
+exactly one ``ring_clk`` cycle after they arrive.
+
+Header word:
+
+==========  ==========  =======================================================
+Bits        Field       Meaning
+==========  ==========  =======================================================
+``3:0``     ``op``      1 INSTALL, 2 FLUSH, 3 WRITE_REG, 4 READ_REG, 5 FETCH
+``5:4``     ``status``  0 NEW, 1 TAKEN, 2 BUSY, 3 REJECTED
+``9:6``     ``hop``     nodes to pass before the target
+``19:10``   ``index``   connection index or register address
+``31:20``   ``tag``     firmware's own, returned unchanged (see FETCH)
+==========  ==========  =======================================================
+
+A frame with status other than NEW passes unchanged. A NEW frame with ``hop``
+over zero passes with ``hop`` less one. A NEW frame with ``hop`` zero is for
+this node:
+
+- It becomes BUSY when the node can't take it: the ``clk`` side is in reset
+  or in its init sweep, or the command queue is full, or (for FETCH) no
+  response is waiting.
+- It becomes REJECTED for an ``op`` not listed.
+- Otherwise it becomes TAKEN, and the command is carried out in order with
+  every other command. Firmware resends BUSY frames.
+
+Commands:
+
+=============  ===============================================================
+op             Action
+=============  ===============================================================
+INSTALL        Words 1 to 8 (word 1 is context bits 31:0) are written as the
+               context word at ``index``. Parked entries of that index are
+               released to ``m_punt`` with code ``FLUSHED``, and its ACK-pending
+               bit is cleared.
+FLUSH          ``fast_path`` at ``index`` is cleared. Segments of that index
+               already past prediction leave, a drain of that index ends,
+               parked entries of that index are released with code
+               ``FLUSHED``, the ACK-pending bit is cleared, and the context
+               word (with ``fast_path`` clear) is queued as a response.
+WRITE_REG      Word 1 is written to the register at ``index``.
+READ_REG       The register at ``index`` is queued as a response in word 1.
+FETCH          The oldest response is removed from the queue and written
+               into the frame: header ``index`` and ``tag`` become the
+               command's, and words 1 to 8 its data (zero beyond the data).
+=============  ===============================================================
+
+A ring or timer access to an index waits while a segment of that index
+awaits its checksum verdict, so that a later commit can't overwrite it.
+
+Registers:
+
+=======  ==================  ====  =======  ==================================
+Address  Name                R/W   Reset    Meaning
+=======  ==================  ====  =======  ==================================
+0        ``ACK_THRESHOLD``   RW    2        data segments per COUNT request,
+                                            bits 7:0, 0 turns it off
+1        ``ACK_TICK``        RW    0        cycles between timer ticks, bits
+                                            23:0, 0 turns the timer off
+2        ``AGE_LIMIT``       RW    0        age at release, bits 7:0, 0 off
+3        ``AGE_SHIFT``       RW    10       age step ``2^AGE_SHIFT`` cycles,
+                                            bits 3:0
+4        ``PARK_DROPS``      R     0        parked segments dropped for a bad
+                                            verdict, bits 15:0
+5        ``STATUS``          R     --       bit 0 init done, bits 12:8 tracker
+                                            entries in use
+=======  ==================  ====  =======  ==================================
+
+Writes to read-only or unlisted addresses are ignored, and reads of unlisted
+addresses return zero.
+
+ACK timer: every ``ACK_TICK`` cycles a scan starts over the ACK-pending map.
+For each pending connection it reads the context through the update path,
+sends an ACK request with reason TIMER, clears ``ack_count`` and clears the
+bit. A tick that comes while a scan is running is dropped.
+
+Reset
+-----
+
+``rst_n`` is synchronized into each domain by a two-flop synchronizer, and
+every flip-flop resets synchronously. While the ``clk`` side is in reset,
+``s_axis_tready`` and every ``m_*_tvalid`` are low. After its reset ends, the
+``clk`` side clears the whole context table in 256 cycles (the init sweep),
+with ``s_axis_tready`` low, and then accepts segments. While the ``ring_clk``
+side is in reset, ``ring_o_valid`` is low and frames on ``ring_i`` are not
+seen. While only the ``clk`` side is in reset or sweeping, frames for this
+node return BUSY. Registers return to their reset values with the ``clk``
+side. Responses waiting in the queue are lost with either side's reset.
