@@ -1,0 +1,415 @@
+Lapua-TOE design plan
+=====================
+
+Lapua-TOE is the receive fast path of the DPU's TCP offload engine. It takes
+each segment from the parser as a descriptor beat plus payload beats on a
+256-bit AXI4-Stream, runs header prediction against a 1,024-entry connection
+table, checks the TCP checksum as the payload streams through, and sends the
+segment east either to the host queue (delivered) or to firmware (punted).
+In-window segments that arrive early are parked in a small tracker and drained
+behind the segment that fills their gap. One instance serves one 200G port,
+at 1.0 GHz in ASAP7. What is visible at the ports and registers is given in
+the interface specification (``doc/interface.rst``); this page covers the
+inside.
+
+Clocks and reset
+----------------
+
+``clk`` (1.0 GHz) runs everything but the ring node, which runs on
+``ring_clk`` (250 MHz, asynchronous). Two asynchronous FIFOs with Gray-coded
+pointers carry commands from the ring into ``clk`` and responses back.
+``rst_n`` is sampled by a two-flop synchronizer in each domain (``rst`` and
+``ring_rst``, active high), and every flip-flop resets synchronously, since
+ASAP7 scan flip-flops have no asynchronous reset. Every clock-gate enable in
+the block is ORed with the synchronized reset, so that gated flip-flops see
+the reset too.
+
+Pipeline
+--------
+
+Cycle Rn is the register n advancing edges after the west input register R0.
+The pipeline advances as a whole on ``adv``, the inverse of the registered
+stall broadcast. A descriptor and each injected context access occupy a
+*slot* in the context path. Slots are at least two advancing edges apart, so
+the update of one slot reaches the compare of the next two cycles later.
+
+=====  ==============  ======================================================
+Stage  Unit            Work
+=====  ==============  ======================================================
+R0     rx_in           input register, framing, slot pacing
+R1     conn_hash       index from the 4-tuple; first checksum stage; slot
+                       injection for ring and timer accesses
+R2     ctx_mem         bank address register beside the macros; tracker
+                       request
+R3     ctx_mem         macro cycle; checksum verdict of a last beat
+                       registered here
+R4     ctx_mem         read register; tracker results registered
+R5     predict         outcome registered (``dec_*``)
+R6     ctx_update      new context word registered (forwarding register);
+                       write posted when the verdict is good
+R7-R9  payload_dly     beats carried with their tags
+R10    payload_dly     last register of the delay line (``r10_beat``)
+R11    tx_out          east output registers, with a skid buffer each
+=====  ==============  ======================================================
+
+Unit contract
+-------------
+
+These rules bind the three groups of units (``rx_pipe``, ``out_path`` and
+``ctrl_path``) to one another. Signal names are those of ``rtl/lapua_toe.sv``.
+
+Stall
+~~~~~
+
+``out_path`` owns the stall flip-flop. ``adv`` is high in a cycle in which
+every pipeline register from R0 to R10, and every stage register that moves
+with them in any group, loads its next value at the coming edge. When ``adv``
+is low they all hold. ``stall_next`` is the value the stall flip-flop takes at
+the coming edge, so ``rx_in`` can drive ``s_axis_tready`` from a flip-flop and
+never accept a beat at an edge where R0 holds.
+
+The stall rises for east backpressure (an output register holding a beat that
+is not taken, or a non-empty skid buffer), for an ACK request queue with four
+or fewer free places, and for a drain or a release burst, which stop the
+pipeline at a segment boundary of their stream and hold it until the replayed
+segments are out. A context macro read that was issued before the stall is
+still captured.
+
+Context accesses
+~~~~~~~~~~~~~~~~
+
+``ctrl_path`` raises ``acc_req`` with ``acc_op``, ``acc_index`` and
+``acc_wdata`` and holds them until ``acc_grant``, a one-cycle pulse at the
+advancing edge at which the access enters R1 as a slot. ``rx_pipe`` grants it
+only when the two-cycle slot spacing allows, never while a segment of the same
+index awaits its checksum verdict, and gives up a descriptor slot to an access
+that has waited 16 cycles. The access reads the context at R2 to R4 like a
+segment, and at R6 it writes:
+
+- ``ACC_INSTALL``: ``acc_wdata``.
+- ``ACC_CLEAR``: the word with ``fast_path`` clear.
+- ``ACC_TIMER``: the word with ``ack_count`` clear. When the word had
+  ``fast_path`` set and ``ack_count`` over zero, an ACK request with reason
+  TIMER is sent. The ACK-pending bit is cleared in every case.
+
+``acc_done`` pulses once for each access as its R6 word is registered, with
+the op, the index and the new word (``acc_done_word``).
+
+Tracker lookup
+~~~~~~~~~~~~~~
+
+``rx_pipe`` presents the segment slots at R3 (``lk3_*``) and R4 (``lk4_*``):
+the connection index, ``seq`` and ``end = seq + payload_len``. ``out_path``
+registers the results in every cycle, for the slot that will be at R4 after
+the coming edge (the R3 slot when ``adv`` is high, the R4 slot when it is
+low), from the tracker as it stands in that cycle, including a resolution
+(``res_*``) shown in that same cycle. The results are:
+
+- ``lk_overlap``: a valid entry of the connection overlaps ``[seq, end)``.
+- ``lk_run_hit``: a valid entry of the connection starts at ``end``;
+  ``lk_run_end`` is the end of its run and ``lk_run_count`` the number of
+  entries in the run.
+- ``lk_free``: at least one entry is free and not allocated to an unresolved
+  PARK.
+
+Outcome and resolution
+~~~~~~~~~~~~~~~~~~~~~~
+
+``dec_*`` are the R5 registers of a segment slot (``dec_valid`` is high for
+exactly one cycle per segment, the cycle after the edge that loaded R5 for
+it). ``res_*`` report, in a one-cycle pulse, each segment whose outcome is PARK,
+or DELIVER with ``dec_run_hit``, once both its outcome and its checksum
+verdict are known. For a PARK, ``res_good`` high allocates the entry; for a
+DELIVER, it claims the run for a drain. Resolutions come in segment order,
+and the verdict of a segment is registered at R3 of its last beat, so a
+resolution always shows before the next segment's results are registered at
+R4.
+
+Beats
+~~~~~
+
+``r10_beat`` is the R10 register. Every beat of a segment carries its route
+(``ROUTE_DELIVER``, ``ROUTE_PUNT`` or ``ROUTE_PARK``), ``desc`` and ``last``.
+The descriptor beat carries ``code`` and ``index``. The last beat carries
+``verdict`` high and ``good``. ``drain_follows`` is high on every beat of a
+delivered segment that had ``dec_run_hit``, so the drain follows its last beat
+when ``good`` is high. ``out_path`` takes the beat at each advancing edge:
+delivered and punted beats go to their output register, parked beats are
+written to word ``k`` of the segment's payload slot (the descriptor beat to
+the tracker entry).
+
+ACK requests and the ACK-pending map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ackreq_valid`` pulses once for each ACK request, in trigger order, and the
+queue in ``tx_out`` takes it. ``am_valid`` pulses with ``am_set`` high when a
+commit sets a connection's ACK-pending bit, and low when a commit clears it.
+
+Releases
+~~~~~~~~
+
+For a flush or install, ``ctrl_path`` first has its ``ACC_CLEAR`` or
+``ACC_INSTALL`` access done, then raises ``rel_req`` with ``rel_conn`` and
+holds it until ``rel_done``. ``out_path`` waits for any pending or running
+drain of that connection to end, sends each of its parked entries to
+``m_punt`` with code ``FLUSHED``, frees them, and pulses ``rel_done``.
+Releases for age-out skip entries claimed for a drain, and entries of a
+connection that has a segment between R3 and an unresolved R5 outcome.
+
+Ring and control
+----------------
+
+``ctrl_path`` holds the ring node in ``ring_clk``, two asynchronous FIFOs, the
+command controller and the ACK-pending map in ``clk``. Commands cross in a
+four-entry FIFO of ``ring_cmd_t`` words, responses in a two-entry FIFO of
+index, tag and 256 data bits. Both FIFOs keep binary and Gray pointers in
+their own domain, pass the Gray pointer through ``sync_2ff`` stages, write
+their storage in the writer's clock (one clock gate per entry) and read an
+entry only behind the synchronized write pointer. Besides the FIFO words and
+their Gray pointers, two level signals cross, each through ``sync_2ff``:
+``ring_rst`` into ``clk`` and the ``clk`` side's ready flag into
+``ring_clk``. Nothing else crosses.
+
+Ring node
+~~~~~~~~~
+
+Every valid word on ``ring_i`` is registered once and leaves on ``ring_o``
+in the next ``ring_clk`` cycle, also words outside any frame, which pass
+unchanged. The node counts the words of a frame from its header and decides
+the status from the header word alone:
+
+================================================  ==========================
+Header                                            Leaves as
+================================================  ==========================
+status not NEW                                    unchanged
+NEW, ``hop`` over zero                            ``hop`` less one
+NEW, ``hop`` zero, ``op`` not 1 to 5              REJECTED
+NEW, ``hop`` zero, link down                      BUSY
+INSTALL to READ_REG, command FIFO full            BUSY
+FETCH, response FIFO empty                        BUSY
+otherwise                                         TAKEN
+================================================  ==========================
+
+REJECTED comes before BUSY, because resending an unknown ``op`` can never
+help. A taken command reserves its FIFO entry at the header (only one frame is
+in flight at a time) and is written together with word 8. A taken FETCH
+carries the oldest response's index and tag in its header and the response
+data in words 1 to 8, and pops that response with word 8. A header that
+arrives inside a frame starts a new frame, and a command still being collected
+is dropped. That only happens on a broken ring.
+
+Link between the two sides
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` side raises a ready flag eight cycles after it is out of reset,
+done with its init sweep and sees no ring reset. The ring side calls the link
+up eight ``ring_clk`` cycles after it sees that flag, and only then takes
+frames. Either side's reset empties both FIFOs: a reset on the ``clk`` side
+drops its ready flag, and the ring side clears its pointers when it sees
+that, while a ring reset reaches the ``clk`` side through its own
+synchronizer and clears the ``clk`` pointers at once. So every command that
+was queued but not yet started, and every response, is lost with either
+reset, as the interface specification states for responses. That includes a
+command whose frame was TAKEN but had not ended when the link fell. Frames for this
+node return BUSY until the link is up again, which takes about 15
+``ring_clk`` cycles after a ring reset and the init sweep plus about 12
+``ring_clk`` cycles after a ``clk`` reset. A command already started on the
+``clk`` side runs to its end across a ring reset, and its response is then
+dropped.
+
+A pointer reset changes several Gray bits at once, so the other side may see
+a mixed value for a cycle. The settling counts above keep every such value
+out of use: ring pointers are cleared one ``ring_clk`` cycle after
+``ring_rst`` rises, when the ``clk`` side already has the ring reset through
+its synchronizer (at most three ``clk`` cycles). The one case left open is a
+FETCH header in the first ``ring_clk`` cycles of a ``clk`` reset, before the
+ring side has seen the ready flag fall: it can return TAKEN with a stale or
+zeroed response instead of BUSY. Responses are lost with that reset in any
+case.
+
+Commands
+~~~~~~~~
+
+``cmd_ctrl`` takes one command at a time from the FIFO and finishes it before
+the next:
+
+- INSTALL: an ``ACC_INSTALL`` access with the eight words as the context word.
+  At its ``acc_done`` the ACK-pending bit of the index is cleared, then
+  ``rel_req`` is held until ``rel_done``.
+- FLUSH: an ``ACC_CLEAR`` access. At its ``acc_done`` the bit is cleared and
+  ``acc_done_word`` is kept, then the release follows as for INSTALL, and the
+  word is queued as the response only after ``rel_done``. A FLUSH response in
+  the queue thus means that the parked entries of that index are already on
+  their way to ``m_punt``.
+- WRITE_REG and READ_REG: one cycle. A read queues the register in word 1 and
+  zeros in words 2 to 8, with the command's index and tag.
+
+The ACK-pending bit is cleared at ``acc_done`` rather than after the
+release, because a segment that commits after the install may set it again,
+and a late clear would lose that ACK request. A response waits for room in its
+FIFO, and later commands wait behind it; the ACK timer does not. Without a
+link the response is dropped instead, so no command waits for a ring that is
+in reset.
+
+Registers: writes take only the bits the register has (a write of
+``32'hFFFFFFFF`` to ``ACK_THRESHOLD`` reads back ``32'hFF``). ``PARK_DROPS``
+counts ``res_valid`` with ``res_route`` PARK and ``res_good`` low, one cycle
+after the resolution, and wraps at 2^16. A write to ``ACK_TICK`` restarts the
+tick counter.
+
+Context accesses
+~~~~~~~~~~~~~~~~
+
+One access is outstanding at a time, from ``acc_req`` until its ``acc_done``.
+When both the command controller and the scanner want the port, they take
+turns. ``acc_wdata`` is the command's data register, which holds still while
+an install waits for its grant; it has no meaning for the other two ops.
+
+ACK-pending map and timer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Updates from ``am_*`` and the install and flush clears are registered once and
+then applied, one of each per cycle, so that each fans out to the 1,024 bits
+from a flip-flop. Within one cycle a set of a bit wins over a clear of the same
+bit. Each 32-bit word has its own clock gate, enabled by ``rst`` or an update
+of that word.
+
+The tick counter loads ``ACK_TICK`` and counts down, ticking every
+``ACK_TICK`` cycles; the first tick comes ``ACK_TICK`` + 1 cycles after a write.
+A tick starts a scan if none is running. The scan reads word 0 to word 31 in
+turn, two cycles a word, into a pending mask, and offers the lowest pending
+bit for an ``ACC_TIMER`` access. A bit leaves the mask when the access
+requester takes it or when the map bit is cleared meanwhile, so no index is requested
+twice in one scan, and, with one access outstanding, never before its earlier
+access is done. A bit set in a word the scan has passed waits for the next
+scan. An empty scan takes 64 cycles.
+
+Context path
+------------
+
+The context path (``rx_pipe``) carries every beat from R0 to R10 and every
+slot from R1 to R6. A slot is the context work of one descriptor or one
+context access. Beats and slots move together on ``adv``, so a descriptor and
+its slot are always at the same stage, and the slot reads the descriptor's
+fields from the beat register beside it. Two slots are never in adjacent
+stages, and this fact carries most of the rules below.
+
+Input and slot pacing
+~~~~~~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` is a flip-flop loaded with ``init_done & ~stall_next``, less
+the two pacing conditions below as they stand after the coming edge, so it is
+high only in cycles in which ``adv`` is high. The descriptor is the first
+beat after reset or after a beat with ``tlast``. When a descriptor is also the
+last beat, tready stays low until the next advancing edge has moved it out
+of R0, so the next descriptor enters R1 two advancing edges later.
+Because the ready flip-flop has a synchronous reset, it falls at the first
+edge in reset, one cycle after ``rst`` rises.
+
+An access is granted at an advancing edge when all of these hold:
+
+- no access is outstanding (one at a time, from the grant to ``acc_done``);
+  ``acc_op`` and ``acc_wdata`` are registered at the grant;
+- no slot entered R1 at the previous advancing edge, and R0 holds no
+  descriptor;
+- the beat taken at that edge can't be a descriptor: tready is low, or the
+  current segment's last beat has not been taken yet;
+- the current segment, if its last beat has not been taken yet, is on
+  another index.
+
+The last rule is how the context path applies "a ring or timer access waits
+while a segment on that index awaits its verdict". A segment whose last beat
+was taken before the grant edge has its verdict registered at R3 no later
+than the access reaches R3, so its commit is forwarded to the access's
+compare and no commit of it can land after the access's write. A segment
+whose last beat is still to come is the only one that could commit late,
+and the access waits for it.
+
+A waiting access gets a descriptor position of its own in two cases: at once
+when no beat was taken in the current cycle (the input is idle), and after
+16 cycles of waiting in any case. tready is then low at the next segment
+boundary until the grant.
+
+Checksum
+~~~~~~~~
+
+``csum`` sums the masked big-endian words in three steps: four 18-bit group
+sums at R1, the 20-bit beat sum at R2, and at R3 the accumulator, which takes
+``hdr_sum`` on the descriptor and adds the beat sum's two halves with a
+one's-complement carry-save stage and an end-around-carry adder. The verdict
+tests the carry-save pair for a sum of ``16'hFFFF`` without waiting for the
+adder. The length check counts payload beats down from
+``ceil(payload_len / 32)`` at R2 and compares the last beat's ``tkeep`` with
+the mask that ``payload_len`` gives. A descriptor that is also the last beat
+is good when ``payload_len`` is 0 and ``hdr_sum`` is ``16'hFFFF``.
+
+The verdict belongs to the newest descriptor at R3 or beyond. At most one
+slot waits for a verdict at any time, since a segment's verdict is
+registered before the next descriptor reaches R3, and that slot takes the
+verdict as it moves on.
+
+Context table schedule
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slot's read is issued at its R2 to R3 edge, which is always an advancing
+edge, from the R2 address register. The macro output is captured at the
+next edge into the read register whether or not the pipeline advances; the
+register is free then, since the stage after the slot holds no slot. Each
+bank takes, at each edge, the first of:
+
+=====  =========================================================
+Order  Access
+=====  =========================================================
+1      the R2 slot's read, unless its index matches the R6 write
+2      the write of the R6 word
+3      the write of the late-verdict word
+=====  =========================================================
+
+A read that matches the pending R6 write is not sent to the macro: the read
+register takes the R6 word at the next edge instead. A read that matches a
+pending late-verdict write goes to the macro, and the compare takes the
+late-verdict word. The R6 write
+always finds its cycle before R6 is loaded again, because no two
+consecutive edges both carry a read. During the init sweep every bank writes
+zero at addresses 0 to 255, and no slot enters R1 until ``init_done``.
+
+The compare at R4 takes, in this order, the R6 word if R6 committed on the
+same index, the late-verdict word if it committed on the same index and no
+later commit replaced it, and the read register.
+
+Update and commit
+~~~~~~~~~~~~~~~~~
+
+R5 holds the outcome and the compared context word; the new word is computed
+from them and registered at R6 for every slot. A delivered segment whose
+verdict is known by the R5 to R6 edge commits at R6 (writes, and sends its
+ACK request and ACK-pending update in R6's first cycle). One whose verdict
+comes later is also copied into the late-verdict register and commits in the
+cycle the verdict shows, if good. A commit at R6 on the late-verdict word's
+index cancels that word's write and its forwarding, because the newer word
+already contains it.
+
+An ACK request and an ACK-pending update from R6 and one from the
+late-verdict register can fall in one cycle. Both are then for different
+connections, and the R6 one is sent a cycle later. ``am_*`` pulses for data
+commits and ``ACC_TIMER`` accesses only; the ACK-pending bit of an install or
+flush is cleared in ``ctrl_path``.
+
+Resolutions are sent in the cycle ``dec_valid`` is high when the verdict is
+known by then, else in the cycle the verdict shows. Either way the next
+segment's lookup results have not yet been registered.
+
+Late-verdict write
+~~~~~~~~~~~~~~~~~~
+
+The late-verdict write has the lowest priority in its bank, and when one bank
+carries a read and an R6 write every two cycles it can wait several cycles.
+Reads in that time are correct, since the compare forwards the late-verdict
+word while it is the newest on its index. The register must be written
+before the next late-verdict segment loads it. That segment has at least four
+payload beats, during which no descriptor slot enters, and the late segment
+before it made no R6 write, so with at most one access outstanding the bank
+has at least two free cycles between the verdict and the next load. This is
+an argument, not a proof: an assertion in ``ctx_update`` reports a load
+while the write still waits, and the unit testbench has not seen it fire,
+including a run with five connections in one bank at full rate.
