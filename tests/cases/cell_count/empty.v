@@ -1,0 +1,5 @@
+module lapua_toe(clk, a, y);
+  input clk;
+  input a;
+  output y;
+endmodule
