@@ -1,0 +1,51 @@
+# Lapua-TOE block settings
+
+set design(top) lapua_toe
+set design(name) lapua_toe
+set design(platform) $::env(FLOW_HOME)/platforms/asap7
+
+# libraries
+set design(vts) {L SL}
+set design(corner) SS
+set design(macros) {fakeram_256x128 fakeram7_256x256}
+set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* *_SRAM}
+set design(site) asap7sc7p5t
+set design(tap_cell) TAPCELL_ASAP7_75t_L
+
+# routing layers; M8 and M9 are kept for the supply mesh
+set design(signal_layers) M2-M7
+set design(clock_layers) M4-M7
+set design(pin_layers_vertical_edges) {M4 M6}
+set design(pin_layers_horizontal_edges) {M5 M7}
+
+# outline; flip-flops count at their scan twins' area until the swap
+set design(target_utilization) 0.40
+set design(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set design(core_margin) {2.16 1.08 1.08 1.08}
+set design(strip_fraction) [expr {1.0 / 16}]
+set design(strip_pin_margin) 2.0
+
+# macro row: context banks west, payload buffer east
+set design(context_master) fakeram_256x128
+set design(payload_master) fakeram7_256x256
+set design(context_pin_channel) 2.16
+set design(payload_pin_channel) 4.32
+set design(back_channel) 0.54
+set design(middle_channel) 4.32
+set design(macro_halo) {2.7 0.54}
+set design(row_min_width) 14.0
+set design(tap_distance) 25
+
+# supply grid
+set design(pdn_strap_pitch) 10.8
+set design(pdn_mesh_pitch) 21.6
+
+# ports by edge, in order along the edge (south to north, west to east)
+set design(west_ports) {s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tvalid s_axis_tready}
+set design(east_band_ports) {m_dlv_tdata m_dlv_tkeep m_dlv_tlast m_dlv_tuser m_dlv_tvalid m_dlv_tready}
+set design(east_row_ports) {m_punt_tdata m_punt_tkeep m_punt_tlast m_punt_tuser m_punt_tvalid m_punt_tready m_ack_tdata m_ack_tvalid m_ack_tready}
+set design(north_ports) {ring_i_data ring_i_valid ring_i_sof ring_o_sof ring_o_valid ring_o_data}
+set design(south_ports) {scan_in scan_en rst_n clk ring_clk scan_out}
+
+# placement
+set design(place_density) 0.55
