@@ -295,6 +295,14 @@ FETCH          The oldest response is removed from the queue and written
                command's, and words 1 to 8 its data (zero beyond the data).
 =============  ===============================================================
 
+Commands are carried out one at a time in the order the node takes them, so
+a resent BUSY frame runs after every command taken before it. Firmware that
+needs two commands in order sends the second only after the first has
+returned TAKEN. The command queue holds four commands and the response queue
+two responses. A FLUSH or READ_REG starts only when the response queue has
+room, and the commands behind it wait, so firmware must FETCH whenever a
+response is owed.
+
 A ring or timer access to an index waits while a segment of that index
 awaits its checksum verdict, so that a later commit can't overwrite it.
 
@@ -335,4 +343,7 @@ with ``s_axis_tready`` low, and then accepts segments. While the ``ring_clk``
 side is in reset, ``ring_o_valid`` is low and frames on ``ring_i`` are not
 seen. While only the ``clk`` side is in reset or sweeping, frames for this
 node return BUSY. Registers return to their reset values with the ``clk``
-side. Responses waiting in the queue are lost with either side's reset.
+side. A reset discards the commands taken but not yet carried out and the
+responses not yet fetched. A frame that reaches the node after the sweep is
+handled normally, even if firmware sent it before the reset, so firmware
+resets the block only with none of its frames in flight.
