@@ -37,11 +37,12 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "lapua_toe_tb",
-    "files": ["model/lapua_model_pkg.sv", "tb/lapua_toe_tb.sv"],
-    "inc": [],
+    "files": ["model/lapua_model_pkg.sv", "tb/lapua_tb_pkg.sv", "tb/lapua_toe_tb.sv"],
+    "inc": ["tb"],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=ooo", "+test=punts", "+test=csum", "+test=backpressure",
+                 "+test=ring", "+test=ack", "+test=bankrun", "+test=reset", "+test=age"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lapua_model_pkg.sv",

@@ -336,13 +336,19 @@ Reset
 -----
 
 ``rst_n`` is synchronized into each domain by a two-flop synchronizer, and
-every flip-flop resets synchronously. While the ``clk`` side is in reset,
+every flip-flop resets synchronously. ``rst_n`` must stay low for at least
+eight ``ring_clk`` cycles (32 ``clk`` cycles), so that both domains see every
+reset. The block has no reset of one domain alone: a shorter pulse is outside
+this specification, and the two domains' resets differ only in when each
+ends. While the ``clk`` side is in reset,
 ``s_axis_tready`` and every ``m_*_tvalid`` are low. After its reset ends, the
 ``clk`` side clears the whole context table in 256 cycles (the init sweep),
 with ``s_axis_tready`` low, and then accepts segments. While the ``ring_clk``
 side is in reset, ``ring_o_valid`` is low and frames on ``ring_i`` are not
 seen. While only the ``clk`` side is in reset or sweeping, frames for this
-node return BUSY. Registers return to their reset values with the ``clk``
+node return BUSY. After the sweep ends, frames for this node may still
+return BUSY for up to 16 ``ring_clk`` cycles while each side sees the other
+out of reset. Registers return to their reset values with the ``clk``
 side. A reset discards the commands taken but not yet carried out and the
 responses not yet fetched. A frame that reaches the node after the sweep is
 handled normally, even if firmware sent it before the reset, so firmware
