@@ -199,6 +199,12 @@ When a delivered segment drains a run, the run's segments follow it on
 and payload beats, before any later beat on ``m_dlv``. A delivered segment
 with a bad verdict drains nothing, and the run stays parked.
 
+A drained entry stays in use until its segment has been sent, because its
+payload slot is read for the replay. A segment that reaches prediction after
+the drain's gap filler but before the drain has been sent can therefore find
+the tracker full (``FULL``) where it would otherwise be parked. The outcome of
+such a segment is either of the two.
+
 Every ``2^AGE_SHIFT`` cycles each entry's age grows by one. An entry whose age
 reaches ``AGE_LIMIT`` (when that register is not zero) is released to
 ``m_punt`` with code ``AGED``, unless a drain has claimed it. The order of
@@ -298,10 +304,10 @@ FETCH          The oldest response is removed from the queue and written
 Commands are carried out one at a time in the order the node takes them, so
 a resent BUSY frame runs after every command taken before it. Firmware that
 needs two commands in order sends the second only after the first has
-returned TAKEN. The command queue holds four commands and the response queue
-two responses. A FLUSH or READ_REG starts only when the response queue has
-room, and the commands behind it wait, so firmware must FETCH whenever a
-response is owed.
+returned TAKEN. Up to five commands can wait, four in the command queue and
+one in the command processor, and the response queue holds two responses. A
+FLUSH or READ_REG starts only when the response queue has room, and the
+commands behind it wait, so firmware must FETCH whenever a response is owed.
 
 A ring or timer access to an index waits while a segment of that index
 awaits its checksum verdict, so that a later commit can't overwrite it.
