@@ -29,9 +29,11 @@ Pipeline
 
 Cycle Rn is the register n advancing edges after the west input register R0.
 The pipeline advances as a whole on ``adv``, the inverse of the registered
-stall broadcast. A descriptor and each injected context access occupy a
-*slot* in the context path. Slots are at least two advancing edges apart, so
-the update of one slot reaches the compare of the next two cycles later.
+stall broadcast. A descriptor occupies a *slot* in the context path, and a
+context access rides in the same slot on a second lane when its bank differs
+from the descriptor's, or takes a slot alone. Slots are at least two
+advancing edges apart, so the update of one slot reaches the compare of the
+next two cycles later.
 
 =====  ==============  ======================================================
 Stage  Unit            Work
@@ -80,11 +82,13 @@ Context accesses
 
 ``ctrl_path`` raises ``acc_req`` with ``acc_op``, ``acc_index`` and
 ``acc_wdata`` and holds them until ``acc_grant``, a one-cycle pulse at the
-advancing edge at which the access enters R1 as a slot. ``rx_pipe`` grants it
-only when the two-cycle slot spacing allows, never while a segment of the same
-index awaits its checksum verdict, and gives up a descriptor slot to an access
-that has waited 16 cycles. The access reads the context at R2 to R4 like a
-segment, and at R6 it writes:
+advancing edge at which the access enters R1, in the access lane of a slot.
+``rx_pipe`` pairs it with the descriptor entering R1 when their banks differ,
+or gives it a slot of its own when the slot spacing allows, never while a
+segment of the same index awaits its checksum verdict, and gives up a
+descriptor slot to an access that has waited 16 cycles for a slot (the
+context path section says which cycles count). The access reads its own bank
+at R2 to R4 like a segment, and at R6 it writes:
 
 - ``ACC_INSTALL``: ``acc_wdata``.
 - ``ACC_CLEAR``: the word with ``fast_path`` clear.
@@ -288,11 +292,17 @@ Context path
 ------------
 
 The context path (``rx_pipe``) carries every beat from R0 to R10 and every
-slot from R1 to R6. A slot is the context work of one descriptor or one
-context access. Beats and slots move together on ``adv``, so a descriptor and
-its slot are always at the same stage, and the slot reads the descriptor's
-fields from the beat register beside it. Two slots are never in adjacent
-stages, and this fact carries most of the rules below.
+slot from R1 to R6. A slot is the context work that enters R1 at one
+advancing edge. It has two lanes: the descriptor lane, for the descriptor
+that enters R1 at that edge, and the access lane, for a context access
+granted at that edge. Either lane or both may be used, and when both are,
+they are on different banks. Beats and slots move together on ``adv``, so a
+descriptor and its slot are always at the same stage, and the slot reads the
+descriptor's fields from the beat register beside it. Two slots are never in
+adjacent stages, and this fact carries most of the rules below. Since at
+most one access is outstanding, the access lane takes its index, op and
+data from the registers loaded at the grant (``held_index``, ``held_op``,
+``held_wdata``), which hold until the access is done.
 
 Input and slot pacing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -306,10 +316,19 @@ of R0, so the next descriptor enters R1 two advancing edges later.
 Because the ready flip-flop has a synchronous reset, it falls at the first
 edge in reset, one cycle after ``rst`` rises.
 
-An access is granted at an advancing edge when all of these hold:
+An access is granted at an advancing edge when no access is outstanding
+(one at a time, from the grant to ``acc_done``) and it can go in one of two
+ways. ``acc_op``, ``acc_index`` and ``acc_wdata`` are registered at the
+grant.
 
-- no access is outstanding (one at a time, from the grant to ``acc_done``);
-  ``acc_op`` and ``acc_wdata`` are registered at the grant;
+Paired, in the access lane of the descriptor's slot, when R0 holds a
+descriptor whose bank differs from the access's bank. The descriptor's bank
+is bits 1:0 of its index, which the hash forms from the R0 register as an
+XOR of twelve bits each, so the grant is decided in the cycle before the
+descriptor enters R1.
+
+Alone, in a slot of its own, when all of these hold:
+
 - no slot entered R1 at the previous advancing edge, and R0 holds no
   descriptor;
 - the beat taken at that edge can't be a descriptor: tready is low, or the
@@ -323,12 +342,33 @@ was taken before the grant edge has its verdict registered at R3 no later
 than the access reaches R3, so its commit is forwarded to the access's
 compare and no commit of it can land after the access's write. A segment
 whose last beat is still to come is the only one that could commit late,
-and the access waits for it.
+and the access waits for it. A paired access needs no such test: the only
+segment whose last beat can still be missing is the one whose descriptor is
+in R0, and the access is on another bank, so on another index. Every earlier
+segment has its last beat at R1 or beyond, one stage further on than for an
+access alone.
 
 A waiting access gets a descriptor position of its own in two cases: at once
 when no beat was taken in the current cycle (the input is idle), and after
-16 cycles of waiting in any case. tready is then low at the next segment
-boundary until the grant.
+16 counted cycles of waiting. tready is then low at the next segment
+boundary until the grant. A cycle counts when the pipeline advances, the
+access is not granted and no access is outstanding, and either no segment is
+open on the access's index (the descriptor in R0 is the open one when it is
+not also the last beat) or a descriptor has already entered R1 without the
+access since it began to wait. So the count runs only while the access could
+have gone in but found neither a free slot nor a descriptor on another bank,
+and waiting for a segment of its own index that was open before it counts
+only after a descriptor has passed it over. With connections on all four
+banks a paired grant comes within a few descriptors, and the back-to-back
+minimum-size stream loses no slot to accesses; in a stream of full-size
+segments an access on the open segment's index rides with the next
+descriptor when that is on another bank, or goes alone during the next
+segment's payload. In the worst case, with every descriptor on the access's
+bank, the 16 counted cycles end in one descriptor position given up, the
+bounded loss that the architecture allows for that case. Without the
+passed-over rule, an access on the index of back-to-back segments of one
+connection would count one cycle per segment and wait up to 16 segments;
+with it, it gets in at the end of the segment after the one it waited for.
 
 Checksum
 ~~~~~~~~
@@ -351,49 +391,94 @@ verdict as it moves on.
 Context table schedule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A slot's read is issued at its R2 to R3 edge, which is always an advancing
-edge, from the R2 address register. The macro output is captured at the
-next edge into the read register whether or not the pipeline advances; the
-register is free then, since the stage after the slot holds no slot. Each
-bank takes, at each edge, the first of:
+Each lane of a slot issues its read at the slot's R2 to R3 edge, which is
+always an advancing edge, from the R2 address register (the descriptor
+lane) or ``held_index`` (the access lane). The macro output is captured at
+the next edge into that lane's read register whether or not the pipeline
+advances; the register is free then, since the stage after the slot holds no
+slot. The two reads of a slot go to different banks, so a bank still sees at
+most one read per two advancing edges. Each bank takes, at each edge, the
+first of:
 
-=====  =========================================================
+=====  ===============================================================
 Order  Access
-=====  =========================================================
-1      the R2 slot's read, unless its index matches the R6 write
-2      the write of the R6 word
-3      the write of the late-verdict word
-=====  =========================================================
+=====  ===============================================================
+1      the read of a lane of the R2 slot, unless its index matches a
+       waiting R6 write of either lane
+2      the write of the descriptor lane's R6 word
+3      the write of the access lane's R6 word
+4      the write of the late-verdict word
+=====  ===============================================================
 
-A read that matches the pending R6 write is not sent to the macro: the read
-register takes the R6 word at the next edge instead. A read that matches a
-pending late-verdict write goes to the macro, and the compare takes the
-late-verdict word. The R6 write
-always finds its cycle before R6 is loaded again, because no two
-consecutive edges both carry a read. During the init sweep every bank writes
-zero at addresses 0 to 255, and no slot enters R1 until ``init_done``.
+A read that matches a waiting R6 write is not sent to the macro: the lane's
+read register takes that R6 word at the next edge instead. A read that
+matches a pending late-verdict write goes to the macro, and the compare
+takes the late-verdict word. Both R6 registers load at every slot, so they
+always hold the two lanes of the newest slot past R5, on two different
+banks. Each R6 write therefore finds its cycle before R6 is loaded again,
+because no two consecutive edges both carry a read and the other lane's
+write is on another bank; an assertion in ``ctx_update`` reports an R6 load
+while either write still waits. During the init sweep every bank writes zero
+at addresses 0 to 255, and no slot enters R1 until ``init_done``.
 
-The compare at R4 takes, in this order, the R6 word if R6 committed on the
-same index, the late-verdict word if it committed on the same index and no
-later commit replaced it, and the read register.
+Each lane's compare at R4 takes, in this order, the descriptor lane's R6
+word if it committed on the lane's index, the access lane's R6 word if it is
+on the lane's index, the late-verdict word if it committed on the same index
+and no later commit replaced it, and the lane's read register. The two R6
+words are on different banks, so at most one of them matches. A write that
+lands in a bank after a lane's read was issued and before its compare is
+always one of these: an R6 word still in its register, since only the slot
+two edges ahead can reload R6 and its words are then the newer ones, or the
+late-verdict word.
 
 Update and commit
 ~~~~~~~~~~~~~~~~~
 
-R5 holds the outcome and the compared context word; the new word is computed
-from them and registered at R6 for every slot. A delivered segment whose
-verdict is known by the R5 to R6 edge commits at R6 (writes, and sends its
-ACK request and ACK-pending update in R6's first cycle). One whose verdict
-comes later is also copied into the late-verdict register and commits in the
-cycle the verdict shows, if good. A commit at R6 on the late-verdict word's
+R5 holds the outcome and the compared context word of each lane; the new
+words are computed from them and registered at R6 for every slot. A
+delivered segment whose verdict is known by the R5 to R6 edge commits at R6
+(writes, and sends its ACK request and ACK-pending update in R6's first
+cycle). One whose verdict comes later is also copied into the late-verdict
+register and commits in the cycle the verdict shows, if good. An access
+always commits at R6, and ``acc_done`` pulses in R6's first cycle with the
+access lane's word. A commit at R6 of either lane on the late-verdict word's
 index cancels that word's write and its forwarding, because the newer word
 already contains it.
 
-An ACK request and an ACK-pending update from R6 and one from the
-late-verdict register can fall in one cycle. Both are then for different
-connections, and the R6 one is sent a cycle later. ``am_*`` pulses for data
-commits and ``ACC_TIMER`` accesses only; the ACK-pending bit of an install or
-flush is cleared in ``ctrl_path``.
+ACK requests and ACK-pending updates come from three sources: the
+descriptor lane's R6 commit, the access lane's R6 word (``ACC_TIMER`` only)
+and the late-verdict commit. The ports carry one of each per cycle, so a
+one-entry queue in ``ctx_update`` takes the second of two events that fall
+in one cycle and sends it in the next cycle, before anything else. One entry
+is enough:
+
+- A late commit never falls in the cycle of a descriptor lane's R6 commit.
+  When the verdict of the late segment shows, its last beat is at R3, so
+  every descriptor behind it is at R2 or before, and the late segment itself
+  made no commit at R6.
+- Two accesses' R6 cycles are at least six cycles apart, since the next
+  access is granted after ``acc_done`` at the earliest and then needs five
+  advancing edges to R6.
+- So two events in one cycle are a descriptor and the access paired with it,
+  or an access alone and a late commit, and three never fall together. In
+  the next cycle there is no event: no other access, no slot at R6 (slots
+  are two advancing edges apart), and no late commit, which would need a
+  segment whose last beat reaches R3 while a descriptor behind it is at R6,
+  or a second late segment one cycle after the first's last beat.
+
+The two events of one cycle are always for different connections: the lanes
+of a slot are on different banks, and an access on the late segment's index
+is granted only after its last beat was taken, so it reaches R6 at least
+three cycles after that verdict. The access lane's event goes out first and
+the descriptor's waits; beside a late commit the access's waits. A held
+event leaves before the next commit of its connection (two advancing edges
+later at the earliest) and before the ``acc_done`` of an install or flush of
+its index, so ACK requests and ACK-pending updates of one connection leave
+in the order of their triggers and never stall the pipeline. Assertions in
+``ctx_update`` report three events in a cycle, an event while the queue is
+full, and two events of one connection in one cycle. ``am_*`` pulses for
+data commits and ``ACC_TIMER`` accesses only; the ACK-pending bit of an
+install or flush is cleared in ``ctrl_path``.
 
 Resolutions are sent in the cycle ``dec_valid`` is high when the verdict is
 known by then, else in the cycle the verdict shows. Either way the next
@@ -408,8 +493,10 @@ Reads in that time are correct, since the compare forwards the late-verdict
 word while it is the newest on its index. The register must be written
 before the next late-verdict segment loads it. That segment has at least four
 payload beats, during which no descriptor slot enters, and the late segment
-before it made no R6 write, so with at most one access outstanding the bank
-has at least two free cycles between the verdict and the next load. This is
-an argument, not a proof: an assertion in ``ctx_update`` reports a load
-while the write still waits, and the unit testbench has not seen it fire,
-including a run with five connections in one bank at full rate.
+before it made no R6 write. Between the verdict and the next load the bank
+sees at most the one read of the next late segment's slot (its two lanes are
+on different banks) and the R6 write of one access, since at most one is
+outstanding, so it has at least two free cycles. This is an argument, not a
+proof: an assertion in ``ctx_update`` reports a load while the write still
+waits, and the unit testbench has not seen it fire, including a run with
+five connections in one bank at full rate.

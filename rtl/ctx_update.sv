@@ -1,9 +1,10 @@
-// Context update at R6. The new word of every slot is registered at R6,
-// which is also the forwarding register. A delivered segment commits when
+// Context update at R6. Each lane of a slot registers its new word at R6,
+// which is also its forwarding register. A delivered segment commits when
 // its checksum verdict is good: at R6 if the verdict is known by then,
 // otherwise from the late-verdict register when it arrives. Context
 // accesses always commit at R6. ACK requests, ACK-pending changes and
-// tracker resolutions are sent as one-cycle pulses.
+// tracker resolutions are sent as one-cycle pulses, through a one-entry
+// queue when two of them fall in one cycle.
 module ctx_update #(
   parameter int unsigned COUNT_W = 5
 ) (
@@ -12,7 +13,7 @@ module ctx_update #(
   input  logic               scan_en,
   input  logic               adv,
 
-  input  logic               r5_slot,
+  input  logic               r5_desc,
   input  logic               r5_acc,
   input  logic               r5_fresh,
   input  logic               r5_wait,
@@ -20,6 +21,7 @@ module ctx_update #(
   input  logic               r5_len_nonzero,
   input  logic [COUNT_W-1:0] r5_run_count,
   input  logic [255:0]       r5_ctx,
+  input  logic [255:0]       acc5_ctx,
   input  logic [255:0]       r5_data,
   input  lapua_pkg::route_t  dec_route,
   input  logic [9:0]         dec_conn,
@@ -28,6 +30,7 @@ module ctx_update #(
   input  logic [31:0]        dec_run_end,
 
   input  lapua_pkg::acc_op_t held_op,
+  input  logic [9:0]         held_index,
   input  logic [255:0]       held_wdata,
   input  logic [7:0]         reg_ack_threshold,
 
@@ -38,11 +41,16 @@ module ctx_update #(
   output logic               r6_forward,
   output logic [9:0]         r6_index,
   output logic [255:0]       r6_word,
+  output logic               acc6_write,
+  output logic               acc6_forward,
+  output logic [9:0]         acc6_index,
+  output logic [255:0]       acc6_word,
   output logic               late_write,
   output logic               late_forward,
   output logic [9:0]         late_index,
   output logic [255:0]       late_word,
   input  logic               r6_taken,
+  input  logic               acc6_taken,
   input  logic               late_taken,
 
   output logic               acc_done,
@@ -67,14 +75,12 @@ module ctx_update #(
 );
   import lapua_pkg::*;
 
-  // Slot at R5
-  logic segment5;
+  // Descriptor at R5
   logic deliver5;
   logic known5;
   logic good5;
 
-  assign segment5 = r5_slot & ~r5_acc;
-  assign deliver5 = segment5 & (dec_route == ROUTE_DELIVER);
+  assign deliver5 = r5_desc & (dec_route == ROUTE_DELIVER);
   assign known5   = ~r5_wait | verdict_seen;
   assign good5    = r5_wait ? verdict_good : r5_good;
 
@@ -91,10 +97,9 @@ module ctx_update #(
   assign count_request = (reg_ack_threshold != 8'd0) & (count_sat >= reg_ack_threshold);
   assign data_commit   = deliver5 & r5_len_nonzero;
 
-  // New word
+  // New words
   logic [255:0] segment_word;
   logic [255:0] access_word;
-  logic [255:0] new_word;
   logic         timer_request;
 
   always_comb begin
@@ -108,7 +113,7 @@ module ctx_update #(
   end
 
   always_comb begin
-    access_word = r5_ctx;
+    access_word = acc5_ctx;
     case (held_op)
       ACC_INSTALL: access_word = held_wdata;
       ACC_CLEAR:   access_word[C_FAST_PATH] = 1'b0;
@@ -116,68 +121,44 @@ module ctx_update #(
     endcase
   end
 
-  assign timer_request = (held_op == ACC_TIMER) & r5_ctx[C_FAST_PATH] & (old_count != 8'd0);
-  assign new_word      = r5_acc ? access_word : segment_word;
+  assign timer_request = (held_op == ACC_TIMER) & acc5_ctx[C_FAST_PATH] & (acc5_ctx[C_ACK_COUNT +: 8] != 8'd0);
 
-  // Events of the slot
-  logic       event_ack;
-  logic [1:0] event_reason;
-  logic       event_am;
-  logic       event_am_set;
+  // R6 registers of both lanes
+  // Both lanes load at every slot, so they always belong to the newest slot
+  // past R5.
+  logic    commit6;
+  logic    load6;
+  logic    late_load;
+  logic    r6_fresh;
+  logic    r6_ack;
+  logic    r6_am;
+  logic    r6_am_set;
+  logic    acc6_fresh;
+  acc_op_t acc6_op;
+  logic    acc6_ack;
+  logic    acc6_am;
 
-  always_comb begin
-    if (r5_acc) begin
-      event_ack    = timer_request;
-      event_reason = ACK_TIMER;
-      event_am     = (held_op == ACC_TIMER);
-      event_am_set = 1'b0;
-    end else begin
-      event_ack    = data_commit & count_request;
-      event_reason = ACK_COUNT;
-      event_am     = data_commit;
-      event_am_set = ~count_request;
-    end
-  end
-
-  // R6 register
-  logic       commit6;
-  logic       load6;
-  logic       late_load;
-  logic       r6_acc;
-  acc_op_t    r6_op;
-  logic       r6_fresh;
-  logic       r6_ack;
-  logic [1:0] r6_reason;
-  logic       r6_am;
-  logic       r6_am_set;
-
-  assign commit6   = r5_acc | (deliver5 & known5 & good5);
-  assign load6     = adv & r5_slot;
+  assign commit6   = deliver5 & known5 & good5;
+  assign load6     = adv & (r5_desc | r5_acc);
   assign late_load = adv & deliver5 & ~known5;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r6_acc     <= 1'b0;
-      r6_op      <= ACC_TIMER;
       r6_fresh   <= 1'b0;
       r6_forward <= 1'b0;
       r6_write   <= 1'b0;
       r6_index   <= '0;
       r6_ack     <= 1'b0;
-      r6_reason  <= '0;
       r6_am      <= 1'b0;
       r6_am_set  <= 1'b0;
     end else if (load6) begin
-      r6_acc     <= r5_acc;
-      r6_op      <= held_op;
       r6_fresh   <= 1'b1;
       r6_forward <= commit6;
       r6_write   <= commit6;
       r6_index   <= dec_conn;
-      r6_ack     <= event_ack;
-      r6_reason  <= event_reason;
-      r6_am      <= event_am;
-      r6_am_set  <= event_am_set;
+      r6_ack     <= data_commit & count_request;
+      r6_am      <= data_commit;
+      r6_am_set  <= ~count_request;
     end else begin
       r6_fresh   <= 1'b0;
       if (r6_taken) begin
@@ -186,11 +167,37 @@ module ctx_update #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc6_fresh   <= 1'b0;
+      acc6_forward <= 1'b0;
+      acc6_write   <= 1'b0;
+      acc6_index   <= '0;
+      acc6_op      <= ACC_TIMER;
+      acc6_ack     <= 1'b0;
+      acc6_am      <= 1'b0;
+    end else if (load6) begin
+      acc6_fresh   <= r5_acc;
+      acc6_forward <= r5_acc;
+      acc6_write   <= r5_acc;
+      acc6_index   <= held_index;
+      acc6_op      <= held_op;
+      acc6_ack     <= timer_request;
+      acc6_am      <= (held_op == ACC_TIMER);
+    end else begin
+      acc6_fresh   <= 1'b0;
+      if (acc6_taken) begin
+        acc6_write   <= 1'b0;
+      end
+    end
+  end
+
   logic r6_gclk;
+  logic acc6_gclk;
 
   clock_gate u_r6_gate (
     .clk     (clk),
-    .en      (load6 | rst),
+    .en      ((adv & r5_desc) | rst),
     .test_en (scan_en),
     .gclk    (r6_gclk)
   );
@@ -199,9 +206,28 @@ module ctx_update #(
     if (rst) begin
       r6_word <= '0;
     end else begin
-      r6_word <= new_word;
+      r6_word <= segment_word;
     end
   end
+
+  clock_gate u_acc6_gate (
+    .clk     (clk),
+    .en      ((adv & r5_acc) | rst),
+    .test_en (scan_en),
+    .gclk    (acc6_gclk)
+  );
+
+  always_ff @(posedge acc6_gclk) begin
+    if (rst) begin
+      acc6_word <= '0;
+    end else begin
+      acc6_word <= access_word;
+    end
+  end
+
+  // An R6 write still waiting when the next slot loads R6 would be lost.
+  assert property (@(posedge clk) disable iff (rst) !(load6 && r6_write && !r6_taken));
+  assert property (@(posedge clk) disable iff (rst) !(load6 && acc6_write && !acc6_taken));
 
   // Late-verdict register
   logic       late_wait;
@@ -212,7 +238,8 @@ module ctx_update #(
   logic       late_am_set;
 
   assign late_commit = late_wait & verdict_seen & verdict_good;
-  assign late_kill   = load6 & commit6 & (dec_conn == late_index);
+  assign late_kill   = (load6 & commit6 & (dec_conn == late_index))
+                     | (load6 & r5_acc & (held_index == late_index));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,9 +255,9 @@ module ctx_update #(
       late_forward <= 1'b0;
       late_write   <= 1'b0;
       late_index   <= dec_conn;
-      late_ack     <= event_ack;
-      late_am      <= event_am;
-      late_am_set  <= event_am_set;
+      late_ack     <= data_commit & count_request;
+      late_am      <= data_commit;
+      late_am_set  <= ~count_request;
     end else begin
       if (verdict_seen) begin
         late_wait <= 1'b0;
@@ -260,7 +287,7 @@ module ctx_update #(
     if (rst) begin
       late_word <= '0;
     end else begin
-      late_word <= new_word;
+      late_word <= segment_word;
     end
   end
 
@@ -269,70 +296,83 @@ module ctx_update #(
   assert property (@(posedge clk) disable iff (rst) !(late_load && late_write && !late_taken));
 
   // Access done
-  assign acc_done       = r6_fresh & r6_acc;
-  assign acc_done_op    = r6_op;
-  assign acc_done_index = r6_index;
-  assign acc_done_word  = r6_word;
+  assign acc_done       = acc6_fresh;
+  assign acc_done_op    = acc6_op;
+  assign acc_done_index = acc6_index;
+  assign acc_done_word  = acc6_word;
 
   // ACK and ACK-pending events
-  // An R6 event and a late-verdict event can fall in one cycle (always for
-  // different connections); the R6 one then goes out a cycle later.
-  logic        event6;
-  logic        event_late;
-  logic        delayed_valid;
-  logic        delayed_ack;
-  logic [1:0]  delayed_reason;
-  logic        delayed_am;
-  logic        delayed_am_set;
-  logic [9:0]  delayed_index;
-  logic [47:0] delayed_window_ack;
+  // Three sources: the descriptor lane's R6 commit, the access lane's R6
+  // word and the late-verdict commit. At most two fall in one cycle (a
+  // descriptor and its paired access, or an access alone in its slot and a
+  // late commit), always for different connections, and none in the next
+  // cycle, so one queue entry holds the second and sends it a cycle later.
+  typedef struct packed {
+    logic        ack;
+    logic [1:0]  reason;
+    logic [47:0] window_ack;
+    logic [9:0]  index;
+    logic        am;
+    logic        am_set;
+  } event_t;
 
-  assign event6     = r6_fresh & r6_forward & (r6_ack | r6_am);
+  logic   event_desc;
+  logic   event_acc;
+  logic   event_late;
+  logic   event_two;
+  event_t entry_desc;
+  event_t entry_acc;
+  event_t entry_late;
+  event_t queued;
+  logic   queued_valid;
+  event_t sent;
+
+  assign event_desc = r6_fresh & r6_forward & (r6_ack | r6_am);
+  assign event_acc  = acc6_fresh & (acc6_ack | acc6_am);
   assign event_late = late_commit & (late_ack | late_am);
+  assign event_two  = (event_desc & event_acc) | (event_acc & event_late) | (event_desc & event_late);
+
+  assign entry_desc = '{ack: r6_ack, reason: ACK_COUNT, window_ack: {r6_word[C_RCV_WND +: 16], r6_word[C_RCV_NXT +: 32]},
+                        index: r6_index, am: r6_am, am_set: r6_am_set};
+  assign entry_acc  = '{ack: acc6_ack, reason: ACK_TIMER, window_ack: {acc6_word[C_RCV_WND +: 16], acc6_word[C_RCV_NXT +: 32]},
+                        index: acc6_index, am: acc6_am, am_set: 1'b0};
+  assign entry_late = '{ack: late_ack, reason: ACK_COUNT, window_ack: {late_word[C_RCV_WND +: 16], late_word[C_RCV_NXT +: 32]},
+                        index: late_index, am: late_am, am_set: late_am_set};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      delayed_valid      <= 1'b0;
-      delayed_ack        <= 1'b0;
-      delayed_reason     <= '0;
-      delayed_am         <= 1'b0;
-      delayed_am_set     <= 1'b0;
-      delayed_index      <= '0;
-      delayed_window_ack <= '0;
+      queued_valid <= 1'b0;
+      queued       <= '0;
     end else begin
-      delayed_valid <= event6 & event_late;
-      if (event6 & event_late) begin
-        delayed_ack        <= r6_ack;
-        delayed_reason     <= r6_reason;
-        delayed_am         <= r6_am;
-        delayed_am_set     <= r6_am_set;
-        delayed_index      <= r6_index;
-        delayed_window_ack <= {r6_word[C_RCV_WND +: 16], r6_word[C_RCV_NXT +: 32]};
+      queued_valid <= event_two;
+      if (event_two) begin
+        queued <= event_desc ? entry_desc : entry_acc;
       end
     end
   end
 
   always_comb begin
-    if (delayed_valid) begin
-      ackreq_valid = delayed_ack;
-      ackreq_word  = {delayed_reason, delayed_window_ack, delayed_index};
-      am_valid     = delayed_am;
-      am_set       = delayed_am_set;
-      am_index     = delayed_index;
+    if (queued_valid) begin
+      sent = queued;
     end else if (event_late) begin
-      ackreq_valid = late_ack;
-      ackreq_word  = {ACK_COUNT, late_word[C_RCV_WND +: 16], late_word[C_RCV_NXT +: 32], late_index};
-      am_valid     = late_am;
-      am_set       = late_am_set;
-      am_index     = late_index;
+      sent = entry_late;
+    end else if (event_acc) begin
+      sent = entry_acc;
     end else begin
-      ackreq_valid = event6 & r6_ack;
-      ackreq_word  = {r6_reason, r6_word[C_RCV_WND +: 16], r6_word[C_RCV_NXT +: 32], r6_index};
-      am_valid     = event6 & r6_am;
-      am_set       = r6_am_set;
-      am_index     = r6_index;
+      sent = entry_desc;
     end
   end
+
+  assign ackreq_valid = (queued_valid | event_late | event_acc | event_desc) & sent.ack;
+  assign ackreq_word  = {sent.reason, sent.window_ack, sent.index};
+  assign am_valid     = (queued_valid | event_late | event_acc | event_desc) & sent.am;
+  assign am_set       = sent.am_set;
+  assign am_index     = sent.index;
+
+  assert property (@(posedge clk) disable iff (rst) !(event_desc && event_acc && event_late));
+  assert property (@(posedge clk) disable iff (rst) !(queued_valid && (event_desc || event_acc || event_late)));
+  assert property (@(posedge clk) disable iff (rst) !(event_desc && event_acc && (r6_index == acc6_index)));
+  assert property (@(posedge clk) disable iff (rst) !(event_late && event_acc && (late_index == acc6_index)));
 
   // Resolutions
   logic       needs_res;
@@ -346,7 +386,7 @@ module ctx_update #(
   logic [31:0] wait_run_end;
   logic       res_late;
 
-  assign needs_res = r5_fresh & segment5 & ((dec_route == ROUTE_PARK) | dec_run_hit);
+  assign needs_res = r5_fresh & r5_desc & ((dec_route == ROUTE_PARK) | dec_run_hit);
   assign res_now   = needs_res & known5;
   assign res_late  = res_wait & verdict_seen;
 

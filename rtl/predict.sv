@@ -1,6 +1,7 @@
-// Header prediction at R5. The slot at R4 is compared against its context
-// word (read data with the newer writes forwarded) and the tracker results,
-// and the outcome is registered with the word for the update at R6.
+// Header prediction at R5. The descriptor at R4 is compared against its
+// context word (read data with the newer writes forwarded) and the tracker
+// results, and the outcome is registered with the word for the update at R6.
+// The access lane's word moves to R5 beside it.
 module predict #(
   parameter int unsigned COUNT_W = 5
 ) (
@@ -9,7 +10,7 @@ module predict #(
   input  logic               scan_en,
   input  logic               adv,
 
-  input  logic               r4_slot,
+  input  logic               r4_desc,
   input  logic               r4_acc,
   input  logic [9:0]         r4_index,
   input  logic [31:0]        r4_end,
@@ -17,6 +18,7 @@ module predict #(
   input  logic               r4_good,
   input  logic [255:0]       r4_ctx,
   input  logic [255:0]       r4_data,
+  input  logic [255:0]       acc4_ctx,
 
   input  logic               lk_overlap,
   input  logic               lk_run_hit,
@@ -27,7 +29,7 @@ module predict #(
   input  logic               verdict_seen,
   input  logic               verdict_good,
 
-  output logic               r5_slot,
+  output logic               r5_desc,
   output logic               r5_acc,
   output logic               r5_fresh,
   output logic               r5_wait,
@@ -35,6 +37,7 @@ module predict #(
   output logic               r5_len_nonzero,
   output logic [COUNT_W-1:0] r5_run_count,
   output logic [255:0]       r5_ctx,
+  output logic [255:0]       acc5_ctx,
 
   output logic               dec_valid,
   output lapua_pkg::route_t  dec_route,
@@ -121,13 +124,9 @@ module predict #(
   end
 
   // R5 registers
-  logic segment4;
-
-  assign segment4 = r4_slot & ~r4_acc;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      r5_slot        <= 1'b0;
+      r5_desc        <= 1'b0;
       r5_acc         <= 1'b0;
       r5_fresh       <= 1'b0;
       r5_wait        <= 1'b0;
@@ -141,32 +140,32 @@ module predict #(
       dec_run_hit    <= 1'b0;
       dec_run_end    <= '0;
     end else if (adv) begin
-      r5_slot        <= r4_slot;
+      r5_desc        <= r4_desc;
       r5_acc         <= r4_acc;
-      r5_fresh       <= r4_slot;
+      r5_fresh       <= r4_desc;
       r5_wait        <= r4_wait & ~verdict_seen;
       r5_good        <= r4_wait ? verdict_good : r4_good;
       r5_len_nonzero <= len_nonzero;
       r5_run_count   <= lk_run_count;
-      dec_route      <= segment4 ? route : ROUTE_NONE;
+      dec_route      <= r4_desc ? route : ROUTE_NONE;
       dec_code       <= code;
       dec_conn       <= r4_index;
       dec_end        <= r4_end;
-      dec_run_hit    <= segment4 & (route == ROUTE_DELIVER) & len_nonzero & lk_run_hit;
+      dec_run_hit    <= r4_desc & (route == ROUTE_DELIVER) & len_nonzero & lk_run_hit;
       dec_run_end    <= lk_run_end;
     end else begin
       r5_fresh       <= 1'b0;
     end
   end
 
-  assign dec_valid = r5_fresh & ~r5_acc;
+  assign dec_valid = r5_fresh;
 
-  // R5 context word
+  // R5 context words
   logic ctx_gclk;
 
   clock_gate u_ctx_gate (
     .clk     (clk),
-    .en      ((adv & r4_slot) | rst),
+    .en      ((adv & r4_desc) | rst),
     .test_en (scan_en),
     .gclk    (ctx_gclk)
   );
@@ -176,6 +175,23 @@ module predict #(
       r5_ctx <= '0;
     end else begin
       r5_ctx <= r4_ctx;
+    end
+  end
+
+  logic acc_gclk;
+
+  clock_gate u_acc_gate (
+    .clk     (clk),
+    .en      ((adv & r4_acc) | rst),
+    .test_en (scan_en),
+    .gclk    (acc_gclk)
+  );
+
+  always_ff @(posedge acc_gclk) begin
+    if (rst) begin
+      acc5_ctx <= '0;
+    end else begin
+      acc5_ctx <= acc4_ctx;
     end
   end
 

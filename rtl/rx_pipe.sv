@@ -78,26 +78,30 @@ module rx_pipe #(
   logic [31:0]  r0_keep;
   logic [255:0] r0_data;
   acc_op_t      held_op;
+  logic [9:0]   held_index;
   logic [255:0] held_wdata;
+  logic [9:0]   r0_index;
 
-  // Slots
+  // Slots, descriptor lane and access lane
   logic         r1_slot;
+  logic         r1_desc;
   logic         r1_acc;
   logic [9:0]   r1_index;
   logic [9:0]   open_index;
-  logic         r3_slot;
-  logic         r3_acc;
+  logic         r3_desc;
   logic [9:0]   r3_index;
   logic [31:0]  r3_end;
-  logic         r4_slot;
-  logic         r4_acc;
+  logic         r4_desc;
   logic [9:0]   r4_index;
   logic [31:0]  r4_end;
   logic         r4_wait;
   logic         r4_good;
   logic [255:0] r4_ctx;
-  logic         r5_slot;
+  logic         r4_acc;
+  logic [255:0] acc4_ctx;
+  logic         r5_desc;
   logic         r5_acc;
+  logic [255:0] acc5_ctx;
   logic         r5_fresh;
   logic         r5_wait;
   logic         r5_good;
@@ -128,11 +132,16 @@ module rx_pipe #(
   logic         r6_forward;
   logic [9:0]   r6_index;
   logic [255:0] r6_word;
+  logic         acc6_write;
+  logic         acc6_forward;
+  logic [9:0]   acc6_index;
+  logic [255:0] acc6_word;
   logic         late_write;
   logic         late_forward;
   logic [9:0]   late_index;
   logic [255:0] late_word;
   logic         r6_taken;
+  logic         acc6_taken;
   logic         late_taken;
 
   rx_in u_rx_in (
@@ -154,7 +163,9 @@ module rx_pipe #(
     .acc_grant     (acc_grant),
     .acc_done      (acc_done),
     .held_op       (held_op),
+    .held_index    (held_index),
     .held_wdata    (held_wdata),
+    .r0_index      (r0_index),
     .r1_slot       (r1_slot),
     .open_index    (open_index),
     .r0_valid      (r0_valid),
@@ -172,8 +183,9 @@ module rx_pipe #(
     .r0_desc    (r0_desc),
     .r0_tuple   (r0_data[95:0]),
     .acc_grant  (acc_grant),
-    .acc_index  (acc_index),
+    .r0_index   (r0_index),
     .r1_slot    (r1_slot),
+    .r1_desc    (r1_desc),
     .r1_acc     (r1_acc),
     .r1_index   (r1_index),
     .open_index (open_index)
@@ -200,43 +212,49 @@ module rx_pipe #(
     .rst          (rst),
     .scan_en      (scan_en),
     .adv          (adv),
-    .r1_slot      (r1_slot),
+    .r1_desc      (r1_desc),
     .r1_acc       (r1_acc),
     .r1_index     (r1_index),
     .r1_seq       (r1_data[D_SEQ +: 32]),
     .r1_len       (r1_data[D_LEN +: 16]),
+    .held_index   (held_index),
     .verdict_seen (verdict_seen),
     .verdict_good (r3_good),
     .r6_write     (r6_write),
     .r6_forward   (r6_forward),
     .r6_index     (r6_index),
     .r6_word      (r6_word),
+    .acc6_write   (acc6_write),
+    .acc6_forward (acc6_forward),
+    .acc6_index   (acc6_index),
+    .acc6_word    (acc6_word),
     .late_write   (late_write),
     .late_forward (late_forward),
     .late_index   (late_index),
     .late_word    (late_word),
     .r6_taken     (r6_taken),
+    .acc6_taken   (acc6_taken),
     .late_taken   (late_taken),
     .init_done    (init_done),
-    .r3_slot      (r3_slot),
-    .r3_acc       (r3_acc),
+    .r3_desc      (r3_desc),
     .r3_index     (r3_index),
     .r3_end       (r3_end),
-    .r4_slot      (r4_slot),
-    .r4_acc       (r4_acc),
+    .r4_desc      (r4_desc),
     .r4_index     (r4_index),
     .r4_end       (r4_end),
     .r4_wait      (r4_wait),
     .r4_good      (r4_good),
-    .r4_ctx       (r4_ctx)
+    .r4_ctx       (r4_ctx),
+    .r4_acc       (r4_acc),
+    .acc4_ctx     (acc4_ctx)
   );
 
   // Tracker lookup
-  assign lk3_valid = r3_slot & ~r3_acc;
+  assign lk3_valid = r3_desc;
   assign lk3_conn  = r3_index;
   assign lk3_seq   = r3_data[D_SEQ +: 32];
   assign lk3_end   = r3_end;
-  assign lk4_valid = r4_slot & ~r4_acc;
+  assign lk4_valid = r4_desc;
   assign lk4_conn  = r4_index;
   assign lk4_seq   = r4_data[D_SEQ +: 32];
   assign lk4_end   = r4_end;
@@ -248,7 +266,7 @@ module rx_pipe #(
     .rst            (rst),
     .scan_en        (scan_en),
     .adv            (adv),
-    .r4_slot        (r4_slot),
+    .r4_desc        (r4_desc),
     .r4_acc         (r4_acc),
     .r4_index       (r4_index),
     .r4_end         (r4_end),
@@ -256,6 +274,7 @@ module rx_pipe #(
     .r4_good        (r4_good),
     .r4_ctx         (r4_ctx),
     .r4_data        (r4_data),
+    .acc4_ctx       (acc4_ctx),
     .lk_overlap     (lk_overlap),
     .lk_run_hit     (lk_run_hit),
     .lk_run_end     (lk_run_end),
@@ -263,7 +282,7 @@ module rx_pipe #(
     .lk_free        (lk_free),
     .verdict_seen   (verdict_seen),
     .verdict_good   (r3_good),
-    .r5_slot        (r5_slot),
+    .r5_desc        (r5_desc),
     .r5_acc         (r5_acc),
     .r5_fresh       (r5_fresh),
     .r5_wait        (r5_wait),
@@ -271,6 +290,7 @@ module rx_pipe #(
     .r5_len_nonzero (r5_len_nonzero),
     .r5_run_count   (r5_run_count),
     .r5_ctx         (r5_ctx),
+    .acc5_ctx       (acc5_ctx),
     .dec_valid      (dec_valid),
     .dec_route      (dec_route),
     .dec_code       (dec_code),
@@ -289,7 +309,7 @@ module rx_pipe #(
     .rst               (rst),
     .scan_en           (scan_en),
     .adv               (adv),
-    .r5_slot           (r5_slot),
+    .r5_desc           (r5_desc),
     .r5_acc            (r5_acc),
     .r5_fresh          (r5_fresh),
     .r5_wait           (r5_wait),
@@ -297,6 +317,7 @@ module rx_pipe #(
     .r5_len_nonzero    (r5_len_nonzero),
     .r5_run_count      (r5_run_count),
     .r5_ctx            (r5_ctx),
+    .acc5_ctx          (acc5_ctx),
     .r5_data           (r5_data),
     .dec_route         (dec_route),
     .dec_conn          (dec_conn),
@@ -304,6 +325,7 @@ module rx_pipe #(
     .dec_run_hit       (dec_run_hit),
     .dec_run_end       (dec_run_end),
     .held_op           (held_op),
+    .held_index        (held_index),
     .held_wdata        (held_wdata),
     .reg_ack_threshold (reg_ack_threshold),
     .verdict_seen      (verdict_seen),
@@ -312,11 +334,16 @@ module rx_pipe #(
     .r6_forward        (r6_forward),
     .r6_index          (r6_index),
     .r6_word           (r6_word),
+    .acc6_write        (acc6_write),
+    .acc6_forward      (acc6_forward),
+    .acc6_index        (acc6_index),
+    .acc6_word         (acc6_word),
     .late_write        (late_write),
     .late_forward      (late_forward),
     .late_index        (late_index),
     .late_word         (late_word),
     .r6_taken          (r6_taken),
+    .acc6_taken        (acc6_taken),
     .late_taken        (late_taken),
     .acc_done          (acc_done),
     .acc_done_op       (acc_done_op),

@@ -297,6 +297,32 @@ module rx_pipe_tb;
   int count_late_commit = 0;
   int count_latency = 0;
   int count_access = 0;
+  int count_paired = 0;
+
+  // Slot records, for the forwarding cases between the lanes
+  typedef struct {
+    int      desc_index;
+    int      acc_index;
+    acc_op_t op;
+    logic    paired;
+    longint  edge_number;
+  } slot_rec_t;
+
+  slot_rec_t last_slot_rec = '{desc_index: -1, acc_index: -1, op: ACC_TIMER, paired: 1'b0, edge_number: -10};
+  longint    adv_edges = 0;
+  int        cover_access_first [3] = '{0, 0, 0};
+  int        cover_segment_first [3] = '{0, 0, 0};
+
+  // Access wait as the slot rule counts it, and descriptor acceptance
+  logic   acc_outstanding = 1'b0;
+  logic   acc_passed = 1'b0;
+  logic   measure_eligible = 1'b0;
+  int     eligible_wait = 0;
+  int     max_eligible_wait = 0;
+  int     burst_descs = 0;
+  int     burst_grants = 0;
+  longint burst_first = 0;
+  longint burst_last = 0;
   int count_forward = 0;
   int max_acc_wait = 0;
   logic measure_wait = 1'b0;
@@ -556,7 +582,10 @@ module rx_pipe_tb;
         slot_last_edge = slot_now;
         if (pipe[0].valid && pipe[0].desc) begin
           if (acc_grant) begin
-            fail("access and descriptor enter R1 together");
+            if (hash_index(pipe[0].data[95:0]) % 4 == acc_index % 4) begin
+              fail("access paired with a descriptor on its own bank");
+            end
+            count_paired++;
           end
           model_segment(pipe[0].seg);
         end
@@ -566,6 +595,55 @@ module rx_pipe_tb;
           end
           model_access(acc_op, acc_index, acc_wdata);
         end
+
+        // An access and a segment on one index in slots two edges apart
+        if (slot_now) begin
+          slot_rec_t rec;
+          rec.desc_index  = (pipe[0].valid && pipe[0].desc) ? int'(hash_index(pipe[0].data[95:0])) : -1;
+          rec.acc_index   = acc_grant ? int'(acc_index) : -1;
+          rec.op          = acc_op;
+          rec.paired      = acc_grant && pipe[0].valid && pipe[0].desc;
+          rec.edge_number = adv_edges;
+          if (adv_edges - last_slot_rec.edge_number == 2) begin
+            if (last_slot_rec.paired && rec.desc_index == last_slot_rec.acc_index) begin
+              cover_access_first[int'(last_slot_rec.op)]++;
+            end
+            if (rec.paired && last_slot_rec.desc_index >= 0 && rec.acc_index == last_slot_rec.desc_index) begin
+              cover_segment_first[int'(rec.op)]++;
+            end
+          end
+          last_slot_rec = rec;
+        end
+        adv_edges++;
+      end
+
+      // Wait of an access that could have been granted: not while its
+      // previous access is outstanding, nor while a segment on its index is
+      // open unless a descriptor has entered R1 without it meanwhile
+      if (adv && acc_req && init_done && !acc_outstanding
+          && (!(open_segment && open_index == acc_index) || acc_passed)) begin
+        if (acc_grant) begin
+          eligible_wait = 0;
+        end else begin
+          eligible_wait++;
+          if (measure_eligible && eligible_wait > max_eligible_wait) begin
+            max_eligible_wait = eligible_wait;
+          end
+        end
+      end
+      if (!acc_req || acc_grant) begin
+        eligible_wait = 0;
+        acc_passed    = 1'b0;
+      end else if (adv && init_done && !acc_outstanding && pipe[0].valid && pipe[0].desc) begin
+        acc_passed = 1'b1;
+      end
+      if (acc_grant) begin
+        acc_outstanding = 1'b1;
+        if (in_queue.size() > 0 || s_axis_tvalid) begin
+          burst_grants++;
+        end
+      end else if (acc_done) begin
+        acc_outstanding = 1'b0;
       end
 
       // Access wait
@@ -595,6 +673,11 @@ module rx_pipe_tb;
           pipe[0].last     = s_axis_tlast;
           pipe[0].accepted = cycle + 1;
           if (current_seg < 0) begin
+            burst_descs++;
+            if (burst_descs == 1) begin
+              burst_first = cycle;
+            end
+            burst_last   = cycle;
             current_seg  = in_seg_of_accept();
             open_index   = hash_index(s_axis_tdata[95:0]);
             open_segment = 1'b1;
@@ -830,9 +913,9 @@ module rx_pipe_tb;
   endtask
 
   // Connections
-  logic [95:0] conn_tuple [8];
-  logic [31:0] conn_next [8];
-  logic [15:0] conn_window [8];
+  logic [95:0] conn_tuple [10];
+  logic [31:0] conn_next [10];
+  logic [15:0] conn_window [10];
 
   function automatic logic [255:0] install_word(input int n, input logic [31:0] rcv_nxt, input logic [15:0] wnd);
     logic [255:0] w;
@@ -976,6 +1059,21 @@ module rx_pipe_tb;
       end
     end
 
+    // Connections 8 and 9 on banks 2 and 3, on distinct indexes
+    for (int n = 8; n < 10; n++) begin
+      logic distinct;
+      distinct = 1'b0;
+      while (!distinct) begin
+        conn_tuple[n] = {$urandom(), $urandom(), $urandom()};
+        distinct = (hash_index(conn_tuple[n]) & 10'h3) == 10'(n - 6);
+        for (int m = 0; m < n; m++) begin
+          if (hash_index(conn_tuple[m]) == hash_index(conn_tuple[n])) begin
+            distinct = 1'b0;
+          end
+        end
+      end
+    end
+
     // Index function on two fixed tuples
     if (hash_index(conn_tuple[0]) != 10'h070 || hash_index(conn_tuple[1]) != 10'h279) begin
       fail("index function of the fixed tuples");
@@ -1014,7 +1112,7 @@ module rx_pipe_tb;
     // Installs
     install(0, 32'd1000, 16'd8000);
     install(1, 32'hFFFF_FF00, 16'd60000);
-    for (int n = 2; n < 8; n++) begin
+    for (int n = 2; n < 10; n++) begin
       install(n, $urandom(), 16'd30000);
     end
     wait_idle();
@@ -1133,6 +1231,189 @@ module rx_pipe_tb;
     end
     wait_idle();
 
+    // Minimum-size segments over four banks with accesses flowing: no
+    // descriptor slot is given up
+    begin
+      int four [4];
+      int grants;
+      four = '{0, 1, 8, 9};
+      burst_descs  = 0;
+      burst_grants = 0;
+      for (int k = 0; k < 400; k++) begin
+        send_next(four[k % 4], 16'd32);
+      end
+      for (int k = 0; k < 90; k++) begin
+        case (k % 4)
+          0: install(3, conn_next[3], 16'd30000);
+          1: request(ACC_TIMER, hash_index(conn_tuple[four[(k / 4) % 4]]), '0);
+          2: request(ACC_CLEAR, hash_index(conn_tuple[2]), '0);
+          default: request(ACC_TIMER, hash_index(conn_tuple[$urandom_range(9)]), '0);
+        endcase
+      end
+      while (in_queue.size() > 0 || s_axis_tvalid) begin
+        @(posedge clk);
+      end
+      grants = burst_grants;
+      $display("four banks: %0d segments in %0d cycles with %0d accesses granted", burst_descs,
+               burst_last - burst_first, grants);
+      if (burst_descs != 400 || burst_last - burst_first != 2 * (longint'(burst_descs) - 1)) begin
+        fail("minimum-size segments over four banks lost a descriptor slot to an access");
+      end
+      if (grants < 50) begin
+        fail("too few accesses during the four-bank burst");
+      end
+      wait_idle();
+      install(2, conn_next[2], 16'd30000);
+      wait_idle();
+    end
+
+    // Four connections rotating in one bank with accesses on that bank: each
+    // access waits at most 16 counted cycles plus the way to a descriptor
+    // position, and costs at most one descriptor slot
+    begin
+      int one [4];
+      int grants;
+      one = '{0, 4, 5, 6};
+      burst_descs       = 0;
+      burst_grants      = 0;
+      max_eligible_wait = 0;
+      measure_eligible  = 1'b1;
+      for (int k = 0; k < 400; k++) begin
+        send_next(one[k % 4], 16'd32);
+      end
+      for (int k = 0; k < 24; k++) begin
+        case (k % 3)
+          0: request(ACC_TIMER, hash_index(conn_tuple[7]), '0);
+          1: request(ACC_TIMER, hash_index(conn_tuple[one[(k / 3) % 4]]), '0);
+          default: install(7, conn_next[7], 16'd30000);
+        endcase
+      end
+      while (in_queue.size() > 0 || s_axis_tvalid) begin
+        @(posedge clk);
+      end
+      grants = burst_grants;
+      measure_eligible = 1'b0;
+      $display("one bank: %0d segments in %0d cycles with %0d accesses granted, longest counted wait %0d",
+               burst_descs, burst_last - burst_first, grants, max_eligible_wait);
+      if (burst_last - burst_first > 2 * (longint'(burst_descs) - 1) + 2 * grants) begin
+        fail("accesses in one bank cost more than one descriptor slot each");
+      end
+      if (grants < 20) begin
+        fail("accesses in one bank were not granted during the burst");
+      end
+      if (max_eligible_wait > 20) begin
+        fail($sformatf("access in one bank waited %0d counted cycles", max_eligible_wait));
+      end
+      wait_idle();
+    end
+
+    // Full-size segments over four banks, each access requested on the index
+    // of the open segment: it waits for that segment's last beat, which the
+    // 16-cycle count leaves out, and then rides with the next descriptor
+    begin
+      int four [4];
+      int grants;
+      four = '{0, 1, 8, 9};
+      burst_descs  = 0;
+      burst_grants = 0;
+      for (int k = 0; k < 24; k++) begin
+        send_next(four[k % 4], 16'd2048);
+      end
+      for (int k = 0; k < 16; k++) begin
+        while (!(open_segment && !acc_req && acc_queue.size() == 0 && !acc_outstanding)) begin
+          @(posedge clk);
+        end
+        request(ACC_TIMER, open_index, '0);
+        repeat (40) @(posedge clk);
+      end
+      while (in_queue.size() > 0 || s_axis_tvalid) begin
+        @(posedge clk);
+      end
+      grants = burst_grants;
+      $display("full size: %0d segments in %0d cycles with %0d accesses granted", burst_descs,
+               burst_last - burst_first, grants);
+      if (burst_descs != 24 || burst_last - burst_first != 65 * (longint'(burst_descs) - 1)) begin
+        fail("full-size segments lost a descriptor position to an access");
+      end
+      if (grants < 16) begin
+        fail("accesses on the open segment's index were not granted during the burst");
+      end
+      wait_idle();
+    end
+
+    // Full-size segments back to back on one connection, an access on its
+    // index: it gets in at the end of the second segment
+    begin
+      int descs_before;
+      int waited;
+      for (int k = 0; k < 6; k++) begin
+        send_next(0, 16'd2048);
+      end
+      while (!open_segment) begin
+        @(posedge clk);
+      end
+      descs_before = burst_descs;
+      request(ACC_TIMER, hash_index(conn_tuple[0]), '0);
+      while (!acc_granted) begin
+        @(posedge clk);
+      end
+      waited = burst_descs - descs_before;
+      $display("one connection, full size: the access waited for %0d descriptors", waited);
+      if (waited > 2) begin
+        fail("an access on the index of back-to-back segments waited beyond the next segment");
+      end
+      wait_idle();
+    end
+
+    // Same-index forwarding between the lanes. Connections 1 and 8 alternate
+    // on two banks at full rate, so an access on connection 1 rides with a
+    // descriptor of connection 8, two edges behind one segment of its index
+    // and two edges ahead of the next.
+    begin
+      logic [31:0] far;
+      acc_op_t     ops [5];
+
+      // INSTALL: segments of connection 1 carry the installed rcv_nxt, so
+      // they are punted before it and delivered after it
+      far = conn_next[1] + 32'd100000;
+      for (int k = 0; k < 40; k++) begin
+        send_next(8, 16'd32);
+        send_segment(conn_tuple[1], far, 16'd0, FLAGS_ACK, 2'd0, 1'b1, LEN_OK);
+      end
+      repeat (12) @(posedge clk);
+      install(1, far, 16'd30000);
+      wait_idle();
+
+      // TIMER and CLEAR between data segments
+      for (int k = 0; k < 60; k++) begin
+        send_next(8, 16'd32);
+        send_next(1, 16'd32);
+      end
+      ops = '{ACC_TIMER, ACC_TIMER, ACC_INSTALL, ACC_TIMER, ACC_CLEAR};
+      foreach (ops[j]) begin
+        repeat (12) @(posedge clk);
+        if (ops[j] == ACC_INSTALL) begin
+          request(ACC_INSTALL, hash_index(conn_tuple[1]), install_word(1, 32'd0, 16'd30000));
+        end else begin
+          request(ops[j], hash_index(conn_tuple[1]), '0);
+        end
+        while (acc_queue.size() > 0 || acc_req) begin
+          @(posedge clk);
+        end
+      end
+      wait_idle();
+      install(1, conn_next[1], 16'd30000);
+      wait_idle();
+      $display("access lane two edges ahead of a segment of its index: TIMER %0d, INSTALL %0d, CLEAR %0d",
+               cover_access_first[ACC_TIMER], cover_access_first[ACC_INSTALL], cover_access_first[ACC_CLEAR]);
+      $display("access lane two edges behind a segment of its index: TIMER %0d, INSTALL %0d, CLEAR %0d",
+               cover_segment_first[ACC_TIMER], cover_segment_first[ACC_INSTALL], cover_segment_first[ACC_CLEAR]);
+      if (cover_access_first[ACC_INSTALL] == 0 || cover_access_first[ACC_TIMER] == 0
+          || cover_segment_first[ACC_CLEAR] == 0 || cover_segment_first[ACC_TIMER] == 0) begin
+        fail("a forwarding case between the lanes was not reached");
+      end
+    end
+
     // ACK count saturation with the threshold off, read back by a flush
     begin
       logic [7:0] threshold_before;
@@ -1234,7 +1515,8 @@ module rx_pipe_tb;
       end
     end
     $display("delivered good %0d, delivered bad %0d, parked %0d, drains %0d", count_deliver, count_bad_deliver, count_park, count_drain);
-    $display("COUNT requests %0d, TIMER requests %0d, accesses %0d, longest access wait at full rate %0d", count_count_ack, count_timer_ack, count_access, max_acc_wait);
+    $display("COUNT requests %0d, TIMER requests %0d, accesses %0d (%0d paired), longest access wait at full rate %0d",
+             count_count_ack, count_timer_ack, count_access, count_paired, max_acc_wait);
     $display("delivered with the verdict after R6 %0d, cycles an access waited for an open segment %0d",
              count_late_commit, count_open_wait);
     $display("back-to-back delivered pairs on one connection %0d, beats checked for latency %0d", loop_pairs, count_latency);
