@@ -9,8 +9,7 @@ segment east either to the host queue (delivered) or to firmware (punted).
 In-window segments that arrive early are parked in a small tracker and drained
 behind the segment that fills their gap. One instance serves one 200G port,
 at 1.0 GHz in ASAP7. What is visible at the ports and registers is given in
-the interface specification (``doc/interface.rst``); this page covers the
-inside.
+"Lapua-TOE interface"; this page covers the inside.
 
 Clocks and reset
 ----------------
@@ -70,8 +69,9 @@ is low they all hold. ``stall_next`` is the value the stall flip-flop takes at
 the coming edge, so ``rx_in`` can drive ``s_axis_tready`` from a flip-flop and
 never accept a beat at an edge where R0 holds.
 
-The stall rises for east backpressure (an output register holding a beat that
-is not taken, or a non-empty skid buffer), for an ACK request queue with four
+The stall rises for east backpressure (a stream holding two or more beats in
+its output register and skid buffer, so that ``tready`` itself, which arrives
+late in the cycle, never feeds the stall), for an ACK request queue with four
 or fewer free places, and for a drain or a release burst, which stop the
 pipeline at a segment boundary of their stream and hold it until the replayed
 segments are out. A context macro read that was issued before the stall is
@@ -159,6 +159,402 @@ drain of that connection to end, sends each of its parked entries to
 ``m_punt`` with code ``FLUSHED``, frees them, and pulses ``rel_done``.
 Releases for age-out skip entries claimed for a drain, and entries of a
 connection that has a segment between R3 and an unresolved R5 outcome.
+
+Tracker and east outputs
+------------------------
+
+``out_path`` holds the out-of-order tracker (``ooo_track``), the payload
+buffer (``payload_buf``), the replay engine (``drain``) and the east outputs
+with the stall flip-flop (``tx_out``). The tracker answers the lookups of
+``rx_pipe`` and keeps the parked segments. The replay engine sends a claimed
+run to ``m_dlv`` and released entries to ``m_punt``, always with the pipeline
+stopped. The east outputs register every beat once more at R11, each stream
+behind its own skid buffer. The top level builds the group with
+``OOO_ENTRIES`` = 8. The modules and the unit bench default to 16.
+
+Tracker entries
+~~~~~~~~~~~~~~~
+
+=============  ==========  ===================================================
+Field          Bits        Meaning
+=============  ==========  ===================================================
+``valid``      1           holds a parked segment, set at a good resolution
+``alloc``      1           taken at a PARK outcome, resolution still to come
+``claimed``    1           claimed by a good gap filler, waiting for its drain
+``ready``      1           the last payload beat is in the payload slot
+``conn``       10          connection index
+``seq_start``  32          ``seq`` of the segment
+``seq_end``    32          ``seq + payload_len``
+``run_end``    32          end of the run the entry belongs to
+``run_left``   SLOT_W + 1  entries from this one to the end of its run, itself
+                           included
+``age``        8           age steps since insertion, saturates at 255
+``desc``       256         the descriptor beat as it left R10
+=============  ==========  ===================================================
+
+An entry is free when neither ``valid`` nor ``alloc`` is set. ``conn``,
+``seq_start`` and ``seq_end`` share one clock gate per entry. They load only
+at allocation, which loads ``conn`` alone from ``dec_conn``, and at insertion.
+``desc`` has its own clock gate and loads when the parked descriptor beat is
+at R10. A run is not kept as a list: every member carries the run's end and
+its distance to it, so an insertion or a free updates all members of a run in
+one cycle through a compare of ``run_end``.
+
+Lookup
+~~~~~~
+
+In every cycle the tracker looks up the slot that will be at R4 after the
+coming edge: ``lk3_*`` when ``adv`` is high, ``lk4_*`` when it is low. One
+compare against all entries, in one cycle, feeds the ``lk_*`` registers. While
+the pipeline is stopped, the R4 slot is looked up again in every cycle. The
+result that R5 takes at an advancing edge therefore reflects the tracker as it
+stood in the cycle before that edge.
+
+An entry is *live* when it is valid, not claimed, and not claimed in this same
+cycle. The results are:
+
+- ``lk_overlap``: a live entry of the connection starts before ``end`` and
+  ends after ``seq`` (both modulo 2^32), or the entry inserted in this cycle
+  does. A zero-length segment (``seq == end``) never overlaps.
+- ``lk_run_hit``: a live entry of the connection starts at ``end``, or the
+  entry inserted in this cycle does. ``lk_run_end`` is that entry's
+  ``run_end`` and ``lk_run_count`` its ``run_left``. For a segment that
+  overlaps nothing, the hit entry starts its run, since an entry in front of
+  it would overlap the segment. When the hit is the entry inserted in this
+  cycle, or the insertion joins the hit entry's run at its end, both are given
+  as they will be after the insertion.
+- ``lk_free``: at least two entries are free, or one is and no allocation
+  takes it in this cycle, or a bad resolution or a replay free releases one at
+  this edge.
+
+``lk_overlap`` and ``lk_run_hit`` are gated with the slot's valid, and
+``lk_run_end`` and ``lk_run_count`` are not. The resolution shown in the same
+cycle is forwarded in two ways: an insertion through the compare of ``res_*``
+beside the entries, and a claim by removing the claimed entries from the live
+set. Frees are not forwarded, since they happen only while the pipeline is
+stopped, and the result is looked up again before the pipeline moves. An
+allocated entry has no range until its resolution. The contract keeps the next
+segment's lookup behind that resolution.
+
+Allocation, insertion and drops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``dec_valid`` cycle of a PARK outcome, the lowest-numbered free entry
+is allocated. This sets ``alloc``, clears ``claimed`` and ``ready`` and loads
+``conn``. The exception is a resolution with ``res_good`` low in that same
+cycle. ``pend_slot`` keeps the entry number for a later resolution. The
+tracker does not check for an empty free set of its own: a PARK outcome relies
+on ``lk_free``.
+
+A good PARK resolution inserts the segment into the entry allocated in the
+same cycle when the resolution comes beside ``dec_valid``, and otherwise into
+``pend_slot``. The insertion sets ``valid``, clears ``alloc``, loads the range
+from ``res_seq`` and ``res_end``, clears ``age`` and sets the run fields as
+described below. A bad PARK resolution after ``dec_valid`` clears ``alloc`` of
+``pend_slot``. Any resolution shown beside ``dec_valid`` belongs to that
+segment, since a late verdict shows at R3, and no later descriptor can be at
+R5 then.
+
+A four-entry park queue holds the entry number and a drop flag of every PARK
+outcome, from its ``dec_valid`` until its last beat leaves R10. The drop flag
+is set for an outcome that took no entry, and for a bad resolution that comes
+later. At each advancing edge the parked descriptor beat at R10 is written to
+``desc`` of the head's entry. Payload beat ``k`` (counted from 0 after the
+descriptor) goes to word ``k`` of that entry's payload slot. The last beat
+pops the queue and sets ``ready``, unless the segment is dropped. A dropped
+segment's beats are written as well, into the slot it held or would have
+taken. That slot is free by then, and a later owner's beats come after. Four
+is the most the queue holds: parked segments are at least two beats long, so
+when a PARK outcome at R5 is pushed, at most three others can still have their
+last beats at R6, R8 and R10. There is no full check.
+
+Run ends and joins
+~~~~~~~~~~~~~~~~~~
+
+At the insertion of ``[s, e)``:
+
+- Right neighbour: a valid, unclaimed entry of the connection that starts at
+  ``e``. The new entry takes that entry's ``run_end`` and its ``run_left``
+  plus one. Without one, it takes ``run_end = e`` and ``run_left = 1``.
+- Left run: every valid, unclaimed entry of the connection whose ``run_end``
+  is ``s`` takes the new entry's ``run_end`` and adds the new entry's
+  ``run_left`` to its own.
+
+Both updates are made in the same cycle, so a segment that fills the gap
+between two runs joins them. Claimed entries take no part, so a segment parked
+right at the end of a claimed run starts a run of its own.
+
+At the free of an entry, the entries in front of it in its run are the valid
+entries of the connection with the same ``run_end`` and a larger ``run_left``.
+Their ``run_end`` becomes the freed entry's start, and they subtract its
+``run_left``. The entries behind the freed one keep their values. A drained
+entry has no entries in front of it, since a run is drained from its start. An
+aged or flushed entry in the middle of a run splits the run in two.
+
+Claims and the claim queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A good DELIVER resolution with ``res_run_hit`` sets ``claimed`` on every
+valid, unclaimed entry of the connection whose ``run_end`` equals
+``res_run_end``, which is the whole run. The same pulse pushes ``{res_conn,
+res_end, res_run_end}`` into the claim queue, a four-word ``sync_fifo`` in
+``drain``. The queue is popped when the drain starts. A claimed entry is left
+out of lookups, does not age and is never released, but it still counts as in
+use. A claim is pushed at the filler's resolution, at R5 at the earliest. It
+is popped when the filler's last beat is at R10 at an advancing edge. Fillers
+are at least two beats long, so at most four claims wait at once: last beats
+at R4, R6 and R8, plus one at R10 held by a stall. The queue has no full
+check.
+
+Ageing
+~~~~~~
+
+A 15-bit timer runs freely from reset. The age step comes in every cycle in
+which the timer's low ``AGE_SHIFT`` bits are all ones, that is, every
+``2^AGE_SHIFT`` cycles, and in every cycle when ``AGE_SHIFT`` is 0. Only
+valid, unclaimed and ready entries age, and ``age`` stops at 255. An insertion
+clears ``age``. The first step after the last payload beat is written
+therefore comes 1 to ``2^AGE_SHIFT`` cycles later.
+
+Two registers stand between an age and its release:
+
+- ``aged``: ``AGE_LIMIT`` is not zero and ``age >= AGE_LIMIT``.
+- ``age_cand``: ``aged``, less the entries of a protected connection.
+  Protected connections are those of a descriptor slot at R3 (``lk3_valid``)
+  or at R4 (``lk4_valid``), and the connection of the unresolved outcome. The
+  unresolved outcome is a PARK, or a DELIVER with a run hit, from the cycle
+  after its ``dec_valid`` (when its resolution did not come beside it) until
+  its resolution.
+
+``age_any`` is high when a candidate is still valid, unclaimed and ready. An
+aged entry is thus skipped while it is claimed, while its payload is not yet
+written, and while a segment of its connection is at R3 or R4 or has an
+unresolved outcome. The release itself is a job of the replay engine.
+
+The ready flag
+~~~~~~~~~~~~~~
+
+An entry is inserted at its resolution, while its beats are still in the delay
+line: the resolution comes at ``dec_valid`` or when the verdict shows at R3 of
+the last beat. ``ready`` is cleared at allocation, insertion and free, and set
+at the edge that writes the last payload beat. A valid entry that is not ready
+does not age, is not an age candidate, is not found by a flush, and blocks a
+release of its connection. So no entry is sent to ``m_punt`` before its last
+payload beat has been written. The drain search does not test ``ready``: the
+entries of a claimed run were parked ahead of their filler, so their beats
+left R10 before the filler's last beat started the drain.
+
+Releases for flush and install
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker registers two flags in every cycle against ``rel_conn``:
+
+- ``rel_any``: a valid, unclaimed, ready entry of ``rel_conn`` exists.
+- ``rel_blocked``: an entry of ``rel_conn`` is allocated, or is valid and
+  either claimed or not ready, or the unresolved outcome is on ``rel_conn``,
+  or ``dec_valid`` or ``res_valid`` was high for ``rel_conn``.
+
+Because both flags are registered, the engine counts ``rel_req`` only from its
+second cycle on. The request is *open* when ``rel_done`` is low,
+``rel_blocked`` is low and the claim queue is empty, whatever the connection
+of the queued claims. The empty queue means that no drain is pending, and a
+running drain keeps the engine busy anyway.
+
+- Open with no entries to send: in idle, and with no ``dec_valid`` or
+  ``res_valid`` for ``rel_conn`` in that cycle, ``rel_done`` pulses in the
+  next cycle. The pipeline does not stop.
+- Open with entries: a flush job, described below. ``rel_done`` pulses as the
+  engine returns to idle after the last entry. If the search finds
+  ``rel_blocked`` set again, the job ends without ``rel_done``, and the
+  request waits until it is open again.
+
+Replay engine
+~~~~~~~~~~~~~
+
+``drain`` is a four-state machine (idle, find, send, end) with three jobs, in
+this priority:
+
+=====  ======  ===========================================================
+Job    Stream  Starts in idle when
+=====  ======  ===========================================================
+drain  m_dlv   at an advancing edge, R10 holds the last beat of a delivered
+               segment with ``drain_follows`` and ``good``, and a claim
+               waits; the claim is popped into the job's connection,
+               current point (the filler's end) and end (the run end)
+flush  m_punt  no drain starts, the release request is open with entries,
+               and ``m_punt`` is between segments after the coming edge
+age    m_punt  no drain or flush starts, ``age_any``, and ``m_punt`` is
+               between segments after the coming edge
+=====  ======  ===========================================================
+
+``m_punt`` is between segments after the coming edge in two cases: R10 holds
+the last beat of a live punted segment at an advancing edge, or no punted beat
+moves at this edge and ``punt_mid`` is low. ``punt_mid`` is a register in
+``tx_out`` that is high while a live punted segment is open on ``m_punt``. The
+engine raises ``eng_stall`` in the cycle a job starts and keeps it up until it
+is back in idle. The edge at the start still advances, so the filler's last
+beat enters ``m_dlv``, or the last live punted beat enters ``m_punt``, at that
+edge. The pipeline holds from the next cycle on, and no live beat comes
+between the segment and its replay.
+
+The find state waits while ``dec_valid`` or ``res_valid`` is high or was high
+in the previous cycle, while the pipeline advanced in the previous cycle, and
+while a free is pending. It then takes the lowest-numbered match:
+
+- drain: a valid, claimed entry of the job's connection that starts at the
+  current point. The engine sends it if it is found and the current point is
+  not the run end. Otherwise it goes to the end state.
+- flush: a valid, unclaimed, ready entry of ``rel_conn``. The engine sends it
+  if it is found and ``rel_blocked`` is low. When nothing is found and nothing
+  is blocked, the job is complete.
+- age: a valid, unclaimed, ready age candidate of any connection.
+
+After each entry the current point moves to the entry's end, and the engine
+searches again. A flush thus sends every entry of its connection in one burst,
+and an age job sends every candidate.
+
+The send state issues the descriptor beat, then ``ceil(payload_len / 32)``
+payload words, with ``payload_len`` taken from the stored descriptor. It
+issues one beat per cycle while the target buffer's count plus the beat in the
+issue register is at most two. The target buffer is ``m_dlv`` for a drain and
+``m_punt`` for a release. Beat ``k`` of the entry, counting the descriptor as
+beat 0, reads word ``k - 1`` of the slot, issued together with the beat. The
+issue register holds the beat's tags while the macro output arrives in the
+next cycle. The beat is formed in that cycle and lands in the buffer at the
+following edge. The end state waits until the issue register is empty and no
+free is pending. It then returns to idle and pulses ``rel_done`` for a
+completed flush. The buffer thus never has to hold more than its three words.
+
+Replayed beats:
+
+==========  ==================================================================
+Field       Value
+==========  ==================================================================
+``tdata``   ``desc`` of the entry, then its payload words
+``tkeep``   all ones on the descriptor and on every payload beat but the last;
+            the last keeps its low ``payload_len mod 32`` bytes, all 32 when
+            the remainder is 0
+``tlast``   on the last payload beat
+``tuser``   ``code`` 0 (drain), 9 ``AGED`` or 10 ``FLUSHED`` on the descriptor;
+            ``desc`` on the descriptor; ``replay`` on every beat; ``verdict``
+            and ``good`` on the last beat; ``index`` (the entry's ``conn``) on
+            the descriptor
+==========  ==================================================================
+
+Free of a replayed entry
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue of an entry's last beat raises ``free_req``. The tracker copies the
+entry number, ``conn``, ``seq_start``, ``run_end`` and ``run_left`` into a
+pending-free register. It applies the free in the first cycle with no
+resolution shown: this clears ``valid``, ``claimed`` and ``ready`` and splits
+the run in front of the entry. The find and end states wait for the free, so
+the pipeline moves again only when every replayed entry is free.
+
+A drained entry therefore stays in use from its claim until its last beat is
+issued, and the issue happens while the pipeline is stopped. Consider a
+segment that reaches R5 after its filler's resolution and before the filler's
+last beat has reached R10. For that segment, the claimed entries do not count
+for overlap and run hit, but they still count as in use. If they leave no free
+entry, the segment is punted with ``FULL`` where it could otherwise have been
+parked. This is the case that the interface specification allows in its
+section "Out-of-order tracker". Segments decided after the drain find those
+entries free.
+
+East outputs
+~~~~~~~~~~~~
+
+Each of ``m_dlv`` and ``m_punt`` has a three-entry ``skid_buffer`` of 307-bit
+words (``tdata``, ``tkeep``, ``tlast`` and ``tuser``). Entry 0 is the output
+register, and entries 1 and 2 are the skid entries behind it. A pop shifts the
+entries down, and a new word goes to the first entry left empty after the pop.
+Each entry has its own clock gate, enabled on a load, and ``tvalid`` is the
+count of held words being non-zero. At each advancing edge the R10 beat enters
+the buffer of its route, and a parked beat goes to the tracker. ``tuser`` of a
+live beat carries ``code`` on a punted descriptor, ``desc``, ``replay`` low,
+``verdict`` on the last beat, ``good`` as the last beat's ``good`` and
+``index`` on the descriptor. Replayed beats use the same buffer inputs and
+land only while the pipeline is stopped, so they never meet a live beat.
+
+Stall sources, ORed into ``stall_next`` (forced low in reset) and registered
+as ``stall``, with ``adv = ~stall``:
+
+==============  ===========================================================
+Source          Condition
+==============  ===========================================================
+``m_dlv``       two or more words held (a skid entry in use)
+``m_punt``      two or more words held
+ACK queue       four or more words held, so four or fewer places free
+replay engine   a job starts in this cycle or is running
+==============  ===========================================================
+
+The stall is formed from the registered counts, not from ``tready``. The
+functional-mode constraints give the east ``tready`` inputs an input delay of
+half the cycle. ``adv`` fans out to every stage register of the three groups,
+and that path does not fit in the other half. ``tready`` only steers the pop:
+the count and the shift enables of the entries. The stall therefore sees a
+refusal late. In a steady flow the count stays at one. If a beat is refused in
+cycle ``c``, the pipeline still advances at the next edge, because the count
+was one in ``c``. The count of two that this gives raises the stall one cycle
+later, after one more edge. So two beats can land behind a refused one, and
+the buffer holds three.
+
+The ACK request queue in ``tx_out`` is an eight-word ``sync_fifo``: a head
+register, which drives ``m_ack_tdata`` and ``m_ack_tvalid``, and a body of
+seven words. ``m_ack_tready`` only steers the head and the read pointer. A
+word goes straight to the head only when both the head and the body are empty,
+so a push in the cycle of a pop takes one cycle longer to reach the head. The
+queue takes one push per cycle and never refuses one. A count of four raises
+``stall_next``, and the edge at the end of that cycle is the last advancing
+edge. One request can come in that cycle. After the last advancing edge, at
+most two more follow: an R6 or late-verdict commit, and the event held in
+``ctx_update`` (see "Update and commit"). Without pops the count thus reaches
+seven at most, with the eighth place spare. This is an argument from the
+commit timing. No assertion checks the queue for overflow.
+
+Payload slots
+~~~~~~~~~~~~~
+
+Each entry's payload slot is 64 words of 256 bits, which is 2,048 bytes. Slot
+``s`` is in macro ``s / 4`` at addresses ``64 * (s mod 4)`` to ``64 * (s mod
+4) + 63``. The macros are ``OOO_ENTRIES / 4`` single-port 256 x 256 macros
+behind the ``payload_ram`` wrapper, two in the built design. A macro takes a
+park write or a replay read in a cycle, and the write wins. They never meet:
+park writes happen only at advancing edges and replay reads only while the
+pipeline is stopped. The read data is selected by a register that holds the
+macro number of the previous read. The descriptor beats are not in the macros:
+they are held in the ``desc`` flip-flops of the entries.
+
+Deviations from the unit contract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Stall: east backpressure stops the pipeline only when a stream holds two or
+  more words. A refused beat alone in the output register does not stop it.
+  The second skid entry takes the beat that arrives meanwhile.
+- Releases: ``out_path`` waits for an empty claim queue, whatever the
+  connections of the queued claims, not only for drains of ``rel_conn``. It
+  also waits while an entry of ``rel_conn`` is allocated or not yet ready, and
+  while a segment of ``rel_conn`` has an unresolved outcome or shows
+  ``dec_valid`` or ``res_valid``. ``rel_req`` counts from its second cycle.
+- Age-out releases also skip entries whose payload is not yet written. The R3,
+  R4 and unresolved-outcome protection is sampled one cycle before the search.
+  Against the interface specification: only ready, unclaimed entries age, the
+  age stops at 255, and the first step after insertion can come after a single
+  cycle, because the timer runs freely.
+- ``lk_free`` also counts as free an entry that a replay free releases at the
+  coming edge.
+- A stall from the replay engine can also come from an age job that finds no
+  candidate when it searches. The pipeline then stops for a few cycles and
+  nothing is sent.
+
+The unit bench of ``out_path`` drives the group from a behavioural R0 to R10
+pipeline with a reference tracker. It compares every ``lk_*`` result at the R5
+load, every east beat, and the ACK words. It checks the stall rule on
+``m_dlv``, ages against the protection rules and ``AGE_LIMIT``, and
+``trk_used``. East ``tready`` is random. Its reference frees a drained entry
+when the filler's last beat leaves R10. That matches the design, because the
+pipeline stands still until the free. The bench defaults to 16 entries. It was
+read for this section, not run.
 
 Ring and control
 ----------------
