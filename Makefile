@@ -2,16 +2,21 @@
 
 BLOCK ?= lapua_toe
 BUILD = build/$(BLOCK)
-NETLIST ?= build/lapua_toe/synth/lapua_toe.v
+# The strip revision reimplements the base's scan-inserted netlist
+NETLIST_lapua_toe = build/lapua_toe/synth/lapua_toe.v
+NETLIST_lapua_toe_strip = build/lapua_toe/place/lapua_toe.v
+NETLIST ?= $(NETLIST_$(BLOCK))
 SDC ?= flow/constraints/lapua_toe.func.sdc
 PYTHON ?= python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 include $(wildcard tools/*.mk)
+include $(wildcard tests/*/*.mk)
+include model/murphi/model.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: floorplan floorplan-db place place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: bench mutants coverage ci signoff test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
@@ -23,12 +28,20 @@ define content_stamp
 endef
 
 # floorplan
-FLOORPLAN_SCRIPTS = flow/lib/common.tcl flow/lib/outline.tcl flow/lib/pdn.tcl flow/lib/floorplan.tcl \
+FLOORPLAN_SCRIPTS = flow/lib/common.tcl flow/lib/outline.tcl flow/lib/pdn.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl \
   flow/lapua_toe/setup.tcl flow/lapua_toe/floorplan.tcl \
   $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl)
 FLOORPLAN_DB = $(BUILD)/floorplan/$(BLOCK).odb
 
-$(BUILD)/floorplan/inputs.sha: $(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) FORCE
+# what the strip revision takes from the base: outline record, netlist and chains
+BASE_INPUTS_lapua_toe_strip = build/lapua_toe/floorplan/outline.txt build/lapua_toe/place/lapua_toe.v \
+  build/lapua_toe/place/scan_chains.txt
+ifeq ($(BLOCK),lapua_toe_strip)
+$(BASE_INPUTS_lapua_toe_strip) &: FORCE
+	$(MAKE) BLOCK=lapua_toe build/lapua_toe/place/lapua_toe.odb
+endif
+
+$(BUILD)/floorplan/inputs.sha: $(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(BASE_INPUTS_$(BLOCK)) FORCE
 	$(content_stamp)
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
@@ -54,10 +67,10 @@ $(BUILD)/floorplan/utilization.txt: $(FLOORPLAN_DB) scripts/utilization.py
 	@cat $@
 
 # placement
-PLACE_SCRIPTS = flow/lib/common.tcl flow/lib/place.tcl flow/lapua_toe/setup.tcl $(wildcard flow/$(BLOCK)/setup.tcl)
+PLACE_SCRIPTS = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/timing.tcl flow/lib/place.tcl flow/lapua_toe/setup.tcl $(wildcard flow/$(BLOCK)/setup.tcl)
 PLACE_DB = $(BUILD)/place/$(BLOCK).odb
 
-$(BUILD)/place/inputs.sha: $(FLOORPLAN_DB) $(SDC) $(PLACE_SCRIPTS) FORCE
+$(BUILD)/place/inputs.sha: $(FLOORPLAN_DB) $(SDC) $(PLACE_SCRIPTS) $(BASE_INPUTS_$(BLOCK)) FORCE
 	$(content_stamp)
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha
@@ -74,6 +87,58 @@ $(BUILD)/place/utilization.txt: $(PLACE_DB) scripts/utilization.py
 	  $(UTILIZATION_ARGS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
+
+# clock trees and repair at both corners
+CTS_SCRIPTS = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/timing.tcl flow/lib/cts.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
+  $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl)
+CTS_DB = $(BUILD)/cts/$(BLOCK).odb
+
+$(BUILD)/cts/inputs.sha: $(PLACE_DB) $(SDC) $(CTS_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(CTS_DB): $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts)
+
+cts: $(CTS_DB)
+
+# global and detailed routing
+ROUTE_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/route.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
+  $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl)
+ROUTE_DB = $(BUILD)/route/$(BLOCK).odb
+
+$(BUILD)/route/inputs.sha: $(CTS_DB) $(SDC) $(ROUTE_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(ROUTE_DB): $(BUILD)/route/inputs.sha
+	$(call run_stage,route)
+
+route: $(ROUTE_DB)
+
+# repair on the routed design
+ECO_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
+  flow/lapua_toe/eco.tcl $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl)
+ECO_DB = $(BUILD)/eco/$(BLOCK).odb
+
+$(BUILD)/eco/inputs.sha: $(ROUTE_DB) $(SDC) $(ECO_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco)
+
+eco: $(ECO_DB)
+
+# filler, final database, DEF, netlist, GDS and parasitics
+FINAL_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/final.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
+  $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl)
+FINAL_DB = $(BUILD)/final/$(BLOCK).odb
+
+$(BUILD)/final/inputs.sha: $(ECO_DB) $(SDC) $(FINAL_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(FINAL_DB): $(BUILD)/final/inputs.sha
+	$(call run_stage,final)
+
+final: $(FINAL_DB)
 
 # pictures; the floorplan's shows the supply grid
 $(BUILD)/place/$(BLOCK).png: $(PLACE_DB) scripts/layout_picture
@@ -96,9 +161,28 @@ pin-compare:
 place-early: $(PLACE_DB)
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place/$(BLOCK).def --out $(BUILD)/place/early -j 4
 
+# the placed design and the flow's settings against the floorplan and scan targets
+LAYOUT_TARGET_ARGS = --core-margin 2.16 1.08 1.08 1.08 --halo 2.7 0.54 --min-width 14 \
+  --target $(UTILIZATION_TARGET_$(BLOCK)) --chains-expected 8 --top-layer M7
+
+# The strip revision's side pins are held to the strip of the base outline
+layout-targets: $(PLACE_DB)
+	$(PYTHON) scripts/check_layout_targets.py --def $(BUILD)/place/$(BLOCK).def \
+	  --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --chains $(BUILD)/place/scan_chains.txt \
+	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS) \
+	  $(if $(filter lapua_toe_strip,$(BLOCK)),--base-height $$(awk '$$1 == "die_height" {print $$2}' build/lapua_toe/floorplan/outline.txt))
+
+# the same targets on the routed layout, whose signal wires must stay on M1 to M7
+final-targets: $(FINAL_DB)
+	$(PYTHON) scripts/check_layout_targets.py --def $(BUILD)/final/$(BLOCK).def \
+	  --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --chains $(BUILD)/final/scan_chains.txt \
+	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS) \
+	  $(if $(filter lapua_toe_strip,$(BLOCK)),--base-height $$(awk '$$1 == "die_height" {print $$2}' build/lapua_toe/floorplan/outline.txt))
+
 # layout part of the checks on every landing
 layout-checks: test-scripts
 	$(MAKE) floorplan place
+	$(MAKE) layout-targets
 	$(MAKE) pin-compare
 	$(MAKE) place-early
 
@@ -106,3 +190,50 @@ layout-checks: test-scripts
 test-scripts:
 	tests/scripts/test_utilization.sh
 	tests/scripts/test_pin_compare.sh
+	tests/scripts/test_check_layout_targets.sh
+	tests/scripts/test_cell_count.sh
+	tests/scripts/test_reset_x.sh
+
+# the flush test's own failure cases take about eight minutes
+test-scripts-slow:
+	tests/scripts/test_scan_flush.sh
+
+# sign-off's function and lock checks on the RTL and the bench
+SIGNOFF_JOBS ?= 8
+bench:
+	signoff run signoff/lapua_toe.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run signoff/lapua_toe.toml --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+
+coverage:
+	signoff run signoff/lapua_toe.toml --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
+
+# every landing: bench and mutants, synthesis with its equivalence and early
+# sign-off, the flow through placement with its target checks, the scan flush
+# and the project's own scripts
+ci:
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) synth
+	$(MAKE) synth-early
+	$(MAKE) eqcheck-synth
+	$(MAKE) test-scripts
+	$(MAKE) place
+	$(MAKE) layout-targets
+	$(MAKE) place-early
+	$(MAKE) scan-flush
+	$(MAKE) reset-x
+	@echo "ci: every step passed"
+
+# the whole sign-off of both revisions, from a clean checkout to GDS
+signoff:
+	$(MAKE) final BLOCK=lapua_toe
+	$(MAKE) final BLOCK=lapua_toe_strip
+	$(MAKE) pin-compare
+	$(MAKE) final-targets BLOCK=lapua_toe
+	$(MAKE) final-targets BLOCK=lapua_toe_strip
+	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe/final/lapua_toe.v SCAN_DIR=build/dft/scan_final
+	$(MAKE) reset-x
+	signoff run signoff/lapua_toe.toml --out build/signoff/lapua_toe -j $(SIGNOFF_JOBS)
+	signoff run signoff/lapua_toe_strip.toml --out build/signoff/lapua_toe_strip -j $(SIGNOFF_JOBS)

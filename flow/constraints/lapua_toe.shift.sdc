@@ -54,7 +54,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Reset input
-# rst_n is asserted asynchronously and enters each domain through a two-flop
-# synchronizer, so it gets a delay bound and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds rst_n high while it shifts, so the reset has no timed path
+# in this mode. Its 2 ns shift budget could never meet the 1 ns bound that
+# the functional mode puts on it.
+set_case_analysis 1 [get_ports rst_n]

@@ -5,6 +5,8 @@ if {![info exists outline]} {
   set outline [compute_outline]
 }
 report_outline $outline
+file mkdir [stage_dir floorplan]
+write_outline_record $outline [file join [stage_dir floorplan] outline.txt]
 
 # die, core and rows
 set die_width [dict get $outline die_width]
@@ -43,12 +45,16 @@ lassign $design(pin_layers_horizontal_edges) edge_low edge_high
 place_edge_pins [ports_in_order $design(west_ports)] west $band_bottom $side_top \
   [list $side_low $side_high] $outline
 
-# East: delivered stream in the band; punt and ACK streams beside the payload
-# macros, on M6 only, since the macros block M4
+# East: delivered stream in the band, punt and ACK streams on the rows east of
+# the payload pair. Without those rows the macros reach the edge and block M4.
 place_edge_pins [ports_in_order $design(east_band_ports)] east $band_bottom $side_top \
   [list $side_low $side_high] $outline
+set east_row_layers [list $side_low $side_high]
+if {[dict get $outline east_width] == 0} {
+  set east_row_layers [list $side_high]
+}
 place_edge_pins [ports_in_order $design(east_row_ports)] east $row_bottom $row_top \
-  [list $side_high] $outline
+  $east_row_layers $outline
 
 # north: ring in and out, centred
 set ring_span 90.0

@@ -11,15 +11,20 @@ set design(macros) {fakeram_256x128 fakeram7_256x256}
 set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* *_SRAM}
 set design(site) asap7sc7p5t
 set design(tap_cell) TAPCELL_ASAP7_75t_L
+set design(physical_cells) {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# routing layers; M8 and M9 are kept for the supply mesh
+# Routing layers: M8 and M9 are kept for the supply mesh, and M1 serves only
+# for pin access. Global routing keeps a quarter of each layer's tracks free.
 set design(signal_layers) M2-M7
 set design(clock_layers) M4-M7
+set design(route_adjustment) 0.25
+set design(route_setup_margin) 5
 set design(pin_layers_vertical_edges) {M4 M6}
 set design(pin_layers_horizontal_edges) {M5 M7}
 
 # outline; flip-flops count at their scan twins' area until the swap
 set design(target_utilization) 0.40
+set design(aspect_ratio) 2.0
 set design(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set design(core_margin) {2.16 1.08 1.08 1.08}
 set design(strip_fraction) [expr {1.0 / 16}]
@@ -47,5 +52,26 @@ set design(east_row_ports) {m_punt_tdata m_punt_tkeep m_punt_tlast m_punt_tuser 
 set design(north_ports) {ring_i_data ring_i_valid ring_i_sof ring_o_sof ring_o_valid ring_o_data}
 set design(south_ports) {scan_in scan_en rst_n clk ring_clk scan_out}
 
+# The base revision starts from synthesis: flip-flops are swapped for their
+# scan twins, chains stitched and ports buffered in this flow.
+set design(frozen_netlist) 0
+
+# Scan: chains by clock port, stitched by placement. First stages of the
+# synchronizers are matched by name and kept off the chain ends.
+set design(scan_enable) scan_en
+set design(scan_in) scan_in
+set design(scan_out) scan_out
+set design(scan_chains) {clk {0 1 2 3 4 5 6} ring_clk {7}}
+set design(scan_stripe) 2.16
+set design(sync_first_stage) {\.stage1(\$|\[|$)}
+
 # placement
 set design(place_density) 0.55
+set design(place_seed) 1
+set design(place_setup_margin) 0
+set design(max_fanout) 24
+
+# Final: filler of every width, so that each row is filled to its ends. The
+# kit has no layout for the SRAM macros.
+set design(filler_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set design(gds_allow_empty) {fakeram.*}

@@ -26,20 +26,33 @@ proc read_libraries {} {
     read_lef $platform/lef/$macro.lef
   }
 
-  # Cell libraries come first: the first Liberty file sets the time unit (ps)
-  set corner $::design(corner)
-  foreach vt $::design(vts) {
-    set pattern "$platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_\[0-9\]*"
-    set files [lsort [glob -nocomplain $pattern]]
-    if {[llength $files] != 5} {
-      error "flow: expected 5 Liberty files for ${vt}VT $corner, found [llength $files]"
-    }
-    foreach file $files {
-      read_liberty $file
-    }
+  # Cell libraries come first: the first Liberty file sets the time unit (ps).
+  # The macros have one typical view, which serves every corner.
+  set corners [list $::design(corner)]
+  if {[info exists ::design(timing_corners)]} {
+    set corners $::design(timing_corners)
   }
-  foreach macro $::design(macros) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    foreach vt $::design(vts) {
+      set pattern "$platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_\[0-9\]*"
+      set files [lsort [glob -nocomplain $pattern]]
+      if {[llength $files] != 5} {
+        error "flow: expected 5 Liberty files for ${vt}VT $corner, found [llength $files]"
+      }
+      foreach file $files {
+        read_liberty {*}$corner_option $file
+      }
+    }
+    foreach macro $::design(macros) {
+      read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+    }
   }
 }
 
@@ -64,7 +77,8 @@ proc save_stage {stage} {
   file mkdir [stage_dir $stage]
   write_db [stage_file $stage .odb]
   write_def [stage_file $stage .def]
-  write_verilog [stage_file $stage .v]
+  # taps and filler are layout only, so the netlist leaves them out
+  write_verilog -remove_cells $::design(physical_cells) [stage_file $stage .v]
 }
 
 # database queries

@@ -29,11 +29,14 @@ proc plan_macro_pairs {macros x pin_channel back_channel} {
   return [list $placements $channels $x]
 }
 
-# The macro row sets the width; the cell area and the target utilization set
-# the height of the logic band above it.
-proc compute_outline {} {
+# The outline is about twice as wide as tall. Where that is wider than the
+# macro row, the rows east of the payload pair are placeable too, beside the
+# band above the row. Band rows are added, and the width grown with them,
+# until the placeable area holds the cells at the target utilization.
+proc compute_outline {{cell_area ""}} {
   lassign $::design(core_margin) margin_south margin_north margin_west margin_east
   lassign [site_size] site_width row_height
+  lassign $::design(macro_halo) halo_x halo_y
 
   set context [instances_of $::design(context_master)]
   set payload [instances_of $::design(payload_master)]
@@ -47,27 +50,41 @@ proc compute_outline {} {
   set middle [list middle $x [expr {$x + $::design(middle_channel)}]]
   set x [expr {$x + $::design(middle_channel)}]
   lassign [plan_macro_pairs $payload $x $::design(payload_pin_channel) $::design(back_channel)] \
-    payload_places payload_channels x
-
-  set die_width [snap_up [expr {$x + $margin_east}] $site_width]
-  set core_x0 $margin_west
-  set core_x1 [expr {$die_width - $margin_east}]
-  set core_width [expr {$core_x1 - $core_x0}]
-  set channels [concat $context_channels [list $middle] $payload_channels]
-  if {$core_x1 - $x > 1e-6} {
-    lappend channels [list edge $x $core_x1]
-  }
+    payload_places payload_channels row_end
 
   # band rows start above the macros and their halo
   set macro_height [lindex [master_size $::design(context_master)] 1]
   set core_y0 $margin_south
-  set halo_y [lindex $::design(macro_halo) 1]
   set band_y0 [expr {$core_y0 + [snap_up [expr {$macro_height + $halo_y}] $row_height]}]
+  set row_width [snap_up [expr {$row_end + $margin_east}] $site_width]
 
-  set cell_area [standard_cell_area]
-  set band_rows [expr {int(ceil($cell_area / ($::design(target_utilization) * $core_width * $row_height)))}]
-  set band_y1 [expr {$band_y0 + $band_rows * $row_height}]
-  set die_height [expr {$band_y1 + $margin_north}]
+  if {$cell_area eq ""} {
+    set cell_area [standard_cell_area]
+  }
+  set needed [expr {$cell_area / $::design(target_utilization)}]
+  for {set band_rows 1} {1} {incr band_rows} {
+    set band_y1 [expr {$band_y0 + $band_rows * $row_height}]
+    set die_height [expr {$band_y1 + $margin_north}]
+    set die_width [expr {max($row_width, [snap_up [expr {$::design(aspect_ratio) * $die_height}] $site_width])}]
+    set core_x1 [expr {$die_width - $margin_east}]
+    set east_x0 [expr {$row_end + $halo_x}]
+    set east_width [expr {$core_x1 - $east_x0}]
+    if {$east_width < $::design(row_min_width) - 1e-6} {
+      set east_width 0.0
+    }
+    set band_area [expr {($core_x1 - $margin_west) * $band_rows * $row_height}]
+    set east_area [expr {$east_width * ($band_y0 - $core_y0)}]
+    if {$band_area + $east_area >= $needed} {
+      break
+    }
+  }
+  set core_x0 $margin_west
+  set channels [concat $context_channels [list $middle] $payload_channels]
+  if {$east_width > 0} {
+    lappend channels [list halo $row_end $east_x0]
+  } elseif {$core_x1 - $row_end > 1e-6} {
+    lappend channels [list edge $row_end $core_x1]
+  }
 
   # The strip revision takes whole rows off the band's top
   set strip_rows [expr {int(round($die_height * $::design(strip_fraction) / $row_height))}]
@@ -79,10 +96,36 @@ proc compute_outline {} {
     die_width $die_width die_height $die_height \
     core_x0 $core_x0 core_x1 $core_x1 core_y0 $core_y0 core_y1 $band_y1 \
     band_y0 $band_y0 band_rows $band_rows row_height $row_height site_width $site_width \
-    macro_y $core_y0 macro_top [expr {$core_y0 + $macro_height}] \
+    macro_y $core_y0 macro_top [expr {$core_y0 + $macro_height}] row_end $row_end \
+    east_x0 $east_x0 east_width $east_width band_area $band_area east_area $east_area \
     places [concat $context_places $payload_places] channels $channels \
     middle $middle cell_area $cell_area \
     strip_rows $strip_rows strip_height $strip_height side_pin_top $side_pin_top]
+}
+
+# The cell area that sized the outline, for a revision that must repeat it
+proc write_outline_record {outline file} {
+  set out [open $file w]
+  puts $out [format "cell_area_um2 %.6f" [dict get $outline cell_area]]
+  foreach key {die_width die_height band_rows strip_rows} {
+    puts $out "$key [dict get $outline $key]"
+  }
+  close $out
+}
+
+proc read_outline_record {file} {
+  set record [dict create]
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[llength $line] == 2} {
+      dict set record {*}$line
+    }
+  }
+  close $in
+  if {![dict exists $record cell_area_um2]} {
+    error "flow: no cell area in $file"
+  }
+  return $record
 }
 
 proc report_outline {outline} {
@@ -91,9 +134,12 @@ proc report_outline {outline} {
       $die_width $die_height $core_x0 $core_x1 $core_y0 $core_y1]
     puts [format "outline: band %.3f to %.3f um (%d rows), macro row %.3f to %.3f um" \
       $band_y0 $core_y1 $band_rows $macro_y $macro_top]
-    puts [format "outline: standard cells %.1f um2, band area %.1f um2, %.1f%%" \
-      $cell_area [expr {($core_x1 - $core_x0) * ($core_y1 - $band_y0)}] \
-      [expr {100.0 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $band_y0))}]]
+    set band [expr {($core_x1 - $core_x0) * ($core_y1 - $band_y0)}]
+    set east [expr {$east_width * ($band_y0 - $core_y0)}]
+    puts [format "outline: east block %.3f to %.3f um (%.3f um wide), %.1f um2" \
+      $east_x0 $core_x1 $east_width $east]
+    puts [format "outline: standard cells %.1f um2, band %.1f um2, placeable %.1f um2, %.1f%%" \
+      $cell_area $band [expr {$band + $east}] [expr {100.0 * $cell_area / ($band + $east)}]]
     puts [format "outline: strip %d rows (%.3f um), side pins below %.3f um" \
       $strip_rows $strip_height $side_pin_top]
     foreach channel $channels {

@@ -1,0 +1,24 @@
+# Lapua-TOE clock trees: clk and ring_clk from the south pins
+
+# tree cells, LVT; the wires are estimated on M5, where the trunks run
+set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set design(cts_root_buffer) BUFx24_ASAP7_75t_L
+set design(cts_wire_layer) M5
+set design(cts_sink_cluster_size) 20
+set design(cts_sink_cluster_diameter) 30
+
+# Sign-off holds registers on port paths to 30 ps of the mean arrival, so the
+# builder gets no room to spend skew on timing.
+set design(cts_max_skew) 25
+
+# The SRAMs' clock pins are taken off clk for the build, and each is then
+# driven by a twin of the nearest leaf buffer of the ungated tree, so that it
+# is clocked with the registers around it rather than ahead of them.
+set design(macro_clock_pin) clk
+set design(macro_clock_port) clk
+
+# repair after the tree
+set design(timing_corners) {SS FF}
+set design(cts_setup_margin) 10
+set design(hold_margin) 4
+set design(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -1,0 +1,4 @@
+# Lapua-TOE routed repair: margins and rounds on extracted wires
+set design(eco_setup_margin) 5
+set design(eco_hold_margin) 5
+set design(eco_rounds) 3

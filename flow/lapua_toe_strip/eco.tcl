@@ -1,0 +1,2 @@
+# Lapua-TOE strip revision: the base routed repair
+source flow/lapua_toe/eco.tcl

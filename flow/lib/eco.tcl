@@ -1,0 +1,35 @@
+# ECO stage: setup, hold and limits repaired on the routed design with
+# extracted wires, then routed and extracted again
+source flow/lib/common.tcl
+source flow/lib/timing.tcl
+source flow/[flow_env FLOW_BLOCK]/setup.tcl
+source flow/[flow_env FLOW_BLOCK]/clock.tcl
+source flow/[flow_env FLOW_BLOCK]/eco.tcl
+
+read_libraries
+load_stage route
+read_constraints_after_tree
+set_layer_parasitics
+set_dont_use $design(dont_use)
+unset_dont_use $design(hold_cells)
+set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
+
+set rules $design(platform)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_round eco 1_routed both
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+repair_routed_timing -rounds $design(eco_rounds) \
+  -setup_margin $design(eco_setup_margin) -hold_margin $design(eco_hold_margin) \
+  -extract_args [list -ext_model_file $rules]
+
+# The repair ends on an extraction, which drops the router's patches: they
+# come back from one more pass of the router over the standing wires.
+detailed_route -output_drc [stage_dir eco]/drc.rpt -verbose 1
+check_placement
+save_stage eco
+file copy -force [file join [stage_dir cts] scan_chains.txt] [file join [stage_dir eco] scan_chains.txt]
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_round eco 2_repaired both
+report_check_types -max_slew -max_capacitance -max_fanout -violators
