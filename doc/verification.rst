@@ -25,11 +25,36 @@ File                       Contents
 
 The model works at transaction level. It takes segments in the order the west
 port accepts them and ring commands in the order the node takes them (the
-bench applies a command to the model when its frame comes back TAKEN). For
+bench applies a command to the model when its frame comes back TAKEN). Its
+tracker holds ``OOO_ENTRIES`` entries, 8 as the interface specification
+(Out-of-order tracker) gives it; the bench sets no parameter of the design. For
 each segment it records the beats expected on ``m_dlv`` or ``m_punt``. For a
 segment that fills a gap, the drained run follows it in the expected
 delivered stream, each entry as its original descriptor and payload with
 ``tkeep`` rebuilt and ``replay`` set.
+
+FULL window. The interface specification (Out-of-order tracker) keeps a
+drained entry in use until its segment has been sent, and lets a segment that
+reaches prediction in that time be either parked or punted ``FULL``. The model
+counts the entries drained behind each gap filler as in use until the cycle
+in which the last replayed beat of that drain is seen on ``m_dlv``. A segment
+whose descriptor was accepted before that cycle, which the entries in use
+alone would park but which those drained entries would make ``FULL``, is open:
+the model parks it for the moment and expects its ``FULL`` punt as a possible
+next live punt. The first live punt descriptor seen after the ones ahead of it
+settles the outcome: the segment's own ``FULL`` descriptor means punted (the
+entry leaves the tracker and the punt is compared exactly), any other means
+parked (the optional punt is dropped; with a bad checksum the segment is
+then counted in ``PARK_DROPS``). If none comes, the segment counts as
+parked once ``m_punt`` has been idle for 300 cycles in which no east stream
+was stalled; an ``AGED`` release of its entry also settles it as parked. While
+an outcome is open, later segments, ring commands taken and ACK requests are
+held in the order seen and reach the model once it is settled, so every other
+outcome stays exact. A wrong settlement fails the run (a ``FULL`` punt after
+it was taken as parked is an unexpected live punt; a parked entry that the
+design punted leaves a drain or release missing). With ``+no_full_window`` the
+model counts drained entries free at the gap filler's commit, as if there were
+no window; this is for showing the check fail only.
 
 Clocks. ``clk`` takes its period from ``+period_ns``; ``ring_clk`` runs at
 4 ns with its edges 0.37 ns off the ``clk`` grid, so the two domains are
@@ -57,8 +82,12 @@ first. A request for an index that was never installed fails the run
 (DR-7). When the timer is on at the end of a run, no connection may still
 have an ACK pending.
 
-Ring. Each frame is sent, and the bench checks that every word comes back on
-``ring_o`` exactly one ``ring_clk`` cycle after it went in, and checks the
+Ring. Frames are sent one at a time, each after the one before has come back,
+except in the reset run and the F5 test, which send frames back to back. The
+monitor notes the time at which each returned header leaves ``ring_o``, so the
+bench knows the ring edge at which the node saw it. The bench checks that
+every word comes back on ``ring_o`` exactly one ``ring_clk`` cycle after it
+went in, and checks the
 returned frame: status, the hop count for frames for other nodes, unchanged
 data, and for a taken FETCH the response (index, tag and eight words) against
 the model's response queue. BUSY frames are resent. Outside the runs that
@@ -75,13 +104,25 @@ checks a property or settles the order from what it sees:
 - Age-out: an AGED release is matched to its parked entry and must come
   between ``(AGE_LIMIT - 1)`` and ``AGE_LIMIT`` age steps (plus the punt
   stream's wait) after the segment was parked.
+- A flush timed against a parked segment (F3): outputs are held; a live
+  NO_CONN punt of the segment shows that the flush came first, otherwise the
+  segment was parked first and must come back FLUSHED with its own payload.
+- Frames around the sweep's end (reset run, F5, F7): BUSY before the end and
+  TAKEN from 16 ring cycles after it are required; in between the bench
+  applies what came back TAKEN, in order, and resends the BUSY INSTALL and
+  FLUSH frames, so that the model follows the order the node took.
+- A segment in the FULL window (described above): parked or ``FULL``, as the
+  design shows.
 
 Besides the exact comparisons, these property checks run wherever they
 apply: no two descriptors are accepted in consecutive cycles; every in-order
 beat of the workload leaves exactly 11 cycles after acceptance; every ring word
 returns one ring cycle after it went in; ``s_axis_tready`` stays low for at
 least 256 cycles after reset and the east ``tvalid`` outputs stay low during
-it; frames for this node during the init sweep come back BUSY; in bankrun the
+it; ``ring_o_valid`` stays low from the fourth ring edge of a reset on; in the
+reset run, a frame for this node that reaches it before the sweep ends comes
+back BUSY, and one that reaches it more than 16 ring cycles after the sweep
+ends comes back TAKEN; in bankrun the
 slot loss stays within one descriptor slot per access and every flush response
 is ready within four FETCH frames; in the ring run the DR-5 commands must land
 inside the long segments and the DR-6 flush must be taken while its drain is
@@ -106,12 +147,16 @@ ooo             Parking, gap fill and drain: a run of three (DR-1, with a
                 cover drained bytes), full-size segments back to back behind a
                 gap filler (DR-2), a bad gap filler then its good retransmit
                 (DR-3), two runs of one connection, shuffled traffic with
-                repeats on four connections. Exact.
+                repeats on four connections, a segment right behind a delivered
+                one of its connection 0 to 3 idle cycles apart, as a good
+                retransmission (WINDOW) and as the next in-order segment (F1),
+                and a later run claimed while a drain runs (F4: ``m_dlv``
+                carries G, [1], N, [3]). Exact.
 punts           Every punt code, each flag alone, options, both window edges,
                 overlap on both sides, UNPARKABLE (zero length, over 2,048
                 bytes), hash collision, sequence wrap (delivery, parking and
                 drain across 2^32, window edge across it), segments up to
-                5,000 bytes in order, tracker full (FULL, STATUS reads 16).
+                5,000 bytes in order, tracker full (FULL, STATUS reads 8).
                 Exact.
 csum            Bad checksum on delivered, parked (dropped, PARK_DROPS),
                 gap-filling and punted segments; length mismatch (short, long,
@@ -126,7 +171,15 @@ ring            Register reset values, read-only and unlisted addresses,
                 queue behind a held flush (BUSY, then resent, DR-8), flush and
                 install landing during long segments (DR-5, settled order,
                 then exact), timer scans during long segments (DR-5 for the
-                ACK count), flush during a pending drain (DR-6).
+                ACK count), flush during a pending drain (DR-6). FLUSH
+                commands with no FETCH until one comes back BUSY: seven must
+                be taken (two carried out into the response queue of two, one
+                waiting in the command processor, four in the command queue),
+                the eighth BUSY, then one FETCH lets the BUSY one be taken on
+                resend and every response comes back in command order
+                (F6). INSTALL, FETCH and FLUSH of one index sent back to back
+                at a full command queue: the INSTALL comes back BUSY, the
+                FLUSH taken, the resent INSTALL runs after it (F5).
 ack             COUNT at thresholds 1, 3 and 6 with drains and a preloaded
                 count, TIMER alone, both together on twelve connections, with
                 traffic for never-installed tuples (DR-7).
@@ -135,17 +188,34 @@ bankrun         Four connections rotating in one bank at one minimum-size
                 reads in that bank and the timer on (DR-4): the burst may lose
                 at most one descriptor slot per context access, each flush
                 response must be fetched within four FETCH frames, and the
-                scoreboard stays exact, so no posted write was lost.
-reset           Both domains reset mid-traffic, then a segment offered from
-                the first cycle after reset (accepted only after the 256-cycle
-                init sweep) and a frame in the first ring cycle after the ring
-                side's reset (BUSY during the sweep, DR-8); the ``clk`` side
-                alone (a pulse between ring edges) and the ring side alone (a
-                pulse around one ring edge), each mid-traffic, with a response
-                lost to the reset.
+                scoreboard stays exact, so no posted write was lost. Then
+                three connections of one bank: long in-order segments (6 to 8
+                payload beats) of X, each followed at once by the next segment
+                of X, with timer scans (every 37 cycles, ``ACK_THRESHOLD`` 0)
+                and installs of the other two indices landing at varying
+                cycles of X's payload (F2). Exact, with X's context read back.
+reset           Up to eight resets mid-traffic, ``rst_n`` low for 8, 9 or 12
+                ring cycles (32 ns at the least) at a random phase. A segment
+                is on offer from the first ``clk`` cycle after the ``clk``
+                side's reset ends: ``s_axis_tready`` must stay low until the
+                sweep ends (at least 256 cycles, at most six cycles more), and
+                the segment is taken in the first cycle with it high. Frames
+                go back to back from the first ring cycle after the ring
+                side's reset ends: BUSY while the sweep runs, TAKEN from 16
+                ring cycles after its end; INSTALL frames among them take
+                effect only if TAKEN (F7), and INSTALL and FLUSH pairs of one
+                index straddle the sweep's end, so that a BUSY INSTALL is
+                resent after its FLUSH was taken (F5). An INSTALL taken just
+                before the reset and a response not fetched leave no trace.
 age             Age-out with AGE_SHIFT 4 and AGE_LIMIT 5, age-out behind a
                 punt stream kept busy by live punts (DR-6), a long age step
-                with the entries drained instead, and age-out off.
+                with the entries drained instead, and age-out off. Then every
+                payload slot is filled and drained, and segments parked with
+                ``AGE_SHIFT`` 0 and ``AGE_LIMIT`` 1 must age out with their own
+                payload; FLUSH frames timed 0 to 114 cycles ahead of a parked
+                segment must release it with code FLUSHED and its own payload,
+                or punt it NO_CONN when the flush came first (F3, settled
+                order).
 ==============  ===============================================================
 
 Figures
@@ -168,95 +238,204 @@ limits read:
 Design-review findings
 ----------------------
 
-=======  ==================================================================
-Finding  Shown by
-=======  ==================================================================
-DR-1     bench run ooo (drain of a run of three, retransmit of drained
-         bytes, COUNT ACK at the run end)
-DR-2     bench run ooo (full-size segments behind a gap filler)
-DR-3     bench runs ooo and csum (bad gap filler, then good retransmit)
-DR-4     bench runs bankrun (bound and exact scoreboard) and workload
-         (throughput figures with ring and timer traffic on)
-DR-5     bench run ring (flush, install and timer scans during long
-         segments of the same index)
-DR-6     bench runs ring (flush during a pending drain) and age (age-out
-         while every segment is punted)
-DR-7     bench runs ack and workload (no ACK request for an index never
-         installed); sign-off gate-level simulation from random starts
-DR-8     bench runs ring (full command queue) and reset (frames during
-         reset and during the init sweep)
-DR-9     sign-off flow run: ``signoff run --early`` on both revisions
-         (constraints in both modes)
-DR-10    sign-off flow run: IR drop at SS on both revisions
-DR-11    flow runs: the utilization script on both floorplans and the
-         strip revision routed without overflow
-=======  ==================================================================
+Results are from the runs listed under Results below.
+
+=======  ===================================================  ==============
+Finding  Shown by                                             Result
+=======  ===================================================  ==============
+DR-1     bench run ooo (drain of a run of three, retransmit   pass
+         of drained bytes, COUNT ACK at the run end)
+DR-2     bench run ooo (full-size segments behind a gap       pass
+         filler)
+DR-3     bench runs ooo and csum (bad gap filler, then good   pass
+         retransmit)
+DR-4     bench runs bankrun (bound and exact scoreboard) and  pass
+         workload (throughput figures with ring and timer
+         traffic on)
+DR-5     bench run ring (flush, install and timer scans       pass (each
+         during long segments of the same index) and          landed after
+         bankrun (F2)                                         4 of 8)
+DR-6     bench runs ring (flush during a pending drain) and   pass
+         age (age-out while every segment is punted)
+DR-7     bench runs ack and workload (no ACK request for an   pass (bench);
+         index never installed); sign-off gate-level          gate-level
+         simulation from random starts                        not run here
+DR-8     bench runs ring (full command queue) and reset       pass
+         (frames during and after the init sweep)
+DR-9     sign-off flow run: ``signoff run --early`` on both   not run here
+         revisions (constraints in both modes)
+DR-10    sign-off flow run: IR drop at SS on both revisions   not run here
+DR-11    flow runs: the utilization script on both            not run here
+         floorplans and the strip revision routed without
+         overflow
+=======  ===================================================  ==============
+
+Model-checking findings
+-----------------------
+
+Each finding of the model checking (its bench test as described there) is a
+directed test in an existing run.
+
+=======  ===================================================  ==============
+Finding  Test                                                 Result
+=======  ===================================================  ==============
+F1       ooo: segment A with one or two payload beats, then   pass
+         after 0 to 3 idle cycles its good retransmission
+         (WINDOW) and the next in-order segment (delivered)
+F2       bankrun: timer and install accesses to two other     pass
+         indices of X's bank during X's long segments, each
+         followed at once by the next segment of X
+F3       age: slots filled and drained, then parked segments  pass
+         aged out at once (``AGE_SHIFT`` 0, ``AGE_LIMIT`` 1)
+         and flushed right behind their verdict, each with
+         its own payload
+F4       ooo: [1] parked, G [0] drains it, P [3] parks, N     pass
+         [2] delivered; ``m_dlv`` carries G, [1], N, [3]
+F5       ring (full command queue) and reset (sweep):         pass
+         INSTALL BUSY, FLUSH of the same index TAKEN,
+         INSTALL resent; the FLUSH response shows the word
+         before the install
+F6       ring: FLUSH with no FETCH until BUSY; seven taken    pass
+         (two carried out, one in the processor, four
+         queued), the eighth BUSY, then FETCH unblocks them
+         in order
+F7       reset: INSTALL frames reaching the node during and   pass
+         after the sweep take effect only when TAKEN; one
+         taken just before the reset leaves no trace
+=======  ===================================================  ==============
 
 Results
 -------
 
-The runs below were made by ``signoff run --only design,bench`` on the RTL
-as listed in ``design.json``, with the seed and ``+period_ns=1`` that it
-adds. The design check
-passed; the bench check failed on two runs. All ten runs together take
-about 1.7 seconds.
+The runs below were built by the simulator with the options the sign-off
+bench check uses, on the RTL as listed in ``design.json`` at the time of the
+run, with ``+period_ns=1``. Each run was made without a seed and with
+``+seed=1`` to ``+seed=100``; ooo and backpressure also with ``+seed=101`` to
+``+seed=500``: 1,810 runs, all passing. Run times are the simulator's own:
+about 0.1 to 0.9 seconds a run, about 3 seconds for all ten.
 
 ==============  ======  ======================================================
-Run             Result  Notes
+Run             Result  Notes (run without a seed)
 ==============  ======  ======================================================
-workload        pass    1,040 segments, 10,268 in-order beats timed, 383 ACK
-                        requests (163 COUNT, 220 TIMER)
-ooo             pass    207 segments, 81 parked, runs of up to 3 drained.
-                        An earlier build of the bench failed this run once:
-                        a delivered segment of index 325 ending where a parked
-                        entry of its connection started was not followed by
-                        that entry. It did not recur with the current bench
-                        over seeds 1 to 40 and is still open.
-punts           fail    FULL is returned with 8 of 16 entries in use (STATUS
-                        reads 8); the later parts of the run are not reached
-csum            pass    22 segments
-backpressure    pass    234 segments, 33 replays under random ready
-ring            pass    DR-5 flush and install each landed after 3 of 8 long
-                        segments; DR-6 flush taken with 3 drained segments
-                        still to come
-ack             pass    118 ACK requests (27 COUNT, 91 TIMER)
-bankrun         pass    900 segments in 1,842 cycles with 21 context accesses
-reset           fail    a frame taken right after a reset of the ``clk`` side
-                        alone is never carried out; a frame in the first ring
-                        cycle after a reset of the ring side alone comes back
-                        BUSY
-age             pass    8 entries aged out, 150 live punts beside them
+workload        pass    1,040 segments, 10,730 in-order beats timed, 412 ACK
+                        requests (158 COUNT, 254 TIMER); seeds 1 to 100 pass
+ooo             pass    253 segments, 77 parked, runs of up to 3 drained;
+                        seeds 1 to 500 pass, none meeting the FULL window
+punts           pass    FULL returned with 8 entries in use (STATUS reads 8),
+                        every code seen; seeds 1 to 100 pass
+csum            pass    22 segments; seeds 1 to 100 pass
+backpressure    pass    230 segments, 33 replays under random ready, no
+                        segment in the FULL window; seeds 1 to 500 pass. The
+                        FULL window was met in seeds 202, 206, 241 and 314
+                        only: 9 segments, 3 punted FULL (all in seed 241) and
+                        6 parked (settled by a later live punt in 206, 241
+                        and 314, by the idle rule in 202)
+ring            pass    F6: seven FLUSH commands taken, the eighth BUSY and
+                        taken on its first resend after one FETCH, every
+                        response in command order. DR-5 flush and install
+                        each landed after 4 of 8 long segments, DR-6 flush
+                        taken with 3 delivered segments to come, F5 split on
+                        the second attempt (FLUSH 15 ring cycles behind the
+                        FETCH). Seeds 1 to 100 pass
+ack             pass    118 ACK requests (21 COUNT, 97 TIMER); seeds 1 to
+                        100 pass
+bankrun         pass    900 segments in 1,848 cycles with about 23 context
+                        accesses; F2 with 120 long segments; seeds 1 to 100
+                        pass
+reset           pass    7 resets; in each, the sweep ended at the 260th
+                        ``clk`` edge after ``rst_n`` rose, 7 frames came back
+                        BUSY inside the sweep and the last BUSY came at most
+                        10.5 ring cycles after its end (over 419 resets of
+                        seeds 1 to 100); F5 split in 1 to 5 resets a seed
+age             pass    F3: 16 segments aged out at once with their own
+                        payload, 8 of 20 timed flushes came after the park;
+                        seeds 1 to 100 pass
 ==============  ======  ======================================================
 
-Figures from the workload run:
+``signoff run signoff/lapua_toe.toml --only design,bench`` on the same files
+(it adds ``+verilator+seed+1`` and no ``+seed``): verdict SIGNOFF PARTIAL (not
+signed off, every other check not run), the design check passed (14 of 14
+items), the bench check passed (14 of 14 items, all ten runs BENCH PASS, F6
+seven taken, no segment in the FULL window). Its ten runs took 1.19 seconds of
+simulation. Its counts differ a little from the table (its workload run timed
+10,334 in-order beats, its reset run made 5 resets), its figures are the
+same.
+
+The reset run's status rules were seen to fail on a bad input: with
+``+sweep_skew_ns=80`` (the bench takes the sweep's end 80 ns late) frames
+taken after the true end fail as "before the sweep's end", and with
+``+sweep_skew_ns=-80`` the BUSY frames just after the end fail as "more than
+16 ring cycles after".
+
+Figures from the workload run (no seed, and the same from the sign-off run):
 
 ====================  ========  ====================
 Figure                Value     Goal
 ====================  ========  ====================
-cycles_per_segment    2.148     at most 2.0 (missed)
-bits_per_cycle        255.8     at least 256 (missed)
+cycles_per_segment    2.000     at most 2.0
+bits_per_cycle        256.0     at least 256
 latency_max           11        at most 11
 latency_min           11        spread 0
 ====================  ========  ====================
 
-The throughput misses come from context accesses taking descriptor slots. In
-the minimum-size burst a descriptor slot is lost every 26 cycles while an ACK
-timer scan runs (an access waits 16 cycles and then takes a slot), although the
-connections are spread over all four banks. In the full-size burst two
-descriptors were each held back one cycle.
-
 Open points
 -----------
 
-- The missed drain seen once in the ooo run (above) is not explained.
-- The punts run stops at the tracker-full section, so the FULL code at 16
-  entries and the flushes that follow are not yet checked against the RTL.
-- The bench compiles slowly (about four minutes of C++ compilation on a loaded
-  machine), because the simulator inlines the module's tasks into the main
-  process.
+- The FULL window is met only under the backpressure run's random ready (4 of
+  500 seeds); no directed test provokes it, and the ooo run, the punts run's
+  tracker-full test and the age run never met it over their seeds. Both
+  outcomes were seen: punted ``FULL`` in seed 241, parked in seeds 202, 206,
+  241 and 314.
+- The FULL window check was seen to fail on a bad input: with
+  ``+no_full_window`` (drained entries free at the gap filler's commit) the
+  backpressure run with ``+seed=241`` fails as the model did before the
+  window: index 825, segment seq ``f499a3bb`` accepted at cycle 1,368, parked
+  by the model, punted ``FULL`` by the design (on ``m_punt`` at cycle 1,451),
+  then the COUNT ACK for index 825 expected ``f499a4aa`` and seen ``f499a3bb``
+  at cycle 1,566.
+- Choices the bench makes in the FULL window, not fixed by the interface
+  specification: the entries of a drain count as in use until the last
+  replayed beat of the whole drain is seen, even where the design may free
+  each entry as its own replay is sent (so the model allows either outcome
+  slightly longer than the design needs); a segment's place in the window is
+  taken from the cycle its descriptor was accepted; with no live punt to
+  settle it, a segment counts as parked after 300 cycles of ``m_punt`` idle
+  with no east stream stalled.
+- While an outcome is open, the model lags the design: a test that reads the
+  model's state directly (its response count or a context word) between
+  ``wait_quiet`` calls sees it as it was before the open segment. None of the
+  runs failed on this, but a FETCH skipped for that reason would show as a
+  failure, not be hidden. Segments settled by hand in the DR-5 and F3 tests
+  (outputs held, order settled) go to the model without this hold; no
+  segment in those tests meets the window.
+- The ooo failure seen once with an earlier build of the bench (a delivered
+  segment of index 325 ending where a parked entry started, not followed by
+  it) did not recur in ooo over seeds 1 to 500 with this bench. Its symptom
+  is that of a segment in the FULL window punted ``FULL`` by the design while
+  the model parked it, which the model now allows, but that was not shown for
+  the ooo case.
+- Resets of one domain alone (a ``rst_n`` pulse seen by the ``clk`` side only,
+  or by the ``ring_clk`` side only) are outside the interface specification
+  (Reset: ``rst_n`` low for at least eight ring cycles, no reset of one domain
+  alone), so the reset run no longer drives them; the two failures the run
+  showed with them are gone with them. Every reset the bench drives, the
+  initial one included, holds ``rst_n`` low for at least eight ring cycles.
+- F7 as written in the model checking asks for ``rst_n`` asserted while an
+  INSTALL frame is still upstream. Since the interface specification (Reset)
+  now has firmware reset the block only with none of its frames in flight,
+  the test sends its frames after the release instead, across the sweep and
+  the 16 cycles after it, and takes one INSTALL TAKEN just before the reset.
+  A frame cut by the reset is not sent.
+- The F3 flush timing is fixed by the clocks' phases: over seeds 1 to 100 the
+  same 8 of 20 flushes came after the park. The F2 accesses land at cycles of
+  X's payload chosen by the timer's phase and random gaps; which cycles were
+  hit is not recorded.
+- The bench compiles slowly (about six minutes on a loaded machine, most of it
+  in the C++ compiler).
 - Choices made where the specification leaves room: the latency count runs
   from the accepting edge to the launching edge (register to register); a
-  register read returns zero outside its field; entries drained behind a gap
-  filler are counted free from the gap filler's commit (no run depends on the
-  difference); a READ_REG may come back BUSY while the response queue is full,
-  so the bench keeps at most three responses waiting.
+  register read returns zero outside its field; a READ_REG may come back BUSY
+  while the response queue is full, so the bench keeps at most three
+  responses waiting; the sweep is
+  taken to end when ``s_axis_tready`` first rises, and a frame reaching the
+  node within 2 ns before that may come back either way.

@@ -27,10 +27,11 @@ package lapua_model_pkg;
   localparam bit [1:0] REASON_COUNT = 2'd1;
   localparam bit [1:0] REASON_TIMER = 2'd2;
 
-  localparam int OOO_ENTRIES = 16;
+  localparam int OOO_ENTRIES = 8;
   localparam int MAX_PARK_LEN = 2048;
 
-  typedef enum int { OUT_DELIVER, OUT_PARK, OUT_PUNT } outcome_t;
+  // OUT_EITHER: parked or punted FULL, as the design shows (Out-of-order tracker)
+  typedef enum int { OUT_DELIVER, OUT_PARK, OUT_PUNT, OUT_EITHER } outcome_t;
 
   // One beat on an east stream
   typedef struct packed {
@@ -131,22 +132,6 @@ package lapua_model_pkg;
     endfunction
   endclass
 
-  // Segment as expected on an east stream
-  class out_segment;
-    axis_beat_t beats[$];
-    bit [9:0]   index;
-    bit [3:0]   code;
-    bit         replay;
-    bit [255:0] desc;
-    longint     park_cycle;
-    longint     beat_cycle[$];
-
-    function string describe();
-      return $sformatf("idx %0d seq %08h len %0d code %0d replay %0d beats %0d",
-                       index, d_seq(desc), d_len(desc), code, replay, beats.size());
-    endfunction
-  endclass
-
   class park_entry;
     bit [9:0]   index;
     bit [31:0]  seq;
@@ -156,9 +141,29 @@ package lapua_model_pkg;
     longint     park_cycle;
   endclass
 
+  // Segment as expected on an east stream
+  class out_segment;
+    axis_beat_t beats[$];
+    bit [9:0]   index;
+    bit [3:0]   code;
+    bit         replay;
+    bit [255:0] desc;
+    longint     park_cycle;
+    longint     beat_cycle[$];
+    longint     sent_cycle = -1;
+    bit         either;
+    park_entry  entry;
+
+    function string describe();
+      return $sformatf("idx %0d seq %08h len %0d code %0d replay %0d beats %0d",
+                       index, d_seq(desc), d_len(desc), code, replay, beats.size());
+    endfunction
+  endclass
+
   // Ring frame: header plus eight data words
   class ring_frame;
     bit [31:0] word[9];
+    real       seen_ns;
 
     function bit [3:0]  op();     return word[0][3:0];   endfunction
     function bit [1:0]  status(); return word[0][5:4];   endfunction
@@ -175,6 +180,12 @@ package lapua_model_pkg;
       return $sformatf("op %0d st %0d hop %0d idx %0d tag %03h w1 %08h", op(), status(), hop(),
                        index(), tag(), word[1]);
     endfunction
+  endclass
+
+  // Entries drained behind one gap filler, in use until its last replay has been sent
+  class drain_record;
+    int         count;
+    out_segment last;
   endclass
 
   // Queued ring response
@@ -327,8 +338,13 @@ package lapua_model_pkg;
     out_segment   exp_dlv[$];
     out_segment   exp_punt[$];
     out_segment   exp_release[$];
+    drain_record  drains[$];
+    out_segment   undecided;
+    bit           full_window = 1'b1;
 
-    int           count_outcome[3];
+    int           count_outcome[4];
+    int           either_full;
+    int           either_parked;
     int           count_code[16];
     int           drained_entries;
     int           max_run;
@@ -350,6 +366,8 @@ package lapua_model_pkg;
       exp_dlv.delete();
       exp_punt.delete();
       exp_release.delete();
+      drains.delete();
+      undecided = null;
       acks.clear();
     endfunction
 
@@ -448,6 +466,18 @@ package lapua_model_pkg;
       return -1;
     endfunction
 
+    // Entries drained behind gap fillers whose last replay was not sent before a cycle
+    function int entries_draining(longint accept_cycle);
+      int n;
+      while (drains.size() > 0 && drains[0].last.sent_cycle >= 0 && drains[0].last.sent_cycle < accept_cycle)
+        void'(drains.pop_front());
+      n = 0;
+      foreach (drains[i]) begin
+        if (drains[i].last.sent_cycle < 0 || drains[i].last.sent_cycle >= accept_cycle) n += drains[i].count;
+      end
+      return n;
+    endfunction
+
     // Header prediction
     function outcome_t predict(tcp_segment s, output bit [3:0] code);
       bit [9:0]   idx;
@@ -496,6 +526,10 @@ package lapua_model_pkg;
         code = CODE_FULL;
         return OUT_PUNT;
       end
+      // drained entries whose replay is still to be sent may or may not be free yet
+      if (full_window && s.beat_cycle.size() > 0 &&
+          tracker.size() + entries_draining(s.beat_cycle[0]) >= OOO_ENTRIES)
+        return OUT_EITHER;
       return OUT_PARK;
     endfunction
 
@@ -512,6 +546,7 @@ package lapua_model_pkg;
       int         drained;
       bit [31:0]  run_end;
       ack_event   ev;
+      drain_record dr;
 
       idx = s.index();
       good = s.verdict();
@@ -522,6 +557,24 @@ package lapua_model_pkg;
       case (outcome)
         OUT_PUNT: begin
           exp_punt.push_back(format_live(s, idx, code, good));
+        end
+        OUT_EITHER: begin
+          // parked until the punt stream shows otherwise
+          o = format_live(s, idx, CODE_FULL, good);
+          o.either = 1'b1;
+          if (good) begin
+            e = new();
+            e.index = idx;
+            e.seq = d_seq(s.desc);
+            e.end_seq = d_end(s.desc);
+            e.desc = s.desc;
+            foreach (s.data[i]) e.data.push_back(s.data[i]);
+            e.park_cycle = cycle;
+            tracker.push_back(e);
+            o.entry = e;
+          end
+          exp_punt.push_back(o);
+          undecided = o;
         end
         OUT_PARK: begin
           if (good) begin
@@ -557,6 +610,12 @@ package lapua_model_pkg;
               end
               drained_entries += drained;
               if (drained > max_run) max_run = drained;
+              if (drained > 0) begin
+                dr = new();
+                dr.count = drained;
+                dr.last = exp_dlv[exp_dlv.size() - 1];
+                drains.push_back(dr);
+              end
               w[127:96] = run_end;
               ev = new();
               ev.kind = EV_SEGMENT;
@@ -571,6 +630,34 @@ package lapua_model_pkg;
         end
       endcase
       return outcome;
+    endfunction
+
+    // Outcome of the undecided segment, as the design showed it
+    function void resolve(bit full);
+      out_segment o;
+      o = undecided;
+      if (o == null) return;
+      undecided = null;
+      o.either = 1'b0;
+      if (full) begin
+        either_full++;
+        count_code[CODE_FULL]++;
+        foreach (tracker[i]) begin
+          if (tracker[i] == o.entry) begin
+            tracker.delete(i);
+            break;
+          end
+        end
+      end else begin
+        either_parked++;
+        if (o.entry == null) park_drops = park_drops + 16'd1;
+        foreach (exp_punt[i]) begin
+          if (exp_punt[i] == o) begin
+            exp_punt.delete(i);
+            break;
+          end
+        end
+      end
     endfunction
 
     // Parked entries of an index leave for the punt stream

@@ -154,9 +154,55 @@ module lapua_toe_tb;
   longint     beat_accepts = 0;
   tcp_segment deferred_segs[$];
 
+  // While a segment's outcome is open (parked or FULL), later segments and ring commands wait
+  // here in the order seen, and reach the model once the design has shown the outcome
+  typedef enum int { HELD_SEGMENT, HELD_COMMAND, HELD_FETCH } held_kind_t;
+
+  class held_event;
+    held_kind_t kind;
+    tcp_segment segment;
+    longint     cycle;
+    ring_frame  sent;
+    ring_frame  returned;
+  endclass
+
+  held_event held[$];
+  int        either_idle = 0;
+
+  // Cycles with m_punt idle and no east stream stalled, after which a FULL punt can't follow
+  localparam int EITHER_IDLE_CYCLES = 300;
+
+  function automatic void release_held();
+    held_event h;
+    while (held.size() > 0 && model.undecided == null) begin
+      h = held.pop_front();
+      if (h.kind == HELD_SEGMENT) model_accept(h.segment, h.cycle);
+      else judge_taken(h.sent, h.returned);
+    end
+  endfunction
+
+  function automatic bit holding();
+    return model.undecided != null || held.size() != 0;
+  endfunction
+
+  function automatic void model_accept(tcp_segment s, longint at_cycle);
+    if (model.accept(s, at_cycle) == OUT_EITHER && trace)
+      $display("[%0d] FULL window: seq %08h idx %0d parked or FULL", cyc, d_seq(s.desc), s.index());
+  endfunction
+
   function automatic void on_accept(tcp_segment s);
-    if (defer_mode) deferred_segs.push_back(s);
-    else void'(model.accept(s, cyc));
+    held_event h;
+    if (defer_mode) begin
+      deferred_segs.push_back(s);
+    end else if (holding()) begin
+      h = new();
+      h.kind = HELD_SEGMENT;
+      h.segment = s;
+      h.cycle = cyc;
+      held.push_back(h);
+    end else begin
+      model_accept(s, cyc);
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -229,6 +275,7 @@ module lapua_toe_tb;
   typedef struct {
     axis_beat_t beat;
     longint     first_cycle;
+    longint     cycle;
   } seen_beat_t;
 
   seen_beat_t obs_dlv[$];
@@ -265,7 +312,7 @@ module lapua_toe_tb;
                      o.describe(), lat));
   endfunction
 
-  function automatic void check_dlv(axis_beat_t b, longint first_cycle);
+  function automatic void check_dlv(axis_beat_t b, longint first_cycle, longint cycle);
     out_segment o;
     beats_seen[0]++;
     if (model.exp_dlv.size() == 0) begin
@@ -279,6 +326,7 @@ module lapua_toe_tb;
     note_latency(o, dlv_pos, first_cycle);
     dlv_pos++;
     if (dlv_pos == o.beats.size()) begin
+      o.sent_cycle = cycle;
       void'(model.exp_dlv.pop_front());
       dlv_pos = 0;
       if (o.replay) replays_seen++;
@@ -296,6 +344,11 @@ module lapua_toe_tb;
     int         at;
     at = -1;
     if (got.code == CODE_AGED) begin
+      if (model.undecided != null && model.undecided.entry != null &&
+          model.undecided.entry.index == got.index && model.undecided.entry.desc == got.desc) begin
+        model.resolve(1'b0);
+        either_idle = 0;
+      end
       e = model.take_aged(got.index, got.desc);
       if (!(e != null)) begin
         fail($sformatf("AGED release matches no parked entry: %s", got.describe()));
@@ -396,21 +449,38 @@ module lapua_toe_tb;
     out_segment o;
     while (obs_dlv.size() > 0 && (model.exp_dlv.size() > 0 || last_try)) begin
       sb = obs_dlv.pop_front();
-      check_dlv(sb.beat, sb.first_cycle);
+      check_dlv(sb.beat, sb.first_cycle, sb.cycle);
     end
     while (obs_punt.size() > 0) begin
       sb = obs_punt[0];
+      // the next live punt settles an open outcome: its FULL punt, or a later segment's
+      if (!in_release && punt_pos == 0 && !(sb.beat.user[4] && sb.beat.user[5]) &&
+          model.exp_punt.size() > 0 && model.exp_punt[0].either) begin
+        if (beat_equal(model.exp_punt[0].beats[0], sb.beat)) begin
+          if (trace) $display("[%0d] FULL window: %s punted FULL", cyc, model.exp_punt[0].describe());
+          model.resolve(1'b1);
+          either_idle = 0;
+        end else begin
+          if (trace) $display("[%0d] FULL window: %s parked", cyc, model.exp_punt[0].describe());
+          model.resolve(1'b0);
+          either_idle = 0;
+          release_held();
+          continue;
+        end
+      end
       if (!last_try && !in_release && !(punt_pos == 0 && sb.beat.user[4] && sb.beat.user[5]) &&
           model.exp_punt.size() == 0) break;
       void'(obs_punt.pop_front());
       check_punt(sb.beat, sb.first_cycle);
     end
-    while (obs_ack.size() > 0) check_ack(obs_ack.pop_front());
+    // the model's ACK history lags while an outcome is open
+    while (obs_ack.size() > 0 && !holding()) check_ack(obs_ack.pop_front());
     for (int i = 0; i < orphan_releases.size(); ) begin
       o = orphan_releases[i];
       if (check_release(o, last_try)) orphan_releases.delete(i);
       else i++;
     end
+    release_held();
   endfunction
 
   // East monitors, with the AXI4-Stream rules for a master
@@ -442,8 +512,21 @@ module lapua_toe_tb;
       end
       if (trace && m_dlv_tvalid && m_dlv_tready) $display("[%0d] dlv %s", cyc, beat_text(b[0]));
       if (trace && m_punt_tvalid && m_punt_tready) $display("[%0d] punt %s", cyc, beat_text(b[1]));
-      if (m_dlv_tvalid && m_dlv_tready) obs_dlv.push_back('{beat: b[0], first_cycle: first_valid[0]});
-      if (m_punt_tvalid && m_punt_tready) obs_punt.push_back('{beat: b[1], first_cycle: first_valid[1]});
+      if (m_dlv_tvalid && m_dlv_tready) obs_dlv.push_back('{beat: b[0], first_cycle: first_valid[0], cycle: cyc});
+      if (m_punt_tvalid && m_punt_tready) obs_punt.push_back('{beat: b[1], first_cycle: first_valid[1], cycle: cyc});
+      // an open outcome with nothing on m_punt while no east stream stalls was parked
+      if (!defer_mode && model.undecided != null && model.exp_punt.size() > 0 &&
+          model.exp_punt[0] == model.undecided && punt_pos == 0 && !in_release && obs_punt.size() == 0) begin
+        if (!m_punt_tvalid && !(m_dlv_tvalid && !m_dlv_tready) && !(m_ack_tvalid && !m_ack_tready))
+          either_idle++;
+        if (either_idle >= EITHER_IDLE_CYCLES) begin
+          if (trace) $display("[%0d] FULL window: %s parked (no punt)", cyc, model.undecided.describe());
+          model.resolve(1'b0);
+          either_idle = 0;
+        end
+      end else begin
+        either_idle = 0;
+      end
       if (m_ack_tvalid && m_ack_tready) obs_ack.push_back(m_ack_tdata);
       if (!defer_mode) begin
         drain_checks(drain_final);
@@ -481,6 +564,8 @@ module lapua_toe_tb;
   bit        prev_ri_sof;
   bit [31:0] prev_ri_data;
   bit        ring_check = 1'b0;
+  int        ring_low_edges = 0;
+  bit        ring_seen_taken = 1'b0;
 
   always @(posedge ring_clk) begin
     // one ring cycle through the node
@@ -489,12 +574,18 @@ module lapua_toe_tb;
         fail($sformatf("ring_o valid/sof %0b%0b, expected %0b%0b one ring cycle after ring_i",
                        ring_o_valid, ring_o_sof, prev_ri_valid, prev_ri_sof));
     end
+    // ring_o stays quiet once the ring side has seen the reset
+    if (!rst_n) ring_low_edges++;
+    else ring_low_edges = 0;
+    if (ring_low_edges >= 4 && ring_o_valid !== 1'b0) fail("ring_o_valid high during reset");
     if (!in_ring_reset && ring_o_valid) begin
       if (ring_o_sof) begin
         if (ro_busy) fail("ring frame returned short");
         ro_cur = new();
+        ro_cur.seen_ns = $realtime;
         ro_busy = 1'b1;
         ro_pos = 0;
+        if (ring_o_data[5:4] == ST_TAKEN) ring_seen_taken = 1'b1;
       end
       if (!ro_busy) begin
         fail("ring word returned outside a frame");
@@ -590,11 +681,27 @@ module lapua_toe_tb;
   bit          ring_serving = 1'b0;
 
   function automatic void judge_addressed(ring_frame f, ring_frame r);
+    bit [3:0]  op;
+    held_event h;
+    op = f.op();
+    if (r.status() == ST_BUSY) busy_seen++;
+    if (!defer_mode && holding() && r.status() == ST_TAKEN && op >= OP_INSTALL && op <= OP_FETCH) begin
+      h = new();
+      h.kind = (op == OP_FETCH) ? HELD_FETCH : HELD_COMMAND;
+      h.sent = f;
+      h.returned = r;
+      held.push_back(h);
+      return;
+    end
+    judge_taken(f, r);
+  endfunction
+
+  // Model side of a returned frame addressed to this node
+  function automatic void judge_taken(ring_frame f, ring_frame r);
     ring_frame e;
     string     missing;
     bit [3:0]  op;
     op = f.op();
-    if (r.status() == ST_BUSY) busy_seen++;
     if (op == OP_FETCH && r.status() == ST_TAKEN) begin
       if (model.responses.size() == 0) begin
         fail($sformatf("FETCH taken with no response expected: %s", r.describe()));
@@ -755,7 +862,7 @@ module lapua_toe_tb;
     t = 0;
     while (send_q.size() != 0 || drv_busy || model.exp_dlv.size() != 0 ||
            model.exp_punt.size() != 0 || model.exp_release.size() != 0 || in_release ||
-           obs_dlv.size() != 0 || obs_punt.size() != 0 || orphan_releases.size() != 0) begin
+           obs_dlv.size() != 0 || obs_punt.size() != 0 || orphan_releases.size() != 0 || held.size() != 0) begin
       @(posedge clk);
       t++;
       if (t > 20000) begin
@@ -770,15 +877,8 @@ module lapua_toe_tb;
     repeat (extra) @(posedge clk);
   endtask
 
-  // Reset and init sweep
-  task automatic reset_all();
-    longint rise;
-    rst_n = 1'b0;
-    in_clk_reset = 1'b1;
-    in_ring_reset = 1'b1;
-    ring_check = 1'b0;
-    reset_low_since = cyc;
-    clocks(24);
+  // Model and scoreboard start over with the clk side
+  function automatic void forget_state();
     model.reset_clk_side();
     foreach (installed[i]) installed[i] = 1'b0;
     dlv_pos = 0;
@@ -788,7 +888,21 @@ module lapua_toe_tb;
     obs_punt.delete();
     obs_ack.delete();
     orphan_releases.delete();
+    held.delete();
+    either_idle = 0;
     send_q.delete();
+  endfunction
+
+  // Reset and init sweep; rst_n stays low for ten ring cycles, over the eight required
+  task automatic reset_all();
+    longint rise;
+    rst_n = 1'b0;
+    in_clk_reset = 1'b1;
+    in_ring_reset = 1'b1;
+    ring_check = 1'b0;
+    reset_low_since = cyc;
+    clocks(40);
+    forget_state();
     @(negedge clk);
     rst_n = 1'b1;
     rise = cyc;
@@ -830,6 +944,8 @@ module lapua_toe_tb;
     $display("summary: beats dlv %0d punt %0d, ACK requests %0d (count %0d timer %0d), BUSY frames %0d",
              beats_seen[0], beats_seen[1], acks_seen, model.acks.count_requests,
              model.acks.timer_requests, busy_seen);
+    $display("summary: FULL window %0d segments, %0d punted FULL, %0d parked",
+             model.count_outcome[OUT_EITHER], model.either_full, model.either_parked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -860,6 +976,8 @@ module lapua_toe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     trace = $test$plusargs("trace");
+    // drained entries counted free at the gap filler's commit, as before the FULL window
+    if ($test$plusargs("no_full_window")) model.full_window = 1'b0;
     $display("run %s, clk period %0.3f ns", test_name, clk_period);
     reset_all();
     case (test_name)

@@ -192,6 +192,37 @@
     if (latency_beats == 0) fail("no latency measured");
   endtask
 
+  // F1: a segment right behind a delivered one of its connection, 0 to 3 idle cycles apart
+  task automatic ooo_back_to_back(tb_conn a);
+    tcp_segment s;
+    int         len;
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int beats = 1; beats <= 2; beats++) begin
+        len = $urandom_range(32 * beats - 31, 32 * beats);
+        s = next_segment(a, len);
+        send(s);
+        send(make_segment(a.tuple, d_seq(s.desc), len), gap);
+        send(next_segment(a, len), gap);
+        send(next_segment(a, $urandom_range(1, 64)), gap);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // F4: a later run claimed behind a running drain waits for its own gap filler
+  task automatic ooo_claim_behind_drain(tb_conn a);
+    int len;
+    for (int gap = 0; gap < 3; gap++) begin
+      len = (gap == 1) ? 100 : 192;
+      send(at_offset(a, len, len));
+      send(at_offset(a, 0, len));
+      send(at_offset(a, 3 * len, len), gap);
+      send(at_offset(a, 2 * len, len), gap);
+      a.nxt += 4 * len;
+      wait_quiet();
+    end
+  endtask
+
   // Parking, gap fill and drain
   task automatic test_ooo();
     tb_conn     a;
@@ -246,6 +277,10 @@
     a.nxt += 200;
     send(next_segment(a, 10));
     wait_quiet();
+
+    // F1 and F4
+    ooo_back_to_back(a);
+    ooo_claim_behind_drain(c);
 
     // shuffled traffic on four connections in three banks
     for (int i = 0; i < 4; i++) begin
@@ -535,6 +570,121 @@
     foreach (r[i]) flush_readback(r[i].index);
   endtask
 
+  // F6: FLUSH with no FETCH until BUSY; two run and fill the response queue, one waits in the
+  // command processor and four in the command queue
+  task automatic ring_queue_depths();
+    tb_conn    q[$];
+    bit [1:0]  status;
+    int        taken;
+    int        tries;
+    for (int i = 0; i < 8; i++) begin
+      q.push_back(conn_in_bank(i % 4));
+      install(q[i]);
+      send(next_segment(q[i], 40));
+    end
+    wait_quiet();
+    strict_ring = 1'b0;
+    taken = 0;
+    for (int i = 0; i < 8; i++) begin
+      ring_command(OP_FLUSH, q[i].index, random256(), status);
+      if (status != ST_TAKEN) break;
+      taken++;
+    end
+    $display("ring: F6 %0d FLUSH commands taken with no FETCH before a BUSY", taken);
+    if (taken != 2 + 1 + 4)
+      fail($sformatf("F6: %0d FLUSH commands taken before BUSY, the stated capacity (2 responses, 1 in the processor, 4 queued) gives 7", taken));
+    if (taken == 8) begin
+      while (model.responses.size() > 0) fetch();
+      strict_ring = 1'b1;
+      return;
+    end
+    fetch();
+    tries = 0;
+    do begin
+      ring_command(OP_FLUSH, q[taken].index, random256(), status);
+      tries++;
+    end while (status != ST_TAKEN && tries < 5);
+    if (status != ST_TAKEN) fail("F6: the BUSY FLUSH was not taken after a FETCH");
+    else $display("ring: F6 BUSY FLUSH taken on resend %0d after one FETCH", tries);
+    while (model.responses.size() > 0) fetch();
+    ring_command(OP_FETCH, 10'd0, '0, status);
+    if (status != ST_BUSY) fail("F6: FETCH with every response fetched was not BUSY");
+    strict_ring = 1'b1;
+    for (int i = taken + 1; i < 8; i++) flush_readback(q[i].index);
+  endtask
+
+  // F5: INSTALL, FETCH and FLUSH of one index back to back at a full command queue; the
+  // commands run in the order taken
+  task automatic ring_order_full_queue();
+    tb_conn    c;
+    ring_frame f[3];
+    ring_frame r;
+    bit [1:0]  status;
+    int        split;
+    int        t;
+    split = 0;
+    strict_ring = 1'b0;
+    for (int attempt = 0; attempt < 6 && split == 0; attempt++) begin
+      c = conn_in_bank(attempt % 4);
+      install(c);
+      command(OP_READ_REG, 10'd0, random256());
+      command(OP_READ_REG, 10'd2, random256());
+      ring_command(OP_READ_REG, 10'd3, random256(), status);
+      // writes until the command queue is full; its depth is checked under F6
+      for (int i = 0; i < 8; i++) begin
+        ring_command(OP_WRITE_REG, 10'd1, '0, status);
+        if (status == ST_BUSY) break;
+      end
+      if (status != ST_BUSY) fail("F5: command queue never full behind a waiting READ_REG");
+      c.nxt += 32'd5000;
+      f[0] = new_frame(OP_INSTALL, c.index, ctx_word(c));
+      f[1] = new_frame(OP_FETCH, 10'd0, random256());
+      f[2] = new_frame(OP_FLUSH, c.index, random256());
+      ring_rx_q.delete();
+      ring_tx_q.push_back(f[0]);
+      ring_tx_q.push_back(f[1]);
+      // the FLUSH follows the FETCH back to back, then later on each attempt
+      do begin
+        @(posedge ring_clk);
+        #0.5;
+      end while (ring_tx_q.size() != 0);
+      repeat (8 + 6 * attempt) @(posedge ring_clk);
+      #0.5;
+      ring_tx_q.push_back(f[2]);
+      t = 0;
+      while (ring_rx_q.size() < 3 && t < 60) begin
+        @(posedge ring_clk);
+        t++;
+      end
+      if (ring_rx_q.size() < 3) begin
+        fail("F5: frames sent back to back did not all come back");
+        break;
+      end
+      for (int i = 0; i < 3; i++) begin
+        r = ring_rx_q.pop_front();
+        if (i == 0 && r.status() != ST_BUSY) fail($sformatf("F5: INSTALL at a full command queue came back %0d", r.status()));
+        if (i == 1 && r.status() != ST_TAKEN) fail($sformatf("F5: FETCH with responses waiting came back %0d", r.status()));
+        if (i == 2 && r.status() == ST_TAKEN && f[0].status() == ST_BUSY) split++;
+        judge_addressed(f[i], r);
+        f[i].word[0][5:4] = r.status();
+      end
+      ring_sent_q.delete();
+      $display("ring: F5 attempt %0d, FLUSH %0d ring cycles behind the FETCH: INSTALL %0d FETCH %0d FLUSH %0d",
+               attempt, 9 + 6 * attempt, f[0].status(), f[1].status(), f[2].status());
+      clocks(60);
+      if (f[0].status() == ST_BUSY) command(OP_INSTALL, c.index, frame_data(f[0]));
+      if (f[2].status() == ST_BUSY) command(OP_FLUSH, c.index, frame_data(f[2]));
+      while (model.responses.size() > 0) fetch();
+      c.nxt = model.ctx[c.index][127:96];
+      send(next_segment(c, 40));
+      wait_quiet();
+    end
+    strict_ring = 1'b1;
+    $display("ring: F5 FLUSH taken behind a BUSY INSTALL in %0d attempts", split);
+    if (split == 0) fail("F5: the FLUSH behind a BUSY INSTALL was never taken");
+    write_reg(1, 0);
+  endtask
+
   // Ring commands, status rules and the races of DR-5, DR-6 and DR-8
   task automatic test_ring();
     tb_conn     a;
@@ -696,6 +846,9 @@
     else $display("ring: DR-6 flush taken with %0d delivered segments still to come", model.exp_dlv.size());
     wait_quiet();
     fetch();
+
+    ring_queue_depths();
+    ring_order_full_queue();
   endtask
 
   // ACK requests by count and by timer; none for a connection never installed
@@ -760,6 +913,57 @@
     for (int i = 0; i < 40; i++) send(next_segment(r[i % 12], 2048));
     wait_quiet(300);
     write_reg(1, 200);
+  endtask
+
+  // F2: timer and ring accesses to other indices of one bank during a long in-order segment,
+  // with the next segment of its connection right behind it
+  task automatic bank_access_in_payload();
+    tb_conn     x;
+    tb_conn     y;
+    tb_conn     z;
+    tb_conn     t;
+    int         groups;
+    watchdog_cycles += 20000;
+    x = conn_in_bank(1);
+    y = conn_in_bank(1);
+    z = conn_in_bank(1);
+    // the timer scan reaches z before x
+    if (z.index > x.index) begin
+      t = z;
+      z = x;
+      x = t;
+    end
+    install(x);
+    install(y);
+    install(z);
+    write_reg(0, 0);
+    write_reg(1, 37);
+    ring_traffic_on = 1'b1;
+    fork
+      begin
+        clocks($urandom_range(60));
+        while (ring_traffic_on) begin
+          install(y);
+          clocks($urandom_range(40));
+        end
+      end
+    join_none
+    groups = 0;
+    for (int i = 0; i < 120; i++) begin
+      send(next_segment(z, $urandom_range(1, 32)), $urandom_range(3));
+      send(next_segment(x, $urandom_range(161, 256)), i % 5);
+      send(next_segment(x, $urandom_range(1, 64)));
+      groups++;
+    end
+    wait_sent();
+    ring_traffic_on = 1'b0;
+    wait_quiet(100);
+    ring_quiet();
+    write_reg(1, 0);
+    write_reg(0, 4);
+    $display("bankrun: F2 %0d long segments with the next right behind, timer every 37 cycles", groups);
+    flush_readback(x.index);
+    flush_readback(z.index);
   endtask
 
   // Four connections rotating in one bank with ring and timer traffic
@@ -839,184 +1043,327 @@
     if (bank_worst_fetch > 4) fail($sformatf("flush response waited %0d FETCH frames in a busy bank", bank_worst_fetch));
     foreach (r[i]) flush_readback(r[i].index);
     write_reg(1, 0);
+    bank_access_in_payload();
   endtask
 
-  // Reset of both sides and of each side alone, mid-traffic
-  task automatic pulse_clk_side();
-    real t;
-    // between two ring edges, so only the clk side sees it
+  // Reset mid-traffic, with rst_n low for at least eight ring cycles as the specification asks
+  real        reset_rise_ns;
+  real        sweep_end_ns;
+  int         sweep_edges;
+  int         f5_split = 0;
+  int         f5_joined = 0;
+  int         first_taken_max = -1000;
+  real        last_busy_ns = -1.0;
+  ring_frame  st_sent[$];
+  ring_frame  st_back[$];
+  int         st_role[$];
+  int         st_conn[$];
+
+  localparam int ROLE_WRITE = 0;
+  localparam int ROLE_PROBE = 1;
+  localparam int ROLE_INSTALL = 2;
+  localparam int ROLE_FLUSH = 3;
+
+  // Low from 0.3 ns after a ring edge to 0.3 to 3.3 ns after the edge ring_cycles later
+  task automatic reset_pulse(int ring_cycles, int phase);
     @(posedge ring_clk);
     #0.3;
     rst_n = 1'b0;
     in_clk_reset = 1'b1;
+    in_ring_reset = 1'b1;
+    ring_check = 1'b0;
     reset_low_since = cyc;
-    #3.2;
+    repeat (ring_cycles) @(posedge ring_clk);
+    forget_state();
+    #(0.3 + 0.5 * phase);
     rst_n = 1'b1;
-    model.reset_clk_side();
-    foreach (installed[i]) installed[i] = 1'b0;
-    dlv_pos = 0;
-    punt_pos = 0;
-    in_release = 1'b0;
-    obs_dlv.delete();
-    obs_punt.delete();
-    obs_ack.delete();
-    orphan_releases.delete();
-    send_q.delete();
-    repeat (4) @(posedge clk);
-    in_clk_reset = 1'b0;
+    reset_rise_ns = $realtime;
   endtask
 
-  task automatic pulse_ring_side();
-    real t;
-    // around a ring edge with no clk edge inside, so only the ring side sees it
-    @(posedge ring_clk);
-    #3.9;
-    ring_check = 1'b0;
-    in_ring_reset = 1'b1;
-    reset_low_since = cyc;
-    rst_n = 1'b0;
-    #0.2;
-    rst_n = 1'b1;
-    model.reset_ring_side();
+  // The clk side leaves reset at the second clk edge; the segment on offer from then waits for
+  // the sweep's 256 cycles and is taken in the first cycle with s_axis_tready high
+  task automatic watch_sweep(tcp_segment s);
+    int     n;
+    longint edge_cycle;
+    n = 0;
+    forever begin
+      @(posedge clk);
+      edge_cycle = cyc;
+      n++;
+      if (n == 1) in_clk_reset = 1'b0;
+      if (n == 3 && !s_axis_tvalid) fail("bench: no segment on offer in the first cycle after reset");
+      if (s_axis_tready) break;
+      if (n > 700) break;
+    end
+    sweep_end_ns = $realtime;
+    sweep_edges = n;
+    if (!s_axis_tready) fail("s_axis_tready never rose after reset");
+    else if (n < 2 + 256 + 1) fail($sformatf("s_axis_tready high at clk edge %0d after reset, inside the init sweep", n));
+    else if (n > 2 + 256 + 6) fail($sformatf("s_axis_tready rose only at clk edge %0d after reset", n));
+    clocks(2);
+    if (s.beat_cycle.size() == 0 || s.beat_cycle[0] != edge_cycle)
+      fail("segment on offer not taken in the first cycle with s_axis_tready high");
+  endtask
+
+  function automatic ring_frame stream_frame(int role, tb_conn c);
+    bit [255:0] d;
+    case (role)
+      ROLE_WRITE: begin
+        d = random256();
+        d[31:0] = 32'($urandom_range(8, 11));
+        return new_frame(OP_WRITE_REG, 10'd3, d);
+      end
+      ROLE_FLUSH: return new_frame(OP_FLUSH, c.index, random256());
+      default: return new_frame(OP_INSTALL, c.index, ctx_word(c));
+    endcase
+  endfunction
+
+  // Frames back to back or a few cycles apart from the first ring cycle after the ring side's
+  // reset: probes (WRITE_REG, INSTALL) through the sweep, then INSTALL and FLUSH pairs of one
+  // index each, until a frame comes back TAKEN
+  task automatic reset_stream(tb_conn probes[$], tb_conn pairs[$]);
+    int        n;
+    int        np;
+    int        nq;
+    int        role;
+    int        conn;
+    int        t;
+    ring_frame f;
+    st_sent.delete();
+    st_back.delete();
+    st_role.delete();
+    st_conn.delete();
+    ring_rx_q.delete();
+    ring_sent_q.delete();
+    ring_seen_taken = 1'b0;
     @(posedge ring_clk);
     #1;
     in_ring_reset = 1'b0;
     ring_check = 1'b1;
+    n = 0;
+    np = 0;
+    nq = 0;
+    forever begin
+      if (n >= 30 || (ring_seen_taken && (n == 0 || st_role[$] != ROLE_INSTALL))) break;
+      if (n > 0 && st_role[$] == ROLE_INSTALL) begin
+        role = ROLE_FLUSH;
+        conn = st_conn[$];
+      end else if ($realtime > reset_rise_ns + 170.0 + 4.0 * $urandom_range(12) && nq < pairs.size()) begin
+        role = ROLE_INSTALL;
+        conn = nq++;
+      end else if (n % 2 == 1 && np < probes.size()) begin
+        role = ROLE_PROBE;
+        conn = np++;
+      end else begin
+        role = ROLE_WRITE;
+        conn = 0;
+      end
+      f = stream_frame(role, role == ROLE_PROBE ? probes[conn] : pairs[conn]);
+      ring_tx_q.push_back(f);
+      st_sent.push_back(f);
+      st_role.push_back(role);
+      st_conn.push_back(conn);
+      n++;
+      // picked by the driver at the next edge; the next frame follows 9 to 11 edges later
+      do begin
+        @(posedge ring_clk);
+        #0.5;
+      end while (ring_tx_q.size() != 0);
+      repeat (8 + ($urandom_range(3) == 0 ? $urandom_range(1, 2) : 0)) @(posedge ring_clk);
+      #0.5;
+    end
+    t = 0;
+    while (ring_rx_q.size() < n && t < 40) begin
+      @(posedge ring_clk);
+      t++;
+    end
+    foreach (ring_rx_q[i]) st_back.push_back(ring_rx_q[i]);
+    ring_rx_q.delete();
+    ring_sent_q.delete();
+    if (st_back.size() != n) fail($sformatf("%0d of %0d frames sent after reset came back", st_back.size(), n));
+  endtask
+
+  // Status rules around the sweep, then the model takes the TAKEN commands in order
+  task automatic judge_stream(tb_conn pairs[$]);
+    real       at_node;
+    real       first_taken;
+    real       skew;
+    int        busy_in_sweep;
+    int        busy_after;
+    bit [1:0]  st;
+    // a bench self-test moves the sweep's end as seen, so that the status rules must fail
+    if ($value$plusargs("sweep_skew_ns=%f", skew)) sweep_end_ns += skew;
+    first_taken = -1.0;
+    busy_in_sweep = 0;
+    busy_after = 0;
+    foreach (st_back[i]) begin
+      st = st_back[i].status();
+      // the node samples a header one ring cycle before it leaves on ring_o
+      at_node = st_back[i].seen_ns - 4.0;
+      if (i == 0 && (at_node - reset_rise_ns < 8.0 || at_node - reset_rise_ns > 12.0))
+        fail($sformatf("bench: first frame reached the node %0.2f ns after the release, not at the third ring edge",
+                       at_node - reset_rise_ns));
+      if (at_node < sweep_end_ns - 2.0) begin
+        if (st != ST_BUSY) fail($sformatf("frame %0d (op %0d) reaching the node %0.1f ns before the sweep's end came back with status %0d",
+                                          i, st_sent[i].op(), sweep_end_ns - at_node, st));
+        else busy_in_sweep++;
+      end else if (at_node > sweep_end_ns + 64.0) begin
+        if (st != ST_TAKEN) fail($sformatf("frame %0d (op %0d) reaching the node %0.1f ns after the sweep's end came back with status %0d",
+                                           i, st_sent[i].op(), at_node - sweep_end_ns, st));
+      end else if (st == ST_BUSY) begin
+        busy_after++;
+        if (at_node - sweep_end_ns > last_busy_ns) last_busy_ns = at_node - sweep_end_ns;
+      end
+      if (st == ST_TAKEN && first_taken < 0.0) first_taken = at_node - sweep_end_ns;
+      if (st_role[i] == ROLE_FLUSH && st == ST_TAKEN && st_back[i - 1].status() == ST_BUSY) f5_split++;
+      if (st_role[i] == ROLE_FLUSH && st == ST_TAKEN && st_back[i - 1].status() == ST_TAKEN) f5_joined++;
+      judge_addressed(st_sent[i], st_back[i]);
+    end
+    if (busy_in_sweep == 0) fail("no frame reached the node during the init sweep");
+    if (first_taken >= 0.0 && int'(first_taken / 4.0) > first_taken_max) first_taken_max = int'(first_taken / 4.0);
+    $display("reset: sweep ended at clk edge %0d after the release; %0d frames BUSY in the sweep, %0d BUSY after it, first TAKEN %0.1f ring cycles after it",
+             sweep_edges, busy_in_sweep, busy_after, first_taken / 4.0);
+  endtask
+
+  // BUSY pair frames are resent in their order; responses are fetched as they are owed
+  task automatic resend_pairs();
+    foreach (st_back[i]) begin
+      if (st_role[i] >= ROLE_INSTALL && st_back[i].status() == ST_BUSY) begin
+        command(st_sent[i].op(), st_sent[i].index(), frame_data(st_sent[i]));
+        if (model.responses.size() >= 2) fetch();
+      end
+    end
+    while (model.responses.size() > 0) fetch();
+  endtask
+
+  // One reset of the block, mid-traffic, and the accesses around it
+  task automatic reset_cycle(tb_conn a, tb_conn b, int ring_cycles, int phase);
+    tb_conn     probes[$];
+    tb_conn     pairs[$];
+    tb_conn     z;
+    tcp_segment first;
+    ring_frame  f;
+    bit [1:0]   status;
+    int         t;
+    for (int i = 0; i < 6; i++) probes.push_back(conn_in_bank(i % 4));
+    for (int i = 0; i < 6; i++) pairs.push_back(conn_in_bank(i % 4));
+    z = conn_in_bank(3);
+
+    // traffic, a parked entry, a response waiting, and an INSTALL taken just before the reset
+    install(a);
+    install(b);
+    command(OP_READ_REG, 10'd0, random256());
+    for (int i = 0; i < 30; i++) send(next_segment(i % 2 ? a : b, $urandom_range(1, 2048)));
+    send(at_offset(a, 5000, 100));
+    clocks(100 + $urandom_range(100));
+    ring_quiet();
+    f = new_frame(OP_INSTALL, z.index, ctx_word(z));
+    ring_rx_q.delete();
+    ring_tx_q.push_back(f);
+    t = 0;
+    while (ring_rx_q.size() == 0 && t < 40) begin
+      @(posedge ring_clk);
+      t++;
+    end
+    if (ring_rx_q.size() == 0) fail("INSTALL before the reset never came back");
+    else judge_addressed(f, ring_rx_q.pop_front());
+    ring_sent_q.delete();
+
+    reset_pulse(ring_cycles, phase);
+    a.nxt = $urandom();
+    b.nxt = $urandom();
+    first = make_segment(a.tuple, a.nxt, 40);
+    send(first);
+    strict_ring = 1'b0;
+    fork
+      watch_sweep(first);
+      reset_stream(probes, pairs);
+    join
+    judge_stream(pairs);
+    resend_pairs();
+    ring_command(OP_FETCH, 10'd0, '0, status);
+    if (status != ST_BUSY) fail("a response survived the reset");
+    strict_ring = 1'b1;
+    read_reg(10'd3);
+    read_reg(10'd0);
+    read_reg(10'd5);
+
+    // installs taken after the sweep took effect, the rest left no trace
+    send(next_segment(z, 40));
+    foreach (probes[i]) send(next_segment(probes[i], 40));
+    foreach (pairs[i]) send(next_segment(pairs[i], 40));
+    install(a);
+    install(b);
+    for (int i = 0; i < 10; i++) send(next_segment(i % 2 ? a : b, $urandom_range(1, 700)));
+    wait_quiet();
   endtask
 
   task automatic test_reset();
-    tb_conn     a;
-    tb_conn     b;
-    ring_frame  f;
-    ring_frame  ret;
-    bit [1:0]   status;
-    longint     rise;
-    longint     first_accept;
+    tb_conn a;
+    tb_conn b;
+    int     lengths[4] = '{8, 9, 12, 8};
     watchdog_cycles = 40000;
     a = conn_in_bank(0);
     b = conn_in_bank(1);
-    install(a);
-    install(b);
-
-    // both sides, mid-traffic
-    for (int i = 0; i < 30; i++) send(next_segment(i % 2 ? a : b, $urandom_range(1, 2048)));
-    send(at_offset(a, 5000, 100));
-    clocks(150);
-    command(OP_READ_REG, 10'd0, random256());
-    rst_n = 1'b0;
-    in_clk_reset = 1'b1;
-    in_ring_reset = 1'b1;
-    ring_check = 1'b0;
-    reset_low_since = cyc;
-    clocks(30);
-    model.reset_clk_side();
-    foreach (installed[i]) installed[i] = 1'b0;
-    dlv_pos = 0;
-    punt_pos = 0;
-    in_release = 1'b0;
-    obs_dlv.delete();
-    obs_punt.delete();
-    obs_ack.delete();
-    orphan_releases.delete();
-    send_q.delete();
-    a.nxt = $urandom();
-    b.nxt = $urandom();
-    // a segment offered from the first cycle after reset, a frame in the first ring cycle
-    send(make_segment(a.tuple, a.nxt, 40));
-    @(posedge ring_clk);
-    #0.5;
-    rst_n = 1'b1;
-    rise = cyc;
-    @(posedge clk);
-    in_clk_reset = 1'b0;
-    // header sampled at the third ring edge after the release, the first out of reset
-    @(posedge ring_clk);
-    #1;
-    in_ring_reset = 1'b0;
-    ring_check = 1'b1;
-    f = new_frame(OP_READ_REG, 10'd0, random256());
-    ring_tx_q.push_back(f);
-    while (ring_rx_q.size() == 0 && ring_cyc < ring_cyc + 30) begin
-      @(posedge ring_clk);
-      if (cyc - rise > 200) break;
+    for (int r = 0; r < 8; r++) begin
+      reset_cycle(a, b, lengths[r % 4], $urandom_range(6));
+      if (r >= 3 && f5_split > 0 && f5_joined > 0) break;
     end
-    if (ring_rx_q.size() == 0) fail("frame in the first ring cycle after reset never came back");
-    else begin
-      ret = ring_rx_q.pop_front();
-      if (ret.status() != ST_BUSY) fail($sformatf("frame during the init sweep came back with status %0d", ret.status()));
-      else busy_seen++;
-    end
-    ring_sent_q.delete();
-    strict_ring = 1'b0;
-    ring_command(OP_INSTALL, a.index, ctx_word(a), status);
-    if (status != ST_BUSY) fail("INSTALL during the init sweep was not BUSY");
-    while (drv_busy || send_q.size() != 0) @(posedge clk);
-    first_accept = cyc;
-    if (first_accept - rise < 256) fail($sformatf("segment accepted %0d cycles after reset", first_accept - rise));
-    ring_command(OP_FETCH, 10'd0, '0, status);
-    if (status != ST_BUSY) fail("a response survived the reset");
-    read_reg(10'd0);
-    read_reg(10'd5);
-    install(a);
-    install(b);
-    strict_ring = 1'b1;
-    for (int i = 0; i < 10; i++) send(next_segment(i % 2 ? a : b, $urandom_range(1, 700)));
-    wait_quiet();
-
-    // clk side alone, mid-traffic, with a response waiting
-    write_reg(0, 5);
-    command(OP_READ_REG, 10'd0, random256());
-    for (int i = 0; i < 20; i++) send(next_segment(i % 2 ? a : b, $urandom_range(1, 1500)));
-    clocks(120);
-    pulse_clk_side();
-    a.nxt = $urandom();
-    send(make_segment(a.tuple, a.nxt, 40));
-    rise = cyc;
-    strict_ring = 1'b0;
-    // right after the pulse the ring side may not know yet: BUSY, or taken and carried out
-    ring_command(OP_READ_REG, 10'd0, random256(), status);
-    $display("reset: frame right after the clk-side reset came back with status %0d", status);
-    // well inside the sweep, clear of the synchronizers' delay
-    clocks(40);
-    ring_command(OP_READ_REG, 10'd1, random256(), status);
-    if (status != ST_BUSY) fail("frame during the clk side's sweep was not BUSY");
-    while (drv_busy || send_q.size() != 0) @(posedge clk);
-    if (cyc - rise < 250) fail($sformatf("segment accepted %0d cycles after a clk-side reset", cyc - rise));
-    if (model.responses.size() != 0) begin
-      fetch();
-    end else begin
-      ring_command(OP_FETCH, 10'd0, '0, status);
-      if (status != ST_BUSY) fail("a response survived the clk side's reset");
-    end
-    strict_ring = 1'b1;
-    read_reg(10'd0);
-    install(a);
-    install(b);
-    for (int i = 0; i < 10; i++) send(next_segment(i % 2 ? a : b, $urandom_range(1, 700)));
-    wait_quiet();
-
-    // ring side alone, mid-traffic, with a response waiting
-    command(OP_READ_REG, 10'd3, random256());
-    for (int i = 0; i < 30; i++) send(next_segment(i % 2 ? a : b, $urandom_range(1, 1500)));
-    clocks(100);
-    ring_quiet();
-    pulse_ring_side();
-    f = new_frame(OP_READ_REG, 10'd2, random256());
-    ring_tx_q.push_back(f);
-    repeat (12) @(posedge ring_clk);
-    if (ring_rx_q.size() == 0) fail("frame in the first ring cycle after a ring-side reset never came back");
-    else begin
-      ret = ring_rx_q.pop_front();
-      if (ret.status() != ST_TAKEN) fail($sformatf("frame in the first ring cycle after a ring-side reset came back with status %0d", ret.status()));
-      else model.read_reg(10'd2, f.tag());
-    end
-    ring_sent_q.delete();
-    if (model.responses.size() != 0) fetch();
-    ring_command(OP_FETCH, 10'd0, '0, status);
-    if (status != ST_BUSY) fail("a response survived the ring side's reset");
-    wait_quiet();
+    $display("reset: INSTALL BUSY then FLUSH TAKEN in %0d resets, both TAKEN in %0d", f5_split, f5_joined);
+    $display("reset: latest BUSY %0.1f ring cycles after the sweep's end, latest first TAKEN %0d ring cycles after it",
+             last_busy_ns / 4.0, first_taken_max);
+    if (f5_split == 0) fail("F5: no INSTALL and FLUSH pair split across the sweep's end");
     flush_readback(a.index);
     flush_readback(b.index);
+  endtask
+
+  // F3: a parked segment released at once must carry its own payload, not the slot's old data
+  task automatic age_at_once(tb_conn a);
+    int         parked_flushed;
+    int         k;
+    tcp_segment p;
+    write_reg(2, 0);
+    for (int i = 0; i < OOO_ENTRIES; i++) send(at_offset(a, 64 * (i + 1), 64));
+    send(next_segment(a, 64));
+    a.nxt += 64 * OOO_ENTRIES;
+    wait_quiet();
+    write_reg(3, 0);
+    write_reg(2, 1);
+    for (int i = 0; i < 2 * OOO_ENTRIES; i++) begin
+      send(at_offset(a, 1000 + 300 * i, i < OOO_ENTRIES ? $urandom_range(1, 64) : $urandom_range(65, 200)));
+      wait_quiet(40);
+      if (model.entries_in_use() != 0) fail("F3: a segment parked with AGE_LIMIT 1 and AGE_SHIFT 0 did not age out");
+    end
+
+    // the flush's release right behind the parked segment's verdict
+    write_reg(2, 0);
+    write_reg(3, 10);
+    parked_flushed = 0;
+    strict_ring = 1'b0;
+    for (int d = 0; d < 120; d += 6) begin
+      install(a);
+      defer_mode = 1'b1;
+      fork
+        command(OP_FLUSH, a.index, random256());
+      join_none
+      clocks(d);
+      p = at_offset(a, 300, $urandom_range(1, 64));
+      send(p);
+      wait_sent();
+      clocks(30);
+      ring_quiet();
+      clocks(100);
+      // live NO_CONN punt: the flush came first
+      k = 1;
+      foreach (obs_punt[i]) if (obs_punt[i].beat.user[4] && !obs_punt[i].beat.user[5]) k = 0;
+      parked_flushed += k;
+      resolve_deferred(k);
+      wait_quiet();
+      fetch();
+    end
+    strict_ring = 1'b1;
+    $display("age: F3 flush behind a parked segment: %0d of 20 parked first and flushed", parked_flushed);
+    if (parked_flushed == 0) fail("F3: no flush landed after its segment was parked");
   endtask
 
   // Age-out, also while the punt stream is busy
@@ -1066,4 +1413,6 @@
     read_reg(10'd5);
     flush_readback(a.index);
     read_reg(10'd5);
+
+    age_at_once(b);
   endtask
