@@ -16,7 +16,7 @@ include model/murphi/model.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: bench mutants coverage ci signoff test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: doc-images bench mutants coverage ci signoff test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
@@ -148,6 +148,11 @@ $(BUILD)/floorplan/$(BLOCK).png: $(FLOORPLAN_DB) scripts/layout_picture
 	scripts/layout_picture --supply $(BUILD)/floorplan/$(BLOCK).def $@ $(UTILIZATION_LEFS)
 
 layout-picture: $(BUILD)/place/$(BLOCK).png
+
+# the routed layouts' pictures kept in doc/images
+doc-images:
+	PICTURE_WIDTH=1000 scripts/layout_picture build/lapua_toe/final/lapua_toe.def doc/images/lapua_toe.png $(UTILIZATION_LEFS)
+	PICTURE_WIDTH=1000 scripts/layout_picture build/lapua_toe_strip/final/lapua_toe_strip.def doc/images/lapua_toe_strip.png $(UTILIZATION_LEFS)
 floorplan-picture: $(BUILD)/floorplan/$(BLOCK).png
 
 # pins of the two outlines

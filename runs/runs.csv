@@ -1,0 +1,8 @@
+date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,router_drc,utilization_start_pct,utilization_end_pct,std_cells,notes
+2026-12-19 23:40,lapua_toe,pre-commit,synthesis 23:26 (OOO_ENTRIES 16),place,71.6,0,,0,,39.9,41.1,62986,ideal clocks; no scan flops; trial global route only
+2026-12-20 00:44,lapua_toe,pre-commit,synthesis 00:39 (OOO_ENTRIES 8),final,,0,,0,0,39.8,43.8,,first routed layout; see doc/backend.rst
+2026-12-20 01:06,lapua_toe,pre-commit,synthesis 00:54 (access lane),final,,0,4.4,0,0,39.8,,,sign-off read +1.1 ps hold at FF; ECO hold margin raised to 5 ps
+2026-12-20 01:40,lapua_toe,pre-commit,synthesis 00:54,final,100.3,0,11.6,0,0,39.8,44.2,60532,
+2026-12-20 01:41,lapua_toe_strip,pre-commit,base placement 01:38,final,69.0,0,8.3,0,0,47.1,49.6,59197,
+2026-12-20 02:07,lapua_toe,4f2e256,synthesis 00:54,final,100.3,0,11.6,0,0,39.8,,,make final on the committed flow; sign-off run of 02:11 reads this layout
+2026-12-20 02:10,lapua_toe_strip,4f2e256,base placement 02:04,final,69.0,0,8.3,0,0,47.1,,,pin comparison PASS
