@@ -27,3 +27,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Clock-domain crossings between clk and ring_clk
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_ring.stage1"]
+reason = "the one reset input, sampled by a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_ring.stage2"]
+reason = "the ring side's reset reaches the clk side only through a two-flop synchronizer, so the link goes down while the ring side is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_path.u_cmd_ctrl.clk_up", "u_ctrl_path.u_cmd_fifo.rd_gray", "u_ctrl_path.u_cmd_fifo.wr_gray", "u_ctrl_path.u_resp_fifo.rd_gray", "u_ctrl_path.u_resp_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers and the clk side's ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_path.u_cmd_fifo.g_entry[*].entry"]
+to = ["u_ctrl_path.u_cmd_ctrl.cmd_data", "u_ctrl_path.u_cmd_ctrl.cmd_index", "u_ctrl_path.u_cmd_ctrl.cmd_op", "u_ctrl_path.u_cmd_ctrl.cmd_tag"]
+reason = "command FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_path.u_resp_fifo.g_entry[*].entry"]
+to = ["u_ctrl_path.u_ring_node.ring_o_data"]
+reason = "response FIFO words, read into a passing FETCH frame only behind the synchronized write pointer"
