@@ -16,7 +16,7 @@ include model/murphi/model.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: doc-images bench mutants coverage ci signoff test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: connectivity doc-images bench mutants coverage ci signoff test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
@@ -191,8 +191,16 @@ layout-checks: test-scripts
 	$(MAKE) pin-compare
 	$(MAKE) place-early
 
+# every layout stage's netlist against the synthesized one, logic cell by cell
+connectivity:
+	for stage in floorplan place cts route eco final; do \
+	  echo "connectivity: $(BLOCK) $$stage"; \
+	  $(PYTHON) scripts/netlist_connectivity.py build/lapua_toe/synth/lapua_toe.v $(BUILD)/$$stage/$(BLOCK).v || exit 1; \
+	done
+
 # the project's own scripts, seen to fail on bad inputs
 test-scripts:
+	tests/scripts/test_netlist_connectivity.sh
 	tests/scripts/test_utilization.sh
 	tests/scripts/test_pin_compare.sh
 	tests/scripts/test_check_layout_targets.sh
@@ -226,6 +234,7 @@ ci:
 	$(MAKE) test-scripts
 	$(MAKE) place
 	$(MAKE) layout-targets
+	$(PYTHON) scripts/netlist_connectivity.py build/lapua_toe/synth/lapua_toe.v build/lapua_toe/place/lapua_toe.v
 	$(MAKE) place-early
 	$(MAKE) scan-flush
 	$(MAKE) reset-x
@@ -238,6 +247,8 @@ signoff:
 	$(MAKE) pin-compare
 	$(MAKE) final-targets BLOCK=lapua_toe
 	$(MAKE) final-targets BLOCK=lapua_toe_strip
+	$(MAKE) connectivity BLOCK=lapua_toe
+	$(MAKE) connectivity BLOCK=lapua_toe_strip
 	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe/final/lapua_toe.v SCAN_DIR=build/dft/scan_final
 	$(MAKE) reset-x
 	signoff run signoff/lapua_toe.toml --out build/signoff/lapua_toe -j $(SIGNOFF_JOBS)

@@ -20,27 +20,35 @@ registers), the ACK timer, the drain engine and the tracker's lookup.
 Diagnosis
 ---------
 
-Tracing the fan-in of ``u_ctrl_path.u_cmd_ctrl.reg_age_shift[0]`` in both
-netlists showed that the final one no longer depends on
-``u_cmd_ctrl.cmd_index[2]``. In the placed netlist the AND4 gate
-``u_cmd_ctrl._1197_`` takes ``cmd_index[2]`` through the repair buffer
-``load_slew51804``; in the netlist after the clock-tree stage the same input
-is on the output of ``cmd_op[1]``. Replaying the clock-tree stage step by step
-placed the change in its setup repair: the chains reordered by clock leaf were
-still right, and ``repair_timing -setup`` moved the loads. The same repair
-with ``-skip_remap`` or with ``-skip_buffer_removal`` left the gate on
-``net51804``.
+Tracing the fan-in of ``u_ctrl_path.u_cmd_ctrl.reg_age_shift[0]`` showed that
+the final netlist no longer depends on ``u_cmd_ctrl.cmd_index[2]``. To find
+the step, a new own check (``scripts/netlist_connectivity.py``) compares each
+logic cell's inputs, traced back through buffers, delay cells and inverters,
+with the synthesized netlist. Replaying the clock-tree stage step by step
+with it: the netlist after the tree was clean, and the netlist after
+``reorder_chains_by_leaf`` was not (37 cells changed on the layout of 02:48).
+
+The reorder took as the chain's tail the last buffer behind the
+``scan_out`` port whose input was the old last flip-flop's output. Where
+placement repair had put a load buffer between that flip-flop and the port's
+own buffer, the load buffer matched, and moving its input to the new last
+flip-flop moved every functional load behind it (for example
+``load_slew49401`` went from ``cmd_index[9]`` to ``cmd_tag[2]``).
 
 Fix
 ---
 
-Every repair in the flow now runs under ``set_opt_config -keep_logic 1``: it
-sizes cells and adds or removes buffers, and never rebuilds cones of logic.
-The layout was rebuilt from the placement with this setting, and the
-equivalence check was run on it again (see the run table).
+The tail is now the port's own buffer; a load buffer behind it keeps its
+input. After the fix the same replay gives ``cells_changed 0`` against
+41,762 logic cells. ``make connectivity`` checks every stage of a block, and
+``make signoff`` runs it for both revisions.
 
-Not run
--------
+Before and after
+----------------
 
-The root cause inside the layout tool's logic rebuilding was not isolated
-further; the flow avoids the step instead.
+=========================================  ==============  ==============
+Figure                                     02:07 layout    after the fix
+=========================================  ==============  ==============
+Connectivity, netlist after the reorder    37 cells off    0
+Sign-off ``equiv``, registers that differ  206             see run table
+=========================================  ==============  ==============

@@ -138,11 +138,6 @@ read_flow_constraints
 set_layer_parasitics
 set_wire_rc -clock -layer $design(cts_wire_layer)
 set_dont_use $design(dont_use)
-
-# Repair sizes and buffers only. Rebuilding cones of logic on the scan-stitched
-# netlist moved the loads of one register onto another (the equivalence check
-# of the 02:07 layout found 206 registers changed), so logic stays as written.
-set_opt_config -keep_logic 1
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 
 # trees for the registers and clock gates

@@ -10,11 +10,6 @@ load_stage cts
 read_constraints_after_tree
 set_layer_parasitics
 set_dont_use $design(dont_use)
-
-# Repair sizes and buffers only. Rebuilding cones of logic on the scan-stitched
-# netlist moved the loads of one register onto another (the equivalence check
-# of the 02:07 layout found 206 registers changed), so logic stays as written.
-set_opt_config -keep_logic 1
 unset_dont_use $design(hold_cells)
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 set_global_routing_layer_adjustment $design(signal_layers) $design(route_adjustment)

@@ -395,12 +395,14 @@ proc reorder_chains_by_leaf {chain_in chain_out} {
     set tail ""
     set last_qn [[[lindex $flops end] findITerm QN] getNet]
     set port_net [[[block] findBTerm "$::design(scan_out)\[$index\]"] getNet]
-    foreach cell [stitch_cells_behind $port_net] {
-      if {[[$cell findITerm A] getNet] eq $last_qn} {
-        set tail $cell
-      }
+    # The port's own buffer is the tail. Repair may have put a buffer of the
+    # last flip-flop's functional loads between it and the flip-flop; that
+    # buffer keeps its input, so the functional loads stay where they are.
+    set behind [stitch_cells_behind $port_net]
+    if {[llength $behind] > 0} {
+      set tail [lindex $behind 0]
     }
-    if {$tail eq ""} {
+    if {$tail eq "" || [lsearch -exact [lmap cell $behind {[$cell findITerm A] getNet}] $last_qn] < 0} {
       error "scan: chain $index does not end on a buffer of $::design(scan_out)\[$index\]"
     }
 

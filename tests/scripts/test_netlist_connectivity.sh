@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# The connectivity check passes a buffered, resized, scan-swapped copy and
+# fails on a moved load, a missing cell and a missing file
+set -u
+cd "$(dirname "$0")/../.."
+cases=tests/cases/netlist_connectivity
+status=0
+
+expect() {
+  local want=$1
+  shift
+  if python3 scripts/netlist_connectivity.py "$@" > /dev/null 2>&1; then got=pass; else got=fail; fi
+  if [ "$got" != "$want" ]; then
+    echo "test_netlist_connectivity: expected $want, got $got: $*"
+    status=1
+  fi
+}
+
+expect pass $cases/reference.v $cases/buffered.v
+expect fail $cases/reference.v $cases/moved_load.v
+expect fail $cases/reference.v $cases/missing_cell.v
+expect fail $cases/reference.v $cases/no_such_file.v
+
+[ $status -eq 0 ] && echo "test_netlist_connectivity: PASS"
+exit $status
