@@ -138,6 +138,10 @@ read_flow_constraints
 set_layer_parasitics
 set_wire_rc -clock -layer $design(cts_wire_layer)
 set_dont_use $design(dont_use)
+
+# Repair sizes cells, buffers and swaps no logic, so that every logic cell of
+# synthesis stays and the connectivity check can compare each one
+set_opt_config -keep_logic 1
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 
 # trees for the registers and clock gates

@@ -11,6 +11,10 @@ load_stage route
 read_constraints_after_tree
 set_layer_parasitics
 set_dont_use $design(dont_use)
+
+# Repair sizes cells, buffers and swaps no logic, so that every logic cell of
+# synthesis stays and the connectivity check can compare each one
+set_opt_config -keep_logic 1
 unset_dont_use $design(hold_cells)
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 

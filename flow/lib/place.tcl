@@ -10,6 +10,10 @@ load_stage floorplan
 read_flow_constraints
 set_layer_parasitics
 set_dont_use $design(dont_use)
+
+# Repair sizes cells, buffers and swaps no logic, so that every logic cell of
+# synthesis stays and the connectivity check can compare each one
+set_opt_config -keep_logic 1
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 
 # Timing-driven placement. The placer's own buffering strung the bank select
