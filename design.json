@@ -42,7 +42,7 @@
     "data": [],
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=ooo", "+test=punts", "+test=csum", "+test=backpressure",
-                 "+test=ring", "+test=ack", "+test=bankrun", "+test=reset", "+test=age"]
+                 "+test=ring", "+test=ack", "+test=bankrun", "+test=reset", "+test=age", "+test=ackmap"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lapua_model_pkg.sv",

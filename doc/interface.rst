@@ -176,8 +176,8 @@ also moves ``rcv_nxt`` and counts the segment:
 - If parked entries of the connection start at ``end``, ``rcv_nxt`` moves to
   the end of that run of adjacent entries, and the run is drained behind the
   segment. Otherwise ``rcv_nxt = end``.
-- ``ack_count`` grows by one plus the number of drained entries, and the
-  connection's ACK-pending bit is set.
+- ``ack_count`` grows by one plus the number of drained entries, stopping
+  at 255, and the connection's ACK-pending bit is set.
 - When the new ``ack_count`` reaches ``ACK_THRESHOLD`` (and that register is
   not zero), an ACK request with reason COUNT is sent, ``ack_count`` is
   cleared and the ACK-pending bit is cleared.

@@ -83,7 +83,8 @@ first. A request for an index that was never installed fails the run
 have an ACK pending.
 
 Ring. Frames are sent one at a time, each after the one before has come back,
-except in the reset run and the F5 test, which send frames back to back. The
+except in the reset run, the F5 test and the ackmap run's install burst,
+which send frames back to back. The
 monitor notes the time at which each returned header leaves ``ring_o``, so the
 bench knows the ring edge at which the node saw it. The bench checks that
 every word comes back on ``ring_o`` exactly one ``ring_clk`` cycle after it
@@ -123,8 +124,12 @@ it; ``ring_o_valid`` stays low from the fourth ring edge of a reset on; in the
 reset run, a frame for this node that reaches it before the sweep ends comes
 back BUSY, and one that reaches it more than 16 ring cycles after the sweep
 ends comes back TAKEN; in bankrun the
-slot loss stays within one descriptor slot per access and every flush response
-is ready within four FETCH frames; in the ring run the DR-5 commands must land
+slot loss stays within one descriptor slot per access, every flush response
+is ready within four FETCH frames, and a timer access on the index of
+back-to-back long segments gets in at the end of the segment after the one it
+waited for (below); in the ackmap run every pending connection gets exactly
+one TIMER request per scan and a connection with a count but no ACK pending
+gets none; in the ring run the DR-5 commands must land
 inside the long segments and the DR-6 flush must be taken while its drain is
 still to come, so that the races are exercised at all.
 
@@ -194,6 +199,21 @@ bankrun         Four connections rotating in one bank at one minimum-size
                 of X, with timer scans (every 37 cycles, ``ACK_THRESHOLD`` 0)
                 and installs of the other two indices landing at varying
                 cycles of X's payload (F2). Exact, with X's context read back.
+                Then the access wait on an open index: X sends 120 in-order
+                segments of 1,280 bytes (40 payload beats) back to back, V
+                (one bit below X in the same word of the ACK-pending map) a
+                short segment after every sixth, ``ACK_THRESHOLD`` 0 and
+                ``ACK_TICK`` 500, so each scan takes V, then X while an X
+                segment is open. The design plan (Input and slot pacing) has
+                such an access count its wait once a descriptor of its index
+                has passed it, and give up one descriptor position after 16
+                counted cycles, so it gets in at the end of the segment after
+                the one it waited for. The check: of the X segments that X's
+                TIMER request acknowledges, at most one may have had its
+                descriptor accepted more than 16 cycles (the margin for V's
+                request to leave on ``m_ack`` after X's wait began) after V's
+                TIMER request. At least one scan must meet an X segment open
+                across that point, or the run fails as not exercised.
 reset           Up to eight resets mid-traffic, ``rst_n`` low for 8, 9 or 12
                 ring cycles (32 ns at the least) at a random phase. A segment
                 is on offer from the first ``clk`` cycle after the ``clk``
@@ -215,7 +235,27 @@ age             Age-out with AGE_SHIFT 4 and AGE_LIMIT 5, age-out behind a
                 payload; FLUSH frames timed 0 to 114 cycles ahead of a parked
                 segment must release it with code FLUSHED and its own payload,
                 or punt it NO_CONN when the flush came first (F3, settled
-                order).
+                order). Last, an age-out beside a flush: with ``AGE_SHIFT`` 0
+                an entry of A ages out a fixed number of cycles after its
+                park, and ``AGE_LIMIT`` 55 to 95 steps that point one cycle
+                at a time across the arrival of a FLUSH of F, which has one
+                parked entry. Each time both must come out, A's entry
+                ``AGED`` and F's ``FLUSHED``, the flush response must be
+                fetched, and no entry may stay parked.
+ackmap          The whole ACK-pending map and the timer scan. All 1,024
+                indices are installed by 1,024 INSTALL frames back to back,
+                one connection each (tuple steered to the index), each with a
+                preloaded ``ack_count`` of 1 to 200 and a random window; BUSY
+                frames are resent. Timer scans then must send nothing, since
+                an install clears the ACK-pending bit. Two rounds follow, each
+                with ``ACK_THRESHOLD`` 0: one segment to 960 connections in
+                shuffled order, back to back, leaving out two indices of each
+                map word (at places that move from word to word and differ
+                between the rounds), then ``ACK_TICK`` 300 for 1,500 cycles
+                and off: exactly one TIMER request with the right ack and
+                window for every connection that had data, none for those
+                left out, no ACK pending afterwards, and nothing from the
+                later ticks.
 ==============  ===============================================================
 
 Figures
@@ -257,9 +297,10 @@ DR-5     bench run ring (flush, install and timer scans       pass (each
          bankrun (F2)                                         4 of 8)
 DR-6     bench runs ring (flush during a pending drain) and   pass
          age (age-out while every segment is punted)
-DR-7     bench runs ack and workload (no ACK request for an   pass (bench);
-         index never installed); sign-off gate-level          gate-level
-         simulation from random starts                        not run here
+DR-7     bench runs ack, ackmap and workload (no ACK          pass (bench);
+         request for an index never installed, or with no     gate-level
+         ACK pending); sign-off gate-level simulation from    not run here
+         random starts
 DR-8     bench runs ring (full command queue) and reset       pass
          (frames during and after the init sweep)
 DR-9     sign-off flow run: ``signoff run --early`` on both   not run here
@@ -304,15 +345,93 @@ F7       reset: INSTALL frames reaching the node during and   pass
          taken just before the reset leaves no trace
 =======  ===================================================  ==============
 
+Mutant survivors
+----------------
+
+The sign-off mutant check on the bench of ten runs caught 25 of the 30
+mutants drawn over all modules (26 needed) and 18 of the 20 drawn in control
+logic. Each survivor and the test that now answers it, as seen with a bench
+build whose RTL copy lets a plusarg switch each of these mutants on (the
+repository's RTL unchanged, runs without a seed):
+
+=========================================  ==================================
+Survivor                                   Answer and result
+=========================================  ==================================
+ACK-pending map: bit 117 can never be      ackmap: after the install burst
+cleared once any update of its word has    every connection holds a count
+come (the bit's next value stuck at 1)     and no ACK pending, so a scan must
+                                           send nothing; the mutant sends a
+                                           TIMER request for index 117. Fails
+Timer scan: bit 12 of a word ignored by    ackmap: the request goes to bit 0
+the priority encoder                       of the word instead; TIMER for an
+                                           index with no ACK pending, and
+                                           index 12 left pending. Fails
+Update hit of map word 24 stuck at 1       ackmap: every set also sets the
+(control draw)                             same bit of word 24; TIMER for
+                                           indices 768 to 799 left out of the
+                                           round. Fails
+Update hit of map word 25 stuck at 0       ackmap: indices 800 to 831 never
+(control draw)                             pending; 930 TIMER requests for
+                                           960, the rest left pending. Fails
+Replay engine: the FLUSH case match        age (age-out beside a flush): an
+stuck at 1 for ``job_done``, so an         age-out that starts in the
+age-out job that ends beside a waiting     flush's first cycle ends the
+flush ends that flush too, before its      flush; F's entry later ages out
+entries are sent                           ``AGED`` and its ``FLUSHED``
+                                           release never comes. Fails
+Access wait count: ``acc_starved`` stuck   bankrun (access on the open
+at 0 in the counter's hold, so the count   index): X's timer access gets in
+wraps after 32 and the forced slot can     after two of X's 40-beat segments
+be missed                                  began behind it. Fails
+Reset term of the clock-gate enable of     No test. Entry 0 of the ``m_punt``
+``m_punt``'s output register, entry 0      output register then keeps its
+                                           start value until its first load;
+                                           this shows only on ``m_punt_tdata``,
+                                           ``tkeep``, ``tlast`` and ``tuser``
+                                           while ``m_punt_tvalid`` is low,
+                                           from a start other than zeros.
+                                           The interface specification gives
+                                           those signals no value while
+                                           ``tvalid`` is low (AXI4-Stream),
+                                           and the design itself leaves the
+                                           last beat there after a pop, so no
+                                           check from the specification
+                                           exists. The bench compares stream
+                                           data only with ``tvalid`` high, so
+                                           it does not catch this mutant from
+                                           any start. It stays a survivor
+=========================================  ==================================
+
+``signoff run signoff/lapua_toe.toml --only mutants`` on the bench of eleven
+runs (output ``build/tb4/mutants``, same draw): the mutants check passed, 29
+of 30 caught over all modules (26 needed) and 20 of 20 in control logic (14
+needed), every run passing with no mutant on. The map-bit, scanner and both
+map-word mutants were caught by ackmap, the ``job_done`` mutant by age, the
+access-wait mutant by bankrun. The one survivor is the ``m_punt`` clock-gate
+reset term above.
+
+The access-wait check leans on a figure the interface specification does not
+give: the 16-cycle margin between the grant of V's timer access and its
+request on ``m_ack`` against the start of X's wait. With 40-beat segments
+(41 cycles each) the check tells one segment from two whenever an X segment is
+open across that point, which the run requires of at least one scan (8 or 9
+of 10 scans over seeds 1 to 100).
+
 Results
 -------
 
 The runs below were built by the simulator with the options the sign-off
 bench check uses, on the RTL as listed in ``design.json`` at the time of the
-run, with ``+period_ns=1``. Each run was made without a seed and with
-``+seed=1`` to ``+seed=100``; ooo and backpressure also with ``+seed=101`` to
-``+seed=500``: 1,810 runs, all passing. Run times are the simulator's own:
-about 0.1 to 0.9 seconds a run, about 3 seconds for all ten.
+run, with ``+period_ns=1``. With the bench of ten runs, each run was made
+without a seed and with ``+seed=1`` to ``+seed=100``; ooo and backpressure
+also with ``+seed=101`` to ``+seed=500``: 1,810 runs, all passing. The bench
+of eleven runs (ackmap added, bankrun and age extended) was then built again
+and run without a seed: all eleven pass; ackmap, bankrun and age also with
+``+seed=1`` to ``+seed=100``, the other eight with ``+seed=1`` to
+``+seed=10``. The eight runs whose code did not change gave the same
+summaries without a seed as before. Run times are the simulator's own: about
+0.1 to 0.9 seconds a run, about 4 seconds for all eleven (ackmap 0.9 s, 65
+microseconds of simulated time).
 
 ==============  ======  ======================================================
 Run             Result  Notes (run without a seed)
@@ -340,8 +459,11 @@ ring            pass    F6: seven FLUSH commands taken, the eighth BUSY and
 ack             pass    118 ACK requests (21 COUNT, 97 TIMER); seeds 1 to
                         100 pass
 bankrun         pass    900 segments in 1,848 cycles with about 23 context
-                        accesses; F2 with 120 long segments; seeds 1 to 100
-                        pass
+                        accesses; F2 with 120 long segments; access on the
+                        open index: 10 scans judged, 8 with an X segment open
+                        across the limit, X's request at most one segment
+                        behind (0 or 1 over seeds 1 to 100, 8 or 9
+                        scans telling); seeds 1 to 100 pass
 reset           pass    7 resets; in each, the sweep ended at the 260th
                         ``clk`` edge after ``rst_n`` rose, 7 frames came back
                         BUSY inside the sweep and the last BUSY came at most
@@ -349,7 +471,14 @@ reset           pass    7 resets; in each, the sweep ended at the 260th
                         seeds 1 to 100); F5 split in 1 to 5 resets a seed
 age             pass    F3: 16 segments aged out at once with their own
                         payload, 8 of 20 timed flushes came after the park;
-                        seeds 1 to 100 pass
+                        age-out beside a flush over ``AGE_LIMIT`` 55 to 95,
+                        every entry released with its code; seeds 1 to 100
+                        pass
+ackmap          pass    1,024 INSTALL frames back to back in 9,218 ring
+                        cycles, none BUSY; no TIMER request from the scans
+                        after the installs; each round 960 connections with
+                        data and 960 TIMER requests, answered in 8,892
+                        cycles; seeds 1 to 100 pass
 ==============  ======  ======================================================
 
 ``signoff run signoff/lapua_toe.toml --only design,bench`` on the same files
@@ -360,6 +489,15 @@ seven taken, no segment in the FULL window). Its ten runs took 1.19 seconds of
 simulation. Its counts differ a little from the table (its workload run timed
 10,334 in-order beats, its reset run made 5 resets), its figures are the
 same.
+
+The same command on the bench of eleven runs (output ``build/tb4/bench``):
+verdict SIGNOFF PARTIAL (not signed off, every other check not run), the
+design check passed (14 of 14 items, 11 runs of at most 12), the bench check
+passed (15 of 15 items, all eleven runs BENCH PASS). Its eleven runs took
+4.1 seconds of simulation on a loaded machine; ackmap and bankrun printed the
+same lines as without a seed (960 TIMER requests in each round; 10 scans
+judged, 8 telling, at most one segment behind). Figures: cycles per segment
+2, bits per cycle 256, latency 11 to 11.
 
 The reset run's status rules were seen to fail on a bad input: with
 ``+sweep_skew_ns=80`` (the bench takes the sweep's end 80 ns late) frames
@@ -380,6 +518,32 @@ latency_min           11        spread 0
 
 Open points
 -----------
+
+- Mutant survivor: the reset term of the clock-gate enable of entry 0 of the
+  ``m_punt`` output register (see Mutant survivors) has no answer, since what
+  it changes (``m_punt`` data while ``tvalid`` is low, from a non-zero start)
+  has no value in the interface specification.
+- The access-wait check in bankrun takes its 16-cycle margin (V's request on
+  ``m_ack`` against the start of X's wait) from the bench, not from the
+  specification; a design whose timer request leaves more than 16 cycles
+  after the next access's wait began would fail it falsely. On the RTL, X's
+  request was at most one segment behind over seeds 1 to 100.
+- The mutants named under Mutant survivors were each seen to fail with a bench
+  build whose RTL copy switches them on by plusarg. In that build the plusarg
+  of the scanner mutant (bit 12) also switched on the map-bit mutant (bit
+  117), as the simulator matches plusargs by prefix; the scanner mutant was
+  seen alone in an earlier build of ackmap (without the scans after the
+  install burst), where it failed with TIMER requests for indices 0 and 512
+  with no ACK pending and index 12 left pending.
+- ``ack_count`` past 255: the interface specification (Context update) says
+  only that the count grows; the design stops it at 255, the model wraps it
+  in 8 bits. No run reaches it (``ACK_THRESHOLD`` 0 with a count preloaded
+  near 255 would), so neither choice is checked. The sign-off coverage check
+  on the bench of ten runs reported lines 99.81 % (1,074 of 1,076) and
+  branches 99.39 % (489 of 492); the branches not reached are this
+  saturation, the unused state code of the command processor, and the end
+  state of the replay engine waiting on a beat still being issued or a free
+  still pending. The bench of eleven runs was not measured for coverage.
 
 - The FULL window is met only under the backpressure run's random ready (4 of
   500 seeds); no directed test provokes it, and the ooo run, the punts run's

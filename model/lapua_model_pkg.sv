@@ -239,7 +239,8 @@ package lapua_model_pkg;
     function bit apply(int idx, ack_event e);
       case (e.kind)
         EV_SEGMENT: begin
-          count[idx] = count[idx] + e.increment;
+          // ack_count stops at 255
+          count[idx] = (int'(count[idx]) + e.increment > 255) ? 8'hff : count[idx] + e.increment;
           pending[idx] = 1'b1;
           rcv_nxt[idx] = e.rcv_nxt;
           rcv_wnd[idx] = e.rcv_wnd;

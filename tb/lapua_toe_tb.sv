@@ -991,6 +991,7 @@ module lapua_toe_tb;
       "bankrun":      test_bankrun();
       "reset":        test_reset();
       "age":          test_age();
+      "ackmap":       test_ackmap();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

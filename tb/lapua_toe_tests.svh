@@ -8,6 +8,18 @@
   int bank_accesses = 0;
   int bank_worst_fetch = 0;
 
+  // ACK requests with their cycles, for the access-wait check
+  bit        ack_log_on = 1'b0;
+  longint    ack_log_cycle[$];
+  bit [59:0] ack_log_word[$];
+
+  always @(posedge clk) begin
+    if (ack_log_on && m_ack_tvalid && m_ack_tready) begin
+      ack_log_cycle.push_back(cyc);
+      ack_log_word.push_back(m_ack_tdata);
+    end
+  end
+
   function automatic int pick_index(int bank);
     int idx;
     do begin
@@ -966,6 +978,81 @@
     flush_readback(z.index);
   endtask
 
+  // Margin for the cycles from the grant of v's timer access to its request on m_ack, against
+  // those from that grant to the start of x's wait
+  localparam int OPEN_MARGIN = 16;
+
+  // The design plan (Input and slot pacing): an access that waits for an open segment of its own
+  // index counts its wait once a descriptor has passed it, and after 16 counted cycles takes the
+  // next descriptor position, so it gets in at the end of the segment after the one it waited for.
+  // Here x sends back-to-back segments of 40 payload beats and each timer scan takes v, one bit
+  // below x in the ACK-pending map, then x. Of the x segments that x's request acknowledges, at
+  // most one may have its descriptor accepted more than OPEN_MARGIN cycles after v's request.
+  task automatic bank_open_index();
+    tb_conn     x;
+    tb_conn     v;
+    tcp_segment xs[$];
+    tcp_segment s;
+    int         idx;
+    int         k;
+    int         passed;
+    int         judged;
+    int         decisive;
+    int         worst;
+    longint     limit;
+    watchdog_cycles += 12000;
+    do begin
+      idx = $urandom_range(1, 1023);
+    end while (idx % 32 == 0 || index_used[idx] || index_used[idx - 1]);
+    index_used[idx] = 1'b1;
+    index_used[idx - 1] = 1'b1;
+    x = new_conn(idx);
+    v = new_conn(idx - 1);
+    write_reg(0, 0);
+    install(x);
+    install(v);
+    send(next_segment(v, 8));
+    wait_quiet();
+    ack_log_cycle.delete();
+    ack_log_word.delete();
+    ack_log_on = 1'b1;
+    write_reg(1, 500);
+    for (int i = 0; i < 120; i++) begin
+      s = next_segment(x, 1280);
+      send(s);
+      xs.push_back(s);
+      if (i % 6 == 5) send(next_segment(v, 8));
+    end
+    wait_sent();
+    wait_quiet(100);
+    write_reg(1, 0);
+    clocks(600);
+    ack_log_on = 1'b0;
+
+    judged = 0;
+    decisive = 0;
+    worst = 0;
+    for (int i = 0; i + 1 < ack_log_word.size(); i++) begin
+      if (ack_log_word[i][9:0] != v.index || ack_log_word[i + 1][9:0] != x.index) continue;
+      if (ack_log_word[i][59:58] != REASON_TIMER || ack_log_word[i + 1][59:58] != REASON_TIMER) continue;
+      limit = ack_log_cycle[i] + OPEN_MARGIN;
+      k = -1;
+      foreach (xs[j]) if (d_end(xs[j].desc) == ack_log_word[i + 1][41:10]) k = j;
+      passed = 0;
+      for (int j = 0; j <= k; j++) if (xs[j].beat_cycle[0] > limit) passed++;
+      // an x segment open across the limit makes the check tell one segment from two
+      foreach (xs[j]) if (xs[j].beat_cycle[0] <= limit && xs[j].beat_cycle[xs[j].beat_cycle.size() - 1] > limit) decisive++;
+      judged++;
+      if (passed > worst) worst = passed;
+      if (passed > 1)
+        fail($sformatf("bankrun: timer access to idx %0d got in after %0d of its segments began behind it (v's request at cycle %0d, x's at %0d)",
+                       x.index, passed, ack_log_cycle[i], ack_log_cycle[i + 1]));
+    end
+    $display("bankrun: access on the open index, %0d scans judged (%0d with a segment open across the limit), at most %0d segment behind",
+             judged, decisive, worst);
+    if (decisive == 0) fail("bankrun: no timer scan met x's segment open, the access wait was not exercised");
+  endtask
+
   // Four connections rotating in one bank with ring and timer traffic
   task automatic test_bankrun();
     tb_conn     r[$];
@@ -1044,6 +1131,7 @@
     foreach (r[i]) flush_readback(r[i].index);
     write_reg(1, 0);
     bank_access_in_payload();
+    bank_open_index();
   endtask
 
   // Reset mid-traffic, with rst_n low for at least eight ring cycles as the specification asks
@@ -1366,6 +1454,42 @@
     if (parked_flushed == 0) fail("F3: no flush landed after its segment was parked");
   endtask
 
+  // The design plan (Releases for flush and install) counts a flush's request only from its
+  // second cycle, so an age-out can start beside a flush of another connection that has just
+  // been carried out; the flush's entry must still leave FLUSHED, after the AGED one. With
+  // AGE_SHIFT 0 the age-out comes a fixed number of cycles after the park, and AGE_LIMIT steps
+  // it by one cycle at a time across the flush's arrival.
+  task automatic age_beside_flush();
+    tb_conn     a;
+    tb_conn     f;
+    tcp_segment sa;
+    watchdog_cycles += 20000;
+    a = conn_in_bank(0);
+    f = conn_in_bank(1);
+    install(a);
+    write_reg(3, 0);
+    for (int limit = 55; limit <= 95; limit++) begin
+      install(f);
+      write_reg(2, limit);
+      sa = at_offset(a, 100, 64);
+      @(posedge ring_clk);
+      @(posedge clk);
+      send(sa);
+      repeat (10) @(posedge ring_clk);
+      fork
+        command(OP_FLUSH, f.index, random256());
+      join_none
+      send(at_offset(f, 100, 64));
+      wait_sent();
+      clocks(10);
+      ring_quiet();
+      fetch();
+      wait_quiet();
+      if (model.entries_in_use() != 0) fail($sformatf("age beside a flush, AGE_LIMIT %0d: entries left parked", limit));
+    end
+    write_reg(2, 0);
+  endtask
+
   // Age-out, also while the punt stream is busy
   task automatic test_age();
     tb_conn a;
@@ -1415,4 +1539,103 @@
     read_reg(10'd5);
 
     age_at_once(b);
+    watchdog_cycles += 8000;
+    age_beside_flush();
+  endtask
+
+  // Connections left without data in a round: two bits of each map word, at places that move
+  // from word to word and differ between the rounds
+  function automatic bit ackmap_idle(int index, int round);
+    int p;
+    p = ((index / 32) * 5 + round * 8) % 32;
+    return (index % 32 == p) || (index % 32 == (p + 16) % 32);
+  endfunction
+
+  // One data segment to every connection not idle in this round, then timer ticks: one TIMER
+  // request for each, none for the idle ones, nothing from the later ticks
+  task automatic ackmap_round(tb_conn conns[$], int round);
+    int    order[$];
+    int    expected;
+    int    timer_start;
+    int    t;
+    string msg;
+    for (int i = 0; i < 1024; i++) if (!ackmap_idle(i, round)) order.push_back(i);
+    order.shuffle();
+    expected = order.size();
+    foreach (order[i]) send(next_segment(conns[order[i]], $urandom_range(1, 32)));
+    wait_quiet();
+    timer_start = model.acks.timer_requests;
+    write_reg(1, 300);
+    t = 0;
+    while (model.acks.timer_requests - timer_start < expected && t < 40000) begin
+      @(posedge clk);
+      t++;
+    end
+    $display("ackmap: round %0d, %0d connections with data, %0d TIMER requests in %0d cycles",
+             round, expected, model.acks.timer_requests - timer_start, t);
+    // further ticks find the map empty
+    clocks(1500);
+    write_reg(1, 0);
+    clocks(100);
+    if (model.acks.timer_requests - timer_start != expected)
+      fail($sformatf("ackmap: round %0d, %0d TIMER requests for %0d pending connections", round,
+                     model.acks.timer_requests - timer_start, expected));
+    for (int i = 0; i < 1024; i++) begin
+      msg = model.acks.settle(i);
+      if (msg != "") fail(msg);
+      if (model.acks.pending[i]) fail($sformatf("ackmap: idx %0d still has an ACK pending after the scan", i));
+    end
+  endtask
+
+  // Whole ACK-pending map: every index installed by back-to-back frames, each with a count
+  // preloaded, then two rounds of data and timer scans
+  task automatic test_ackmap();
+    tb_conn    conns[$];
+    ring_frame sent[$];
+    ring_frame f;
+    int        retry[$];
+    int        t;
+    watchdog_cycles = 150000;
+    write_reg(0, 0);
+    write_reg(1, 0);
+    ring_quiet();
+    for (int i = 0; i < 1024; i++) conns.push_back(new_conn(i, $urandom(), 16'($urandom_range(64, 16'hFFFF))));
+
+    strict_ring = 1'b0;
+    ring_rx_q.delete();
+    ring_sent_q.delete();
+    for (int i = 0; i < 1024; i++) begin
+      f = new_frame(OP_INSTALL, 10'(i), ctx_word(conns[i], 1'b1, 8'($urandom_range(1, 200))));
+      sent.push_back(f);
+      ring_tx_q.push_back(f);
+    end
+    t = 0;
+    while (ring_rx_q.size() < 1024 && t < 12000) begin
+      @(posedge ring_clk);
+      t++;
+    end
+    if (ring_rx_q.size() != 1024) fail($sformatf("ackmap: %0d of 1024 INSTALL frames came back", ring_rx_q.size()));
+    foreach (ring_rx_q[i]) begin
+      if (i >= sent.size()) break;
+      judge_addressed(sent[i], ring_rx_q[i]);
+      if (ring_rx_q[i].status() == ST_BUSY) retry.push_back(i);
+    end
+    ring_rx_q.delete();
+    ring_sent_q.delete();
+    foreach (retry[i]) command(OP_INSTALL, 10'(retry[i]), frame_data(sent[retry[i]]));
+    strict_ring = 1'b1;
+    clocks(100);
+    $display("ackmap: 1024 INSTALL frames back to back in %0d ring cycles, %0d BUSY and resent", t, retry.size());
+
+    // every connection holds a count with no ACK pending: scans send nothing
+    t = model.acks.timer_requests;
+    write_reg(1, 300);
+    clocks(1500);
+    write_reg(1, 0);
+    clocks(100);
+    if (model.acks.timer_requests != t)
+      fail($sformatf("ackmap: %0d TIMER requests with no ACK pending", model.acks.timer_requests - t));
+
+    ackmap_round(conns, 0);
+    ackmap_round(conns, 1);
   endtask
