@@ -24,7 +24,7 @@ covers it. A row stays open until its result is in.
      - The tracker keeps each run's end, and the filler's update moves
        ``rcv_nxt`` to the end of the run inside the update loop.
      - bench run ``ooo``
-     - open
+     - pass: ``ooo`` (sign-off bench check, commit 846af67)
    * - DR-2
      - The segment right behind a gap filler was parked while the drain was
        pending, and nothing drained it later.
@@ -32,13 +32,13 @@ covers it. A row stays open until its result is in.
      - No "drain pending" rule: a live segment at the new ``rcv_nxt`` is
        delivered and waits behind the drain in the stalled pipeline.
      - bench run ``ooo``
-     - open
+     - pass: ``ooo`` (as DR-1)
    * - DR-3
      - A gap filler with a bad checksum released the parked data.
      - High
      - The drain starts only after the filler's good verdict.
      - bench runs ``ooo`` and ``csum``
-     - open
+     - pass: ``ooo`` and ``csum`` (as DR-1)
    * - DR-4
      - Two connections in one bank booked its single port fully, leaving
        ring and timer accesses no cycle.
@@ -47,7 +47,7 @@ covers it. A row stays open until its result is in.
        merge, accesses use free slots, and one descriptor slot is given up
        after 16 cycles of waiting.
      - bench runs ``bankrun`` and ``workload``
-     - open
+     - pass: ``bankrun`` and ``workload``, 2.000 cycles per segment (as DR-1)
    * - DR-5
      - A late checksum commit overwrote a later flush, install or timer
        write on the same index.
@@ -55,7 +55,7 @@ covers it. A row stays open until its result is in.
      - A ring or timer access to an index waits while a segment of that
        index awaits its verdict.
      - bench run ``ring``
-     - open
+     - pass: ``ring`` (as DR-1)
    * - DR-6
      - Flush, age-out and drain raced for one parked entry and for the punt
        stream.
@@ -64,14 +64,14 @@ covers it. A row stays open until its result is in.
        neither aged nor flushed, release bursts stop the pipeline at a punt
        boundary.
      - bench runs ``ring`` and ``age``
-     - open
+     - pass: ``ring`` and ``age`` (as DR-1)
    * - DR-7
      - Synchronous reset never reached clock-gated flip-flops, so random
        start states requested ACKs for connections never installed.
      - High
      - Every clock-gate enable includes the synchronized reset.
      - bench run ``ack``; sign-off gatesim from random starts
-     - open
+     - bench pass (as DR-1); gatesim: see the README
    * - DR-8
      - Ring commands were lost at reset, during the init sweep and behind a
        flush.
@@ -79,30 +79,30 @@ covers it. A row stays open until its result is in.
      - Every addressed frame returns TAKEN or BUSY, and firmware resends
        BUSY frames.
      - bench runs ``ring`` and ``reset``
-     - open
+     - pass: ``ring`` and ``reset`` (as DR-1)
    * - DR-9
      - Some ports had no driver, load or budget in some modes.
      - Medium
      - A shift-mode entry for every port and a final entry for the rest.
      - sign-off ``--early`` in func and shift
-     - open
+     - pass: ``--early`` on the synthesized netlist, sdc, constrained and exceptions clean in func and shift (commit 0e36c20)
    * - DR-10
      - IR drop was to be judged at the typical corner.
      - Medium
      - The power corner is SS in the limits.
      - sign-off ``ir`` on both revisions
-     - open
+     - see the README (whole sign-off of the base); strip revision not run
    * - DR-11
      - Channels counted as placeable, and no room for macro hold cells.
      - Medium
      - Utilization over the placeable area, hold budgeted beside the macro
        pins and with scheduled macro clocks.
      - utilization script on both floorplans; strip revision routed
-     - open
+     - utilization 39.8% base, 47.1% strip at the floorplan; strip routed with no overflow and no router violations (layout of 03:04 to 03:20, commit 0e36c20)
    * - --
      - The cells limit (94,000) is twice the planned 47,000.
      - Low
      - Not adopted: the limit is a ceiling, and the planned size is held by
        counting cells at trial synthesis and setting ``OOO_ENTRIES``.
      - trial synthesis cell count
-     - open
+     - kept: 48,950 logic cells at ``OOO_ENTRIES`` = 8, against 47,000 planned

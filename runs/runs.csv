@@ -6,3 +6,5 @@ date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns
 2026-12-20 01:41,lapua_toe_strip,pre-commit,base placement 01:38,final,69.0,0,8.3,0,0,47.1,49.6,59197,
 2026-12-20 02:07,lapua_toe,4f2e256,synthesis 00:54,final,100.3,0,11.6,0,0,39.8,,,make final on the committed flow; sign-off run of 02:11 reads this layout
 2026-12-20 02:10,lapua_toe_strip,4f2e256,base placement 02:04,final,69.0,0,8.3,0,0,47.1,,,pin comparison PASS
+2026-12-20 03:10,lapua_toe,0e36c20,synthesis 00:54,final,64.9,0,7.6,0,0,39.8,43.4,58124,scan reorder fixed and logic kept; connectivity 0 cells changed at every stage
+2026-12-20 03:17,lapua_toe_strip,0e36c20,base placement 03:06,final,34.0,0,10.2,0,0,47.1,49.5,59980,connectivity 0 cells changed at every stage; pin comparison PASS
