@@ -23,13 +23,15 @@ in the layout tool at SS and FF. The whole sign-off run of the base
 (`signoff run signoff/lapua_toe.toml --record`, started 2026-12-20 03:11 on
 the layout of commit 0e36c20 and the bench of commit 846af67) had passed
 lock, design, bench, coverage, size, structure, equiv, rtl, crossings,
-placement, grid and lvs (antenna, frozen and rebuilt are not applicable) when
-this README was written; its timing, gatesim, power, ir, drc, mutants,
-macros, routing, goals and record checks had not finished, so the base is
+placement, grid, lvs, parasitics, corners, slack (36 items: both modes, SS,
+TT and FF, setup and hold), electrical and macros (antenna, frozen and
+rebuilt are not applicable) when this README was written; its sdc,
+constrained, exceptions, clocks, gatesim, power, ir, drc, mutants, routing,
+goals and record checks had not finished, so the base is
 not signed off and runs/signoff.csv is not recorded yet. The strip revision
 had a partial run (`--only lock,slack,clocks,electrical,placement,routing,frozen,grid,macros`):
-slack (36 items, both modes, all corners), electrical, placement, routing,
-grid, macros and lock passed, and frozen failed (see open items). The
+slack (36 items, both modes, all corners), clocks, electrical, placement,
+routing, grid, macros and lock passed, and frozen failed (see open items). The
 earlier whole run on the layout of 02:07 passed slack (36 items),
 parasitics, corners, routing, macros, placement, grid and lvs; its gatesim
 and equiv failures came from the scan-reorder fault recorded in `runs/`,
@@ -41,16 +43,17 @@ coverage (99.8% of lines, 99.4% of branches) pass in their own runs.
 Figures from the layouts of commit 0e36c20 (`make final`, base 03:04 to
 03:10, strip 03:10 to 03:17 on 2026-12-20), the whole sign-off run of the
 base on that layout (`signoff run signoff/lapua_toe.toml --record`, started
-03:11, bench of commit 846af67), and the bench run named in
+03:11, bench of commit 846af67), the strip's partial sign-off run (started
+03:18), and the bench run named in
 `doc/verification.rst`. Timing is at SS 0.63 V 100 C unless a corner is named.
 
 | Target (specification) | Base `lapua_toe` | Strip `lapua_toe_strip` |
 |---|---|---|
-| Core clock 1.0 GHz, setup uncertainty 30 ps | flow: +64.9 ps SS, +240.2 ps FF | flow: +34.0 ps SS, +240.0 ps FF |
-| Hold, uncertainty 8 ps, at FF and SS | flow: +7.6 ps FF, +13.7 ps SS | flow: +10.2 ps FF, +26.1 ps SS |
+| Core clock 1.0 GHz, setup uncertainty 30 ps | sign-off: +108.5 ps SS, +218.0 ps TT, +273.6 ps FF (func); shift +670.9 ps SS | sign-off: +71.2 ps SS, +182.1 ps TT, +242.1 ps FF (func) |
+| Hold, uncertainty 8 ps, at FF and SS | sign-off: +6.6 ps FF, +11.6 ps TT, +14.6 ps SS (func and shift) | sign-off: +10.1 ps FF, +14.5 ps TT, +26.2 ps SS (func) |
 | Ring clock 250 MHz | flow: +1,672.8 ps setup | flow: +1,679.5 ps setup |
-| Modes func and shift | both timed by sign-off | slack run (see open items) |
-| West input 450 ps, east output 500 ps, ring 1.6 ns | constraints held by sign-off's sdc check | same constraints |
+| Modes func and shift | both timed by sign-off, met | both timed by sign-off, met |
+| West input 450 ps, east output 500 ps, ring 1.6 ns | sdc, constrained and exceptions clean at `--early` in both modes (synthesized netlist, commit 0e36c20) | same constraints |
 | In-order latency at most 11 cycles, same for every beat | 11 and 11 (bench workload) | same netlist |
 | One segment every two cycles | 2.000 cycles per segment | same netlist |
 | 256 bits every cycle | 256.0 bits per cycle | same netlist |
