@@ -11,7 +11,7 @@ SYNTH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SYNTH_SDC = flow/constraints/lapua_toe.func.sdc
 SYNTH_MAX_SLVT_PCT = 28
 
-.PHONY: synth synth-early eqcheck-synth
+.PHONY: synth synth-early eqcheck-synth synth-equivalence
 
 synth: $(SYNTH_DIR)/cell_counts.txt
 
@@ -53,3 +53,6 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	tools/eqcheck_job.sh $(EQ_DIR) $(EQ_WALL_S) $(SYNTH_THREADS) $(EQ_LIBS)
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -20 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
+
+# the name the top Makefile uses
+synth-equivalence: eqcheck-synth
