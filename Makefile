@@ -230,7 +230,7 @@ ci:
 	$(MAKE) mutants
 	$(MAKE) synth
 	$(MAKE) synth-early
-	$(MAKE) eqcheck-synth
+	$(MAKE) synth-equivalence
 	$(MAKE) test-scripts
 	$(MAKE) place
 	$(MAKE) layout-targets
