@@ -71,7 +71,7 @@ covers it. A row stays open until its result is in.
      - High
      - Every clock-gate enable includes the synchronized reset.
      - bench run ``ack``; sign-off gatesim from random starts
-     - bench pass (as DR-1); gatesim: see the README
+     - pass: bench (as DR-1) and sign-off gatesim, 22 items from random starts and all ones (whole run of 03:11 on the layout of commit 0e36c20)
    * - DR-8
      - Ring commands were lost at reset, during the init sweep and behind a
        flush.

@@ -24,10 +24,11 @@ in the layout tool at SS and FF. The whole sign-off run of the base
 the layout of commit 0e36c20 and the bench of commit 846af67) had passed
 lock, design, bench, coverage, size, structure, equiv, rtl, crossings,
 placement, grid, lvs, parasitics, corners, slack (36 items: both modes, SS,
-TT and FF, setup and hold), electrical and macros (antenna, frozen and
-rebuilt are not applicable) when this README was written; its sdc,
-constrained, exceptions, clocks, gatesim, power, ir, drc, mutants, routing,
-goals and record checks had not finished, so the base is
+TT and FF, setup and hold), electrical, macros, routing, gatesim (22
+items: synthesized and final netlists from three random starts and from all
+ones) and power (antenna, frozen and rebuilt are not applicable) when this
+README was written; its sdc, constrained, exceptions, clocks, ir, drc,
+mutants, goals and record checks had not finished, so the base is
 not signed off and runs/signoff.csv is not recorded yet. The strip revision
 had a partial run (`--only lock,slack,clocks,electrical,placement,routing,frozen,grid,macros`):
 slack (36 items, both modes, all corners), clocks, electrical, placement,
