@@ -170,8 +170,11 @@ Context update
 ~~~~~~~~~~~~~~
 
 Only a DELIVER with a good verdict changes the context. It sets ``snd_una``
-to ``ack`` and ``snd_wnd`` to ``window``. When ``payload_len`` is over zero it
-also moves ``rcv_nxt`` and counts the segment:
+to ``ack`` and ``snd_wnd`` to ``window`` when ``ack`` is not older than
+``snd_una`` in 32-bit sequence space, that is when ``ack - snd_una`` taken
+modulo 2^32 has bit 31 clear. An older ``ack``, from a reordered segment,
+leaves both fields as they are. When ``payload_len`` is over zero the
+DELIVER also moves ``rcv_nxt`` and counts the segment:
 
 - If parked entries of the connection start at ``end``, ``rcv_nxt`` moves to
   the end of that run of adjacent entries, and the run is drained behind the
@@ -181,6 +184,11 @@ also moves ``rcv_nxt`` and counts the segment:
 - When the new ``ack_count`` reaches ``ACK_THRESHOLD`` (and that register is
   not zero), an ACK request with reason COUNT is sent, ``ack_count`` is
   cleared and the ACK-pending bit is cleared.
+
+A DELIVER with ``payload_len`` 0 carries only an acknowledgment. It leaves
+``rcv_nxt``, ``ack_count`` and the ACK-pending bit as they are and requests
+no ACK, since TCP does not acknowledge a segment that carries only an ACK;
+two ends that both use this block thus never answer each other's ACKs.
 
 A PARK with a good verdict takes a tracker entry and stores the segment. A
 PARK with a bad verdict is dropped and counted in ``PARK_DROPS``. A PUNT never

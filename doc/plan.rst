@@ -831,7 +831,11 @@ Update and commit
 ~~~~~~~~~~~~~~~~~
 
 R5 holds the outcome and the compared context word of each lane; the new
-words are computed from them and registered at R6 for every slot. A
+words are computed from them and registered at R6 for every slot. The
+descriptor lane takes ``ack`` and ``window`` into ``snd_una`` and
+``snd_wnd`` only when the 32-bit difference ``ack - snd_una`` has bit 31
+clear, so a reordered older ACK leaves both unchanged; it moves ``rcv_nxt``
+and counts the segment only when ``payload_len`` is over zero. A
 delivered segment whose verdict is known by the R5 to R6 edge commits at R6
 (writes, and sends its ACK request and ACK-pending update in R6's first
 cycle). One whose verdict comes later is also copied into the late-verdict

@@ -595,8 +595,11 @@ package lapua_model_pkg;
           exp_dlv.push_back(format_live(s, idx, 4'd0, good));
           if (good) begin
             w = ctx[idx];
-            w[175:144] = s.desc[159:128];
-            w[191:176] = s.desc[191:176];
+            // peer ack and window only from an ACK not older than the stored one
+            if (!seq_before(s.desc[159:128], w[175:144])) begin
+              w[175:144] = s.desc[159:128];
+              w[191:176] = s.desc[191:176];
+            end
             if (d_len(s.desc) != 0) begin
               run_end = d_end(s.desc);
               drained = 0;

@@ -97,15 +97,26 @@ module ctx_update #(
   assign count_request = (reg_ack_threshold != 8'd0) & (count_sat >= reg_ack_threshold);
   assign data_commit   = deliver5 & r5_len_nonzero;
 
+  // Peer acknowledgment
+  // A reordered older ACK must not move snd_una back: the wrap-safe
+  // difference decides, and its window goes with it.
+  logic [31:0] ack_step;
+  logic        ack_newer;
+
+  assign ack_step  = r5_data[D_ACK +: 32] - r5_ctx[C_SND_UNA +: 32];
+  assign ack_newer = ~ack_step[31];
+
   // New words
   logic [255:0] segment_word;
   logic [255:0] access_word;
   logic         timer_request;
 
   always_comb begin
-    segment_word                    = r5_ctx;
-    segment_word[C_SND_UNA +: 32]   = r5_data[D_ACK +: 32];
-    segment_word[C_SND_WND +: 16]   = r5_data[D_WINDOW +: 16];
+    segment_word = r5_ctx;
+    if (ack_newer) begin
+      segment_word[C_SND_UNA +: 32] = r5_data[D_ACK +: 32];
+      segment_word[C_SND_WND +: 16] = r5_data[D_WINDOW +: 16];
+    end
     if (r5_len_nonzero) begin
       segment_word[C_RCV_NXT +: 32]   = dec_run_hit ? dec_run_end : dec_end;
       segment_word[C_ACK_COUNT +: 8]  = count_request ? 8'd0 : count_sat;
