@@ -151,7 +151,12 @@ clock_tree_synthesis -buf_list $design(cts_buffers) -root_buf $design(cts_root_b
   -sink_clustering_max_diameter $design(cts_sink_cluster_diameter) \
   -max_skew $design(cts_max_skew)
 hang_macro_clocks $design(macro_clock_port)
-reorder_chains_by_leaf [file join [stage_dir place] scan_chains.txt] [file join [stage_dir cts] scan_chains.txt]
+# A frozen netlist keeps the chain order it came with
+if {$design(frozen_netlist)} {
+  file copy -force [file join [stage_dir place] scan_chains.txt] [file join [stage_dir cts] scan_chains.txt]
+} else {
+  reorder_chains_by_leaf [file join [stage_dir place] scan_chains.txt] [file join [stage_dir cts] scan_chains.txt]
+}
 detailed_placement
 
 # port budgets against the built tree
