@@ -16,7 +16,7 @@ include model/murphi/model.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: connectivity doc-images bench mutants coverage ci signoff test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: measure connectivity doc-images bench mutants coverage ci signoff test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
@@ -140,6 +140,14 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha
 
 final: $(FINAL_DB)
 
+# insertion delay and skew of each tree over every register and macro clock
+# pin, and the routed wire length
+$(BUILD)/final/measure.txt: $(FINAL_DB) flow/lib/measure.tcl
+	$(call run_measure,measure)
+	@cat $@
+
+measure: $(BUILD)/final/measure.txt
+
 # pictures; the floorplan's shows the supply grid
 $(BUILD)/place/$(BLOCK).png: $(PLACE_DB) scripts/layout_picture
 	scripts/layout_picture $(BUILD)/place/$(BLOCK).def $@ $(UTILIZATION_LEFS)
@@ -247,6 +255,8 @@ signoff:
 	$(MAKE) pin-compare
 	$(MAKE) final-targets BLOCK=lapua_toe
 	$(MAKE) final-targets BLOCK=lapua_toe_strip
+	$(MAKE) measure BLOCK=lapua_toe
+	$(MAKE) measure BLOCK=lapua_toe_strip
 	$(MAKE) connectivity BLOCK=lapua_toe
 	$(MAKE) connectivity BLOCK=lapua_toe_strip
 	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe/final/lapua_toe.v SCAN_DIR=build/dft/scan_final

@@ -19,3 +19,11 @@ define run_report
 	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/lib/report.tcl > $(BUILD)/$(1)/report.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/report.log; echo "layout: $(BLOCK) $(1) reports failed, see $(BUILD)/$(1)/report.log"; exit 1; }
 endef
+
+# run_measure,SCRIPT: a measuring script on a saved stage; its log beside the final stage
+define run_measure
+	@echo "layout: $(BLOCK) $(1)"
+	@FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/lib/$(1).tcl > $(BUILD)/final/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/final/$(1).log; echo "layout: $(BLOCK) $(1) failed, see $(BUILD)/final/$(1).log"; exit 1; }
+endef
