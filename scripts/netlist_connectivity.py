@@ -15,7 +15,7 @@ from collections import Counter
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SKIPPED_INPUTS = {"CLK", "SE", "SI"}
 TRANSPARENT = re.compile(r"^(BUF|HB)")
-INVERTING = re.compile(r"^INV")
+INVERTING = re.compile(r"^(INV|CKINVDC)")
 IGNORED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP|TIE)")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\)\s*;", re.S | re.M)
