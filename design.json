@@ -42,7 +42,8 @@
     "data": [],
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=ooo", "+test=punts", "+test=csum", "+test=backpressure",
-                 "+test=ring", "+test=ack", "+test=bankrun", "+test=reset", "+test=age", "+test=ackmap"]
+                 "+test=ring", "+test=ack", "+test=bankrun", "+test=reset", "+test=age", "+test=ackmap",
+                 "+test=review"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lapua_model_pkg.sv",

@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed once, from the requirements and the plan with its
-sign-off limits, by working concrete cases through it. Each row gives the
+The plan was reviewed from the requirements and the plan with its sign-off
+limits, by working concrete cases through it; the second reading's cases are
+in the section below. Each row gives the
 failing case, its severity, the fix now in the plan, and the test or run that
 covers it. A row stays open until its result is in.
 
@@ -106,3 +107,75 @@ covers it. A row stays open until its result is in.
        counting cells at trial synthesis and setting ``OOO_ENTRIES``.
      - trial synthesis cell count
      - kept: 48,950 logic cells at ``OOO_ENTRIES`` = 8, against 47,000 planned
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements raised five cases. Each
+became a directed test in the bench run ``review`` and was run on the design
+as it stood; a case that failed was fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-12
+     - An aged entry leaves the run in front of it holding the old run end,
+       so a later gap filler moves ``rcv_nxt`` over bytes that were never
+       delivered.
+     - High
+     - None needed: the free of a released entry sets the run end of the
+       entries in front of it to its start, and releases run with the
+       pipeline stopped, so no lookup sees the old end ("Run ends and
+       joins", "Free of a replayed entry").
+     - ``review_age_run_end``: the case as stated, the aged entry in the
+       middle of three, and the filler swept from 14 cycles before to 36
+       after the age-out
+     - pass, design unchanged: bench run ``review`` (see the README for the run)
+   * - DR-13
+     - A ring access one stage ahead of a segment on its index lands its
+       word too late for the segment's compare, and the segment's write
+       replaces the flush or install.
+     - High
+     - None needed: an access travels only in a slot, paired with a
+       descriptor on another bank or alone, and two slots are never in
+       adjacent stages, so forwarding from R6 to R4 covers every reader
+       ("Context path", "Context table schedule").
+     - ``review_access_beside_segment``: FLUSH and INSTALL swept by one
+       cycle across streams on their index
+     - pass, design unchanged: bench run ``review`` (see the README for the run)
+   * - DR-14
+     - Pure ACKs count as data to acknowledge, so two ends exchange ACKs
+       without end.
+     - High
+     - None needed: the count, the ACK-pending bit and COUNT requests move
+       only for ``payload_len`` over zero; the interface specification now
+       says so in "Context update".
+     - ``review_pure_ack``: threshold 1, pure ACKs alone, back to back and
+       behind data, and timer scans
+     - pass, design unchanged: bench run ``review`` (see the README for the run)
+   * - DR-15
+     - A readback frame sent by the node collides with a passing frame,
+       which the ring cannot hold.
+     - High
+     - None needed: the node never starts a frame; responses leave only in
+       FETCH frames that firmware sends, BUSY while none is ready ("Ring
+       node").
+     - ``review_ring_pass``: frames for other nodes right behind a FLUSH and
+       a READ_REG that complete on an idle ring
+     - pass, design unchanged: bench run ``review`` (see the README for the run)
+   * - DR-16
+     - A reordered older pure ACK moves the stored peer acknowledgment and
+       window back.
+     - Medium
+     - ``snd_una`` and ``snd_wnd`` change only when ``ack - snd_una`` has
+       bit 31 clear (``ctx_update``, model and both specifications).
+     - ``review_old_ack``: newer then older ACK back to back and apart, data
+       with an older ACK, equal ACK, across the wrap, half the space
+     - fails on the earlier ``ctx_update`` (``snd_una`` read back at the older ACK); passes with the fix: bench run ``review``

@@ -21,6 +21,8 @@ File                       Contents
 ``tb/lapua_toe_tb``        clocks, west driver, east monitors and scoreboard,
                            ring driver and monitor, reset, watchdog
 ``tb/lapua_toe_tests``     the runs, included into the bench
+``tb/lapua_toe_review``    the review run: one task per case of the second
+                           reading of the plan, each in ``tb/review``
 =========================  ===================================================
 
 The model works at transaction level. It takes segments in the order the west
@@ -256,6 +258,38 @@ ackmap          The whole ACK-pending map and the timer scan. All 1,024
                 window for every connection that had data, none for those
                 left out, no ACK pending afterwards, and nothing from the
                 later ticks.
+review          The five cases of the second reading of the plan (DR-12 to
+                DR-16), each with checks of its own from the ports besides
+                the model comparison. Age run end: ``[3000,4000)`` parked,
+                then ``[2000,3000)``, the older entry aged out
+                (``AGE_SHIFT`` 0, so cycle-exact), then the gap filler
+                ``[1000,2000)``: the aged entry leaves once (AGED or
+                drained), ``m_dlv`` carries the filler and what is left of
+                the run in order, exactly one COUNT ACK at the end of what
+                was delivered, and ``rcv_nxt`` read back (or the next live
+                segment) agrees; also with the aged entry in the middle of
+                three, and with the filler swept from 14 cycles before the
+                age-out to 40 after. Pure ACK: threshold 1, pure ACKs alone,
+                six back to back and behind data on each verdict timing are
+                delivered and raise no ACK request; at threshold 4 the
+                count read back is that of the data alone; timer scans send
+                no TIMER request for a connection that had only pure ACKs.
+                Access beside segment: FLUSH and INSTALL of an index swept
+                by phase across three streams on that index (back-to-back
+                minimum-size segments, segments with payload, and a mix with
+                another bank); every segment after the access's completion
+                is punted after a FLUSH and takes the installed word after an
+                INSTALL, and a second readback shows no later write. Ring
+                pass: a FLUSH and a READ_REG carried out on an idle ring
+                leave ``ring_o`` idle for 150 ring cycles; trains of frames
+                for nodes 1 and 2 and FETCH frames right behind a FLUSH,
+                with the flush's completion stepped one ring cycle at a time
+                (train delay, then parked bytes that lengthen the release),
+                pass word for word with ``hop`` less one, and exactly one
+                FETCH per FLUSH is TAKEN, BUSY before. Old ACK: newer then
+                older pure ACK back to back and apart, data with an older
+                ACK, an equal ACK, across the 32-bit wrap and at half the
+                space; ``snd_una``, ``snd_wnd`` and ``rcv_nxt`` read back.
 ==============  ===============================================================
 
 Figures
@@ -310,6 +344,60 @@ DR-11    flow runs: the utilization script on both            not run here
          floorplans and the strip revision routed without
          overflow
 =======  ===================================================  ==============
+
+Second-reading cases
+--------------------
+
+Each check of the review run was seen to fail once on a copy of the RTL with
+the fault that its case describes, built into the bench in place of the
+repository's file: an ``ooo_track`` that never splits a run at a free (ACK at
+4000 where 3000 was due, ``rcv_nxt`` read back 4000); a ``ctx_update`` that
+counts zero-length segments (one to 18 extra ACK requests); the
+``ctx_update`` before the older-ACK rule (``snd_una`` read back at the older
+ACK); an ``rx_in`` that grants an access alone beside a descriptor entering
+R0 (a segment after the FLUSH delivered on the fast path, a second readback
+that differs from the first, the installed word not read back) or one edge
+after a descriptor slot (a segment after the FLUSH delivered); a
+``ring_node`` that sends a readback frame when a response arrives on an idle
+ring (a word originated with none on ``ring_i``, words left on ``ring_o``,
+a passing frame's words changed). Results are from the bench runs named in
+the README.
+
+=======  ===================================================  ==============
+Case     Shown by                                             Result
+=======  ===================================================  ==============
+DR-12    review: age run end                                  pass
+DR-13    review: access beside segment                        pass
+DR-14    review: pure ACK                                     pass
+DR-15    review: ring pass                                    pass
+DR-16    review: old ACK (fails on the earlier RTL)           pass
+=======  ===================================================  ==============
+
+Weaknesses of these tests, as found while writing them:
+
+- Ageing with ``AGE_SHIFT`` 0 is cycle-exact, so every seed meets the same
+  boundary cycles; seeds change indices and data, not timing.
+- The model releases every parked entry of a connection as FLUSHED when the
+  FLUSH is taken; an age-out that lands first makes the bench report an AGED
+  release with no parked entry. The age run end test waits for leftover
+  entries to age out before it flushes, so it avoids this race rather than
+  covering it.
+- Some checks of the access and ring tests were never seen to fail on a
+  bad input: a FLUSH readback with the fast-path bit set, a readback
+  ``rcv_nxt`` off a segment boundary, a segment before the flushed
+  ``rcv_nxt`` punted, an unexpected punt code, a descriptor seen twice or
+  never, a dropped ring word, and the sweeps' own coverage checks.
+- No check sees the grant edge itself: the bench stays at the ports, so
+  "no descriptor slot one edge after an access slot" is shown only by its
+  effects. The minimum-size stream has no gap for a lone access, so only the
+  multi-beat stream can show an access granted beside a descriptor; an
+  INSTALL hides a lost commit one edge ahead of it, since the install
+  overwrites it.
+- The ring sweep puts the taken FETCH at 8 of the 12 places in its train of
+  frames, not all of them.
+- A pure ACK that set only the ACK-pending bit, without the count, would
+  still send no TIMER request, since the scan also needs a count above zero;
+  the timer check catches a raised count, not a lone pending bit.
 
 Model-checking findings
 -----------------------

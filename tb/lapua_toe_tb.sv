@@ -969,6 +969,7 @@ module lapua_toe_tb;
   end
 
   `include "lapua_toe_tests.svh"
+  `include "lapua_toe_review.svh"
 
   initial begin
     int seed;
@@ -992,6 +993,7 @@ module lapua_toe_tb;
       "reset":        test_reset();
       "age":          test_age();
       "ackmap":       test_ackmap();
+      "review":       test_review();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
