@@ -65,6 +65,12 @@ their ``QN`` to ``SI`` hold needs no delay cell. In the run below this left
 1,121 leaf changes in all eight chains; with the placement order alone,
 7,585 delay cells went onto ``SI`` paths.
 
+The strip revision starts from the base's placed netlist and keeps its
+chains as they came: reordering them by the strip's own leaves changed the
+scan input of 10,753 flip-flops against that netlist, which sign-off's frozen
+logic item reports. The strip's chains therefore follow the base's placement
+order, and shift hold on them is repaired with delay cells.
+
 The chain file lists every scan flip-flop with its chain, position,
 hierarchical name (without escapes), domain, the inversion from its ``SI`` to
 its ``QN`` (always 1, since ``SDFH`` has ``QN`` only) and the number of
@@ -80,9 +86,10 @@ File                                         Order
 ``build/<block>/place/scan_chains.txt``      as stitched on the placement; the
                                              placed netlist
                                              (``place/<block>.v``) has it
-``build/<block>/cts/scan_chains.txt``, and   by clock leaf; the netlists of
-the same file beside the route, eco and      the clock, routing, ECO and final
-final netlists                               stages have it
+``build/<block>/cts/scan_chains.txt``, and   by clock leaf (base), as placed
+the same file beside the route, eco and      (strip); the netlists of the
+final netlists                               clock, routing, ECO and final
+                                             stages have it
 ===========================================  =================================
 
 ``scan_en`` drives 15,406 ``SE`` pins and 79 clock-gate test enables. Port

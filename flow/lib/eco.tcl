@@ -23,6 +23,13 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_round eco 1_routed both
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Sign-off's extraction reads a few slews at SS some percent above the
+# flow's, on hold buffers that drive SRAM pins; repair holds them under a
+# tighter limit
+if {[info exists design(eco_max_transition_ps)]} {
+  set_max_transition $design(eco_max_transition_ps) [current_design]
+}
+
 repair_routed_timing -rounds $design(eco_rounds) \
   -setup_margin $design(eco_setup_margin) -hold_margin $design(eco_hold_margin) \
   -extract_args [list -ext_model_file $rules]
