@@ -8,3 +8,7 @@ date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns
 2026-12-20 02:10,lapua_toe_strip,4f2e256,base placement 02:04,final,69.0,0,8.3,0,0,47.1,,,pin comparison PASS
 2026-12-20 03:10,lapua_toe,0e36c20,synthesis 00:54,final,64.9,0,7.6,0,0,39.8,43.4,58124,scan reorder fixed and logic kept; connectivity 0 cells changed at every stage
 2026-12-20 03:17,lapua_toe_strip,0e36c20,base placement 03:06,final,34.0,0,10.2,0,0,47.1,49.5,59980,connectivity 0 cells changed at every stage; pin comparison PASS
+2026-12-20 06:35,lapua_toe,8856740,synthesis 06:29 (older-ACK rule),final,42.5,0,9.2,0 short (442 tracks over the adjusted capacity),0,39.89,43.86,,second-reading layout; sign-off run of 08:03 (stopped at 09:37) found one slew pin over at SS
+2026-12-20 06:38,lapua_toe_strip,8856740,base placement 06:30,final,20.2,0,8.2,0 short (420 tracks over the adjusted capacity),0,47.10,51.78,,chain order kept from the base; pin comparison PASS; sign-off run of 08:03 (stopped at 09:24) found one slew pin over at SS
+2026-12-20 09:41,lapua_toe,fd90792,synthesis 06:29,final,42.5,0,9.2,0 short (442 tracks over the adjusted capacity),0,39.89,43.86,,ECO slew limit 288 ps; whole sign-off run of 09:41 reads this layout
+2026-12-20 09:25,lapua_toe_strip,fd90792,base placement 06:30,final,20.2,0,8.2,0 short (420 tracks over the adjusted capacity),0,47.10,51.78,,ECO slew limit 288 ps; whole sign-off run of 09:29 reads this layout
