@@ -72,7 +72,7 @@ covers it. A row stays open until its result is in.
      - High
      - Every clock-gate enable includes the synchronized reset.
      - bench run ``ack``; sign-off gatesim from random starts
-     - pass: bench (as DR-1) and sign-off gatesim, 22 items from random starts and all ones (whole run of 03:11 on the layout of commit 0e36c20)
+     - pass: bench (as DR-1) and sign-off gatesim, 24 items from random starts and all ones (whole run of 09:41 on the layout of commit fd90792)
    * - DR-8
      - Ring commands were lost at reset, during the init sweep and behind a
        flush.
@@ -86,20 +86,20 @@ covers it. A row stays open until its result is in.
      - Medium
      - A shift-mode entry for every port and a final entry for the rest.
      - sign-off ``--early`` in func and shift
-     - pass: ``--early`` on the synthesized netlist, sdc, constrained and exceptions clean in func and shift (commit 0e36c20)
+     - pass: ``--early`` on the synthesized netlist (commit 0e36c20), and sdc, constrained and exceptions in func and shift in the base's whole run of 09:41
    * - DR-10
      - IR drop was to be judged at the typical corner.
      - Medium
      - The power corner is SS in the limits.
      - sign-off ``ir`` on both revisions
-     - see the README (whole sign-off of the base); strip revision not run
+     - pass: base VDD 2.60%, VSS 2.65% (whole sign-off run of 09:41, layout of commit fd90792); strip: see the README
    * - DR-11
      - Channels counted as placeable, and no room for macro hold cells.
      - Medium
      - Utilization over the placeable area, hold budgeted beside the macro
        pins and with scheduled macro clocks.
      - utilization script on both floorplans; strip revision routed
-     - utilization 39.8% base, 47.1% strip at the floorplan; strip routed with no overflow and no router violations (layout of 03:04 to 03:20, commit 0e36c20)
+     - utilization 39.89% base, 47.10% strip at the floorplan; both routed with no gcell edge short of tracks and 0 router violations (layouts of commit fd90792); hold beside the SRAM pins is met with delay cells, but the SRAM clocks are not scheduled (README, open items)
    * - --
      - The cells limit (94,000) is twice the planned 47,000.
      - Low
@@ -137,7 +137,7 @@ as it stood; a case that failed was fixed at its cause.
      - ``review_age_run_end``: the case as stated, the aged entry in the
        middle of three, and the filler swept from 14 cycles before to 36
        after the age-out
-     - pass, design unchanged: bench run ``review`` (see the README for the run)
+     - pass, design unchanged: bench run ``review`` (whole sign-off run of 09:41)
    * - DR-13
      - A ring access one stage ahead of a segment on its index lands its
        word too late for the segment's compare, and the segment's write
@@ -149,7 +149,7 @@ as it stood; a case that failed was fixed at its cause.
        ("Context path", "Context table schedule").
      - ``review_access_beside_segment``: FLUSH and INSTALL swept by one
        cycle across streams on their index
-     - pass, design unchanged: bench run ``review`` (see the README for the run)
+     - pass, design unchanged: bench run ``review`` (whole sign-off run of 09:41)
    * - DR-14
      - Pure ACKs count as data to acknowledge, so two ends exchange ACKs
        without end.
@@ -159,7 +159,7 @@ as it stood; a case that failed was fixed at its cause.
        says so in "Context update".
      - ``review_pure_ack``: threshold 1, pure ACKs alone, back to back and
        behind data, and timer scans
-     - pass, design unchanged: bench run ``review`` (see the README for the run)
+     - pass, design unchanged: bench run ``review`` (whole sign-off run of 09:41)
    * - DR-15
      - A readback frame sent by the node collides with a passing frame,
        which the ring cannot hold.
@@ -169,7 +169,7 @@ as it stood; a case that failed was fixed at its cause.
        node").
      - ``review_ring_pass``: frames for other nodes right behind a FLUSH and
        a READ_REG that complete on an idle ring
-     - pass, design unchanged: bench run ``review`` (see the README for the run)
+     - pass, design unchanged: bench run ``review`` (whole sign-off run of 09:41)
    * - DR-16
      - A reordered older pure ACK moves the stored peer acknowledgment and
        window back.
@@ -178,4 +178,4 @@ as it stood; a case that failed was fixed at its cause.
        bit 31 clear (``ctx_update``, model and both specifications).
      - ``review_old_ack``: newer then older ACK back to back and apart, data
        with an older ACK, equal ACK, across the wrap, half the space
-     - fails on the earlier ``ctx_update`` (``snd_una`` read back at the older ACK); passes with the fix: bench run ``review``
+     - fails on the earlier ``ctx_update`` (``snd_una`` read back at the older ACK); passes with the fix: bench run ``review`` (whole sign-off run of 09:41)

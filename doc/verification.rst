@@ -493,7 +493,9 @@ Reset term of the clock-gate enable of     No test. Entry 0 of the ``m_punt``
 ``signoff run signoff/lapua_toe.toml --only mutants`` on the bench of eleven
 runs (output ``build/tb4/mutants``, same draw): the mutants check passed, 29
 of 30 caught over all modules (26 needed) and 20 of 20 in control logic (14
-needed), every run passing with no mutant on. The map-bit, scanner and both
+needed), every run passing with no mutant on. The whole sign-off run of
+2026-12-20 09:41, on the bench of twelve runs (the review run added) and the
+RTL of commit 2491e1b, gave the same: 29 of 30 and 20 of 20. The map-bit, scanner and both
 map-word mutants were caught by ackmap, the ``job_done`` mutant by age, the
 access-wait mutant by bankrun. The one survivor is the ``m_punt`` clock-gate
 reset term above.
@@ -631,7 +633,10 @@ Open points
   branches 99.39 % (489 of 492); the branches not reached are this
   saturation, the unused state code of the command processor, and the end
   state of the replay engine waiting on a beat still being issued or a free
-  still pending. The bench of eleven runs was not measured for coverage.
+  still pending. The bench of twelve runs, in the whole sign-off run of
+  2026-12-20 09:41, reached lines 99.81 % (1,075 of 1,077) and branches
+  99.39 % (491 of 494); the lines not reached are the command processor's
+  default state, and the branches the same three as above.
 
 - The FULL window is met only under the backpressure run's random ready (4 of
   500 seeds); no directed test provokes it, and the ooo run, the punts run's

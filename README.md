@@ -17,54 +17,45 @@ two outlines from one scan-inserted netlist: `lapua_toe` and `lapua_toe_strip`
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: not signed off.** Both revisions are routed and streamed to GDS from one
-scan-inserted netlist, with no overflow, no router violations and timing met
-in the layout tool at SS and FF. The whole sign-off run of the base
-(`signoff run signoff/lapua_toe.toml --record`, started 2026-12-20 03:11 on
-the layout of commit 0e36c20 and the bench of commit 846af67) had passed
-lock, design, bench, coverage, size, structure, equiv, rtl, crossings,
-placement, grid, lvs, parasitics, corners, slack (36 items: both modes, SS,
-TT and FF, setup and hold), electrical, macros, routing, gatesim (22
-items: synthesized and final netlists from three random starts and from all
-ones) and power (antenna, frozen and rebuilt are not applicable) when this
-README was written; its sdc, constrained, exceptions, clocks, ir, drc,
-mutants, goals and record checks had not finished, so the base is
-not signed off and runs/signoff.csv is not recorded yet. The strip revision
-had a partial run (`--only lock,slack,clocks,electrical,placement,routing,frozen,grid,macros`):
-slack (36 items, both modes, all corners), clocks, electrical, placement,
-routing, grid, macros and lock passed, and frozen failed (see open items). The
-earlier whole run on the layout of 02:07 passed slack (36 items),
-parasitics, corners, routing, macros, placement, grid and lvs; its gatesim
-and equiv failures came from the scan-reorder fault recorded in `runs/`,
-since fixed, and it was stopped before power, ir and drc. Mutants (29 of 30, 20 of 20 in control logic) and
-coverage (99.8% of lines, 99.4% of branches) pass in their own runs.
+**Status: the base is signed off (SIGNOFF PASS); the strip revision is not yet.** The RTL, one scan-inserted netlist and both layouts are
+at commit fd90792 (RTL of commit 2491e1b) (layouts made with `make final` on 2026-12-20:
+base 09:37 to 09:41, strip 09:23 to 09:25). The whole sign-off run
+of the base (`signoff run signoff/lapua_toe.toml --record`, started 09:41)
+ended SIGNOFF PASS: 28 checks passed; frozen, antenna (the kit has no antenna rules), rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`, and that of the strip (`signoff run
+signoff/lapua_toe_strip.toml`, started 10:13) had passed lock, design, size, structure, placement, frozen, lvs, equiv, grid, crossings, electrical, parasitics, slack (36 items), corners, macros, bench, coverage, rtl, sdc, constrained, exceptions, clocks and power when this README was written; its mutants, gatesim, routing, ir and drc had not finished. Both runs
+cover both modes (func and shift) at SS, TT and FF and every group of
+checks; `runs/signoff.csv` holds the base run's record, and
+`runs/signoff/` short excerpts of both reports.
 
 ## Targets and results
 
-Figures from the layouts of commit 0e36c20 (`make final`, base 03:04 to
-03:10, strip 03:10 to 03:17 on 2026-12-20), the whole sign-off run of the
-base on that layout (`signoff run signoff/lapua_toe.toml --record`, started
-03:11, bench of commit 846af67), the strip's partial sign-off run (started
-03:18), and the bench run named in
-`doc/verification.rst`. Timing is at SS 0.63 V 100 C unless a corner is named.
+Sign-off figures are from the two whole runs named above; "flow" figures
+from the flow's own reports on the same layouts (`make final`, `make
+measure`, `make final-targets`); bench figures from the bench check of the
+base run. Timing is at SS 0.63 V 100 C unless a corner is named.
 
 | Target (specification) | Base `lapua_toe` | Strip `lapua_toe_strip` |
 |---|---|---|
-| Core clock 1.0 GHz, setup uncertainty 30 ps | sign-off: +108.5 ps SS, +218.0 ps TT, +273.6 ps FF (func); shift +670.9 ps SS | sign-off: +71.2 ps SS, +182.1 ps TT, +242.1 ps FF (func) |
-| Hold, uncertainty 8 ps, at FF and SS | sign-off: +6.6 ps FF, +11.6 ps TT, +14.6 ps SS (func and shift) | sign-off: +10.1 ps FF, +14.5 ps TT, +26.2 ps SS (func) |
-| Ring clock 250 MHz | flow: +1,672.8 ps setup | flow: +1,679.5 ps setup |
-| Modes func and shift | both timed by sign-off, met | both timed by sign-off, met |
-| West input 450 ps, east output 500 ps, ring 1.6 ns | sdc, constrained and exceptions clean at `--early` in both modes (synthesized netlist, commit 0e36c20) | same constraints |
+| Core clock 1.0 GHz, setup uncertainty 30 ps | sign-off: +48.2 ps SS, +164.3 ps TT, +225.5 ps FF (func); +551.6 ps SS (shift) | sign-off: +26.2 ps SS, +173.9 ps TT, +235.0 ps FF (func); +695.6 ps SS (shift) |
+| Hold, uncertainty 8 ps | sign-off: +9.1 ps FF, +13.1 ps TT, +24.5 ps SS (func and shift) | sign-off: +5.0 ps FF, +8.2 ps TT, +16.0 ps SS (func and shift) |
+| Ring clock 250 MHz | met (sign-off slack and clocks) | met |
+| Modes func and shift | both timed by sign-off, met | both timed, met |
+| West input 450 ps, east output 500 ps, ring 1.6 ns | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) | pass (sign-off) |
 | In-order latency at most 11 cycles, same for every beat | 11 and 11 (bench workload) | same netlist |
 | One segment every two cycles | 2.000 cycles per segment | same netlist |
 | 256 bits every cycle | 256.0 bits per cycle | same netlist |
-| SLVT at most 28% of cells | 1.6% synthesized, 5.9% final | 4.6% final |
-| Utilization 40% at the start; 48% after the strip | 39.8% start, 43.4% final | 47.1% start, 49.5% final |
-| Static IR drop at most 3% per rail at SS | not finished (see status) | not run |
-| About 47,000 cells | 48,950 logic cells at synthesis (`OOO_ENTRIES` = 8) | same netlist |
+| SLVT at most 28% of cells | 1.65% synthesized | same netlist |
+| Utilization 40% at the start; 48% after the strip | 39.89% start, 43.86% final (flow) | 47.10% start, 51.78% final (flow) |
+| Static IR drop at most 3% per rail at SS | VDD 2.60% (16.4 mV), VSS 2.65% (16.7 mV), sign-off | not finished |
+| Power at SS | 78.7 mW on the workload run (SRAMs 56.4, registers 10.9, logic 6.7, clock 4.8; leakage 2.4 of the total), sign-off | sign-off power check passed; figures in the run |
+| About 47,000 cells | 49,574 cells at synthesis (15,503 flip-flops, `OOO_ENTRIES` = 8), 59,574 placed with tree, repair and taps | see the run |
 | 12 SRAM macros | 10: eight context, two payload (`OOO_ENTRIES` = 8) | 10 |
-| Die, outline about 2:1 | 294.30 x 147.15 um (2.0:1) | 294.30 x 137.97 um |
-| Routing M1 to M7, no overflow | no overflow, 0 router violations | no overflow, 0 router violations |
+| Die, outline about 2:1 | 294.84 x 147.42 um, 43,465 um2 (2.0:1) | 294.84 x 138.24 um, 40,759 um2 |
+| Core | 292.68 x 144.18 um, 42,199 um2 | see the run |
+| Routing M1 to M7 | no gcell edge short of tracks, 0 router violations, 0 sign-off routing faults | no gcell edge short of tracks, 0 router violations (flow) |
+| DRC and LVS | DRC 0 violations (deck on a sample of windows), LVS pass (SRAMs as black boxes) | LVS pass; DRC not finished |
+| Clock trees (flow, own extraction, SS, late rising arrival) | clk: registers 346.3 to 367.3 ps (21.0 ps spread), SRAM pins 365.6 to 379.8 ps; ring_clk 250.8 to 257.5 ps | clk: registers 293.1 to 321.1 ps (28.0), SRAM pins 320.5 to 327.6 ps; ring_clk 239.2 to 251.4 ps |
+| Wire length (flow) | 790.8 mm (790.0 mm by sign-off) | 767.3 mm (sign-off not finished) |
 | Pins: west, east, south fixed, north shifted | | pin comparison PASS, north edge 9.18 um lower |
 
 
@@ -77,10 +68,13 @@ base on that layout (`signoff run signoff/lapua_toe.toml --record`, started
 | `make final` / `make final BLOCK=lapua_toe_strip` | The layout of one revision, stage by stage; a stage reruns only when its inputs' content changes. |
 | `make synth`, `make bench`, `make mutants`, `make coverage` | One step alone. |
 | `make model` | The Murphi models of the ring and of the update pipeline (outside CI; needs the `rumur` package). |
+| `make measure` / `make measure BLOCK=lapua_toe_strip` | Clock insertion and spread of each tree over every register and SRAM clock pin, and wire length, on the final layout (`build/BLOCK/final/measure.txt`). |
 | `make doc-images` | The layout pictures in `doc/images`, from the routed layouts. |
 
 `build/` holds every result and is never committed; it may be a link to a
 cache folder. One `make signoff` rebuilds everything from a clean checkout.
+The simulator takes about 20 minutes at -O1 to compile the bench, which
+sign-off's bench, coverage, mutant and gate-level checks each do.
 
 Tools: the installed `signoff` command is the sign-off, and only its
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
@@ -94,40 +88,50 @@ and never copied into the repository.
 |---|---|
 | `doc/plan.rst` | The specification: pipeline, unit contract and each unit group. |
 | `doc/interface.rst` | Ports, descriptor, tuser, punt codes, ACK word, ring frames, registers and reset, enough to verify from. |
-| `doc/design_review.rst` | The review findings DR-1 to DR-11, their fixes and the runs that cover them. |
+| `doc/design_review.rst` | The review findings DR-1 to DR-16 (DR-12 to DR-16 from a second reading of the plan), their fixes and the runs that cover them. |
 | `doc/verification.rst` | The bench, its runs and what each checks, mutants and coverage. |
 | `doc/model_checking.rst` | The Murphi models and what they found. |
 | `doc/floorplan.rst`, `doc/backend.rst`, `doc/dft.rst` | Floorplan derivation, layout stages, scan. |
-| `runs/` | The run table and a record of each run that decided something. |
+| `runs/` | The run table, a record of each run that decided something, `signoff.csv` (the base's sign-off record) and `signoff/` (excerpts of the whole sign-off reports). |
+
 
 ## Open items
 
-Each item below is a miss or a check not run, with its reason. Items that a
-sign-off check reports stand in `signoff/pending` with the same reasons.
+Each item below is a miss, a weakness or a check not run, with its reason.
+Items that a sign-off check reports stand in `signoff/pending` with the same
+reasons; `signoff/pending` is empty at this commit.
 
-- The strip revision has had only part of its sign-off (lock, placement,
-  frozen, grid, macros and the timing checks named in `runs/`), not the whole
-  run. Its `frozen` logic item fails: the strip's flow reorders the scan
-  chains by its own clock leaves, which changes the scan input of 10,753
-  flip-flops against the base's placed netlist. Its functional connectivity is
-  unchanged at every stage (`make connectivity BLOCK=lapua_toe_strip`). Reusing
-  the base's chain order is the next step.
-- The strip revision starts at 47.1% by the utilization definition, not 48%:
-  the strip comes off the logic band only, and the placeable block east of
-  the payload macros keeps its height (`doc/floorplan.rst`).
+- The SRAM clock pins are not scheduled against the registers that launch
+  into them. Each SRAM hangs on a twin of its nearest leaf buffer and its
+  clock arrives 0 to 13 ps after the latest register of the tree (base, SS,
+  flow extraction); hold at the SRAM pins is met by delay cells, and
+  sign-off's hold slack passes, but the hold budget of DR-11 is spent on
+  buffers rather than on a scheduled clock.
 - The design has 10 SRAM macros, not 12: trial synthesis gave 46,254 logic
   cells at `OOO_ENTRIES` = 8 and 53,126 at 12, so 8 entries (two payload
-  macros) came nearest the planned 47,000 cells. The counts of every depth
-  tried are in `runs/2026-12-19_trial_synthesis.rst`.
+  macros) came nearest the planned 47,000 cells
+  (`runs/2026-12-19_trial_synthesis.rst`).
+- The strip revision starts at 47.10% by the utilization definition, not
+  48%: the strip comes off the logic band only, and the placeable block east
+  of the payload macros keeps its height (`doc/floorplan.rst`).
 - The fakeram macros have typical timing views only and no layout: their
-  paths are estimates (10% derate), and LVS takes them as black boxes at
-  their LEF pins.
-- The SRAM clock pins arrive about 50 ps after the registers' (up to 355 ps
-  at SS); they hang on the register tree but are not scheduled against their
-  launching registers.
+  paths are estimates (10% derate), and LVS and DRC take them as black boxes
+  at their LEF pins.
+- Global routing ends with no gcell edge short of tracks, but 346 edges (442
+  tracks) in the base and 336 (420) in the strip are over the capacity as
+  derated by 25%, at the west end of the logic band above the context macros
+  and beside the payload macros; detailed routing then has 0 violations.
+  What to try next is in `runs/2026-12-20_second_reading.rst`.
+- Sign-off's DRC deck runs on a sample of the die's windows (90 of 450 in
+  the base), as it is set up to; it found no violation in those windows, and the rest of the die was not
+  run through the deck (`--seed` draws other windows).
 - One mutant survives (a reset term of the `m_punt` output buffer's entry 0
   clock gate); it changes only `m_punt` data while `tvalid` is low, which the
-  specification leaves free (`doc/verification.rst`).
+  specification leaves free (`doc/verification.rst`). The mutants check
+  passes (29 of 30, 20 of 20 in control logic).
+- The review run's weaknesses (checks never seen to fail, a race the age
+  test avoids rather than covers, cycle-exact ageing that seeds don't move)
+  are listed in `doc/verification.rst`, "Second-reading cases".
 - The flush test's own failure cases take about eight minutes and run in
   `make test-scripts-slow`, not in CI. The synthesis equivalence proof's
   failure case ended in no answer (exit 2) after 17 minutes rather than a
@@ -135,10 +139,10 @@ sign-off check reports stand in `signoff/pending` with the same reasons.
 
 ## RTL freeze
 
-The RTL is frozen at commit 846af67 (its last change is the context path's
-access lane, commit 9d76ccb): the sign-off and layout runs since then called
-for no RTL change. At the 40% starting utilization the base die is 294.30 x
-147.15 um (43,306 um2) and the strip revision's 294.30 x 137.97 um
-(40,605 um2). Later RTL changes need a reason from a report, a review or a
-failing test.
-
+The RTL is frozen at commit 2491e1b. Its last change is the older-ACK rule
+in `ctx_update`, made for DR-16, a case of the second reading of the plan
+that its directed test showed failing; the sign-off and layout runs since
+then called for no RTL change. At the 40% starting utilization the base die
+is 294.84 x 147.42 um (43,465 um2) and the strip revision's 294.84 x 138.24
+um (40,759 um2). Later RTL changes need a reason from a report, a review or
+a failing test.
