@@ -92,7 +92,7 @@ covers it. A row stays open until its result is in.
      - Medium
      - The power corner is SS in the limits.
      - sign-off ``ir`` on both revisions
-     - pass: base VDD 2.60%, VSS 2.65% (whole sign-off run of 09:41, layout of commit fd90792); strip: see the README
+     - pass: base VDD 2.60%, VSS 2.65% (whole sign-off run of 09:41, layout of commit fd90792); strip VDD 2.54%, VSS 2.36% (whole run of 10:13)
    * - DR-11
      - Channels counted as placeable, and no room for macro hold cells.
      - Medium

@@ -108,6 +108,15 @@ of 09:29 read the pending list before its electrical rows were taken out, and
 reported those rows with nothing failing under them (its slew items
 themselves passed); it was stopped at 10:13 and started again.
 
+Whole runs on the final layouts
+-------------------------------
+
+Base, ``signoff run signoff/lapua_toe.toml --record`` from 09:41: SIGNOFF
+PASS, 28 checks passed, ``runs/signoff.csv`` written. Strip, ``signoff run
+signoff/lapua_toe_strip.toml`` from 10:13: 29 checks passed and record
+failed, as the run was made without ``--record`` (pending row). Excerpts are
+in ``runs/signoff``.
+
 Partial sign-off of the earlier layout
 --------------------------------------
 

@@ -17,12 +17,12 @@ two outlines from one scan-inserted netlist: `lapua_toe` and `lapua_toe_strip`
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: the base is signed off (SIGNOFF PASS); the strip revision is not yet.** The RTL, one scan-inserted netlist and both layouts are
-at commit fd90792 (RTL of commit 2491e1b) (layouts made with `make final` on 2026-12-20:
+**Status: the base is signed off (SIGNOFF PASS). The strip revision passes every sign-off check but record (see below), so it is not signed off.** The RTL, one scan-inserted netlist and both layouts are
+at commit fd90792, RTL of commit 2491e1b (layouts made with `make final` on 2026-12-20:
 base 09:37 to 09:41, strip 09:23 to 09:25). The whole sign-off run
 of the base (`signoff run signoff/lapua_toe.toml --record`, started 09:41)
 ended SIGNOFF PASS: 28 checks passed; frozen, antenna (the kit has no antenna rules), rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`, and that of the strip (`signoff run
-signoff/lapua_toe_strip.toml`, started 10:13) had passed lock, design, size, structure, placement, frozen, lvs, equiv, grid, crossings, electrical, parasitics, slack (36 items), corners, macros, bench, coverage, rtl, sdc, constrained, exceptions, clocks and power when this README was written; its mutants, gatesim, routing, ir and drc had not finished. Both runs
+signoff/lapua_toe_strip.toml`, started 10:13) ended SIGNOFF FAIL on record alone: 29 checks passed, and record failed because `runs/signoff.csv` has no row for the strip, whose run was made without `--record` (pending row; a whole run with `--record` writes it); antenna, rebuilt, levels and faults do not apply. Both runs
 cover both modes (func and shift) at SS, TT and FF and every group of
 checks; `runs/signoff.csv` holds the base run's record, and
 `runs/signoff/` short excerpts of both reports.
@@ -40,22 +40,22 @@ base run. Timing is at SS 0.63 V 100 C unless a corner is named.
 | Hold, uncertainty 8 ps | sign-off: +9.1 ps FF, +13.1 ps TT, +24.5 ps SS (func and shift) | sign-off: +5.0 ps FF, +8.2 ps TT, +16.0 ps SS (func and shift) |
 | Ring clock 250 MHz | met (sign-off slack and clocks) | met |
 | Modes func and shift | both timed by sign-off, met | both timed, met |
-| West input 450 ps, east output 500 ps, ring 1.6 ns | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) | pass (sign-off) |
+| West input 450 ps, east output 500 ps, ring 1.6 ns | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) |
 | In-order latency at most 11 cycles, same for every beat | 11 and 11 (bench workload) | same netlist |
 | One segment every two cycles | 2.000 cycles per segment | same netlist |
 | 256 bits every cycle | 256.0 bits per cycle | same netlist |
 | SLVT at most 28% of cells | 1.65% synthesized | same netlist |
 | Utilization 40% at the start; 48% after the strip | 39.89% start, 43.86% final (flow) | 47.10% start, 51.78% final (flow) |
-| Static IR drop at most 3% per rail at SS | VDD 2.60% (16.4 mV), VSS 2.65% (16.7 mV), sign-off | not finished |
-| Power at SS | 78.7 mW on the workload run (SRAMs 56.4, registers 10.9, logic 6.7, clock 4.8; leakage 2.4 of the total), sign-off | sign-off power check passed; figures in the run |
-| About 47,000 cells | 49,574 cells at synthesis (15,503 flip-flops, `OOO_ENTRIES` = 8), 59,574 placed with tree, repair and taps | see the run |
+| Static IR drop at most 3% per rail at SS | VDD 2.60% (16.4 mV), VSS 2.65% (16.7 mV), sign-off | VDD 2.54% (16.0 mV), VSS 2.36% (14.9 mV), sign-off |
+| Power at SS | 78.7 mW on the workload run (SRAMs 56.4, registers 10.9, logic 6.7, clock 4.8; leakage 2.4 of the total), sign-off | 78.2 mW on the workload run (SRAMs 56.4, registers 10.8, logic 6.9, clock 4.1; leakage 2.3 of the total), sign-off |
+| About 47,000 cells | 49,574 cells at synthesis (15,503 flip-flops, `OOO_ENTRIES` = 8), 59,574 placed with tree, repair and taps | 68,497 (more delay cells on the shift paths of the base chain order) placed |
 | 12 SRAM macros | 10: eight context, two payload (`OOO_ENTRIES` = 8) | 10 |
 | Die, outline about 2:1 | 294.84 x 147.42 um, 43,465 um2 (2.0:1) | 294.84 x 138.24 um, 40,759 um2 |
-| Core | 292.68 x 144.18 um, 42,199 um2 | see the run |
-| Routing M1 to M7 | no gcell edge short of tracks, 0 router violations, 0 sign-off routing faults | no gcell edge short of tracks, 0 router violations (flow) |
-| DRC and LVS | DRC 0 violations (deck on a sample of windows), LVS pass (SRAMs as black boxes) | LVS pass; DRC not finished |
+| Core | 292.68 x 144.18 um, 42,199 um2 | 292.68 x 135.00 um, 39,512 um2 |
+| Routing M1 to M7 | no gcell edge short of tracks, 0 router violations, 0 sign-off routing faults | no gcell edge short of tracks, 0 router violations, sign-off routing pass |
+| DRC and LVS | DRC 0 violations (deck on a sample of windows), LVS pass (SRAMs as black boxes) | DRC 0 violations (deck on a sample of windows), LVS pass (SRAMs as black boxes) |
 | Clock trees (flow, own extraction, SS, late rising arrival) | clk: registers 346.3 to 367.3 ps (21.0 ps spread), SRAM pins 365.6 to 379.8 ps; ring_clk 250.8 to 257.5 ps | clk: registers 293.1 to 321.1 ps (28.0), SRAM pins 320.5 to 327.6 ps; ring_clk 239.2 to 251.4 ps |
-| Wire length (flow) | 790.8 mm (790.0 mm by sign-off) | 767.3 mm (sign-off not finished) |
+| Wire length (flow) | 790.8 mm (790.0 mm by sign-off) | 767.3 mm (766.5 mm by sign-off) |
 | Pins: west, east, south fixed, north shifted | | pin comparison PASS, north edge 9.18 um lower |
 
 
@@ -99,8 +99,12 @@ and never copied into the repository.
 
 Each item below is a miss, a weakness or a check not run, with its reason.
 Items that a sign-off check reports stand in `signoff/pending` with the same
-reasons; `signoff/pending` is empty at this commit.
+reasons; `signoff/pending` holds the strip's record item.
 
+- The strip revision is not signed off: its whole run of 10:13 passed every
+  check but record, since it was made without `--record` and
+  `runs/signoff.csv` has no row for it (pending row). The next whole run of
+  the strip with `--record` closes it.
 - The SRAM clock pins are not scheduled against the registers that launch
   into them. Each SRAM hangs on a twin of its nearest leaf buffer and its
   clock arrives 0 to 13 ps after the latest register of the tree (base, SS,
