@@ -52,7 +52,7 @@ base run. Timing is at SS 0.63 V 100 C unless a corner is named.
 | 12 SRAM macros | 10: eight context, two payload (`OOO_ENTRIES` = 8) | 10 |
 | Die, outline about 2:1 | 294.84 x 147.42 um, 43,465 um2 (2.0:1) | 294.84 x 138.24 um, 40,759 um2 |
 | Core | 292.68 x 144.18 um, 42,199 um2 | 292.68 x 135.00 um, 39,512 um2 |
-| Routing M1 to M7 | no gcell edge short of tracks, 0 router violations, 0 sign-off routing faults | no gcell edge short of tracks, 0 router violations, sign-off routing pass |
+| Routing M1 to M7 | no gcell edge short of tracks, 0 router violations, sign-off routing pass | no gcell edge short of tracks, 0 router violations, sign-off routing pass |
 | DRC and LVS | DRC 0 violations (deck on a sample of windows), LVS pass (SRAMs as black boxes) | DRC 0 violations (deck on a sample of windows), LVS pass (SRAMs as black boxes) |
 | Clock trees (flow, own extraction, SS, late rising arrival) | clk: registers 346.3 to 367.3 ps (21.0 ps spread), SRAM pins 365.6 to 379.8 ps; ring_clk 250.8 to 257.5 ps | clk: registers 293.1 to 321.1 ps (28.0), SRAM pins 320.5 to 327.6 ps; ring_clk 239.2 to 251.4 ps |
 | Wire length (flow) | 790.8 mm (790.0 mm by sign-off) | 767.3 mm (766.5 mm by sign-off) |
