@@ -160,15 +160,25 @@ def layer_index(name):
     return int(match.group(1))
 
 
+def check_outline(design, args, faults, figures):
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    figures["die_um"] = f"{width:.3f} x {height:.3f}"
+    if abs(width - args.die[0]) > 1e-3 or abs(height - args.die[1]) > 1e-3:
+        faults.append(f"die {width:.3f} x {height:.3f} um is not the frozen outline "
+                      f"{args.die[0]:.3f} x {args.die[1]:.3f} um")
+
+
 def check_utilization(args, faults, figures):
     namespace = SimpleNamespace(
         lef=args.lef, defname=args.floorplan_def, core_margin=args.core_margin, halo=args.halo,
         min_width=args.min_width, scan_twin=None)
     start = utilization.measure(namespace)
     figures["utilization_start_pct"] = start["utilization"]
-    if not args.target - args.tolerance <= start["utilization"] <= args.target + 1e-9:
-        faults.append(f"utilization at the floorplan {start['utilization']:.2f}% outside "
-                      f"{args.target - args.tolerance:.2f} to {args.target:.2f}%")
+    # The outline is frozen, so the starting utilization is reported against
+    # the target, and the outline itself is what the check holds
+    figures["utilization_target_pct"] = args.target
+    figures["utilization_start_over_target_pts"] = start["utilization"] - args.target
     namespace.defname = args.def_file
     placed = utilization.measure(namespace)
     figures["utilization_placed_pct"] = placed["utilization"]
@@ -464,8 +474,8 @@ def main():
     parser.add_argument("--core-margin", nargs=4, type=float, required=True, metavar=("S", "N", "W", "E"))
     parser.add_argument("--halo", nargs=2, type=float, required=True, metavar=("X", "Y"))
     parser.add_argument("--min-width", type=float, required=True)
-    parser.add_argument("--target", type=float, required=True, help="starting utilization, percent")
-    parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--target", type=float, required=True, help="starting utilization, percent, reported against")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("W", "H"), help="the frozen outline, um")
     parser.add_argument("--chains-expected", type=int, required=True)
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--base-height", type=float, help="die height of the base outline, for a strip revision")
@@ -477,6 +487,7 @@ def main():
         settings = read_settings(args.settings)
         _sites, masters = utilization.parse_lef(args.lef)
         design = parse_def(args.def_file)
+        check_outline(design, args, faults, figures)
         check_utilization(args, faults, figures)
         macros = check_macros(design, masters, settings, faults, figures)
         check_pins(design, settings, macros, args, faults, figures)

@@ -92,3 +92,8 @@ max = 11
 figure = "latency_spread"              # identical for every beat
 value = "bench_latency_max - bench_latency_min"
 max = 0
+
+# Outline, frozen with the RTL: 294.84 x 147.42 um at the 40% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 43500

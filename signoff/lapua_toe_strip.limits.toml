@@ -92,3 +92,8 @@ max = 11
 figure = "latency_spread"              # identical for every beat
 value = "bench_latency_max - bench_latency_min"
 max = 0
+
+# Outline, frozen with the RTL: the base outline less the north strip, 294.84 x 138.24 um.
+[[goal]]
+figure = "die_area_um2"
+max = 40800

@@ -29,14 +29,17 @@ proc plan_macro_pairs {macros x pin_channel back_channel} {
   return [list $placements $channels $x]
 }
 
-# The outline is about twice as wide as tall. Where that is wider than the
-# macro row, the rows east of the payload pair are placeable too, beside the
-# band above the row. Band rows are added, and the width grown with them,
-# until the placeable area holds the cells at the target utilization.
+# The outline is frozen with the RTL at the figures in design(die_size): the
+# base outline, 294.84 x 147.42 um, which the cell area at the 40% starting
+# utilization gave when the RTL was frozen. The band above the macro row takes
+# every whole row between the macros and the north margin; the rows east of
+# the payload pair are placeable too, beside the band. The cell area is only
+# reported here (utilization against the frozen outline), never used to size it.
 proc compute_outline {{cell_area ""}} {
   lassign $::design(core_margin) margin_south margin_north margin_west margin_east
   lassign [site_size] site_width row_height
   lassign $::design(macro_halo) halo_x halo_y
+  lassign $::design(die_size) die_width die_height
 
   set context [instances_of $::design(context_master)]
   set payload [instances_of $::design(payload_master)]
@@ -57,26 +60,28 @@ proc compute_outline {{cell_area ""}} {
   set core_y0 $margin_south
   set band_y0 [expr {$core_y0 + [snap_up [expr {$macro_height + $halo_y}] $row_height]}]
   set row_width [snap_up [expr {$row_end + $margin_east}] $site_width]
-
+  if {$die_width < $row_width - 1e-6} {
+    error "flow: the frozen die width $die_width um is less than the macro row's $row_width um"
+  }
+  if {abs($die_width / $site_width - round($die_width / $site_width)) > 1e-6} {
+    error "flow: the frozen die width $die_width um is not a whole number of sites"
+  }
+  set band_span [expr {($die_height - $margin_north - $band_y0) / $row_height}]
+  set band_rows [expr {int(round($band_span))}]
+  if {abs($band_span - $band_rows) > 1e-6 || $band_rows < 1} {
+    error "flow: the frozen die height $die_height um leaves [format %.4f $band_span] band rows, not a whole number"
+  }
+  set band_y1 [expr {$band_y0 + $band_rows * $row_height}]
+  set core_x1 [expr {$die_width - $margin_east}]
+  set east_x0 [expr {$row_end + $halo_x}]
+  set east_width [expr {$core_x1 - $east_x0}]
+  if {$east_width < $::design(row_min_width) - 1e-6} {
+    set east_width 0.0
+  }
+  set band_area [expr {($core_x1 - $margin_west) * $band_rows * $row_height}]
+  set east_area [expr {$east_width * ($band_y0 - $core_y0)}]
   if {$cell_area eq ""} {
     set cell_area [standard_cell_area]
-  }
-  set needed [expr {$cell_area / $::design(target_utilization)}]
-  for {set band_rows 1} {1} {incr band_rows} {
-    set band_y1 [expr {$band_y0 + $band_rows * $row_height}]
-    set die_height [expr {$band_y1 + $margin_north}]
-    set die_width [expr {max($row_width, [snap_up [expr {$::design(aspect_ratio) * $die_height}] $site_width])}]
-    set core_x1 [expr {$die_width - $margin_east}]
-    set east_x0 [expr {$row_end + $halo_x}]
-    set east_width [expr {$core_x1 - $east_x0}]
-    if {$east_width < $::design(row_min_width) - 1e-6} {
-      set east_width 0.0
-    }
-    set band_area [expr {($core_x1 - $margin_west) * $band_rows * $row_height}]
-    set east_area [expr {$east_width * ($band_y0 - $core_y0)}]
-    if {$band_area + $east_area >= $needed} {
-      break
-    }
   }
   set core_x0 $margin_west
   set channels [concat $context_channels [list $middle] $payload_channels]

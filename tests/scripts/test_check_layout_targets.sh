@@ -17,7 +17,7 @@ run_case() {
     --lef "$lef_dir/asap7_tech_1x_201209.lef" --lef "$lef_dir/asap7sc7p5t_28_L_1x_220121a.lef" \
     --lef "$lef_dir/fakeram_256x128.lef" --lef "$lef_dir/fakeram7_256x256.lef" \
     --core-margin 2.16 1.08 1.08 1.08 --halo 2.7 0.54 --min-width 14 \
-    --chains-expected 2 --top-layer M7 --target 40 "$@" 2>&1)
+    --chains-expected 2 --top-layer M7 --target 40 --die 40.5 90.72 "$@" 2>&1)
   status=$?
   if [ "$status" -ne "$want_status" ] || ! grep -qF -- "$want_text" <<< "$output"; then
     echo "FAIL $def $chains $settings $*: exit $status, wanted $want_status and '$want_text'"
@@ -29,7 +29,7 @@ run_case() {
 }
 
 run_case good.def chains_good.txt setup.tcl 0 "layout_targets: PASS"
-run_case good.def chains_good.txt setup.tcl 1 "utilization at the floorplan 39.51% outside 29.00 to 30.00%" --target 30
+run_case good.def chains_good.txt setup.tcl 1 "die 40.500 x 90.720 um is not the frozen outline 40.500 x 81.540 um" --die 40.5 81.54
 run_case bad_orientation.def chains_good.txt setup.tcl 1 "is not mirrored with its pins facing the channel"
 run_case keepout_cell.def chains_good.txt setup.tcl 1 "stray in the keep-out of ram_west"
 run_case no_blockage.def chains_good.txt setup.tcl 1 "has no placement blockage"
