@@ -35,6 +35,7 @@
     {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "lapua_toe_tb",
     "files": ["model/lapua_model_pkg.sv", "tb/lapua_tb_pkg.sv", "tb/lapua_toe_tb.sv"],

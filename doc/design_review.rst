@@ -179,3 +179,94 @@ as it stood; a case that failed was fixed at its cause.
      - ``review_old_ack``: newer then older ACK back to back and apart, data
        with an older ACK, equal ACK, across the wrap, half the space
      - fails on the earlier ``ctx_update`` (``snd_una`` read back at the older ACK); passes with the fix: bench run ``review`` (whole sign-off run of 09:41)
+
+Reset of one domain alone
+-------------------------
+
+The block first had one reset for both clock domains. A later finding (DR-17)
+gave each domain its own reset, and one reading of that change from the
+requirements and the plan raised five more cases (DR-18 to DR-22). Each fix
+is in the plan ("Clocks and reset", "Link between the two sides") and in the
+interface specification (Reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-17
+     - The DPU's two instances share the ring. A core reset of instance 0
+       while an INSTALL for instance 1 passes through it also reset instance
+       0's ring side, so the frame vanished with no status, and a reset of one
+       domain alone could not be asserted at all.
+     - High
+     - One reset per domain (``rst_n``, ``ring_rst_n``), each side's reset
+       synchronized into the other, the ring node passing frames while only
+       the ``clk`` side is in reset, both FIFOs emptied while either side is
+       in reset.
+     - review/reset tests (to be added): each reset alone in mid-traffic,
+       an access in the first cycle after each reset ends, the two earlier
+       one-domain cases; sign-off crossings with both reset entries
+     - open
+   * - DR-18
+     - A FETCH header leaves TAKEN with a flush readback and ``rst_n`` falls
+       at word 2. The ``clk`` reset cleared the response storage, so words 4
+       to 8 left as zero.
+     - High
+     - The response FIFO's write pointer and storage are cleared only after
+       the ring side has been seen with its ends clear, which waits for a
+       FETCH in progress. A header that reaches the node once the ring side
+       has seen the ``clk`` side not ready returns BUSY.
+     - review/reset tests (to be added): ``rst_n`` at word 2 of a FETCH and
+       1 to 3 ring cycles before its header; BUSY or intact
+     - open
+   * - DR-19
+     - ``rst_n`` low for 2 ns with no ``ring_clk`` edge inside. The ``clk``
+       side zeroed its pointers while the ring side kept its write pointer,
+       so three executed commands ran again.
+     - High
+     - Handshake: the ``clk`` side's ready flag rises again only after the
+       ring side has been seen with both of its ends clear, so every ``clk``
+       reset empties both ends.
+     - review/reset tests (to be added): ``rst_n`` pulses of 1 to 12 cycles
+       at swept ring phases; no command runs twice, registers at reset values
+     - open
+   * - DR-20
+     - An INSTALL header is TAKEN, the ``clk`` side is in reset from 2 to
+       10 ns, and the last word arrives after it. The INSTALL was written after
+       a reset that should have discarded it.
+     - High
+     - A command is written only if the link stayed up from its header to
+       its last word: a link that drops in any cycle of the frame ends the
+       capture.
+     - review/reset tests (to be added): an 8-cycle ``rst_n`` one ring cycle
+       after a TAKEN header; the command has no effect
+     - open
+   * - DR-21
+     - A core reset in mid-segment under backpressure dropped ``m_dlv_tvalid``
+       at beat 5 of 10, so the host queue joined the next segment onto the
+       cut one, and the parser resumed mid-segment.
+     - High
+     - ``rst_n`` is the reset of the stream interfaces: the parser's output
+       and the host queue's inputs are reset with it. The block's side was
+       already so (``s_axis_tready`` and every ``m_*_tvalid`` low in reset,
+       a descriptor first after it), so the RTL is unchanged.
+     - review/reset tests (to be added): ``rst_n`` mid-segment under
+       backpressure, with a protocol checker on each stream whose neighbour
+       model is reset with the block
+     - open
+   * - DR-22
+     - A frame for the other node passes ours while our ring side is in
+       reset for three edges. The other node took it with three words missing.
+     - Low
+     - After a ring reset the node forwards nothing until the next frame
+       marker, and a frame whose ``ring_i_valid`` falls before its end is not
+       taken.
+     - review/reset tests (to be added): ``ring_rst_n`` released alone in
+       mid-frame while frames for other nodes pass
+     - open

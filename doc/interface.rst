@@ -16,7 +16,10 @@ Port                   Dir   Width      Meaning
 =====================  ====  =========  ============================================
 ``clk``                in    1          core clock, 1.0 GHz
 ``ring_clk``           in    1          ring clock, 250 MHz, asynchronous to ``clk``
-``rst_n``              in    1          reset, active low, asynchronous assertion
+``ring_rst_n``         in    1          ``ring_clk`` side reset, active low,
+                                        asynchronous assertion
+``rst_n``              in    1          ``clk`` side reset, active low,
+                                        asynchronous assertion
 ``scan_en``            in    1          scan shift enable
 ``scan_in``            in    8          scan chain inputs
 ``scan_out``           out   8          scan chain outputs
@@ -90,8 +93,8 @@ Bits         Field              Meaning
 ===========  =================  ===============================================
 
 The block accepts a descriptor at most every second cycle, and payload beats
-in every cycle. ``s_axis_tready`` is low while the reset or the init sweep
-is in progress, while the pipeline is stopped, in the cycle after a descriptor
+in every cycle. ``s_axis_tready`` is low while the ``clk`` side's reset or
+the init sweep is in progress, while the pipeline is stopped, in the cycle after a descriptor
 when the next beat would be a descriptor, and for one descriptor slot given to
 a waiting ring or timer access.
 
@@ -278,8 +281,15 @@ Bits        Field       Meaning
 ==========  ==========  =======================================================
 
 A frame with status other than NEW passes unchanged. A NEW frame with ``hop``
-over zero passes with ``hop`` less one. A NEW frame with ``hop`` zero is for
-this node:
+over zero passes with ``hop`` less one. A frame whose ``ring_i_valid`` falls
+before its last word ends there: the words that arrived have passed, and the
+node does not take it. A frame that comes back to the ring master with fewer
+than nine words has an unknown outcome: its header may read TAKEN although
+this node dropped it, or a node after this one may have cut a frame that
+this node carried out (a FETCH then has popped its response). Firmware reads
+back the connection or register concerned before it sends such a command
+again; an INSTALL is not safe to resend blindly. A NEW frame with ``hop``
+zero is for this node:
 
 - It becomes BUSY when the node can't take it: the ``clk`` side is in reset
   or in its init sweep, or the command queue is full, or (for FETCH) no
@@ -349,21 +359,104 @@ bit. A tick that comes while a scan is running is dropped.
 Reset
 -----
 
-``rst_n`` is synchronized into each domain by a two-flop synchronizer, and
-every flip-flop resets synchronously. ``rst_n`` must stay low for at least
-eight ``ring_clk`` cycles (32 ``clk`` cycles), so that both domains see every
-reset. The block has no reset of one domain alone: a shorter pulse is outside
-this specification, and the two domains' resets differ only in when each
-ends. While the ``clk`` side is in reset,
-``s_axis_tready`` and every ``m_*_tvalid`` are low. After its reset ends, the
-``clk`` side clears the whole context table in 256 cycles (the init sweep),
-with ``s_axis_tready`` low, and then accepts segments. While the ``ring_clk``
-side is in reset, ``ring_o_valid`` is low and frames on ``ring_i`` are not
-seen. While only the ``clk`` side is in reset or sweeping, frames for this
-node return BUSY. After the sweep ends, frames for this node may still
-return BUSY for up to 16 ``ring_clk`` cycles while each side sees the other
-out of reset. Registers return to their reset values with the ``clk``
-side. A reset discards the commands taken but not yet carried out and the
-responses not yet fetched. A frame that reaches the node after the sweep is
-handled normally, even if firmware sent it before the reset, so firmware
-resets the block only with none of its frames in flight.
+The block has one reset per clock domain: ``rst_n`` for the ``clk`` side and
+``ring_rst_n`` for the ``ring_clk`` side. Both are active low and may be
+asserted asynchronously. Each is synchronized into its own domain by a
+two-flop synchronizer, and every flip-flop resets synchronously, so a side
+enters reset two to three edges of its clock after its reset falls and leaves
+it two to three edges after the reset rises. A pulse that no edge of its
+clock samples may be missed; a pulse that one edge samples resets that side
+in full. Either reset can be asserted alone, at any time and in mid-traffic,
+because the DPU's two instances share one ring: a reset of one instance's
+``clk`` side must not cut the ring for the other, and the ring master resets
+the ring without stopping segment traffic. At power-up both resets are
+asserted, each for at least four edges of its clock, and they may end in
+either order.
+
+The handover between the sides relies on the clocks' ratio in one place: the
+``clk`` side stops reading the command queue within three ``clk`` cycles of
+seeing a ring reset, and the ring side clears the queue's storage at its
+first edge in reset. ``clk`` runs at 1 GHz and ``ring_clk`` at 250 MHz or
+slower; a ``ring_clk`` faster than about 330 MHz leaves no margin there. A
+stopped ``ring_clk`` is allowed: the windows below are counted in
+``ring_clk`` edges, not in time, so after a long stop they close only once
+the clock runs again.
+
+Each side's reset also reaches the other side through a two-flop
+synchronizer. The two command and response queues between the sides are
+emptied whenever either side is in reset, and neither side writes to them
+again until it has seen the other side out of reset. A reset that the other
+side has not yet seen still empties both ends, however short it was.
+
+=====================================  ==========================================
+While in reset                         Behaviour
+=====================================  ==========================================
+``clk`` side (``rst_n``)               ``s_axis_tready`` and every ``m_*_tvalid``
+                                       are low. Frames for other nodes pass as
+                                       before, and frames for this node return
+                                       BUSY.
+``ring_clk`` side (``ring_rst_n``)     ``ring_o_valid`` is low and ``ring_i`` is
+                                       not read, so frames through the node are
+                                       cut. Segments flow as before.
+=====================================  ==========================================
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+``rst_n`` is also the reset of the block's stream interfaces. The parser's
+output and the host queue's inputs must be reset with it (AXI4-Stream reset),
+so that a segment cut by the reset is discarded on both sides, and the first
+beat after the reset is a descriptor. ``s_axis_tready`` and every
+``m_*_tvalid`` are low in every cycle in which the synchronized reset is
+high, from its first cycle on, so no beat is transferred on any stream while
+the ``clk`` side is in reset.
+
+After its reset ends, the ``clk`` side clears the whole context table in
+256 cycles (the init sweep), with ``s_axis_tready`` low, and then accepts
+segments. Registers return to their reset values, and the tracker and the
+ACK-pending map are empty. Commands that were taken but not yet started and
+responses not yet fetched are discarded. Frames for this node return BUSY
+from the moment the ring side sees the reset (at most five ``ring_clk``
+cycles after ``rst_n`` falls) until the sweep has ended and each side has seen
+the other ready, at most 16 ``ring_clk`` cycles after the sweep.
+
+In the few ring cycles before the ring side sees the reset, the node still
+takes frames:
+
+- A command whose header returns TAKEN is discarded. If the ring side sees
+  the reset before the frame's last word, the command is never queued;
+  otherwise it is emptied with the queue. It never runs after the reset.
+- A FETCH whose header arrives returns TAKEN with the oldest response that was
+  waiting at the reset, unchanged, or BUSY if none was waiting.
+- A FETCH whose header left TAKEN before the reset ends with its data intact.
+
+``ring_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~~
+
+Segment traffic on the ``clk`` side goes on. Registers, the context table,
+the tracker and the ACK-pending map keep their values. Commands taken but not
+yet started and responses not yet fetched are discarded. A command that the
+``clk`` side has already started completes (its context access and releases
+take place) without its response, even when it lasts longer than the link
+takes to come back up (a FLUSH whose releases wait on ``m_punt_tready``).
+``ring_o_valid`` and ``ring_o_sof`` are low in every cycle in which the
+synchronized ring reset is high, from its first cycle on.
+
+After the reset the node forwards nothing until the next word with
+``ring_i_sof`` high, so that the next node never sees the rest of a frame cut
+by the reset. From that word on, frames pass as usual. Frames for this node
+return BUSY until each side has seen the other out of reset, at most 16
+``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+Both resets
+~~~~~~~~~~~
+
+With both resets asserted, the block does what each of them does. When
+``rst_n`` ends first, the ``clk`` side runs its init sweep and then takes
+segments while the ring side is still in reset, and frames for this node
+return BUSY once ``ring_rst_n`` has ended, until the link is up. When
+``ring_rst_n`` ends first, the node passes frames for other nodes from the
+next frame marker on, and frames for this node return BUSY until the sweep
+has ended and the link is up. In both orders, the first frame for this node
+that returns TAKEN is carried out normally, even if firmware sent it before
+the resets.

@@ -17,11 +17,55 @@ Clocks and reset
 ``clk`` (1.0 GHz) runs everything but the ring node, which runs on
 ``ring_clk`` (250 MHz, asynchronous). Two asynchronous FIFOs with Gray-coded
 pointers carry commands from the ring into ``clk`` and responses back.
-``rst_n`` is sampled by a two-flop synchronizer in each domain (``rst`` and
-``ring_rst``, active high), and every flip-flop resets synchronously, since
-ASAP7 scan flip-flops have no asynchronous reset. Every clock-gate enable in
-the block is ORed with the synchronized reset, so that gated flip-flops see
-the reset too.
+
+Each clock domain has its own reset: ``rst_n`` for the ``clk`` side and
+``ring_rst_n`` for the ``ring_clk`` side, each asserted asynchronously from
+outside and sampled by a two-flop synchronizer in its own domain (``rst`` and
+``ring_rst``, active high). Every flip-flop resets synchronously, since ASAP7
+scan flip-flops have no asynchronous reset. Every clock-gate enable in the
+block is ORed with the synchronized reset or with a clear derived from it, so
+that gated flip-flops see the reset too.
+
+Either reset can be asserted alone, in mid-traffic, because the DPU's two
+instances share one daisy-chained ring: a core reset of one instance must not
+cut the ring for the other, and the ring master resets the ring without
+stopping segment traffic. The rules are these:
+
+- Each side's synchronized reset reaches the other side through a two-flop
+  synchronizer (``ring_rst`` directly, ``rst`` as the ``clk`` side's ready
+  flag, which is low from the first edge in reset).
+- While the ``clk`` side is in reset or its init sweep, the ring node passes
+  frames for other nodes exactly as before, and frames for this node return
+  BUSY.
+- While the ``ring_clk`` side is in reset, ``ring_o_valid`` is low, ``ring_i``
+  is not read, and segment traffic on the ``clk`` side goes on.
+- Both FIFOs are emptied whenever either side is in reset, and neither side
+  writes one until it sees the other side out of reset. Commands taken but not
+  started and responses not yet fetched are discarded, and a command already
+  started completes without a response.
+- Registers keep their values through a ring reset alone and return to their
+  reset values with the ``clk`` side.
+- A FIFO end is cleared by its own side's reset and held clear until the
+  other side has seen that reset, through a handshake, so a pulse shorter than
+  a ``ring_clk`` cycle still empties both ends.
+- A command enters the command FIFO only if the ``clk`` side was seen ready
+  (out of reset and sweep) from its frame's header to its last word.
+- A FETCH whose header left TAKEN ends with its data intact: the response
+  storage is not cleared under a FETCH in progress, and a header that reaches
+  the node once its ring side has seen the ``clk`` side not ready returns BUSY.
+- After ``ring_rst_n`` the node forwards nothing until the next frame marker
+  (``ring_i_sof``), and a frame whose ``ring_i_valid`` falls before its end is
+  not taken.
+- ``rst_n`` is the reset of the block's stream interfaces: the parser's output
+  and the host queue's inputs are reset with it (AXI4-Stream reset), so a
+  segment cut by it is discarded on both sides.
+- No port accepts a transfer while the logic behind it is in reset.
+  ``s_axis_tready`` falls at the first ``clk`` edge that samples ``rst``
+  high, so a beat offered in the cycle in which ``rst`` rises is taken and
+  dropped with the reset. The parser is in reset by then under the rule above,
+  so that beat belongs to a segment both sides discard.
+
+"Link between the two sides" under "Ring and control" gives the handshake.
 
 Pipeline
 --------
@@ -566,17 +610,19 @@ index, tag and 256 data bits. Both FIFOs keep binary and Gray pointers in
 their own domain, pass the Gray pointer through ``sync_2ff`` stages, write
 their storage in the writer's clock (one clock gate per entry) and read an
 entry only behind the synchronized write pointer. Besides the FIFO words and
-their Gray pointers, two level signals cross, each through ``sync_2ff``:
-``ring_rst`` into ``clk`` and the ``clk`` side's ready flag into
-``ring_clk``. Nothing else crosses.
+their Gray pointers, three level signals cross, each through ``sync_2ff``:
+``ring_rst`` and the ring side's ``ring_up`` flag into ``clk``, and the
+``clk`` side's ready flag ``clk_up`` into ``ring_clk``. Nothing else crosses.
 
 Ring node
 ~~~~~~~~~
 
 Every valid word on ``ring_i`` is registered once and leaves on ``ring_o``
 in the next ``ring_clk`` cycle, also words outside any frame, which pass
-unchanged. The node counts the words of a frame from its header and decides
-the status from the header word alone:
+unchanged. The one exception follows a ring reset: until the first word with
+``ring_i_sof`` high, nothing leaves, so the next node never takes the rest of
+a frame that the reset cut. The node counts the words of a frame from its
+header and decides the status from the header word alone:
 
 ================================================  ==========================
 Header                                            Leaves as
@@ -596,36 +642,61 @@ in flight at a time) and is written together with word 8. A taken FETCH
 carries the oldest response's index and tag in its header and the response
 data in words 1 to 8, and pops that response with word 8. A header that
 arrives inside a frame starts a new frame, and a command still being collected
-is dropped. That only happens on a broken ring.
+is dropped. So is a frame whose ``ring_i_valid`` falls before word 8: the
+count returns to zero, a command being collected is not written, and a FETCH
+does not pop its response. Both only happen on a broken ring or around a
+reset of the node before ours. A command is also dropped when the link goes
+down in any cycle from its header to word 8, even if it is up again at word 8.
 
 Link between the two sides
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``clk`` side raises a ready flag eight cycles after it is out of reset,
-done with its init sweep and sees no ring reset. The ring side calls the link
-up eight ``ring_clk`` cycles after it sees that flag, and only then takes
-frames. Either side's reset empties both FIFOs: a reset on the ``clk`` side
-drops its ready flag, and the ring side clears its pointers when it sees
-that, while a ring reset reaches the ``clk`` side through its own
-synchronizer and clears the ``clk`` pointers at once. So every command that
-was queued but not yet started, and every response, is lost with either
-reset, as the interface specification states for responses. That includes a
-command whose frame was TAKEN but had not ended when the link fell. Frames for this
-node return BUSY until the link is up again, which takes about 15
-``ring_clk`` cycles after a ring reset and the init sweep plus about 12
-``ring_clk`` cycles after a ``clk`` reset. A command already started on the
-``clk`` side runs to its end across a ring reset, and its response is then
-dropped.
+Three flags carry the link. ``clk_up`` is the ``clk`` side's ready flag, a
+flip-flop cleared by ``rst``. ``ring_up`` is a ``ring_clk`` flip-flop that is
+high while either FIFO end on the ring side is live. ``ring_rst`` itself
+also crosses into ``clk``. The ring side calls the link up (``link_up``)
+eight ``ring_clk`` cycles after it sees ``clk_up``, and only then takes
+frames. Its FIFO ends are clear while the link is down, except that a FETCH
+in progress keeps its response entry until its word 8.
 
-A pointer reset changes several Gray bits at once, so the other side may see
-a mixed value for a cycle. The settling counts above keep every such value
-out of use: ring pointers are cleared one ``ring_clk`` cycle after
-``ring_rst`` rises, when the ``clk`` side already has the ring reset through
-its synchronizer (at most three ``clk`` cycles). The one case left open is a
-FETCH header in the first ``ring_clk`` cycles of a ``clk`` reset, before the
-ring side has seen the ready flag fall: it can return TAKEN with a stale or
-zeroed response instead of BUSY. Responses are lost with that reset in any
-case.
+The ``clk`` side raises ``clk_up`` eight cycles after all of these hold: it
+is out of reset and done with its init sweep, it sees no ring reset, and it
+has seen ``ring_up`` low since its own reset. Its FIFO ends are clear while
+``clk_up`` is low or a ring reset is seen. The last condition is the
+handshake. After a ``clk`` reset the ring side sees ``clk_up`` fall, drops
+the link, lets a FETCH in progress finish, clears its ends and drops
+``ring_up``, and only then can ``clk_up`` rise again. A reset too short for
+any ``ring_clk`` edge thus still empties both ends, because ``clk_up`` stays
+low until the ring side has answered.
+
+The command FIFO's read end on the ``clk`` side is cleared at the first edge
+in reset, so no command queued before the reset is started. The response
+FIFO's write end keeps its pointer and storage until the ``clk`` side has
+seen ``ring_up`` low, because a cleared pointer would show the ring side a
+changed write pointer, and it would take an old entry as a new response. No
+response is written meanwhile. A FETCH whose header arrives in the few
+cycles before the ring side sees the reset therefore returns the oldest
+response waiting at the reset, unchanged, or BUSY, and a FETCH already in
+progress ends with its data.
+
+A ring reset clears the ring side's ends. The ``clk`` side sees ``ring_rst``
+within three cycles and clears its ends at once, before the ring pointers
+change. The ring side clears its pointers one ``ring_clk`` cycle after
+``ring_rst`` rises, and its storage at the first edge in reset, so the
+``clk`` side reads no command word that is being cleared. ``clk_up`` then
+falls for at least eight ``clk`` cycles, which the ring side sees after its
+reset, so the ring side never links on a ready flag older than its reset.
+These two margins rest on the stated clock ratio (``clk`` four times
+``ring_clk``).
+
+So every command that was queued but not started, and every response, is
+lost with either reset, as the interface specification states. That
+includes a command whose frame was TAKEN but had not ended when the link
+fell. Frames for this node return BUSY until the link is up again, about 11
+``ring_clk`` cycles after ``ring_rst`` falls or after the init sweep ends:
+two synchronizers, eight ``clk`` cycles of settling and eight ``ring_clk``
+cycles of settling. A command already started on the ``clk`` side runs to
+its end across a ring reset, and its response is then dropped.
 
 Commands
 ~~~~~~~~
@@ -650,6 +721,9 @@ and a late clear would lose that ACK request. A response waits for room in its
 FIFO, and later commands wait behind it; the ACK timer does not. Without a
 link the response is dropped instead, so no command waits for a ring that is
 in reset.
+
+Registers are reset by ``rst`` alone, so they keep their values through a
+ring reset.
 
 Registers: writes take only the bits the register has (a write of
 ``32'hFFFFFFFF`` to ``ACK_THRESHOLD`` reads back ``32'hFF``). ``PARK_DROPS``

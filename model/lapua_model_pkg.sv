@@ -196,6 +196,14 @@ package lapua_model_pkg;
     bit         is_flush;
   endclass
 
+  // Command taken by the node and not yet started on the clk side
+  class ring_command;
+    bit [3:0]   op;
+    bit [9:0]   index;
+    bit [255:0] data;
+    bit [11:0]  tag;
+  endclass
+
   // One entry in a connection's ACK history
   typedef enum int { EV_SEGMENT, EV_INSTALL, EV_FLUSH } ack_event_kind_t;
 
@@ -334,6 +342,8 @@ package lapua_model_pkg;
     bit [15:0]    park_drops;
     park_entry    tracker[$];
     ring_response responses[$];
+    ring_response discarded[$];
+    ring_command  pending_cmds[$];
     ack_tracker   acks;
 
     out_segment   exp_dlv[$];
@@ -355,7 +365,15 @@ package lapua_model_pkg;
       reset_clk_side();
     endfunction
 
+    // Reset of the clk side, alone or with the ring side: registers, the
+    // context table (init sweep), the tracker and the ACK state return to their
+    // reset values, and commands not yet started and responses not yet fetched
+    // are discarded. The discarded responses are kept aside, because a FETCH
+    // whose header reaches the node before its ring side has seen the reset
+    // still returns the oldest of them, intact (fetch_discarded).
     function void reset_clk_side();
+      discarded = responses;
+      pending_cmds.delete();
       for (int i = 0; i < 1024; i++) ctx[i] = '0;
       ack_threshold = 8'd2;
       ack_tick = 24'd0;
@@ -372,8 +390,52 @@ package lapua_model_pkg;
       acks.clear();
     endfunction
 
+    // Reset of the ring side alone: commands not yet started and responses not
+    // yet fetched are discarded, and a command already started completes without
+    // its response. Registers, contexts, the tracker and the ACK state are kept.
     function void reset_ring_side();
       responses.delete();
+      discarded.delete();
+      pending_cmds.delete();
+    endfunction
+
+    // A FETCH that the node took before it saw the clk side's reset: the oldest
+    // response discarded by that reset, or null when there was none
+    function ring_frame fetch_discarded(ring_frame sent);
+      ring_frame    f;
+      ring_response r;
+      if (discarded.size() == 0) return null;
+      r = discarded.pop_front();
+      f = new();
+      f.set_header(OP_FETCH, ST_TAKEN, sent.hop(), r.index, r.tag);
+      for (int i = 0; i < 8; i++) f.word[i + 1] = r.data[32*i +: 32];
+      return f;
+    endfunction
+
+    // Commands taken by the node wait here until the clk side starts them, so
+    // that a reset of either side can discard those not yet started
+    function void take_command(bit [3:0] op, bit [9:0] idx, bit [255:0] data, bit [11:0] tag);
+      ring_command c;
+      c = new();
+      c.op = op;
+      c.index = idx;
+      c.data = data;
+      c.tag = tag;
+      pending_cmds.push_back(c);
+    endfunction
+
+    function bit start_command();
+      ring_command c;
+      if (pending_cmds.size() == 0) return 1'b0;
+      c = pending_cmds.pop_front();
+      case (c.op)
+        OP_INSTALL:   install(c.index, c.data);
+        OP_FLUSH:     flush(c.index, c.tag);
+        OP_WRITE_REG: write_reg(c.index, c.data[31:0]);
+        OP_READ_REG:  read_reg(c.index, c.tag);
+        default: ;
+      endcase
+      return 1'b1;
     endfunction
 
     // Annotation

@@ -2,8 +2,9 @@
 // Each side keeps its pointer in binary and Gray code, and the Gray copy crosses
 // through two-flop synchronizers. The storage is written in the writer's clock,
 // one clock gate per entry, and read only behind the synchronized write pointer.
-// The pointers reset only through the clear inputs, which each caller drives
-// from its own reset.
+// The pointers reset only through the clear inputs and the storage only
+// through store_clear, which each caller drives from its own side's reset and
+// link state.
 module async_fifo #(
   parameter int unsigned WIDTH  = 32,
   parameter int unsigned ADDR_W = 2
@@ -13,6 +14,7 @@ module async_fifo #(
   input  logic             wr_clk,
   input  logic             wr_rst,
   input  logic             wr_clear,
+  input  logic             store_clear,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -57,7 +59,7 @@ module async_fifo #(
     logic             entry_clk;
     logic [WIDTH-1:0] entry;
 
-    assign entry_en = wr_rst | (push & (wr_bin[ADDR_W-1:0] == i[ADDR_W-1:0]));
+    assign entry_en = store_clear | (push & (wr_bin[ADDR_W-1:0] == i[ADDR_W-1:0]));
 
     clock_gate u_gate (
       .clk     (wr_clk),
@@ -67,7 +69,7 @@ module async_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (wr_rst) begin
+      if (store_clear) begin
         entry <= '0;
       end else begin
         entry <= wr_data;

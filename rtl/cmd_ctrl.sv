@@ -13,10 +13,12 @@ module cmd_ctrl
   input  logic              clk,
   input  logic              rst,
   input  logic              ring_rst,
+  input  logic              ring_up,
   input  logic              init_done,
 
   output logic              clk_up,
   output logic              link_clear,
+  output logic              resp_clear,
 
   input  logic              cmd_empty,
   input  ring_cmd_t         cmd_rd_data,
@@ -68,6 +70,8 @@ module cmd_ctrl
 
   // Link to the ring side
   logic       ring_rst_seen;
+  logic       ring_up_seen;
+  logic       ring_down_seen;
   logic [2:0] settle;
   logic       settled;
 
@@ -80,10 +84,32 @@ module cmd_ctrl
     .q   (ring_rst_seen)
   );
 
+  // Reset handshake (DR-19): after our own reset the ready flag stays low
+  // until the ring side has been seen with both of its FIFO ends clear, so a
+  // reset too short for any ring_clk edge still empties both ends. The
+  // synchronizer starts at one, so that only a sample taken after the reset
+  // counts.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_ring_up_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (ring_up),
+    .q   (ring_up_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_down_seen <= 1'b0;
+    end else if (~ring_up_seen) begin
+      ring_down_seen <= 1'b1;
+    end
+  end
+
   assign settled = &settle;
 
   always_ff @(posedge clk) begin
-    if (rst | ring_rst_seen | ~init_done) begin
+    if (rst | ring_rst_seen | ~init_done | ~ring_down_seen) begin
       settle <= '0;
     end else if (~settled) begin
       settle <= settle + 3'd1;
@@ -101,6 +127,13 @@ module cmd_ctrl
 
   assign link_clear = rst | ring_rst_seen | ~clk_up;
 
+  // The response FIFO's write pointer and storage are cleared only once the
+  // ring side is seen clear after our reset (DR-18): until then a FETCH in
+  // progress still reads its entry, and a pointer cleared early would show the
+  // ring side an old entry as a new response. rst is in the term because
+  // ring_down_seen itself falls only at the first edge in reset.
+  assign resp_clear = link_clear & ring_down_seen & ~rst;
+
   // Current command
   state_t       state;
   logic [3:0]   cmd_op;
@@ -112,6 +145,7 @@ module cmd_ctrl
   logic         cmd_take;
   logic         cmd_acc_done;
   logic [31:0]  read_value;
+  logic         cmd_live;
 
   assign cmd_rd_en = state == ST_IDLE;
   assign cmd_want = (state == ST_ACCESS) & ~cmd_issued;
@@ -152,7 +186,7 @@ module cmd_ctrl
           end
         end
         ST_RESPOND: begin
-          if (~resp_full) begin
+          if (~resp_full | ~cmd_live) begin
             state <= ST_IDLE;
           end
         end
@@ -189,8 +223,19 @@ module cmd_ctrl
 
   assign rel_conn = cmd_index;
 
-  // Responses
-  assign resp_wr_en = state == ST_RESPOND;
+  // Responses, none written without a link (their pointer may not be clear
+  // yet), and none for a command during which the link went down: a command
+  // started before a reset of either side completes without its response,
+  // even when it outlasts the link's recovery
+  always_ff @(posedge clk) begin
+    if (rst | link_clear) begin
+      cmd_live <= 1'b0;
+    end else if ((state == ST_IDLE) & ~cmd_empty) begin
+      cmd_live <= 1'b1;
+    end
+  end
+
+  assign resp_wr_en = (state == ST_RESPOND) & cmd_live & ~link_clear;
   assign resp_wr_data = {cmd_index, cmd_tag, cmd_data};
 
   // Access requester

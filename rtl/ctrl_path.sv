@@ -55,7 +55,9 @@ module ctrl_path
 
   // Link state
   logic clk_up;
+  logic ring_up;
   logic link_clear;
+  logic resp_clear;
   logic ring_cmd_clear;
   logic ring_resp_clear;
 
@@ -96,6 +98,7 @@ module ctrl_path
     .ring_o_valid (ring_o_valid),
     .ring_o_sof   (ring_o_sof),
     .clk_up       (clk_up),
+    .ring_up      (ring_up),
     .cmd_clear    (ring_cmd_clear),
     .resp_clear   (ring_resp_clear),
     .cmd_wr_en    (cmd_wr_en),
@@ -114,6 +117,7 @@ module ctrl_path
     .wr_clk   (ring_clk),
     .wr_rst   (ring_rst),
     .wr_clear (ring_cmd_clear),
+    .store_clear (ring_rst),
     .wr_en    (cmd_wr_en),
     .wr_data  (cmd_wr_data),
     .wr_full  (cmd_full),
@@ -132,7 +136,8 @@ module ctrl_path
     .scan_en  (scan_en),
     .wr_clk   (clk),
     .wr_rst   (rst),
-    .wr_clear (link_clear),
+    .wr_clear (resp_clear),
+    .store_clear (resp_clear),
     .wr_en    (resp_wr_en),
     .wr_data  (resp_wr_data),
     .wr_full  (resp_full),
@@ -151,9 +156,11 @@ module ctrl_path
     .clk               (clk),
     .rst               (rst),
     .ring_rst          (ring_rst),
+    .ring_up           (ring_up),
     .init_done         (init_done),
     .clk_up            (clk_up),
     .link_clear        (link_clear),
+    .resp_clear        (resp_clear),
     .cmd_empty         (cmd_empty),
     .cmd_rd_data       (cmd_rd_data),
     .cmd_rd_en         (cmd_rd_en),

@@ -9,6 +9,7 @@ module lapua_toe #(
 ) (
   input  logic         clk,
   input  logic         ring_clk,
+  input  logic         ring_rst_n,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [7:0]   scan_in,
@@ -52,7 +53,8 @@ module lapua_toe #(
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
-  // Resets
+  // Resets, one per clock domain (DR-17): rst_n for the clk side, ring_rst_n
+  // for the ring side, so that either can be asserted alone
   logic rst;
   logic ring_rst;
 
@@ -64,7 +66,7 @@ module lapua_toe #(
 
   reset_sync u_rst_ring (
     .clk     (ring_clk),
-    .rst_n   (rst_n),
+    .rst_n   (ring_rst_n),
     .rst     (ring_rst)
   );
 

@@ -19,6 +19,7 @@ module ring_node
   output logic              ring_o_sof,
 
   input  logic              clk_up,
+  output logic              ring_up,
   output logic              cmd_clear,
   output logic              resp_clear,
 
@@ -71,9 +72,34 @@ module ring_node
   assign data_word = ring_i_valid & ~ring_i_sof & (word != 4'd0);
   assign last_word = data_word & (word == 4'd8);
 
-  // A FETCH in progress keeps its entry even if the link drops mid-frame
-  assign cmd_clear = ~link_up;
-  assign resp_clear = ~link_up & ~(mode == MODE_FETCH);
+  // A FETCH in progress keeps its entry even if the link drops mid-frame.
+  // Both ends here clear from the first edge of a ring reset, so that the
+  // clk side can never come up on a pointer not yet cleared, however slow
+  // ring_clk runs.
+  assign cmd_clear = ~link_up | ring_rst;
+  assign resp_clear = (~link_up & ~(mode == MODE_FETCH)) | ring_rst;
+
+  // Our side of the reset handshake (DR-19): low once both FIFO ends here
+  // are clear, which the clk side waits for after its own reset
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_up <= 1'b0;
+    end else begin
+      ring_up <= ~(cmd_clear & resp_clear);
+    end
+  end
+
+  // After a ring reset nothing is forwarded before the next frame marker
+  // (DR-22), so that the next node never sees the rest of a cut frame
+  logic marker_seen;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      marker_seen <= 1'b0;
+    end else if (header) begin
+      marker_seen <= 1'b1;
+    end
+  end
 
   // Header decode
   logic [3:0]  hdr_op;
@@ -144,19 +170,31 @@ module ring_node
     end
   end
 
+  // The output word's valid and marker are also held low by the synchronized
+  // ring reset itself, so that nothing leaves in the first cycle of a ring
+  // reset, before the flip-flops have seen it (finding DR-22)
+  logic o_valid_q;
+  logic o_sof_q;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_o_valid <= 1'b0;
-      ring_o_sof <= 1'b0;
+      o_valid_q <= 1'b0;
+      o_sof_q <= 1'b0;
       ring_o_data <= '0;
     end else begin
-      ring_o_valid <= ring_i_valid;
-      ring_o_sof <= header;
+      o_valid_q <= ring_i_valid & (marker_seen | header);
+      o_sof_q <= header;
       ring_o_data <= out_data;
     end
   end
 
-  // Frame state
+  assign ring_o_valid = o_valid_q & ~ring_rst;
+  assign ring_o_sof = o_sof_q & ~ring_rst;
+
+  // Frame state. A frame whose valid falls before its last word ends there
+  // and is not taken (DR-22). A command is collected only while the link
+  // stays up from its header to its last word (DR-20): a link that drops ends
+  // the capture, even if it is up again by the last word.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       word <= 4'd0;
@@ -170,12 +208,18 @@ module ring_node
       end else begin
         mode <= MODE_PASS;
       end
+    end else if (~ring_i_valid & (word != 4'd0)) begin
+      word <= 4'd0;
+      mode <= MODE_PASS;
     end else if (data_word) begin
       if (last_word) begin
         word <= 4'd0;
         mode <= MODE_PASS;
       end else begin
         word <= word + 4'd1;
+        if ((mode == MODE_CAPTURE) & ~link_up) begin
+          mode <= MODE_PASS;
+        end
       end
     end
   end

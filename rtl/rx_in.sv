@@ -202,15 +202,22 @@ module rx_in (
   // idle anyway, or after 16 counted cycles of waiting.
   assign reserve_next = expect_desc_next & acc_req & ~acc_grant & ~acc_busy & (acc_starved | ~accept);
 
-  // Ready flip-flop
+  // Ready flip-flop. The port is also held low by the synchronized reset
+  // itself, so that no beat is taken in the first cycle of a reset, before
+  // the flip-flop has seen it (no port accepts a transfer while the logic
+  // behind it is in reset; finding DR-21).
+  logic tready_q;
+
   assign ready_next = init_done & ~stall_next & ~pace_block_next & ~reserve_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axis_tready <= 1'b0;
+      tready_q <= 1'b0;
     end else begin
-      s_axis_tready <= ready_next;
+      tready_q <= ready_next;
     end
   end
+
+  assign s_axis_tready = tready_q & ~rst;
 
 endmodule

@@ -118,9 +118,11 @@ module tx_out
     .count     (punt_count)
   );
 
-  assign m_dlv_tvalid = dlv_valid;
+  // The east streams offer nothing while the clk side is in reset, from its
+  // first cycle on (finding DR-21)
+  assign m_dlv_tvalid = dlv_valid & ~rst;
   assign {m_dlv_tuser, m_dlv_tlast, m_dlv_tkeep, m_dlv_tdata} = dlv_out;
-  assign m_punt_tvalid = punt_valid;
+  assign m_punt_tvalid = punt_valid & ~rst;
   assign {m_punt_tuser, m_punt_tlast, m_punt_tkeep, m_punt_tdata} = punt_out;
 
   // Live punted segment still open on m_punt
@@ -134,6 +136,9 @@ module tx_out
 
   // ACK request queue
   logic [3:0] ack_count;
+  logic       ack_head_valid;
+
+  assign m_ack_tvalid = ack_head_valid & ~rst;
 
   sync_fifo #(
     .WIDTH (60),
@@ -143,7 +148,7 @@ module tx_out
     .rst        (rst),
     .push       (ackreq_valid),
     .push_data  (ackreq_word),
-    .head_valid (m_ack_tvalid),
+    .head_valid (ack_head_valid),
     .head_data  (m_ack_tdata),
     .pop        (m_ack_tready),
     .count      (ack_count)

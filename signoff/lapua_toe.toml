@@ -33,8 +33,14 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_core.stage1", "u_rst_ring.stage1"]
-reason = "the one reset input, sampled by a two-flop synchronizer in each domain"
+to = ["u_rst_core.stage1"]
+reason = "the clk side's reset input, sampled by its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.stage1"]
+reason = "the ring side's reset input, sampled by its two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -43,8 +49,8 @@ reason = "the ring side's reset reaches the clk side only through a two-flop syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl_path.u_cmd_ctrl.clk_up", "u_ctrl_path.u_cmd_fifo.rd_gray", "u_ctrl_path.u_cmd_fifo.wr_gray", "u_ctrl_path.u_resp_fifo.rd_gray", "u_ctrl_path.u_resp_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers and the clk side's ready level, each through a two-flop synchronizer"
+from = ["u_ctrl_path.u_cmd_ctrl.clk_up", "u_ctrl_path.u_ring_node.ring_up", "u_ctrl_path.u_cmd_fifo.rd_gray", "u_ctrl_path.u_cmd_fifo.wr_gray", "u_ctrl_path.u_resp_fifo.rd_gray", "u_ctrl_path.u_resp_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, the clk side's ready level and the ring side's ready level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -35,7 +35,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_reset_inputs rst_n
+set_reset_inputs {rst_n ring_rst_n}
 
 # Hierarchy for counting by unit
 set_keep_hierarchy -all -across

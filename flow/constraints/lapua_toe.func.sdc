@@ -51,6 +51,10 @@ set_input_delay {*}$ring -max 1600 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 1600 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
+# The ring side's reset comes from the ring master with the ring ports'
+# budget, and enters the ring domain through a two-flop synchronizer
+set_input_delay {*}$ring -max 1600 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # Reset and scan ports; chain 7 holds ring_clk flip-flops
 set core_misc [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -74,8 +78,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Reset input
-# rst_n is asserted asynchronously and enters each domain through a two-flop
-# synchronizer, so it gets a delay bound and no hold check.
+# Reset input of the clk side
+# rst_n is asserted asynchronously and enters the clk domain through a
+# two-flop synchronizer, so it gets a delay bound and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -36,7 +36,7 @@ set_output_delay {*}$core -min 0 $core_out
 
 # Ports on ring_clk: the register ring and chain 7
 set ring [at_mean_arrival ring_clk]
-set ring_in [get_ports {ring_i_* scan_in[7]}]
+set ring_in [get_ports {ring_i_* ring_rst_n scan_in[7]}]
 set ring_out [get_ports {ring_o_* scan_out[7]}]
 set_input_delay {*}$ring -max 2000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
@@ -53,8 +53,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Reset input
-# The tester holds rst_n high while it shifts, so the reset has no timed path
-# in this mode. Its 2 ns shift budget could never meet the 1 ns bound that
-# the functional mode puts on it.
+# Reset inputs
+# The tester holds both resets high while it shifts, so they have no timed
+# path in this mode. The 2 ns shift budget of rst_n could never meet the 1 ns
+# bound that the functional mode puts on it.
 set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]

@@ -22,9 +22,12 @@ set design(route_setup_margin) 5
 set design(pin_layers_vertical_edges) {M4 M6}
 set design(pin_layers_horizontal_edges) {M5 M7}
 
-# outline; flip-flops count at their scan twins' area until the swap
-set design(target_utilization) 0.40
-set design(aspect_ratio) 2.0
+# Outline, frozen with the RTL (die width and height in um): the figures that
+# the synthesized cell area gave at the 40% starting utilization and an
+# outline twice as wide as tall. The floorplan takes them as they stand; the
+# utilization is reported against them. Flip-flops count at their scan twins'
+# area until the swap.
+set design(die_size) {294.84 147.42}
 set design(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set design(core_margin) {2.16 1.08 1.08 1.08}
 set design(strip_fraction) [expr {1.0 / 16}]
@@ -50,7 +53,7 @@ set design(west_ports) {s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tvalid s_a
 set design(east_band_ports) {m_dlv_tdata m_dlv_tkeep m_dlv_tlast m_dlv_tuser m_dlv_tvalid m_dlv_tready}
 set design(east_row_ports) {m_punt_tdata m_punt_tkeep m_punt_tlast m_punt_tuser m_punt_tvalid m_punt_tready m_ack_tdata m_ack_tvalid m_ack_tready}
 set design(north_ports) {ring_i_data ring_i_valid ring_i_sof ring_o_sof ring_o_valid ring_o_data}
-set design(south_ports) {scan_in scan_en rst_n clk ring_clk scan_out}
+set design(south_ports) {scan_in scan_en rst_n clk ring_clk ring_rst_n scan_out}
 
 # The base revision starts from synthesis: flip-flops are swapped for their
 # scan twins, chains stitched and ports buffered in this flow.

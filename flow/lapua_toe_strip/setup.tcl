@@ -5,6 +5,14 @@ set design(name) lapua_toe_strip
 
 # The base's scan-inserted netlist, with its chains and port buffers, is
 # reimplemented as it stands
+# (FLOW_BASE_BUILD may name another build of the base, for a trial).
 set design(frozen_netlist) 1
-set design(frozen_chain_file) build/lapua_toe/place/scan_chains.txt
-set design(base_outline_file) build/lapua_toe/floorplan/outline.txt
+set design(base_build) build/lapua_toe
+if {[info exists ::env(FLOW_BASE_BUILD)] && $::env(FLOW_BASE_BUILD) ne ""} {
+  set design(base_build) $::env(FLOW_BASE_BUILD)
+}
+set design(frozen_chain_file) $design(base_build)/place/scan_chains.txt
+
+# The frozen strip outline: the base outline (design(die_size)) less whole
+# rows off the north edge
+set design(strip_die_size) {294.84 138.24}

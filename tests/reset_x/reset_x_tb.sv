@@ -45,6 +45,7 @@ module reset_x_tb;
   lapua_toe dut (
     .clk           (clk),
     .ring_clk      (ring_clk),
+    .ring_rst_n    (rst_n),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .scan_in       (8'h00),

@@ -23,6 +23,7 @@ module scan_flush_tb;
     .clk           (clk),
     .ring_clk      (clk),
     .rst_n         (1'b1),
+    .ring_rst_n    (1'b1),
     .scan_en       (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
