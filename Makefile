@@ -33,8 +33,13 @@ FLOORPLAN_SCRIPTS = flow/lib/common.tcl flow/lib/outline.tcl flow/lib/pdn.tcl fl
   $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl)
 FLOORPLAN_DB = $(BUILD)/floorplan/$(BLOCK).odb
 
-# what the strip revision takes from the base: outline record, netlist and chains
-BASE_INPUTS_lapua_toe_strip = build/lapua_toe/floorplan/outline.txt build/lapua_toe/place/lapua_toe.v \
+# the frozen outlines (width and height, um), from the settings
+DIE_lapua_toe := $(shell sed -n 's/^set design(die_size) {\([0-9.]*\) \([0-9.]*\)}.*/\1 \2/p' flow/lapua_toe/setup.tcl)
+DIE_lapua_toe_strip := $(shell sed -n 's/^set design(strip_die_size) {\([0-9.]*\) \([0-9.]*\)}.*/\1 \2/p' flow/lapua_toe_strip/setup.tcl)
+BASE_DIE_HEIGHT := $(word 2,$(DIE_lapua_toe))
+
+# what the strip revision takes from the base: netlist and chains
+BASE_INPUTS_lapua_toe_strip = build/lapua_toe/place/lapua_toe.v \
   build/lapua_toe/place/scan_chains.txt
 ifeq ($(BLOCK),lapua_toe_strip)
 $(BASE_INPUTS_lapua_toe_strip) &: FORCE
@@ -50,7 +55,8 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 floorplan: $(FLOORPLAN_DB) $(BUILD)/floorplan/utilization.txt
 floorplan-db: $(FLOORPLAN_DB)
 
-# utilization: standard-cell area over the placeable area
+# utilization: standard-cell area over the placeable area of the frozen
+# outline, reported; the layout targets hold the outline itself
 UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
@@ -61,7 +67,7 @@ UTILIZATION_TARGET_lapua_toe_strip = 48
 
 $(BUILD)/floorplan/utilization.txt: $(FLOORPLAN_DB) scripts/utilization.py
 	$(PYTHON) scripts/utilization.py --def $(BUILD)/floorplan/$(BLOCK).def $(addprefix --lef ,$(UTILIZATION_LEFS)) \
-	  $(UTILIZATION_ARGS) --target $(UTILIZATION_TARGET_$(BLOCK)) --tolerance 1.0 > $@.new \
+	  $(UTILIZATION_ARGS) > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -176,21 +182,21 @@ place-early: $(PLACE_DB)
 
 # the placed design and the flow's settings against the floorplan and scan targets
 LAYOUT_TARGET_ARGS = --core-margin 2.16 1.08 1.08 1.08 --halo 2.7 0.54 --min-width 14 \
-  --target $(UTILIZATION_TARGET_$(BLOCK)) --chains-expected 8 --top-layer M7
+  --target $(UTILIZATION_TARGET_$(BLOCK)) --die $(DIE_$(BLOCK)) --chains-expected 8 --top-layer M7
 
 # The strip revision's side pins are held to the strip of the base outline
 layout-targets: $(PLACE_DB)
 	$(PYTHON) scripts/check_layout_targets.py --def $(BUILD)/place/$(BLOCK).def \
 	  --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --chains $(BUILD)/place/scan_chains.txt \
 	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS) \
-	  $(if $(filter lapua_toe_strip,$(BLOCK)),--base-height $$(awk '$$1 == "die_height" {print $$2}' build/lapua_toe/floorplan/outline.txt))
+	  $(if $(filter lapua_toe_strip,$(BLOCK)),--base-height $(BASE_DIE_HEIGHT))
 
 # the same targets on the routed layout, whose signal wires must stay on M1 to M7
 final-targets: $(FINAL_DB)
 	$(PYTHON) scripts/check_layout_targets.py --def $(BUILD)/final/$(BLOCK).def \
 	  --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --chains $(BUILD)/final/scan_chains.txt \
 	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS) \
-	  $(if $(filter lapua_toe_strip,$(BLOCK)),--base-height $$(awk '$$1 == "die_height" {print $$2}' build/lapua_toe/floorplan/outline.txt))
+	  $(if $(filter lapua_toe_strip,$(BLOCK)),--base-height $(BASE_DIE_HEIGHT))
 
 # layout part of the checks on every landing
 layout-checks: test-scripts
@@ -230,20 +236,23 @@ mutants:
 coverage:
 	signoff run signoff/lapua_toe.toml --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
 
-# every landing: bench and mutants, synthesis with its equivalence and early
-# sign-off, the flow through placement with its target checks, the scan flush
-# and the project's own scripts
+# every landing: bench, mutants and coverage, synthesis with its equivalence
+# and early sign-off, the flow through placement with its target checks and
+# the placed netlist's equivalence, the scan flush and the project's own scripts
 ci:
 	$(MAKE) bench
 	$(MAKE) mutants
+	$(MAKE) coverage
 	$(MAKE) synth
 	$(MAKE) synth-early
 	$(MAKE) synth-equivalence
 	$(MAKE) test-scripts
+	tests/scripts/test_equivalence.sh
 	$(MAKE) place
 	$(MAKE) layout-targets
 	$(PYTHON) scripts/netlist_connectivity.py build/lapua_toe/synth/lapua_toe.v build/lapua_toe/place/lapua_toe.v
 	$(MAKE) place-early
+	$(MAKE) place-equivalence
 	$(MAKE) scan-flush
 	$(MAKE) reset-x
 	@echo "ci: every step passed"
@@ -260,6 +269,7 @@ signoff:
 	$(MAKE) connectivity BLOCK=lapua_toe
 	$(MAKE) connectivity BLOCK=lapua_toe_strip
 	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe/final/lapua_toe.v SCAN_DIR=build/dft/scan_final
+	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe_strip/final/lapua_toe_strip.v SCAN_DIR=build/dft/scan_final_strip
 	$(MAKE) reset-x
 	signoff run signoff/lapua_toe.toml --out build/signoff/lapua_toe -j $(SIGNOFF_JOBS)
 	signoff run signoff/lapua_toe_strip.toml --out build/signoff/lapua_toe_strip -j $(SIGNOFF_JOBS)

@@ -17,6 +17,12 @@ set design(cts_max_skew) 25
 set design(macro_clock_pin) clk
 set design(macro_clock_port) clk
 
+# Each twin is then moved up the tree, at most this many levels, and sized,
+# so that its SRAM is clocked this far ahead of the registers that launch
+# into it at the fast corner (backend document, "SRAM clock schedule")
+set design(macro_clock_levels) 3
+set design(macro_clock_offset_ps) 20
+
 # repair after the tree
 set design(timing_corners) {SS FF}
 set design(cts_setup_margin) 10

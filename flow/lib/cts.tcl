@@ -121,6 +121,144 @@ proc hang_macro_clocks {port} {
   }
 }
 
+# Clock arrival at a pin, in ps, from the loaded corners: "max" gives the
+# latest (the slow corner), "min" the earliest (the fast corner)
+proc clock_arrival {pin side} {
+  set arrival [get_property $pin arrival_${side}_rise]
+  if {$arrival eq "" || ![string is double -strict $arrival]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+# Clock pins of the registers whose outputs reach a macro's inputs
+proc launching_clock_pins {inst} {
+  set name [$inst getName]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne $::design(macro_clock_pin) && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins "[string map {\\ ""} $name]/[$mterm getName]"]
+    }
+  }
+  set clocks {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[string match "*/CLK" [get_full_name $start]]} {
+      lappend clocks $start
+    }
+  }
+  if {[llength $clocks] == 0} {
+    error "cts: no register launches into $name"
+  }
+  return $clocks
+}
+
+# The nets of the tree from a net up to the clock port, nearest first
+proc tree_nets_above {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [output_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Worst slack of the paths into or out of a macro at one corner, in ps
+proc macro_slack {side corner args} {
+  set paths [find_timing_paths -path_delay $side {*}[corner_option $corner] -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack {*}$args]
+  if {[llength $paths] == 0} {
+    error "cts: no $side path at $corner for $args"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Each SRAM's clock is scheduled ahead of the registers that launch into it
+# by design(macro_clock_offset_ps) at the fast corner, where hold binds, so
+# that hold at its input pins (50 ps in its library) is met by the schedule
+# rather than by delay cells (backend document, "SRAM clock schedule"). The
+# twin that drives its clock pin is tried on the tree nets up to
+# design(macro_clock_levels) levels above its leaf, at each tree buffer size,
+# and the trial whose pin arrival comes nearest the target is taken; one
+# later than the launching registers' earliest clock never is. Returns one
+# line per macro for the report.
+proc schedule_macro_clocks {} {
+  set lines {}
+  lassign [timing_corners] slow fast
+  set index 0
+  foreach inst [macro_instances] {
+    set twin [[block] findInst "clock_macro_$index"]
+    if {$twin eq "NULL"} {
+      error "cts: no twin clock_macro_$index for [$inst getName]"
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    set pin [get_pins "$name/$::design(macro_clock_pin)"]
+    set inputs [get_pins "$name/addr_in* $name/we_in $name/ce_in $name/wd_in*"]
+    set outputs [get_pins "$name/rd_out*"]
+    set input [$twin findITerm A]
+    set start_net [$input getNet]
+    set start_master [[$twin getMaster] getName]
+    estimate_parasitics -placement
+    set launch_min {}
+    foreach clock_pin [launching_clock_pins $inst] {
+      lappend launch_min [clock_arrival $clock_pin min]
+    }
+    set fast_launch [tcl::mathfunc::min {*}$launch_min]
+
+    set trials {}
+    foreach net [lrange [tree_nets_above $start_net] 0 $::design(macro_clock_levels)] {
+      foreach master_name $::design(cts_buffers) {
+        lappend trials [list $net $master_name]
+      }
+    }
+    set results {}
+    foreach trial $trials {
+      lassign $trial net master_name
+      $input disconnect
+      $input connect $net
+      $twin swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin min]
+      set hold [macro_slack min $fast -to $inputs]
+      set setup_in [macro_slack max $slow -to $inputs]
+      set setup_out [macro_slack max $slow -through $outputs]
+      lappend results [list $net $master_name $arrival $hold $setup_in $setup_out]
+    }
+    set target [expr {$fast_launch - $::design(macro_clock_offset_ps)}]
+    set best ""
+    foreach result $results {
+      set arrival [lindex $result 2]
+      if {$arrival > $fast_launch} {
+        continue
+      }
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+        set best $result
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no trial clocks [$inst getName] ahead of its launching registers"
+    }
+    lassign $best net master_name arrival hold setup_in setup_out
+    $input disconnect
+    $input connect $net
+    $twin swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set line [format "%s: launching registers from %.1f ps (FF); pin at %.1f ps (FF), %.1f ahead; hold %.1f ps (FF), setup in %.1f, out %.1f ps (SS), before repair; twin %s on %s" \
+      $name $fast_launch $arrival [expr {$fast_launch - $arrival}] $hold $setup_in $setup_out $master_name [$net getName]]
+    puts "cts: schedule $line"
+    lappend lines $line
+    incr index
+  }
+  return $lines
+}
+
 proc report_clock_tree {file} {
   file delete $file
   foreach corner [timing_corners] {
@@ -151,6 +289,15 @@ clock_tree_synthesis -buf_list $design(cts_buffers) -root_buf $design(cts_root_b
   -sink_clustering_max_diameter $design(cts_sink_cluster_diameter) \
   -max_skew $design(cts_max_skew)
 hang_macro_clocks $design(macro_clock_port)
+file mkdir [stage_dir cts]
+set schedule_file [file join [stage_dir cts] macro_clock_schedule.txt]
+set schedule [open $schedule_file w]
+puts $schedule "# SRAM clock pins scheduled $design(macro_clock_offset_ps) ps ahead of their launching registers at the fast corner"
+puts $schedule "# macro, launching registers' clock arrival (ps), the pin's before and after, the tree net and buffer of its twin"
+foreach line [schedule_macro_clocks] {
+  puts $schedule $line
+}
+close $schedule
 # A frozen netlist keeps the chain order it came with
 if {$design(frozen_netlist)} {
   file copy -force [file join [stage_dir place] scan_chains.txt] [file join [stage_dir cts] scan_chains.txt]

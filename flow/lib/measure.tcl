@@ -3,25 +3,41 @@
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 source flow/[flow_env FLOW_BLOCK]/setup.tcl
+source flow/[flow_env FLOW_BLOCK]/clock.tcl
 
+# FLOW_STAGE names an earlier stage for a look before routing; its wires are
+# then estimated from the placement, and no wire length is reported
+set stage final
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) ne ""} {
+  set stage $::env(FLOW_STAGE)
+}
 read_libraries
-load_stage final
+load_stage $stage
 read_constraints_after_tree
-read_spef [stage_file final .spef]
+if {$stage eq "final"} {
+  read_spef [stage_file final .spef]
+} else {
+  set_layer_parasitics
+  set_wire_rc -clock -layer $design(cts_wire_layer)
+  estimate_parasitics -placement
+}
 
 proc spread {values} {
   set sorted [lsort -real $values]
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
-set out [open [file join [stage_dir final] measure.txt] w]
+set out [open [file join [stage_dir $stage] measure.txt] w]
 puts $out "# corner clock sinks kind count min_ps max_ps skew_ps (rising edge at the pin, propagated, own extraction)"
-foreach corner [timing_corners] {
+# With the slow and the fast corner loaded, a pin's latest arrival is the
+# slow corner's and its earliest the fast corner's (the flow sets no derate)
+lassign [timing_corners] slow fast
+foreach {corner side} [list $slow max $fast min] {
   foreach clock [clock_names] {
     set registers {}
     set macros {}
     foreach pin [all_registers -edge_triggered -clock [get_clocks $clock] -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
+      set arrival [get_property $pin arrival_${side}_rise]
       if {$arrival eq "" || ![string is double -strict $arrival]} {
         error "measure: no arrival at [get_full_name $pin]"
       }
@@ -44,7 +60,69 @@ foreach corner [timing_corners] {
   }
 }
 
+# SRAM paths: worst setup at the slow corner into the SRAM inputs (address
+# and control, write data) and out of the read data, worst hold at the fast
+# corner into the inputs, and the hold delay cells of the whole layout
+proc worst_slack {side corner args} {
+  set paths [find_timing_paths -path_delay $side {*}[corner_option $corner] -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack {*}$args]
+  if {[llength $paths] == 0} {
+    error "measure: no $side path at $corner for $args"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set sram_inputs {addr {addr_in* we_in ce_in} data {wd_in*}}
+set macro_cells [get_cells -filter "ref_name =~ fakeram*"]
+if {[llength $macro_cells] == 0} {
+  error "measure: no SRAM macros"
+}
+foreach master [lsort -unique [lmap cell $macro_cells {get_property $cell ref_name}]] {
+  set cells [get_cells -filter "ref_name == $master"]
+  dict for {kind patterns} $sram_inputs {
+    set pins {}
+    foreach cell $cells {
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet "[get_full_name $cell]/$pattern"]
+      }
+    }
+    puts $out [format "sram %s %s setup_%s_ps %.1f hold_%s_ps %.1f" $master $kind \
+      $slow [worst_slack max $slow -to $pins] $fast [worst_slack min $fast -to $pins]]
+  }
+  set outputs {}
+  foreach cell $cells {
+    lappend outputs {*}[get_pins "[get_full_name $cell]/rd_out*"]
+  }
+  puts $out [format "sram %s read setup_%s_ps %.1f" $master $slow [worst_slack max $slow -through $outputs]]
+}
+# hold delay cells within four cells upstream of an SRAM input pin
+set all_inputs {}
+foreach cell $macro_cells {
+  foreach pattern {addr_in* we_in ce_in wd_in*} {
+    lappend all_inputs {*}[get_pins -quiet "[get_full_name $cell]/$pattern"]
+  }
+}
+set near 0
+foreach cell [get_fanin -to $all_inputs -only_cells -flat -levels 4] {
+  if {[get_full_name $cell] ne "" && [string match "HB*" [get_property $cell ref_name]]} {
+    incr near
+  }
+}
+puts $out "hold_delay_cells_at_sram_inputs $near"
+set hold_cells 0
+foreach inst [[block] getInsts] {
+  if {[string match "HB*" [[$inst getMaster] getName]]} {
+    incr hold_cells
+  }
+}
+puts $out "hold_delay_cells $hold_cells"
+
 # routed wire length of signal and clock nets
+if {$stage ne "final"} {
+  close $out
+  puts "measure: written [file join [stage_dir $stage] measure.txt]"
+  exit
+}
 set signal 0
 set clock 0
 foreach net [[block] getNets] {

@@ -145,6 +145,25 @@ proc slices_by_x {flops count} {
   return $slices
 }
 
+# Serpentine order within each clock net (a clock gate's output, or the
+# ungated clock), the nets in the serpentine order of their first flip-flop.
+# Neighbours on a chain then share a clock gate, and so are clocked by one
+# branch of the tree: the clock tree builder clusters each gate's registers
+# by place, so most neighbours share a leaf too. This matters most to a
+# layout that keeps the chain order as it stands (the strip revision), where
+# a shift path between two branches needs hold delay cells.
+proc gated_serpentine {flops stripe} {
+  set groups [dict create]
+  foreach inst [serpentine $flops $stripe] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order {}
+  dict for {net members} $groups {
+    lappend order {*}$members
+  }
+  return $order
+}
+
 # A synchronizer's first stage may sit anywhere in a chain but at its end,
 # where the scan output would load it.
 proc keep_sync_off_end {chain} {
@@ -224,7 +243,7 @@ proc remove_idle_ties {nets} {
   }
 }
 
-# Chains by clock domain, stitched in placement order. The chain file lists
+# Chains by clock domain, stitched in placement order within each clock net. The chain file lists
 # every flip-flop with the inversion from its SI to its QN (SDFH has QN only,
 # so each one inverts) and the inversions counted from the scan input.
 proc stitch_scan_chains {chain_file} {
@@ -255,7 +274,7 @@ proc stitch_scan_chains {chain_file} {
       if {[llength $slice] == 0} {
         error "scan: chain $index on $domain is empty"
       }
-      set chain [keep_sync_off_end [serpentine $slice $::design(scan_stripe)]]
+      set chain [keep_sync_off_end [gated_serpentine $slice $::design(scan_stripe)]]
 
       set previous [[[block] findBTerm "$::design(scan_in)\[$index\]"] getNet]
       set parity 0
@@ -343,7 +362,7 @@ proc remove_unloaded {cells} {
             set driver [$iterm getInst]
           }
         }
-        if {$driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        if {$driver ne "" && [regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
           lappend kept $driver
         }
       }
@@ -363,7 +382,7 @@ proc stitch_cells_behind {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       break
     }
     lappend cells $driver
