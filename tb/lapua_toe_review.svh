@@ -5,6 +5,7 @@
   `include "review/access_beside_segment.svh"
   `include "review/ring_pass.svh"
   `include "review/old_ack.svh"
+  `include "review/punt_gate_reset.svh"
 
   task automatic test_review();
     review_age_run_end();
@@ -12,4 +13,5 @@
     review_access_beside_segment();
     review_ring_pass();
     review_old_ack();
+    review_punt_gate_reset();
   endtask
