@@ -1,321 +1,390 @@
 Back end
 ========
 
-After the floorplan (see the floorplan document) the layout goes through five
-more stages, each a Tcl script under ``flow/lib`` with the block's settings
-under ``flow/lapua_toe``:
+The layout flow takes one scan-inserted netlist through two outlines. The
+base revision (``lapua_toe``) starts from synthesis. Its floorplan stage swaps
+every flip-flop for its scan twin, and its placement stage stitches the chains
+and buffers the ports. The strip revision (``lapua_toe_strip``) takes the
+base's placed netlist and chain file as they stand and reimplements them on
+the shorter outline, so both revisions hold the same logic, the same chains
+and the same port buffers, and sign-off's frozen-logic item can compare them.
 
-=========  ===========================  ======================================
-Target     Script                       Work
-=========  ===========================  ======================================
-floorplan  ``floorplan.tcl``            outline, macros, rows, taps, grid,
-                                        pins, scan flip-flop swap
-place      ``place.tcl``                timing-driven placement, scan chains,
-                                        port buffers, repair at SS
-cts        ``cts.tcl``, ``clock.tcl``   clock trees, SRAM clocks, chains by
-                                        clock leaf, repair at SS and FF
-route      ``route.tcl``                global route, repair, detailed route
-eco        ``eco.tcl``                  repair on extracted wires, reroute
-final      ``final.tcl``                filler, DEF, netlist, SDC, SPEF, GDS
-=========  ===========================  ======================================
+Each stage is a Tcl script under ``flow/lib`` that ``make`` runs in the
+layout tool. The block's settings are in ``flow/lapua_toe`` (``setup.tcl``,
+``floorplan.tcl``, ``clock.tcl``, ``eco.tcl``), and the strip revision's
+files in ``flow/lapua_toe_strip`` source the base's and change only what
+differs. Every stage saves its database, DEF and netlist under
+``build/<block>/<stage>/``, and reruns only when the contents of its inputs
+change (the Makefile's content stamps). A stage that repairs timing writes
+``timing_<round>.txt`` (worst and total negative slack by clock and corner)
+and ``worst_paths_<round>.rpt`` after each round.
 
-``make final`` builds the base from the RTL through synthesis to the final
-layout, and ``make final BLOCK=lapua_toe_strip`` the strip revision from the
-base's placed netlist. ``make pin-compare``, ``make layout-targets`` and
-``make final-targets`` (each with ``BLOCK`` as needed) check the results, and
-``make test-scripts`` shows the project's own checks failing on bad inputs.
+=========  ===============================  =========================================
+Target     Script                           Work
+=========  ===============================  =========================================
+floorplan  ``floorplan.tcl``,               frozen outline, macro row, rows and taps,
+           ``outline.tcl``, ``pdn.tcl``     channel blockages, supply grid, pins,
+                                            scan flip-flop swap (base)
+place      ``place.tcl``                    timing-driven placement, chains stitched
+                                            (base), port buffers, repair at SS
+cts        ``cts.tcl``, ``clock.tcl``       clock trees, SRAM clock schedule, chains
+                                            by clock leaf (base), repair at SS and FF
+route      ``route.tcl``                    global route, repair on its wires, global
+                                            route again, detailed route
+eco        ``eco.tcl``                      repair on extracted wires, router pass
+final      ``final.tcl``                    filler, DEF, netlist, SDC, GDS, SPEF
+measure    ``measure.tcl``                  clock insertion per tree and corner, SRAM
+                                            paths, delay cells, wire length
+handoff    ``tools/handoff.mk``             the views for the chip and their checks
+=========  ===============================  =========================================
 
-Each stage saves its database, DEF and netlist under
-``build/<block>/<stage>/`` and reruns only when the contents of its inputs
-change (the Makefile's content stamps), so ``make final`` rebuilds what an
-RTL fix or a script change touches, from synthesis on. Every stage that
-repairs timing writes ``timing_<round>.txt`` (worst and total negative slack
-by clock and corner) and ``worst_paths_<round>.rpt`` (the ten worst paths of
-each clock) after each round.
+``make final`` builds the base from the RTL to the final layout, and ``make
+final BLOCK=lapua_toe_strip`` the strip revision from the base's placement.
+``make measure``, ``make final-targets``, ``make pin-compare`` and ``make
+connectivity`` (each with ``BLOCK`` as needed) read the results. The hand-off
+views, their checks and what the chip team needs from them are described in
+the integration document.
 
-Scan
-----
+Frozen outline
+--------------
 
-The synthesized netlist holds ``DFFHQNx*`` flip-flops only. At the end of the
-floorplan stage ``flow/lib/scan.tcl`` replaces each by its ``SDFHx*`` twin of
-the same threshold voltage and connects its ``SE`` to ``scan_en``. The twin
-has more pins, so the swap makes a new instance with the old name, nets and
-place. Both cells have ``QN`` only, so the functional polarity stays and
-every register keeps its name. The clock gates' test enables are on
-``scan_en`` in the RTL already.
+The outlines were frozen with the RTL and are set in the block settings as
+``design(die_size)``, 294.84 x 147.42 um for the base, and
+``design(strip_die_size)``, 294.84 x 138.24 um for the strip revision. The
+base figures are those that the synthesized cell area gave at the 40 %
+starting utilization and an aspect ratio of 2 when the RTL was frozen (see
+the floorplan document). The floorplan stage takes them as they stand,
+checks that the band above the macro row holds a whole number of rows
+(220 in the base) and that the strip revision comes out at exactly its
+frozen figures, and only reports the utilization against them.
+``make final-targets`` fails on any other die.
 
-Chains are stitched right after timing-driven global placement. Each scan
-flip-flop's domain is the clock port found behind its clock pin, through
-clock gates and buffers. The 13,961 ``clk`` flip-flops are cut into seven
-slices of equal count from west to east, and the 1,445 ``ring_clk``
-flip-flops form one chain. Within a slice the order runs in stripes of
-2.16 um from south to north, alternating east and west. Chain ``i`` runs from
-``scan_in[i]`` to ``scan_out[i]``; chain 7 is the ``ring_clk`` chain. The
-``scan_out`` ports keep the buffer that synthesis put behind them, whose
-input moves from the tie cell to the chain's last ``QN``, and the tie cell is
-removed. No chain ends on a synchronizer's first stage (``stage1`` of
-``sync_2ff`` or ``reset_sync``, matched by name): if one comes last, it is
-moved one place up.
+=============================  ================  ================
+Figure                         Base              Strip
+=============================  ================  ================
+Die                            294.84 x 147.42   294.84 x 138.24
+Core                           292.68 x 144.18   292.68 x 135.00
+Placeable area                 23,389.3 um2      20,702.5 um2
+Standard cells, floorplan      50,661            55,785
+Utilization, floorplan         40.19 %           47.50 %
+Target at the start            40 %              48 %
+Utilization, final layout      43.78 %           49.85 %
+=============================  ================  ================
 
-After the clock tree is built, ``cts.tcl`` keeps each chain's flip-flops and
-orders them leaf by leaf: the flip-flops of one clock leaf follow each other,
-and the leaves follow in the order of the placement stitch. Two neighbours on
-one leaf share their whole clock path, so the 5 % clock derates cancel and
-their ``QN`` to ``SI`` hold needs no delay cell. In the run below this left
-1,121 leaf changes in all eight chains; with the placement order alone,
-7,585 delay cells went onto ``SI`` paths.
+The utilization figures come from ``scripts/utilization.py`` on the floorplan
+and final DEFs of the current layouts, with the arguments that ``make
+floorplan`` gives it. The base starts 0.19 points over its target because the
+reset change (one reset per clock domain, DR-17 to DR-22 of the design review,
+section "Reset of one domain alone") added cells after the outline was frozen.
+The layouts of the run record *Second reading of the plan: five cases, one RTL
+change, new layouts* started at 39.89 %. The strip revision starts from the
+base's placed netlist, whose port and repair buffers add 4.6 % to the cell
+area, on an outline whose strip comes off the logic band only, so it starts
+half a point under its target. The floorplan document derives both.
 
-The strip revision starts from the base's placed netlist and keeps its
-chains as they came: reordering them by the strip's own leaves changed the
-scan input of 10,753 flip-flops against that netlist, which sign-off's frozen
-logic item reports. The strip's chains therefore follow the base's placement
-order, and shift hold on them is repaired with delay cells.
+Floorplan
+---------
 
-The chain file lists every scan flip-flop with its chain, position,
-hierarchical name (without escapes), domain, the inversion from its ``SI`` to
-its ``QN`` (always 1, since ``SDFH`` has ``QN`` only) and the number of
-inversions from the scan input to its ``QN`` (position + 1, modulo 2). A
-comment line per chain gives its length and parity from ``scan_in`` to
-``scan_out``. Each stage from the placement on keeps the chain file beside
-its netlist, so a scan flush reads the file that goes with the netlist it
-simulates:
+``compute_outline`` places the eight context macros west and the two payload
+macros east in mirrored pairs whose pin edges face a shared channel, and puts
+the logic band above the macro row and a block of rows east of the payload
+pair. ``tapcell`` cuts the rows around the macros with a halo of 2.7 um
+beside and 0.54 um above them, drops every piece narrower than 14 um, and
+places taps every 25 um (the kit allows 30). Every channel inside the macro
+row is narrower than 14 um, so it gets a placement blockage and carries wires
+only. The supply grid (``pdn.tcl``) has rails on M1 and M2, straps on M5 to
+M7 and a mesh on M8 and M9, whose M9 straps are the block's supply pins. Pins
+are placed by edge from the port lists in the settings. The floorplan
+document gives the sizes and their reasons.
 
-===========================================  =================================
-File                                         Order
-===========================================  =================================
-``build/<block>/place/scan_chains.txt``      as stitched on the placement; the
-                                             placed netlist
-                                             (``place/<block>.v``) has it
-``build/<block>/cts/scan_chains.txt``, and   by clock leaf (base), as placed
-the same file beside the route, eco and      (strip); the netlists of the
-final netlists                               clock, routing, ECO and final
-                                             stages have it
-===========================================  =================================
+In the base revision the stage ends by swapping each ``DFFHQNx*`` for the
+``SDFHx*`` of the same size and threshold voltage, with ``SE`` on
+``scan_en`` at once, so that placement and repair see its full load. The
+strip revision's netlist holds scan flip-flops already
+(``design(frozen_netlist)``).
 
-``scan_en`` drives 15,406 ``SE`` pins and 79 clock-gate test enables. Port
-buffering and ``repair_design`` with a fanout limit of 24 give it a buffer
-tree. Signoff holds ``scan_en`` constant in both modes (0 in ``func``, 1 in
-``shift``), so its own paths are never timed there. The flow reads the
-functional constraints, lifts the case analysis on ``scan_en`` and sets a
-false path from it, so that both the ``D`` and the ``SI`` paths get repaired
-at every stage.
+Placement
+---------
+
+Placement runs timing-driven at a target density of 0.55 with the
+functional constraints at SS. We keep the placer's own buffering off
+(``-keep_resize_below_overflow 0``), because in an early trial it strung the
+context banks' capture select (256 loads across 145 um) into a chain of 40
+buffers that setup repair could not undo. Repair builds that net a fanout
+tree instead, with a fanout limit of 24. Every repair in the flow runs with
+``set_opt_config -keep_logic 1``, which sizes cells and adds buffers but never
+restructures logic, so ``make connectivity`` can hold every synthesized logic
+cell against each stage's netlist.
+
+The base revision stitches its scan chains right after global placement (see
+Scan chains below) and then buffers the ports. Setup is repaired with no
+margin here, because the clock tree changes every path and the clock-tree
+stage repairs again at both corners.
 
 Clock trees
 -----------
 
 ``clk`` and ``ring_clk`` get trees of LVT buffers (``BUFx4`` to ``BUFx16f``,
-``BUFx24`` at the root), with clusters of at most 20 sinks within 30 um and a
-skew limit of 25 ps, estimated with M5's resistance and capacitance
-(``set_wire_rc -clock -layer M5``), where the trunks run. Clock nets route on
-M4 to M7.
+``BUFx24`` at the root), clusters of at most 20 sinks within 30 um, and a
+skew target of 25 ps. The target is half of what sign-off allows the
+registers on port paths away from their mean clock arrival (5 % of the
+period, 50 ps for ``clk``), so that repair and routing can move arrivals
+without spending the port budgets. The wires are estimated with M5's
+resistance and capacitance (``set_wire_rc -clock -layer M5``), where the
+trunks run, since the platform's default estimate for clock wires is far
+more resistive than M5. Clock nets route on M4 to M7.
 
-The SRAMs' clock pins are taken off ``clk`` before the tree is built, so that
-the builder doesn't put them on a macro tree of their own and clock them
-ahead of the registers. Each SRAM then gets a twin of the nearest leaf buffer
-of the ungated ``clk`` tree, fed from the same net and placed by its clock
-pin, so that it is clocked with the registers around it. After the tree the
-constraints are read again with ``clock_tree_built`` set, so that the port
-budgets count from the registers' mean clock arrival, and the clocks are
-propagated.
+We take the SRAMs' clock pins off ``clk`` before the build, because the
+builder would otherwise put them on a macro tree of their own, and hang them
+back on the register tree afterwards (next section). The constraints
+are read again once the tree exists, with ``clock_tree_built`` set, so that
+the port budgets count from the registers' mean clock arrival, and the clocks
+are propagated. Repair then runs at SS and FF in one run of the layout tool,
+setup with a 10 ps margin and then hold with a 4 ps margin, with the HB delay
+cells (which the don't-use list otherwise bars) freed for the hold repair. The
+first global route takes 12 ps of setup at SS from the base and 24 ps from the
+strip revision on the current layouts (26.5 to 14.2 ps and 61.7 to 37.5 ps).
+The 10 ps margin covers most of the base's loss and not the strip's, and setup
+is repaired again on the global routes and on the extracted wires.
 
-Repair then runs at SS and FF in one session: setup with a 10 ps margin,
-then hold with a 4 ps margin, with the HB delay cells freed for it. The
-fakeram inputs need 50 ps of hold at every corner.
+SRAM clock schedule
+-------------------
+
+The SRAM library (the kit's fakeram, with a typical view only, so that every
+figure on these paths is an estimate) gives 50 ps of setup and 50 ps of hold
+at every input pin and 218 ps from clock to read data. The SDC doubles the
+cell derate on the macros to 10 % (0.90 early, 1.10 late) for the same
+reason. Hold at the SRAM inputs binds at FF, where the paths into them are
+shortest.
+
+``cts.tcl`` hangs each SRAM's clock pin on a twin of the nearest leaf buffer
+of the ungated ``clk`` tree, fed from that leaf's input net and placed just
+above the macro at the pin's x. ``schedule_macro_clocks`` then moves the twin
+up the tree, at most three levels (``design(macro_clock_levels)``), and tries
+each tree buffer size at each level. It keeps the trial whose pin arrival at
+FF comes nearest to ``design(macro_clock_offset_ps)`` = 20 ps ahead of the
+earliest register that launches into that SRAM, and never one later than that
+register.
+
+We derive the offset from the hold budget. A hold check at an SRAM input is
+met when the delay from the launching register's clock pin to the SRAM pin
+exceeds the pin's hold less the offset, with the flow's margins on top:
+
+.. code-block:: text
+
+   launch-to-pin delay at FF  >  50 ps (hold) + 8 ps (hold uncertainty)
+                                 + 4 ps (repair margin) - offset
+                              =  62 ps - offset
+
+The shortest launch-to-pin delays at FF, read back from the pin hold slacks
+of a trial on the earlier layout (run record *Closure trials: SRAM clock
+schedule, chain order, routing hot spots*), were 57 ps into the payload
+macros and 103 ps into the context macros. With the SRAM pins clocked at
+the registers' time, the payload inputs would miss by about 5 ps before any
+routing detour, and they took delay cells instead. An offset of 20 ps
+lowers the need to 42 ps and leaves about 15 ps of margin on the shortest
+path. A trial at 40 ps gave far more than that and loaded the upper tree nets
+so that the registers' SS arrival rose by about 50 ps (same record).
+
+The offset is not free at SS. The tree's delay there is about 1.9 times that
+at FF (register arrivals of 270.7 to 304.5 ps at SS against 138.6 to 159.4 ps
+at FF on the current base layout, ``build/lapua_toe/final/measure.txt``), so
+the 20 ps at FF cost the SRAM address and write data paths about 38 ps of
+setup at SS. Their slack before the schedule was 66 ps (address) and 85 ps
+(data) on the base layout of commit e104e34, with the hold delay cells still
+in those paths, and the schedule takes those cells out. The read path out of
+the context SRAMs gains the same 38 ps, since its launch moves earlier.
+
+The stage writes ``build/<block>/cts/macro_clock_schedule.txt``, one line an
+SRAM with the launching registers' earliest arrival, the pin's arrival and
+the chosen net and buffer. On the current layouts every pin lands 17.1 to
+22.9 ps (base) and 18.1 to 21.8 ps (strip) ahead of its launching registers
+at FF. ``make measure`` then reads on the final layouts:
+
+==========================================  ===============  ===============  ===============  ===============
+Figure (flow's own extraction)              Base before      Base now         Strip before     Strip now
+==========================================  ===============  ===============  ===============  ===============
+HB delay cells in the layout                4,027            3,676            12,894           4,320
+HB cells within four cells of SRAM inputs   592              10               566              1
+``clk`` at the registers, FF (ps)           180.6 to 195.0   138.6 to 159.4   148.4 to 168.4   137.5 to 165.7
+``clk`` at the SRAM clock pins, FF (ps)     188.7 to 201.8   113.9 to 124.8   162.7 to 168.4   115.7 to 128.0
+Context SRAM hold at FF, address / data     13.6 / 18.4      35.0 / 45.1      15.0 / 15.7      27.6 / 35.3
+Payload SRAM hold at FF, address / data     19.4 / 13.4      29.9 / 23.1      22.2 / 8.7       21.1 / 29.7
+Context SRAM setup at SS, address / data    66.4 / 84.7      92.4 / 120.1     53.0 / 55.8      99.1 / 105.8
+Payload SRAM setup at SS, address / data    not read         246.7 / 515.9    not read         161.1 / 534.6
+Read from the context SRAMs, setup at SS    215.0            301.4            241.5            502.7
+Read from the payload SRAMs, setup at SS    not read         349.9            not read         367.0
+==========================================  ===============  ===============  ===============  ===============
+
+Slacks are in ps. "Before" is the layouts of commit e104e34 as the closure
+trials record gives them; "now" is ``build/lapua_toe/final/measure.txt`` and
+``build/lapua_toe_strip/final/measure.txt``. The RTL differs between the two
+(the reset change came in between), and the chains changed too (next
+section), so the total delay cell counts move for more than one reason. The
+count near the SRAM inputs and the SRAM slacks are where the schedule acts.
+
+Scan chains
+-----------
+
+Chains are stitched by clock domain right after global placement
+(``stitch_scan_chains`` in ``flow/lib/scan.tcl``). A flip-flop's domain is the
+clock port behind its clock pin, traced through clock gates, buffers and
+inverters. The ``clk`` flip-flops are cut into seven slices of equal count
+from west to east, and the ``ring_clk`` flip-flops form chain 7. Within a
+slice the flip-flops are ordered in a serpentine over stripes 2.16 um high,
+south to north, and then grouped by clock gate. The flip-flops of one gate's
+output (or of the ungated clock) follow each other, and the groups come in the
+order of their first member (``gated_serpentine``). Neighbours on a chain then
+share a branch of the tree, and since the tree builder clusters each gate's
+registers by place, most of them share a leaf as well. A synchronizer's first
+stage is never left at a chain's end, where the scan output would load it.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the ``scan_out``
+port keeps the buffer that synthesis put behind it.
+
+After the tree, the base reorders each chain leaf by leaf
+(``reorder_chains_by_leaf``). Neighbours on one leaf share their whole clock
+path, so the 5 % clock derates cancel and their shift hold needs no delay
+cell. On the current base this left 1,222 leaf changes in all eight chains
+and removed 4 buffers that the new stitch left idle. The strip revision may
+not reorder, because its logic is frozen to the base's, so it keeps the
+placement order, and a shift path between two leaves gets delay cells. The
+grouping by clock gate is what keeps that count low:
+
+==============================================  ==========  ==========
+Figure (final netlists, ``build/*/final/*.v``)  Base        Strip
+==============================================  ==========  ==========
+Standard cells                                  60,159      60,973
+Scan flip-flops                                 15,509      15,509
+HB delay cells                                  3,676       4,320
+HB delay cells on shift paths                   115         473
+==============================================  ==========  ==========
+
+The shift-path count takes each scan input and follows it back through
+buffers, inverters and delay cells to the flip-flop that feeds it. With the
+earlier stitch, which took flip-flops in stripes regardless of clock gate,
+the strip's layout of commit e104e34 had 12,894 HB cells against the base's
+4,027. In the trials of the closure trials record (section "Strip: chain
+order and clock leaves"), the strip's clock-tree stage inserted 7,494 delay
+cells with the old stitch, 1,028 with the gate-grouped stitch on a placement
+seeded from the base's, and 173 with the gate-grouped stitch on its own
+placement, which is the flow as it stands.
+
+The chain file (``scan_chains.txt``) lists each flip-flop with its chain,
+position, hierarchical name, domain, the inversion from ``SI`` to ``QN``
+(always 1, as ``SDFH`` has ``QN`` only) and the inversions counted from the
+scan input. Every stage from the placement on keeps the file that matches
+its netlist: the placement order in ``place/``, the leaf order (base) or the
+placement order (strip) in ``cts/`` and the later stages. The design for
+test document covers the chain flush.
+
+``scan_en`` reaches every ``SE`` pin and the 79 clock gates' test enables.
+Sign-off holds it constant in both modes (0 in ``func``, 1 in ``shift``), so
+its own paths are never timed there. The flow reads the functional
+constraints, lifts the case analysis on ``scan_en`` and sets a false path
+from it, so that both ``D`` and ``SI`` paths get hold repair at every stage,
+while electrical repair sizes its tree.
 
 Routing
 -------
 
 Signals route on M2 to M7, with M1 for pin access only, and clocks on M4 to
-M7; M8 and M9 carry the supply mesh. Global routing keeps a quarter of every
-layer's tracks free and fails on overflow. It is judged before detailed
-routing: the congestion report of each global route is kept
-(``route/congestion_*.rpt``). Setup and hold are repaired on the global
-routes, the design is routed again globally, then in detail. The kit's
-technology LEF has no antenna rules, so the antenna check finds nothing to
-mend; it stays in the stage for a kit that has them. The database is written
+M7. M8 and M9 carry the supply mesh. Global routing derates every layer's
+tracks by 25 % and fails on a gcell edge short of tracks. Setup (5 ps margin)
+and hold (4 ps) are repaired on the global routes, and the design is routed
+globally again before detailed routing. Hold at FF reads lower on the first
+global routes than on the placement estimate (+1.5 against +6.3 ps in the
+base), and the repair at this point inserts 2,787 delay cells in the base,
+most of the 3,676 in its final layout. The kit's technology LEF has no
+antenna rules, so ``check_antennas`` finds nothing to mend, and it stays for
+a kit that has them. The database is written
 before extraction, which drops the router's patches.
 
-The ECO stage repairs setup, hold and limits on extracted wires
-(``repair_routed_timing``, three rounds, 5 ps setup and 2 ps hold margins),
-which routes and extracts again after each round, then runs the router once
-more over the standing wires to restore the patches that the last
-extraction dropped. The final stage fills every row with ``FILLER`` and
-``FILLERxp5`` cells of both threshold voltages, checks the wiring and the
-router's rules, and writes the final database, DEF, netlist (without taps and
-filler), SDC, SPEF and GDS. The GDS is streamed with the platform's KLayout
-technology and the kit's LVT and SLVT cell layouts, merged at run time, with
-the cells kept as instances. The kit has no layout for the fakeram macros,
-which stay empty cells in the GDS. ``make final-targets`` holds the final
-DEF and chain file to the same targets as ``make layout-targets`` does the
-placement, with the routed wires checked to stay on M1 to M7.
+The global routes end with no gcell edge short of tracks, but some edges
+are over the derated capacity. ``scripts/congestion_regions.py`` sums the
+report of the second global route (``route/congestion_2_repair.rpt``) by
+region. On the current layouts, with the context pin channels taken as x 0
+to 145.1 um, y 80 to 100.44 um (the top of the macro row and the band's
+lowest rows) and the payload side as x 145.1 to 294.84 um, y 0 to 86.94 um:
+
+===========================  ===================  ===================
+Edges over (tracks over)     Base                 Strip
+===========================  ===================  ===================
+Whole die                    274 (374)            183 (185)
+Context pin channels         204 (304), 175 of    50 (50)
+                             them vertical
+Payload side                 68 (68)              119 (121)
+===========================  ===================  ===================
+
+In the base, 231 of the 374 tracks are on M7 (the router's final congestion
+table in ``route/route.log``), where the closure trials found the SRAM pin
+nets coming down over the context macros into their pin channels. The
+same record shows that the SRAM clock schedule did not move these spots (437
+tracks against 442), and that two cures were tried and not adopted: a soft
+placement blockage over the band's lowest rows above the context macros
+(the spot stayed), and M7 derated by 15 % instead of 25 % (fewer tracks
+counted over, but that changes the capacity model, not the demand). The
+detailed router ends with 0 violations on both revisions.
+
+Routed repair and final stage
+-----------------------------
+
+The ECO stage extracts the routed wires and runs ``repair_routed_timing``
+for three rounds with 5 ps margins for setup and hold, rerouting and
+extracting after each round, then runs the router once more over the
+standing wires to restore the patches that the last extraction dropped. The
+hold margin is 5 ps because a sign-off run once read hold at FF 3.3 ps below
+the flow's figure (run table in ``runs/``, run of 2026-12-20 01:06). The
+stage also sets a maximum transition of 288 ps, 90 % of the cells' 320 ps
+limit at SS, because sign-off's extraction read two hold buffers that drive
+context SRAM pins at 321.4 and 332.7 ps where the flow had read them under
+the limit (run record *Second reading of the plan: five cases, one RTL
+change, new layouts*, section "Sign-off runs of 08:03 and the slew fix").
+
+The final stage fills every row with ``FILLER`` and ``FILLERxp5`` cells of
+both threshold voltages, checks the router's rules and the wiring, and
+writes the final database, DEF, netlist (taps and filler left out), SDC,
+SPEF and GDS. The GDS merges the kit's LVT and SLVT cell layouts at run
+time. The kit has no layout for the fakeram macros, which stay empty cells.
+``make final-targets`` holds the final DEF and chain file to the floorplan
+and scan targets, with the routed wires checked to stay on M1 to M7.
 
 Results
 -------
 
-Layout run of 2026-12-20, 00:40 to 00:44, ``make final`` on the synthesis of
-00:39 (``OOO_ENTRIES`` = 8, netlist sha256 d40e6c52c419); slack in ps from the
-flow's own timing (estimated wires up to the tree, global routes, then
-extracted wires):
+Worst slack of ``clk`` in ps at each round, from the flow's own timing
+(placement-estimated wires up to the tree, global routes, then extracted
+wires) on the current layouts (``make final``, 2026-12-20, base 14:53 to
+14:57, strip 14:57 to 15:00):
 
-=======================  =========  ===========  ==========  ===========
-Stage, round             Setup SS   Setup FF     Hold SS     Hold FF
-=======================  =========  ===========  ==========  ===========
-place, after repair      +99.6      not timed    not timed   not timed
-cts, after the tree      +26.5      +202         -2.7        -22.6
-cts, after repair        +30.8      +221         +12.3       +4.4
-route, global            -1.1       +217         +11.6       +0.7
-route, after repair      +48.9      +225         +21.4       +0.8
-route, detailed          +59.2      +242         +23.6       +2.3
-eco and final            +59.2      +242         +26.8       +11.4
-=======================  =========  ===========  ==========  ===========
+========================  ==================  ==================
+Stage, round              Base, setup SS /    Strip, setup SS /
+                          hold FF             hold FF
+========================  ==================  ==================
+place, after repair       +75.8 / not timed   +71.8 / not timed
+cts, after the tree       -126.4 / -6.6       +15.4 / -26.8
+cts, after repair         +26.5 / +6.3        +61.7 / +4.5
+route, first global       +14.2 / +1.5        +37.5 / +1.4
+route, after repair       +29.1 / +8.0        +18.5 / +6.0
+route, detailed           +33.2 / +8.1        +66.5 / -2.5
+eco and final             +33.2 / +9.3        +66.5 / +9.9
+========================  ==================  ==================
 
-The figures are those of ``clk``; ``ring_clk`` has +1,661 ps of setup and
-+12.5 ps of hold at FF in the final layout, and total negative slack is 0 at
-both corners in every round from the tree on.
+Total negative slack is 0 at both corners in the final rounds, and
+``ring_clk`` has more than 1.7 ns of setup slack at SS and 13.8 ps (base)
+and 10.8 ps (strip) of hold at FF.
 
-=========================================  ===================================
-Figure (run above)                         Value
-=========================================  ===================================
-Die, core                                  294.30 x 147.15 um,
-                                           292.14 x 143.91 um
-Standard cells, synthesized                48,942, of which 15,406
-                                           flip-flops
-Standard cells, final                      59,094 (1,159 clock cells, 3,771
-                                           HB delay cells, 1.9 % SLVT)
-Utilization, floorplan and final           39.8 % and 43.8 %
-``clk`` tree, estimated                    latency 287 to 309 ps at SS,
-                                           skew 22 ps
-``ring_clk`` tree, estimated               latency 246 to 253 ps at SS,
-                                           skew 7 ps
-SRAM clock pins                            up to 355 ps at SS, about 50 ps
-                                           after the registers
-Global route                               no overflow; 386 tracks over the
-                                           kept quarter on 326 gcell edges,
-                                           all within the layers' capacity;
-                                           tightest spot the mouth of a
-                                           context pin channel, 113 % of what
-                                           detailed routing fills with ease
-Detailed route                             0 violations, 0 wiring faults
-=========================================  ===================================
+=========================================  ================  ================
+Figure (current layouts)                   Base              Strip
+=========================================  ================  ================
+``clk`` at the registers, SS               270.7 to 304.5    269.3 to 315.3
+                                           ps                ps
+``ring_clk`` at the registers, SS          247.3 to 253.7    255.2 to 266.3
+                                           ps                ps
+Routed wire, signal and clock              758.4 and 40.4    743.2 and 36.2
+                                           mm                mm
+Detailed route                             0 violations,     0 violations,
+                                           0 wiring faults   0 wiring faults
+=========================================  ================  ================
 
-The netlist of 00:54 (sha256 d76bc478ea7f, 15,407 flip-flops, after RTL
-fixes) then went through ``make final`` twice. In the first run (01:01 to
-01:06, ECO hold margin 2 ps) sign-off read +1.1 ps of hold at FF where the
-flow read +4.4 ps (see below), so the ECO hold margin went up to 5 ps for the
-second run (01:38 to 01:40; ``make final BLOCK=lapua_toe_strip`` 01:40 to
-01:41). Figures of the second run:
-
-=========================================  ===============  ===============
-Figure                                     Base             Strip
-=========================================  ===============  ===============
-Utilization, floorplan                     39.8 %           47.1 %
-Utilization, final                         44.2 %           49.6 %
-Standard cells, final                      60,532           59,197
-HB delay cells, clock cells                4,696, 1,101     3,986, 1,037
-SLVT share                                 0.7 %            1.2 %
-Setup SS, ``clk``, placement               +79.0 ps         +87.8 ps
-Setup SS and FF, ``clk``, final            +100.3, +256 ps  +69.0, +240 ps
-Hold SS and FF, ``clk``, final             +31.0, +11.6 ps  +22.3, +8.3 ps
-``ring_clk`` final setup SS, hold FF       +1,693, +14 ps   +1,670, +14 ps
-``clk`` tree, estimated at SS              297 to 315 ps,   293 to 309 ps,
-                                           skew 18 ps       skew 16 ps
-Global route, over the kept quarter        421 tracks on    174 tracks on
-                                           353 edges        162 edges
-Detailed route                             0 violations     0 violations
-=========================================  ===============  ===============
-
-Both global routes ended without overflow, every edge within the layers'
-capacity, and the strip's pin comparison with the base passed.
-
-Strip revision
---------------
-
-``make final BLOCK=lapua_toe_strip`` runs the same stages on the strip
-outline (see the floorplan document), from the base's placed scan-inserted
-netlist: the flip-flops are scan flops already, the chains and port buffers
-stay as the base stitched them, and the chain file is the base's. The clock
-stage orders the chains by the strip's own clock leaves. The run of
-2026-12-20, 00:45 to 00:51, took the base placement of netlist d40e6c52c419:
-
-=========================================  ===================================
-Figure                                     Value
-=========================================  ===================================
-Die                                        294.30 x 137.97 um
-Utilization, floorplan and final           47.0 % and 49.5 % (58,492 cells)
-Setup SS, ``clk``, placement and final     +89.1 ps, +72.9 ps
-Setup FF, ``clk``, final                   +248 ps
-Hold SS and FF, ``clk``, final             +23.9 ps, +3.4 ps
-Hold FF, ``clk``, after detailed routing   -1.6 ps, mended by the ECO stage
-``ring_clk``, final                        setup +1,615 ps, hold FF +12.3 ps
-``clk`` and ``ring_clk`` trees             287 to 304 ps, skew 18 ps; 277 to
-                                           289 ps, skew 11 ps (estimated, SS)
-Global route                               no overflow; 467 tracks over the
-                                           kept quarter on 393 gcell edges,
-                                           all within capacity; tightest
-                                           spot 114 %
-Detailed route                             0 violations, 0 wiring faults
-Pin comparison with the base               PASS, north edge 9.180 um lower
-=========================================  ===================================
-
-Sign-off
---------
-
-``signoff run signoff/lapua_toe.toml --only
-slack,electrical,clocks,placement,routing -j 8`` ran four times on the base,
-each on the final layout of one of the runs above.
-
-The second run (output in ``build/pnr_scratch/so2``, 32 minutes beside
-other work) took the final layout of the run of 00:40 to 00:44 above.
-Placement (4 of 4 items), electrical (13 of 13), routing (6 of 6) and clocks
-(16 of 16) passed. Its figures: clock latency 269 ps, clock skew 35 ps, port
-skew 9.6 ps, clock slew 28.5 ps at typical, 786 mm of signal wire, 726,521
-vias and no router violation.
-
-Slack failed in every run only in the ``shift`` mode's setup: ``rst_n`` to
-the reset synchronizers' first stages, -1.37 ns at SS. The shift constraints
-give ``rst_n`` an input delay of 2,000 ps, as every port has in that mode,
-under the same 1,000 ps maximum delay as in ``func``, so the path misses by
-construction, whatever the layout. Every other slack item passed; in the
-second run:
-
-=======  =============  ============  ===========
-Corner   Setup (func)   Hold (func)   Hold (shift)
-=======  =============  ============  ===========
-SS       +66.5 ps       +29.5 ps      +29.5 ps
-TT       +197 ps        +18.8 ps      +18.8 ps
-FF       +245 ps        +10.6 ps      +10.6 ps
-=======  =============  ============  ===========
-
-These are within 7 ps of the flow's own figures (+59.2 ps setup at SS,
-+11.4 ps hold at FF). The fakeram paths rest on the typical-only macro views,
-so they are estimates.
-
-A third run (``build/pnr_scratch/so3``, 28 minutes) took the first base
-layout of the netlist of 00:54 (01:06). Placement, electrical, routing and
-clocks passed, and slack failed as above; in ``func`` it read +104 ps of
-setup and +30.2 ps of hold at SS, +210 ps and +17.9 ps at TT, and +265 ps and
-+1.1 ps at FF, with a clock latency of 275 ps, skew of 33 ps, port skew of
-11 ps, clock slew of 31 ps and 797 mm of wire. The hold at FF was 3.3 ps
-below the flow's own figure, so the ECO hold margin went from 2 to 5 ps.
-
-A fourth run (``build/pnr_scratch/so4``) took the layout of that second run
-(01:38 to 01:40). Placement, electrical and routing passed and slack failed
-only as above; in ``func`` it read +104 ps of setup and +30.2 ps of hold at SS,
-+209 ps and +17.9 ps at TT, and +258 ps and +10.0 ps at FF. Its clocks
-item had not ended when this was written.
-
-The first run (``build/pnr_scratch/so1``, 22 minutes) took the final layout
-of the run of 00:09, on the netlist of 23:45 (14,703 flip-flops). Placement,
-electrical, routing (6 of 6) and clocks (16 of 16) passed and slack failed as
-above; in ``func`` it read +60 ps of setup and +28.9 ps of hold at SS, and
-+10.2 ps of hold at FF, with a clock latency of 263 ps, skew of 31 ps, port
-skew of 14 ps, clock slew of 26.6 ps, 739 mm of wire and no router
-violation. That layout had the SRAM clocks fed from one leaf's net for all
-eight context macros (373 ps at SS), a 10 ps hold margin and chains in
-placement order, and carried 14,943 HB delay cells (67,588 cells); the run
-above replaced all three.
-
-Not run yet on these layouts: the rest of sign-off (equivalence, crossings,
-power and IR drop, DRC and LVS among them), a scan flush simulation, and the
-strip revision's sign-off. The netlist changed under these runs as the RTL
-got fixes; each figure names the run that made it.
+Insertion delays at both corners for every clock and sink kind are in the
+integration document. Sign-off figures of the layouts are in the README.

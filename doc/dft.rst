@@ -4,10 +4,14 @@ Lapua-TOE design for test
 Every flip-flop of the block is a mux-scan flip-flop (``SDFHx*``), and every
 RTL clock gate is an ``ICGx1_ASAP7_75t_L`` whose ``SE`` pin takes ``scan_en``,
 so all gated flip-flops clock during shift. The flops are swapped to their
-scan twins after the floorplan and stitched by location after the first
-global placement. The stitching writes the chain file
+scan twins after the floorplan and stitched after the first global
+placement, by location and grouped by clock gate within each slice (backend
+document, section "Scan chains"). The stitching writes the chain file
 ``build/lapua_toe/place/scan_chains.txt`` beside the placed netlist, and the
-clock tree step reorders it into ``build/lapua_toe/cts/scan_chains.txt``.
+base's clock tree step reorders it by clock leaf into
+``build/lapua_toe/cts/scan_chains.txt``. The strip revision keeps the base's
+placement order, so its chain file holds the same flip-flops on each chain in
+another order.
 
 Chains
 ------
@@ -18,13 +22,14 @@ latch.
 =====  ============  ====================================  ================
 Chain  Domain        Ports                                 Flip-flops
 =====  ============  ====================================  ================
-0-6    ``clk``       ``scan_in[0:6]``, ``scan_out[0:6]``   1,994 or 1,995
-                                                           each
-7      ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``       1,445
+0-6    ``clk``       ``scan_in[0:6]``, ``scan_out[0:6]``   2,008 (chain 0)
+                                                           or 2,009
+7      ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``       1,447
 =====  ============  ====================================  ================
 
-The lengths are those of the placed netlist written on 2026-12-20 at 00:55
-UTC (15,407 flip-flops), as the flush run below read them.
+The lengths are those of the current final chain files of both revisions
+(15,509 flip-flops). The flush runs of 00:55 and 01:02 below read an earlier
+netlist of 15,407 flip-flops, whose chains held 1,994 or 1,995 and 1,445.
 
 The kit's scan flip-flop has only the ``QN`` output, so each stage inverts.
 The chain file gives, for every flip-flop, its chain, its position (0 next to
@@ -48,8 +53,10 @@ chain count that differs from the width of ``scan_in`` and ``scan_out``,
 gaps or repeats in the positions, a chain that mixes domains, a listed
 flip-flop that isn't in the netlist, and a scan flip-flop on no chain.
 
-The bench (``tests/scan/scan_flush_tb.sv``) holds ``scan_en`` high and runs
-``clk`` and ``ring_clk`` together at the 10 ns shift period. Flip-flops start
+The bench (``tests/scan/scan_flush_tb.sv``) holds ``scan_en`` high, holds
+both resets (``rst_n`` and ``ring_rst_n``) high and so inactive, as the
+shift constraints do, and runs ``clk`` and ``ring_clk`` together at the
+10 ns shift period. Flip-flops start
 from random values. Each chain gets its own stream of the longest chain's
 length plus 64 bits: a 16-bit marker that carries the chain number, 48 bits
 of ``0011`` repeated, then a PRBS15 sequence seeded by the chain number. The
@@ -76,19 +83,20 @@ Reset from unknown state
 ``make reset-x`` runs the RTL in the four-state simulator from an unknown
 state (``tests/reset_x/reset_x_tb.sv``). The bench first checks that the
 control outputs are unknown before the first clock edge, so that the run
-starts from X. It then holds ``rst_n`` unknown for 10 ns, low for eight
-``ring_clk`` cycles (the shortest reset that the interface specification,
-section Reset, allows), and high for 400 ``clk`` cycles, past the 256-cycle
-init sweep. Data inputs are driven unknown throughout, since their valid is
+starts from X. It drives ``rst_n`` and ``ring_rst_n`` together from one
+signal and holds them unknown for 10 ns, low for eight ``ring_clk`` cycles
+(the interface specification, section Reset, asks for at least four edges
+of each clock), and high for 400 ``clk`` cycles, past the 256-cycle init
+sweep. Data inputs are driven unknown throughout, since their valid is
 low.
 
 We take the control outputs to be the handshake and framing bits whose value
 matters in every cycle: ``s_axis_tready``, ``m_dlv_tvalid``,
 ``m_punt_tvalid``, ``m_ack_tvalid``, ``ring_o_valid`` and ``ring_o_sof``.
-From the fourth edge of its clock after ``rst_n`` falls (two synchronizer
+From the fourth edge of its clock after the resets fall (two synchronizer
 flops and the output register, plus one), each must be known at every
 falling edge of its clock to the end of the run. They must also be low
-until two edges after ``rst_n`` rises. ``tlast``, ``tuser`` and ``tkeep`` of
+until two edges after the resets rise. ``tlast``, ``tuser`` and ``tkeep`` of
 each stream and ``ring_o_data`` must be known whenever their valid is high,
 and may be unknown otherwise. At the end ``s_axis_tready`` must be high,
 which shows that the sweep finished.
@@ -141,9 +149,13 @@ Open points
   ``tuser``, ``tkeep``, ``ring_o_data``) were never checked with their valid
   high.
 - The flush does not check that each chain's flip-flops belong to the
-  domain that the chain file gives, since both clocks run together. It also
-  has not been run on the final netlist, which the flow did not write at the
-  time of these runs.
+  domain that the chain file gives, since both clocks run together. It was
+  run on the final netlists of both revisions built before the current
+  layouts (2026-12-20, base 14:50, strip 14:53, 15,508 flip-flops, PASS on
+  8 chains in a run of 2,073 shifts), but not yet on the current final
+  netlists.
+- The reset test asserts and releases both resets together, so a reset of
+  one side alone from an unknown state is not run there.
 - The clock-tree step resizes the clock gates (``ICGx2`` to ``ICGx8DC``, LVT
   and SLVT). The project's own gate model covers ``ICGx1_ASAP7_75t_L`` only,
   so the flush writes a model of every latch-based gate that the Liberty

@@ -8,14 +8,15 @@ edge, the context banks sit under the hash and prediction logic in the west,
 the payload buffer sits in the middle of the row under the tracker and drain,
 and the output logic fills the east block next to the east edge, where the
 output streams leave. The ring node talks to the ring pins on the north edge,
-and clocks, reset and scan come up from the south edge through a channel
+and clocks, resets and scan come up from the south edge through a channel
 between the two macro groups.
 
 The floorplan is built by ``make floorplan`` from the block settings
 (``flow/lapua_toe/setup.tcl``), the outline procedures
 (``flow/lib/outline.tcl``) and the plan (``flow/lapua_toe/floorplan.tcl``).
-The scripts find the macros and ports by query, so the outline follows the
-netlist that they are given. ``make floorplan-picture`` draws the macros,
+The scripts find the macros and ports by query. The outline itself is frozen
+(``design(die_size)``, see Outline and east block), and the macro row, rows
+and pins are laid out inside it. ``make floorplan-picture`` draws the macros,
 pins and supply grid; ``make layout-picture`` draws the placed cells.
 
 Macro row
@@ -64,15 +65,16 @@ Outline and east block
 The outline is about twice as wide as tall. With two payload macros the row is
 only 220 um long, so a 2:1 outline is wider than the row, and we give the
 space east of the payload pair to standard-cell rows from the core's south
-edge up to the band (the east block). The placer puts most of the output
-path there (69 % of ``tx_out``'s cells in the run below, with parts of the
-tracker and the delay line), between the payload macros and the east edge,
-where the punt and ACK pins now sit beside it instead of beside a macro. The alternative, a row-wide die with only the band
-above it, would be about 1.2:1 at this cell area.
+edge up to the band (the east block). The placer puts most of the output path
+there (69 % of ``tx_out``'s cells in the layout run of 2026-12-20 at 00:40,
+with parts of the tracker and the delay line), between the payload macros and
+the east edge, where the punt and ACK pins now sit beside it instead of beside
+a macro. The alternative, a row-wide die with only the band above it, would be
+about 1.2:1 at this cell area.
 
-The outline follows from the cell area ``A`` (flip-flops at their scan twins'
-area), the target utilization of 40 % and the aspect ratio of 2. For a band of
-``n`` rows:
+The outline was derived, when the RTL was frozen, from the cell area ``A``
+(flip-flops at their scan twins' area), the target utilization of 40 % and
+the aspect ratio of 2. For a band of ``n`` rows:
 
 .. code-block:: text
 
@@ -87,6 +89,13 @@ starts at the first row above the macros and their 0.54 um halo
 block starts 2.70 um (the halo) east of the payload pair and is dropped if it
 comes out narrower than 14 um.
 
+That gave ``n`` = 220, and the outline is now frozen at those figures:
+294.84 x 147.42 um (86.94 + 0.27 x 220 + 1.08 = 147.42 um high, and twice
+that wide, 5,460 sites). The floorplan takes ``design(die_size)`` as it
+stands, checks that the band comes out a whole number of rows and that the
+macro row fits, and only reports the utilization against the frozen outline.
+A later change of the netlist moves the utilization, not the outline.
+
 Utilization
 -----------
 
@@ -100,42 +109,46 @@ each ``DFFHQNx1`` to ``DFFHQNx3`` counts at the area of its scan twin
 makes the swap itself, so the DEF it writes already holds the scan flops.
 
 The script ``scripts/utilization.py`` measures the figure on the DEF. It works
-out the placeable area row by row from the macros' places, fails if any row of
-the DEF lies outside that area, and fails at the floorplan if the figure is
-not within one point below the target (40 % here, 48 % in the strip
-revision). ``tests/scripts/test_utilization.sh`` runs it on a good case and on
-bad ones under ``tests/cases/utilization``.
+out the placeable area row by row from the macros' places and fails if any
+row of the DEF lies outside that area. ``make floorplan`` and ``make place``
+report the figure; ``make layout-targets`` reports the starting figure
+against the target (40 % here, 48 % in the strip revision) and holds the
+die to the frozen outline. ``tests/scripts/test_utilization.sh`` runs the
+script on a good case and on bad ones under ``tests/cases/utilization``.
 
-Figures from the layout run of 2026-12-20 at 00:40 on the synthesis of 00:39
-(``OOO_ENTRIES`` = 8; netlist sha256 d40e6c52c419), ``make floorplan`` and
-``make place``:
+Figures of the current layouts (``make final``, 2026-12-20, base 14:53 to
+14:57, ``OOO_ENTRIES`` = 8), from the floorplan stage's outline report and
+``scripts/utilization.py`` on the floorplan, placement and final DEFs:
 
 ==========================================  ===================================
 Figure                                      Value
 ==========================================  ===================================
-Standard cells in the netlist               48,942, of which 15,406 flip-flops
-Standard-cell area, flip-flops as scan      9,237 um2
-Band                                        219 rows, 59.13 um
-East block                                  70.28 x 84.78 um, 5,958 um2
-Die                                         294.30 x 147.15 um (2.0:1)
-Core                                        292.14 x 143.91 um
-Placeable area                              23,233 um2
-Utilization at the floorplan                39.8 %
-Utilization after placement and repair      41.6 % (53,944 cells)
-Utilization of the final layout             43.8 % (59,094 cells, run of
-                                            00:44 on the same netlist)
+Standard cells in the netlist               50,661, of which 15,509 flip-flops
+Standard-cell area, flip-flops as scan      9,400 um2
+Band                                        220 rows, 59.40 um
+East block                                  70.82 x 84.78 um, 6,004 um2
+Die                                         294.84 x 147.42 um (2.0:1)
+Core                                        292.68 x 144.18 um
+Placeable area                              23,389 um2
+Utilization at the floorplan                40.19 %
+Utilization after placement and repair      42.04 % (55,785 cells)
+Utilization of the final layout             43.78 % (60,159 cells)
 ==========================================  ===================================
+
+The starting figure is 0.19 points over the 40 % target, because the reset
+change (one reset per clock domain) added cells after the outline was
+frozen.
 
 Strip revision
 --------------
 
 ``lapua_toe_strip`` takes whole rows off the top of the band: a sixteenth of
 the base height, rounded to rows (34 rows, 9.18 um, for a die of
-294.30 x 137.97 um). Its floorplan (``flow/lapua_toe_strip/floorplan.tcl``)
-works the base outline out again from the cell area that the base floorplan
-recorded (``build/lapua_toe/floorplan/outline.txt``), checks that it comes
-out the same, lowers the north edge by the strip and then runs the base plan,
-so west, east and south pins land on the base coordinates.
+294.84 x 138.24 um). Its floorplan (``flow/lapua_toe_strip/floorplan.tcl``)
+works the base outline out again from the same frozen figures, lowers the
+north edge by the strip, checks the result against its own frozen outline
+(``design(strip_die_size)``) and then runs the base plan, so west, east and
+south pins land on the base coordinates.
 
 The strip revision is reimplemented from the base's scan-inserted netlist as
 the base placement wrote it (``build/lapua_toe/place/lapua_toe.v``), with its
@@ -146,21 +159,22 @@ comes entirely off the band, so the same netlist reads:
 
    utilization = A' / (P - 0.27 x 34 x (W - 2.16))
 
-where ``A'`` is that netlist's cell area. In the run above ``A'`` is
-9,662 um2 (53,944 cells, 4.6 % above the synthesized netlist's 9,237 um2)
-and the strip floorplan reads 47.0 % against the target of 48 %, which its
-check accepts (one point below). The synthesized netlist alone would read
-44.9 % over the strip outline: the east block is not cut by the strip, so the
-strip takes 11.5 % of the placeable area rather than the 16.7 % that 40 to
-48 % would need. An outline whose band takes exactly a sixth of its
-placeable area off with the strip, as 40 to 48 % needs, would be band only,
-52.8 um high and about 3.1:1.
+where ``A'`` is that netlist's cell area. On the current layouts ``A'`` is
+9,833 um2 (55,785 cells, 4.6 % above the synthesized netlist's 9,400 um2) and
+the strip floorplan reads 47.50 % against the target of 48 %
+(``scripts/utilization.py`` on the strip's floorplan DEF, run of 14:57). The
+synthesized netlist alone would read 45.4 % over the strip outline: the east
+block is not cut by the strip, so the strip takes 11.5 % of the placeable area
+rather than the 16.7 % that 40 to 48 % would need. An outline whose band takes
+exactly a sixth of its placeable area off with the strip, as 40 to 48 % needs,
+would be band only, 52.8 um high and about 3.1:1.
 
 ``scripts/pin_compare.py`` compares the two floorplans: every west, east and
 south pin on the same layer with the same shape, every north pin on the same
-layer and x, moved down by exactly the strip and in the same order, no pin
-off its die, and no west or east pin within the strip or 2 um of it.
-``make pin-compare`` runs it on both floorplans (PASS in the run above, north
+layer and x, moved down by exactly the strip and in the same order, no pin off
+its die, and no west or east pin within the strip or 2 um of it. ``make
+pin-compare`` runs it on both floorplans, and ``make handoff`` on the two
+revisions' pin files (PASS in the strip's hand-off of 2026-12-20 14:58, north
 edge moved by 9.180 um), and ``tests/scripts/test_pin_compare.sh`` shows it
 failing on a moved west pin, swapped north pins, north pins left behind and a
 west pin inside the strip.
@@ -170,22 +184,22 @@ Pins
 
 Pins are spread evenly over a span of their edge, in bus and bit order, each
 on the nearest free track of its layer. West and east pins stay below the top
-sixteenth of the base height plus 2 um (135.95 um in the run above), so that
-they survive the strip.
+sixteenth of the base height plus 2 um (136.206 um), so that they survive
+the strip.
 
-=================  =====================================  ======  =================
-Edge               Ports, south to north or west to east  Layers  Span (um)
-=================  =====================================  ======  =================
-West               ``s_axis_*`` (291)                     M4, M6  87.94 to 135.95
-East, band         ``m_dlv_*`` (309)                      M4, M6  87.94 to 135.95
-East, east block   ``m_punt_*``, ``m_ack_*`` (371)        M4, M6  3.16 to 85.66
-North              ``ring_i_*``, ``ring_o_*`` (68)        M5, M7  90 um, centred
-South              ``scan_in``, ``scan_en``, ``rst_n``,   M5, M7  middle channel
-                   ``clk``, ``ring_clk``, ``scan_out``
-                   (20)
-=================  =====================================  ======  =================
+=================  ======================================  ======  =================
+Edge               Ports, south to north or west to east   Layers  Span (um)
+=================  ======================================  ======  =================
+West               ``s_axis_*`` (291)                      M4, M6  87.94 to 136.21
+East, band         ``m_dlv_*`` (309)                       M4, M6  87.94 to 136.21
+East, east block   ``m_punt_*``, ``m_ack_*`` (371)         M4, M6  3.16 to 85.66
+North              ``ring_i_*``, ``ring_o_*`` (68)         M5, M7  90 um, centred
+South              ``scan_in``, ``scan_en``, ``rst_n``,    M5, M7  middle channel
+                   ``clk``, ``ring_clk``, ``ring_rst_n``,
+                   ``scan_out`` (21)
+=================  ======================================  ======  =================
 
-The densest span is the band's west edge, one pin every 0.165 um, which is
+The densest span is the band's west edge, one pin every 0.166 um, which is
 seven M4 or five M6 tracks per pin on each layer. South pins sit in the
 middle channel only, clear of the macros' pin channels. Beside the east
 block the punt and ACK pins use M4 as well as M6, since no macro blocks M4
@@ -213,8 +227,8 @@ M9     vertical     1.6          21.6          M8, cut pitch 0.114
 
 The cut pitches keep the stacked vias on V6 to V8 apart by the rule deck's
 spacing, which the grid generator's default arrays break. The floorplan stage
-runs ``check_power_grid`` on both nets. Static IR drop has not been analysed
-yet.
+runs ``check_power_grid`` on both nets. Sign-off's static IR drop figures
+are in the integration document, section Supply.
 
 Taps and rows
 -------------
@@ -228,39 +242,44 @@ short row beside a macro is left without taps. The east block's rows are
 Hold near the macro pins
 ------------------------
 
-Every macro input needs 50 ps of hold, which repair meets with delay cells
-near the pins. The pins run the full height of the channel, so the nearest
-cells stand in the band right above the channel's mouth, or in the east block
-for the east payload macro. We keep no blockage there: the band's first row
-starts 0.78 um above the macros, and the channel blockages end at that row.
+Every macro input needs 50 ps of hold. The SRAM clock schedule meets most of
+it by clocking each SRAM ahead of the registers that launch into it (backend
+document, section "SRAM clock schedule"), and repair adds delay cells near the
+pins where a path is still short (10 within four cells of an SRAM input in the
+current base layout, 1 in the strip). The pins run the full height of the
+channel, so the nearest cells stand in the band right above the channel's
+mouth, or in the east block for the east payload macro. We keep no blockage
+there: the band's first row starts 0.78 um above the macros, and the channel
+blockages end at that row.
 
 Placement
 ---------
 
 ``make place`` runs timing-driven global placement at a target density of
-0.55, stitches the scan chains in the order of that placement (see the
-back-end document), buffers the ports, runs ``repair_design`` with a fanout
-limit of 24 and setup repair, and legalizes, at the SS corner with the
-functional constraints. The placer's own buffering is turned off
-(``-keep_resize_below_overflow 0``): in a first trial it strung the context
-banks' capture select, which fans out to 256 read-data multiplexers across
-145 um, into a chain of 40 buffers (600 ps), which setup repair could not
-undo (-208 ps). With the placer leaving the netlist alone, the fanout
-limit gives that net a tree.
+0.55, stitches the scan chains by clock gate in the order of that placement
+(see the backend document, section "Scan chains"), buffers the ports, runs
+``repair_design`` with a fanout limit of 24 and setup repair, and legalizes,
+at the SS corner with the functional constraints. The placer's own buffering
+is turned off (``-keep_resize_below_overflow 0``): in a first trial it strung
+the context banks' capture select, which fans out to 256 read-data
+multiplexers across 145 um, into a chain of 40 buffers (600 ps), which setup
+repair could not undo (-208 ps). With the placer leaving the netlist alone,
+the fanout limit gives that net a tree.
 
 =========================================  ===================================
-Figure (run above)                         Value
+Figure (current base layout)               Value
 =========================================  ===================================
-Worst setup slack, ``clk``                 +99.6 ps
-Worst setup slack, ``ring_clk``            +1,707 ps
+Worst setup slack, ``clk``                 +75.8 ps
+Worst setup slack, ``ring_clk``            +1,788 ps
 Total negative slack                       0
-Port buffers                               337 inputs, 720 outputs
-SLVT share of the final netlist            1.9 % of cells
+Port buffers                               338 inputs, 720 outputs
+SLVT share of the final netlist            2.9 % of cells
 =========================================  ===================================
 
 ``make layout-targets`` holds the placed design and the settings to the
-floorplan and scan targets (``scripts/check_layout_targets.py``): the
-starting utilization, no cell in a macro's keep-out, a placement blockage on
+floorplan and scan targets (``scripts/check_layout_targets.py``): the die
+at the frozen outline, the starting utilization reported against the
+target, no cell in a macro's keep-out, a placement blockage on
 every channel, each pin on its edge and clear of the strip, mirrored macro
 pairs, eight scan chains with their clock domains and stitching as the DEF
 has them, and signal and clock layers within M1 to M7.

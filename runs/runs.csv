@@ -1,14 +1,18 @@
-date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,router_drc,utilization_start_pct,utilization_end_pct,std_cells,notes
-2026-12-19 23:40,lapua_toe,pre-commit,synthesis 23:26 (OOO_ENTRIES 16),place,71.6,0,,0,,39.9,41.1,62986,ideal clocks; no scan flops; trial global route only
-2026-12-20 00:44,lapua_toe,pre-commit,synthesis 00:39 (OOO_ENTRIES 8),final,,0,,0,0,39.8,43.8,,first routed layout; see doc/backend.rst
-2026-12-20 01:06,lapua_toe,pre-commit,synthesis 00:54 (access lane),final,,0,4.4,0,0,39.8,,,sign-off read +1.1 ps hold at FF; ECO hold margin raised to 5 ps
-2026-12-20 01:40,lapua_toe,pre-commit,synthesis 00:54,final,100.3,0,11.6,0,0,39.8,44.2,60532,
-2026-12-20 01:41,lapua_toe_strip,pre-commit,base placement 01:38,final,69.0,0,8.3,0,0,47.1,49.6,59197,
-2026-12-20 02:07,lapua_toe,4f2e256,synthesis 00:54,final,100.3,0,11.6,0,0,39.8,,,make final on the committed flow; sign-off run of 02:11 reads this layout
-2026-12-20 02:10,lapua_toe_strip,4f2e256,base placement 02:04,final,69.0,0,8.3,0,0,47.1,,,pin comparison PASS
-2026-12-20 03:10,lapua_toe,0e36c20,synthesis 00:54,final,64.9,0,7.6,0,0,39.8,43.4,58124,scan reorder fixed and logic kept; connectivity 0 cells changed at every stage
-2026-12-20 03:17,lapua_toe_strip,0e36c20,base placement 03:06,final,34.0,0,10.2,0,0,47.1,49.5,59980,connectivity 0 cells changed at every stage; pin comparison PASS
-2026-12-20 06:35,lapua_toe,8856740,synthesis 06:29 (older-ACK rule),final,42.5,0,9.2,0 short (442 tracks over the adjusted capacity),0,39.89,43.86,,second-reading layout; sign-off run of 08:03 (stopped at 09:37) found one slew pin over at SS
-2026-12-20 06:38,lapua_toe_strip,8856740,base placement 06:30,final,20.2,0,8.2,0 short (420 tracks over the adjusted capacity),0,47.10,51.78,,chain order kept from the base; pin comparison PASS; sign-off run of 08:03 (stopped at 09:24) found one slew pin over at SS
-2026-12-20 09:41,lapua_toe,fd90792,synthesis 06:29,final,42.5,0,9.2,0 short (442 tracks over the adjusted capacity),0,39.89,43.86,,ECO slew limit 288 ps; whole sign-off run of 09:41 reads this layout
-2026-12-20 09:25,lapua_toe_strip,fd90792,base placement 06:30,final,20.2,0,8.2,0 short (420 tracks over the adjusted capacity),0,47.10,51.78,,ECO slew limit 288 ps; whole sign-off run of 09:29 reads this layout
+date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,router_drc,utilization_start_pct,utilization_end_pct,std_cells,design_area_um2,notes
+2026-12-19 23:40,lapua_toe,pre-commit,synthesis 23:26 (OOO_ENTRIES 16),place,71.6,0,,0,,39.9,41.1,62986,,ideal clocks; no scan flops; trial global route only
+2026-12-20 00:44,lapua_toe,pre-commit,synthesis 00:39 (OOO_ENTRIES 8),final,,0,,0,0,39.8,43.8,,,first routed layout; see doc/backend.rst
+2026-12-20 01:06,lapua_toe,pre-commit,synthesis 00:54 (access lane),final,,0,4.4,0,0,39.8,,,,sign-off read +1.1 ps hold at FF; ECO hold margin raised to 5 ps
+2026-12-20 01:40,lapua_toe,pre-commit,synthesis 00:54,final,100.3,0,11.6,0,0,39.8,44.2,60532,,
+2026-12-20 01:41,lapua_toe_strip,pre-commit,base placement 01:38,final,69.0,0,8.3,0,0,47.1,49.6,59197,,
+2026-12-20 02:07,lapua_toe,4f2e256,synthesis 00:54,final,100.3,0,11.6,0,0,39.8,,,,make final on the committed flow; sign-off run of 02:11 reads this layout
+2026-12-20 02:10,lapua_toe_strip,4f2e256,base placement 02:04,final,69.0,0,8.3,0,0,47.1,,,,pin comparison PASS
+2026-12-20 03:10,lapua_toe,0e36c20,synthesis 00:54,final,64.9,0,7.6,0,0,39.8,43.4,58124,,scan reorder fixed and logic kept; connectivity 0 cells changed at every stage
+2026-12-20 03:17,lapua_toe_strip,0e36c20,base placement 03:06,final,34.0,0,10.2,0,0,47.1,49.5,59980,,connectivity 0 cells changed at every stage; pin comparison PASS
+2026-12-20 06:35,lapua_toe,8856740,synthesis 06:29 (older-ACK rule),final,42.5,0,9.2,0 short (442 tracks over the adjusted capacity),0,39.89,43.86,,,second-reading layout; sign-off run of 08:03 (stopped at 09:37) found one slew pin over at SS
+2026-12-20 06:38,lapua_toe_strip,8856740,base placement 06:30,final,20.2,0,8.2,0 short (420 tracks over the adjusted capacity),0,47.10,51.78,,,chain order kept from the base; pin comparison PASS; sign-off run of 08:03 (stopped at 09:24) found one slew pin over at SS
+2026-12-20 09:41,lapua_toe,fd90792,synthesis 06:29,final,42.5,0,9.2,0 short (442 tracks over the adjusted capacity),0,39.89,43.86,,,ECO slew limit 288 ps; whole sign-off run of 09:41 reads this layout
+2026-12-20 09:25,lapua_toe_strip,fd90792,base placement 06:30,final,20.2,0,8.2,0 short (420 tracks over the adjusted capacity),0,47.10,51.78,,,ECO slew limit 288 ps; whole sign-off run of 09:29 reads this layout
+2026-12-20 13:49,lapua_toe,e104e34,synthesis 13:37,final,42.5,0,9.2,0 short (442 tracks over the adjusted capacity),0,39.89,43.86,59574,,"rebuilt from a clean build folder as the starting point of the closure trials; HB cells 4,027"
+2026-12-20 13:45,lapua_toe_strip,e104e34,base placement 13:44,final,,0,,0 short (76 tracks over the adjusted capacity),0,47.10,51.78,68497,,"starting point of the closure trials; HB cells 12,894"
+2026-12-20 14:57,lapua_toe,938b50d,synthesis 14:53,final,33.2,0,9.3,0 short (374 tracks over the adjusted capacity),0,40.19,43.78,60169,27137,"one reset per domain, SRAM clocks scheduled 20 ps ahead, chains by clock gate; HB cells 3,676 (10 at SRAM inputs); whole sign-off run of 16:11 reads this layout"
+2026-12-20 15:00,lapua_toe_strip,938b50d,base placement 14:55,final,66.5,0,9.9,0 short (185 tracks over the adjusted capacity),0,47.50,49.85,60983,27211,"chain order kept from the base (by clock gate); HB cells 4,320; whole sign-off run of 16:11 reads this layout"

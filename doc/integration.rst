@@ -1,0 +1,364 @@
+Lapua-TOE integration
+=====================
+
+Lapua-TOE is a hard block with its own supply mesh, two clock trees and ten
+SRAM macros inside. It is delivered in two outlines from one scan-inserted
+netlist, ``lapua_toe`` (294.84 x 147.42 um) and ``lapua_toe_strip``
+(294.84 x 138.24 um), and the chip takes whichever fits its floorplan. Both
+are the same macro to the chip: the LEF macro, the Liberty cell and the GDS
+top cell are all named ``lapua_toe``, and only the outline, the north pins
+and the layout inside differ. The parser abuts the west edge, the host queue
+sits across a channel east, the register ring runs along the north edge, and
+clocks, resets and scan come up from the south edge.
+
+The interface specification gives the function of every port (section
+Ports) and the full behaviour of both resets (section Reset).
+
+Pins
+----
+
+Every signal pin sits on the die edge, spread evenly over a span in bus and
+bit order, each on a routing track of its layer, with the two layers of an
+edge taken in turn. The hand-off's pin file (``pins/<block>.pins.txt``, see
+Hand-off views) lists one shape a line:
+
+.. code-block:: text
+
+   # port direction edge layer x_um y_um shape_x0 shape_y0 shape_x1 shape_y1 (x, y: the shape's centre)
+   clk input south M5 147.2760 0.0420 147.264 0.000 147.288 0.084
+   m_ack_tdata[0] output east M6 294.8050 72.0160 294.770 72.000 294.840 72.032
+
+Pins on M4 and M5 are 0.024 um wide and 0.084 um deep, pins on M6 and M7
+0.032 um wide and 0.070 um deep. Spans below are the pin centres of the base
+revision, along the edge:
+
+=====  ======================================  ======  ======  ====================
+Edge   Ports, in order                         Pins    Layers  Span (um)
+=====  ======================================  ======  ======  ====================
+West   ``s_axis_*``                            291     M4, M6  y 88.044 to 136.140
+East   ``m_punt_*``                            309     M4, M6  y 3.276 to 71.772
+East   ``m_ack_*``                             62      M4, M6  y 72.016 to 85.548
+East   ``m_dlv_*``                             309     M4, M6  y 87.996 to 136.140
+North  ``ring_i_*``                            34      M5, M7  x 103.068 to 146.768
+North  ``ring_o_*``                            34      M5, M7  x 148.092 to 191.760
+South  ``scan_in[0:7]``                        8       M5, M7  x 145.500 to 146.704
+South  ``scan_en``                             1       M5      x 146.892
+South  ``rst_n``                               1       M7      x 147.088
+South  ``clk``                                 1       M5      x 147.276
+South  ``ring_clk``                            1       M7      x 147.408
+South  ``ring_rst_n``                          1       M5      x 147.612
+South  ``scan_out[0:7]``                       8       M5, M7  x 147.792 to 149.052
+=====  ======================================  ======  ======  ====================
+
+The south pins come up the channel between the context and the payload
+macros (x 145.1 to 149.42 um). West and east pins stay below 136.206 um, so
+that they need not move in the strip revision.
+
+In the strip revision only the north edge moves. It is 9.18 um lower
+(138.24 um against 147.42 um), and the 68 north pins move down with it, each
+on the same layer, at the same x and in the same order. The 291 west, 680
+east and 21 south pins keep their layer and shape exactly.
+``scripts/pin_compare.py`` holds the two pin files to that rule in the
+strip's hand-off (check ``pin_compare``), and its run of 14:58 reported
+``north_edge_shift_um 9.180`` and PASS.
+
+Clocks
+------
+
+``clk`` (1 GHz) and ``ring_clk`` (250 MHz) are asynchronous to each other and
+meet only at the ring node's Gray-coded FIFOs and two-flop synchronizers
+inside the block. Each has its own tree from its south pin. The chip should
+balance its own clock sinks on block ports to the block's register arrivals
+below. The port budgets count from the mean clock arrival at the block's
+registers, and the Liberty models carry the insertion in their arcs.
+
+=========  ============  ====================  ===============  ===============
+Revision   Clock         Sinks                 SS (ps)          FF (ps)
+=========  ============  ====================  ===============  ===============
+Base       ``clk``       14,062 registers      270.7 to 304.5   138.6 to 159.4
+Base       ``clk``       10 SRAM clock pins    220.2 to 240.8   113.9 to 124.8
+Base       ``ring_clk``  1,447 registers       247.3 to 253.7   120.2 to 129.8
+Strip      ``clk``       14,062 registers      269.3 to 315.3   137.5 to 165.7
+Strip      ``clk``       10 SRAM clock pins    223.9 to 260.7   115.7 to 128.0
+Strip      ``ring_clk``  1,447 registers       255.2 to 266.3   126.5 to 137.1
+=========  ============  ====================  ===============  ===============
+
+The figures are the rising edge at each clock pin from the block's port,
+with propagated clocks on the flow's own extraction (``make measure`` on the
+current final layouts, ``build/<block>/final/measure.txt``). The SRAM clock
+pins are clocked about 20 ps ahead of the registers that launch into them
+at FF, on purpose (backend document, section "SRAM clock schedule").
+
+Port budgets
+------------
+
+A budget is the time the chip's logic and wires may take outside the block,
+counted from the clock edge at the block's registers. For an input it is
+the input delay (the data arrives that late after the edge), for an output
+the output delay (the chip needs that much of the cycle after the port). The
+figures are the specification's (``signoff/lapua_toe.limits.toml``) and are
+set in ``flow/constraints/lapua_toe.func.sdc`` and ``.shift.sdc``. Every
+input is driven by a ``BUFx2_ASAP7_75t_L`` in the constraints.
+
+Functional mode (``func``), ``clk`` at 1,000 ps and ``ring_clk`` at 4,000 ps,
+with 30 ps of setup and 8 ps of hold uncertainty:
+
+====================================  ============  ===========  ===========  ====
+Ports                                 Clock         Input (ps)   Output (ps)  Load
+====================================  ============  ===========  ===========  ====
+West, ``s_axis_*``                    ``clk``       0 to 450     0 to 450     2 fF
+East, ``m_*``                         ``clk``       0 to 500     0 to 500     8 fF
+North, ``ring_i_*``, ``ring_o_*``     ``ring_clk``  0 to 1,600   0 to 1,600   4 fF
+``ring_rst_n``                        ``ring_clk``  0 to 1,600
+``rst_n``                             ``clk``       0 to 500
+``scan_in[0:6]``, ``scan_out[0:6]``   ``clk``       0 to 500     0 to 500     4 fF
+``scan_in[7]``, ``scan_out[7]``       ``ring_clk``  0 to 500     0 to 500     4 fF
+``scan_en``                           held at 0
+====================================  ============  ===========  ===========  ====
+
+``rst_n`` is asserted asynchronously and enters the ``clk`` side through a
+two-flop synchronizer, so it has a 1,000 ps maximum delay from the port and
+no hold check. The crossings between ``clk`` and ``ring_clk`` are bounded to
+1,000 ps inside the block and have no hold check, and nothing of them
+reaches a port.
+
+Shift mode (``shift``), both clocks at 10,000 ps (100 MHz): every port has
+0 to 2,000 ps in and out, a fifth of the shift period, against its own
+clock (chain 7, the ring ports and ``ring_rst_n`` on ``ring_clk``, everything
+else on ``clk``), with a 4 fF load on every output. ``scan_en`` is held at 1,
+and ``rst_n`` and ``ring_rst_n`` are held at 1 (inactive).
+
+Resets
+------
+
+The block has one reset per clock domain, ``rst_n`` for the ``clk`` side and
+``ring_rst_n`` for the ``ring_clk`` side. Both are active low and may be
+asserted asynchronously. Inside, each goes through a two-flop synchronizer
+to flip-flops that reset synchronously, so a side enters reset two to three
+edges of its clock after its reset falls and leaves it two to three edges
+after the reset rises. A pulse that no edge of its clock samples may be
+missed.
+
+At power-up both resets must be asserted, each for at least four edges of
+its own clock, with both clocks running. They may be released in either
+order. After ``rst_n`` is released the ``clk`` side clears its context table
+in 256 cycles, with ``s_axis_tready`` low, and then takes segments.
+
+Either reset may also be asserted alone at any time, because two instances
+of the block share one ring. A reset of one instance's ``clk`` side must not
+cut the ring for the other, and the ring master resets the ring without
+stopping segment traffic. ``rst_n`` is also the reset of the block's stream
+interfaces, so the parser's output and the host queue's inputs must be reset
+with it (AXI4-Stream reset). ``ring_rst_n`` comes from the ring master with
+the ring ports' budget.
+
+While the tester shifts scan data, both resets must be held high.
+
+Scan
+----
+
+Every flip-flop is a mux-scan flip-flop on one of eight chains, and every
+clock gate is held open while ``scan_en`` is high. Each chain holds one
+clock domain, so no chain needs a lockup latch.
+
+======  ============  ===============  ================  =======  ==========
+Chain   Clock         Scan input       Scan output       Length   Inversions
+======  ============  ===============  ================  =======  ==========
+0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   2,008    even
+1 to 6  ``clk``       ``scan_in[i]``   ``scan_out[i]``   2,009    odd
+7       ``ring_clk``  ``scan_in[7]``   ``scan_out[7]``   1,447    odd
+======  ============  ===============  ================  =======  ==========
+
+The lengths are those of both revisions' final chain files
+(``build/<block>/final/scan_chains.txt``). The kit's scan flip-flop has only
+the inverting output, so every stage inverts, and a chain of odd length
+returns its data inverted at ``scan_out``. The chain file gives each
+flip-flop's position and the parity of inversions from ``scan_in`` to its
+output. The two revisions hold the same flip-flops on each chain in a
+different order (the base reorders its chains by clock leaf, the strip
+revision keeps the placement order), so each needs its own chain file.
+
+To shift, ``scan_en`` is driven high and both ``clk`` and ``ring_clk`` run at
+up to 100 MHz with both resets held high. The constraints do not relate the
+two shift clocks, so they may come from one source or two. A full load of
+the longest chain takes 2,009 shift cycles, 20.09 us at 100 MHz. The design
+for test document describes the chain flush that checks the chains on the
+netlist.
+
+Supply
+------
+
+The block has one supply net pair, ``VDD`` and ``VSS``. Its pins are the top
+two layers of its mesh:
+
+=====  ===========  ==========================================================
+Layer  Direction    Pin shapes
+=====  ===========  ==========================================================
+M9     vertical     14 ``VDD`` straps at x = 8.28 + 21.6 k um and 14 ``VSS``
+                    straps at x = 5.68 + 21.6 k um (k = 0 to 13), 1.6 um wide,
+                    the full height of the die
+M8     horizontal   straps 1.6 um wide at a 21.6 um pitch (``VDD`` at
+                    y = 9.36 + 21.6 k um, ``VSS`` at y = 6.76 + 21.6 k um),
+                    with pin shapes where they meet the west and east edges:
+                    7 of each in the base, 6 ``VDD`` and 7 ``VSS`` in the
+                    strip revision
+=====  ===========  ==========================================================
+
+The chip's grid should land on the M9 straps along their length. Below the
+mesh, straps on M5 to M7 and rails on M1 and M2 feed the cells, and the M5
+straps take vias down to the SRAMs' M4 supply bars.
+
+The specification gives each SRAM a fixed power, which sign-off adds to each
+instance in its power and IR analyses, 4.0 mW for each ``fakeram7_256x256``
+(two, the payload buffer) and 2.5 mW for each ``fakeram_256x128`` (eight,
+the context banks), 28 mW in all. The static IR drop limit is 3 % of the
+supply on each rail at SS (0.63 V, so 18.9 mV). Sign-off feeds each net at
+the block's M9 pins, so its figure is the drop inside the block, and the
+rest of the 3 % is what the chip's grid may take up to those pins:
+
+=========  ==============================  ===========  ===========  ===========
+Revision   Figure                          Value        VDD          VSS
+=========  ==============================  ===========  ===========  ===========
+Base       Power at SS, workload run       78.7 mW
+Base       Static IR drop in the block                  2.60 %       2.65 %
+                                                        (16.4 mV)    (16.7 mV)
+Base       Left for the chip's grid                     0.40 %       0.35 %
+                                                        (2.5 mV)     (2.2 mV)
+Strip      Power at SS, workload run       78.2 mW
+Strip      Static IR drop in the block                  2.54 %       2.36 %
+                                                        (16.0 mV)    (14.9 mV)
+Strip      Left for the chip's grid                     0.46 %       0.64 %
+                                                        (2.9 mV)     (4.0 mV)
+=========  ==============================  ===========  ===========  ===========
+
+These figures come from the whole sign-off runs of 2026-12-20 09:41 (base)
+and 10:13 (strip) on the layouts of commit fd90792, which are older than the
+current layouts and had neither the reset change nor the SRAM clock
+schedule.
+
+Routing layers and keep-outs
+----------------------------
+
+========  ====================================  ================================
+Layers    Inside the block                      For the chip
+========  ====================================  ================================
+M1        pin access, cell rails                no wire over the outline
+M2, M3    signal wiring (M2 rails too)          no wire over the outline
+M4        signal and clock wiring, west and     no wire over the outline, pins
+          east pins, the SRAMs' pins and        reached from outside the edge
+          supply bars
+M5 to M7  signal and clock wiring, north and    no wire over the outline, pins
+          south pins (M5, M7), west and east    reached from outside the edge
+          pins (M6), supply straps
+M8, M9    supply mesh only                      the chip's supply, landing on
+                                                the block's straps
+========  ====================================  ================================
+
+The block's signals and clocks stay on M1 to M7, as the specification
+requires, and M8 and M9 carry power only. The abstract obstructs the block's
+own shapes on each layer rather than the whole outline, so the gaps between
+them would look free to the chip's router. The block's timing, extraction
+and IR figures were made with no foreign wire inside the outline, so we ask
+the chip to put a routing blockage over the whole outline on M1 to M7, to
+keep its signals off M8 and M9 over the block, and to place no cell inside
+it.
+
+Hand-off views
+--------------
+
+The views are built from a revision's final layout with ``make handoff``,
+first for the base and then for the strip revision, whose pin comparison
+reads the base's pin file:
+
+.. code-block:: text
+
+   make final BLOCK=lapua_toe          (if the layout is not built yet)
+   make handoff BLOCK=lapua_toe
+   make final BLOCK=lapua_toe_strip
+   make handoff BLOCK=lapua_toe_strip
+
+``make handoff`` reads the final stage as it stands and never rebuilds it.
+Each run empties ``build/<block>/handoff`` and writes it anew:
+
+================  ==============================================================
+Folder            Content
+================  ==============================================================
+``layout/``       the final routed layout with its filler (``<block>.odb``,
+                  ``.def``, ``.gds``), copied unchanged
+``lef/``          the abstract (``<block>.lef``): outline, every pin with its
+                  shapes, supply pins, obstructions of each layer
+``lib/``          the timing model of the ``func`` mode at SS, TT and FF
+                  (``<block>.SS.lib`` and so on), each from its own tool run,
+                  with the constraints it was written from
+                  (``<block>.func.SS.sdc`` and so on)
+``netlist/``      ``<block>.v`` for simulation and equivalence, without taps and
+                  filler, and ``<block>.routed.v`` with every instance as
+                  routed and the supply connections, for LVS
+``spef/``         the flow's own extraction of the routed wires at each corner
+                  (``<block>.SS.spef`` and so on)
+``sdc/``          the two modes' constraints as committed
+                  (``lapua_toe.func.sdc``, ``lapua_toe.shift.sdc``) and the copy
+                  that the models were written from
+                  (``lapua_toe.func.model.sdc``)
+``pins/``         the signal pins as a table (``<block>.pins.txt``) and as a DEF
+                  of pins only (``<block>.pins.def``)
+``scan/``         the scan chains of this revision
+                  (``<block>.scan_chains.txt``)
+``check/``        the report of each check below
+``manifest.txt``  every file with its SHA-256 and size, the sources, commit and
+                  work-tree state, the command, its start and end, and the tool
+                  versions
+================  ==============================================================
+
+The model copy of the functional SDC gives no driving cell to the clock
+ports, because the model writer would otherwise count that cell into every
+arc of the model. Each corner's model is written in a tool run that loads
+that corner alone, so that the fast model carries the fast clock-to-output.
+
+Every view is checked against what it came from, and ``manifest.txt`` is
+written last, and only when every check has passed. The run also fails if
+the final layout or chain file changed while it ran.
+
+===============  =============================================================
+Check            Holds
+===============  =============================================================
+``lef``          the abstract to the routed DEF: outline, every pin with its
+                 direction and exact shapes, supply pins on M8 and M9, and
+                 obstructions over the macros, every cell and every point of
+                 the signal wiring
+``pins``         both pin files to the routed DEF, pin by pin and shape by
+                 shape
+``netlist``      both netlists to the routed DEF: components, ports, each net's
+                 pins, and every supply pin on a supply port
+``scan``         the chain file to the netlist: positions, each link from
+                 ``QN`` to the next ``SI``, the ``scan_in`` and ``scan_out``
+                 ports, and each flip-flop's clock from its chain's domain
+``spef``         each corner's SPEF to the netlist, net by net and pin by pin
+``liberty``      each corner's model to the netlist and the ``func``
+                 constraints: a pin for every port, setup and hold arcs on
+                 every timed input, clock-to-output arcs on every timed
+                 output, the corner's operating point, and a faster
+                 clock-to-output than the next slower corner's model
+``pin_compare``  (strip revision) the strip's pins against the base's, as
+                 described under Pins
+===============  =============================================================
+
+The strip's hand-off of 2026-12-20 14:58 passed every check and wrote its
+manifest. The base's run of 14:56 passed every check but has no manifest,
+and its layout copy differs from the base's final layout, which was rebuilt
+at 14:57. Both runs took the final layouts built before the current ones,
+whose pins are the same as the current ones, shape for shape.
+
+Estimates and gaps
+------------------
+
+The SRAM macros are the kit's fakeram abstracts. Their Liberty files have a
+typical view only (0.7 V, 25 C), which the flow and the models read at every
+corner with a 10 % cell derate, so every timing figure on a path into or out
+of an SRAM, in the models too, is an estimate. They have no layout, so the
+block's GDS holds them as empty cells, and the chip's GDS must bring in
+their layouts. DRC and LVS took them as black boxes at their LEF pins (see
+the README).
+
+The Liberty models cover the ``func`` mode. Shift timing at the chip is run
+on the hand-off netlist with its SPEF and the shift constraints.
