@@ -18,9 +18,11 @@ File                       Contents
                            responses, ACK requests
 ``tb/lapua_tb_pkg``        stimulus builders: tuples steered to an index,
                            segments with a solved header sum, context words
-``tb/lapua_toe_tb``        clocks, west driver, east monitors and scoreboard,
-                           ring driver and monitor, reset, watchdog
+``tb/lapua_toe_tb``        clocks, the two resets, west driver, east monitors
+                           and scoreboard, ring driver and monitor, watchdog
 ``tb/lapua_toe_tests``     the runs, included into the bench
+``tb/reset``               port checks around the resets (in every run), the
+                           reset run's scenarios and their helpers
 ``tb/lapua_toe_review``    the review run: one task per case of the second
                            reading of the plan, each in ``tb/review``
 =========================  ===================================================
@@ -58,9 +60,14 @@ design punted leaves a drain or release missing). With ``+no_full_window`` the
 model counts drained entries free at the gap filler's commit, as if there were
 no window; this is for showing the check fail only.
 
-Clocks. ``clk`` takes its period from ``+period_ns``; ``ring_clk`` runs at
-4 ns with its edges 0.37 ns off the ``clk`` grid, so the two domains are
-asynchronous. ``scan_en`` and ``scan_in`` are held at zero.
+Clocks and resets. ``clk`` takes its period from ``+period_ns``; ``ring_clk``
+runs at 4 ns with its edges 0.37 ns off the ``clk`` grid, so the two domains
+are asynchronous. ``scan_en`` and ``scan_in`` are held at zero. The bench
+drives ``rst_n`` and ``ring_rst_n`` as separate ports. At the start of every
+run, and in the review run's reset test, both are held low for 40 ``clk``
+cycles (ten ring cycles) and released together at a falling ``clk`` edge, and
+``s_axis_tready`` must then stay low for at least 256 cycles. Only the reset
+run drives one of them alone.
 
 West driver. Segments are queued with an optional gap. ``s_axis_tvalid``
 never falls while a beat is on offer. Null bytes (``tkeep`` low) carry random
@@ -96,6 +103,49 @@ data, and for a taken FETCH the response (index, tag and eight words) against
 the model's response queue. BUSY frames are resent. Outside the runs that
 provoke BUSY, a BUSY on anything but FETCH fails the run.
 
+Port checks around the resets. Every run judges the ports against both
+resets, from ``rst_n``, ``ring_rst_n`` and the outputs alone. The bench keeps
+the last four samples of each reset at the edges of its own clock, and takes
+a side to be in reset from the cycle after the second edge that samples its
+reset low, as the two-flop synchronizer of the interface specification
+(Reset) has it.
+
+=========================  ====================================================
+Check                      Rule
+=========================  ====================================================
+``s_axis_tready``          Low from the first cycle of the synchronized reset
+                           through the 256-cycle sweep after the last edge
+                           that sampled ``rst_n`` low.
+``m_*_tvalid``             Low while the ``clk`` side is in reset, up to the
+                           third edge after ``rst_n`` was last sampled low.
+East streams               ``tvalid`` is never withdrawn from a beat on offer,
+                           and the beat (on ``m_ack`` the word) does not change
+                           while on offer. On ``m_dlv`` and ``m_punt`` a
+                           segment starts with a descriptor, no descriptor
+                           comes inside a segment, and the verdict flag is set
+                           only on the beat with ``tlast``. The host-queue
+                           model behind these rules is reset with the block,
+                           so it forgets a segment cut by the reset.
+``ring_o_valid``, ``sof``  Low while the ring side is in reset.
+Frame marker               After a ring reset, nothing is forwarded before the
+                           next word with ``ring_i_sof`` high.
+Forwarding                 Every ring word leaves ``ring_o`` one ring cycle
+                           after it came in. A header changes only in its hop
+                           count, its status and, for a taken FETCH, its index
+                           and tag; other words change only in a taken FETCH.
+Next node                  A model of the next node on the ring takes only
+                           whole frames (a header and eight words in
+                           consecutive valid cycles). A header inside a frame,
+                           a word outside a frame that the node did not receive
+                           that way, or a frame cut while the ring side is up
+                           fails the run.
+=========================  ====================================================
+
+The older checks of the bench stay as well: while ``rst_n`` is held low,
+east ``tvalid`` and ``s_axis_tready`` are low from its fourth ``clk`` edge,
+and while ``ring_rst_n`` is held low, ``ring_o_valid`` is low from its fourth
+ring edge.
+
 Races. Where the specification fixes only the set of legal outcomes, the bench
 checks a property or settles the order from what it sees:
 
@@ -120,10 +170,8 @@ checks a property or settles the order from what it sees:
 Besides the exact comparisons, these property checks run wherever they
 apply: no two descriptors are accepted in consecutive cycles; every in-order
 beat of the workload leaves exactly 11 cycles after acceptance; every ring word
-returns one ring cycle after it went in; ``s_axis_tready`` stays low for at
-least 256 cycles after reset and the east ``tvalid`` outputs stay low during
-it; ``ring_o_valid`` stays low from the fourth ring edge of a reset on; in the
-reset run, a frame for this node that reaches it before the sweep ends comes
+returns one ring cycle after it went in; the port checks around the resets
+(above); in the reset run, a frame for this node that reaches it before the sweep ends comes
 back BUSY, and one that reaches it more than 16 ring cycles after the sweep
 ends comes back TAKEN; in bankrun the
 slot loss stays within one descriptor slot per access, every flush response
@@ -137,7 +185,9 @@ still to come, so that the races are exercised at all.
 
 Every run has a watchdog, prints a summary, and ends with BENCH PASS only
 when no check failed and every expected beat, release, ACK request and
-response was seen.
+response was seen. The first 20 failures are printed (``+errors_shown=N``
+sets the number), and the first five failures of the ring rules around the
+resets are printed beyond that.
 
 Runs
 ----
@@ -216,19 +266,25 @@ bankrun         Four connections rotating in one bank at one minimum-size
                 request to leave on ``m_ack`` after X's wait began) after V's
                 TIMER request. At least one scan must meet an X segment open
                 across that point, or the run fails as not exercised.
-reset           Up to eight resets mid-traffic, ``rst_n`` low for 8, 9 or 12
-                ring cycles (32 ns at the least) at a random phase. A segment
-                is on offer from the first ``clk`` cycle after the ``clk``
-                side's reset ends: ``s_axis_tready`` must stay low until the
-                sweep ends (at least 256 cycles, at most six cycles more), and
-                the segment is taken in the first cycle with it high. Frames
-                go back to back from the first ring cycle after the ring
-                side's reset ends: BUSY while the sweep runs, TAKEN from 16
-                ring cycles after its end; INSTALL frames among them take
-                effect only if TAKEN (F7), and INSTALL and FLUSH pairs of one
-                index straddle the sweep's end, so that a BUSY INSTALL is
-                resent after its FLUSH was taken (F5). An INSTALL taken just
-                before the reset and a response not fetched leave no trace.
+reset           First, up to 16 resets of both sides together mid-traffic,
+                ``rst_n`` and ``ring_rst_n`` low for 8, 9 or 12 ring cycles
+                (32 ns at the least) at a random phase. A segment is on offer
+                from the first ``clk`` cycle after the ``clk`` side's reset
+                ends: ``s_axis_tready`` must stay low until the sweep ends (at
+                least 256 cycles, at most six cycles more), and the segment is
+                taken in the first cycle with it high. Frames go back to back
+                from the first ring cycle after the ring side's reset ends:
+                BUSY while the sweep runs, TAKEN from 16 ring cycles after its
+                end; INSTALL frames among them take effect only if TAKEN (F7),
+                and INSTALL and FLUSH pairs of one index straddle the sweep's
+                end, so that a BUSY INSTALL is resent after its FLUSH was
+                taken (F5). An INSTALL taken just before the reset and a
+                response not fetched leave no trace. The loop stops after the
+                fourth reset once a pair has been seen both split and taken
+                together, and fails if none split (with at most eight resets,
+                seed 23 split none). Then the reset scenarios below, each
+                with one reset alone, both overlapping, or one of the cases
+                DR-17 to DR-22.
 age             Age-out with AGE_SHIFT 4 and AGE_LIMIT 5, age-out behind a
                 punt stream kept busy by live punts (DR-6), a long age step
                 with the entries drained instead, and age-out off. Then every
@@ -290,7 +346,126 @@ review          The five cases of the second reading of the plan (DR-12 to
                 older pure ACK back to back and apart, data with an older
                 ACK, an equal ACK, across the 32-bit wrap and at half the
                 space; ``snd_una``, ``snd_wnd`` and ``rcv_nxt`` read back.
+                East registers after a reset: a delivered and a NO_CONN
+                segment leave their last beats in the ``m_dlv`` and
+                ``m_punt`` output registers, both resets follow, and
+                ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` of both streams
+                must then read zero, since every flip-flop is reset
+                (interface specification, Reset).
 ==============  ===============================================================
+
+Reset scenarios
+---------------
+
+The reset run's second part drives each reset at a chosen point of the
+traffic. Every scenario first sets up what the reset should discard or keep
+(connections installed, commands carried out, responses waiting), then puts
+a train of frames on the ring, and drives the resets at ring edges counted
+from the train's start. ``rst_n`` always moves clear of the ``clk`` edges.
+After the resets, every frame for another node must come back whole with
+one hop less (unless the ring side's own reset cut it), the sweep is watched
+as in the first part whenever ``rst_n`` was driven, no response may survive
+the reset, the registers are read back against the model in the scenarios
+that sent register commands, and segments of the connections from before the
+reset are sent again. ``+scenario=NAME`` runs every case of
+one scenario and skips the first part, which is useful for seeing a check
+fail on a faulty design.
+
+=====================  =====  ==============================================
+Scenario               Cases  Reset and checks
+=====================  =====  ==============================================
+``SC_CLK_ALONE``       2      DR-17. A flush readback waits and a train of
+                              16 frames (a FETCH, READ_REG frames, an
+                              INSTALL, the rest for other nodes) passes.
+                              ``rst_n`` falls at word 1 to 8 of the FETCH,
+                              low for 8 to 50 ``clk`` cycles, or at word 4
+                              of the frame after it, low for 3 cycles.
+                              Frames for other nodes pass whole; frames for
+                              this node are BUSY from five ring cycles after
+                              ``rst_n`` fell until the sweep ends (at least
+                              two of them) and TAKEN from 16 ring cycles
+                              after it; the FETCH taken before the reset
+                              comes back whole; a command taken before the
+                              ring side saw the reset has no effect.
+``SC_RING_ALONE``      2      DR-17. Two responses wait and a READ_REG, a
+                              WRITE_REG and an INSTALL are taken behind
+                              them. ``ring_rst_n`` falls for one ring edge
+                              only (short, the earlier ring-side case) or
+                              for 18 edges from inside a FETCH, so that a
+                              whole WRITE_REG passes during it (long).
+                              Segments flow on throughout; the waiting
+                              commands and responses are gone; a READ_REG
+                              reaching the node at the third ring edge after
+                              the release is BUSY or TAKEN, and TAKEN within
+                              16 ring cycles; the registers keep their
+                              values.
+``SC_CLK_PULSE``       1      The earlier ``clk``-side case: a 3.2 ns
+                              ``rst_n`` pulse between two ring edges, with a
+                              READ_REG right behind it and one inside the
+                              sweep. The second must come back BUSY. A
+                              command TAKEN before the ring side sees the
+                              reset must have no effect, as the interface
+                              specification (Reset) requires.
+``SC_OVERLAP``         2      Both resets, overlapping, released in either
+                              order. A READ_REG at the first ring edge after
+                              the ring side's release is BUSY before the
+                              sweep's end and TAKEN within 16 ring cycles of
+                              the sweep's end or of the ring side's release,
+                              whichever is later.
+``SC_FETCH_RESET``     5      DR-18. A flush readback waits. ``rst_n`` falls
+                              at word 2 of a FETCH (two cases) or 1 to 3
+                              ring cycles before its header reaches the node
+                              (three cases), low for 8 to 40 ``clk`` cycles.
+                              A FETCH whose header left TAKEN must come back
+                              whole; otherwise TAKEN and whole, or BUSY.
+``SC_SHORT_PULSE``     12     DR-19. After an INSTALL, a WRITE_REG, a
+                              READ_REG and a FETCH have moved both queues'
+                              pointers, ``rst_n`` is low for 1 to 12 ``clk``
+                              cycles at phases spread over the ring cycle.
+                              No command runs again and no response
+                              survives.
+``SC_TAKEN_RESET``     4      DR-20. A WRITE_REG or INSTALL comes back TAKEN,
+                              and ``rst_n`` falls one or three ring cycles
+                              after its header, before its last word, for 8
+                              ``clk`` cycles. The command must have no
+                              effect.
+``SC_MID_SEGMENT``     2      DR-21. Long segments under random ready;
+                              ``rst_n`` falls while ``m_dlv`` (or
+                              ``m_punt``) is half through a segment with
+                              ``tready`` low, for 8 to 32 cycles. At least
+                              one segment must be cut on that stream, and
+                              the stream checks above must hold across it.
+``SC_RING_MID_FRAME``  2      DR-22. A train of twelve frames for other
+                              nodes, in one case with a WRITE_REG for this
+                              node as the fourth; ``ring_rst_n`` low for 2
+                              to 5 ring edges from 1 to 4 words into the
+                              fourth frame. Frames wholly before or after
+                              the reset pass whole, the next node sees no
+                              part of a cut frame, and the cut WRITE_REG has
+                              no effect.
+``SC_CUT_FRAMES``      1      DR-22. A WRITE_REG whose ``ring_i_valid`` falls
+                              for three cycles after five data words and
+                              then brings the other three, an INSTALL cut
+                              before its last word, and a frame for another
+                              node. Neither cut frame is taken.
+``SC_FLUSH_LINK``      1      DR-23. A FLUSH of a connection with three
+                              parked segments while ``m_punt_tready`` is
+                              low; ``ring_rst_n`` low across 3 ring edges
+                              during its releases, ``m_punt`` released 20
+                              ring cycles after the reset. The FLUSH puts
+                              its segments out, and the next FETCH comes
+                              back BUSY: no response was written.
+``SC_SLOW_RING``       1      DR-24. ``ring_clk`` at a 12 ns period for the
+                              case, ``ring_rst_n`` low across exactly one
+                              ring edge. The link comes up, the next FETCH
+                              is BUSY, every register reads its value, at
+                              12 ns and again back at 4 ns.
+=====================  =====  ==============================================
+
+The run prints a line for each scenario (word, low time, frames BUSY, frames
+taken and lost, status of the first frame) and at the end the number of
+DR-18 FETCH frames that came back whole or BUSY and the segments and frames
+cut by the resets.
 
 Figures
 -------
@@ -343,7 +518,62 @@ DR-10    sign-off flow run: IR drop at SS on both revisions   not run here
 DR-11    flow runs: the utilization script on both            not run here
          floorplans and the strip revision routed without
          overflow
+DR-17    reset: ``SC_CLK_ALONE``, ``SC_RING_ALONE``,          pass
+         ``SC_CLK_PULSE``, ``SC_OVERLAP``; port checks of
+         every run
+DR-18    reset: ``SC_FETCH_RESET``                            pass (BUSY
+                                                              outcome never
+                                                              met)
+DR-19    reset: ``SC_SHORT_PULSE``                            pass
+DR-20    reset: ``SC_TAKEN_RESET``                            pass
+DR-21    reset: ``SC_MID_SEGMENT``; stream checks of every    pass
+         run
+DR-22    reset: ``SC_RING_MID_FRAME``, ``SC_CUT_FRAMES``;     pass
+         next-node model of every run
+DR-23    reset: ``SC_FLUSH_LINK``                             pass
+DR-24    reset: ``SC_SLOW_RING``                              pass; never
+                                                              seen failing
 =======  ===================================================  ==============
+
+Each reset check was seen to fail on a copy of the RTL with a fault, built
+into the bench in place of the repository's file, but for ``SC_SLOW_RING``.
+Without the DR-23 fix, ``SC_FLUSH_LINK`` failed with "a response survived the
+reset (FETCH came back 1)", the FETCH before it having returned the FLUSH's
+readback. Without the DR-24 fix, ``SC_SLOW_RING`` still passes: the words the
+``clk`` side then pops from the cleared queue decode as no-ops and leave no
+trace at the ports, so no port check can see that fault. The logs of those
+runs are not kept in the repository.
+
+=========================================  ====================================
+Fault in the RTL copy                      Check seen failing
+=========================================  ====================================
+One reset for both domains (DR-17)         "frame for another node lost"
+Ring side returning BUSY too early         status of frames for this node
+                                           around the reset
+Response storage cleared by the ``clk``    "FETCH taken across the reset, word
+reset (DR-18)                              3 00000000"
+Link up late after a reset                 frames for this node BUSY after
+                                           the link had to be up
+Node cutting a frame on ``ring_o``         next-node model
+Registers reset by ``ring_rst_n``          register readback after a ring
+                                           reset
+``clk`` side never seeing the ring reset   ring commands after the ring reset
+Outputs not low in the first cycle of      ``s_axis_tready`` and ``m_*_tvalid``
+the synchronized reset                     rules
+``s_axis_tready`` not reset                ``s_axis_tready`` rule
+Skid buffer count not reset (DR-21)        east stream checks
+``tvalid`` withdrawn                       "tvalid withdrawn from a beat on
+                                           offer"
+Beat changed while on offer                "beat changed while on offer"
+``ring_o_valid`` high in reset             ``ring_o`` valid and sof rule
+Forwarding before the frame marker         frame-marker rule
+Header sent inside a frame                 "next node: header inside a frame"
+One end of a FIFO not emptied (DR-19)      a stale READ_REG response returned,
+                                           ``ACK_THRESHOLD`` rewritten to 0x14
+Capture abort removed (DR-20)              only with the held write end also
+                                           removed: ``AGE_SHIFT`` read back 6
+Words of a cut frame taken (DR-22)         register read back 0x37
+=========================================  ====================================
 
 Second-reading cases
 --------------------
@@ -430,7 +660,9 @@ F6       ring: FLUSH with no FETCH until BUSY; seven taken    pass
          in order
 F7       reset: INSTALL frames reaching the node during and   pass
          after the sweep take effect only when TAKEN; one
-         taken just before the reset leaves no trace
+         taken just before the reset leaves no trace; an
+         INSTALL in the train of ``SC_CLK_ALONE`` and one
+         TAKEN just ahead of ``rst_n`` (``SC_TAKEN_RESET``)
 =======  ===================================================  ==============
 
 Mutant survivors
@@ -471,23 +703,15 @@ Access wait count: ``acc_starved`` stuck   bankrun (access on the open
 at 0 in the counter's hold, so the count   index): X's timer access gets in
 wraps after 32 and the forced slot can     after two of X's 40-beat segments
 be missed                                  began behind it. Fails
-Reset term of the clock-gate enable of     No test. Entry 0 of the ``m_punt``
-``m_punt``'s output register, entry 0      output register then keeps its
-                                           start value until its first load;
-                                           this shows only on ``m_punt_tdata``,
-                                           ``tkeep``, ``tlast`` and ``tuser``
-                                           while ``m_punt_tvalid`` is low,
-                                           from a start other than zeros.
-                                           The interface specification gives
-                                           those signals no value while
-                                           ``tvalid`` is low (AXI4-Stream),
-                                           and the design itself leaves the
-                                           last beat there after a pop, so no
-                                           check from the specification
-                                           exists. The bench compares stream
-                                           data only with ``tvalid`` high, so
-                                           it does not catch this mutant from
-                                           any start. It stays a survivor
+Reset term of the clock-gate enable of     review (east registers after a
+``m_punt``'s output register, entry 0      reset): the register keeps the
+                                           last punted beat through the
+                                           reset, where every flip-flop must
+                                           be reset (interface specification,
+                                           Reset); "m_punt after a reset ...
+                                           expected zero". Caught by
+                                           sign-off's mutant check (below),
+                                           not in the plusarg build
 =========================================  ==================================
 
 ``signoff run signoff/lapua_toe.toml --only mutants`` on the bench of eleven
@@ -497,8 +721,11 @@ needed), every run passing with no mutant on. The whole sign-off run of
 2026-12-20 09:41, on the bench of twelve runs (the review run added) and the
 RTL of commit 2491e1b, gave the same: 29 of 30 and 20 of 20. The map-bit, scanner and both
 map-word mutants were caught by ackmap, the ``job_done`` mutant by age, the
-access-wait mutant by bankrun. The one survivor is the ``m_punt`` clock-gate
-reset term above.
+access-wait mutant by bankrun. The one survivor then was the ``m_punt``
+clock-gate reset term above, which the review run's reset test
+(``tb/review/punt_gate_reset.svh``) now catches. A run of
+``signoff run signoff/lapua_toe.toml --only mutants`` on the tree as committed
+after that test was added found 0 of 50 mutants surviving.
 
 The access-wait check leans on a figure the interface specification does not
 give: the 16-cycle margin between the grant of V's timer access and its
@@ -524,7 +751,7 @@ summaries without a seed as before. Run times are the simulator's own: about
 microseconds of simulated time).
 
 ==============  ======  ======================================================
-Run             Result  Notes (run without a seed)
+Run             Result  Notes (bench of eleven runs, run without a seed)
 ==============  ======  ======================================================
 workload        pass    1,040 segments, 10,730 in-order beats timed, 412 ACK
                         requests (158 COUNT, 254 TIMER); seeds 1 to 100 pass
@@ -554,11 +781,13 @@ bankrun         pass    900 segments in 1,848 cycles with about 23 context
                         across the limit, X's request at most one segment
                         behind (0 or 1 over seeds 1 to 100, 8 or 9
                         scans telling); seeds 1 to 100 pass
-reset           pass    7 resets; in each, the sweep ended at the 260th
-                        ``clk`` edge after ``rst_n`` rose, 7 frames came back
-                        BUSY inside the sweep and the last BUSY came at most
-                        10.5 ring cycles after its end (over 419 resets of
-                        seeds 1 to 100); F5 split in 1 to 5 resets a seed
+reset           pass    One shared reset, at most eight resets: 7 resets; in
+                        each, the sweep ended at the 260th ``clk`` edge
+                        after ``rst_n`` rose, 7 frames came back BUSY inside
+                        the sweep and the last BUSY came at most 10.5 ring
+                        cycles after its end (over 419 resets of seeds 1 to
+                        100); F5 split in 1 to 5 resets a seed. With the
+                        split resets and the scenarios, see below
 age             pass    F3: 16 segments aged out at once with their own
                         payload, 8 of 20 timed flushes came after the park;
                         age-out beside a flush over ``AGE_LIMIT`` 55 to 95,
@@ -589,13 +818,43 @@ same lines as without a seed (960 TIMER requests in each round; 10 scans
 judged, 8 telling, at most one segment behind). Figures: cycles per segment
 2, bits per cycle 256, latency 11 to 11.
 
+The bench with split resets (twelve runs, the reset run with its scenarios,
+the review run with its reset test) was checked with the same command:
+the bench check passed with 16 of 16 items. Its twelve
+runs took 5.2 seconds of simulation together:
+
+==============  ========
+Run             Time (s)
+==============  ========
+workload        0.25
+ooo             0.17
+punts           0.05
+csum            0.04
+backpressure    0.10
+ring            0.22
+ack             0.13
+bankrun         0.20
+reset           0.68
+age             0.45
+ackmap          0.91
+review          2.18
+==============  ========
+
+On this bench the reset run also passed with ``+seed=2`` to ``+seed=69``.
+Before the loop of the first part was raised to 16 resets, seed 23 ran eight
+resets without an INSTALL and FLUSH pair split across the sweep's end. In
+the DR-18 scenario of the reset run with ``+verilator+seed+1`` (the
+simulator build at -O0 of the bench as it stood when the scenarios were
+finished), 5 of 5 FETCH frames came back TAKEN and whole.
+
 The reset run's status rules were seen to fail on a bad input: with
 ``+sweep_skew_ns=80`` (the bench takes the sweep's end 80 ns late) frames
 taken after the true end fail as "before the sweep's end", and with
 ``+sweep_skew_ns=-80`` the BUSY frames just after the end fail as "more than
 16 ring cycles after".
 
-Figures from the workload run (no seed, and the same from the sign-off run):
+Figures from the workload run (bench of eleven runs, no seed, and the same
+from its sign-off bench check):
 
 ====================  ========  ====================
 Figure                Value     Goal
@@ -609,17 +868,14 @@ latency_min           11        spread 0
 Open points
 -----------
 
-- Mutant survivor: the reset term of the clock-gate enable of entry 0 of the
-  ``m_punt`` output register (see Mutant survivors) has no answer, since what
-  it changes (``m_punt`` data while ``tvalid`` is low, from a non-zero start)
-  has no value in the interface specification.
 - The access-wait check in bankrun takes its 16-cycle margin (V's request on
   ``m_ack`` against the start of X's wait) from the bench, not from the
   specification; a design whose timer request leaves more than 16 cycles
   after the next access's wait began would fail it falsely. On the RTL, X's
   request was at most one segment behind over seeds 1 to 100.
-- The mutants named under Mutant survivors were each seen to fail with a bench
-  build whose RTL copy switches them on by plusarg. In that build the plusarg
+- The mutants named under Mutant survivors, the ``m_punt`` clock-gate term
+  excepted, were each seen to fail with a bench build whose RTL copy switches
+  them on by plusarg. In that build the plusarg
   of the scanner mutant (bit 12) also switched on the map-bit mutant (bit
   117), as the simulator matches plusargs by prefix; the scanner mutant was
   seen alone in an earlier build of ackmap (without the scans after the
@@ -671,18 +927,45 @@ Open points
   is that of a segment in the FULL window punted ``FULL`` by the design while
   the model parked it, which the model now allows, but that was not shown for
   the ooo case.
-- Resets of one domain alone (a ``rst_n`` pulse seen by the ``clk`` side only,
-  or by the ``ring_clk`` side only) are outside the interface specification
-  (Reset: ``rst_n`` low for at least eight ring cycles, no reset of one domain
-  alone), so the reset run no longer drives them; the two failures the run
-  showed with them are gone with them. Every reset the bench drives, the
-  initial one included, holds ``rst_n`` low for at least eight ring cycles.
-- F7 as written in the model checking asks for ``rst_n`` asserted while an
-  INSTALL frame is still upstream. Since the interface specification (Reset)
-  now has firmware reset the block only with none of its frames in flight,
-  the test sends its frames after the release instead, across the sweep and
-  the 16 cycles after it, and takes one INSTALL TAKEN just before the reset.
-  A frame cut by the reset is not sent.
+- Reset scenarios, weaknesses as found while writing them:
+
+  - DR-20's capture abort was never seen failing alone. Removed by itself it
+    changes nothing at the ports; only with the held write end also removed
+    did the run fail (``AGE_SHIFT`` read back 6).
+  - DR-18's BUSY outcome never occurred: 5 of 5 FETCH frames came back TAKEN
+    and whole, so the branch for a FETCH that reaches the node after the
+    ring side has seen the reset is not exercised.
+  - Some checks were never seen failing alone: DR-18's "header left TAKEN
+    but not whole", some of the status checks around a reset, "m_ack: word
+    changed while on offer", and the bench's own setup checks (such as a
+    segment that the reset did not cut).
+  - A stopped ``ring_clk`` is allowed by the interface specification (Reset)
+    and not tested; ``ring_clk`` runs at 4.0 ns but for ``SC_SLOW_RING``.
+  - ``SC_SLOW_RING`` (DR-24) never failed: its fault leaves no trace at the
+    ports. Nothing checks that ``ring_clk`` really ran at 12 ns there but the
+    logged 12.0 ns low time of ``ring_rst_n``, and the slow clock is made by
+    forcing the bench's ``ring_clk``, which was tried in this simulator only.
+  - In ``SC_FLUSH_LINK`` (DR-23), that the FLUSH was still releasing during
+    the reset is inferred from ``m_punt`` being held from before the FLUSH
+    until after the link was up, not watched inside the design.
+  - Which frames of ``SC_RING_MID_FRAME`` must come back whole is worked out
+    from exact edge counts at the fixed 4.0 ns ring clock; another period
+    would need that arithmetic redone.
+  - The bench's host-queue model stays in reset until the third ``clk`` edge
+    after ``rst_n`` was last sampled low, and its parser until one edge
+    after. These are choices of the bench, not figures from the
+    specification.
+  - The check that every ``m_*_tvalid`` stays low one edge past the
+    synchronized reset rests on every flip-flop being reset (interface
+    specification, Reset).
+
+- Frames across a reset: the first part of the reset run sends its frames
+  after the release, across the sweep and the 16 cycles after it, and takes
+  one INSTALL TAKEN just before the reset. Frames in flight across a reset,
+  which F7 as written in the model checking asks for, are in the scenarios:
+  an INSTALL in the train of ``SC_CLK_ALONE``, an INSTALL or WRITE_REG TAKEN
+  just ahead of ``rst_n`` in ``SC_TAKEN_RESET``, and frames cut by the ring
+  reset or on ``ring_i`` in ``SC_RING_MID_FRAME`` and ``SC_CUT_FRAMES``.
 - The F3 flush timing is fixed by the clocks' phases: over seeds 1 to 100 the
   same 8 of 20 flushes came after the park. The F2 accesses land at cycles of
   X's payload chosen by the timer's phase and random gaps; which cycles were

@@ -5,11 +5,12 @@ module lapua_toe_tb;
   import lapua_model_pkg::*;
   import lapua_tb_pkg::*;
 
-  // Clocks and reset
+  // Clocks and resets, one per domain
   real  clk_period;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
@@ -59,6 +60,7 @@ module lapua_toe_tb;
   lapua_toe dut (
     .clk           (clk),
     .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
@@ -95,6 +97,7 @@ module lapua_toe_tb;
   lapua_model model;
   string      test_name;
   int         errors = 0;
+  int         errors_shown = 20;
   longint     watchdog_cycles = 60000;
   bit         measure_latency = 1'b0;
   bit         defer_mode = 1'b0;
@@ -113,8 +116,10 @@ module lapua_toe_tb;
 
   function automatic void fail(string msg);
     errors++;
-    if (errors <= 20) $display("[%0d] ERROR: %s", cyc, msg);
+    if (errors <= errors_shown) $display("[%0d] ERROR: %s", cyc, msg);
   endfunction
+
+  `include "reset/port_checks.svh"
 
   // Builders, short wrappers so that call sites stay small
   function automatic bit [255:0] random256();
@@ -206,7 +211,8 @@ module lapua_toe_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (in_clk_reset && drv_busy) begin
+    // the parser is reset with rst_n, so a segment cut by it is dropped here too
+    if (parser_in_reset() && drv_busy) begin
       drv_busy = 1'b0;
       s_axis_tvalid <= 1'b0;
     end
@@ -226,7 +232,7 @@ module lapua_toe_tb;
         drv_busy = 1'b0;
       end
     end
-    if (!drv_busy && send_q.size() > 0 && !in_clk_reset) begin
+    if (!drv_busy && send_q.size() > 0 && !parser_in_reset()) begin
       if (drv_gap < send_q[0].gap) begin
         drv_gap++;
       end else begin
@@ -265,10 +271,11 @@ module lapua_toe_tb;
   int rdy_pct[3] = '{100, 100, 100};
   bit rdy_hold[3] = '{1'b0, 1'b0, 1'b0};
 
+  // The host queue is reset with rst_n and holds tready low meanwhile
   always @(posedge clk) begin
-    m_dlv_tready <= !rdy_hold[0] && ($urandom_range(99) < rdy_pct[0]);
-    m_punt_tready <= !rdy_hold[1] && ($urandom_range(99) < rdy_pct[1]);
-    m_ack_tready <= !rdy_hold[2] && ($urandom_range(99) < rdy_pct[2]);
+    m_dlv_tready <= (!rdy_hold[0] && ($urandom_range(99) < rdy_pct[0])) && rst_n;
+    m_punt_tready <= (!rdy_hold[1] && ($urandom_range(99) < rdy_pct[1])) && rst_n;
+    m_ack_tready <= (!rdy_hold[2] && ($urandom_range(99) < rdy_pct[2])) && rst_n;
   end
 
   // East scoreboard
@@ -497,7 +504,7 @@ module lapua_toe_tb;
     b[1] = '{data: m_punt_tdata, keep: m_punt_tkeep, last: m_punt_tlast, user: m_punt_tuser};
     valid = '{m_dlv_tvalid, m_punt_tvalid, m_ack_tvalid};
     ready = '{m_dlv_tready, m_punt_tready, m_ack_tready};
-    if (in_clk_reset) begin
+    if (in_clk_reset || host_in_reset()) begin
       prev_stuck = '{1'b0, 1'b0, 1'b0};
       first_valid = '{-1, -1, -1};
     end else begin
@@ -566,6 +573,11 @@ module lapua_toe_tb;
   bit        ring_check = 1'b0;
   int        ring_low_edges = 0;
   bit        ring_seen_taken = 1'b0;
+  int        ring_cut_words[int];
+  int        ring_cut_gap[int];
+  int        ri_len = 9;
+  int        ri_gap = 0;
+  bit        ri_hold = 1'b0;
 
   always @(posedge ring_clk) begin
     // one ring cycle through the node
@@ -574,8 +586,8 @@ module lapua_toe_tb;
         fail($sformatf("ring_o valid/sof %0b%0b, expected %0b%0b one ring cycle after ring_i",
                        ring_o_valid, ring_o_sof, prev_ri_valid, prev_ri_sof));
     end
-    // ring_o stays quiet once the ring side has seen the reset
-    if (!rst_n) ring_low_edges++;
+    // ring_o stays quiet once the ring side has seen its reset
+    if (!ring_rst_n) ring_low_edges++;
     else ring_low_edges = 0;
     if (ring_low_edges >= 4 && ring_o_valid !== 1'b0) fail("ring_o_valid high during reset");
     if (!in_ring_reset && ring_o_valid) begin
@@ -602,18 +614,32 @@ module lapua_toe_tb;
     prev_ri_sof = ring_i_sof;
     prev_ri_data = ring_i_data;
 
-    if (!ri_busy && ring_tx_q.size() > 0) begin
+    // a frame cut by its tag loses its words from ring_cut_words on, or has ring_i_valid low
+    // for ring_cut_gap cycles there and then sends the rest without a marker
+    if (!ri_busy && !ri_hold && ring_tx_q.size() > 0) begin
       ri_cur = ring_tx_q.pop_front();
       ri_busy = 1'b1;
       ri_pos = 0;
+      ri_len = ring_cut_words.exists(ri_cur.tag()) ? ring_cut_words[ri_cur.tag()] : 9;
     end
-    if (ri_busy) begin
+    ri_hold = 1'b0;
+    if (ri_busy && ri_gap > 0) begin
+      ri_gap--;
+      ring_i_valid <= 1'b0;
+      ring_i_sof <= 1'b0;
+      ring_i_data <= $urandom();
+    end else if (ri_busy) begin
       ring_i_valid <= 1'b1;
       ring_i_sof <= (ri_pos == 0);
       ring_i_data <= ri_cur.word[ri_pos];
       ri_pos++;
-      if (ri_pos == 9) begin
-        ring_sent_q.push_back(ri_cur);
+      if (ri_pos == ri_len && ri_len < 9 && ring_cut_gap.exists(ri_cur.tag())) begin
+        ri_gap = ring_cut_gap[ri_cur.tag()];
+        ri_len = 9;
+      end else if (ri_pos == ri_len) begin
+        // a frame cut short is followed by a cycle with ring_i_valid low
+        if (ri_len == 9) ring_sent_q.push_back(ri_cur);
+        else ri_hold = 1'b1;
         ri_busy = 1'b0;
       end
     end else begin
@@ -893,10 +919,11 @@ module lapua_toe_tb;
     send_q.delete();
   endfunction
 
-  // Reset and init sweep; rst_n stays low for ten ring cycles, over the eight required
+  // Both resets and the init sweep; both stay low for ten ring cycles
   task automatic reset_all();
     longint rise;
     rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     in_clk_reset = 1'b1;
     in_ring_reset = 1'b1;
     ring_check = 1'b0;
@@ -905,6 +932,7 @@ module lapua_toe_tb;
     forget_state();
     @(negedge clk);
     rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     rise = cyc;
     @(posedge clk);
     in_clk_reset = 1'b0;
@@ -977,6 +1005,7 @@ module lapua_toe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     // drained entries counted free at the gap filler's commit, as before the FULL window
     if ($test$plusargs("no_full_window")) model.full_window = 1'b0;
     $display("run %s, clk period %0.3f ns", test_name, clk_period);

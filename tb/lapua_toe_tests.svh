@@ -1134,7 +1134,7 @@
     bank_open_index();
   endtask
 
-  // Reset mid-traffic, with rst_n low for at least eight ring cycles as the specification asks
+  // Both resets together mid-traffic, low for eight to twelve ring cycles
   real        reset_rise_ns;
   real        sweep_end_ns;
   int         sweep_edges;
@@ -1157,6 +1157,7 @@
     @(posedge ring_clk);
     #0.3;
     rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     in_clk_reset = 1'b1;
     in_ring_reset = 1'b1;
     ring_check = 1'b0;
@@ -1165,6 +1166,7 @@
     forget_state();
     #(0.3 + 0.5 * phase);
     rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     reset_rise_ns = $realtime;
   endtask
 
@@ -1180,7 +1182,8 @@
       n++;
       if (n == 1) in_clk_reset = 1'b0;
       if (n == 3 && !s_axis_tvalid) fail("bench: no segment on offer in the first cycle after reset");
-      if (s_axis_tready) break;
+      // after a pulse of one or two edges the block enters its reset only now
+      if (s_axis_tready && n > 3) break;
       if (n > 700) break;
     end
     sweep_end_ns = $realtime;
@@ -1386,23 +1389,33 @@
     wait_quiet();
   endtask
 
+  `include "reset/helpers.svh"
+  `include "reset/scenarios.svh"
+
   task automatic test_reset();
     tb_conn a;
     tb_conn b;
     int     lengths[4] = '{8, 9, 12, 8};
-    watchdog_cycles = 40000;
+    watchdog_cycles = 120000;
     a = conn_in_bank(0);
     b = conn_in_bank(1);
-    for (int r = 0; r < 8; r++) begin
-      reset_cycle(a, b, lengths[r % 4], $urandom_range(6));
-      if (r >= 3 && f5_split > 0 && f5_joined > 0) break;
+    // +scenario=NAME runs that scenario alone, to see a check fail on a faulty design
+    if (!$value$plusargs("scenario=%s", scenario_only)) begin
+      for (int r = 0; r < 16; r++) begin
+        reset_cycle(a, b, lengths[r % 4], $urandom_range(6));
+        if (r >= 3 && f5_split > 0 && f5_joined > 0) break;
+      end
+      $display("reset: INSTALL BUSY then FLUSH TAKEN in %0d resets, both TAKEN in %0d", f5_split, f5_joined);
+      $display("reset: latest BUSY %0.1f ring cycles after the sweep's end, latest first TAKEN %0d ring cycles after it",
+               last_busy_ns / 4.0, first_taken_max);
+      if (f5_split == 0) fail("F5: no INSTALL and FLUSH pair split across the sweep's end");
+      flush_readback(a.index);
+      flush_readback(b.index);
+      wait_quiet();
     end
-    $display("reset: INSTALL BUSY then FLUSH TAKEN in %0d resets, both TAKEN in %0d", f5_split, f5_joined);
-    $display("reset: latest BUSY %0.1f ring cycles after the sweep's end, latest first TAKEN %0d ring cycles after it",
-             last_busy_ns / 4.0, first_taken_max);
-    if (f5_split == 0) fail("F5: no INSTALL and FLUSH pair split across the sweep's end");
-    flush_readback(a.index);
-    flush_readback(b.index);
+
+    // each reset alone in mid-traffic, both overlapping, and the review cases
+    reset_scenarios();
   endtask
 
   // F3: a parked segment released at once must carry its own payload, not the slot's old data
