@@ -16,3 +16,10 @@ set design(frozen_chain_file) $design(base_build)/place/scan_chains.txt
 # The frozen strip outline: the base outline (design(die_size)) less whole
 # rows off the north edge
 set design(strip_die_size) {294.84 138.24}
+
+# Supply: an extra M5 pair at the west end of the rows east of the payload
+# macros. The strip's whole sign-off run of 2026-12-20 16:11 read 3.07% of
+# static drop on VDD there (19.4 mV at x 223.56, y 73.71 um), where the rows
+# start 0.3 um past the regular pair at 222.48 um, which lies in the halo
+# and feeds no rail.
+set design(pdn_extra_m5_x) {224.16}

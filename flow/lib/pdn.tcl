@@ -13,6 +13,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+
+# Extra M5 pairs at the x positions (um) of design(pdn_extra_m5_x). A row
+# that starts just past a macro halo has its nearest regular pair inside the
+# halo, where no rail reaches it, so its first cells hang at the end of a
+# rail fed from one side only.
+if {[info exists ::design(pdn_extra_m5_x)]} {
+  set core_x0 [to_um [[[ord::get_db_block] getCoreArea] xMin]]
+  foreach x $::design(pdn_extra_m5_x) {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+      -offset [expr {$x - $core_x0}] -number_of_straps 1
+  }
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
