@@ -209,10 +209,11 @@ interface specification (Reset).
        synchronized into the other, the ring node passing frames while only
        the ``clk`` side is in reset, both FIFOs emptied while either side is
        in reset.
-     - review/reset tests (to be added): each reset alone in mid-traffic,
-       an access in the first cycle after each reset ends, the two earlier
-       one-domain cases; sign-off crossings with both reset entries
-     - open
+     - reset run: ``SC_CLK_ALONE`` (two cases), ``SC_RING_ALONE`` (long and
+       short), ``SC_CLK_PULSE``, ``SC_OVERLAP`` (both orders), and the port
+       checks of every run; sign-off crossings with both reset entries
+     - pass; the single shared reset, put back in a copy of the RTL, lost
+       the frame for the other node
    * - DR-18
      - A FETCH header leaves TAKEN with a flush readback and ``rst_n`` falls
        at word 2. The ``clk`` reset cleared the response storage, so words 4
@@ -222,9 +223,9 @@ interface specification (Reset).
        the ring side has been seen with its ends clear, which waits for a
        FETCH in progress. A header that reaches the node once the ring side
        has seen the ``clk`` side not ready returns BUSY.
-     - review/reset tests (to be added): ``rst_n`` at word 2 of a FETCH and
-       1 to 3 ring cycles before its header; BUSY or intact
-     - open
+     - reset run: ``SC_FETCH_RESET`` (five cases)
+     - pass (every FETCH came back TAKEN and whole; the BUSY outcome was
+       never reached); the old storage clear failed with zeros from word 3
    * - DR-19
      - ``rst_n`` low for 2 ns with no ``ring_clk`` edge inside. The ``clk``
        side zeroed its pointers while the ring side kept its write pointer,
@@ -233,9 +234,9 @@ interface specification (Reset).
      - Handshake: the ``clk`` side's ready flag rises again only after the
        ring side has been seen with both of its ends clear, so every ``clk``
        reset empties both ends.
-     - review/reset tests (to be added): ``rst_n`` pulses of 1 to 12 cycles
-       at swept ring phases; no command runs twice, registers at reset values
-     - open
+     - reset run: ``SC_SHORT_PULSE`` (twelve cases)
+     - pass; a ring side that answered the handshake without emptying its
+       write end re-ran a READ_REG and a WRITE_REG
    * - DR-20
      - An INSTALL header is TAKEN, the ``clk`` side is in reset from 2 to
        10 ns, and the last word arrives after it. The INSTALL was written after
@@ -244,9 +245,9 @@ interface specification (Reset).
      - A command is written only if the link stayed up from its header to
        its last word: a link that drops in any cycle of the frame ends the
        capture.
-     - review/reset tests (to be added): an 8-cycle ``rst_n`` one ring cycle
-       after a TAKEN header; the command has no effect
-     - open
+     - reset run: ``SC_TAKEN_RESET`` (four cases)
+     - pass; seen failing only with the capture abort and the held write end
+       both removed (either alone changes nothing at the ports)
    * - DR-21
      - A core reset in mid-segment under backpressure dropped ``m_dlv_tvalid``
        at beat 5 of 10, so the host queue joined the next segment onto the
@@ -254,12 +255,13 @@ interface specification (Reset).
      - High
      - ``rst_n`` is the reset of the stream interfaces: the parser's output
        and the host queue's inputs are reset with it. The block's side was
-       already so (``s_axis_tready`` and every ``m_*_tvalid`` low in reset,
-       a descriptor first after it), so the RTL is unchanged.
-     - review/reset tests (to be added): ``rst_n`` mid-segment under
-       backpressure, with a protocol checker on each stream whose neighbour
-       model is reset with the block
-     - open
+       already so (a descriptor first after it); ``s_axis_tready`` and every
+       ``m_*_tvalid`` are now also gated by the synchronized reset, so they
+       are low from its first cycle.
+     - reset run: ``SC_MID_SEGMENT`` (two cases) and the stream checks of
+       every run, whose parser and host-queue models are reset with the block
+     - pass; skid counts not reset, a withdrawn ``tvalid`` and a changed beat
+       each failed
    * - DR-22
      - A frame for the other node passes ours while our ring side is in
        reset for three edges. The other node took it with three words missing.
@@ -267,6 +269,87 @@ interface specification (Reset).
      - After a ring reset the node forwards nothing until the next frame
        marker, and a frame whose ``ring_i_valid`` falls before its end is not
        taken.
-     - review/reset tests (to be added): ``ring_rst_n`` released alone in
-       mid-frame while frames for other nodes pass
-     - open
+     - reset run: ``SC_RING_MID_FRAME`` (two cases), ``SC_CUT_FRAMES``, and
+       the next-node model of every run
+     - pass; forwarding before the next marker and a cut frame taken each
+       failed
+
+The implementation departs from the plan's reset rules in a few places: the
+``clk`` side's reset reaches the ring side as its ready flag, the ring
+reset's direction rests on the clocks' ratio, the stream and ring outputs
+are also gated by the synchronized reset itself, and the response queue is
+cleared by the handshake rather than by ``rst``. Those parts had a reading
+of their own from the requirements and the plan, with a random two-clock
+simulation of the ring node and its queues at ring clock periods of 2 to
+25 ns and with stopped ring clocks (a scratch bench, not part of the
+project). It found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-23
+     - A FLUSH pops, ``ring_rst_n`` pulses during its releases, and
+       ``m_punt_tready`` holds the releases longer than the link takes to
+       recover. The FLUSH then wrote its response after the reset, so the
+       next FETCH returned a readback that the reset should have discarded.
+     - Medium
+     - ``cmd_ctrl`` marks a command live when it pops and clears the mark
+       whenever the link is down; a command that is no longer live ends
+       without writing its response.
+     - reset run: ``SC_FLUSH_LINK``
+     - pass; without the fix the next FETCH returned the FLUSH's readback
+   * - DR-24
+     - With a ring clock slower than about 8.5 ns, a one-edge ring reset let
+       the ``clk`` side come back up before the ring side had cleared its
+       write pointer, so the ``clk`` side popped eight never-written entries
+       (harmless only because cleared storage decodes as a no-op).
+     - Low
+     - The ring side clears both of its queue ends from its first edge in
+       reset.
+     - reset run: ``SC_SLOW_RING`` (``ring_clk`` at 12 ns for the case)
+     - pass; the copy without the fix passes too, as the popped words
+       leave no trace at the ports, so no test shows this fix failing
+   * - DR-25
+     - With a ring clock faster than about 330 MHz, the ``clk`` side's last
+       read of the command queue can meet the ring side's storage clear, and
+       a torn word can be read.
+     - Low
+     - The interface specification bounds ``ring_clk`` at 250 MHz with
+       ``clk`` at 1 GHz (Reset).
+     - none: a torn sample cannot be shown in RTL simulation
+     - stated bound
+   * - DR-26
+     - A frame cut by a reset can come back to the ring master marked TAKEN
+       although this node dropped it, or short although a node took it.
+     - Low
+     - The interface specification states that a frame returning with fewer
+       than nine words has an unknown outcome, and what firmware does then
+       (Register ring).
+     - none (specification)
+     - specified
+   * - DR-27
+     - ``s_axis_tready``, every ``m_*_tvalid``, ``ring_o_valid`` and
+       ``ring_o_sof`` are now a flip-flop ANDed with the synchronized reset,
+       so the reset synchronizers sit on port paths.
+     - Low
+     - None in the RTL; timing of those ports is judged by sign-off.
+     - sign-off slack, clocks and electrical on both revisions
+     - pass: slack, clocks and electrical passed in the whole runs of
+       2026-12-20 16:11 on both revisions (port skew 14.6 ps base and
+       21.6 ps strip in the runs with ``--only`` of 14:58, against 50 ps)
+   * - DR-28
+     - After a stopped ``ring_clk`` restarts, the windows of the reset
+       rules close only as ring edges come, so a WRITE_REG was taken and
+       discarded 1.2 us after a ``clk`` reset.
+     - Low
+     - The interface specification counts those windows in ``ring_clk``
+       edges and allows a stopped ``ring_clk`` (Reset).
+     - none (specification)
+     - specified
