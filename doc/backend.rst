@@ -68,12 +68,15 @@ Placeable area                 23,389.3 um2      20,702.5 um2
 Standard cells, floorplan      50,661            55,785
 Utilization, floorplan         40.19 %           47.50 %
 Target at the start            40 %              48 %
-Utilization, final layout      43.78 %           49.85 %
+Utilization, final layout      43.78 %           49.37 %
 =============================  ================  ================
 
 The utilization figures come from ``scripts/utilization.py`` on the floorplan
-and final DEFs of the current layouts, with the arguments that ``make
-floorplan`` gives it. The base starts 0.19 points over its target because the
+and final DEFs of the current layouts (base ``make final`` of 2026-12-20
+14:53 to 14:57, strip of 17:50 to 17:55 on commit 509e244), with the
+arguments that ``make floorplan`` gives it. The strip's final figure is the
+one that ``make final-targets`` measured with that script on its final DEF
+(run of 17:56). The base starts 0.19 points over its target because the
 reset change (one reset per clock domain, DR-17 to DR-22 of the design review,
 section "Reset of one domain alone") added cells after the outline was frozen.
 The layouts of the run record *Second reading of the plan: five cases, one RTL
@@ -96,6 +99,21 @@ only. The supply grid (``pdn.tcl``) has rails on M1 and M2, straps on M5 to
 M7 and a mesh on M8 and M9, whose M9 straps are the block's supply pins. Pins
 are placed by edge from the port lists in the settings. The floorplan
 document gives the sizes and their reasons.
+
+The strip revision's grid has one M5 supply pair more than the base's, at
+x 224.16 um (``design(pdn_extra_m5_x)`` in ``flow/lapua_toe_strip/setup.tcl``,
+which ``pdn.tcl`` reads, commit 509e244). The strip's whole sign-off run of
+2026-12-20 16:11 on the earlier strip layout (commit 938b50d) passed every
+check but the IR drop: 3.07 % static drop on ``VDD`` (19.4 mV, against the
+specification's limit of 3 %, 18.9 mV) at x 223.56, y 73.71 um. That is the
+west end of the rows east of the payload macros. Those rows start just past
+the regular M5 pair at 222.48 um, which lies in the macro halo and feeds no
+rail, so the first cells of each row hung at the end of rails fed from the
+east only. The extra pair lands on those rails at their west end. The base
+keeps its grid without the extra pair: its whole run of 16:11 passed the IR
+check at 2.45 % (``VDD``) and 2.07 % (``VSS``). The integration document
+gives the IR figures, and the README the sign-off outcome of the new strip
+layout.
 
 In the base revision the stage ends by swapping each ``DFFHQNx*`` for the
 ``SDFHx*`` of the same size and threshold voltage, with ``SE`` on
@@ -142,8 +160,8 @@ the port budgets count from the registers' mean clock arrival, and the clocks
 are propagated. Repair then runs at SS and FF in one run of the layout tool,
 setup with a 10 ps margin and then hold with a 4 ps margin, with the HB delay
 cells (which the don't-use list otherwise bars) freed for the hold repair. The
-first global route takes 12 ps of setup at SS from the base and 24 ps from the
-strip revision on the current layouts (26.5 to 14.2 ps and 61.7 to 37.5 ps).
+first global route takes 12 ps of setup at SS from the base and 26 ps from the
+strip revision on the current layouts (26.5 to 14.2 ps and 48.5 to 22.2 ps).
 The 10 ps margin covers most of the base's loss and not the strip's, and setup
 is repaired again on the global routes and on the extracted wires.
 
@@ -198,29 +216,30 @@ the context SRAMs gains the same 38 ps, since its launch moves earlier.
 The stage writes ``build/<block>/cts/macro_clock_schedule.txt``, one line an
 SRAM with the launching registers' earliest arrival, the pin's arrival and
 the chosen net and buffer. On the current layouts every pin lands 17.1 to
-22.9 ps (base) and 18.1 to 21.8 ps (strip) ahead of its launching registers
+22.9 ps (base) and 17.1 to 25.9 ps (strip) ahead of its launching registers
 at FF. ``make measure`` then reads on the final layouts:
 
 ==========================================  ===============  ===============  ===============  ===============
 Figure (flow's own extraction)              Base before      Base now         Strip before     Strip now
 ==========================================  ===============  ===============  ===============  ===============
-HB delay cells in the layout                4,027            3,676            12,894           4,320
+HB delay cells in the layout                4,027            3,676            12,894           2,645
 HB cells within four cells of SRAM inputs   592              10               566              1
-``clk`` at the registers, FF (ps)           180.6 to 195.0   138.6 to 159.4   148.4 to 168.4   137.5 to 165.7
-``clk`` at the SRAM clock pins, FF (ps)     188.7 to 201.8   113.9 to 124.8   162.7 to 168.4   115.7 to 128.0
-Context SRAM hold at FF, address / data     13.6 / 18.4      35.0 / 45.1      15.0 / 15.7      27.6 / 35.3
-Payload SRAM hold at FF, address / data     19.4 / 13.4      29.9 / 23.1      22.2 / 8.7       21.1 / 29.7
-Context SRAM setup at SS, address / data    66.4 / 84.7      92.4 / 120.1     53.0 / 55.8      99.1 / 105.8
-Payload SRAM setup at SS, address / data    not read         246.7 / 515.9    not read         161.1 / 534.6
-Read from the context SRAMs, setup at SS    215.0            301.4            241.5            502.7
-Read from the payload SRAMs, setup at SS    not read         349.9            not read         367.0
+``clk`` at the registers, FF (ps)           180.6 to 195.0   138.6 to 159.4   148.4 to 168.4   136.7 to 155.1
+``clk`` at the SRAM clock pins, FF (ps)     188.7 to 201.8   113.9 to 124.8   162.7 to 168.4   117.3 to 124.1
+Context SRAM hold at FF, address / data     13.6 / 18.4      35.0 / 45.1      15.0 / 15.7      29.2 / 42.5
+Payload SRAM hold at FF, address / data     19.4 / 13.4      29.9 / 23.1      22.2 / 8.7       22.7 / 40.2
+Context SRAM setup at SS, address / data    66.4 / 84.7      92.4 / 120.1     53.0 / 55.8      106.4 / 112.9
+Payload SRAM setup at SS, address / data    not read         246.7 / 515.9    not read         210.5 / 543.5
+Read from the context SRAMs, setup at SS    215.0            301.4            241.5            463.9
+Read from the payload SRAMs, setup at SS    not read         349.9            not read         381.8
 ==========================================  ===============  ===============  ===============  ===============
 
 Slacks are in ps. "Before" is the layouts of commit e104e34 as the closure
 trials record gives them; "now" is ``build/lapua_toe/final/measure.txt`` and
-``build/lapua_toe_strip/final/measure.txt``. The RTL differs between the two
-(the reset change came in between), and the chains changed too (next
-section), so the total delay cell counts move for more than one reason. The
+``build/lapua_toe_strip/final/measure.txt`` (``make measure`` on the base
+layout of 14:57 and the strip layout of 17:54, commit 509e244). The RTL
+differs between the two (the reset change came in between), and the chains
+changed too (next section), so the total delay cell counts move for more than one reason. The
 count near the SRAM inputs and the SRAM slacks are where the schedule acts.
 
 Scan chains
@@ -253,21 +272,25 @@ grouping by clock gate is what keeps that count low:
 ==============================================  ==========  ==========
 Figure (final netlists, ``build/*/final/*.v``)  Base        Strip
 ==============================================  ==========  ==========
-Standard cells                                  60,159      60,973
+Standard cells                                  60,159      59,358
 Scan flip-flops                                 15,509      15,509
-HB delay cells                                  3,676       4,320
-HB delay cells on shift paths                   115         473
+HB delay cells                                  3,676       2,645
+HB delay cells on shift paths                   115         345
 ==============================================  ==========  ==========
 
-The shift-path count takes each scan input and follows it back through
-buffers, inverters and delay cells to the flip-flop that feeds it. With the
-earlier stitch, which took flip-flops in stripes regardless of clock gate,
-the strip's layout of commit e104e34 had 12,894 HB cells against the base's
-4,027. In the trials of the closure trials record (section "Strip: chain
-order and clock leaves"), the strip's clock-tree stage inserted 7,494 delay
-cells with the old stitch, 1,028 with the gate-grouped stitch on a placement
-seeded from the base's, and 173 with the gate-grouped stitch on its own
-placement, which is the flow as it stands.
+The netlists are the base's final layout of 2026-12-20 14:57 and the strip's
+of 17:54 (commit 509e244). With the 10 SRAM macros the strip holds 59,368
+instances, 1.3 % fewer than the base's 60,169. The shift-path count takes each
+scan input and follows it back through buffers, inverters and delay cells to
+the flip-flop that feeds it, and counts each delay cell met once (a tracing
+script run on both final netlists on 2026-12-20, which is not part of the
+repository). With the earlier stitch, which took flip-flops in stripes
+regardless of clock gate, the strip's layout of commit e104e34 had 12,894 HB
+cells against the base's 4,027. In the trials of the closure trials record
+(section "Strip: chain order and clock leaves"), the strip's clock-tree stage
+inserted 7,494 delay cells with the old stitch, 1,028 with the gate-grouped
+stitch on a placement seeded from the base's, and 173 with the gate-grouped
+stitch on its own placement, which is the flow as it stands.
 
 The chain file (``scan_chains.txt``) lists each flip-flop with its chain,
 position, hierarchical name, domain, the inversion from ``SI`` to ``QN``
@@ -302,17 +325,18 @@ before extraction, which drops the router's patches.
 The global routes end with no gcell edge short of tracks, but some edges
 are over the derated capacity. ``scripts/congestion_regions.py`` sums the
 report of the second global route (``route/congestion_2_repair.rpt``) by
-region. On the current layouts, with the context pin channels taken as x 0
+region. On the current layouts (base route of 2026-12-20 14:55, strip route
+of 17:53, commit 509e244), with the context pin channels taken as x 0
 to 145.1 um, y 80 to 100.44 um (the top of the macro row and the band's
 lowest rows) and the payload side as x 145.1 to 294.84 um, y 0 to 86.94 um:
 
 ===========================  ===================  ===================
 Edges over (tracks over)     Base                 Strip
 ===========================  ===================  ===================
-Whole die                    274 (374)            183 (185)
-Context pin channels         204 (304), 175 of    50 (50)
-                             them vertical
-Payload side                 68 (68)              119 (121)
+Whole die                    274 (374)            261 (271)
+Context pin channels         204 (304), 175 of    66 (72), 58 of them
+                             them vertical        vertical
+Payload side                 68 (68)              182 (185)
 ===========================  ===================  ===================
 
 In the base, 231 of the 374 tracks are on M7 (the router's final congestion
@@ -354,33 +378,33 @@ Results
 Worst slack of ``clk`` in ps at each round, from the flow's own timing
 (placement-estimated wires up to the tree, global routes, then extracted
 wires) on the current layouts (``make final``, 2026-12-20, base 14:53 to
-14:57, strip 14:57 to 15:00):
+14:57, strip 17:50 to 17:55 on commit 509e244):
 
 ========================  ==================  ==================
 Stage, round              Base, setup SS /    Strip, setup SS /
                           hold FF             hold FF
 ========================  ==================  ==================
-place, after repair       +75.8 / not timed   +71.8 / not timed
-cts, after the tree       -126.4 / -6.6       +15.4 / -26.8
-cts, after repair         +26.5 / +6.3        +61.7 / +4.5
-route, first global       +14.2 / +1.5        +37.5 / +1.4
-route, after repair       +29.1 / +8.0        +18.5 / +6.0
-route, detailed           +33.2 / +8.1        +66.5 / -2.5
-eco and final             +33.2 / +9.3        +66.5 / +9.9
+place, after repair       +75.8 / not timed   +68.2 / not timed
+cts, after the tree       -126.4 / -6.6       +21.1 / -25.3
+cts, after repair         +26.5 / +6.3        +48.5 / +5.2
+route, first global       +14.2 / +1.5        +22.2 / +2.6
+route, after repair       +29.1 / +8.0        +33.1 / +6.6
+route, detailed           +33.2 / +8.1        +39.7 / -1.9
+eco and final             +33.2 / +9.3        +39.7 / +8.0
 ========================  ==================  ==================
 
 Total negative slack is 0 at both corners in the final rounds, and
 ``ring_clk`` has more than 1.7 ns of setup slack at SS and 13.8 ps (base)
-and 10.8 ps (strip) of hold at FF.
+and 10.5 ps (strip) of hold at FF.
 
 =========================================  ================  ================
 Figure (current layouts)                   Base              Strip
 =========================================  ================  ================
-``clk`` at the registers, SS               270.7 to 304.5    269.3 to 315.3
+``clk`` at the registers, SS               270.7 to 304.5    274.8 to 302.0
                                            ps                ps
-``ring_clk`` at the registers, SS          247.3 to 253.7    255.2 to 266.3
+``ring_clk`` at the registers, SS          247.3 to 253.7    265.3 to 277.3
                                            ps                ps
-Routed wire, signal and clock              758.4 and 40.4    743.2 and 36.2
+Routed wire, signal and clock              758.4 and 40.4    739.9 and 35.6
                                            mm                mm
 Detailed route                             0 violations,     0 violations,
                                            0 wiring faults   0 wiring faults

@@ -149,11 +149,10 @@ Open points
   ``tuser``, ``tkeep``, ``ring_o_data``) were never checked with their valid
   high.
 - The flush does not check that each chain's flip-flops belong to the
-  domain that the chain file gives, since both clocks run together. It was
-  run on the final netlists of both revisions built before the current
-  layouts (2026-12-20, base 14:50, strip 14:53, 15,508 flip-flops, PASS on
-  8 chains in a run of 2,073 shifts), but not yet on the current final
-  netlists.
+  domain that the chain file gives, since both clocks run together. On the
+  current final netlists (base of commit 938b50d, run at 15:55; strip of
+  commit 509e244, run at 18:05; 15,509 flip-flops each) it passed on 8
+  chains in a run of 2,073 shifts.
 - The reset test asserts and releases both resets together, so a reset of
   one side alone from an unknown state is not run there.
 - The clock-tree step resizes the clock gates (``ICGx2`` to ``ICGx8DC``, LVT

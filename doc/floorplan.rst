@@ -162,7 +162,11 @@ comes entirely off the band, so the same netlist reads:
 where ``A'`` is that netlist's cell area. On the current layouts ``A'`` is
 9,833 um2 (55,785 cells, 4.6 % above the synthesized netlist's 9,400 um2) and
 the strip floorplan reads 47.50 % against the target of 48 %
-(``scripts/utilization.py`` on the strip's floorplan DEF, run of 14:57). The
+(``make final-targets``, which measures it with ``scripts/utilization.py``,
+on the strip's floorplan DEF of commit 509e244, run of 2026-12-20 17:56), and
+its final layout of 17:54 reads 49.37 % (same run). The extra M5 supply pair
+of that commit (backend document, section "Floorplan") leaves the placeable
+area as it was. The
 synthesized netlist alone would read 45.4 % over the strip outline: the east
 block is not cut by the strip, so the strip takes 11.5 % of the placeable area
 rather than the 16.7 % that 40 to 48 % would need. An outline whose band takes
@@ -174,10 +178,11 @@ south pin on the same layer with the same shape, every north pin on the same
 layer and x, moved down by exactly the strip and in the same order, no pin off
 its die, and no west or east pin within the strip or 2 um of it. ``make
 pin-compare`` runs it on both floorplans, and ``make handoff`` on the two
-revisions' pin files (PASS in the strip's hand-off of 2026-12-20 14:58, north
-edge moved by 9.180 um), and ``tests/scripts/test_pin_compare.sh`` shows it
-failing on a moved west pin, swapped north pins, north pins left behind and a
-west pin inside the strip.
+revisions' pin files (PASS in the strip's hand-off of 2026-12-20 14:58 on an
+earlier strip layout, and in ``make pin-compare`` of 17:56 on the floorplans
+of commit 509e244, north edge moved by 9.180 um both times), and
+``tests/scripts/test_pin_compare.sh`` shows it failing on a moved west pin,
+swapped north pins, north pins left behind and a west pin inside the strip.
 
 Pins
 ----
@@ -246,9 +251,9 @@ Every macro input needs 50 ps of hold. The SRAM clock schedule meets most of
 it by clocking each SRAM ahead of the registers that launch into it (backend
 document, section "SRAM clock schedule"), and repair adds delay cells near the
 pins where a path is still short (10 within four cells of an SRAM input in the
-current base layout, 1 in the strip). The pins run the full height of the
-channel, so the nearest cells stand in the band right above the channel's
-mouth, or in the east block for the east payload macro. We keep no blockage
+current base layout, 1 in the strip layout of 17:54). The pins run the full
+height of the channel, so the nearest cells stand in the band right above the
+channel's mouth, or in the east block for the east payload macro. We keep no blockage
 there: the band's first row starts 0.78 um above the macros, and the channel
 blockages end at that row.
 

@@ -59,7 +59,9 @@ In the strip revision only the north edge moves. It is 9.18 um lower
 on the same layer, at the same x and in the same order. The 291 west, 680
 east and 21 south pins keep their layer and shape exactly.
 ``scripts/pin_compare.py`` holds the two pin files to that rule in the
-strip's hand-off (check ``pin_compare``), and its run of 14:58 reported
+strip's hand-off (check ``pin_compare``). Its run of 2026-12-20 14:58, on an
+earlier strip layout, and ``make pin-compare`` of 17:56 on the two
+floorplans, the strip's of commit 509e244, both reported
 ``north_edge_shift_um 9.180`` and PASS.
 
 Clocks
@@ -78,14 +80,15 @@ Revision   Clock         Sinks                 SS (ps)          FF (ps)
 Base       ``clk``       14,062 registers      270.7 to 304.5   138.6 to 159.4
 Base       ``clk``       10 SRAM clock pins    220.2 to 240.8   113.9 to 124.8
 Base       ``ring_clk``  1,447 registers       247.3 to 253.7   120.2 to 129.8
-Strip      ``clk``       14,062 registers      269.3 to 315.3   137.5 to 165.7
-Strip      ``clk``       10 SRAM clock pins    223.9 to 260.7   115.7 to 128.0
-Strip      ``ring_clk``  1,447 registers       255.2 to 266.3   126.5 to 137.1
+Strip      ``clk``       14,062 registers      274.8 to 302.0   136.7 to 155.1
+Strip      ``clk``       10 SRAM clock pins    226.3 to 243.0   117.3 to 124.1
+Strip      ``ring_clk``  1,447 registers       265.3 to 277.3   130.7 to 142.7
 =========  ============  ====================  ===============  ===============
 
 The figures are the rising edge at each clock pin from the block's port,
 with propagated clocks on the flow's own extraction (``make measure`` on the
-current final layouts, ``build/<block>/final/measure.txt``). The SRAM clock
+current final layouts, the base's of 2026-12-20 14:57 and the strip's of
+17:54 on commit 509e244, ``build/<block>/final/measure.txt``). The SRAM clock
 pins are clocked about 20 ps ahead of the registers that launch into them
 at FF, on purpose (backend document, section "SRAM clock schedule").
 
@@ -208,6 +211,16 @@ The chip's grid should land on the M9 straps along their length. Below the
 mesh, straps on M5 to M7 and rails on M1 and M2 feed the cells, and the M5
 straps take vias down to the SRAMs' M4 supply bars.
 
+The strip revision has one M5 supply pair more than the base, at
+x 224.16 um (commit 509e244), which changes nothing on M8 and M9. The
+strip's whole sign-off run of 2026-12-20 16:11 on its earlier layout (commit
+938b50d) passed every check but the IR drop, which read 3.07 % on ``VDD``
+(19.4 mV, over the 18.9 mV limit) at x 223.56, y 73.71 um. That is the west
+end of the rows east of the payload macros: they start just past the regular
+M5 pair at 222.48 um, which lies in the macro halo and feeds no rail. The
+extra pair feeds those rails at their west end. The base's grid is unchanged,
+and its whole run of 16:11 passed the IR check.
+
 The specification gives each SRAM a fixed power, which sign-off adds to each
 instance in its power and IR analyses, 4.0 mW for each ``fakeram7_256x256``
 (two, the payload buffer) and 2.5 mW for each ``fakeram_256x128`` (eight,
@@ -216,25 +229,29 @@ supply on each rail at SS (0.63 V, so 18.9 mV). Sign-off feeds each net at
 the block's M9 pins, so its figure is the drop inside the block, and the
 rest of the 3 % is what the chip's grid may take up to those pins:
 
-=========  ==============================  ===========  ===========  ===========
-Revision   Figure                          Value        VDD          VSS
-=========  ==============================  ===========  ===========  ===========
-Base       Power at SS, workload run       78.7 mW
-Base       Static IR drop in the block                  2.60 %       2.65 %
-                                                        (16.4 mV)    (16.7 mV)
-Base       Left for the chip's grid                     0.40 %       0.35 %
-                                                        (2.5 mV)     (2.2 mV)
-Strip      Power at SS, workload run       78.2 mW
-Strip      Static IR drop in the block                  2.54 %       2.36 %
-                                                        (16.0 mV)    (14.9 mV)
-Strip      Left for the chip's grid                     0.46 %       0.64 %
-                                                        (2.9 mV)     (4.0 mV)
-=========  ==============================  ===========  ===========  ===========
+===============  ==============================  ===========  ===========  ===========
+Layout           Figure                          Value        VDD          VSS
+===============  ==============================  ===========  ===========  ===========
+Base             Power at SS, workload run       78.14 mW
+Base             Static IR drop in the block                  2.45 %       2.07 %
+                                                              (15.4 mV)    (13.0 mV)
+Base             Left for the chip's grid                     0.55 %       0.93 %
+                                                              (3.5 mV)     (5.9 mV)
+Strip, earlier   Power at SS, workload run       78.34 mW
+Strip, earlier   Static IR drop in the block                  3.07 %       2.84 %
+                                                              (19.4 mV),   (17.9 mV)
+                                                              over the
+                                                              limit
+Strip, earlier   Left for the chip's grid                     none         0.16 %
+                                                                           (1.0 mV)
+===============  ==============================  ===========  ===========  ===========
 
-These figures come from the whole sign-off runs of 2026-12-20 09:41 (base)
-and 10:13 (strip) on the layouts of commit fd90792, which are older than the
-current layouts and had neither the reset change nor the SRAM clock
-schedule.
+These figures come from the whole sign-off runs of 2026-12-20 16:11 on
+commit 938b50d: the base's current layout, and the earlier strip layout
+("Strip, earlier"), built before the extra M5 pair, which failed the IR
+check on ``VDD`` and is no longer the strip's layout. The whole sign-off run
+on the current strip layout (commit 509e244) started at 17:56, and the
+README gives its outcome.
 
 Routing layers and keep-outs
 ----------------------------
@@ -347,7 +364,10 @@ The strip's hand-off of 2026-12-20 14:58 passed every check and wrote its
 manifest. The base's run of 14:56 passed every check but has no manifest,
 and its layout copy differs from the base's final layout, which was rebuilt
 at 14:57. Both runs took the final layouts built before the current ones,
-whose pins are the same as the current ones, shape for shape.
+whose pins are the same as the current ones, shape for shape (the DEFs' pin
+sections compared on 2026-12-20, for the strip also its current layout of
+17:54, commit 509e244, against the earlier one). No hand-off run of the
+current strip layout is given here.
 
 Estimates and gaps
 ------------------
