@@ -244,14 +244,19 @@ Strip, earlier   Static IR drop in the block                  3.07 %       2.84 
                                                               limit
 Strip, earlier   Left for the chip's grid                     none         0.16 %
                                                                            (1.0 mV)
+Strip            Power at SS, workload run       78.16 mW
+Strip            Static IR drop in the block                  2.45 %       2.04 %
+                                                              (15.4 mV)    (12.9 mV)
+Strip            Left for the chip's grid                     0.55 %       0.96 %
+                                                              (3.5 mV)     (6.0 mV)
 ===============  ==============================  ===========  ===========  ===========
 
-These figures come from the whole sign-off runs of 2026-12-20 16:11 on
-commit 938b50d: the base's current layout, and the earlier strip layout
-("Strip, earlier"), built before the extra M5 pair, which failed the IR
-check on ``VDD`` and is no longer the strip's layout. The whole sign-off run
-on the current strip layout (commit 509e244) started at 17:56, and the
-README gives its outcome.
+The base figures and "Strip, earlier" come from the whole sign-off runs of
+2026-12-20 16:11 on commit 938b50d: the base's current layout, and the
+earlier strip layout, built before the extra M5 pair, which failed the IR
+check on ``VDD`` and is no longer the strip's layout. The strip figures come
+from the whole sign-off run of 17:56 on its current layout (commit 509e244),
+which ended SIGNOFF PASS.
 
 Routing layers and keep-outs
 ----------------------------

@@ -14,5 +14,6 @@ date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns
 2026-12-20 09:25,lapua_toe_strip,fd90792,base placement 06:30,final,20.2,0,8.2,0 short (420 tracks over the adjusted capacity),0,47.10,51.78,,,ECO slew limit 288 ps; whole sign-off run of 09:29 reads this layout
 2026-12-20 13:49,lapua_toe,e104e34,synthesis 13:37,final,42.5,0,9.2,0 short (442 tracks over the adjusted capacity),0,39.89,43.86,59574,,"rebuilt from a clean build folder as the starting point of the closure trials; HB cells 4,027"
 2026-12-20 13:45,lapua_toe_strip,e104e34,base placement 13:44,final,,0,,0 short (76 tracks over the adjusted capacity),0,47.10,51.78,68497,,"starting point of the closure trials; HB cells 12,894"
-2026-12-20 14:57,lapua_toe,938b50d,synthesis 14:53,final,33.2,0,9.3,0 short (374 tracks over the adjusted capacity),0,40.19,43.78,60169,27137,"one reset per domain, SRAM clocks scheduled 20 ps ahead, chains by clock gate; HB cells 3,676 (10 at SRAM inputs); whole sign-off run of 16:11 reads this layout"
-2026-12-20 15:00,lapua_toe_strip,938b50d,base placement 14:55,final,66.5,0,9.9,0 short (185 tracks over the adjusted capacity),0,47.50,49.85,60983,27211,"chain order kept from the base (by clock gate); HB cells 4,320; whole sign-off run of 16:11 reads this layout"
+2026-12-20 14:57,lapua_toe,938b50d,synthesis 14:53,final,33.2,0,9.3,0 short (374 tracks over the adjusted capacity),0,40.19,43.78,60169,27137,"one reset per domain, SRAM clocks scheduled 20 ps ahead, chains by clock gate; HB cells 3,676 (10 at SRAM inputs); whole sign-off run of 16:11 reads this layout: SIGNOFF PASS"
+2026-12-20 15:00,lapua_toe_strip,938b50d,base placement 14:55,final,66.5,0,9.9,0 short (185 tracks over the adjusted capacity),0,47.50,49.85,60983,27211,"chain order kept from the base (by clock gate); HB cells 4,320; the whole sign-off run of 16:11 on it failed ir only: 3.07% on VDD at the west end of the rows east of the payload macros"
+2026-12-20 17:55,lapua_toe_strip,509e244,base placement 14:55,final,39.7,0,8.0,0 short (271 tracks over the adjusted capacity),0,47.50,49.37,59368,27111,"extra M5 supply pair at x 224.16 um; HB cells 2,645; whole sign-off run of 17:56 reads this layout: SIGNOFF PASS"
