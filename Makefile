@@ -16,7 +16,7 @@ include model/murphi/model.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: measure connectivity doc-images bench mutants coverage ci signoff test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: measure connectivity doc-images bench mutants coverage ci signoff signoff-build release test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
@@ -257,8 +257,13 @@ ci:
 	$(MAKE) reset-x
 	@echo "ci: every step passed"
 
-# the whole sign-off of both revisions, from a clean checkout to GDS
-signoff:
+# the whole sign-off of both revisions, from a clean checkout to GDS: both
+# layouts, the project's scripts, then the two whole sign-off runs side by
+# side (SIGNOFF_JOBS threads each)
+signoff: signoff-build
+	$(MAKE) -j2 signoff-run-lapua_toe signoff-run-lapua_toe_strip
+
+signoff-build:
 	$(MAKE) final BLOCK=lapua_toe
 	$(MAKE) final BLOCK=lapua_toe_strip
 	$(MAKE) pin-compare
@@ -271,5 +276,15 @@ signoff:
 	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe/final/lapua_toe.v SCAN_DIR=build/dft/scan_final
 	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe_strip/final/lapua_toe_strip.v SCAN_DIR=build/dft/scan_final_strip
 	$(MAKE) reset-x
-	signoff run signoff/lapua_toe.toml --out build/signoff/lapua_toe -j $(SIGNOFF_JOBS)
-	signoff run signoff/lapua_toe_strip.toml --out build/signoff/lapua_toe_strip -j $(SIGNOFF_JOBS)
+
+# SIGNOFF_RUN_FLAGS=--release runs the release bars (nothing may be open)
+SIGNOFF_RUN_FLAGS ?=
+signoff-run-%:
+	signoff run signoff/$*.toml $(SIGNOFF_RUN_FLAGS) --out build/signoff/$* -j $(SIGNOFF_JOBS)
+
+# release: the same build, the hand-off views of both revisions, then the
+# whole sign-off runs with the release bars
+release: signoff-build
+	$(MAKE) handoff BLOCK=lapua_toe
+	$(MAKE) handoff BLOCK=lapua_toe_strip
+	$(MAKE) -j2 signoff-run-lapua_toe signoff-run-lapua_toe_strip SIGNOFF_RUN_FLAGS=--release
