@@ -17,3 +17,5 @@ date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns
 2026-12-20 14:57,lapua_toe,938b50d,synthesis 14:53,final,33.2,0,9.3,0 short (374 tracks over the adjusted capacity),0,40.19,43.78,60169,27137,"one reset per domain, SRAM clocks scheduled 20 ps ahead, chains by clock gate; HB cells 3,676 (10 at SRAM inputs); whole sign-off run of 16:11 reads this layout: SIGNOFF PASS"
 2026-12-20 15:00,lapua_toe_strip,938b50d,base placement 14:55,final,66.5,0,9.9,0 short (185 tracks over the adjusted capacity),0,47.50,49.85,60983,27211,"chain order kept from the base (by clock gate); HB cells 4,320; the whole sign-off run of 16:11 on it failed ir only: 3.07% on VDD at the west end of the rows east of the payload macros"
 2026-12-20 17:55,lapua_toe_strip,509e244,base placement 14:55,final,39.7,0,8.0,0 short (271 tracks over the adjusted capacity),0,47.50,49.37,59368,27111,"extra M5 supply pair at x 224.16 um; HB cells 2,645; whole sign-off run of 17:56 reads this layout: SIGNOFF PASS"
+2026-12-20 20:29,lapua_toe,90a3d12,synthesis 20:26 (clean clone),final,33.2,0,9.3,0 short (374 tracks over the adjusted capacity),0,40.19,43.78,60169,27137,"release 1.0: make release from a clean clone; DEF identical in sha256 to the layout of 14:57; signoff run --release of 20:45: SIGNOFF PASS"
+2026-12-20 20:33,lapua_toe_strip,90a3d12,base placement 20:27 (clean clone),final,39.7,0,8.0,0 short (271 tracks over the adjusted capacity),0,47.50,49.37,59368,27111,"release 1.0: make release from a clean clone; DEF identical in sha256 to the layout of 17:55; signoff run --release of 20:45: SIGNOFF PASS"

@@ -19,17 +19,30 @@ height at the north edge).
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: both revisions are signed off (SIGNOFF PASS).** The base layout is of commit 938b50d (`make final`
-on 2026-12-20, 14:53 to 14:57 with synthesis), the strip layout of commit
-509e244 (17:50 to 17:55, the same netlist with one more supply pair). The base's whole sign-off run (`signoff run signoff/lapua_toe.toml --record`, started 16:11) ended SIGNOFF PASS with 28 checks passed, and the strip's (`signoff run signoff/lapua_toe_strip.toml --record`, started 17:56) ended SIGNOFF PASS with 29 checks passed; frozen (base only), antenna (the kit has no antenna rules), rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`. The strip's earlier run of 16:11, on the layout of commit 938b50d, failed ir alone (VDD 3.07%), which the extra supply pair of commit 509e244 answers (`runs/2026-12-20_closure.rst`). The base run read the bench of commit 7fcf0a7 less its DR-23 and DR-24 scenarios and two later changes of the DR-17 and DR-18 scenarios; the strip run read the bench of commit 7fcf0a7. Both runs cover both modes (func and shift) at SS, TT and FF and every group of checks; `runs/signoff/` holds short excerpts.
-Release 1.0 has not been made: see "Release" below.
+**Status: release 1.0; both revisions are signed off (SIGNOFF PASS with the
+release bars).** `make release` on a clean clone of commit 90a3d12
+(2026-12-20, 20:25 to 22:31) rebuilt both layouts from the RTL, ran the
+project's scripts and the hand-off views, and then the whole runs
+`signoff run signoff/NAME.toml --release`: SIGNOFF PASS for the base (29
+checks passed) and the strip (30 checks passed), the record check equal on
+every figure (`runs/2026-12-20_release.rst`). Both rebuilt layouts are
+identical (sha256 of the DEF) to those that the recording runs read: the
+base layout of commit 938b50d (recording run `--record` of 16:11, SIGNOFF
+PASS) and the strip layout of commit 509e244 (recording run of 17:56, SIGNOFF
+PASS; its earlier run of 16:11 on the layout of 938b50d failed ir alone,
+VDD 3.07%, which the extra supply pair of 509e244 answers,
+`runs/2026-12-20_closure.rst`). frozen (base only), antenna (the kit has no
+antenna rules), rebuilt, levels and faults do not apply. One target of the
+specification is missed and stays open: the strip's starting utilization
+(47.50% against 48%, see "Open items").
 
 ## Targets and results
 
-Sign-off figures are from the two whole runs named above; "flow" figures
-from the flow's own reports on the same layouts (`make final`, `make
+Sign-off figures are from the release runs named above (equal to the
+recording runs' figures); "flow" figures from the flow's own reports on the
+same layouts (`make final`, `make
 measure`, `make final-targets`); bench figures from the bench check of the
-base run. Timing is at SS 0.63 V 100 C unless a corner is named. Figures that
+base's release run. Timing is at SS 0.63 V 100 C unless a corner is named. Figures that
 rest on the SRAM models (typical views only, no layout) are estimates.
 
 | Target (specification) | Base `lapua_toe` | Strip `lapua_toe_strip` |
@@ -62,6 +75,7 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 |---|---|
 | `make ci` | The test command (what `.ci/run` runs): sign-off's lock, design and bench checks, mutants and coverage, synthesis with its equivalence proof and early sign-off of both modes, the flow through placement with its target and connectivity checks, early sign-off of the placed design and the placed netlist's equivalence proof, the scan chain flush and the four-state reset test, and the project's own scripts against bad inputs. |
 | `make signoff` | Both revisions from the RTL to GDS, the pin comparison, the layout target, connectivity, scan (both revisions) and reset checks, then the whole `signoff run` of each revision. |
+| `make release` | The same build and scripts, the hand-off views of both revisions, then the whole runs with the release bars (`signoff run --release`), the two side by side. |
 | `make final` / `make final BLOCK=lapua_toe_strip` | The layout of one revision, stage by stage; a stage reruns only when its inputs' content changes. |
 | `make handoff BLOCK=lapua_toe` / `BLOCK=lapua_toe_strip` | The hand-off views of one revision from its final layout, each checked against the database, into `build/BLOCK/handoff/` with a manifest (`make test-handoff` shows the checks failing on bad copies). |
 | `make synth`, `make bench`, `make mutants`, `make coverage` | One step alone. |
@@ -147,14 +161,23 @@ stands under it): the strip's starting utilization.
 
 ## Release
 
-Release 1.0 of both revisions has not been made. `signoff run --release`
-compares its figures with the record and can't record in the same run, so
-it needs a whole run of its own after the recording runs; there was no time
-for it, and no `--release` run has been made on these layouts. The hand-off
-views are built by `make handoff` from the layouts above (run on 2026-12-20
-at 15:50 for the base and 18:00 for the strip, every view check PASS); their
-manifests (`build/BLOCK/handoff/manifest.txt`) are built files and are not
-committed.
+Release 1.0 is commit 90a3d12, both revisions. Its figures come from
+`make release SIGNOFF_JOBS=7` on a clean clone of that commit (2026-12-20,
+20:25 to 22:31; record in `runs/2026-12-20_release.rst`):
+
+| Revision | Verdict (`signoff run --release`, started 20:45) | Hand-off views |
+|---|---|---|
+| `lapua_toe` | SIGNOFF PASS, 29 checks passed, record 20 of 20 | 39 files, 10 view checks PASS, manifest `runs/release-1.0/lapua_toe.manifest.txt` |
+| `lapua_toe_strip` | SIGNOFF PASS, 30 checks passed, record 20 of 20 | 40 files, 11 view checks PASS (pin comparison included), manifest `runs/release-1.0/lapua_toe_strip.manifest.txt` |
+
+The manifests, written by `scripts/handoff_manifest.py`, give each view's
+sha256 with the commit and command that made it; `make release` (or `make
+signoff` and then `make handoff BLOCK=...`) builds the views into
+`build/BLOCK/handoff/`. Open with the release: the strip's starting
+utilization (47.50% against the specification's 48%) and the items listed
+under "Open items". The release runs read the bench of commit 7fcf0a7; the
+reset scenarios and white-box checks added after the release (DR-18's BUSY
+branch, a stopped `ring_clk`) have not been through a whole sign-off run.
 
 ## RTL freeze
 
