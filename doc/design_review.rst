@@ -223,9 +223,12 @@ interface specification (Reset).
        the ring side has been seen with its ends clear, which waits for a
        FETCH in progress. A header that reaches the node once the ring side
        has seen the ``clk`` side not ready returns BUSY.
-     - reset run: ``SC_FETCH_RESET`` (five cases)
-     - pass (every FETCH came back TAKEN and whole; the BUSY outcome was
-       never reached); the old storage clear failed with zeros from word 3
+     - reset run: ``SC_FETCH_RESET`` (nine cases; the run fails unless one
+       case comes back BUSY and one TAKEN with its header after ``rst_n``
+       fell)
+     - pass (seed 1: five TAKEN and whole, four BUSY); the old storage
+       clear failed with zeros from word 3, a ready flag seen four cycles
+       late failed with no case taking the BUSY branch
    * - DR-19
      - ``rst_n`` low for 2 ns with no ``ring_clk`` edge inside. The ``clk``
        side zeroed its pointers while the ring side kept its write pointer,
@@ -245,9 +248,11 @@ interface specification (Reset).
      - A command is written only if the link stayed up from its header to
        its last word: a link that drops in any cycle of the frame ends the
        capture.
-     - reset run: ``SC_TAKEN_RESET`` (four cases)
-     - pass; seen failing only with the capture abort and the held write end
-       both removed (either alone changes nothing at the ports)
+     - reset run: ``SC_TAKEN_RESET`` (four cases); the white-box reset run
+       (``make bench-whitebox``): the ring node captures after a ring edge
+       only if the link was up at that edge
+     - pass; the capture abort removed alone changes nothing at the ports,
+       and fails the white-box check (Verification, White-box checks)
    * - DR-21
      - A core reset in mid-segment under backpressure dropped ``m_dlv_tvalid``
        at beat 5 of 10, so the host queue joined the next segment onto the
@@ -313,9 +318,12 @@ project). It found:
      - Low
      - The ring side clears both of its queue ends from its first edge in
        reset.
-     - reset run: ``SC_SLOW_RING`` (``ring_clk`` at 12 ns for the case)
-     - pass; the copy without the fix passes too, as the popped words
-       leave no trace at the ports, so no test shows this fix failing
+     - reset run: ``SC_SLOW_RING`` (``ring_clk`` at 12 ns for the case);
+       the white-box reset run: the ring side's queue ends are clear when
+       the ``clk`` side comes up, and no entry is read that was not written
+       since the last clear
+     - pass; the copy without the fix passes the port checks, as the popped
+       words leave no trace at the ports, and fails both white-box checks
    * - DR-25
      - With a ring clock faster than about 330 MHz, the ``clk`` side's last
        read of the command queue can meet the ring side's storage clear, and
@@ -351,5 +359,7 @@ project). It found:
      - Low
      - The interface specification counts those windows in ``ring_clk``
        edges and allows a stopped ``ring_clk`` (Reset).
-     - none (specification)
-     - specified
+     - reset run: ``SC_RING_STOP`` (six cases: a stop with no reset, a
+       ``rst_n`` pulse inside a stop with a FETCH or a WRITE_REG paused, a
+       ``ring_rst_n`` across or inside a stop)
+     - specified; pass, windows counted in ring edges after the restart

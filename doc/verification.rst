@@ -4,7 +4,9 @@ Lapua-TOE verification
 The top-level testbench drives ``lapua_toe`` at its ports and checks every
 output against a reference model written from the interface specification.
 Nothing in the bench looks inside the design, so the same bench runs on the
-RTL and on netlists.
+RTL and on netlists. The one exception, ``tb/reset/whitebox.sv``, is not part
+of the bench: it is added to the bench's file list only for a build of its
+own (see Reset scenarios), since it reads signals inside the RTL.
 
 Structure
 ---------
@@ -22,7 +24,9 @@ File                       Contents
                            and scoreboard, ring driver and monitor, watchdog
 ``tb/lapua_toe_tests``     the runs, included into the bench
 ``tb/reset``               port checks around the resets (in every run), the
-                           reset run's scenarios and their helpers
+                           reset run's scenarios and their helpers, and
+                           the white-box checks of the reset handover
+                           (``whitebox.sv``, outside the bench's file list)
 ``tb/lapua_toe_review``    the review run: one task per case of the second
                            reading of the plan, each in ``tb/review``
 =========================  ===================================================
@@ -283,8 +287,8 @@ reset           First, up to 16 resets of both sides together mid-traffic,
                 fourth reset once a pair has been seen both split and taken
                 together, and fails if none split (with at most eight resets,
                 seed 23 split none). Then the reset scenarios below, each
-                with one reset alone, both overlapping, or one of the cases
-                DR-17 to DR-22.
+                with one reset alone, both overlapping, one of the cases
+                DR-17 to DR-24, or a stopped ``ring_clk``.
 age             Age-out with AGE_SHIFT 4 and AGE_LIMIT 5, age-out behind a
                 punt stream kept busy by live punts (DR-6), a long age step
                 with the entries drained instead, and age-out off. Then every
@@ -369,7 +373,42 @@ the reset, the registers are read back against the model in the scenarios
 that sent register commands, and segments of the connections from before the
 reset are sent again. ``+scenario=NAME`` runs every case of
 one scenario and skips the first part, which is useful for seeing a check
-fail on a faulty design.
+fail on a faulty design; ``+case=K`` with it runs only the scenario's case
+K, counted from 0 in the order of the table (the check that both DR-18
+branches were taken is then left out).
+
+White-box checks. Two fixes of the design review change nothing at the ports
+(DR-20's capture abort and DR-24's clear from the first edge in reset, see
+Design-review findings), so no port check can fail without them. For those
+two, ``tb/reset/whitebox.sv`` binds a module into ``lapua_toe_tb`` that reads
+signals of ``u_ctrl_path`` by hierarchical reference and fails the run
+through the bench's own ``fail``. It is not in the bench's file list in
+``design.json`` (the sign-off bench may not reach inside the design, and
+gate-level simulation runs the same bench on netlists), so it runs only in a
+build that adds it after the bench's files: ``make bench-whitebox``
+(``tests/whitebox/whitebox.mk``, run in CI) builds the bench unoptimized with
+the design's files, the bench's files, ``tb/reset/whitebox.sv``,
+``tb/macros/*.sv`` and ``tb/cells/*.sv``, runs ``+test=reset`` at seed 1 and
+passes on BENCH PASS together with the module's closing line "white-box:
+checks reached", which it prints only if a DR-20 capture abort, a second
+``clk``-side start and reads of both queues all occurred. Its checks:
+
+- DR-20: the ring node may be in its capture mode after a ring edge only if
+  ``link_up`` was high at that edge ("ring node still capturing a command
+  after a ring edge at which the link was down").
+- DR-24, handover: when ``clk_up`` rises, the ring side's write pointer of
+  the command queue and its read pointer of the response queue are zero.
+- DR-24, transfer: every entry that the clk side reads from the command
+  queue is the oldest one that the ring side wrote since the reader's last
+  clear, unchanged; an entry written while the reader is being cleared is
+  void. The response queue is held to the same rule in the other direction.
+
+The module prints at the end how often a capture met the link down, how
+often ``clk_up`` rose, and the entries written (and void) and read on each
+queue. The rule that an entry written during the reader's clear is void is
+the bench's reading of the handshake (interface specification, Reset: both
+queues are emptied whenever either side is in reset), not a figure of the
+specification.
 
 =====================  =====  ==============================================
 Scenario               Cases  Reset and checks
@@ -412,12 +451,21 @@ Scenario               Cases  Reset and checks
                               sweep's end and TAKEN within 16 ring cycles of
                               the sweep's end or of the ring side's release,
                               whichever is later.
-``SC_FETCH_RESET``     5      DR-18. A flush readback waits. ``rst_n`` falls
-                              at word 2 of a FETCH (two cases) or 1 to 3
+``SC_FETCH_RESET``     9      DR-18. A flush readback waits. ``rst_n`` falls
+                              at word 2 of a FETCH (two cases) or 1 to 7
                               ring cycles before its header reaches the node
-                              (three cases), low for 8 to 40 ``clk`` cycles.
+                              (seven cases), low for 8 to 40 ``clk`` cycles.
                               A FETCH whose header left TAKEN must come back
-                              whole; otherwise TAKEN and whole, or BUSY.
+                              whole. One reaching the node up to 20 ns (five
+                              ring cycles) after ``rst_n`` fell comes back
+                              TAKEN with the waiting response whole, or BUSY
+                              with its nine words as sent but the status;
+                              one reaching it later must come back BUSY so.
+                              Each case prints when the header reached the
+                              node and the branch it took; the run fails
+                              unless one case took the BUSY branch and one
+                              the TAKEN branch with the header after
+                              ``rst_n`` fell.
 ``SC_SHORT_PULSE``     12     DR-19. After an INSTALL, a WRITE_REG, a
                               READ_REG and a FETCH have moved both queues'
                               pointers, ``rst_n`` is low for 1 to 12 ``clk``
@@ -459,13 +507,50 @@ Scenario               Cases  Reset and checks
                               case, ``ring_rst_n`` low across exactly one
                               ring edge. The link comes up, the next FETCH
                               is BUSY, every register reads its value, at
-                              12 ns and again back at 4 ns.
+                              12 ns and again back at 4 ns. The fix itself
+                              is judged by the white-box checks only.
+``SC_RING_STOP``       6      Stopped ``ring_clk`` (interface specification,
+                              Reset). The clock is held low from a falling
+                              edge after word 1 to 7 of a frame has reached
+                              the node, for the length of a train of 24
+                              segments of two installed connections (0.66
+                              to 1.16 us, see Results), which must all be taken
+                              at one beat in three cycles at
+                              least, and every output as the model has it.
+                              No reset (0): every frame of the train (the
+                              FETCH stopped in, a WRITE_REG, a READ_REG,
+                              frames for other nodes) comes back whole and
+                              TAKEN. ``rst_n`` low and high in the stop,
+                              with a FETCH stopped in after word 7 or 3 (1)
+                              or a WRITE_REG after word 7 (4): the sweep
+                              runs and segments follow it with the ring
+                              stopped; the FETCH ends whole, the WRITE_REG
+                              never runs; a frame behind them reaching the
+                              node at ring edge k after the restart is BUSY
+                              or TAKEN and discarded up to k = 5, BUSY from
+                              6 until the link is up, and TAKEN and carried
+                              out from 17. ``ring_rst_n`` falling in the
+                              stop and rising 18 edges after the restart
+                              (2): the frame stopped in is cut and the next
+                              lost, two waiting responses and a READ_REG, a
+                              WRITE_REG and an INSTALL queued behind them
+                              are gone, the registers are kept, and a
+                              READ_REG at the third edge after the release
+                              is BUSY or TAKEN, and TAKEN within 16 ring
+                              cycles. ``ring_rst_n`` low and high inside
+                              the stop, with no edge to sample it (3):
+                              missed (every frame as with no reset) or a
+                              reset in full.
 =====================  =====  ==============================================
 
 The run prints a line for each scenario (word, low time, frames BUSY, frames
-taken and lost, status of the first frame) and at the end the number of
-DR-18 FETCH frames that came back whole or BUSY and the segments and frames
-cut by the resets.
+taken and lost, status of the first frame; for ``SC_FETCH_RESET`` when the
+FETCH's header reached the node and its branch; for ``SC_RING_STOP`` the
+length of the stop, its outcome and each frame behind it with its ring edge
+after the restart and its status) and at the end the number of DR-18 FETCH
+frames that came back TAKEN and whole or BUSY, the ``SC_RING_STOP`` frames
+taken and discarded or BUSY after a restart, and the segments and frames cut
+by the resets.
 
 Figures
 -------
@@ -521,28 +606,95 @@ DR-11    flow runs: the utilization script on both            not run here
 DR-17    reset: ``SC_CLK_ALONE``, ``SC_RING_ALONE``,          pass
          ``SC_CLK_PULSE``, ``SC_OVERLAP``; port checks of
          every run
-DR-18    reset: ``SC_FETCH_RESET``                            pass (BUSY
-                                                              outcome never
-                                                              met)
+DR-18    reset: ``SC_FETCH_RESET``, its check that both       pass (BUSY in
+         branches were taken; ``SC_RING_STOP`` (a FETCH       4 of 9 cases)
+         stopped in across ``rst_n``)
 DR-19    reset: ``SC_SHORT_PULSE``                            pass
-DR-20    reset: ``SC_TAKEN_RESET``                            pass
+DR-20    reset: ``SC_TAKEN_RESET``, ``SC_RING_STOP``;         pass; fault
+         white-box check (not in the sign-off bench)          seen by the
+                                                              white-box
+                                                              check only
 DR-21    reset: ``SC_MID_SEGMENT``; stream checks of every    pass
          run
 DR-22    reset: ``SC_RING_MID_FRAME``, ``SC_CUT_FRAMES``;     pass
          next-node model of every run
 DR-23    reset: ``SC_FLUSH_LINK``                             pass
-DR-24    reset: ``SC_SLOW_RING``                              pass; never
-                                                              seen failing
+DR-24    reset: ``SC_SLOW_RING``; white-box checks (not in    pass; fault
+         the sign-off bench)                                  seen by the
+                                                              white-box
+                                                              checks only
+DR-28    reset: ``SC_RING_STOP`` (a WRITE_REG TAKEN at the    pass
+         second ring edge after a restart, and a WRITE_REG
+         stopped in, across ``rst_n``, discarded)
 =======  ===================================================  ==============
 
 Each reset check was seen to fail on a copy of the RTL with a fault, built
 into the bench in place of the repository's file, but for ``SC_SLOW_RING``.
 Without the DR-23 fix, ``SC_FLUSH_LINK`` failed with "a response survived the
 reset (FETCH came back 1)", the FETCH before it having returned the FLUSH's
-readback. Without the DR-24 fix, ``SC_SLOW_RING`` still passes: the words the
-``clk`` side then pops from the cleared queue decode as no-ops and leave no
-trace at the ports, so no port check can see that fault. The logs of those
-runs are not kept in the repository.
+readback. Without the DR-24 fix, ``SC_SLOW_RING`` still passes its port
+checks: the words the ``clk`` side then pops from the cleared queue decode as
+no-ops and leave no trace at the ports. The logs of those runs are not kept
+in the repository.
+
+The checks added for DR-18's BUSY branch, the stopped ring clock and the
+white-box checks were run on the repository's RTL (simulator build at -O0 of
+the bench with ``tb/reset/whitebox.sv`` added, the reset run with
+``+verilator+seed+1``: BENCH PASS, the lines quoted under Results) and on one
+RTL copy of ``ring_node``, ``cmd_ctrl`` and ``rx_pipe`` in which each fault
+below is switched on by a plusarg of its own (with none on, the reset run
+passes as on the repository's RTL). Each fault was run with
+``+scenario=NAME`` and, where named, ``+case=K``:
+
+=========================================  ====================================
+Fault in the RTL copy (scenario run)       Check seen failing
+=========================================  ====================================
+Capture abort removed (DR-20)              "white-box: DR-20: ring node still
+(``SC_TAKEN_RESET``; also the whole run)   capturing a command after a ring
+                                           edge at which the link was down",
+                                           4 times (22 in the whole reset
+                                           run); no port check failed
+Ring side's queue ends cleared only once   "white-box: DR-24: clk side came up
+the link is down, as before DR-24          with the ring side's command write
+(``SC_SLOW_RING``; also the whole run)     pointer at 2 and response read
+                                           pointer at 0", and 8 times "clk side
+                                           read a command-queue entry that the
+                                           ring side never wrote since the
+                                           last clear (op 0)"; no port check
+                                           failed
+Ring side seeing the ``clk`` side's        "frame reaching the node 23.6 ns
+ready flag four ring cycles late           after rst_n fell and 244.1 ns before
+(``SC_FETCH_RESET``)                       the sweep's end came back 1", and
+                                           "DR-18: no SC_FETCH_RESET case took
+                                           the BUSY branch"
+A BUSY FETCH with its data words replaced  "returned frame word 1: expected
+(``SC_FETCH_RESET``, case 7: the header    dda53848, seen 9eb4d5cc" (words 2
+23.4 ns after ``rst_n`` fell)              to 8 seen 00000000), and the
+                                           ``ring_o`` data rule
+Response storage cleared by the ``clk``    "SC_RING_STOP (1, 7): FETCH taken
+reset (DR-18) (``SC_RING_STOP``, case 1)   across the reset, word 8 00000000",
+                                           and the white-box response-queue
+                                           rule
+Registers reset by ``ring_rst_n``          ``AGE_SHIFT`` read back 0x0a where
+(``SC_RING_STOP``, case 4)                 7 was due ("FETCH word 1: expected
+                                           00000007, seen 0000000a")
+Command queue's write end not cleared      "SC_RING_STOP (4, 7): a response
+when the link drops, the handshake         survived the reset (FETCH came back
+answered as if it were (DR-19)             1)", register reads then returning
+(``SC_RING_STOP``, case 3)                 0x21 (the WRITE_REG stopped in, run
+                                           after the reset), and the white-box
+                                           DR-24 checks
+Segment intake waiting for the link to     "s_axis_tready never rose after
+the ring side after a reset                reset", then the watchdog
+(``SC_RING_STOP``, case 1)
+=========================================  ====================================
+
+The same RTL copy with the DR-18 storage clear failed ``SC_FETCH_RESET`` case
+0 with "FETCH taken across the reset, word 2 00000000". With the capture
+abort removed, the white-box check failed in the two ``SC_TAKEN_RESET`` cases
+whose reset falls one ring cycle after the header and in the ``SC_RING_STOP``
+cases 1 and 3 (a frame TAKEN at the second ring edge after the restart); the
+cases with the reset three ring cycles after the header did not meet it.
 
 =========================================  ====================================
 Fault in the RTL copy                      Check seen failing
@@ -842,10 +994,35 @@ review          2.18
 
 On this bench the reset run also passed with ``+seed=2`` to ``+seed=69``.
 Before the loop of the first part was raised to 16 resets, seed 23 ran eight
-resets without an INSTALL and FLUSH pair split across the sweep's end. In
-the DR-18 scenario of the reset run with ``+verilator+seed+1`` (the
-simulator build at -O0 of the bench as it stood when the scenarios were
-finished), 5 of 5 FETCH frames came back TAKEN and whole.
+resets without an INSTALL and FLUSH pair split across the sweep's end.
+With the scenarios as they now stand (nine ``SC_FETCH_RESET`` cases, six
+``SC_RING_STOP`` cases), the reset run on the repository's RTL with
+``+verilator+seed+1`` (simulator build at -O0 with the white-box checks
+added) passed, and so did the other eleven runs of that build; the reset
+run also passed with ``+seed=2`` to ``+seed=25``. In ``SC_FETCH_RESET`` the
+FETCH headers reached the node 7.6 and 6.6 ns before ``rst_n`` fell (TAKEN,
+whole), and 0.5, 5.6 and 11.2 ns after it (TAKEN, whole) and 15.7, 19.2,
+22.0 and 24.2 ns after it (BUSY): 5 TAKEN and whole, 4 BUSY, of 9 (3 or 4
+BUSY in each of seeds 2 to 25). In ``SC_RING_STOP`` the clock stood for 657
+to 1,156 ns (705 to 1,066 ns in the sign-off run below, whose stops and
+``rst_n`` low times differ while every status and edge count is the same);
+after the restarts that followed a ``rst_n`` pulse, the two
+frames reaching the node at the second ring edge came back TAKEN and were
+discarded, as was the WRITE_REG stopped in, those at edges 6, 11 and 15 came
+back BUSY, and those from edge 20 on TAKEN and carried out; the
+``ring_rst_n`` pulse inside a stop was missed. The white-box module counted
+5 captures that met the link down, 47 rises of ``clk_up``, and on the
+command queue 431 entries written (1 void) and 424 read; run alone, the
+case of the WRITE_REG stopped in wrote the one void entry.
+
+``signoff run signoff/lapua_toe.toml --only lock,design,bench`` on these
+files (the bench without the white-box checks, built by the sign-off tool):
+verdict SIGNOFF PARTIAL (not signed off, every other check not run); lock 2
+of 2, design 14 of 14 and bench 16 of 16 items passed, all twelve runs BENCH
+PASS; figures cycles per segment 2, bits per cycle 256, latency 11 to 11. Its
+reset run printed the same ``SC_FETCH_RESET`` lines as above (5 TAKEN and
+whole, 4 BUSY, of 9) and took 0.89 s of 73 us simulated; the twelve runs
+took 4.7 s together on a loaded machine.
 
 The reset run's status rules were seen to fail on a bad input: with
 ``+sweep_skew_ns=80`` (the bench takes the sweep's end 80 ns late) frames
@@ -929,22 +1106,64 @@ Open points
   the ooo case.
 - Reset scenarios, weaknesses as found while writing them:
 
-  - DR-20's capture abort was never seen failing alone. Removed by itself it
-    changes nothing at the ports; only with the held write end also removed
-    did the run fail (``AGE_SHIFT`` read back 6).
-  - DR-18's BUSY outcome never occurred: 5 of 5 FETCH frames came back TAKEN
-    and whole, so the branch for a FETCH that reaches the node after the
-    ring side has seen the reset is not exercised.
+  - DR-20's capture abort still changes nothing at the ports: with it
+    removed alone, every port check of the whole reset run passes. It is
+    seen failing only by the white-box check, which the sign-off bench does
+    not run (it runs only in ``make bench-whitebox``, in CI), and
+    which names RTL signals (``mode``, ``link_up``): a rename in the RTL
+    breaks that build, not the bench. The link cannot drop and come back
+    within one frame (the ring side counts eight cycles of a ready ``clk``
+    side before the link is up), which is why the ports cannot show it.
+  - DR-24 likewise: seen failing only by the white-box checks, and in the
+    whole reset run only in ``SC_SLOW_RING``: no reset at the 4 ns ring clock,
+    the ring resets inside ``SC_RING_STOP`` included, met the fault. A ring
+    clock stopped right after the first edge of a one-edge ring reset would
+    meet it at 4 ns; no case does that.
+  - DR-18's BUSY branch is now reached (4 of 9 cases at seed 1) and its
+    coverage is checked. Which of the two outcomes a FETCH reaching the node
+    within five ring cycles of ``rst_n`` falling takes is not checked: both
+    are allowed, and the ring side saw the reset between 11.2 and 15.7 ns at
+    seed 1, so a design that saw it later but within the five cycles passes.
+  - The DR-18 exactness check of a BUSY FETCH (nine words as sent but the
+    status) was seen failing only with a fault that replaces the data words;
+    a fault that changes only the BUSY header's other fields was not tried.
   - Some checks were never seen failing alone: DR-18's "header left TAKEN
     but not whole", some of the status checks around a reset, "m_ack: word
     changed while on offer", and the bench's own setup checks (such as a
-    segment that the reset did not cut).
-  - A stopped ``ring_clk`` is allowed by the interface specification (Reset)
-    and not tested; ``ring_clk`` runs at 4.0 ns but for ``SC_SLOW_RING``.
-  - ``SC_SLOW_RING`` (DR-24) never failed: its fault leaves no trace at the
-    ports. Nothing checks that ``ring_clk`` really ran at 12 ns there but the
-    logged 12.0 ns low time of ``ring_rst_n``, and the slow clock is made by
-    forcing the bench's ``ring_clk``, which was tried in this simulator only.
+    segment that the reset did not cut, a DR-18 header on the wrong side of
+    the fall of ``rst_n``, a ring edge during a stop or a first edge after it
+    off the grid).
+  - ``SC_RING_STOP`` stops the clock by forcing the bench's ``ring_clk`` low,
+    as ``SC_SLOW_RING`` slows it, which was tried in this simulator only; the
+    bench checks that no ring edge came in the stop and that the first came
+    1 ns after the release. The stops are under 1.2 us long, at 4 ns
+    around them, and only at the points named in the table (not, for
+    instance, inside the few ring cycles of a ring reset already seen).
+  - Where the interface specification says nothing, ``SC_RING_STOP`` reads it
+    so: the windows "at most five ``ring_clk`` cycles after ``rst_n`` falls"
+    and "16 ``ring_clk`` cycles after the sweep" are taken as the fifth and
+    the 17th ring edge after the restart when ``rst_n`` and the sweep fell in
+    the stop; a frame stopped in is a frame of consecutive ring cycles, so
+    it must end whole; segments flow because ``s_axis_tready`` is low only
+    for the causes that the interface specification lists (Segment input),
+    none of which is the ring clock;
+    the rate of one beat in three cycles is the bench's.
+  - Not specified and not tested: whether a command TAKEN before the ring
+    clock stops is carried out while it stands, and when. Read from the RTL,
+    the ``clk`` side reads the command queue in ``clk`` behind a pointer
+    already synchronized, so it would be; no run checks it.
+  - The outcome "reset in full" of a ``ring_rst_n`` pulse inside a stop is
+    allowed and has checks of its own (the FETCH cut, no response left), but
+    the design never takes it (its synchronizer samples only at ring edges),
+    so those checks never ran.
+  - The check that segments flow during a stop was seen failing only with a
+    fault (intake waiting for the ring link after a reset) that every other
+    ``clk`` reset of the run would also catch.
+  - ``SC_SLOW_RING`` (DR-24): its port checks never failed on the fault,
+    which leaves no trace at the ports. Nothing checks that ``ring_clk``
+    really ran at 12 ns there but the logged 12.0 ns low time of
+    ``ring_rst_n``, and the slow clock is made by forcing the bench's
+    ``ring_clk``, which was tried in this simulator only.
   - In ``SC_FLUSH_LINK`` (DR-23), that the FLUSH was still releasing during
     the reset is inferred from ``m_punt`` being held from before the FLUSH
     until after the link was up, not watched inside the design.

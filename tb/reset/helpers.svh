@@ -149,9 +149,14 @@
   // link_after_sweep_ns after it, and carried out only when it reached the node after the sweep's
   // end. A FETCH taken before then carries the oldest waiting response whole; any other command
   // taken before then is lost with the reset.
-  int around_busy;
-  int around_taken_void;
-  int around_fetch_whole;
+  int    around_busy;
+  int    around_taken_void;
+  int    around_fetch_whole;
+  // the FETCH of the train (SC_FETCH_RESET): which branch it took, and when its header reached
+  // the node, counted from the fall of rst_n
+  int    around_fetch_busy;
+  string around_fetch_branch;
+  real   around_fetch_after_ns;
 
   function automatic void judge_around_clk(ring_frame f, real fall_ns, real end_ns, string what);
     real       at_node;
@@ -163,6 +168,17 @@
     end
     r = nn_rx_q[raw_find(f)].frame;
     at_node = nn_rx_q[raw_find(f)].seen_ns - 4.0;
+    if (f.op() == OP_FETCH) begin
+      around_fetch_after_ns = at_node - fall_ns;
+      if (r.status() == ST_BUSY) begin
+        around_fetch_busy++;
+        around_fetch_branch = "BUSY";
+      end else if (r.status() == ST_TAKEN) begin
+        around_fetch_branch = at_node < fall_ns ? "header left TAKEN before rst_n fell" : "TAKEN";
+      end else begin
+        around_fetch_branch = $sformatf("status %0d", r.status());
+      end
+    end
     if (r.status() == ST_REJECTED || r.status() == ST_NEW) begin
       fail($sformatf("%s: status %0d for %s", what, r.status(), f.describe()));
     end else if (at_node >= end_ns - 2.0) begin

@@ -110,6 +110,7 @@
     ring_frame frame;
     bit [31:0] sent_header;
     real       seen_ns;
+    longint    seen_edge;  // ring_cyc of the edge at which the node took the header in
   } next_frame_t;
 
   bit          nn_open = 1'b0;
@@ -177,6 +178,7 @@
           nn_cur.frame = new();
           nn_cur.sent_header = ri_prev_data;
           nn_cur.seen_ns = $realtime;
+          nn_cur.seen_edge = ring_cyc;
         end
         if (!nn_open) begin
           // words that came on ring_i outside a frame are passed on as they came, and dropped here

@@ -1,22 +1,23 @@
   // Reset scenarios: each reset alone in mid-traffic, both overlapping, the two one-domain cases
-  // the run drove before the reset ports were split, and the cases of the review of the reset
-  // change (DR-18 to DR-24). reset_scenario runs those to DR-22 and review_scenario DR-23 and
-  // DR-24, each from one place only, since the simulator copies a task into every place that
-  // calls it.
+  // the run drove before the reset ports were split, the cases of the review of the reset
+  // change (DR-18 to DR-24), and a stopped ring_clk. reset_scenario runs those to DR-22,
+  // review_scenario DR-23 and DR-24 and stop_scenario the stopped clock, each from one place
+  // only, since the simulator copies a task into every place that calls it.
 
   typedef enum int {
     SC_CLK_ALONE,      // rst_n alone, a FETCH on the ring, frames for both nodes, segments
     SC_RING_ALONE,     // ring_rst_n alone with commands queued and responses waiting
     SC_CLK_PULSE,      // a 3.2 ns rst_n pulse between ring edges (the earlier clk side case)
     SC_OVERLAP,        // both resets, released in either order
-    SC_FETCH_RESET,    // DR-18: rst_n at word 2 of a FETCH, or 1 to 3 ring cycles before it
+    SC_FETCH_RESET,    // DR-18: rst_n at word 2 of a FETCH, or 1 to 7 ring cycles before it
     SC_SHORT_PULSE,    // DR-19: rst_n low for 1 to 12 clk cycles at swept ring phases
     SC_TAKEN_RESET,    // DR-20: rst_n one or three ring cycles after a TAKEN header
     SC_MID_SEGMENT,    // DR-21: rst_n half through a segment on m_dlv or m_punt under backpressure
     SC_RING_MID_FRAME, // DR-22: ring_rst_n for a few edges in mid-frame
     SC_CUT_FRAMES,     // frames whose ring_i_valid falls before their end
     SC_FLUSH_LINK,     // DR-23: ring_rst_n pulsed while a FLUSH's releases wait on m_punt
-    SC_SLOW_RING       // DR-24: ring_rst_n low across one edge of a 12 ns ring_clk
+    SC_SLOW_RING,      // DR-24: ring_rst_n low across one edge of a 12 ns ring_clk
+    SC_RING_STOP       // ring_clk stopped in mid-frame, alone, with rst_n or with ring_rst_n
   } scenario_t;
 
   typedef struct {
@@ -105,8 +106,9 @@
   // Counts over the scenarios, for the run's summary and its bench checks
   string scenario_only = "";
   int fetch_whole = 0;
+  int fetch_taken_after = 0;
   int fetch_busy = 0;
-  int sc_runs[12];
+  int sc_runs[16];
 
   task automatic reset_scenario(scenario_case_t sc);
     tb_conn       a;
@@ -157,6 +159,9 @@
     around_busy = 0;
     around_taken_void = 0;
     around_fetch_whole = 0;
+    around_fetch_busy = 0;
+    around_fetch_branch = "none";
+    around_fetch_after_ns = 0.0;
     sc_runs[sc.kind]++;
 
     // what comes before, what the ring carries, and when each reset falls and rises
@@ -261,12 +266,15 @@
         add_cmd(OP_READ_REG, 3);
         add_frame(OP_FETCH);
         low = $urandom_range(8, 40);
-        // header at the node at edge 2 and word 2 at edge 4, or the header at edge 5 and rst_n
-        // falling in the ring cycle p1 edges before
+        // header at the node at edge 2 and word 2 at edge 4, or the header at edge t + 2 and
+        // rst_n falling in the ring cycle p1 edges before (t is 3, or p1 from 4 on). From p1 4
+        // on the ring side may have seen the reset when the header arrives, and from p1 6 on it
+        // must have (five ring cycles at the most), so the FETCH must come back BUSY.
         at_node = ring_phase();
-        add_event(EV_TRAIN, sc.p1 ? 3 : 0, 0.5);
-        add_event(EV_CLK_LOW, sc.p1 ? 5 - sc.p1 : 3, at_node);
-        add_event(EV_CLK_HIGH, sc.p1 ? 5 - sc.p1 : 3, at_node + low * clk_period);
+        start = sc.p1 > 3 ? sc.p1 : 3;
+        add_event(EV_TRAIN, sc.p1 ? start : 0, 0.5);
+        add_event(EV_CLK_LOW, sc.p1 ? start + 2 - sc.p1 : 3, at_node);
+        add_event(EV_CLK_HIGH, sc.p1 ? start + 2 - sc.p1 : 3, at_node + low * clk_period);
         regs = 1'b0;
       end
       SC_SHORT_PULSE: begin
@@ -499,10 +507,22 @@
     if (regs) read_all_regs();
     if (sc.kind == SC_MID_SEGMENT && east_cut[sc.p1] == cut_before)
       fail($sformatf("bench: no segment cut on stream %0d by the reset", sc.p1));
+    // DR-18: each case takes one branch, BUSY or TAKEN with the oldest response whole (the
+    // checks of each are in judge_around_clk); which one is printed and counted
     if (sc.kind == SC_FETCH_RESET) begin
-      if (around_fetch_whole == 1) fetch_whole++;
-      else fetch_busy++;
+      if (around_fetch_busy == 1) begin
+        fetch_busy++;
+      end else if (around_fetch_whole == 1) begin
+        fetch_whole++;
+        if (sc.p1 > 0) fetch_taken_after++;
+      end else begin
+        fail($sformatf("DR-18: FETCH came back neither BUSY nor TAKEN with a response (%s)", around_fetch_branch));
+      end
       if (sc.p1 == 0 && around_fetch_whole != 1) fail("DR-18: FETCH whose header left TAKEN before rst_n did not come back whole");
+      if (sc.p1 == 0 && around_fetch_after_ns >= 0.0)
+        fail($sformatf("bench: DR-18 FETCH header reached the node %0.1f ns after rst_n fell, not before", around_fetch_after_ns));
+      if (sc.p1 > 0 && around_fetch_after_ns <= 0.0)
+        fail($sformatf("bench: DR-18 FETCH header reached the node %0.1f ns before rst_n fell, not after", -around_fetch_after_ns));
     end
     if (sc.kind == SC_CLK_ALONE) begin
       if (around_fetch_whole != 1) fail("SC_CLK_ALONE: the FETCH taken before rst_n fell did not come back whole");
@@ -515,8 +535,10 @@
     send(next_segment(x, 64));
     wait_quiet(10);
     rdy_pct = '{100, 100, 100};
-    $display("reset: %s (%0d, %0d): word %0d, low %0d, BUSY %0d, taken and lost %0d, first frame %0d", name, sc.p1, sc.p2,
-             word, low, around_busy, around_taken_void, status);
+    $display("reset: %s (%0d, %0d): word %0d, low %0d, BUSY %0d, taken and lost %0d, first frame %0d%s", name, sc.p1, sc.p2,
+             word, low, around_busy, around_taken_void, status,
+             sc.kind == SC_FETCH_RESET ? $sformatf(", FETCH header at the node %0.1f ns after rst_n fell, branch %s",
+                                                   around_fetch_after_ns, around_fetch_branch) : "");
     if (!has_clk && model.ack_threshold != 8'd2) write_reg(0, 2);
   endtask
 
@@ -631,9 +653,335 @@
     $display("reset: %s: ring reset from %0.1f to %0.1f ns", name, ring_fall_ns, ring_rise_ns);
   endtask
 
+  // ring_clk held low from its next falling edge until ring_clock_run(), and let go 1 ns after a
+  // falling edge of the free-running clock, so that the first edge after the stop is a whole
+  // rising edge on the clock's usual grid. The bench checks that no ring edge came during the
+  // stop and that the first one after it came 1 ns after the release. restart_cyc is ring_cyc
+  // after the first edge of the restart.
+  real    ring_stop_ns;
+  longint ring_stop_cyc;
+  longint restart_cyc;
+
+  task automatic ring_clock_stop();
+    @(negedge ring_clk);
+    force ring_clk = 1'b0;
+    ring_stop_ns = $realtime;
+    ring_stop_cyc = ring_cyc;
+  endtask
+
+  task automatic ring_clock_run();
+    real t;
+    t = ring_stop_ns + 4.0 * $ceil(($realtime - ring_stop_ns) / 4.0) + 1.0;
+    if (t > $realtime) #(t - $realtime);
+    if (ring_cyc != ring_stop_cyc) fail($sformatf("bench: %0d ring edges while ring_clk was stopped", ring_cyc - ring_stop_cyc));
+    release ring_clk;
+    @(posedge ring_clk);
+    if ($realtime < t + 0.9 || $realtime > t + 1.1)
+      fail($sformatf("bench: first ring edge %0.2f ns after ring_clk was let go, expected 1.0", $realtime - t));
+    #0.1;
+    restart_cyc = ring_cyc;
+  endtask
+
+  function automatic ring_frame wr_frame(bit [9:0] addr, bit [31:0] value);
+    bit [255:0] d;
+    d = random256();
+    d[31:0] = value;
+    return raw_frame(OP_WRITE_REG, addr, d);
+  endfunction
+
+  // Segments of two connections back to back while the ring clock stands: all taken at one beat
+  // in three cycles at least, and every output as the model has it
+  task automatic stop_traffic(tb_conn c0, tb_conn c1, int n, string name);
+    longint cyc0;
+    longint beats0;
+    cyc0 = cyc;
+    beats0 = beat_accepts;
+    for (int i = 0; i < n; i++) send(next_segment(i % 2 ? c1 : c0, $urandom_range(1, 1500)));
+    while (send_q.size() != 0 || drv_busy) @(posedge clk);
+    if (beat_accepts - beats0 < (cyc - cyc0) / 3)
+      fail($sformatf("%s: %0d beats taken on s_axis in the %0d cycles with ring_clk stopped", name, beat_accepts - beats0,
+                     cyc - cyc0));
+    wait_quiet(20);
+  endtask
+
+  // SC_RING_STOP (interface specification, Reset: a stopped ring_clk is allowed, and the windows
+  // of the reset rules are counted in ring_clk edges). The clock stops after word p2 of the
+  // train's first frame (its second with p1 2) has reached the node, for the length of a segment
+  // train on the clk side, and
+  //   p1 0: nothing else; every frame comes back as with a running clock
+  //   p1 1: rst_n low and high in the stop. The FETCH stopped in left TAKEN and must end whole;
+  //         the frames behind it reach the node 9 - p2, 18 - p2, ... ring edges after the
+  //         restart: BUSY or TAKEN and discarded up to the fifth edge, BUSY from the sixth until
+  //         the link is up, TAKEN and carried out from the 17th (16 ring cycles after the sweep,
+  //         which ended in the stop)
+  //   p1 4: as p1 1 with a WRITE_REG stopped in: it left TAKEN and must never run
+  //   p1 2: ring_rst_n falls in the stop and rises 18 ring edges after the restart; the frame
+  //         stopped in is cut, the queued commands and responses are gone, the registers kept
+  //   p1 3: ring_rst_n low and high in the stop, with no ring edge to sample it: missed (every
+  //         frame as with p1 0) or a reset in full (the FETCH cut, no response left)
+  int stop_taken_void = 0;
+  int stop_busy = 0;
+
+  task automatic stop_scenario(scenario_case_t sc);
+    tb_conn     a;
+    tb_conn     b;
+    tb_conn     x;
+    tcp_segment first;
+    ring_frame  train[$];
+    ring_frame  rd;
+    ring_frame  f;
+    ring_frame  r;
+    string      name;
+    string      outcome;
+    string      seen;
+    int         k;
+    int         m;
+    int         at;
+    int         low;
+    real        stopped_ns;
+    bit [1:0]   status;
+
+    name = $sformatf("SC_RING_STOP (%0d, %0d)", sc.p1, sc.p2);
+    sc_runs[sc.kind]++;
+    k = sc.p2;
+    low = 0;
+    seen = "";
+    outcome = "";
+    ring_quiet();
+    while (model.responses.size() > 0) fetch();
+    a = conn_in_bank(0);
+    b = conn_in_bank(1);
+    x = conn_in_bank(2);
+    install(a);
+    install(b);
+
+    if (sc.p1 == 2) begin
+      // two responses wait, and a READ_REG, a WRITE_REG and an INSTALL taken behind them wait
+      // in the command queue; the train is three frames for other nodes, stopped in the second
+      write_reg(10'd3, 32'd7);
+      command(OP_READ_REG, 10'd1, random256());
+      command(OP_READ_REG, 10'd4, random256());
+      train.push_back(raw_frame(OP_READ_REG, 10'd5, random256()));
+      train.push_back(wr_frame(10'd3, 32'd6));
+      train.push_back(raw_frame(OP_INSTALL, x.index, ctx_word(x)));
+      train_start(train);
+      train_end();
+      foreach (train[i]) begin
+        if (raw_find(train[i]) < 0 || nn_rx_q[raw_find(train[i])].frame.status() != ST_TAKEN)
+          fail($sformatf("%s: bench: %s not TAKEN before the stop", name, train[i].describe()));
+      end
+      clocks(40);
+      train.delete();
+      for (int i = 0; i < 3; i++) train.push_back(other_frame());
+    end else begin
+      // a flush readback waits; the train is a FETCH (a WRITE_REG with p1 4), stopped in, then
+      // frames for this node and for other nodes
+      install(x);
+      if (sc.p1 == 1 || sc.p1 == 4) write_reg(10'd0, 32'd6);
+      command(OP_FLUSH, x.index, random256());
+      if (sc.p1 == 4) begin
+        train.push_back(wr_frame(10'd0, 32'h21));
+        train.push_back(raw_frame(OP_READ_REG, 10'd3, random256()));
+        train.push_back(other_frame());
+        train.push_back(wr_frame(10'd2, 32'(40 + $urandom_range(20))));
+        train.push_back(raw_frame(OP_READ_REG, 10'd2, random256()));
+      end else begin
+        train.push_back(raw_frame(OP_FETCH, 10'($urandom()), random256()));
+      end
+      if (sc.p1 == 1) begin
+        train.push_back(wr_frame(10'd0, 32'h21));
+        train.push_back(raw_frame(OP_READ_REG, 10'd3, random256()));
+        train.push_back(wr_frame(10'd2, 32'(40 + $urandom_range(20))));
+        train.push_back(raw_frame(OP_READ_REG, 10'd2, random256()));
+        train.push_back(other_frame());
+      end else if (sc.p1 == 0) begin
+        train.push_back(wr_frame(10'd2, 32'(40 + $urandom_range(20))));
+        train.push_back(other_frame());
+        train.push_back(other_frame());
+        train.push_back(raw_frame(OP_READ_REG, 10'd2, random256()));
+        train.push_back(other_frame());
+      end else if (sc.p1 == 3) begin
+        train.push_back(other_frame());
+        train.push_back(other_frame());
+      end
+    end
+
+    // the stop, in mid-frame, with segments and the reset of the case in it
+    strict_ring = 1'b0;
+    save_responses();
+    first = make_segment(a.tuple, $urandom(), 40);
+    train_start(train);
+    repeat (sc.p1 == 2 ? 10 + k : 1 + k) @(posedge ring_clk);
+    ring_clock_stop();
+    clocks(20);
+    case (sc.p1)
+      1, 4: begin
+        @(posedge clk);
+        #(0.3 * clk_period);
+        clk_reset_low();
+        low = $urandom_range(8, 40);
+        clocks(low);
+        #(0.3 * clk_period);
+        clk_reset_high();
+        send(first);
+        watch_sweep(first);
+      end
+      2: begin
+        @(posedge clk);
+        #(0.3 * clk_period);
+        ring_reset_low();
+      end
+      3: begin
+        @(posedge clk);
+        #(0.3 * clk_period);
+        ring_rst_n = 1'b0;
+        clocks(8);
+        ring_rst_n = 1'b1;
+      end
+      default: ;
+    endcase
+    stop_traffic(a, b, 24, name);
+    clocks(100);
+    stopped_ns = $realtime - ring_stop_ns;
+    ring_clock_run();
+
+    if (sc.p1 == 2) begin
+      // ring_rst_n rises after the 18th edge of the restart, and a READ_REG reaches the node at
+      // the third edge after that
+      repeat (17) @(posedge ring_clk);
+      #(ring_phase());
+      ring_reset_high();
+      @(posedge ring_clk);
+      #0.5;
+      rd = raw_frame(OP_READ_REG, 10'd3, random256());
+      ring_tx_q.push_back(rd);
+    end
+    train_end();
+
+    // the train, frame by frame
+    case (sc.p1)
+      1, 4: begin
+        f = train[0];
+        at = raw_find(f);
+        if (at < 0) begin
+          fail($sformatf("%s: frame stopped in mid-frame across rst_n never came back whole: %s", name, f.describe()));
+        end else if (f.op() == OP_FETCH) begin
+          judge_fetch_intact(f, nn_rx_q[at].frame, name);
+        end else begin
+          // its header left TAKEN before the reset: it comes back so and never runs (the model
+          // does not take it)
+          check_passed(f, nn_rx_q[at].frame, ST_TAKEN, 4'd0);
+          stop_taken_void++;
+        end
+        for (int i = 1; i < train.size(); i++) begin
+          f = train[i];
+          if (f.hop() != 0 || f.status() != ST_NEW) begin
+            judge_other(f, 1'b1);
+            continue;
+          end
+          at = raw_find(f);
+          if (at < 0) begin
+            fail($sformatf("%s: frame for this node never came back whole: %s", name, f.describe()));
+            continue;
+          end
+          r = nn_rx_q[at].frame;
+          m = int'(nn_rx_q[at].seen_edge - restart_cyc) + 1;
+          status = r.status();
+          seen = {seen, $sformatf(" op %0d at edge %0d %s", f.op(), m, status == ST_TAKEN ? "TAKEN" : status == ST_BUSY ? "BUSY" : "?")};
+          check_passed(f, r, status, 4'd0);
+          if (status != ST_TAKEN && status != ST_BUSY) begin
+            fail($sformatf("%s: frame for this node came back %0d: %s", name, status, f.describe()));
+          end else if (m <= 5) begin
+            // the ring side may not have seen the reset yet: a command taken now is discarded
+            if (status == ST_TAKEN) stop_taken_void++;
+            else stop_busy++;
+          end else if (m <= 16) begin
+            if (status == ST_TAKEN) apply_cmd(f.op(), f.index(), frame_data(f), f.tag());
+            else stop_busy++;
+          end else if (status != ST_TAKEN) begin
+            fail($sformatf("%s: frame reaching the node at ring edge %0d after the restart (the sweep ended in the stop) came back %0d: %s",
+                           name, m, status, f.describe()));
+          end else begin
+            apply_cmd(f.op(), f.index(), frame_data(f), f.tag());
+          end
+        end
+        outcome = $sformatf("rst_n low %0d cycles in the stop, %s stopped in %s", low, train[0].op() == OP_FETCH ? "FETCH" : "WRITE_REG",
+                            raw_find(train[0]) < 0 ? "lost" : "came back");
+      end
+      2: begin
+        judge_other(train[0], 1'b1);
+        if (raw_find(train[1]) >= 0)
+          fail($sformatf("%s: frame stopped in came back whole although the ring side's reset fell in it: %s", name,
+                         train[1].describe()));
+        if (raw_find(train[2]) >= 0)
+          fail($sformatf("%s: frame that reached the node in the ring side's reset came back whole: %s", name,
+                         train[2].describe()));
+        status = ST_BUSY;
+        at = raw_find(rd);
+        if (at < 0) begin
+          fail($sformatf("%s: frame at the third ring edge after the ring side's reset never came back whole", name));
+        end else begin
+          r = nn_rx_q[at].frame;
+          status = r.status();
+          check_passed(rd, r, status, 4'd0);
+          if (status == ST_TAKEN) apply_cmd(OP_READ_REG, 10'd3, frame_data(rd), rd.tag());
+          else if (status != ST_BUSY) fail($sformatf("%s: first frame after the ring side's reset came back %0d", name, status));
+        end
+        ring_monitor_on();
+        if (status != ST_TAKEN) poll_read(10'd3, ring_rise_ns + link_after_ring_ns, name);
+        outcome = $sformatf("ring_rst_n from the stop to ring edge 18 after it, first frame %0d", status);
+      end
+      default: begin
+        if (sc.p1 == 3 && raw_find(train[0]) < 0) begin
+          // the pulse was taken as a reset in full: the FETCH is cut, no response is left
+          model.reset_ring_side();
+          foreach (train[i]) if (i > 0) judge_other(train[i], 1'b0);
+          ring_monitor_on();
+          poll_read(10'd3, 1.0e9, name);
+          outcome = "ring_rst_n pulse in the stop taken as a reset";
+        end else begin
+          foreach (train[i]) begin
+            f = train[i];
+            if (f.hop() != 0 || f.status() != ST_NEW) begin
+              judge_other(f, 1'b1);
+              continue;
+            end
+            at = raw_find(f);
+            if (at < 0) begin
+              fail($sformatf("%s: frame for this node never came back whole: %s", name, f.describe()));
+              continue;
+            end
+            r = nn_rx_q[at].frame;
+            if (r.status() != ST_TAKEN)
+              fail($sformatf("%s: frame for this node came back %0d with no reset: %s", name, r.status(), f.describe()));
+            else judge_taken(f, r);
+          end
+          outcome = sc.p1 == 3 ? "ring_rst_n pulse in the stop missed, every frame whole and TAKEN" : "every frame whole and TAKEN";
+        end
+      end
+    endcase
+
+    // nothing left that a reset discarded, registers as the model has them, segments as before
+    strict_ring = 1'b1;
+    while (model.responses.size() > 0) fetch();
+    repeat (20) @(posedge ring_clk);
+    expect_no_response(name);
+    read_all_regs();
+    send(next_segment(a, 64));
+    send(next_segment(b, 64));
+    send(next_segment(x, 64));
+    wait_quiet(10);
+    if (model.age_limit != 8'd0) write_reg(10'd2, 32'd0);
+    $display("reset: %s: ring_clk stopped %0.1f ns after word %0d, %s;%s", name, stopped_ns, k, outcome,
+             seen == "" ? "" : {" frames after the restart:", seen});
+  endtask
+
   // Every scenario once from here
   task automatic reset_scenarios();
     scenario_case_t list[$];
+    int             case_only;
+    int             case_at;
+    case_at = 0;
     list.push_back('{SC_CLK_ALONE, 18 + $urandom_range(1, 8), $urandom_range(8, 50)});
     list.push_back('{SC_CLK_ALONE, 31, 3});
     list.push_back('{SC_RING_ALONE, 1, 0});
@@ -642,7 +990,7 @@
     list.push_back('{SC_OVERLAP, 0, 0});
     list.push_back('{SC_OVERLAP, 1, 0});
     for (int i = 0; i < 2; i++) list.push_back('{SC_FETCH_RESET, 0, 0});
-    for (int i = 1; i <= 3; i++) list.push_back('{SC_FETCH_RESET, i, 0});
+    for (int i = 1; i <= 7; i++) list.push_back('{SC_FETCH_RESET, i, 0});
     for (int i = 0; i < 12; i++) list.push_back('{SC_SHORT_PULSE, i, 0});
     for (int i = 0; i < 4; i++) list.push_back('{SC_TAKEN_RESET, i < 2 ? 1 : 3, i % 2});
     list.push_back('{SC_MID_SEGMENT, 0, 0});
@@ -652,12 +1000,35 @@
     list.push_back('{SC_CUT_FRAMES, 0, 0});
     list.push_back('{SC_FLUSH_LINK, 0, 0});
     list.push_back('{SC_SLOW_RING, 0, 0});
+    list.push_back('{SC_RING_STOP, 0, $urandom_range(1, 7)});
+    list.push_back('{SC_RING_STOP, 1, 7});
+    list.push_back('{SC_RING_STOP, 1, 3});
+    list.push_back('{SC_RING_STOP, 4, 7});
+    list.push_back('{SC_RING_STOP, 2, $urandom_range(1, 5)});
+    list.push_back('{SC_RING_STOP, 3, $urandom_range(1, 7)});
+    // +case=K with +scenario=NAME runs only the K-th case of that scenario (from 0)
+    if (!$value$plusargs("case=%d", case_only)) case_only = -1;
     foreach (list[i]) begin
       if (scenario_only != "" && scenario_only != list[i].kind.name()) continue;
-      if (list[i].kind >= SC_FLUSH_LINK) review_scenario(list[i]);
+      case_at++;
+      if (scenario_only != "" && case_only >= 0 && case_at - 1 != case_only) continue;
+      if (list[i].kind == SC_RING_STOP) stop_scenario(list[i]);
+      else if (list[i].kind >= SC_FLUSH_LINK) review_scenario(list[i]);
       else reset_scenario(list[i]);
     end
-    $display("reset: DR-18 FETCH whole in %0d, BUSY in %0d of 5", fetch_whole, fetch_busy);
+    // both DR-18 branches for a header that reaches the node after rst_n fell must have been
+    // taken, so that the checks of each have run (judged when every case of the list ran)
+    if (sc_runs[SC_FETCH_RESET] > 0 && case_only < 0) begin
+      $display("reset: DR-18 FETCH frames: %0d TAKEN and whole (%0d of them with the header after rst_n fell), %0d BUSY, of %0d",
+               fetch_whole, fetch_taken_after, fetch_busy, sc_runs[SC_FETCH_RESET]);
+      if (fetch_busy == 0)
+        fail("DR-18: no SC_FETCH_RESET case took the BUSY branch (a FETCH reaching the node once the ring side has seen the reset)");
+      if (fetch_taken_after == 0)
+        fail("DR-18: no SC_FETCH_RESET case took the TAKEN branch with the header after rst_n fell");
+    end
+    if (sc_runs[SC_RING_STOP] > 0)
+      $display("reset: SC_RING_STOP: %0d frames taken in the first ring edges after a restart and discarded, %0d BUSY",
+               stop_taken_void, stop_busy);
     $display("reset: %0d segments cut on m_dlv and %0d on m_punt by resets, %0d frames cut on ring_o", east_cut[0],
              east_cut[1], nn_cut);
   endtask
