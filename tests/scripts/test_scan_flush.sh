@@ -66,7 +66,8 @@ source_net = text[source[0]:source[1]]
 
 edits = sorted([(first, second_net), (second, first_net), (rewired, source_net)], reverse=True)
 for (start, end), net in edits:
-    text = text[:start] + net + text[end:]
+    # an escaped name ends at white space, so one always follows the new net
+    text = text[:start] + net + " " + text[end:]
 open(output, "w").write(text)
 print(f"chain 2: {order[(2, 100)]} <-> {order[(2, 200)]}; chain 5: {order[(5, 500)]} SI from {source_net}")
 EOF
