@@ -16,7 +16,7 @@ include model/murphi/model.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: measure connectivity doc-images bench mutants coverage ci signoff signoff-build release test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: measure connectivity doc-images bench mutants coverage ci ci-bench ci-mutants ci-coverage ci-whitebox ci-flow signoff signoff-build release test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
@@ -238,11 +238,37 @@ coverage:
 
 # every landing: bench, mutants and coverage, synthesis with its equivalence
 # and early sign-off, the flow through placement with its target checks and
-# the placed netlist's equivalence, the scan flush and the project's own scripts
+# the placed netlist's equivalence, the scan flush and the project's own
+# scripts. The three simulation checks, the bench's white-box reset run and
+# the flow run side by side, each
+# with CI_JOBS threads; each step's log is printed whole when it ends.
+CI_JOBS ?= 4
 ci:
+	$(MAKE) --output-sync=target -j 5 ci-bench ci-mutants ci-coverage ci-whitebox ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+	@echo "ci: every step passed"
+
+ci-bench:
+	@mkdir -p build && date +%s > build/ci-bench.start
 	$(MAKE) bench
+	@echo "ci: bench $$(( $$(date +%s) - $$(cat build/ci-bench.start) )) s"
+
+ci-mutants:
+	@mkdir -p build && date +%s > build/ci-mutants.start
 	$(MAKE) mutants
+	@echo "ci: mutants $$(( $$(date +%s) - $$(cat build/ci-mutants.start) )) s"
+
+ci-coverage:
+	@mkdir -p build && date +%s > build/ci-coverage.start
 	$(MAKE) coverage
+	@echo "ci: coverage $$(( $$(date +%s) - $$(cat build/ci-coverage.start) )) s"
+
+ci-whitebox:
+	@mkdir -p build && date +%s > build/ci-whitebox.start
+	$(MAKE) bench-whitebox WHITEBOX_THREADS=$(CI_JOBS)
+	@echo "ci: white-box $$(( $$(date +%s) - $$(cat build/ci-whitebox.start) )) s"
+
+ci-flow:
+	@mkdir -p build && date +%s > build/ci-flow.start
 	$(MAKE) synth
 	$(MAKE) synth-early
 	$(MAKE) synth-equivalence
@@ -255,7 +281,7 @@ ci:
 	$(MAKE) place-equivalence
 	$(MAKE) scan-flush
 	$(MAKE) reset-x
-	@echo "ci: every step passed"
+	@echo "ci: flow $$(( $$(date +%s) - $$(cat build/ci-flow.start) )) s"
 
 # the whole sign-off of both revisions, from a clean checkout to GDS: both
 # layouts, the project's scripts, then the two whole sign-off runs side by
