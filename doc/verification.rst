@@ -1133,10 +1133,20 @@ Open points
     segment that the reset did not cut, a DR-18 header on the wrong side of
     the fall of ``rst_n``, a ring edge during a stop or a first edge after it
     off the grid).
-  - ``SC_RING_STOP`` stops the clock by forcing the bench's ``ring_clk`` low,
-    as ``SC_SLOW_RING`` slows it, which was tried in this simulator only; the
-    bench checks that no ring edge came in the stop and that the first came
-    1 ns after the release. The stops are under 1.2 us long, at 4 ns
+  - ``SC_RING_STOP`` stopped the clock at first by forcing the bench's
+    ``ring_clk`` low. Sign-off's gate-level check (``signoff run
+    signoff/lapua_toe.toml --only gatesim``, 2026-12-20 22:38, on the
+    release's synthesized and final netlists) then failed the reset run on
+    both netlists with "bench: first ring edge 3.00 ns after ring_clk was
+    let go, expected 1.0": that build let the force go at another phase of
+    the free-running clock, while the RTL builds did not. The stop now holds
+    the clock generator itself (``ring_hold`` in ``lapua_toe_tb``), which
+    keeps the clock low at its edge times. The same gate-level check then
+    passed (``--only gatesim``, 23:52, 24 of 24 items, every run BENCH PASS
+    on both netlists). ``SC_SLOW_RING`` still slows the clock by force,
+    which leaves no check of its phase. Both were tried in
+    this simulator only; the bench checks that no ring edge came in the stop
+    and that the first came 1 ns after the release. The stops are under 1.2 us long, at 4 ns
     around them, and only at the points named in the table (not, for
     instance, inside the few ring cycles of a ring reset already seen).
   - Where the interface specification says nothing, ``SC_RING_STOP`` reads it

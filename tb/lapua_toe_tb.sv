@@ -17,10 +17,13 @@ module lapua_toe_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  // Ring clock starts off the core clock's edges, so the two stay apart
+  // Ring clock starts off the core clock's edges, so the two stay apart. While ring_hold is set
+  // (a reset scenario stopping the ring clock) it stays low at its edges, so that it restarts on
+  // the same 2 ns grid with a whole high phase.
+  bit ring_hold = 1'b0;
   initial begin
     #1.37;
-    forever #2.0 ring_clk = ~ring_clk;
+    forever #2.0 ring_clk = ring_hold ? 1'b0 : ~ring_clk;
   end
 
   longint cyc = 0;

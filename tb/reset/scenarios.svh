@@ -653,9 +653,10 @@
     $display("reset: %s: ring reset from %0.1f to %0.1f ns", name, ring_fall_ns, ring_rise_ns);
   endtask
 
-  // ring_clk held low from its next falling edge until ring_clock_run(), and let go 1 ns after a
-  // falling edge of the free-running clock, so that the first edge after the stop is a whole
-  // rising edge on the clock's usual grid. The bench checks that no ring edge came during the
+  // ring_clk held low from its next falling edge until ring_clock_run() (the clock generator's
+  // ring_hold; a force on the clock was let go at a different phase by the gate-level build), and
+  // let go 1 ns after an edge time of the generator, so that the first edge after the stop is a
+  // whole rising edge on the clock's usual grid. The bench checks that no ring edge came during the
   // stop and that the first one after it came 1 ns after the release. restart_cyc is ring_cyc
   // after the first edge of the restart.
   real    ring_stop_ns;
@@ -664,7 +665,7 @@
 
   task automatic ring_clock_stop();
     @(negedge ring_clk);
-    force ring_clk = 1'b0;
+    ring_hold = 1'b1;
     ring_stop_ns = $realtime;
     ring_stop_cyc = ring_cyc;
   endtask
@@ -674,7 +675,7 @@
     t = ring_stop_ns + 4.0 * $ceil(($realtime - ring_stop_ns) / 4.0) + 1.0;
     if (t > $realtime) #(t - $realtime);
     if (ring_cyc != ring_stop_cyc) fail($sformatf("bench: %0d ring edges while ring_clk was stopped", ring_cyc - ring_stop_cyc));
-    release ring_clk;
+    ring_hold = 1'b0;
     @(posedge ring_clk);
     if ($realtime < t + 0.9 || $realtime > t + 1.1)
       fail($sformatf("bench: first ring edge %0.2f ns after ring_clk was let go, expected 1.0", $realtime - t));
