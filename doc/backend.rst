@@ -19,6 +19,15 @@ change (the Makefile's content stamps). A stage that repairs timing writes
 ``timing_<round>.txt`` (worst and total negative slack by clock and corner)
 and ``worst_paths_<round>.rpt`` after each round.
 
+Release 1.0 (commit 90a3d12) was built by ``make release`` on a clean clone
+(2026-12-20, 20:25 to 22:31). Both final DEFs came out identical in sha256 to
+the layouts named below (base of commit 938b50d, strip of commit 509e244):
+the flow repeats exactly at its fixed thread counts, so the figures of this
+document are the release's. The release runs (``signoff run --release``)
+gave SIGNOFF PASS on both, with every figure equal to the recording runs'
+(run record *Release 1.0: both revisions from a clean clone, sign-off with
+the release bars*).
+
 =========  ===============================  =========================================
 Target     Script                           Work
 =========  ===============================  =========================================

@@ -256,7 +256,8 @@ The base figures and "Strip, earlier" come from the whole sign-off runs of
 earlier strip layout, built before the extra M5 pair, which failed the IR
 check on ``VDD`` and is no longer the strip's layout. The strip figures come
 from the whole sign-off run of 17:56 on its current layout (commit 509e244),
-which ended SIGNOFF PASS.
+which ended SIGNOFF PASS. The release runs of release 1.0 (commit 90a3d12, started 20:45),
+on layouts rebuilt identical to these, gave the same figures.
 
 Routing layers and keep-outs
 ----------------------------

@@ -85,3 +85,26 @@ One target of the specification is missed and stays listed in
 ``signoff/pending`` (a row of the project's own, under no sign-off check):
 the strip's starting utilization, 47.50% against 48%. The other open items
 are those of the README's "Open items".
+
+After the release
+-----------------
+
+Runs on the release's layouts and netlists, with the commits after it:
+
+- ``signoff run signoff/NAME.toml --only drc --seed 2`` and ``--seed 3``
+  on both revisions (22:44 to 00:09, three threads each): ``PASS  drc  3 of
+  3 items passed`` in all four runs, each on another draw of 90 of 450
+  (base) or 84 of 420 (strip) windows.
+- ``signoff run signoff/lapua_toe.toml --only gatesim`` at 22:38 with the
+  new reset scenarios (``SC_RING_STOP``, nine ``SC_FETCH_RESET`` cases):
+  ``FAIL  gatesim  22 of 24 items passed``; ``synth/test=reset`` and
+  ``final/test=reset`` failed at every seed with "bench: first ring edge
+  3.00 ns after ring_clk was let go, expected 1.0". The bench stopped the
+  ring clock by forcing it low, and the gate-level build let the force go at
+  another phase of the free-running clock than the RTL builds. The stop now
+  holds the clock generator (``ring_hold``); the rerun at 23:52 gave ``PASS
+  gatesim  24 of 24 items passed``, and the white-box reset run
+  (``make bench-whitebox``, 837 s) passed on the same bench.
+- ``.ci/run`` on a clean clone of commit 466b343 with an empty HOME (22:41
+  to 23:13, the five CI streams side by side): ``ci: every step passed``,
+  1,937 s.

@@ -73,7 +73,7 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (what `.ci/run` runs): sign-off's lock, design and bench checks, mutants and coverage, synthesis with its equivalence proof and early sign-off of both modes, the flow through placement with its target and connectivity checks, early sign-off of the placed design and the placed netlist's equivalence proof, the scan chain flush and the four-state reset test, and the project's own scripts against bad inputs. |
+| `make ci` | The test command (what `.ci/run` runs): sign-off's lock, design and bench checks, mutants and coverage, the white-box reset run (`make bench-whitebox`), synthesis with its equivalence proof and early sign-off of both modes, the flow through placement with its target and connectivity checks, early sign-off of the placed design and the placed netlist's equivalence proof, the scan chain flush and the four-state reset test, and the project's own scripts against bad inputs. |
 | `make signoff` | Both revisions from the RTL to GDS, the pin comparison, the layout target, connectivity, scan (both revisions) and reset checks, then the whole `signoff run` of each revision. |
 | `make release` | The same build and scripts, the hand-off views of both revisions, then the whole runs with the release bars (`signoff run --release`), the two side by side. |
 | `make final` / `make final BLOCK=lapua_toe_strip` | The layout of one revision, stage by stage; a stage reruns only when its inputs' content changes. |
@@ -85,13 +85,17 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 
 `build/` holds every result and is never committed; it may be a link to a
 cache folder. One `make signoff` rebuilds everything from a clean checkout,
-and `make handoff` then the views. The last whole CI run, before coverage
-and the placed netlist's proof joined it, took 3,337 s; the added steps
-measured 1,194 s (coverage), about 30 s (placed-netlist proof) and 15 to 32 s
-(equivalence failure cases), so CI now needs about 77 minutes, well over the
-20 minutes it aims at. Most of it is the simulator compiling the bench
-(about 20 minutes at -O1), which sign-off's bench, coverage, mutant and
-gate-level checks each do.
+and `make handoff` then the views; `make release` does both and runs the
+release bars. CI runs five streams side by side with four threads each:
+sign-off's bench, mutants and coverage checks, the white-box reset run, and
+the flow (synthesis to placement with its checks). `.ci/run` on a clean
+clone of commit 466b343 with an empty HOME (2026-12-20, 22:41 to 23:13,
+beside three sign-off runs of `--only` at three threads each) took 1,937 s:
+mutants 1,937 s, coverage 1,789 s, bench 1,750 s, flow 1,027 s, white-box
+963 s. The last CI run before (the steps one after another) took 5,010 s.
+CI still needs about 32 minutes, over the 20 it aims at: each of sign-off's
+three simulation checks compiles the bench itself (about 25 minutes at four
+threads).
 
 Tools: the installed `signoff` command is the sign-off, and only its
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
@@ -143,21 +147,40 @@ stands under it): the strip's starting utilization.
   route (a partial placement blockage, a lower M7 derate) were not adopted
   (`runs/2026-12-20_closure_trials.rst`).
 - Sign-off's DRC deck runs on a sample of the die's windows, as it is set up
-  to; the rest of the die was not run through the deck.
-- CI takes about 77 minutes (see "Build and test"), not the 20 it aims at,
-  and its full time was not measured again after coverage and the placed
-  netlist's proof joined it.
-- Bench weaknesses, listed in `doc/verification.rst`: the DR-20 capture
-  abort was seen failing only together with a second fault; the DR-18 BUSY
-  outcome never occurred; a stopped `ring_clk` is not simulated in the
-  bench; the review run's older weaknesses stand.
+  to (a fifth: 90 of 450 windows on the base, 84 of 420 on the strip). Two
+  more draws, `signoff run ... --only drc --seed 2` and `--seed 3` on the
+  release layouts (2026-12-20, 22:44 to 00:09), also passed on both
+  revisions with 0 violations; how many windows the draws share is not
+  reported, so part of the die has still not been run through the deck.
+- CI takes about 32 minutes (see "Build and test"), not the 20 it aims at:
+  sign-off's bench, mutants and coverage checks each compile the bench.
+
+- Bench weaknesses, listed in `doc/verification.rst` (Weaknesses): the
+  DR-20 and DR-24 fixes change nothing at the ports and are seen failing
+  only by the white-box reset run (`make bench-whitebox`, in CI), which
+  sign-off's bench does not include and which names RTL signals; DR-24 is
+  met only at the slow ring clock of `SC_SLOW_RING`; which DR-18 outcome a
+  FETCH takes within five ring cycles of the reset is not checked (both are
+  allowed); when a command taken before `ring_clk` stops is carried out is
+  not specified by the interface and not tested; the "reset in full" branch
+  of a ring reset inside a stopped ring clock never ran. The reset scenarios
+  added after release 1.0 (`SC_RING_STOP`, the nine `SC_FETCH_RESET` cases)
+  have been through sign-off's bench, mutants and coverage checks (CI's runs
+  of `--only` on commit 466b343) and its gate-level check (`--only gatesim`
+  of 23:52 on the release's netlists, 24 of 24). In between, the ring-clock
+  stop was changed from a force to a hold of the clock generator, as the
+  force failed the reset run at gate level (`doc/verification.rst`); the
+  bench check of the changed bench is CI's on landing. None has been in a
+  whole sign-off run. The
+  review run's older weaknesses stand.
 - The ring reset's direction of the reset handover rests on the clocks'
   ratio (`ring_clk` at most 250 MHz with `clk` at 1 GHz, interface
   specification, Reset); a faster ring clock is not supported (DR-25).
 - The flush test's own failure cases take about eight minutes and run in
-  `make test-scripts-slow`, not in CI; on the strip netlist its broken-chain
-  generator writes an unparsable netlist, so that case fails for the wrong
-  reason.
+  `make test-scripts-slow`, not in CI. Run on the strip's final netlist
+  (2026-12-20, 20:31), every case failed as expected; the broken-chain
+  generator now always writes a space after the net it puts in, which an
+  escaped net name needs.
 
 ## Release
 
