@@ -1142,7 +1142,7 @@ Open points
     the free-running clock, while the RTL builds did not. The stop now holds
     the clock generator itself (``ring_hold`` in ``lapua_toe_tb``), which
     keeps the clock low at its edge times. The same gate-level check then
-    passed (``--only gatesim``, 23:52, 24 of 24 items, every run BENCH PASS
+    passed (``--only gatesim``, 23:47, 24 of 24 items, every run BENCH PASS
     on both netlists). ``SC_SLOW_RING`` still slows the clock by force,
     which leaves no check of its phase. Both were tried in
     this simulator only; the bench checks that no ring edge came in the stop

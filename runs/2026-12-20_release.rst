@@ -102,9 +102,13 @@ Runs on the release's layouts and netlists, with the commits after it:
   3.00 ns after ring_clk was let go, expected 1.0". The bench stopped the
   ring clock by forcing it low, and the gate-level build let the force go at
   another phase of the free-running clock than the RTL builds. The stop now
-  holds the clock generator (``ring_hold``); the rerun at 23:52 gave ``PASS
+  holds the clock generator (``ring_hold``); the rerun at 23:47 gave ``PASS
   gatesim  24 of 24 items passed``, and the white-box reset run
   (``make bench-whitebox``, 837 s) passed on the same bench.
 - ``.ci/run`` on a clean clone of commit 466b343 with an empty HOME (22:41
   to 23:13, the five CI streams side by side): ``ci: every step passed``,
   1,937 s.
+- ``.ci/run`` on a clean clone of commit e52ba21 (the bench with the hold),
+  2026-12-21 00:26 to 01:00 with nothing else running: ``ci: every step
+  passed``, 1,979 s (mutants 1,978 s, coverage 1,829 s, bench 1,755 s, flow
+  991 s, white-box 933 s).

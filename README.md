@@ -89,13 +89,13 @@ and `make handoff` then the views; `make release` does both and runs the
 release bars. CI runs five streams side by side with four threads each:
 sign-off's bench, mutants and coverage checks, the white-box reset run, and
 the flow (synthesis to placement with its checks). `.ci/run` on a clean
-clone of commit 466b343 with an empty HOME (2026-12-20, 22:41 to 23:13,
-beside three sign-off runs of `--only` at three threads each) took 1,937 s:
-mutants 1,937 s, coverage 1,789 s, bench 1,750 s, flow 1,027 s, white-box
-963 s. The last CI run before (the steps one after another) took 5,010 s.
-CI still needs about 32 minutes, over the 20 it aims at: each of sign-off's
-three simulation checks compiles the bench itself (about 25 minutes at four
-threads).
+clone of commit e52ba21 with an empty HOME (2026-12-21, 00:26 to 01:00,
+nothing else running) took 1,979 s: mutants 1,978 s, coverage 1,829 s,
+bench 1,755 s, flow 991 s, white-box 933 s; on commit 466b343 (beside three
+sign-off runs of `--only`) it took 1,937 s. The last CI run before (the
+steps one after another) took 5,010 s. CI still needs about 33 minutes,
+over the 20 it aims at: each of sign-off's three simulation checks compiles
+the bench itself (about 25 minutes at four threads).
 
 Tools: the installed `signoff` command is the sign-off, and only its
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
@@ -152,9 +152,8 @@ stands under it): the strip's starting utilization.
   release layouts (2026-12-20, 22:44 to 00:09), also passed on both
   revisions with 0 violations; how many windows the draws share is not
   reported, so part of the die has still not been run through the deck.
-- CI takes about 32 minutes (see "Build and test"), not the 20 it aims at:
+- CI takes about 33 minutes (see "Build and test"), not the 20 it aims at:
   sign-off's bench, mutants and coverage checks each compile the bench.
-
 - Bench weaknesses, listed in `doc/verification.rst` (Weaknesses): the
   DR-20 and DR-24 fixes change nothing at the ports and are seen failing
   only by the white-box reset run (`make bench-whitebox`, in CI), which
@@ -167,20 +166,21 @@ stands under it): the strip's starting utilization.
   added after release 1.0 (`SC_RING_STOP`, the nine `SC_FETCH_RESET` cases)
   have been through sign-off's bench, mutants and coverage checks (CI's runs
   of `--only` on commit 466b343) and its gate-level check (`--only gatesim`
-  of 23:52 on the release's netlists, 24 of 24). In between, the ring-clock
+  of 23:47 on the release's netlists, 24 of 24). In between, the ring-clock
   stop was changed from a force to a hold of the clock generator, as the
   force failed the reset run at gate level (`doc/verification.rst`); the
-  bench check of the changed bench is CI's on landing. None has been in a
-  whole sign-off run. The
-  review run's older weaknesses stand.
+  changed bench passed CI on a clean clone of commit e52ba21 (bench 16 of
+  16, mutants 30 of 30 and 20 of 20, coverage, white-box run). None has been
+  in a whole sign-off run. The review run's older weaknesses stand.
 - The ring reset's direction of the reset handover rests on the clocks'
   ratio (`ring_clk` at most 250 MHz with `clk` at 1 GHz, interface
   specification, Reset); a faster ring clock is not supported (DR-25).
 - The flush test's own failure cases take about eight minutes and run in
   `make test-scripts-slow`, not in CI. Run on the strip's final netlist
-  (2026-12-20, 20:31), every case failed as expected; the broken-chain
+  (2026-12-20, 20:34), every case failed as expected. The broken-chain
   generator now always writes a space after the net it puts in, which an
-  escaped net name needs.
+  escaped net name needs; with that change the test passed again on the
+  base's placed netlist (23:42).
 
 ## Release
 
