@@ -36,7 +36,6 @@ FLOORPLAN_DB = $(BUILD)/floorplan/$(BLOCK).odb
 # the frozen outlines (width and height, um), from the settings
 DIE_lapua_toe := $(shell sed -n 's/^set design(die_size) {\([0-9.]*\) \([0-9.]*\)}.*/\1 \2/p' flow/lapua_toe/setup.tcl)
 DIE_lapua_toe_strip := $(shell sed -n 's/^set design(strip_die_size) {\([0-9.]*\) \([0-9.]*\)}.*/\1 \2/p' flow/lapua_toe_strip/setup.tcl)
-BASE_DIE_HEIGHT := $(word 2,$(DIE_lapua_toe))
 
 # what the strip revision takes from the base: netlist and chains
 BASE_INPUTS_lapua_toe_strip = build/lapua_toe/place/lapua_toe.v \
@@ -64,10 +63,13 @@ UTILIZATION_ARGS = --core-margin 2.16 1.08 1.08 1.08 --halo 2.7 0.54 --min-width
   --scan-twin DFFHQNx1=SDFHx1 --scan-twin DFFHQNx2=SDFHx2 --scan-twin DFFHQNx3=SDFHx3
 UTILIZATION_TARGET_lapua_toe = 40
 UTILIZATION_TARGET_lapua_toe_strip = 48
+# The strip revision must start at 48% or more; its strip is the fewest whole
+# rows that reach it, so the figure lies just above.
+UTILIZATION_FLOOR_lapua_toe_strip = 48
 
 $(BUILD)/floorplan/utilization.txt: $(FLOORPLAN_DB) scripts/utilization.py
 	$(PYTHON) scripts/utilization.py --def $(BUILD)/floorplan/$(BLOCK).def $(addprefix --lef ,$(UTILIZATION_LEFS)) \
-	  $(UTILIZATION_ARGS) > $@.new \
+	  $(UTILIZATION_ARGS) $(if $(UTILIZATION_FLOOR_$(BLOCK)),--floor $(UTILIZATION_FLOOR_$(BLOCK))) > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -170,11 +172,18 @@ doc-images:
 floorplan-picture: $(BUILD)/floorplan/$(BLOCK).png
 
 # pins of the two outlines
+# West and east pins keep the base's tracks, up to design(side_pin_top), and
+# must end at least 1.0 um below the strip revision's north edge. Under the
+# 37-row strip the highest of them end about 1.2 um below it; 1.0 um still
+# keeps a pin shape and its access off the edge, where the top's strip begins.
+PIN_NORTH_CLEARANCE = 1.0
+
 # The comparison needs only the two databases, not their utilization checks
 pin-compare:
 	$(MAKE) floorplan-db BLOCK=lapua_toe
 	$(MAKE) floorplan-db BLOCK=lapua_toe_strip
-	$(PYTHON) scripts/pin_compare.py build/lapua_toe/floorplan/lapua_toe.def build/lapua_toe_strip/floorplan/lapua_toe_strip.def
+	$(PYTHON) scripts/pin_compare.py --north-clearance $(PIN_NORTH_CLEARANCE) \
+	  build/lapua_toe/floorplan/lapua_toe.def build/lapua_toe_strip/floorplan/lapua_toe_strip.def
 
 # sign-off's early checks (constraints and taps) on the placed design
 place-early: $(PLACE_DB)
@@ -182,21 +191,19 @@ place-early: $(PLACE_DB)
 
 # the placed design and the flow's settings against the floorplan and scan targets
 LAYOUT_TARGET_ARGS = --core-margin 2.16 1.08 1.08 1.08 --halo 2.7 0.54 --min-width 14 \
-  --target $(UTILIZATION_TARGET_$(BLOCK)) --die $(DIE_$(BLOCK)) --chains-expected 8 --top-layer M7
+  --target $(UTILIZATION_TARGET_$(BLOCK)) $(if $(UTILIZATION_FLOOR_$(BLOCK)),--floor $(UTILIZATION_FLOOR_$(BLOCK))) \
+  --die $(DIE_$(BLOCK)) --chains-expected 8 --top-layer M7
 
-# The strip revision's side pins are held to the strip of the base outline
 layout-targets: $(PLACE_DB)
 	$(PYTHON) scripts/check_layout_targets.py --def $(BUILD)/place/$(BLOCK).def \
 	  --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --chains $(BUILD)/place/scan_chains.txt \
-	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS) \
-	  $(if $(filter lapua_toe_strip,$(BLOCK)),--base-height $(BASE_DIE_HEIGHT))
+	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS)
 
 # the same targets on the routed layout, whose signal wires must stay on M1 to M7
 final-targets: $(FINAL_DB)
 	$(PYTHON) scripts/check_layout_targets.py --def $(BUILD)/final/$(BLOCK).def \
 	  --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --chains $(BUILD)/final/scan_chains.txt \
-	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS) \
-	  $(if $(filter lapua_toe_strip,$(BLOCK)),--base-height $(BASE_DIE_HEIGHT))
+	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS)
 
 # layout part of the checks on every landing
 layout-checks: test-scripts

@@ -2,7 +2,7 @@
 """Holds a placed design and the flow's settings to the floorplan and scan targets.
 
 Checks the starting utilization, the macro keep-outs and channel blockages,
-the pin edges and the strip margin, the mirrored macro pairs, the scan chains
+the pin edges and the side pins' top, the mirrored macro pairs, the scan chains
 (count, clock domains, stitching in the DEF, synchronizer first stages off
 the chain ends) and the routing layers.
 """
@@ -179,6 +179,8 @@ def check_utilization(args, faults, figures):
     # the target, and the outline itself is what the check holds
     figures["utilization_target_pct"] = args.target
     figures["utilization_start_over_target_pts"] = start["utilization"] - args.target
+    if args.floor is not None and start["utilization"] < args.floor - 1e-9:
+        faults.append(f"starting utilization {start['utilization']:.2f}% is below the floor of {args.floor:.2f}%")
     namespace.defname = args.def_file
     placed = utilization.measure(namespace)
     figures["utilization_placed_pct"] = placed["utilization"]
@@ -274,11 +276,7 @@ def check_pins(design, settings, macros, args, faults, figures):
             for port in setting_list(settings, key):
                 wanted[port] = edge
     die = design.die
-    height = args.base_height if args.base_height else die[3] - die[1]
-    row_height = 0.27
-    strip_rows = round(height * float(setting(settings, "strip_fraction")) / row_height)
-    keepout = max(strip_rows * row_height, height * float(setting(settings, "strip_fraction")))
-    side_top = die[1] + height - keepout - float(setting(settings, "strip_pin_margin"))
+    side_top = die[1] + float(setting(settings, "side_pin_top"))
     figures["side_pin_top_um"] = side_top
 
     # pin channels: gaps inside mirrored pairs
@@ -300,7 +298,7 @@ def check_pins(design, settings, macros, args, faults, figures):
             faults.append(f"pin {name} on the {actual} edge, wanted {edge}")
             continue
         if edge in ("west", "east") and box[3] > side_top + 1e-6:
-            faults.append(f"pin {name} on the {edge} edge lies within the strip or its margin (top {box[3]:.3f} um)")
+            faults.append(f"pin {name} on the {edge} edge ends at {box[3]:.3f} um, above the side pins' top of {side_top:.3f} um")
         if edge == "south":
             for low, high in channels:
                 if box[0] < high and box[2] > low:
@@ -478,7 +476,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("W", "H"), help="the frozen outline, um")
     parser.add_argument("--chains-expected", type=int, required=True)
     parser.add_argument("--top-layer", required=True)
-    parser.add_argument("--base-height", type=float, help="die height of the base outline, for a strip revision")
+    parser.add_argument("--floor", type=float, help="least starting utilization, percent")
     args = parser.parse_args()
 
     faults = []

@@ -3,7 +3,9 @@
 
 West, east and south pins must keep their layer and shape exactly. North pins
 keep their layer, their x and their order and move down with the north edge.
-No other pin may move, and every pin must touch its own die edge.
+No other pin may move, every pin must touch its own die edge, and west and east
+pins must end at least the given clearance below the strip revision's north
+edge.
 """
 
 import argparse
@@ -82,7 +84,7 @@ def inside(box, die):
     return box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]
 
 
-def compare(base_path, strip_path, strip_fraction, margin_um, units):
+def compare(base_path, strip_path, clearance_um, units):
     base_die, base_pins = read_pins(base_path)
     strip_die, strip_pins = read_pins(strip_path)
     faults = []
@@ -97,7 +99,7 @@ def compare(base_path, strip_path, strip_fraction, margin_um, units):
     for name in missing:
         faults.append(f"{name}: in one outline only")
 
-    side_top = base_die[3] - max(shift, (base_die[3] - base_die[1]) * strip_fraction) - margin_um * units
+    side_top = strip_die[3] - clearance_um * units
     north_base = []
     north_strip = []
     for name in sorted(set(base_pins) & set(strip_pins)):
@@ -121,7 +123,7 @@ def compare(base_path, strip_path, strip_fraction, margin_um, units):
         if strip_layer != layer or strip_box != box:
             faults.append(f"{name}: {edge} pin moved")
         if edge in ("west", "east") and box[3] > side_top:
-            faults.append(f"{name}: {edge} pin inside the strip or its {margin_um} um margin")
+            faults.append(f"{name}: {edge} pin within {clearance_um} um of the strip revision's north edge")
 
     if [name for _x, name in sorted(north_base)] != [name for _x, name in sorted(north_strip)]:
         faults.append("north pins changed order")
@@ -137,8 +139,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("base_def")
     parser.add_argument("strip_def")
-    parser.add_argument("--strip-fraction", type=float, default=1.0 / 16)
-    parser.add_argument("--margin", type=float, default=2.0, help="um between side pins and the strip")
+    parser.add_argument("--north-clearance", type=float, required=True,
+                        help="um from the top of a west or east pin to the strip revision's north edge")
     args = parser.parse_args()
 
     try:
@@ -149,7 +151,7 @@ def main():
             if not match:
                 raise CheckError(f"{path}: no UNITS")
             units = int(match.group(1))
-        counts, shift, faults = compare(args.base_def, args.strip_def, args.strip_fraction, args.margin, units)
+        counts, shift, faults = compare(args.base_def, args.strip_def, args.north_clearance, units)
     except (CheckError, OSError) as error:
         print(f"pin_compare: FAIL: {error}")
         return 1

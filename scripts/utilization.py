@@ -226,6 +226,7 @@ def main():
                         help="count a flip-flop at the area of its scan twin")
     parser.add_argument("--target", type=float, help="expected utilization, percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="points below the target allowed")
+    parser.add_argument("--floor", type=float, help="least utilization, percent, with no ceiling")
     parser.add_argument("--row-tolerance", type=float, default=1.0, help="percent between rows and placeable area")
     args = parser.parse_args()
 
@@ -257,6 +258,8 @@ def main():
         low = args.target - args.tolerance
         if not low <= figures["utilization"] <= args.target + 1e-9:
             failures.append(f"utilization {figures['utilization']:.2f}% outside {low:.2f} to {args.target:.2f}%")
+    if args.floor is not None and figures["utilization"] < args.floor - 1e-9:
+        failures.append(f"utilization {figures['utilization']:.2f}% below the floor of {args.floor:.2f}%")
     for failure in failures:
         print(f"utilization: FAIL: {failure}")
     if failures:

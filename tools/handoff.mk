@@ -160,6 +160,6 @@ test-handoff:
 
 # the project's pin comparison, on the two revisions' pin files (DEFs of pins only)
 $(HANDOFF_DIR)/check/pin_compare.txt: $(HANDOFF_DIR)/pins/$(BLOCK).pins.def scripts/pin_compare.py
-	$(call run_check,$(PYTHON) scripts/pin_compare.py $(HANDOFF_BASE_PINS) $(HANDOFF_DIR)/pins/$(BLOCK).pins.def)
+	$(call run_check,$(PYTHON) scripts/pin_compare.py --north-clearance $(PIN_NORTH_CLEARANCE) $(HANDOFF_BASE_PINS) $(HANDOFF_DIR)/pins/$(BLOCK).pins.def)
 
 .DEFAULT_GOAL := $(HANDOFF_DEFAULT_GOAL)

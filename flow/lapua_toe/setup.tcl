@@ -30,8 +30,12 @@ set design(pin_layers_horizontal_edges) {M5 M7}
 set design(die_size) {294.84 147.42}
 set design(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set design(core_margin) {2.16 1.08 1.08 1.08}
-set design(strip_fraction) [expr {1.0 / 16}]
-set design(strip_pin_margin) 2.0
+
+# West and east band pins are spread up to this height (um) in both
+# revisions, so a taller strip moves none of them. Release 1.0 derived it from
+# a sixteenth of the base height plus a 2 um margin (147.42 - 9.21375 - 2.0);
+# the figure is kept to the last digit, since 136.206 moves two pins by a track.
+set design(side_pin_top) 136.20625
 
 # macro row: context banks west, payload buffer east
 set design(context_master) fakeram_256x128

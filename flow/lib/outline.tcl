@@ -91,12 +91,6 @@ proc compute_outline {{cell_area ""}} {
     lappend channels [list edge $row_end $core_x1]
   }
 
-  # The strip revision takes whole rows off the band's top
-  set strip_rows [expr {int(round($die_height * $::design(strip_fraction) / $row_height))}]
-  set strip_height [expr {$strip_rows * $row_height}]
-  set strip_keepout [expr {max($strip_height, $die_height * $::design(strip_fraction))}]
-  set side_pin_top [expr {$die_height - $strip_keepout - $::design(strip_pin_margin)}]
-
   return [dict create \
     die_width $die_width die_height $die_height \
     core_x0 $core_x0 core_x1 $core_x1 core_y0 $core_y0 core_y1 $band_y1 \
@@ -104,15 +98,14 @@ proc compute_outline {{cell_area ""}} {
     macro_y $core_y0 macro_top [expr {$core_y0 + $macro_height}] row_end $row_end \
     east_x0 $east_x0 east_width $east_width band_area $band_area east_area $east_area \
     places [concat $context_places $payload_places] channels $channels \
-    middle $middle cell_area $cell_area \
-    strip_rows $strip_rows strip_height $strip_height side_pin_top $side_pin_top]
+    middle $middle cell_area $cell_area side_pin_top $::design(side_pin_top)]
 }
 
 # The cell area that sized the outline, for a revision that must repeat it
 proc write_outline_record {outline file} {
   set out [open $file w]
   puts $out [format "cell_area_um2 %.6f" [dict get $outline cell_area]]
-  foreach key {die_width die_height band_rows strip_rows} {
+  foreach key {die_width die_height band_rows} {
     puts $out "$key [dict get $outline $key]"
   }
   close $out
@@ -145,8 +138,7 @@ proc report_outline {outline} {
       $east_x0 $core_x1 $east_width $east]
     puts [format "outline: standard cells %.1f um2, band %.1f um2, placeable %.1f um2, %.1f%%" \
       $cell_area $band [expr {$band + $east}] [expr {100.0 * $cell_area / ($band + $east)}]]
-    puts [format "outline: strip %d rows (%.3f um), side pins below %.3f um" \
-      $strip_rows $strip_height $side_pin_top]
+    puts [format "outline: side pins below %.3f um" $side_pin_top]
     foreach channel $channels {
       lassign $channel kind x0 x1
       puts [format "outline: %s channel %.3f to %.3f um (%.3f um)" $kind $x0 $x1 [expr {$x1 - $x0}]]

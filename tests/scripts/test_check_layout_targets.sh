@@ -29,11 +29,13 @@ run_case() {
 }
 
 run_case good.def chains_good.txt setup.tcl 0 "layout_targets: PASS"
+run_case good.def chains_good.txt setup.tcl 0 "layout_targets: PASS" --floor 30
+run_case good.def chains_good.txt setup.tcl 1 "below the floor of 48.00%" --floor 48
 run_case good.def chains_good.txt setup.tcl 1 "die 40.500 x 90.720 um is not the frozen outline 40.500 x 81.540 um" --die 40.5 81.54
 run_case bad_orientation.def chains_good.txt setup.tcl 1 "is not mirrored with its pins facing the channel"
 run_case keepout_cell.def chains_good.txt setup.tcl 1 "stray in the keep-out of ram_west"
 run_case no_blockage.def chains_good.txt setup.tcl 1 "has no placement blockage"
-run_case west_pin_high.def chains_good.txt setup.tcl 1 "pin w_in on the west edge lies within the strip"
+run_case west_pin_high.def chains_good.txt setup.tcl 1 "above the side pins' top of 83.050 um"
 run_case good.def chains_missing.txt setup.tcl 1 "1 chains in the chain file and 2 in the settings, wanted 2"
 run_case broken_stitch.def chains_good.txt setup.tcl 1 "chain 0: f1 SI is not fed from the QN of position 0"
 run_case mixed_clock.def chains_good.txt setup.tcl 1 "chain 0: f1 is clocked from ring_clk, the chain is on clk"

@@ -217,7 +217,7 @@ run_case manifest_failed_check 1 "check report bad.txt does not end in PASS" \
   --command test --start 2000-01-01T00:00:00Z
 
 # the project's pin comparison on the pin files: a west pin moved in the second
-run_case pin_compare_west 1 "west pin moved" python3 scripts/pin_compare.py "$pins_def" "$work/strip_west_moved.def"
+run_case pin_compare_west 1 "west pin moved" python3 scripts/pin_compare.py --north-clearance 1.0 "$pins_def" "$work/strip_west_moved.def"
 wait
 
 failures=0

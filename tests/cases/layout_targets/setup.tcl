@@ -3,8 +3,7 @@ set design(macro_halo) {2.7 0.54}
 set design(row_min_width) 14.0
 set design(context_master) fakeram_256x128
 set design(payload_master) fakeram7_256x256
-set design(strip_fraction) [expr {1.0 / 16}]
-set design(strip_pin_margin) 2.0
+set design(side_pin_top) 83.05
 set design(west_ports) {w_in}
 set design(east_band_ports) {e_out}
 set design(east_row_ports) {}

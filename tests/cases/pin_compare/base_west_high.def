@@ -12,7 +12,7 @@ PINS 6 ;
     - west_in + NET west_in + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 42 45012 ) N ;
+        + FIXED ( 42 45900 ) N ;
     - east_out + NET east_out + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -42 -16 ) ( 42 16 )
