@@ -13,6 +13,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 include $(wildcard tools/*.mk)
 include $(wildcard tests/*/*.mk)
 include model/murphi/model.mk
+include $(wildcard eco/*.mk)
 
 .DELETE_ON_ERROR:
 

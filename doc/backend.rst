@@ -59,7 +59,8 @@ Frozen outline
 
 The outlines were frozen with the RTL and are set in the block settings as
 ``design(die_size)``, 294.84 x 147.42 um for the base, and
-``design(strip_die_size)``, 294.84 x 138.24 um for the strip revision. The
+``design(strip_die_size)``, 294.84 x 137.43 um for the strip revision (a
+strip of ``design(strip_rows)``, 37 rows, since release 1.0's 34). The
 base figures are those that the synthesized cell area gave at the 40 %
 starting utilization and an aspect ratio of 2 when the RTL was frozen (see
 the floorplan document). The floorplan stage takes them as they stand,
@@ -71,28 +72,30 @@ frozen figures, and only reports the utilization against them.
 =============================  ================  ================
 Figure                         Base              Strip
 =============================  ================  ================
-Die                            294.84 x 147.42   294.84 x 138.24
-Core                           292.68 x 144.18   292.68 x 135.00
-Placeable area                 23,389.3 um2      20,702.5 um2
+Die                            294.84 x 147.42   294.84 x 137.43
+Core                           292.68 x 144.18   292.68 x 134.19
+Placeable area                 23,389.3 um2      20,465.4 um2
 Standard cells, floorplan      50,661            55,785
-Utilization, floorplan         40.19 %           47.50 %
-Target at the start            40 %              48 %
-Utilization, final layout      43.78 %           49.37 %
+Utilization, floorplan         40.19 %           48.05 %
+Target at the start            40 %              48 % (a floor)
+Utilization, final layout      43.78 %           50.95 %
 =============================  ================  ================
 
 The utilization figures come from ``scripts/utilization.py`` on the floorplan
 and final DEFs of the current layouts (base ``make final`` of 2026-12-20
-14:53 to 14:57, strip of 17:50 to 17:55 on commit 509e244), with the
-arguments that ``make floorplan`` gives it. The strip's final figure is the
-one that ``make final-targets`` measured with that script on its final DEF
-(run of 17:56). The base starts 0.19 points over its target because the
+14:53 to 14:57, rebuilt identical on 2026-12-21; strip of 2026-12-21 04:27
+to 04:31 on commit 1593166), with the arguments that ``make floorplan``
+gives it. The strip's final figure is the one that ``make final-targets``
+measured with that script on its final DEF (run of 04:33). The base starts 0.19 points over its target because the
 reset change (one reset per clock domain, DR-17 to DR-22 of the design review,
 section "Reset of one domain alone") added cells after the outline was frozen.
 The layouts of the run record *Second reading of the plan: five cases, one RTL
 change, new layouts* started at 39.89 %. The strip revision starts from the
 base's placed netlist, whose port and repair buffers add 4.6 % to the cell
-area, on an outline whose strip comes off the logic band only, so it starts
-half a point under its target. The floorplan document derives both.
+area, on an outline whose strip comes off the logic band only. With the
+34 rows of release 1.0 it started half a point under its target; the strip
+is now the fewest whole rows that reach 48 %. The floorplan document
+derives both.
 
 Floorplan
 ---------

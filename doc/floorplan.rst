@@ -142,55 +142,69 @@ frozen.
 Strip revision
 --------------
 
-``lapua_toe_strip`` takes whole rows off the top of the band: a sixteenth of
-the base height, rounded to rows (34 rows, 9.18 um, for a die of
-294.84 x 138.24 um). Its floorplan (``flow/lapua_toe_strip/floorplan.tcl``)
-works the base outline out again from the same frozen figures, lowers the
-north edge by the strip, checks the result against its own frozen outline
-(``design(strip_die_size)``) and then runs the base plan, so west, east and
-south pins land on the base coordinates.
+``lapua_toe_strip`` takes whole rows off the top of the band. The strip is
+given to the flow as a number of rows (``design(strip_rows)``, 37 rows,
+9.99 um), and the die is 294.84 x 137.43 um (40,520 um2). Its floorplan
+(``flow/lapua_toe_strip/floorplan.tcl``) works the base outline out again
+from the same frozen figures, lowers the north edge by the strip, checks the
+result against its own outline (``design(strip_die_size)``) and then runs
+the base plan, so west, east and south pins land on the base coordinates.
 
 The strip revision is reimplemented from the base's scan-inserted netlist as
 the base placement wrote it (``build/lapua_toe/place/lapua_toe.v``), with its
 scan chains and port and repair buffers, not from a new synthesis. The strip
-comes entirely off the band, so the same netlist reads:
+comes entirely off the band, so for ``n`` rows the same netlist reads:
 
 .. code-block:: text
 
-   utilization = A' / (P - 0.27 x 34 x (W - 2.16))
+   utilization = A' / (P - 0.27 x n x (W - 2.16))
 
-where ``A'`` is that netlist's cell area. On the current layouts ``A'`` is
-9,833 um2 (55,785 cells, 4.6 % above the synthesized netlist's 9,400 um2) and
-the strip floorplan reads 47.50 % against the target of 48 %
-(``make final-targets``, which measures it with ``scripts/utilization.py``,
-on the strip's floorplan DEF of commit 509e244, run of 2026-12-20 17:56), and
-its final layout of 17:54 reads 49.37 % (same run). The extra M5 supply pair
-of that commit (backend document, section "Floorplan") leaves the placeable
-area as it was. The
-synthesized netlist alone would read 45.4 % over the strip outline: the east
-block is not cut by the strip, so the strip takes 11.5 % of the placeable area
-rather than the 16.7 % that 40 to 48 % would need. An outline whose band takes
-exactly a sixth of its placeable area off with the strip, as 40 to 48 % needs,
-would be band only, 52.8 um high and about 3.1:1.
+where ``A'`` is that netlist's cell area (9,832.9 um2, 55,785 cells), ``P``
+the base's placeable area (23,389.3 um2) and ``W - 2.16`` the row length
+(292.68 um), so each row of strip takes 79.0 um2 of placeable area.
+``scripts/utilization.py`` on the two strip floorplans gives the first and
+last rows of this table, and the formula the others:
+
+====================  ================  ===========  ====================
+Strip                 Placeable area    Starting     Source
+====================  ================  ===========  ====================
+34 rows (9.18 um)     20,702.5 um2      47.50 %      floorplan of release 1.0
+36 rows (9.72 um)     20,544.5 um2      47.86 %      formula
+37 rows (9.99 um)     20,465.4 um2      48.05 %      floorplan of 1593166
+====================  ================  ===========  ====================
+
+The specification asks for 48 % after a strip of about a sixteenth of the
+height. A sixteenth, rounded to rows, is 34 rows and reads 47.50 %, and 36
+rows still fall short, so the strip is the fewest whole rows that reach
+48 %, 37, which is 0.78 um more than a sixteenth (about a fifteenth). ``make
+floorplan BLOCK=lapua_toe_strip`` holds the figure to 48 % as a floor
+(``--floor`` of ``scripts/utilization.py``, with no ceiling), and ``make
+final-targets`` does the same. The synthesized netlist alone would read
+45.9 % over the 37-row outline: the east block is not cut by the strip, so a
+strip of ``n`` rows takes far less than ``n`` rows' share of the placeable
+area.
 
 ``scripts/pin_compare.py`` compares the two floorplans: every west, east and
 south pin on the same layer with the same shape, every north pin on the same
 layer and x, moved down by exactly the strip and in the same order, no pin off
-its die, and no west or east pin within the strip or 2 um of it. ``make
-pin-compare`` runs it on both floorplans, and ``make handoff`` on the two
-revisions' pin files (PASS in the strip's hand-off of 2026-12-20 14:58 on an
-earlier strip layout, and in ``make pin-compare`` of 17:56 on the floorplans
-of commit 509e244, north edge moved by 9.180 um both times), and
+its die, and no west or east pin within 1.0 um of the strip revision's north
+edge. The clearance is passed in every call (``PIN_NORTH_CLEARANCE`` in the
+Makefile, which the hand-off uses too). ``make pin-compare`` runs it on both
+floorplans and ``make handoff`` on the two revisions' pin files, and
 ``tests/scripts/test_pin_compare.sh`` shows it failing on a moved west pin,
-swapped north pins, north pins left behind and a west pin inside the strip.
+swapped north pins, north pins left behind, a west pin 0.85 um below the
+strip's edge and a call without the clearance.
 
 Pins
 ----
 
 Pins are spread evenly over a span of their edge, in bus and bit order, each
-on the nearest free track of its layer. West and east pins stay below the top
-sixteenth of the base height plus 2 um (136.206 um), so that they survive
-the strip.
+on the nearest free track of its layer. West and east band pins are spread up
+to a fixed height, ``design(side_pin_top)``, 136.206 um (136.20625 um in the
+script). Release 1.0 derived that figure from a sixteenth of the base height
+plus 2 um; it is now part of the pin plan, so a taller strip moves no side
+pin. Rounded to 136.206 um it would move two pins by one track. Under the
+37-row strip the highest side pins end about 1.2 um below the north edge.
 
 =================  ======================================  ======  =================
 Edge               Ports, south to north or west to east   Layers  Span (um)

@@ -4,7 +4,7 @@ Lapua-TOE integration
 Lapua-TOE is a hard block with its own supply mesh, two clock trees and ten
 SRAM macros inside. It is delivered in two outlines from one scan-inserted
 netlist, ``lapua_toe`` (294.84 x 147.42 um) and ``lapua_toe_strip``
-(294.84 x 138.24 um), and the chip takes whichever fits its floorplan. Both
+(294.84 x 137.43 um), and the chip takes whichever fits its floorplan. Both
 are the same macro to the chip: the LEF macro, the Liberty cell and the GDS
 top cell are all named ``lapua_toe``, and only the outline, the north pins
 and the layout inside differ. The parser abuts the west edge, the host queue
@@ -51,18 +51,24 @@ South  ``scan_out[0:7]``                       8       M5, M7  x 147.792 to 149.
 =====  ======================================  ======  ======  ====================
 
 The south pins come up the channel between the context and the payload
-macros (x 145.1 to 149.42 um). West and east pins stay below 136.206 um, so
-that they need not move in the strip revision.
+macros (x 145.1 to 149.42 um). West and east pins are spread up to
+136.206 um in both revisions, so that they need not move in the strip
+revision.
 
-In the strip revision only the north edge moves. It is 9.18 um lower
-(138.24 um against 147.42 um), and the 68 north pins move down with it, each
-on the same layer, at the same x and in the same order. The 291 west, 680
-east and 21 south pins keep their layer and shape exactly.
-``scripts/pin_compare.py`` holds the two pin files to that rule in the
-strip's hand-off (check ``pin_compare``). Its run of 2026-12-20 14:58, on an
-earlier strip layout, and ``make pin-compare`` of 17:56 on the two
-floorplans, the strip's of commit 509e244, both reported
-``north_edge_shift_um 9.180`` and PASS.
+The strip revision offers the chip a strip of 37 placement rows, 9.99 um, at
+the north edge. That is 0.78 um more than a sixteenth of the base height,
+the fewest whole rows at which the strip revision starts at the 48 %
+utilization of the targets (floorplan document, section "Strip revision").
+Release 1.0 had a strip of 34 rows (9.18 um). In the strip revision only the
+north edge moves. It is 9.99 um lower (137.43 um against 147.42 um), and the
+68 north pins move down with it, each on the same layer, at the same x and
+in the same order. The 291 west, 680 east and 21 south pins keep their layer
+and shape exactly, as in release 1.0, and the highest west and east pins end
+about 1.2 um below the strip revision's north edge. ``scripts/pin_compare.py``
+holds the two pin files to that rule, with a clearance of 1.0 um between a
+side pin and the north edge, in the strip's hand-off (check
+``pin_compare``); ``make pin-compare`` on the two floorplans of commit
+1593166 (2026-12-21) reported ``north_edge_shift_um 9.990`` and PASS.
 
 Clocks
 ------
@@ -80,17 +86,29 @@ Revision   Clock         Sinks                 SS (ps)          FF (ps)
 Base       ``clk``       14,062 registers      270.7 to 304.5   138.6 to 159.4
 Base       ``clk``       10 SRAM clock pins    220.2 to 240.8   113.9 to 124.8
 Base       ``ring_clk``  1,447 registers       247.3 to 253.7   120.2 to 129.8
-Strip      ``clk``       14,062 registers      274.8 to 302.0   136.7 to 155.1
-Strip      ``clk``       10 SRAM clock pins    226.3 to 243.0   117.3 to 124.1
-Strip      ``ring_clk``  1,447 registers       265.3 to 277.3   130.7 to 142.7
+Strip      ``clk``       14,062 registers      356.1 to 385.3   184.4 to 203.6
+Strip      ``clk``       10 SRAM clock pins    318.3 to 328.3   168.1 to 174.9
+Strip      ``ring_clk``  1,447 registers       290.2 to 297.5   146.6 to 153.9
 =========  ============  ====================  ===============  ===============
 
 The figures are the rising edge at each clock pin from the block's port,
 with propagated clocks on the flow's own extraction (``make measure`` on the
-current final layouts, the base's of 2026-12-20 14:57 and the strip's of
-17:54 on commit 509e244, ``build/<block>/final/measure.txt``). The SRAM clock
-pins are clocked about 20 ps ahead of the registers that launch into them
-at FF, on purpose (backend document, section "SRAM clock schedule").
+current final layouts, the base's of 2026-12-20 14:57, rebuilt identical
+since, and the strip's of 2026-12-21 04:31 on commit 1593166,
+``build/<block>/final/measure.txt``). The SRAM clock pins are clocked about
+20 ps ahead of the registers that launch into them at FF, on purpose
+(backend document, section "SRAM clock schedule").
+
+The strip revision's ``clk`` tree arrives about 80 ps later at SS than the
+base's (45 ps at FF), and its ``ring_clk`` tree about 40 ps later. With 37
+rows of strip the tree builder put the top of the ``clk`` tree further east
+(its first branch point at x 191.6, y 94.0 um, against x 147.3, y 87.5 um
+in release 1.0's strip) and a buffer on the long wire from the pin, which
+landed at the south-west corner of the east block. The tree came out 8 to
+11 levels deep, against 6 to 7. Its skew is as before (29 ps over the
+registers at SS), so only the chip's balancing of the strip revision
+changes. The run record of the 37-row strip gives the cost in hold delay
+cells.
 
 Port budgets
 ------------

@@ -4,7 +4,7 @@ Closure trials: SRAM clock schedule, chain order, routing hot spots
 Runs: the layouts of commit e104e34 rebuilt with ``make final`` on
 2026-12-20 (base 13:36 to 13:49 with synthesis, strip 13:41 to 13:45), their
 ``measure`` reports, and trial stages run on copies of their databases in a
-scratch build folder (laypnr at 6 or 8 threads, 13:55 to 14:35). The trials
+scratch build folder (the layout tool at 6 or 8 threads, 13:55 to 14:35). The trials
 ran on the RTL of that commit, before the reset change; the figures below are
 the flow's own, from placement-estimated wires at the clock-tree stage and
 from its own extraction on the routed layouts. Each trial changed one script

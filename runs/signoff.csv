@@ -21,17 +21,17 @@ lapua_toe_strip,bench_bits_per_cycle,256
 lapua_toe_strip,bench_cycles_per_segment,2
 lapua_toe_strip,bench_latency_max,11
 lapua_toe_strip,bench_latency_min,11
-lapua_toe_strip,cell_area_um2,10220.4
-lapua_toe_strip,core_area_um2,39511.8
-lapua_toe_strip,die_area_um2,40758.7
+lapua_toe_strip,cell_area_um2,10426.6
+lapua_toe_strip,core_area_um2,39274.7
+lapua_toe_strip,die_area_um2,40519.9
 lapua_toe_strip,excepted_endpoints,1310
 lapua_toe_strip,exceptions,14
-lapua_toe_strip,hold_slack_ns,0.00787
+lapua_toe_strip,hold_slack_ns,0.008579
 lapua_toe_strip,latency_spread,0
 lapua_toe_strip,max_delays_ns,1
 lapua_toe_strip,period_ns,1
-lapua_toe_strip,power_mw,78.1628
-lapua_toe_strip,setup_slack_ns,0.043328
+lapua_toe_strip,power_mw,79.6558
+lapua_toe_strip,setup_slack_ns,0.027988
 lapua_toe_strip,synth_cells,50661
 lapua_toe_strip,timed_endpoints,66904
-lapua_toe_strip,wire_length_um,774629
+lapua_toe_strip,wire_length_um,792145

@@ -11,44 +11,47 @@ their gap. ACK requests leave by count or by timer, and a register ring on the
 north edge installs, flushes and reads back connections. Each clock domain
 has its own reset (`rst_n`, `ring_rst_n`), so either side can be reset alone.
 The block comes in two outlines from one scan-inserted netlist: `lapua_toe`
-and `lapua_toe_strip` (the same less a strip of about a sixteenth of the
-height at the north edge).
+and `lapua_toe_strip` (the same less a strip of 37 rows, 9.99 um, at the
+north edge).
 
 ![Routed base revision](doc/images/lapua_toe.png)
 
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: release 1.0; both revisions are signed off (SIGNOFF PASS with the
-release bars).** `make release` on a clean clone of commit 90a3d12
-(2026-12-20, 20:25 to 22:31) rebuilt both layouts from the RTL, ran the
-project's scripts and the hand-off views, and then the whole runs
-`signoff run signoff/NAME.toml --release`: SIGNOFF PASS for the base (29
-checks passed) and the strip (30 checks passed), the record check equal on
-every figure (`runs/2026-12-20_release.rst`). Both rebuilt layouts are
-identical (sha256 of the DEF) to those that the recording runs read: the
-base layout of commit 938b50d (recording run `--record` of 16:11, SIGNOFF
-PASS) and the strip layout of commit 509e244 (recording run of 17:56, SIGNOFF
-PASS; its earlier run of 16:11 on the layout of 938b50d failed ir alone,
-VDD 3.07%, which the extra supply pair of 509e244 answers,
-`runs/2026-12-20_closure.rst`). frozen (base only), antenna (the kit has no
-antenna rules), rebuilt, levels and faults do not apply. One target of the
-specification is missed and stays open: the strip's starting utilization
-(47.50% against 48%, see "Open items").
+**Status: both revisions are signed off (SIGNOFF PASS). Release 1.0 is
+commit 90a3d12; since then the strip revision has a strip of 37 rows, which
+brings its starting utilization to the 48% of the targets.** `make release`
+on a clean clone of commit 90a3d12 (2026-12-20, 20:25 to 22:31) rebuilt both
+layouts from the RTL, ran the project's scripts and the hand-off views, and
+then the whole runs `signoff run signoff/NAME.toml --release`: SIGNOFF PASS
+for the base (29 checks passed) and the strip of 34 rows (30 checks
+passed), the record check equal on every figure
+(`runs/2026-12-20_release.rst`). The base layout is unchanged since: `make
+final` on commit 1593166 rebuilt it identical (sha256 of the DEF) to release
+1.0's, whose recording run (`--record`, 2026-12-20 16:11, commit 938b50d)
+gave SIGNOFF PASS. The strip of 37 rows (layout of commit 1593166,
+2026-12-21 04:31) had its whole run `signoff run
+signoff/lapua_toe_strip.toml --record` (04:39 to 06:47): SIGNOFF PASS, 29
+checks passed, with the bench of commit c7fd15d (`runs/2026-12-21_strip_37_rows.rst`,
+excerpt in `runs/signoff/lapua_toe_strip.txt`). antenna (the kit has no
+antenna rules), rebuilt, levels and faults do not apply, and frozen applies
+to the strip only. No target of the specification is missed by a sign-off
+check; the items under "Open items" stand.
 
 ## Targets and results
 
-Sign-off figures are from the release runs named above (equal to the
-recording runs' figures); "flow" figures from the flow's own reports on the
-same layouts (`make final`, `make
-measure`, `make final-targets`); bench figures from the bench check of the
-base's release run. Timing is at SS 0.63 V 100 C unless a corner is named. Figures that
+Sign-off figures are from the runs named above: the base's release run
+(equal to its recording run), the strip's recording run of 2026-12-21 04:39;
+"flow" figures from the flow's own reports on the same layouts (`make
+final`, `make measure`, `make final-targets`); bench figures from the bench
+check of the base's release run. Timing is at SS 0.63 V 100 C unless a corner is named. Figures that
 rest on the SRAM models (typical views only, no layout) are estimates.
 
 | Target (specification) | Base `lapua_toe` | Strip `lapua_toe_strip` |
 |---|---|---|
-| Core clock 1.0 GHz, setup uncertainty 30 ps | sign-off: +40.9 ps SS, +172.8 ps TT, +231.8 ps FF (func); +716.0 ps SS (shift) | sign-off: +43.3 ps SS, +189.7 ps TT, +237.8 ps FF (func); +732.1 ps SS (shift) |
-| Hold, uncertainty 8 ps | sign-off: +9.2 ps FF, +13.7 ps TT, +24.8 ps SS (func and shift) | sign-off: +7.9 ps FF, +13.2 ps TT, +23.7 ps SS (func and shift) |
+| Core clock 1.0 GHz, setup uncertainty 30 ps | sign-off: +40.9 ps SS, +172.8 ps TT, +231.8 ps FF (func); +716.0 ps SS (shift) | sign-off: +28.0 ps SS, +155.6 ps TT, +222.9 ps FF (func); +714.5 ps SS (shift) |
+| Hold, uncertainty 8 ps | sign-off: +9.2 ps FF, +13.7 ps TT, +24.8 ps SS (func and shift) | sign-off: +8.6 ps FF, +12.5 ps TT, +23.5 ps SS (func and shift) |
 | Ring clock 250 MHz | met (sign-off slack and clocks) | met |
 | Modes func and shift | both timed by sign-off, met | both timed, met |
 | West input 450 ps, east output 500 ps, ring 1.6 ns | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) |
@@ -56,18 +59,18 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 | One segment every two cycles | 2.000 cycles per segment | same netlist |
 | 256 bits every cycle | 256.0 bits per cycle | same netlist |
 | SLVT at most 28% of cells | 2.65% synthesized | same netlist |
-| Utilization 40% at the start; 48% after the strip | 40.19% start (0.19 points over, see open items), 43.78% final (flow) | 47.50% start (pending row, see open items), 49.37% final (flow) |
-| Static IR drop at most 3% per rail at SS | VDD 2.45% (15.4 mV), VSS 2.07% (13.0 mV), sign-off | VDD 2.45% (15.4 mV), VSS 2.04% (12.9 mV), sign-off (the strip layout of commit 938b50d read VDD 3.07%, the one miss of its run) |
-| Power at SS | 78.1 mW on the workload run, sign-off | 78.2 mW on the workload run, sign-off |
-| About 47,000 cells | 50,661 cells at synthesis (15,509 flip-flops, `OOO_ENTRIES` = 8), 60,169 placed with tree, repair and taps (flow) | 59,368 placed (1.3% fewer than the base) |
+| Utilization 40% at the start; 48% after the strip | 40.19% start (0.19 points over, see open items), 43.78% final (flow) | 48.05% start, 50.95% final (flow) |
+| Static IR drop at most 3% per rail at SS | VDD 2.45% (15.4 mV), VSS 2.07% (13.0 mV), sign-off | VDD 2.45% (15.4 mV), VSS 2.05% (12.9 mV), sign-off |
+| Power at SS | 78.1 mW on the workload run, sign-off | 79.7 mW on the workload run, sign-off |
+| About 47,000 cells | 50,661 cells at synthesis (15,509 flip-flops, `OOO_ENTRIES` = 8), 60,169 placed with tree, repair and taps (flow) | 62,704 placed (4.2% more than the base, mostly hold delay cells) |
 | 12 SRAM macros | 10: eight context, two payload (`OOO_ENTRIES` = 8) | 10 |
-| Outline frozen at RTL freeze: die at most 43,500 um2 (base), 40,800 um2 (strip) | 294.84 x 147.42 um, 43,465 um2 (2.0:1) | 294.84 x 138.24 um, 40,759 um2 |
+| Outline frozen at RTL freeze: die at most 43,500 um2 (base), 40,800 um2 (strip) | 294.84 x 147.42 um, 43,465 um2 (2.0:1) | 294.84 x 137.43 um, 40,520 um2 |
 | Routing M1 to M7 | no gcell edge short of tracks, 0 router violations, sign-off routing pass | no gcell edge short of tracks, 0 router violations, sign-off routing pass |
 | DRC and LVS | DRC 0 violations (deck on 90 of the die's 450 windows), LVS pass (SRAMs as black boxes), sign-off | DRC 0 violations (deck on 84 of the die's 420 windows), LVS pass (SRAMs as black boxes), sign-off |
-| Clock trees (flow, own extraction, late rising arrival at SS, early at FF) | clk registers 270.7 to 304.5 ps SS, 138.6 to 159.4 ps FF; SRAM clock pins 220.2 to 240.8 ps SS, 113.9 to 124.8 ps FF (scheduled 20 ps ahead at FF); ring_clk 247.3 to 253.7 ps SS | clk registers 274.8 to 302.0 ps SS, 136.7 to 155.1 ps FF; SRAM clock pins 226.3 to 243.0 ps SS, 117.3 to 124.1 ps FF; ring_clk 265.3 to 277.3 ps SS |
-| Hold delay cells (flow) | 3,676, 10 of them within four cells of an SRAM input | 2,645, 1 at SRAM inputs |
-| Wire length | 797.95 mm (sign-off) | 774.63 mm (sign-off) |
-| Pins: west, east, south fixed, north shifted | | pin comparison PASS, north edge 9.18 um lower |
+| Clock trees (flow, own extraction, late rising arrival at SS, early at FF) | clk registers 270.7 to 304.5 ps SS, 138.6 to 159.4 ps FF; SRAM clock pins 220.2 to 240.8 ps SS, 113.9 to 124.8 ps FF (scheduled 20 ps ahead at FF); ring_clk 247.3 to 253.7 ps SS | clk registers 356.1 to 385.3 ps SS, 184.4 to 203.6 ps FF (a deeper tree, see open items); SRAM clock pins 318.3 to 328.3 ps SS, 168.1 to 174.9 ps FF; ring_clk 290.2 to 297.5 ps SS |
+| Hold delay cells (flow) | 3,676, 10 of them within four cells of an SRAM input | 5,331, 48 at SRAM inputs |
+| Wire length | 797.95 mm (sign-off) | 792.14 mm (sign-off) |
+| Pins: west, east, south fixed, north shifted | | pin comparison PASS (1.0 um clearance to the north edge), north edge 9.99 um lower |
 
 ## Build and test
 
@@ -119,14 +122,15 @@ and never copied into the repository.
 ## Open items
 
 Each item below is a miss, a weakness or a check not run, with its reason.
-`signoff/pending` holds one row of the project's own (no sign-off check
-stands under it): the strip's starting utilization.
+No row is pending: the strip's starting utilization, pending in release
+1.0 at 47.50%, is 48.05% with the strip of 37 rows.
 
-- The strip revision starts at 47.50% utilization, not the specification's
-  48%: the strip of a sixteenth of the height (34 rows, 9.18 um) comes off the
-  logic band only, so the placeable area falls from 23,389.3 to 20,702.5 um2
-  for the same 9,832.9 um2 of cells; 48% would need a strip of about 9.9 um
-  (37 rows). Listed in `signoff/pending`.
+- The strip revision's `clk` tree is 8 to 11 buffers deep against 6 to 7 in
+  release 1.0's strip, so its registers are clocked about 80 ps later at SS
+  and the layout holds 5,331 hold delay cells against 2,645. The tree
+  builder put the tree's top further east and a buffer on the long wire
+  from the pin, at the east block's corner. Two trials did not cure it,
+  and the tree stands as built (`runs/2026-12-21_strip_37_rows.rst`).
 - The base starts at 40.19% utilization, 0.19 points over the 40% target.
   The outline was frozen at 40% with the RTL; the reset change (DR-17 to
   DR-28) then added cells, and the outline may not grow. The layout-target
@@ -140,7 +144,7 @@ stands under it): the strip's starting utilization.
   paths are estimates (10% derate), and LVS and DRC take them as black boxes
   at their LEF pins.
 - Global routing ends with no gcell edge short of tracks, but 374 tracks
-  (base) and 271 (strip) are over the capacity as derated by 25%, mostly on
+  (base) and 221 (strip) are over the capacity as derated by 25%, mostly on
   M7 over the top of the context macros where their pin nets come down, and
   beside the payload macros; detailed routing then has 0 violations. The
   SRAM clock schedule did not move them, and the two cures tried at global
@@ -170,8 +174,9 @@ stands under it): the strip's starting utilization.
   stop was changed from a force to a hold of the clock generator, as the
   force failed the reset run at gate level (`doc/verification.rst`); the
   changed bench passed CI on a clean clone of commit e52ba21 (bench 16 of
-  16, mutants 30 of 30 and 20 of 20, coverage, white-box run). None has been
-  in a whole sign-off run. The review run's older weaknesses stand.
+  16, mutants 30 of 30 and 20 of 20, coverage, white-box run) and then the
+  strip's whole sign-off run of 2026-12-21 04:39 (bench 16 of 16, mutants,
+  coverage, gate level 24 of 24). The review run's older weaknesses stand.
 - The ring reset's direction of the reset handover rests on the clocks'
   ratio (`ring_clk` at most 250 MHz with `clk` at 1 GHz, interface
   specification, Reset); a faster ring clock is not supported (DR-25).
@@ -199,8 +204,9 @@ signoff` and then `make handoff BLOCK=...`) builds the views into
 `build/BLOCK/handoff/`. Open with the release: the strip's starting
 utilization (47.50% against the specification's 48%) and the items listed
 under "Open items". The release runs read the bench of commit 7fcf0a7; the
-reset scenarios and white-box checks added after the release (DR-18's BUSY
-branch, a stopped `ring_clk`) have not been through a whole sign-off run.
+reset scenarios added after the release (DR-18's BUSY branch, a stopped
+`ring_clk`) went through the strip's whole run of 2026-12-21 04:39 (bench 16
+of 16, gate level 24 of 24). Release 1.1 follows for the strip of 37 rows.
 
 ## RTL freeze
 
@@ -208,4 +214,5 @@ The RTL was frozen at commit 2491e1b and reopened once, for one reset per
 clock domain (DR-17) and the cases that its review found (DR-18 to DR-28),
 at commit fd09449. Later RTL changes need a reason from a report, a review or
 a failing test. The outline stays frozen: base 294.84 x 147.42 um (43,465
-um2), strip 294.84 x 138.24 um (40,759 um2).
+um2). The strip revision's outline was changed once after release 1.0, to a
+strip of 37 rows: 294.84 x 137.43 um (40,520 um2).
