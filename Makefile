@@ -17,7 +17,7 @@ include $(wildcard eco/*.mk)
 
 .DELETE_ON_ERROR:
 
-.PHONY: measure connectivity doc-images bench mutants coverage ci ci-bench ci-mutants ci-coverage ci-whitebox ci-flow signoff signoff-build release test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: measure connectivity doc-images bench bench-eco ci-eco-bench mutants coverage ci ci-bench ci-mutants ci-coverage ci-whitebox ci-flow signoff signoff-build release test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
@@ -238,6 +238,10 @@ SIGNOFF_JOBS ?= 8
 bench:
 	signoff run signoff/lapua_toe.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
+# the ECO levels' bench: the patched RTL with the patched bench and model
+bench-eco: eco-source
+	signoff run signoff/lapua_toe_eco.toml --only lock,design,bench --out build/signoff/bench_eco -j $(SIGNOFF_JOBS)
+
 mutants:
 	signoff run signoff/lapua_toe.toml --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
 
@@ -252,13 +256,18 @@ coverage:
 # with CI_JOBS threads; each step's log is printed whole when it ends.
 CI_JOBS ?= 4
 ci:
-	$(MAKE) --output-sync=target -j 5 ci-bench ci-mutants ci-coverage ci-whitebox ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+	$(MAKE) --output-sync=target -j 6 ci-bench ci-eco-bench ci-mutants ci-coverage ci-whitebox ci-flow SIGNOFF_JOBS=$(CI_JOBS)
 	@echo "ci: every step passed"
 
 ci-bench:
 	@mkdir -p build && date +%s > build/ci-bench.start
 	$(MAKE) bench
 	@echo "ci: bench $$(( $$(date +%s) - $$(cat build/ci-bench.start) )) s"
+
+ci-eco-bench:
+	@mkdir -p build && date +%s > build/ci-eco-bench.start
+	$(MAKE) bench-eco
+	@echo "ci: ECO bench $$(( $$(date +%s) - $$(cat build/ci-eco-bench.start) )) s"
 
 ci-mutants:
 	@mkdir -p build && date +%s > build/ci-mutants.start

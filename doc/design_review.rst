@@ -363,3 +363,108 @@ project). It found:
        ``rst_n`` pulse inside a stop with a FETCH or a WRITE_REG paused, a
        ``ring_rst_n`` across or inside a stop)
      - specified; pass, windows counted in ring edges after the restart
+
+Changes after release 1.0
+-------------------------
+
+Two changes follow release 1.0: a taller strip (release 1.1) and immediate
+ACK requests at a gap (release 1.2, an ECO on the released layouts). Both
+were read in the same way, from the requirements, the plan and the released
+interface specification. Each fix is in the plan ("Changes after release
+1.0") and, where it shows at the ports, in the interface specification (GAP
+requests). Results stay pending until the test has run on the levels
+``lapua_toe_eco`` and ``lapua_toe_strip_eco`` or on the new strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-29
+     - A parked segment's GAP request acknowledged the missing bytes. With
+       ``rcv_nxt`` at 1000, [2000, 3000) is parked with a good verdict. The
+       event slots took the ACK number from the word that a delivered
+       segment would write, which holds 3000, so the sender took 1000 to
+       2999 as received, never resent 1000 to 1999, and the connection hung.
+       The late-verdict lane would also have written that word into the
+       context.
+     - High
+     - A PARK's request carries ``rcv_nxt`` and ``rcv_wnd`` as its
+       prediction read them, since a parked segment's word is the context as
+       read. In the late-verdict lane a PARK carries its request only, with
+       no write and no forwarding.
+     - bench: parked segments of 1, 32 and 2,048 bytes, with the verdict
+       known at R6 and late; each GAP request carries the unchanged
+       ``rcv_nxt``, and the context reads back unchanged
+     - pass: sign-off's bench check on ``lapua_toe_eco`` (``make bench-eco``,
+       2026-12-21 07:37, 16 of 16 items); the case fails on the released RTL
+       with the patched bench
+   * - DR-30
+     - A delivery that filled part of a gap sent no ACK. [1000, 2000) and
+       [2000, 3000) are lost and three later segments are parked (three GAP
+       requests with ACK number 1000). The resent [1000, 2000) is delivered
+       and drains nothing, ``ack_count`` 1 is below the threshold 2 and the
+       timer is off, so [2000, 3000) came back only at the sender's
+       retransmission timeout.
+     - Medium
+     - A DELIVER with a good verdict and payload sends a GAP request
+       whenever its connection had parked data at its prediction, whether it
+       drains or not.
+     - bench: that sequence; the first resend gives one GAP request with
+       ACK number 2000, the second drains the three parked segments and
+       gives one with 6000
+     - pass: sign-off's bench check on ``lapua_toe_eco`` (``make bench-eco``,
+       2026-12-21 07:37, 16 of 16 items); the case fails on the released RTL
+       with the patched bench
+   * - DR-31
+     - A taller strip moved the west and east pins. The flow spread the side
+       pins up to a top derived from the strip (147.42 - 9.214 - 2.0 =
+       136.206 um). At 37 rows with a 1.0 um margin the top became
+       136.43 um, the pitch of the 291 west pins grew by 0.00077 um, and
+       about 250 of them landed on other tracks, so the pin comparison
+       reported moved pins. A strip given as a fraction (1/15) also rounded
+       to 36 rows, which gives 47.86% against the 48% target.
+     - High
+     - The side pins' top is a fixed figure of the pin plan, 136.206 um,
+       no longer derived from the strip. The strip is given as 37 rows, and
+       the comparison's 1.0 um clearance to the north edge is passed
+       explicitly wherever it runs.
+     - pin comparison of the base against the new strip, and once with a
+       side pin moved into the clearance (must fail)
+     - pass: ``make pin-compare`` on the floorplans of commit 1593166
+       (north edge 9.990 um lower); ``tests/scripts/test_pin_compare.sh``
+       fails a west pin 0.85 um below the edge. The figure had to be kept
+       at 136.20625 um: rounded to 136.206 um it moved two pins by a track
+   * - DR-32
+     - GAP requests could stop a block whose firmware makes its own ACKs.
+       With ``ACK_THRESHOLD`` and ``ACK_TICK`` at zero, release 1.0 never
+       offers an ACK request, so the host may hold ``m_ack_tready`` low.
+       Four parked or draining segments would queue four GAP requests,
+       reach the ACK queue's stall level, and stop ``s_axis_tready``,
+       ``m_dlv`` and ``m_punt`` for good.
+     - High
+     - GAP requests are sent only while ``ACK_THRESHOLD`` is not zero, as
+       the interface specification states (GAP requests).
+     - bench: threshold 0 with ``m_ack_tready`` held low under out-of-order
+       traffic; the streams keep moving and no request is offered
+     - pass: sign-off's bench check on ``lapua_toe_eco`` (``make bench-eco``,
+       2026-12-21 07:37, 16 of 16 items); the case fails on the released RTL
+       with the patched bench
+   * - DR-33
+     - The ECO's new flip-flops had no scan step. The change needs new
+       flip-flops (the parked-data flag of the tracker lookup and its copy
+       at R5). Placed and routed only, a scan flip-flop off every chain
+       fails the layout target check, and a plain flip-flop breaks full scan
+       unseen.
+     - High
+     - New flip-flops are scan flip-flops, stitched into the nearest
+       ``clk`` chain of their clock gate, and the chain description and the
+       scan view are rewritten.
+     - scan flush through every chain, and the equivalence proof (scan
+       enable at 0), on both ECO netlists
+     - pending

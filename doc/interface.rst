@@ -187,15 +187,20 @@ DELIVER also moves ``rcv_nxt`` and counts the segment:
 - When the new ``ack_count`` reaches ``ACK_THRESHOLD`` (and that register is
   not zero), an ACK request with reason COUNT is sent, ``ack_count`` is
   cleared and the ACK-pending bit is cleared.
+- In release 1.2, a DELIVER on a connection that has parked data at its
+  prediction sends a GAP request instead, whatever ``ack_count`` is, and
+  clears ``ack_count`` and the ACK-pending bit in the same way (see GAP
+  requests below).
 
 A DELIVER with ``payload_len`` 0 carries only an acknowledgment. It leaves
 ``rcv_nxt``, ``ack_count`` and the ACK-pending bit as they are and requests
 no ACK, since TCP does not acknowledge a segment that carries only an ACK;
 two ends that both use this block thus never answer each other's ACKs.
 
-A PARK with a good verdict takes a tracker entry and stores the segment. A
-PARK with a bad verdict is dropped and counted in ``PARK_DROPS``. A PUNT never
-changes the context.
+A PARK with a good verdict takes a tracker entry and stores the segment, and
+in release 1.2 it also sends a GAP request. A PARK with a bad verdict is
+dropped and counted in ``PARK_DROPS``. Neither changes the context, and a
+PUNT never does.
 
 Out-of-order tracker
 ~~~~~~~~~~~~~~~~~~~~
@@ -255,10 +260,62 @@ Bits       Field       Meaning
 ``9:0``    ``index``   connection index
 ``41:10``  ``ack``     acknowledgment number to send (``rcv_nxt``)
 ``57:42``  ``window``  window to advertise (``rcv_wnd``)
-``59:58``  ``reason``  1 COUNT, 2 TIMER
+``59:58``  ``reason``  1 COUNT, 2 TIMER, 3 GAP (release 1.2)
 =========  ==========  ========================================================
 
 ACK requests of one connection leave in the order their triggers happened.
+The trigger of a COUNT or GAP request is its segment's good verdict, and that
+of a TIMER request is the timer's read of the context. Segments of one
+connection reach their verdicts in the order they were accepted.
+
+GAP requests
+~~~~~~~~~~~~
+
+TCP's receiver asks for an ACK at once when a segment arrives out of order
+and when a segment fills all or part of a gap (RFC 5681, section 4.2). Release
+1.2 does so with reason 3, GAP. It is made as an ECO on the released layouts,
+and only its levels ``lapua_toe_eco`` and ``lapua_toe_strip_eco`` send GAP
+requests. The released levels ``lapua_toe`` and ``lapua_toe_strip`` never
+do, and keep the rules above without this section.
+
+GAP requests are sent only while ``ACK_THRESHOLD`` is not zero. With the
+threshold and ``ACK_TICK`` both zero, the block offers no ACK request at all,
+so firmware that makes its own ACKs may leave ``m_ack_tready`` low.
+
+A connection has parked data at a segment's prediction when the tracker holds
+an entry of it that the ``OVERLAP`` check of step 5 compares against. Entries
+claimed by an earlier gap filler's drain no longer count, and an entry that
+an age-out, FLUSH or INSTALL is releasing to ``m_punt`` may count or not
+until it has left. With ``ACK_THRESHOLD`` over zero:
+
+- A PARK with a good verdict sends a GAP request with ``rcv_nxt`` and
+  ``rcv_wnd`` as its prediction read them, so that the ACK number is the
+  first missing byte. The context, ``ack_count`` and the ACK-pending bit do
+  not change.
+- A DELIVER with a good verdict and ``payload_len`` over zero, on a
+  connection with parked data at its prediction, sends its request with
+  reason GAP whatever ``ack_count`` is, whether it drains a run or fills only
+  part of a gap. The request carries the new ``rcv_nxt`` (the end of the
+  drained run, if any), and ``ack_count`` and the ACK-pending bit are cleared
+  as for a COUNT request.
+- A PARK with a bad verdict, a PUNT, and a DELIVER on a connection without
+  parked data behave as in release 1.0.
+
+For example, with ``rcv_nxt`` at 1000, the segments [1000, 2000) and
+[2000, 3000) are lost, and [3000, 4000), [4000, 5000) and [5000, 6000) are
+parked: three GAP requests with ACK number 1000 leave. The resent
+[1000, 2000) is delivered and drains nothing, and sends one GAP request with
+ACK number 2000. The resent [2000, 3000) then drains the three parked
+segments and sends one GAP request with ACK number 6000.
+
+A FLUSH or INSTALL of a connection never runs between a PARK's prediction
+and its GAP request, because ring and timer accesses wait for the verdict
+(Register ring). A PARK leaves the ACK-pending bit as it is, so a later
+TIMER request can repeat a GAP request's ACK number, which the sender counts
+as one more duplicate ACK. This is allowed. GAP requests add no latency of
+their own, and the delivered and punt streams carry the same beats as in
+release 1.0. While ``m_ack_tready`` is low, ACK requests of every reason wait
+in the block and, as in release 1.0, act as east backpressure.
 
 Register ring
 -------------

@@ -974,3 +974,60 @@ outstanding, so it has at least two free cycles. This is an argument, not a
 proof: an assertion in ``ctx_update`` reports a load while the write still
 waits, and the unit testbench has not seen it fire, including a run with
 five connections in one bank at full rate.
+
+Changes after release 1.0
+-------------------------
+
+Release 1.0 signed off both revisions with a strip of 34 rows and the ACK
+rules above. Two changes follow, each in a release of its own, and the
+released configurations stay buildable.
+
+Strip height (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip is given to the flow as a whole number of rows, 37 (9.99 um),
+the fewest at which the strip revision starts at 48 %. The strip
+revision's die is 294.84 x 137.43 um. North pins move down with the edge and
+keep their order, and west, east and south pins keep their exact places: the
+side pins' top is a fixed figure of the pin plan, 136.206 um, and the pin
+comparison holds every side pin 1.0 um below the strip revision's north
+edge. The netlist, limits, bench and macro row do not change, and neither
+does the base revision. The floorplan document derives the row count.
+
+Immediate ACK requests at a gap (release 1.2, an ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block parks an out-of-order segment and asks for an ACK only by count or
+by timer, so a sender behind it sees no duplicate ACK and recovers a lost
+segment only at its retransmission timeout. TCP's receiver rules (RFC 5681,
+section 4.2) ask for an immediate ACK when an out-of-order segment arrives
+and when a segment fills all or part of a gap. The change adds reason 3
+``GAP`` to the ACK request word, sent only while ``ACK_THRESHOLD`` is not
+zero:
+
+- a PARK with a good verdict requests an ACK with ``rcv_nxt`` and
+  ``rcv_wnd`` as prediction read them, and changes neither the context nor
+  ``ack_count`` nor the ACK-pending bit;
+- a DELIVER with a good verdict and payload, on a connection that had a
+  parked entry at prediction, requests with reason ``GAP`` whatever
+  ``ack_count`` is, carries the new ``rcv_nxt`` and clears ``ack_count`` and
+  the ACK-pending bit as a COUNT request does;
+- a PARK with a bad verdict, a PUNT and a DELIVER with nothing parked behave
+  as before.
+
+A PARK's request leaves through the event slot that the segment would use as
+a DELIVER. In the R6 lane a PARK forwards its word, which is the context as
+read, to the next segment's compare and writes nothing; in the late-verdict
+lane it carries the event only. The plan's first form had the R6 lane carry
+the event only too, which needs a third new flip-flop; the review of the
+change records why the forward is safe (design review, section "Changes
+after release 1.0"). The interface specification gives the rules in full.
+
+The change is made as an ECO on the routed databases of the released
+revisions (the strip's of release 1.1): the RTL and bench changes are
+patches in ``eco/`` that make applies to a copy, and a script adds the
+logic to each database. Its new flip-flops are scan flip-flops in the
+nearest ``clk`` chain of their clock gate, no placed cell moves, and the
+rows are filled again after an incremental route. The levels
+``lapua_toe_eco`` and ``lapua_toe_strip_eco`` have sign-off configurations
+of their own.

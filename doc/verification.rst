@@ -1042,8 +1042,105 @@ latency_max           11        at most 11
 latency_min           11        spread 0
 ====================  ========  ====================
 
+ECO levels: GAP requests
+------------------------
+
+The levels ``lapua_toe_eco`` and ``lapua_toe_strip_eco`` carry the GAP
+requests of release 1.2 (interface specification, GAP requests). The
+released bench stays as it is; the ECO's bench is a patch,
+``eco/gap_ack.tb.patch``, which ``make eco-source`` applies with the RTL
+patch to a copy under ``build/eco/src`` and describes in
+``build/eco/design.json``. ``make bench-eco`` runs sign-off's bench check on
+that copy, and CI runs it beside the released bench.
+
+The patch changes the model so that it sends a GAP request for a good PARK
+with ``rcv_nxt`` and ``rcv_wnd`` as prediction read them, and for a good
+DELIVER with payload on a connection that had parked data at prediction,
+with the new ``rcv_nxt``, clearing ``ack_count`` and the ACK-pending bit.
+Entries claimed by a drain do not count as parked, and nothing is sent at
+``ACK_THRESHOLD`` 0. COUNT and GAP requests are matched exactly; a TIMER
+request may repeat a GAP request's number. The west driver can hold a
+segment's payload back for a set number of cycles after its descriptor,
+which the new cases use to make short segments get their verdict late.
+
+The new cases run at the end of the ``ack`` run (the design description
+holds its twelve runs already), and each can run alone:
+
+==============  ==============================================================
+Case            Checks
+==============  ==============================================================
+``gap_park``    Parks of 20 bytes (verdict at R6) and 100 bytes (late) each
+                give GAP at ``rcv_nxt`` with the installed window; readback
+                shows ``ack_count`` and ``rcv_nxt`` unchanged and no TIMER
+                follows. A bad park, a pure ACK and the punts send nothing;
+                at threshold 0 neither a park nor a fill sends anything.
+``gap_fill``    At threshold 255, the exact sequence GAP x, GAP x, GAP x+400
+                (part of a gap filled), GAP x+1500 (drain), GAP x+3500.
+``gap_order``   Per-connection order with early and late verdicts back to
+                back, one connection and two interleaved; in-order latency
+                stays at 11 cycles beside GAP traffic.
+``gap_access``  FLUSH, INSTALL and a timer scan while a parked segment's
+                payload is held back: the GAP request carries the old
+                ``rcv_nxt`` and leaves before the FLUSHED release and before
+                the TIMER request with the same number.
+``gap_dr29``    DR-29: 1 and 32 bytes, early and late, and 2,048 bytes late;
+                each request carries the unchanged ``rcv_nxt`` and the
+                context reads back as before the park.
+``gap_dr30``    DR-30: three GAP requests at 1000, then one at 2000 for the
+                first resend and one at 6000 for the drain.
+``gap_dr32``    DR-32: threshold 0, timer off, ``m_ack_tready`` held low; 120
+                out-of-order segments all leave and ``m_ack_tvalid`` never
+                rises. At threshold 2 the same traffic gives at least one GAP
+                request per parked segment.
+==============  ==============================================================
+
+The existing ``age_run_end`` review case counted one COUNT request; in the
+patch it expects the GAP requests that the change adds.
+
+Each of the seven cases fails on the released RTL with the patched bench
+(for example ``gap_dr30``: "C to E parked: 0 ACK requests for idx 284,
+expected 3"), and all twelve runs pass on the patched RTL, in a Verilator
+build at -O0 of 2026-12-21 (about 1,030 s to build; the twelve runs take
+about 34.5 s against sign-off's limit of 40 s per run, the ``ack`` run 2.6 s
+against 0.7 s). At seeds 1 to 5 all twelve runs and ``gap`` passed. Mutants
+of the patched RTL built by hand, outside sign-off's mutant check, were each
+caught: GAP without the threshold gate, a park's word with ``rcv_nxt`` at
+the segment's end, a park's word with the peer's ``snd_una``, claimed
+entries counted as parked, GAP not clearing the count, a park setting the
+ACK-pending bit, and COUNT in place of GAP. Sign-off's bench check on the
+ECO level (``make bench-eco``, 2026-12-21 07:37, three threads beside other
+runs) passed 16 of 16 items in 1,846 s, with the workload figures unchanged
+(2 cycles per segment, 256 bits per cycle, latency 11 to 11). Sign-off's
+coverage, mutant and gate-level checks have not run on the ECO levels yet.
+
+Weaknesses of these cases:
+
+- Two rules cannot be seen at the ports: that a GAP request clears the
+  ACK-pending bit (it also clears the count, and the timer needs a count
+  above zero), and that the late lane neither writes nor forwards a park's
+  word (with this RTL the word equals the context as read).
+- DR-32's threshold-0 half passes on the released RTL by construction; the
+  case fails there only through its threshold-2 half. The threshold-0 check
+  was seen failing on a patched RTL without the threshold gate.
+- The released RTL already makes ring and timer accesses wait for an open
+  segment's verdict, so ``gap_access`` fails on it only for the missing GAP
+  words; no mutant of the wait rule was built.
+- A PARK meeting a paired access in the same cycle (the second event of a
+  cycle in the event path) was not reached by any case; only the
+  equivalence proof of the ECO netlists covers that path.
+- The full-window park branch is reached once a run, by timing; the case
+  fails if the window is never reached, not if nothing is parked in it.
+
 Open points
 -----------
+
+- The unit benches under ``tb/unit`` are not run by make or CI. Run by hand
+  on the released RTL (2026-12-21), ``rx_pipe_tb`` fails where an older ACK
+  moves ``snd_una`` in its own reference (the RTL keeps ``snd_una``, as the
+  interface specification says), and ``ctrl_path_tb`` fails with "2 words
+  left around a ring reset, expected 6", which we take to follow the reset
+  change of DR-17 to DR-28 but have not traced. The ECO's bench patch mends
+  the first in its copy; the locked bench keeps both.
 
 - The access-wait check in bankrun takes its 16-cycle margin (V's request on
   ``m_ack`` against the start of X's wait) from the bench, not from the
