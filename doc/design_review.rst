@@ -468,3 +468,29 @@ requests). Results stay pending until the test has run on the levels
      - scan flush through every chain, and the equivalence proof (scan
        enable at 0), on both ECO netlists
      - pending
+   * - DR-34
+     - Review of the departure from the plan's first form of the change: a
+       good PARK whose verdict is known at R6 forwards its word through the
+       descriptor lane's forward flag instead of carrying the event only.
+       Worked cases: a late DELIVER then a known PARK then a DELIVER on one
+       index; a known DELIVER then a PARK; PARK then DELIVER and PARK then
+       PARK, early and late; a late DELIVER, a late PARK on another index
+       and an access alone; INSTALL, FLUSH and TIMER on the PARK's index; a
+       threshold write; drains, age-out and east stalls; reset; bank
+       conflicts; two events in a cycle. No failing case: the forwarded word
+       equals the context and the macro, and every later slot reloads R6
+       before it can commit. The safety rests on a PARK's R6 word being the
+       context exactly as read, which no check guards. Also found: the
+       threshold is read at prediction, so a request can leave after a
+       write of zero, which the specification did not say.
+     - Low
+     - The plan states the forward and why it is safe; the specification
+       says that the threshold is read at prediction. Not done: an
+       assertion that a PARK's R6 word equals the word read.
+     - shadow compare of every R4 compare and ACK number against a copy of
+       the context table, bound to the patched RTL, on the twelve runs and
+       five mixed stress seeds; a mutant whose PARK word moves ``rcv_nxt``
+     - pass: 26,262 compares with 0 errors (1,737 known-verdict PARKs, 871
+       descriptor and 83 access compares took a PARK's forwarded word); the
+       mutant gave 9 errors in the ``ooo`` run. The checker is not part of
+       the bench

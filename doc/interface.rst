@@ -278,9 +278,13 @@ and only its levels ``lapua_toe_eco`` and ``lapua_toe_strip_eco`` send GAP
 requests. The released levels ``lapua_toe`` and ``lapua_toe_strip`` never
 do, and keep the rules above without this section.
 
-GAP requests are sent only while ``ACK_THRESHOLD`` is not zero. With the
-threshold and ``ACK_TICK`` both zero, the block offers no ACK request at all,
-so firmware that makes its own ACKs may leave ``m_ack_tready`` low.
+GAP requests are sent only while ``ACK_THRESHOLD`` is not zero, as read at
+the segment's prediction, in the same way as COUNT requests. A segment
+predicted before a write of zero to the register can still send its
+request after the write (at most two such requests, below the ACK queue's
+stall level). With the threshold and ``ACK_TICK`` both zero, the block
+offers no further ACK request, so firmware that makes its own ACKs may leave
+``m_ack_tready`` low.
 
 A connection has parked data at a segment's prediction when the tracker holds
 an entry of it that the ``OVERLAP`` check of step 5 compares against. Entries

@@ -1016,12 +1016,20 @@ zero:
   as before.
 
 A PARK's request leaves through the event slot that the segment would use as
-a DELIVER. In the R6 lane a PARK forwards its word, which is the context as
-read, to the next segment's compare and writes nothing; in the late-verdict
-lane it carries the event only. The plan's first form had the R6 lane carry
-the event only too, which needs a third new flip-flop; the review of the
-change records why the forward is safe (design review, section "Changes
-after release 1.0"). The interface specification gives the rules in full.
+a DELIVER. In the R6 lane a good PARK whose verdict is known there sets the
+descriptor lane's forward flag: its R6 word, which for a PARK is the context
+exactly as read (``rcv_nxt``, ``ack_count``, ``snd_una`` and ``snd_wnd``
+unchanged), is forwarded to later compares on its index and is not
+written. In the late-verdict lane a PARK carries the event only, with no
+write and no forward. The first form of this change had the R6 lane carry
+the event only too, which needs a flip-flop more; forwarding is safe because
+the word equals the context and the macro, and every later slot reloads R6
+before it can commit (design review, section "Changes after release 1.0",
+DR-34). Whether a segment's connection has parked data is looked up with
+the tracker at R2 to R4 (``lk_parked``) and held at R5 (``dec_parked``),
+which stays valid at R6 and at a late verdict since the next descriptor is
+always behind. These are the change's two new flip-flops. The interface
+specification gives the rules in full.
 
 The change is made as an ECO on the routed databases of the released
 revisions (the strip's of release 1.1): the RTL and bench changes are
