@@ -21,3 +21,5 @@ date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns
 2026-12-20 20:33,lapua_toe_strip,90a3d12,base placement 20:27 (clean clone),final,39.7,0,8.0,0 short (271 tracks over the adjusted capacity),0,47.50,49.37,59368,27111,"release 1.0: make release from a clean clone; DEF identical in sha256 to the layout of 17:55; signoff run --release of 20:45: SIGNOFF PASS"
 2026-12-21 04:26,lapua_toe,1593166,synthesis of the same netlist (kept),final,33.2,0,9.3,0 short (374 tracks over the adjusted capacity),0,40.19,43.78,60169,27137,"side pins' top a fixed figure (136.20625 um); DEF identical in sha256 to release 1.0's"
 2026-12-21 04:31,lapua_toe_strip,1593166,base placement 04:22,final,30.6,0,8.6,0 short (221 tracks over the adjusted capacity),0,48.05,50.95,62704,27316,"strip of 37 rows; clk tree 8 to 11 levels deep; HB cells 5,331 (48 at SRAM inputs); whole sign-off run of 04:39 reads this layout: SIGNOFF PASS"
+2026-12-21 06:52,lapua_toe,23f93b2,synthesis 06:49 (clean clone),final,33.2,0,9.3,0 short (374 tracks over the adjusted capacity),0,40.19,43.78,60169,27137,"release 1.1: make release from a clean clone; DEF identical in sha256 to release 1.0's; signoff run --release of 07:10: SIGNOFF PASS"
+2026-12-21 06:56,lapua_toe_strip,23f93b2,base placement 06:50 (clean clone),final,30.6,0,8.6,0 short (221 tracks over the adjusted capacity),0,48.05,50.95,62704,27316,"release 1.1: make release from a clean clone; DEF identical in sha256 to the layout of 04:31; signoff run --release of 07:10: SIGNOFF PASS"

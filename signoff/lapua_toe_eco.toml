@@ -75,3 +75,11 @@ reason = "response FIFO words, read into a passing FETCH frame only behind the s
 [[goal]]
 figure = "cells_moved"                 # no start cell moves
 max = 0
+
+[[goal]]
+figure = "cells_added"                 # the patch's 511 cells at synthesis, 509 gates and 2 flip-flops, and at most 60 of repair
+max = 571
+
+[[goal]]
+figure = "cells_removed"
+max = 0

@@ -19,30 +19,27 @@ north edge).
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: both revisions are signed off (SIGNOFF PASS). Release 1.0 is
-commit 90a3d12; since then the strip revision has a strip of 37 rows, which
-brings its starting utilization to the 48% of the targets.** `make release`
-on a clean clone of commit 90a3d12 (2026-12-20, 20:25 to 22:31) rebuilt both
-layouts from the RTL, ran the project's scripts and the hand-off views, and
-then the whole runs `signoff run signoff/NAME.toml --release`: SIGNOFF PASS
-for the base (29 checks passed) and the strip of 34 rows (30 checks
-passed), the record check equal on every figure
-(`runs/2026-12-20_release.rst`). The base layout is unchanged since: `make
-final` on commit 1593166 rebuilt it identical (sha256 of the DEF) to release
-1.0's, whose recording run (`--record`, 2026-12-20 16:11, commit 938b50d)
-gave SIGNOFF PASS. The strip of 37 rows (layout of commit 1593166,
-2026-12-21 04:31) had its whole run `signoff run
-signoff/lapua_toe_strip.toml --record` (04:39 to 06:47): SIGNOFF PASS, 29
-checks passed, with the bench of commit c7fd15d (`runs/2026-12-21_strip_37_rows.rst`,
-excerpt in `runs/signoff/lapua_toe_strip.txt`). antenna (the kit has no
-antenna rules), rebuilt, levels and faults do not apply, and frozen applies
-to the strip only. No target of the specification is missed by a sign-off
-check; the items under "Open items" stand.
+**Status: release 1.1; both revisions are signed off (SIGNOFF PASS with the
+release bars).** `make release` on a clean clone of commit 23f93b2
+(2026-12-21, 06:48 to 09:41) rebuilt both layouts from the RTL, ran the
+project's scripts and the hand-off views, and then the whole runs `signoff
+run signoff/NAME.toml --release`: SIGNOFF PASS for the base (29 checks
+passed) and for the strip of 37 rows (30 checks passed), the record check
+equal on every figure (`runs/2026-12-21_release_1.1.rst`). The base layout
+is identical (sha256 of the DEF) to release 1.0's, whose recording run
+(`--record`, 2026-12-20 16:11, commit 938b50d) gave SIGNOFF PASS; the
+strip's is identical to the layout of its recording run (`--record`,
+2026-12-21 04:39, commit 1593166, SIGNOFF PASS,
+`runs/2026-12-21_strip_37_rows.rst`). antenna (the kit has no antenna
+rules), rebuilt, levels and faults do not apply, and frozen applies to the
+strip only. No target of the specification is missed by a sign-off check.
+The GAP requests of release 1.2 (an ECO on both layouts) are built but not
+yet signed off; see "Open items" and "Release".
 
 ## Targets and results
 
-Sign-off figures are from the runs named above: the base's release run
-(equal to its recording run), the strip's recording run of 2026-12-21 04:39;
+Sign-off figures are from the release 1.1 runs named above (equal to the
+recording runs' figures);
 "flow" figures from the flow's own reports on the same layouts (`make
 final`, `make measure`, `make final-targets`); bench figures from the bench
 check of the base's release run. Timing is at SS 0.63 V 100 C unless a corner is named. Figures that
@@ -82,6 +79,8 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 | `make final` / `make final BLOCK=lapua_toe_strip` | The layout of one revision, stage by stage; a stage reruns only when its inputs' content changes. |
 | `make handoff BLOCK=lapua_toe` / `BLOCK=lapua_toe_strip` | The hand-off views of one revision from its final layout, each checked against the database, into `build/BLOCK/handoff/` with a manifest (`make test-handoff` shows the checks failing on bad copies). |
 | `make synth`, `make bench`, `make mutants`, `make coverage` | One step alone. |
+| `make eco-source`, `make bench-eco`, `make eco-synth` | The ECO levels' copy of the RTL, bench and model with the patches in `eco/` applied, sign-off's bench check on it, and its synthesis (the ECO levels' equivalence reference). |
+| `make eco-layout BLOCK=lapua_toe_eco` / `BLOCK=lapua_toe_strip_eco` | The ECO stage on a released final layout (`eco/lapua_toe_eco.tcl`), into `build/BLOCK/final/`; `eco-layout-equivalence`, `eco-layout-scan` and `eco-layout-targets` check it. |
 | `make measure` / `make measure BLOCK=lapua_toe_strip` | Clock insertion and spread over every register and SRAM clock pin at SS and FF, SRAM path slacks, hold delay cells and wire length, on the final layout (`build/BLOCK/final/measure.txt`). |
 | `make model` | The Murphi models of the ring and of the update pipeline (outside CI; needs the `rumur` package). |
 | `make doc-images` | The layout pictures in `doc/images`, from the routed layouts. |
@@ -89,9 +88,11 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 `build/` holds every result and is never committed; it may be a link to a
 cache folder. One `make signoff` rebuilds everything from a clean checkout,
 and `make handoff` then the views; `make release` does both and runs the
-release bars. CI runs five streams side by side with four threads each:
-sign-off's bench, mutants and coverage checks, the white-box reset run, and
-the flow (synthesis to placement with its checks). `.ci/run` on a clean
+release bars. CI runs six streams side by side with four threads each:
+sign-off's bench, mutants and coverage checks, the ECO level's bench
+(`make bench-eco`, added after the timing below and not yet timed in CI),
+the white-box reset run, and the flow (synthesis to placement with its
+checks). `.ci/run` on a clean
 clone of commit e52ba21 with an empty HOME (2026-12-21, 00:26 to 01:00,
 nothing else running) took 1,979 s: mutants 1,978 s, coverage 1,829 s,
 bench 1,755 s, flow 991 s, white-box 933 s; on commit 466b343 (beside three
@@ -113,7 +114,7 @@ and never copied into the repository.
 | `doc/plan.rst` | The specification: pipeline, unit contract and each unit group. |
 | `doc/interface.rst` | Ports, descriptor, tuser, punt codes, ACK word, ring frames, registers and both resets, enough to verify from. |
 | `doc/integration.rst` | For the chip: pins, clocks and their insertion delays, port budgets, resets, scan, supply and IR drop, keep-outs and the hand-off views. |
-| `doc/design_review.rst` | The review findings DR-1 to DR-28, their fixes and the runs that cover them. |
+| `doc/design_review.rst` | The review findings DR-1 to DR-34, their fixes and the runs that cover them. |
 | `doc/verification.rst` | The bench, its runs and what each checks, mutants and coverage. |
 | `doc/model_checking.rst` | The Murphi models and what they found. |
 | `doc/floorplan.rst`, `doc/backend.rst`, `doc/dft.rst` | Floorplan derivation, the flow stage by stage with the SRAM clock schedule, scan. |
@@ -124,6 +125,19 @@ and never copied into the repository.
 Each item below is a miss, a weakness or a check not run, with its reason.
 No row is pending: the strip's starting utilization, pending in release
 1.0 at 47.50%, is 48.05% with the strip of 37 rows.
+
+- Release 1.2 (GAP requests, an ECO) is not signed off. Done: the
+  specification and review (DR-29 to DR-34), the RTL and bench patches in
+  `eco/` (sign-off's bench check on `lapua_toe_eco`: 16 of 16, 2026-12-21
+  07:37), and the ECO stage on both released layouts (base: 542 cells added,
+  0 start cells moved, 582 nets rerouted, setup +32.7 ps at SS and hold
+  +9.5 ps at FF by the flow's own timing; the ECO netlists of both levels
+  proven equal to the patched RTL with scan enable at 0, scan flush and
+  layout targets PASS, in a trial build of 08:30). Not done: the whole
+  sign-off runs of `lapua_toe_eco` and `lapua_toe_strip_eco` with
+  `--record`, their hand-off views, the run record of the ECO and the
+  release runs. Sign-off's coverage, mutant and gate-level checks have not
+  run on the patched RTL.
 
 - The strip revision's `clk` tree is 8 to 11 buffers deep against 6 to 7 in
   release 1.0's strip, so its registers are clocked about 80 ps later at SS
@@ -189,24 +203,23 @@ No row is pending: the strip's starting utilization, pending in release
 
 ## Release
 
-Release 1.0 is commit 90a3d12, both revisions. Its figures come from
-`make release SIGNOFF_JOBS=7` on a clean clone of that commit (2026-12-20,
-20:25 to 22:31; record in `runs/2026-12-20_release.rst`):
+Release 1.1 is commit 23f93b2, both revisions. Its figures come from `make
+release SIGNOFF_JOBS=6` on a clean clone of that commit (2026-12-21, 06:48
+to 09:41; record in `runs/2026-12-21_release_1.1.rst`):
 
-| Revision | Verdict (`signoff run --release`, started 20:45) | Hand-off views |
+| Revision | Verdict (`signoff run --release`, started 07:10) | Hand-off views |
 |---|---|---|
-| `lapua_toe` | SIGNOFF PASS, 29 checks passed, record 20 of 20 | 39 files, 10 view checks PASS, manifest `runs/release-1.0/lapua_toe.manifest.txt` |
-| `lapua_toe_strip` | SIGNOFF PASS, 30 checks passed, record 20 of 20 | 40 files, 11 view checks PASS (pin comparison included), manifest `runs/release-1.0/lapua_toe_strip.manifest.txt` |
+| `lapua_toe` | SIGNOFF PASS, 29 checks passed, record 20 of 20 | 39 files, 10 view checks PASS, manifest `runs/release-1.1/lapua_toe.manifest.txt` |
+| `lapua_toe_strip` | SIGNOFF PASS, 30 checks passed, record 20 of 20 | 40 files, 11 view checks PASS (pin comparison included), manifest `runs/release-1.1/lapua_toe_strip.manifest.txt` |
 
 The manifests, written by `scripts/handoff_manifest.py`, give each view's
 sha256 with the commit and command that made it; `make release` (or `make
 signoff` and then `make handoff BLOCK=...`) builds the views into
-`build/BLOCK/handoff/`. Open with the release: the strip's starting
-utilization (47.50% against the specification's 48%) and the items listed
-under "Open items". The release runs read the bench of commit 7fcf0a7; the
-reset scenarios added after the release (DR-18's BUSY branch, a stopped
-`ring_clk`) went through the strip's whole run of 2026-12-21 04:39 (bench 16
-of 16, gate level 24 of 24). Release 1.1 follows for the strip of 37 rows.
+`build/BLOCK/handoff/`. Release 1.1 changes only the strip revision (a strip
+of 37 rows, 294.84 x 137.43 um); the base's views equal release 1.0's
+layout. Release 1.0 (commit 90a3d12, strip of 34 rows) is recorded in
+`runs/2026-12-20_release.rst` with its manifests in `runs/release-1.0/`.
+Open with release 1.1: the items under "Open items".
 
 ## RTL freeze
 
