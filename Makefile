@@ -225,6 +225,7 @@ test-scripts:
 	tests/scripts/test_netlist_connectivity.sh
 	tests/scripts/test_utilization.sh
 	tests/scripts/test_pin_compare.sh
+	tests/scripts/test_layout_identity.sh
 	tests/scripts/test_check_layout_targets.sh
 	tests/scripts/test_cell_count.sh
 	tests/scripts/test_reset_x.sh
@@ -300,11 +301,12 @@ ci-flow:
 	$(MAKE) reset-x
 	@echo "ci: flow $$(( $$(date +%s) - $$(cat build/ci-flow.start) )) s"
 
-# the whole sign-off of both revisions, from a clean checkout to GDS: both
-# layouts, the project's scripts, then the two whole sign-off runs side by
-# side (SIGNOFF_JOBS threads each)
+# the whole sign-off of every level, from a clean checkout to GDS: both
+# revisions' layouts, their ECO levels, the project's scripts, then the whole
+# sign-off runs, two side by side (SIGNOFF_JOBS threads each)
 signoff: signoff-build
 	$(MAKE) -j2 signoff-run-lapua_toe signoff-run-lapua_toe_strip
+	$(MAKE) -j2 signoff-run-lapua_toe_eco signoff-run-lapua_toe_strip_eco
 
 signoff-build:
 	$(MAKE) final BLOCK=lapua_toe
@@ -319,15 +321,22 @@ signoff-build:
 	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe/final/lapua_toe.v SCAN_DIR=build/dft/scan_final
 	$(MAKE) scan-flush SCAN_NETLIST=build/lapua_toe_strip/final/lapua_toe_strip.v SCAN_DIR=build/dft/scan_final_strip
 	$(MAKE) reset-x
+	$(MAKE) eco-checks
 
 # SIGNOFF_RUN_FLAGS=--release runs the release bars (nothing may be open)
 SIGNOFF_RUN_FLAGS ?=
 signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_RUN_FLAGS) --out build/signoff/$* -j $(SIGNOFF_JOBS)
 
-# release: the same build, the hand-off views of both revisions, then the
-# whole sign-off runs with the release bars
+# release 1.2: the same build and the hand-off views of every level; the
+# released levels' layouts must be release 1.1's, byte for byte, so only the
+# ECO levels take whole sign-off runs with the release bars
+RELEASE_BASELINE = runs/release-1.1
+RELEASED_LEVELS = lapua_toe lapua_toe_strip
 release: signoff-build
-	$(MAKE) handoff BLOCK=lapua_toe
-	$(MAKE) handoff BLOCK=lapua_toe_strip
-	$(MAKE) -j2 signoff-run-lapua_toe signoff-run-lapua_toe_strip SIGNOFF_RUN_FLAGS=--release
+	for level in $(RELEASED_LEVELS) $(ECO_LEVELS); do $(MAKE) handoff BLOCK=$$level || exit 1; done
+	for level in $(RELEASED_LEVELS); do \
+	  $(PYTHON) scripts/layout_identity.py --manifest $(RELEASE_BASELINE)/$$level.manifest.txt \
+	    --layout-dir build/$$level/final --block $$level || exit 1; \
+	done
+	$(MAKE) -j2 signoff-run-lapua_toe_eco signoff-run-lapua_toe_strip_eco SIGNOFF_RUN_FLAGS=--release

@@ -21,7 +21,8 @@ ECO_LAYOUT_DIR = $(ECO_LAYOUT_BUILD)/$(BLOCK)/final
 # The DEF stands for the outputs: the flow's final database rule claims the .odb
 ECO_LAYOUT_DEF = $(ECO_LAYOUT_DIR)/$(BLOCK).def
 
-.PHONY: eco-patch eco-layout eco-layout-equivalence eco-layout-scan eco-layout-targets eco-layout-level
+.PHONY: eco-patch eco-layout eco-layout-equivalence eco-layout-scan eco-layout-targets eco-layout-level \
+  eco-layout-connectivity eco-pin-compare eco-reset-x eco-checks eco-images eco-measure
 
 # patch module and its layout data
 ECO_PATCH_DIR = $(ECO_BUILD)/patch
@@ -106,5 +107,64 @@ eco-layout-targets: eco-layout-level
 	  --target $(UTILIZATION_TARGET_$(ECO_START_BLOCK)) \
 	  $(if $(UTILIZATION_FLOOR_$(ECO_START_BLOCK)),--floor $(UTILIZATION_FLOOR_$(ECO_START_BLOCK))) \
 	  --die $(DIE_$(ECO_START_BLOCK)) --chains-expected 8 --top-layer M7
+
+# the ECO netlist against the released level's final netlist: every released
+# logic cell kept, and an input changed only where an ECO cell now drives it
+ECO_CELL_PREFIX = eco_gap_
+eco-layout-connectivity: eco-layout-level
+	$(PYTHON) scripts/netlist_connectivity.py --eco-prefix $(ECO_CELL_PREFIX) \
+	  $(ECO_START_DIR)/$(ECO_START_BLOCK).v $(ECO_LAYOUT_DIR)/$(BLOCK).v
+
+# pins: each ECO level keeps its released level's die and pins exactly, and the
+# strip's ECO against the base's ECO as the strip against the base
+eco-pin-compare:
+	$(PYTHON) scripts/pin_compare.py --same-outline build/lapua_toe/final/lapua_toe.def build/lapua_toe_eco/final/lapua_toe_eco.def
+	$(PYTHON) scripts/pin_compare.py --same-outline build/lapua_toe_strip/final/lapua_toe_strip.def \
+	  build/lapua_toe_strip_eco/final/lapua_toe_strip_eco.def
+	$(PYTHON) scripts/pin_compare.py --north-clearance $(PIN_NORTH_CLEARANCE) build/lapua_toe_eco/final/lapua_toe_eco.def \
+	  build/lapua_toe_strip_eco/final/lapua_toe_strip_eco.def
+
+# four-state reset test of the patched RTL
+eco-reset-x: eco-source
+	$(MAKE) reset-x RESET_X_DESIGN=$(ECO_DESIGN) RESET_X_DIR=build/dft/reset_x_eco
+
+# the flow's measures (clock insertion and spread, SRAM path slacks, hold
+# delay cells, wire length) on the ECO layout: its database and extraction
+# under the released level's names, in a folder of their own
+ECO_MEASURE_DIR = $(ECO_LAYOUT_BUILD)/$(BLOCK)/measure
+eco-measure: eco-layout-level
+	@rm -rf $(ECO_MEASURE_DIR) && mkdir -p $(ECO_MEASURE_DIR)/final
+	@for suffix in odb spef; do \
+	  test -s $(ECO_LAYOUT_DIR)/$(BLOCK).$$suffix || { echo "eco-measure: $(ECO_LAYOUT_DIR)/$(BLOCK).$$suffix is missing"; exit 1; }; \
+	  ln -s $(abspath $(ECO_LAYOUT_DIR)/$(BLOCK).$$suffix) $(ECO_MEASURE_DIR)/final/$(ECO_START_BLOCK).$$suffix; \
+	done
+	@echo "layout: $(BLOCK) measure"
+	@FLOW_BLOCK=$(ECO_START_BLOCK) FLOW_BUILD=$(ECO_MEASURE_DIR) FLOW_SDC=$(SDC) \
+	  $(PNR) -threads $(ECO_THREADS) -no_splash -exit flow/lib/measure.tcl > $(ECO_MEASURE_DIR)/measure.log 2>&1 \
+	  || { tail -30 $(ECO_MEASURE_DIR)/measure.log; echo "layout: $(BLOCK) measure failed, see $(ECO_MEASURE_DIR)/measure.log"; exit 1; }
+	cat $(ECO_MEASURE_DIR)/final/measure.txt
+
+# pictures of each ECO level's added cells, kept in doc/images (a Python with
+# the klayout module draws them)
+ECO_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO_PICTURE_LEFS = $(filter-out %asap7_tech_1x_201209.lef,$(UTILIZATION_LEFS))
+eco-images:
+	for level in $(ECO_LEVELS); do \
+	  $(ECO_PICTURE_PYTHON) scripts/eco_picture.py --report build/$$level/final/eco_report.txt \
+	    --def build/$$level/final/$$level.def $(addprefix --lef ,$(ECO_PICTURE_LEFS)) -o doc/images/$$level.cells.png || exit 1; \
+	done
+
+# every ECO level from the released layouts, and the project's scripts on them
+eco-checks:
+	$(MAKE) eco-source eco-synth
+	$(MAKE) eco-layout BLOCK=lapua_toe_eco
+	$(MAKE) eco-layout BLOCK=lapua_toe_strip_eco
+	$(MAKE) eco-pin-compare
+	$(MAKE) eco-reset-x
+	for level in $(ECO_LEVELS); do \
+	  $(MAKE) eco-layout-targets BLOCK=$$level && $(MAKE) eco-layout-connectivity BLOCK=$$level \
+	  && $(MAKE) eco-layout-scan BLOCK=$$level && $(MAKE) eco-layout-equivalence BLOCK=$$level \
+	  && $(MAKE) eco-measure BLOCK=$$level || exit 1; \
+	done
 
 .DEFAULT_GOAL := $(eco_layout_default_goal)

@@ -6,6 +6,11 @@ signals on its data inputs, traced back through buffers, delay cells and
 inverters, must come from the same cells and ports with the same polarity.
 Sizes, buffers, delay cells, inverter pairs, swaps among one cell's inputs,
 scan pins and clock pins may differ.
+
+With --eco-prefix the layout netlist is an ECO of the reference (a released
+final netlist): a cell whose inputs changed passes only when every driver it
+gained is a cell added by the ECO (named with the prefix), and at least one
+cell must be so rewired.
 """
 import argparse
 import re
@@ -107,6 +112,7 @@ def main():
     parser.add_argument("reference", help="synthesized netlist")
     parser.add_argument("layout", help="netlist written by a layout stage")
     parser.add_argument("--show", type=int, default=20, help="mismatches to print")
+    parser.add_argument("--eco-prefix", help="name prefix of the cells an ECO added; their outputs may feed reference cells")
     args = parser.parse_args()
     try:
         reference = parse(args.reference)
@@ -137,9 +143,17 @@ def main():
         if expected != seen:
             mismatches.append((name, cell, sorted(expected - seen), sorted(seen - expected)))
 
+    rewired = []
+    if args.eco_prefix:
+        rewired = [entry for entry in mismatches
+                   if entry[3] and all(driver[0].startswith(args.eco_prefix) for driver in entry[3])]
+        mismatches = [entry for entry in mismatches if entry not in rewired]
+
     print(f"cells_checked {checked}")
     print(f"cells_missing {len(missing)}")
     print(f"cells_changed {len(mismatches)}")
+    if args.eco_prefix:
+        print(f"cells_rewired_by_eco {len(rewired)}")
     for name in missing[:args.show]:
         print(f"missing {name}")
     for name, cell, lost, gained in mismatches[:args.show]:
@@ -149,6 +163,9 @@ def main():
         return 1
     if checked == 0:
         print("netlist_connectivity: FAIL: no logic cell compared")
+        return 1
+    if args.eco_prefix and not rewired:
+        print(f"netlist_connectivity: FAIL: no cell takes an input from a cell named {args.eco_prefix}*")
         return 1
     print("netlist_connectivity: PASS")
     return 0

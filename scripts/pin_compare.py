@@ -6,6 +6,10 @@ keep their layer, their x and their order and move down with the north edge.
 No other pin may move, every pin must touch its own die edge, and west and east
 pins must end at least the given clearance below the strip revision's north
 edge.
+
+With --same-outline the second file is a later layout of the same outline (an
+ECO level against its released level): the die and every signal pin, its
+layer and its shape, must be exactly those of the first file.
 """
 
 import argparse
@@ -135,13 +139,37 @@ def compare(base_path, strip_path, clearance_um, units):
     return counts, shift / units, faults
 
 
+def compare_same(first_path, second_path):
+    first_die, first_pins = read_pins(first_path)
+    second_die, second_pins = read_pins(second_path)
+    faults = []
+    if first_die != second_die:
+        faults.append(f"the die changed: {first_die} against {second_die}")
+    for name in sorted(set(first_pins) ^ set(second_pins)):
+        faults.append(f"{name}: in one outline only")
+    moved = 0
+    for name in sorted(set(first_pins) & set(second_pins)):
+        if first_pins[name] != second_pins[name]:
+            moved += 1
+            faults.append(f"{name}: pin changed from {first_pins[name]} to {second_pins[name]}")
+    counts = {}
+    for layer, box in first_pins.values():
+        edge = edge_of(box, first_die) or "none"
+        counts[edge] = counts.get(edge, 0) + 1
+    return counts, moved, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("base_def")
     parser.add_argument("strip_def")
-    parser.add_argument("--north-clearance", type=float, required=True,
+    parser.add_argument("--north-clearance", type=float,
                         help="um from the top of a west or east pin to the strip revision's north edge")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="the second file must keep the first's die and every pin exactly")
     args = parser.parse_args()
+    if args.same_outline == (args.north_clearance is not None):
+        parser.error("one of --north-clearance (a strip against its base) and --same-outline is required")
 
     try:
         units = 1000
@@ -151,13 +179,19 @@ def main():
             if not match:
                 raise CheckError(f"{path}: no UNITS")
             units = int(match.group(1))
-        counts, shift, faults = compare(args.base_def, args.strip_def, args.north_clearance, units)
+        if args.same_outline:
+            counts, moved, faults = compare_same(args.base_def, args.strip_def)
+        else:
+            counts, shift, faults = compare(args.base_def, args.strip_def, args.north_clearance, units)
     except (CheckError, OSError) as error:
         print(f"pin_compare: FAIL: {error}")
         return 1
 
     print("pins " + " ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
-    print(f"north_edge_shift_um {shift:.3f}")
+    if args.same_outline:
+        print(f"pins_changed {moved}")
+    else:
+        print(f"north_edge_shift_um {shift:.3f}")
     for fault in faults:
         print(f"pin_compare: FAIL: {fault}")
     if faults:

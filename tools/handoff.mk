@@ -1,6 +1,8 @@
 # Hand-off views of one revision, from its final routed database:
 #   make handoff BLOCK=lapua_toe
 #   make handoff BLOCK=lapua_toe_strip    (needs the base's hand-off, for the pin comparison)
+#   make handoff BLOCK=lapua_toe_eco, BLOCK=lapua_toe_strip_eco    (the ECO levels;
+#     the strip's ECO needs the base ECO's hand-off)
 # The final stage is read as it stands, never rebuilt here. Each run empties
 # build/BLOCK/handoff and writes it anew; its manifest is written last, and
 # only when every check of the views has passed.
@@ -25,7 +27,17 @@ HANDOFF_CORNER_LIB = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t
 # each corner's model is held against the next slower one's
 HANDOFF_SLOWER_TT = SS
 HANDOFF_SLOWER_FF = TT
-HANDOFF_BASE_PINS = build/lapua_toe/handoff/pins/lapua_toe.pins.def
+# An ECO level's database holds its released level's design, whose settings
+# the runs read; the files take the level's name
+HANDOFF_FLOW_BLOCK = $(patsubst %_eco,%,$(BLOCK))
+HANDOFF_ECO = $(filter %_eco,$(BLOCK))
+HANDOFF_STAMP = $(if $(HANDOFF_ECO),eco_inputs.sha,inputs.sha)
+# a strip revision's pins are compared with its base's hand-off pins
+HANDOFF_STRIP = $(filter lapua_toe_strip lapua_toe_strip_eco,$(BLOCK))
+HANDOFF_BASE_BLOCK = $(subst _strip,,$(BLOCK))
+HANDOFF_BASE_PINS = build/$(HANDOFF_BASE_BLOCK)/handoff/pins/$(HANDOFF_BASE_BLOCK).pins.def
+# an ECO level's pins are those of its released level's final layout, exactly
+HANDOFF_RELEASED_DEF = build/$(HANDOFF_FLOW_BLOCK)/final/$(HANDOFF_FLOW_BLOCK).def
 # the supply mesh's top layers, where the top joins the block's supply pins
 HANDOFF_SUPPLY_LAYERS = M8 M9
 
@@ -38,7 +50,7 @@ HANDOFF_SCAN = $(HANDOFF_DIR)/scan/$(BLOCK).scan_chains.txt
 HANDOFF_PORTS_SDC = $(HANDOFF_DIR)/check/$(HANDOFF_MODEL_MODE).ports.sdc
 HANDOFF_CHECKS = $(addprefix $(HANDOFF_DIR)/check/,lef.txt pins.txt netlist.txt scan.txt \
   $(foreach corner,$(HANDOFF_CORNERS),liberty.$(corner).txt spef.$(corner).txt) \
-  $(if $(filter lapua_toe_strip,$(BLOCK)),pin_compare.txt))
+  $(if $(HANDOFF_STRIP),pin_compare.txt) $(if $(HANDOFF_ECO),pins_kept.txt))
 
 .PHONY: handoff handoff-views handoff-checks test-handoff
 
@@ -46,7 +58,7 @@ HANDOFF_CHECKS = $(addprefix $(HANDOFF_DIR)/check/,lef.txt pins.txt netlist.txt 
 define run_handoff
 	@mkdir -p $(HANDOFF_DIR)/log
 	@echo "handoff: $(BLOCK) $(2)"
-	@FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) $(3) \
+	@FLOW_BLOCK=$(HANDOFF_FLOW_BLOCK) FLOW_BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(BLOCK) $(3) \
 	  $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/lib/$(1).tcl > $(HANDOFF_DIR)/log/$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/log/$(2).log; echo "handoff: $(BLOCK) $(2) failed, see $(HANDOFF_DIR)/log/$(2).log"; exit 1; }
 endef
@@ -63,8 +75,10 @@ endef
 handoff:
 	@for file in $(addprefix $(HANDOFF_FINAL)/,$(BLOCK).odb $(BLOCK).def $(BLOCK).gds scan_chains.txt); do \
 	  test -s $$file || { echo "handoff: $$file is missing; make final BLOCK=$(BLOCK) first"; exit 1; }; done
-	@$(if $(filter lapua_toe_strip,$(BLOCK)),test -s $(HANDOFF_BASE_PINS) \
-	  || { echo "handoff: $(HANDOFF_BASE_PINS) is missing; make handoff BLOCK=lapua_toe first"; exit 1; })
+	@$(if $(HANDOFF_STRIP),test -s $(HANDOFF_BASE_PINS) \
+	  || { echo "handoff: $(HANDOFF_BASE_PINS) is missing; make handoff BLOCK=$(HANDOFF_BASE_BLOCK) first"; exit 1; })
+	@$(if $(HANDOFF_ECO),test -s $(HANDOFF_RELEASED_DEF) \
+	  || { echo "handoff: $(HANDOFF_RELEASED_DEF) is missing; make final BLOCK=$(HANDOFF_FLOW_BLOCK) first"; exit 1; })
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/log
 	@date -u +%Y-%m-%dT%H:%M:%SZ > $(HANDOFF_DIR)/log/started.txt
@@ -76,9 +90,9 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --block $(BLOCK) --checks $(HANDOFF_DIR)/check \
 	  --command "make handoff $(strip $(MAKEOVERRIDES))" --start $$(cat $(HANDOFF_DIR)/log/started.txt) \
 	  --tool "$$($(PNR) -version 2>&1 | head -1)" --tool "$$($(PYTHON) --version 2>&1)" \
-	  $(addprefix --source ,$(addprefix $(HANDOFF_FINAL)/,$(BLOCK).odb $(BLOCK).def $(BLOCK).gds scan_chains.txt inputs.sha) \
+	  $(addprefix --source ,$(addprefix $(HANDOFF_FINAL)/,$(BLOCK).odb $(BLOCK).def $(BLOCK).gds scan_chains.txt $(HANDOFF_STAMP)) \
 	    $(foreach mode,$(HANDOFF_MODES),flow/constraints/$(HANDOFF_SDC_NAME).$(mode).sdc) \
-	    $(if $(filter lapua_toe_strip,$(BLOCK)),$(HANDOFF_BASE_PINS)))
+	    $(if $(HANDOFF_STRIP),$(HANDOFF_BASE_PINS)) $(if $(HANDOFF_ECO),$(HANDOFF_RELEASED_DEF)))
 	@echo "handoff: $(BLOCK) written to $(HANDOFF_DIR), manifest $(HANDOFF_DIR)/manifest.txt"
 
 handoff-views: $(HANDOFF_LAYOUT) $(HANDOFF_SDCS) $(HANDOFF_BASE_VIEWS) $(HANDOFF_CORNER_VIEWS) $(HANDOFF_SCAN)
@@ -161,5 +175,9 @@ test-handoff:
 # the project's pin comparison, on the two revisions' pin files (DEFs of pins only)
 $(HANDOFF_DIR)/check/pin_compare.txt: $(HANDOFF_DIR)/pins/$(BLOCK).pins.def scripts/pin_compare.py
 	$(call run_check,$(PYTHON) scripts/pin_compare.py --north-clearance $(PIN_NORTH_CLEARANCE) $(HANDOFF_BASE_PINS) $(HANDOFF_DIR)/pins/$(BLOCK).pins.def)
+
+# an ECO level keeps its released level's die and every signal pin
+$(HANDOFF_DIR)/check/pins_kept.txt: $(HANDOFF_DIR)/pins/$(BLOCK).pins.def scripts/pin_compare.py
+	$(call run_check,$(PYTHON) scripts/pin_compare.py --same-outline $(HANDOFF_RELEASED_DEF) $(HANDOFF_DIR)/pins/$(BLOCK).pins.def)
 
 .DEFAULT_GOAL := $(HANDOFF_DEFAULT_GOAL)

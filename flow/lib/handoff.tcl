@@ -5,7 +5,12 @@ source flow/lib/common.tcl
 source flow/[flow_env FLOW_BLOCK]/setup.tcl
 
 set handoff [flow_env HANDOFF_DIR]
+# the files take the level's name: an ECO level's database holds its
+# released level's design
 set name $design(name)
+if {[info exists ::env(HANDOFF_NAME)] && $::env(HANDOFF_NAME) ne ""} {
+  set name $::env(HANDOFF_NAME)
+}
 
 read_libraries
 read_db [file join $handoff layout $name.odb]

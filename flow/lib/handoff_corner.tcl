@@ -8,7 +8,12 @@ source flow/[flow_env FLOW_BLOCK]/setup.tcl
 set handoff [flow_env HANDOFF_DIR]
 set corner [flow_env HANDOFF_CORNER]
 set sdc [flow_env HANDOFF_SDC]
+# the files take the level's name: an ECO level's database holds its
+# released level's design
 set name $design(name)
+if {[info exists ::env(HANDOFF_NAME)] && $::env(HANDOFF_NAME) ne ""} {
+  set name $::env(HANDOFF_NAME)
+}
 
 # one corner: read_libraries reads the corners of design(timing_corners)
 set design(timing_corners) [list $corner]

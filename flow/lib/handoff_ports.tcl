@@ -8,9 +8,13 @@ source flow/[flow_env FLOW_BLOCK]/setup.tcl
 set handoff [flow_env HANDOFF_DIR]
 set sdc [flow_env HANDOFF_SDC]
 set output [flow_env HANDOFF_PORTS_SDC]
+set name $design(name)
+if {[info exists ::env(HANDOFF_NAME)] && $::env(HANDOFF_NAME) ne ""} {
+  set name $::env(HANDOFF_NAME)
+}
 
 read_libraries
-read_verilog [file join $handoff netlist $design(name).v]
+read_verilog [file join $handoff netlist $name.v]
 link_design $design(top)
 read_sdc $sdc
 file mkdir [file dirname $output]

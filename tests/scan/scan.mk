@@ -44,11 +44,13 @@ scan-flush:
 # reset test: RESET_X_REPLACE takes FILE=COPY words to run a changed copy of an RTL file
 RESET_X_DIR ?= $(DFT_DIR)/reset_x
 RESET_X_REPLACE ?=
+# the design description: the released RTL, or an ECO level's patched copy (build/eco/design.json)
+RESET_X_DESIGN ?= design.json
 
 reset-x:
 	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
 	@date +%s > $(RESET_X_DIR)/start
-	$(PYTHON) tests/reset_x/file_list.py --design design.json $(addprefix --replace ,$(RESET_X_REPLACE)) \
+	$(PYTHON) tests/reset_x/file_list.py --design $(RESET_X_DESIGN) $(addprefix --replace ,$(RESET_X_REPLACE)) \
 	  tb/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	$(call sim_four_state,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)/sim.log)
 	@grep -q "^RESET X PASS" $(RESET_X_DIR)/sim.log

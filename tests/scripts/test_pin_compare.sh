@@ -31,7 +31,13 @@ run_case base.def strip_north_left_behind.def 1 "north_a: north pin off the stri
 # a west pin 0.85 um below the strip's north edge, unmoved
 run_case base_west_high.def strip_west_high.def 1 "west_in: west pin within 1.0 um of the strip revision's north edge"
 run_case base_west_high.def strip_west_high.def 0 "pin_compare: PASS" --north-clearance 0.8
-run_case base.def strip_good.def 2 "required: --north-clearance" --
+run_case base.def strip_good.def 2 "one of --north-clearance" --
+run_case base.def strip_good.def 2 "one of --north-clearance" --north-clearance 1.0 --same-outline
+# an ECO level against its released level: same die, every pin kept
+run_case base.def base.def 0 "pins_changed 0" --same-outline
+run_case base.def eco_south_moved.def 1 "south_clk: pin changed" --same-outline
+run_case base.def eco_pin_layer.def 1 "east_out: pin changed" --same-outline
+run_case base.def strip_good.def 1 "the die changed" --same-outline
 run_case base.def missing.def 1 "No such file"
 
 if [ "$failures" -ne 0 ]; then
