@@ -28,24 +28,26 @@ gave SIGNOFF PASS on both, with every figure equal to the recording runs'
 (run record *Release 1.0: both revisions from a clean clone, sign-off with
 the release bars*).
 
-=========  ===============================  =========================================
-Target     Script                           Work
-=========  ===============================  =========================================
-floorplan  ``floorplan.tcl``,               frozen outline, macro row, rows and taps,
-           ``outline.tcl``, ``pdn.tcl``     channel blockages, supply grid, pins,
-                                            scan flip-flop swap (base)
-place      ``place.tcl``                    timing-driven placement, chains stitched
-                                            (base), port buffers, repair at SS
-cts        ``cts.tcl``, ``clock.tcl``       clock trees, SRAM clock schedule, chains
-                                            by clock leaf (base), repair at SS and FF
-route      ``route.tcl``                    global route, repair on its wires, global
-                                            route again, detailed route
-eco        ``eco.tcl``                      repair on extracted wires, router pass
-final      ``final.tcl``                    filler, DEF, netlist, SDC, GDS, SPEF
-measure    ``measure.tcl``                  clock insertion per tree and corner, SRAM
-                                            paths, delay cells, wire length
-handoff    ``tools/handoff.mk``             the views for the chip and their checks
-=========  ===============================  =========================================
+==========  ===============================  =========================================
+Target      Script                           Work
+==========  ===============================  =========================================
+floorplan   ``floorplan.tcl``,               frozen outline, macro row, rows and taps,
+            ``outline.tcl``, ``pdn.tcl``     channel blockages, supply grid, pins,
+                                             scan flip-flop swap (base)
+place       ``place.tcl``                    timing-driven placement, chains stitched
+                                             (base), port buffers, repair at SS
+cts         ``cts.tcl``, ``clock.tcl``       clock trees, SRAM clock schedule, chains
+                                             by clock leaf (base), repair at SS and FF
+route       ``route.tcl``                    global route, repair on its wires, global
+                                             route again, detailed route
+eco         ``eco.tcl``                      repair on extracted wires, router pass
+final       ``final.tcl``                    filler, DEF, netlist, SDC, GDS, SPEF
+measure     ``measure.tcl``                  clock insertion per tree and corner, SRAM
+                                             paths, delay cells, wire length
+handoff     ``tools/handoff.mk``             the views for the chip and their checks
+eco-layout  ``eco/lapua_toe_eco.tcl``        the GAP request ECO on a released final
+                                             layout (section "ECO stage")
+==========  ===============================  =========================================
 
 ``make final`` builds the base from the RTL to the final layout, and ``make
 final BLOCK=lapua_toe_strip`` the strip revision from the base's placement.
@@ -424,3 +426,112 @@ Detailed route                             0 violations,     0 violations,
 
 Insertion delays at both corners for every clock and sink kind are in the
 integration document. Sign-off figures of the layouts are in the README.
+The strip column is release 1.0's strip of 34 rows; the strip of 37 rows
+(release 1.1) has its figures in the run record *Strip revision at 37 rows*.
+
+ECO stage: GAP requests
+-----------------------
+
+Release 1.2 adds the GAP requests of the interface specification (section
+"GAP requests") to both released layouts as an ECO: the frozen RTL and flow
+scripts stay as they are, and ``make final`` still rebuilds the released
+databases. The change lives in ``eco/``:
+
+=============================  ================================================
+File                           Content
+=============================  ================================================
+``gap_ack.rtl.patch``          the RTL change against the frozen RTL (two new
+                               flip-flops, ``lk_parked`` and ``dec_parked``)
+``gap_ack.tb.patch``           the bench and model change against the locked
+                               bench (seven directed cases)
+``eco.mk``, ``eco_design.py``  ``make eco-source`` (the patches applied to a
+                               copy in ``build/eco/src`` with its own design
+                               description) and ``make eco-synth`` (the
+                               patched RTL synthesized as the released RTL is:
+                               the ECO levels' equivalence reference)
+``gap_ack_delta.sv`` and       the patch module: the logic that the change
+``gap_ack_delta.sdc``          adds, with the released registers and nets it
+                               reads and drives as ports
+``gap_ack.map``                each port of the patch module, as a register
+                               by name (its output or ``D`` pin) or a clock
+                               gate's enable, found by query on the layout
+``eco_patch.py``               the patch module's netlist and map turned into
+                               the ECO script's data
+``lapua_toe_eco.tcl``,         the ECO stage, and its procedures
+``lib/eco_cells.tcl``
+``eco_layout.mk``              ``make eco-layout BLOCK=lapua_toe_eco`` or
+                               ``BLOCK=lapua_toe_strip_eco`` and the checks
+                               of the ECO layouts
+=============================  ================================================
+
+The patch module is synthesized alone at SS with the flow's libraries and
+don't-use list (``tools/synth_patch.tcl``): 509 gates and the two
+flip-flops. ``make eco-cells`` counts what the whole patched netlist adds to
+the released synthesized netlist. The ECO stage then runs in the layout tool
+on a copy of the released level's final database:
+
+1. Timing of the released layout at SS and FF on its own extraction, at the
+   endpoints that the patch changes (the ``D`` pins and clock gate enables
+   whose nets it replaces) and through the register outputs it reads.
+2. The patch's gates and the two scan flip-flops (``SDFHx1``) are made and
+   connected by the map. A register output with less than 100 ps of setup
+   slack at SS gets one new pin beside its net: a buffer stands in for its
+   new readers (6 such buffers on the base, 16 on the strip).
+3. Each new cell is placed in filler space at the weighted mean of its
+   nets' pins, the cells that drive moved ``D`` pins first; filler comes out
+   where a cell goes, and no placed logic cell moves.
+4. Each new flip-flop takes its clock from the leaf net of the nearest
+   register behind the same clock gate (or on the ungated tree) as the
+   register its logic sits beside, and is stitched into the nearest place of
+   a chain of that clock domain; the chain file is written anew.
+5. The touched nets lose their wires and are routed again (global and
+   detailed, incremental), the design is extracted, and the changed paths
+   are timed (``timing_1_patched.txt``).
+6. Repair of the new cells and touched nets only, at SS and FF, with margins
+   of the released layout's worst setup slack at SS and hold slack at FF, so
+   that the change costs no slack that repair can win back; the start cells
+   are locked around it, because repair otherwise legalizes what it sizes up
+   by moving placed cells. Filler within 2 um of each new cell comes out
+   first, so that what repair adds settles close by.
+7. The router runs again over the standing wires, the rows are filled,
+   placement, routing rules and wiring are checked, and the database, DEF,
+   GDS, netlist, SDC, SPEF and chain file are written as the final stage
+   writes them, named for the level (the design inside keeps its name). The
+   stage fails if a start cell moved or was removed, a net is unrouted or the
+   router reports a violation.
+
+``eco_report.txt`` lists every added cell with its place and the counts,
+``eco_timing.txt`` the changed endpoints' slack before, after the patch and
+after repair, and ``timing_*.txt`` the design's worst slack at each step.
+``make eco-checks`` runs the project's scripts on both ECO layouts:
+
+=============================  ================================================
+Target                         Holds
+=============================  ================================================
+``eco-layout-equivalence``     the ECO netlist against the patched RTL, scan
+                               enable at 0 (formal equivalence)
+``eco-layout-scan``            the scan flush through every chain of the ECO
+                               netlist with its chain file
+``eco-layout-targets``         the released level's floorplan targets on the
+                               ECO DEF: die, macros, side pins, chains
+``eco-layout-connectivity``    every released logic cell kept, an input changed
+                               only where an ECO cell now drives it
+                               (``netlist_connectivity.py --eco-prefix``)
+``eco-pin-compare``            each ECO level's die and pins exactly its
+                               released level's (``pin_compare.py
+                               --same-outline``), and the strip's ECO against
+                               the base's ECO as the strip against the base
+``eco-reset-x``                the four-state reset test on the patched RTL
+``eco-measure``                the flow's clock, SRAM path, delay cell and
+                               wire figures on the ECO layout
+=============================  ================================================
+
+Each ECO level has its own sign-off configuration
+(``signoff/lapua_toe_eco.toml``, ``signoff/lapua_toe_strip_eco.toml``) with
+the specification's limits of that name, the patched design and its
+synthesized netlist, a [frozen] table whose start is the released layout
+(ports, pins, pin order, outline and placement kept) and the ECO's own goals:
+no start cell moved, none removed, at most 571 cells added (the patch's 511
+at synthesis and 60 of repair). The run record *GAP requests: the ECO on both
+released layouts* gives the cells, their places, the nets rerouted and the
+timing before and after.

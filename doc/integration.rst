@@ -393,6 +393,89 @@ sections compared on 2026-12-20, for the strip also its current layout of
 17:54, commit 509e244, against the earlier one). No hand-off run of the
 current strip layout is given here.
 
+ECO levels: GAP requests
+------------------------
+
+Release 1.2 adds GAP requests (interface specification, section "GAP
+requests") as an ECO on the two released layouts. The chip takes one of
+four levels; each ECO level has the outline, pins and placement of its
+released level and adds cells into its filler space:
+
+=======================  =====================  ==============================
+Level                    Outline (um)           ACK request reasons
+=======================  =====================  ==============================
+``lapua_toe``            294.84 x 147.42        1 COUNT, 2 TIMER
+``lapua_toe_strip``      294.84 x 137.43        1 COUNT, 2 TIMER
+``lapua_toe_eco``        294.84 x 147.42        1 COUNT, 2 TIMER, 3 GAP
+``lapua_toe_strip_eco``  294.84 x 137.43        1 COUNT, 2 TIMER, 3 GAP
+=======================  =====================  ==============================
+
+For firmware
+~~~~~~~~~~~~
+
+On the ECO levels the ACK request word's ``reason`` field may read 3 (GAP):
+a segment was parked out of order, or a delivered segment filled all or part
+of a gap. Firmware sends one ACK for it with the ``ack`` and ``window``
+fields as given, at once, as it does for a COUNT request: the ACK after a
+PARK carries the first missing byte and is a duplicate ACK for the sender,
+which it counts towards fast retransmit. A later TIMER request may repeat a
+GAP request's ACK number; that ACK is one more duplicate and is allowed.
+Firmware that makes its own ACKs writes 0 to ``ACK_THRESHOLD``, which turns
+GAP requests off together with COUNT requests, and may then leave
+``m_ack_tready`` low with ``ACK_TICK`` at 0 too. Firmware that runs on both
+released and ECO levels treats reason 3 as it treats reason 1. The released
+levels never send reason 3, and nothing else at the ports changes: the
+delivered and punt streams carry the same beats, and no latency changes.
+
+Views, clocks and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pins: each ECO level's die and every signal pin, its layer and shape, are
+  its released level's (hand-off check ``pins_kept``; sign-off's frozen check
+  on ports, pins, pin order, outline and placement). The strip's ECO keeps
+  the base ECO's pins as the strip keeps the base's (check
+  ``pin_compare``). The LEF abstracts differ from the released ones only in
+  the obstructions (a diff of the hand-off abstracts, 2026-12-21).
+- Clocks: the ECO adds no clock buffer and moves no cell. Its two
+  flip-flops hang on existing leaf nets of the ``clk`` tree, each beside a
+  register of the same clock gate. The insertion at the registers is within
+  1.0 ps of the released level's (``make eco-measure``, the flow's
+  extraction, 2026-12-21 10:36, against ``make measure`` on the released
+  layouts):
+
+  =========================  ====================  ===============  ===============
+  Level                      ``clk`` sinks         SS (ps)          FF (ps)
+  =========================  ====================  ===============  ===============
+  ``lapua_toe_eco``          14,064 registers      270.7 to 304.6   138.7 to 159.5
+  ``lapua_toe_eco``          10 SRAM clock pins    220.3 to 240.8   113.9 to 124.8
+  ``lapua_toe_strip_eco``    14,064 registers      356.3 to 386.3   184.6 to 204.4
+  ``lapua_toe_strip_eco``    10 SRAM clock pins    318.8 to 329.2   168.4 to 175.4
+  =========================  ====================  ===============  ===============
+
+  ``ring_clk`` reads the same figures as on the released levels (the ECO
+  adds nothing on its side).
+- Scan: the two flip-flops join ``clk`` chains, so the ECO levels' chain
+  files differ from the released ones. On ``lapua_toe_eco`` chain 3 holds
+  2,011 flip-flops (odd inversions); on ``lapua_toe_strip_eco`` chain 0 holds
+  2,009 (now odd) and chain 3 holds 2,010 (now even). A full load takes 2,011
+  and 2,010 shift cycles. The test program reads each level's own chain file
+  from its hand-off.
+- Timing: the port budgets and constraints are the released ones. The
+  timing models of the ECO levels are written from their own layouts; the
+  chip should time with the models of the level it takes.
+
+The ECO levels' views are built as the released ones are, into
+``build/<level>/handoff/``, named for the level. The design inside keeps the
+module name ``lapua_toe``, as the GDS top cell and the model's cell do, so a
+chip holds one level only:
+
+.. code-block:: text
+
+   make eco-layout BLOCK=lapua_toe_eco          (builds the released layout first if needed)
+   make handoff BLOCK=lapua_toe_eco
+   make eco-layout BLOCK=lapua_toe_strip_eco
+   make handoff BLOCK=lapua_toe_strip_eco
+
 Estimates and gaps
 ------------------
 

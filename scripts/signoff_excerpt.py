@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--report", required=True, help="its report.json")
     parser.add_argument("--title", required=True, help="first comment line: the command and its start")
     parser.add_argument("--layout", required=True, help="second comment line: the layout and commit it read")
+    parser.add_argument("--also", action="append", default=[],
+                        help="a further check whose items are all printed (frozen, for an ECO level)")
     args = parser.parse_args()
 
     with open(args.log) as handle:
@@ -48,7 +50,7 @@ def main():
     for line in checks + figures + verdicts:
         print(line)
     print()
-    for check, pattern in ITEMS:
+    for check, pattern in ITEMS + [(check, r"^") for check in args.also]:
         if check not in report["checks"]:
             raise SystemExit(f"signoff_excerpt: no check {check} in {args.report}")
         chosen = [item for item in report["checks"][check]["items"] if re.search(pattern, item["name"])]

@@ -1,0 +1,205 @@
+GAP requests: the ECO on both released layouts
+==============================================
+
+Release 1.2 adds the GAP requests of the interface specification (section
+"GAP requests") to the released layouts of ``lapua_toe`` (release 1.0 and
+1.1) and ``lapua_toe_strip`` (release 1.1) as an ECO. The frozen RTL, bench
+and flow stay as they are; the RTL and bench changes are the patches in
+``eco/``, and the layout change is the ECO stage ``eco/lapua_toe_eco.tcl`` on
+each released final database (back-end document, section "ECO stage: GAP
+requests"). The two new levels are ``lapua_toe_eco`` and
+``lapua_toe_strip_eco``.
+
+Runs
+----
+
+* ``make eco-source eco-synth eco-cells`` and ``make eco-layout
+  BLOCK=lapua_toe_eco`` and ``BLOCK=lapua_toe_strip_eco`` on commit 0bf95cc,
+  2026-12-21 09:30 to 09:37 (the ECO stage takes 81 s and 79 s in the layout
+  tool at eight threads); the layouts were rebuilt unchanged at 10:20 on
+  commit 0880f85 (every stamp equal).
+* ``make eco-checks`` on commit 2105370's working tree, 10:26 to 10:45:
+  every check PASS (below).
+* ``make eco-measure`` for both levels, 10:34 to 10:38.
+* ``make handoff BLOCK=lapua_toe_eco`` and ``BLOCK=lapua_toe_strip_eco``,
+  10:25 and 10:28: 40 and 41 files, 11 and 12 view checks PASS.
+* ``signoff run signoff/lapua_toe_eco.toml --record -j 7`` and the same for
+  ``lapua_toe_strip_eco``, side by side from 10:23, ended by a machine stop
+  before their verdicts (section "Sign-off").
+
+What the change adds
+--------------------
+
+The patch module ``eco/gap_ack_delta.sv`` holds the logic that the RTL patch
+adds, with the released registers and nets it reads and drives as ports.
+Synthesized alone at SS with the flow's libraries and don't-use list
+(``tools/synth_patch.tcl``) it has 509 gates and two flip-flops,
+``u_out_path.u_ooo_track.lk_parked`` (the tracker lookup's parked-data flag)
+and ``u_rx_pipe.u_predict.dec_parked`` (its copy with the prediction). The
+whole patched RTL, synthesized as the released RTL is (``make eco-synth``,
+the ECO levels' equivalence reference), against the released synthesized
+netlist (``make eco-cells``, ``build/lapua_toe_eco/synth/cell_delta.txt``):
+
+==========================  ===========  ===========  ===========
+Figure (synthesis)          Released     Patched      Added
+==========================  ===========  ===========  ===========
+Standard cells              50,661       50,468       -193
+Flip-flops                  15,509       15,511       +2
+SLVT share                  2.65 %       2.12 %       -0.53 points
+Cell area, macros out       8,269.8 um2  8,257.4 um2  -12.4 um2
+==========================  ===========  ===========  ===========
+
+Synthesis of the whole RTL restructures units that the patches leave alone
+too (``u_out_path.u_tx_out`` alone comes out 241 cells smaller, with the
+ACK queue's reason bits now driven by the patch), so the whole-netlist
+count is no measure of the ECO; the patch module's 511 cells are.
+
+The ECO stage
+-------------
+
+Figures from ``build/<level>/final/eco_report.txt``, ``eco_cells.txt`` and
+``eco.log``; "nets rerouted (sign-off)" is sign-off's frozen check on the
+recording runs below.
+
+===================================================  ===============  ===============
+Figure                                               ``lapua_toe_     ``lapua_toe_
+                                                     eco``            strip_eco``
+===================================================  ===============  ===============
+Cells added                                          542              560
+- patch gates                                        509              509
+- patch flip-flops (``SDFHx1``)                      2                2
+- buffers before critical register outputs           6                16
+- repair: ``load_slew`` buffers                      5                10
+- repair: ``rebuffer`` cells (HB1xp67 of them)       20 (19)          22 (20)
+- repair: ``hold`` cells                             0                1
+Cells removed, start cells moved, resized            0, 0, 0          0, 0, 0
+HB delay cells added (any repair)                    19               23 and 1 HB2
+Filler taken out, placed again                       14,874, 13,042   14,958, 13,088
+Nets touched, new, rerouted (flow)                   992, 542, 582    974, 560, 541
+Nets unrouted, router violations, wiring faults      0, 0, 0          0, 0, 0
+===================================================  ===============  ===============
+
+The buffers before critical register outputs are the ECO's own: where a
+register output that the patch reads has less than 100 ps of setup slack at
+SS (16 on the base, 25 on the strip), it gets one new pin beside its net,
+and a buffer stands in for its new readers where there are several, or
+where its one reader also reads another critical net (6 and 16 buffers).
+Repair ran on the new cells and touched nets only, at SS
+and FF, with margins of the released layout's worst slack (base 33.2 ps
+setup, 9.3 ps hold; strip 30.6 and 8.6 ps). It placed its HB cells as
+``rebuffer`` cells; only one cell, on the strip, came from the hold repair
+itself.
+
+New flip-flops, their clocks and chains (``eco.log``):
+
+=======================  ==============  =========================  =====================
+Level                    Flip-flop       Clock net                  Chain, after position
+=======================  ==============  =========================  =====================
+``lapua_toe_eco``        ``lk_parked``   ``clknet_leaf_229_clk``    3, 1,685
+``lapua_toe_eco``        ``dec_parked``  ``clknet_leaf_169_clk``    3, 1,297
+``lapua_toe_strip_eco``  ``lk_parked``   ``clknet_leaf_100_clk``    3, 1,685
+``lapua_toe_strip_eco``  ``dec_parked``  ``clknet_leaf_134_clk``    0, 595
+=======================  ==============  =========================  =====================
+
+Where the cells went
+--------------------
+
+.. image:: ../doc/images/lapua_toe_eco.cells.png
+
+*lapua_toe_eco: the 542 added cells in red (drawn 0.6 um larger on each
+side so that single cells show), the released logic cells grey, the SRAM
+macros green; made by make eco-images (scripts/eco_picture.py) from the ECO
+DEF of 09:35.*
+
+.. image:: ../doc/images/lapua_toe_strip_eco.cells.png
+
+*lapua_toe_strip_eco: the 560 added cells, drawn the same way.*
+
+On the base the cells sit in four groups in the logic band, as their nets
+pull them (the units of the released cells on each added cell's nets,
+counted by x in 20 um bins from the ECO netlist and ``eco_report.txt``):
+x 60 to 120 um, 155 cells on the nets of the context update and the
+prediction; x 120 to 180 um, 169 cells, mostly the context update's; x 180
+to 220 um, 100 cells beside the ACK queue of ``u_tx_out`` and the
+prediction; x 220 to 260 um, 118 cells of the out-of-order tracker and its
+out-path logic. The strip's groups lie in the same order across its
+shorter band. No placed logic cell moved; each new cell took filler sites
+near its target (0.04 to 0.97 um from it for the cells that the log
+lists).
+
+Timing before and after
+-----------------------
+
+Flow's timing on its own extraction (``eco_timing.txt``, ``timing_*.txt``),
+worst slack in ps. "Changed endpoints" are the ``D`` pins and clock gate
+enables whose nets the patch replaces, with the new flip-flops' ``D`` pins
+once they exist; "released" is the released layout before the ECO,
+"patched" after the patch is placed and routed and before repair, "final"
+after repair.
+
+===========================================  =========  =========  =========  =========  =========  =========
+Figure                                       Base:      patched    final      Strip:     patched    final
+                                             released                         released
+===========================================  =========  =========  =========  =========  =========  =========
+Changed endpoints, setup SS                  +62.6      -28.4      +34.3      +73.0      -25.0      +51.5
+Changed endpoints, hold FF                   +18.7      +25.4      +25.3      +17.2      +30.7      +30.7
+New cells, setup SS                                     -28.4      +34.3                 -25.0      +51.5
+New cells, hold FF                                      +9.6       +9.5                  +1.4       +21.6
+Design ``clk``, setup SS (WNS)               +33.2      -28.4      +32.7      +30.6      -25.0      +30.1
+Design ``clk``, setup SS (failing paths)     0          16         0          0          57         0
+Design ``clk``, hold FF (WNS)                +9.3       +9.6       +9.5       +8.6       +1.4       +8.6
+===========================================  =========  =========  =========  =========  =========  =========
+
+The design's worst setup slack is 0.5 ps lower than the released layout's on
+both levels, on paths that the repair margins aim at but do not reach; hold
+is unchanged at FF. ``ring_clk`` keeps more than 1.75 ns of setup slack and
+its hold slack (13.8 and 10.9 ps).
+
+Flow's measures (``make eco-measure`` against ``make measure`` on the
+released layouts, the same extraction):
+
+==========================================  ===============  ===============  ===============  ===============
+Figure                                      ``lapua_toe``    ``lapua_toe_     ``lapua_toe_     ``lapua_toe_
+                                                             eco``            strip``          strip_eco``
+==========================================  ===============  ===============  ===============  ===============
+``clk`` registers at SS (ps)                270.7 to 304.5   270.7 to 304.6   356.1 to 385.3   356.3 to 386.3
+``clk`` registers at FF (ps)                138.6 to 159.4   138.7 to 159.5   184.4 to 203.6   184.6 to 204.4
+``clk`` SRAM clock pins at SS (ps)          220.2 to 240.8   220.3 to 240.8   318.3 to 328.3   318.8 to 329.2
+``ring_clk`` registers at SS (ps)           247.3 to 253.7   247.3 to 253.7   290.2 to 297.5   290.2 to 297.5
+HB delay cells                              3,676            3,695            5,331            5,355
+HB delay cells at SRAM inputs               10               10               48               48
+Wire, signal and clock (mm)                 758.36, 40.43    768.21, 40.44    756.21, 36.79    768.09, 36.80
+==========================================  ===============  ===============  ===============  ===============
+
+The signal wire grew by 9.85 mm (1.3 %) on the base and 11.88 mm (1.6 %) on
+the strip: the patch's nets join registers across the band (the reason and
+word selects run from the tracker to the ACK queue), and the touched nets
+were routed again around the standing wires.
+
+Checks of the project's scripts
+-------------------------------
+
+``make eco-checks`` (10:26 to 10:45):
+
+==========================  ====================================  ====================================
+Check                       ``lapua_toe_eco``                     ``lapua_toe_strip_eco``
+==========================  ====================================  ====================================
+Pins kept                   PASS, 0 pins changed                  PASS, 0 pins changed
+Pin comparison to the base                                        PASS against ``lapua_toe_eco``,
+ECO                                                               north edge 9.990 um lower
+Layout targets              PASS (start 40.19 %, placed 44.01 %)  PASS (start 48.05 %, placed 51.22 %)
+Connectivity                PASS: 42,680 cells, 0 missing,        PASS: 42,680 cells, 0 missing,
+                            205 rewired by ECO cells              205 rewired by ECO cells
+Scan flush                  PASS, 8 chains, 2,075 shifts          PASS, 8 chains, 2,074 shifts
+Equivalence (scan_en 0)     EQUIVALENT, 88 s                      EQUIVALENT, 84 s
+==========================  ====================================  ====================================
+
+The four-state reset test on the patched RTL (``make eco-reset-x``) passed:
+428 ``clk`` and 105 ``ring_clk`` checks, 0 errors.
+
+Sign-off
+--------
+
+The recording runs started at 10:23 ended with the machine before their
+verdicts; their results are not used. The runs are made again on the
+rebuilt layouts (below, once they have ended).
