@@ -17,7 +17,7 @@ include $(wildcard eco/*.mk)
 
 .DELETE_ON_ERROR:
 
-.PHONY: measure connectivity doc-images bench bench-eco ci-eco-bench mutants coverage ci ci-bench ci-mutants ci-coverage ci-whitebox ci-flow signoff signoff-build release test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: measure connectivity doc-images bench bench-eco ci-eco-bench mutants coverage ci ci-bench ci-mutants ci-coverage ci-whitebox ci-flow signoff signoff-build release release-views test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
@@ -333,10 +333,13 @@ signoff-run-%:
 # ECO levels take whole sign-off runs with the release bars
 RELEASE_BASELINE = runs/release-1.1
 RELEASED_LEVELS = lapua_toe lapua_toe_strip
-release: signoff-build
+# (make release-views is the part before the sign-off runs)
+release-views: signoff-build
 	for level in $(RELEASED_LEVELS) $(ECO_LEVELS); do $(MAKE) handoff BLOCK=$$level || exit 1; done
 	for level in $(RELEASED_LEVELS); do \
 	  $(PYTHON) scripts/layout_identity.py --manifest $(RELEASE_BASELINE)/$$level.manifest.txt \
 	    --layout-dir build/$$level/final --block $$level || exit 1; \
 	done
+
+release: release-views
 	$(MAKE) -j2 signoff-run-lapua_toe_eco signoff-run-lapua_toe_strip_eco SIGNOFF_RUN_FLAGS=--release
