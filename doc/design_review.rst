@@ -467,7 +467,10 @@ requests). Results stay pending until the test has run on the levels
        scan view are rewritten.
      - scan flush through every chain, and the equivalence proof (scan
        enable at 0), on both ECO netlists
-     - pending
+     - pass: ``make eco-checks`` in the release build of 2026-12-21
+       (clean clone of commit 6222270): scan flush of 8 chains, 2,075 and
+       2,074 shifts; both ECO netlists EQUIVALENT to the patched RTL (75 s
+       and 77 s)
    * - DR-34
      - Review of the departure from the plan's first form of the change: a
        good PARK whose verdict is known at R6 forwards its word through the

@@ -16,16 +16,24 @@ Runs
 * ``make eco-source eco-synth eco-cells`` and ``make eco-layout
   BLOCK=lapua_toe_eco`` and ``BLOCK=lapua_toe_strip_eco`` on commit 0bf95cc,
   2026-12-21 09:30 to 09:37 (the ECO stage takes 81 s and 79 s in the layout
-  tool at eight threads); the layouts were rebuilt unchanged at 10:20 on
-  commit 0880f85 (every stamp equal).
-* ``make eco-checks`` on commit 2105370's working tree, 10:26 to 10:45:
-  every check PASS (below).
-* ``make eco-measure`` for both levels, 10:34 to 10:38.
-* ``make handoff BLOCK=lapua_toe_eco`` and ``BLOCK=lapua_toe_strip_eco``,
-  10:25 and 10:28: 40 and 41 files, 11 and 12 view checks PASS.
-* ``signoff run signoff/lapua_toe_eco.toml --record -j 7`` and the same for
-  ``lapua_toe_strip_eco``, side by side from 10:23, ended by a machine stop
-  before their verdicts (section "Sign-off").
+  tool at eight threads). The figures below are from these layouts.
+* ``make release-views`` (``make signoff-build``, the hand-off views of all
+  four levels and the released layouts' identity with release 1.1) on a
+  fresh clone of commit 6222270 with an empty build folder, 2026-12-21 14:08
+  to 14:54. It rebuilt both released layouts from the RTL and both ECO
+  layouts on them; every DEF came out identical by sha256 to those of 09:37
+  (``lapua_toe_eco.def`` ``88e2d399...``, ``lapua_toe_strip_eco.def``
+  ``e0fec67f...``), and ``make eco-checks`` passed (section "Checks of the
+  project's scripts"). Hand-off: 40 and 41 files with 11 and 12 view checks
+  PASS for the ECO levels; the released levels' views equal release 1.1's
+  but for the logs' time stamps.
+* The same layouts, rebuilt in the working folder from 14:08 to 14:21
+  (DEFs identical by sha256; commits 2105370 to 6222270 in that time change
+  documents and one make target only), are the ones that the recording runs
+  read: ``signoff run signoff/lapua_toe_eco.toml --record -j 7`` and the same
+  for ``lapua_toe_strip_eco``, side by side from 14:22 (section
+  "Sign-off"). Earlier recording runs, started at 10:23, ended with the
+  machine before their verdicts and are not used.
 
 What the change adds
 --------------------
@@ -179,7 +187,9 @@ were routed again around the standing wires.
 Checks of the project's scripts
 -------------------------------
 
-``make eco-checks`` (10:26 to 10:45):
+``make eco-checks`` in the release build (clean clone of commit 6222270,
+14:08 to 14:54; the working tree's run of 10:26 to 10:45 gave the same
+verdicts and counts):
 
 ==========================  ====================================  ====================================
 Check                       ``lapua_toe_eco``                     ``lapua_toe_strip_eco``
@@ -191,7 +201,7 @@ Layout targets              PASS (start 40.19 %, placed 44.01 %)  PASS (start 48
 Connectivity                PASS: 42,680 cells, 0 missing,        PASS: 42,680 cells, 0 missing,
                             205 rewired by ECO cells              205 rewired by ECO cells
 Scan flush                  PASS, 8 chains, 2,075 shifts          PASS, 8 chains, 2,074 shifts
-Equivalence (scan_en 0)     EQUIVALENT, 88 s                      EQUIVALENT, 84 s
+Equivalence (scan_en 0)     EQUIVALENT, 75 s                      EQUIVALENT, 77 s
 ==========================  ====================================  ====================================
 
 The four-state reset test on the patched RTL (``make eco-reset-x``) passed:

@@ -17,6 +17,24 @@ lapua_toe,setup_slack_ns,0.040905
 lapua_toe,synth_cells,50661
 lapua_toe,timed_endpoints,66904
 lapua_toe,wire_length_um,797955
+lapua_toe_eco,bench_bits_per_cycle,256
+lapua_toe_eco,bench_cycles_per_segment,2
+lapua_toe_eco,bench_latency_max,11
+lapua_toe_eco,bench_latency_min,11
+lapua_toe_eco,cell_area_um2,10293.9
+lapua_toe_eco,core_area_um2,42198.6
+lapua_toe_eco,die_area_um2,43465.3
+lapua_toe_eco,excepted_endpoints,1310
+lapua_toe_eco,exceptions,14
+lapua_toe_eco,hold_slack_ns,0.008047
+lapua_toe_eco,latency_spread,0
+lapua_toe_eco,max_delays_ns,1
+lapua_toe_eco,period_ns,1
+lapua_toe_eco,power_mw,78.3464
+lapua_toe_eco,setup_slack_ns,0.039298
+lapua_toe_eco,synth_cells,50468
+lapua_toe_eco,timed_endpoints,66912
+lapua_toe_eco,wire_length_um,807797
 lapua_toe_strip,bench_bits_per_cycle,256
 lapua_toe_strip,bench_cycles_per_segment,2
 lapua_toe_strip,bench_latency_max,11
@@ -35,3 +53,21 @@ lapua_toe_strip,setup_slack_ns,0.027988
 lapua_toe_strip,synth_cells,50661
 lapua_toe_strip,timed_endpoints,66904
 lapua_toe_strip,wire_length_um,792145
+lapua_toe_strip_eco,bench_bits_per_cycle,256
+lapua_toe_strip_eco,bench_cycles_per_segment,2
+lapua_toe_strip_eco,bench_latency_max,11
+lapua_toe_strip_eco,bench_latency_min,11
+lapua_toe_strip_eco,cell_area_um2,10482.7
+lapua_toe_strip_eco,core_area_um2,39274.7
+lapua_toe_strip_eco,die_area_um2,40519.9
+lapua_toe_strip_eco,excepted_endpoints,1310
+lapua_toe_strip_eco,exceptions,14
+lapua_toe_strip_eco,hold_slack_ns,0.008579
+lapua_toe_strip_eco,latency_spread,0
+lapua_toe_strip_eco,max_delays_ns,1
+lapua_toe_strip_eco,period_ns,1
+lapua_toe_strip_eco,power_mw,79.8847
+lapua_toe_strip_eco,setup_slack_ns,0.028517
+lapua_toe_strip_eco,synth_cells,50468
+lapua_toe_strip_eco,timed_endpoints,66912
+lapua_toe_strip_eco,wire_length_um,804009
