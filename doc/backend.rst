@@ -534,4 +534,6 @@ synthesized netlist, a [frozen] table whose start is the released layout
 no start cell moved, none removed, at most 571 cells added (the patch's 511
 at synthesis and 60 of repair). The run record *GAP requests: the ECO on both
 released layouts* gives the cells, their places, the nets rerouted and the
-timing before and after.
+timing before and after. Sign-off's recording runs of both ECO levels
+(2026-12-21 14:22) gave SIGNOFF PASS with 29 checks passed each, the frozen
+check's five items at 0 changes, 542 and 560 cells added and 0 moved.

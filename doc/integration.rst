@@ -462,7 +462,15 @@ Views, clocks and timing
   from its hand-off.
 - Timing: the port budgets and constraints are the released ones. The
   timing models of the ECO levels are written from their own layouts; the
-  chip should time with the models of the level it takes.
+  chip should time with the models of the level it takes. Sign-off's
+  recording runs of the ECO levels (2026-12-21 14:22, ``runs/signoff.csv``)
+  give worst setup slack +39.3 ps (base ECO) and +28.5 ps (strip ECO) at SS
+  against +40.9 and +28.0 ps on the released levels, and worst hold slack
+  +8.0 and +8.6 ps at FF against +9.2 and +8.6 ps. The base ECO's worst
+  hold path runs from the new flip-flop ``lk_parked`` to the scan input of
+  its chain neighbour, inside the block. Power on the workload run at SS is
+  78.35 and 79.88 mW (released 78.14 and 79.66 mW); static IR drop is
+  unchanged at 2.45 % (VDD) and 2.07 or 2.05 % (VSS).
 
 The ECO levels' views are built as the released ones are, into
 ``build/<level>/handoff/``, named for the level. The design inside keeps the

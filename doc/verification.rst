@@ -1110,8 +1110,19 @@ entries counted as parked, GAP not clearing the count, a park setting the
 ACK-pending bit, and COUNT in place of GAP. Sign-off's bench check on the
 ECO level (``make bench-eco``, 2026-12-21 07:37, three threads beside other
 runs) passed 16 of 16 items in 1,846 s, with the workload figures unchanged
-(2 cycles per segment, 256 bits per cycle, latency 11 to 11). Sign-off's
-coverage, mutant and gate-level checks have not run on the ECO levels yet.
+(2 cycles per segment, 256 bits per cycle, latency 11 to 11). The whole
+recording runs of both ECO levels (2026-12-21 14:22, ``runs/signoff/``)
+passed the bench again (16 of 16 each), the mutant check (30 of 30 and 20
+of 20 caught on each level), coverage (lines 99.82 %, 1,107 of 1,109;
+branches 99.41 %, 508 of 511; the same uncovered lines as the released RTL's
+in ``cmd_ctrl.sv`` and ``drain.sv``, and ``ctx_update.sv``'s uncovered
+branch, now at line 101) and the gate-level check on the ECO levels'
+synthesized netlist (24 of 24). Sign-off draws its mutants from the whole
+patched RTL: of the 50 (the same draw on both levels) one lies on a line
+that the RTL patch adds (``ctx_update.sv`` line 116, ``count_request``
+inverted in ``count_request | gap_request``, caught by the ``csum`` run),
+counted against the patch's added lines in ``mutants.csv``. The hand-built
+mutants above remain the mutants of the change itself.
 
 Weaknesses of these cases:
 

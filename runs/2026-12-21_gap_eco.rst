@@ -66,8 +66,8 @@ The ECO stage
 -------------
 
 Figures from ``build/<level>/final/eco_report.txt``, ``eco_cells.txt`` and
-``eco.log``; "nets rerouted (sign-off)" is sign-off's frozen check on the
-recording runs below.
+``eco.log``; sign-off's own counts of the same change are in section
+"Sign-off".
 
 ===================================================  ===============  ===============
 Figure                                               ``lapua_toe_     ``lapua_toe_
@@ -210,6 +210,80 @@ The four-state reset test on the patched RTL (``make eco-reset-x``) passed:
 Sign-off
 --------
 
-The recording runs started at 10:23 ended with the machine before their
-verdicts; their results are not used. The runs are made again on the
-rebuilt layouts (below, once they have ended).
+Recording runs, ``signoff run signoff/<level>.toml --record --out
+build/signoff/<level> -j 7``, both side by side from 2026-12-21 14:22 on
+the layouts rebuilt at 14:08 to 14:21 (section "Runs"). Verdict lines, as
+printed::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lapua_toe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lapua_toe_strip_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The base ECO's run ended at 16:42 (140 minutes), the strip ECO's at 16:37
+(135 minutes). Their figures are the rows ``lapua_toe_eco`` and
+``lapua_toe_strip_eco`` of ``runs/signoff.csv`` (commit b269e37), and the
+excerpts are ``runs/signoff/lapua_toe_eco.txt`` and
+``runs/signoff/lapua_toe_strip_eco.txt``. Against the released levels'
+recorded figures:
+
+======================  ================  ================  ================  ================
+Figure (sign-off)       ``lapua_toe``     ``lapua_toe_      ``lapua_toe_      ``lapua_toe_
+                                          eco``             strip``           strip_eco``
+======================  ================  ================  ================  ================
+setup slack, SS         +40.9 ps          +39.3 ps          +28.0 ps          +28.5 ps
+setup slack, TT, FF     +172.8, +231.8    +159.6, +222.3    +155.6, +222.9    +155.1, +221.6
+hold slack, FF          +9.2 ps           +8.0 ps           +8.6 ps           +8.6 ps
+hold slack, TT, SS      +13.7, +24.8      +14.2, +25.6      +12.5, +23.5      +12.9, +24.1
+static IR drop          VDD 2.45 %,       VDD 2.45 %,       VDD 2.45 %,       VDD 2.45 %,
+                        VSS 2.07 %        VSS 2.07 %        VSS 2.05 %        VSS 2.05 %
+power (workload, SS)    78.14 mW          78.35 mW          79.66 mW          79.88 mW
+wire length             797.95 mm         807.80 mm         792.14 mm         804.01 mm
+timed endpoints         66,904            66,912            66,904            66,912
+bench, gate level       16 of 16,         16 of 16,         16 of 16,         16 of 16,
+                        24 of 24          24 of 24          24 of 24          24 of 24
+mutants                 30 of 30,         30 of 30,         30 of 30,         30 of 30,
+                        20 of 20          20 of 20          20 of 20          20 of 20
+coverage, lines and     99.8 %, 99.4 %    99.82 %, 99.41 %  99.8 %, 99.4 %    99.82 %, 99.41 %
+branches                                  (1,107 of 1,109,                    (the same)
+                                          508 of 511)
+DRC deck                0 violations,     0 violations,     0 violations,     0 violations,
+                        90 of 450         90 of 450         84 of 420         84 of 420
+                        windows           windows           windows           windows
+======================  ================  ================  ================  ================
+
+The base ECO's worst hold path at FF starts at the new flip-flop
+``u_out_path.u_ooo_track.lk_parked`` and ends at the scan input of the
+next register of its chain (+8.0 ps, against +9.5 ps by the flow's own
+extraction); its worst setup path at SS is a checksum path of the released
+netlist (``u_csum.beat_sum[0]`` to ``u_csum.acc[14]``), +39.3 ps. On the
+strip ECO the worst paths are the released strip's. The worst slew at SS
+on both ECO levels is at an ECO cell's input (base ``eco_gap_0770/A``
+280.3 ps, strip ``eco_gap_0656/A3`` 260.8 ps, limit 320 ps).
+
+The frozen check and the ECO goals, as the reports give them:
+
+=====================================  ===================  ===================
+Item                                   ``lapua_toe_eco``    ``lapua_toe_strip_
+                                                            eco``
+=====================================  ===================  ===================
+frozen: ports, pins, pin order         0 changes each       0 changes each
+frozen: outline, placement             0 changes each       0 changes each
+``cells_added`` (goal: at most 571)    542                  560
+``cells_removed`` (goal: 0)            0                    0
+``cells_moved`` (goal: 0)              0                    0
+``cells_resized``                      0                    0
+``nets_rerouted``                      1,136                1,117
+=====================================  ===================  ===================
+
+The [frozen] start is the released level's final DEF.
+
+Sign-off's ``nets_rerouted`` counts more nets than the ECO stage's own
+count of 582 and 541 rerouted nets: the stage counts the released nets it
+routed again, apart from its 542 and 560 new nets; the sums (1,124 and
+1,101) are 12 and 16 below sign-off's figures. Which nets make up the
+difference was not read out; sign-off's closing notes say that the router
+also moves neighbouring wires.
+
+The DRC deck ran on its sample of windows, as for the released levels;
+whether the sampled windows hold the ECO cells was not established.

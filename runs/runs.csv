@@ -23,3 +23,5 @@ date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns
 2026-12-21 04:31,lapua_toe_strip,1593166,base placement 04:22,final,30.6,0,8.6,0 short (221 tracks over the adjusted capacity),0,48.05,50.95,62704,27316,"strip of 37 rows; clk tree 8 to 11 levels deep; HB cells 5,331 (48 at SRAM inputs); whole sign-off run of 04:39 reads this layout: SIGNOFF PASS"
 2026-12-21 06:52,lapua_toe,23f93b2,synthesis 06:49 (clean clone),final,33.2,0,9.3,0 short (374 tracks over the adjusted capacity),0,40.19,43.78,60169,27137,"release 1.1: make release from a clean clone; DEF identical in sha256 to release 1.0's; signoff run --release of 07:10: SIGNOFF PASS"
 2026-12-21 06:56,lapua_toe_strip,23f93b2,base placement 06:50 (clean clone),final,30.6,0,8.6,0 short (221 tracks over the adjusted capacity),0,48.05,50.95,62704,27316,"release 1.1: make release from a clean clone; DEF identical in sha256 to the layout of 04:31; signoff run --release of 07:10: SIGNOFF PASS"
+2026-12-21 09:35,lapua_toe_eco,0bf95cc,released final layout of lapua_toe with the ECO patch,eco,32.7,0,9.5,,0,40.19,44.01,60711,,"ECO stage (GAP requests): 542 cells added, 0 moved, 582 nets rerouted by the stage; DEF rebuilt identical at 14:21 and in the clean-clone build of 6222270; signoff run --record of 14:22: SIGNOFF PASS"
+2026-12-21 09:37,lapua_toe_strip_eco,0bf95cc,released final layout of lapua_toe_strip with the ECO patch,eco,30.1,0,8.6,,0,48.05,51.22,63264,,"ECO stage (GAP requests): 560 cells added, 0 moved, 541 nets rerouted by the stage; DEF rebuilt identical at 14:21 and in the clean-clone build of 6222270; signoff run --record of 14:22: SIGNOFF PASS"

@@ -12,29 +12,30 @@ north edge installs, flushes and reads back connections. Each clock domain
 has its own reset (`rst_n`, `ring_rst_n`), so either side can be reset alone.
 The block comes in two outlines from one scan-inserted netlist: `lapua_toe`
 and `lapua_toe_strip` (the same less a strip of 37 rows, 9.99 um, at the
-north edge).
+north edge). Release 1.2 adds two ECO levels, `lapua_toe_eco` and
+`lapua_toe_strip_eco`: the same layouts with a scripted ECO that sends an
+immediate ACK request (reason GAP) when a segment is parked out of order or
+fills all or part of a gap, as TCP's receiver rules ask (interface
+specification, "GAP requests").
 
 ![Routed base revision](doc/images/lapua_toe.png)
 
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: release 1.1; both revisions are signed off (SIGNOFF PASS with the
-release bars).** `make release` on a clean clone of commit 23f93b2
-(2026-12-21, 06:48 to 09:41) rebuilt both layouts from the RTL, ran the
-project's scripts and the hand-off views, and then the whole runs `signoff
-run signoff/NAME.toml --release`: SIGNOFF PASS for the base (29 checks
-passed) and for the strip of 37 rows (30 checks passed), the record check
-equal on every figure (`runs/2026-12-21_release_1.1.rst`). The base layout
-is identical (sha256 of the DEF) to release 1.0's, whose recording run
-(`--record`, 2026-12-20 16:11, commit 938b50d) gave SIGNOFF PASS; the
-strip's is identical to the layout of its recording run (`--record`,
-2026-12-21 04:39, commit 1593166, SIGNOFF PASS,
-`runs/2026-12-21_strip_37_rows.rst`). antenna (the kit has no antenna
-rules), rebuilt, levels and faults do not apply, and frozen applies to the
-strip only. No target of the specification is missed by a sign-off check.
-The GAP requests of release 1.2 (an ECO on both layouts) are built but not
-yet signed off; see "Open items" and "Release".
+**Status: release 1.1 is signed off; release 1.2 (the GAP ECO levels) passed its recording runs, and its release runs had not ended at this commit.**** The released levels are release 1.1's:
+`make release` on a clean clone of commit 23f93b2 (2026-12-21, 06:48 to
+09:41) gave SIGNOFF PASS with the release bars for the base (29 checks
+passed) and the strip of 37 rows (30 checks passed), the record check equal
+on every figure (`runs/2026-12-21_release_1.1.rst`), and release 1.2's build
+rebuilds both layouts identical to release 1.1's (sha256 of the database,
+DEF and GDS, `scripts/layout_identity.py`). The ECO levels `lapua_toe_eco`
+and `lapua_toe_strip_eco` passed their whole recording runs (`signoff run
+--record`, 2026-12-21 14:22, SIGNOFF PASS, 29 checks passed each, with the
+frozen check on the released layout's ports, pins, outline and placement at
+0 changes; `runs/2026-12-21_gap_eco.rst`). The release runs of the ECO levels (`--release`, started 2026-12-21 16:43) had not ended at this commit. antenna (the
+kit has no antenna rules), rebuilt, levels and faults do not apply. No
+target of the specification is missed by a sign-off check.
 
 ## Targets and results
 
@@ -69,18 +70,39 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 | Wire length | 797.95 mm (sign-off) | 792.14 mm (sign-off) |
 | Pins: west, east, south fixed, north shifted | | pin comparison PASS (1.0 um clearance to the north edge), north edge 9.99 um lower |
 
+ECO levels (release 1.2). Sign-off figures are from the recording runs of
+2026-12-21 14:22 (`--record`, SIGNOFF PASS, `runs/signoff.csv`); ECO stage
+figures from the stage's reports (`runs/2026-12-21_gap_eco.rst`).
+
+| Target (specification, and the ECO's goals) | `lapua_toe_eco` | `lapua_toe_strip_eco` |
+|---|---|---|
+| Core clock 1.0 GHz | sign-off: +39.3 ps SS, +159.6 ps TT, +222.3 ps FF (func); +716.0 ps SS (shift) | sign-off: +28.5 ps SS, +155.1 ps TT, +221.6 ps FF (func); +714.5 ps SS (shift) |
+| Hold | sign-off: +8.0 ps FF, +14.2 ps TT, +25.6 ps SS | sign-off: +8.6 ps FF, +12.9 ps TT, +24.1 ps SS |
+| Changed paths, setup at SS (flow, before the ECO, after the patch, after repair) | +62.6, -28.4, +34.3 ps | +73.0, -25.0, +51.5 ps |
+| Latency, rate, bus width | 11 and 11 cycles, 2 cycles per segment, 256 bits per cycle (sign-off bench) | same netlist |
+| Static IR drop, power at SS | VDD 2.45%, VSS 2.07%; 78.35 mW | VDD 2.45%, VSS 2.05%; 79.88 mW |
+| Cells added (goal at most 571), removed and moved (goal 0) | 542 (509 patch gates, 2 scan flip-flops, 31 buffers and repair cells), 0, 0 (sign-off) | 560 (509, 2, 49), 0, 0 (sign-off) |
+| Pins, pin order, outline, placement of the released level (frozen) | 0 changes (sign-off) | 0 changes (sign-off) |
+| Nets rerouted | 1,136 (sign-off); the stage rerouted 582 released nets and routed 542 new ones | 1,117 (sign-off); 541 and 560 |
+| HB delay cells added (flow) | 19 HB1, placed by the repair's rebuffering; none by the hold repair | 24 (23 HB1, 1 HB2), one of them by the hold repair |
+| Wire length | 807.80 mm (sign-off), 1.2% over the released level's | 804.01 mm, 1.5% over |
+| DRC and LVS | DRC 0 violations (90 of 450 windows), LVS pass, routing pass (sign-off) | DRC 0 violations (84 of 420 windows), LVS pass, routing pass |
+| Bench, mutants, coverage, gate level | 16 of 16; 30 of 30 and 20 of 20; lines 99.82%, branches 99.41%; 24 of 24 (sign-off) | the same |
+
 ## Build and test
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (what `.ci/run` runs): sign-off's lock, design and bench checks, mutants and coverage, the white-box reset run (`make bench-whitebox`), synthesis with its equivalence proof and early sign-off of both modes, the flow through placement with its target and connectivity checks, early sign-off of the placed design and the placed netlist's equivalence proof, the scan chain flush and the four-state reset test, and the project's own scripts against bad inputs. |
-| `make signoff` | Both revisions from the RTL to GDS, the pin comparison, the layout target, connectivity, scan (both revisions) and reset checks, then the whole `signoff run` of each revision. |
-| `make release` | The same build and scripts, the hand-off views of both revisions, then the whole runs with the release bars (`signoff run --release`), the two side by side. |
+| `make signoff` | Both revisions from the RTL to GDS, the pin comparison, the layout target, connectivity, scan (both revisions) and reset checks, both ECO levels and their checks (`make eco-checks`), then the whole `signoff run` of the two released levels side by side and then of the two ECO levels. |
+| `make release` | Release 1.2: the same build and scripts (`make signoff-build`), the hand-off views of all four levels, the released levels' layouts checked byte for byte against release 1.1's manifests (`scripts/layout_identity.py`), then the whole runs of the two ECO levels with the release bars (`signoff run --release`), side by side. `make release-views` is the same without the sign-off runs. |
 | `make final` / `make final BLOCK=lapua_toe_strip` | The layout of one revision, stage by stage; a stage reruns only when its inputs' content changes. |
-| `make handoff BLOCK=lapua_toe` / `BLOCK=lapua_toe_strip` | The hand-off views of one revision from its final layout, each checked against the database, into `build/BLOCK/handoff/` with a manifest (`make test-handoff` shows the checks failing on bad copies). |
+| `make handoff BLOCK=lapua_toe` / `BLOCK=lapua_toe_strip` / `BLOCK=lapua_toe_eco` / `BLOCK=lapua_toe_strip_eco` | The hand-off views of one level from its final layout, each checked against the database, into `build/BLOCK/handoff/` with a manifest (`make test-handoff` shows the checks failing on bad copies); an ECO level's pins are checked against its released level's (`pins_kept`). |
 | `make synth`, `make bench`, `make mutants`, `make coverage` | One step alone. |
 | `make eco-source`, `make bench-eco`, `make eco-synth` | The ECO levels' copy of the RTL, bench and model with the patches in `eco/` applied, sign-off's bench check on it, and its synthesis (the ECO levels' equivalence reference). |
-| `make eco-layout BLOCK=lapua_toe_eco` / `BLOCK=lapua_toe_strip_eco` | The ECO stage on a released final layout (`eco/lapua_toe_eco.tcl`), into `build/BLOCK/final/`; `eco-layout-equivalence`, `eco-layout-scan` and `eco-layout-targets` check it. |
+| `make eco-layout BLOCK=lapua_toe_eco` / `BLOCK=lapua_toe_strip_eco` | The ECO stage on a released final layout (`eco/lapua_toe_eco.tcl`), into `build/BLOCK/final/`; `eco-layout-equivalence`, `eco-layout-scan`, `eco-layout-targets` and `eco-layout-connectivity` check it. |
+| `make eco-checks` | Both ECO levels and every project check on them: equivalence with the patched RTL (scan enable at 0), scan flush, layout targets, connectivity against the released netlist, pin comparisons (`eco-pin-compare`), the four-state reset test of the patched RTL (`eco-reset-x`) and the flow's measures (`eco-measure`). |
+| `make eco-images` | The pictures of the ECO cells on each ECO layout in `doc/images` (`scripts/eco_picture.py`). |
 | `make measure` / `make measure BLOCK=lapua_toe_strip` | Clock insertion and spread over every register and SRAM clock pin at SS and FF, SRAM path slacks, hold delay cells and wire length, on the final layout (`build/BLOCK/final/measure.txt`). |
 | `make model` | The Murphi models of the ring and of the update pipeline (outside CI; needs the `rumur` package). |
 | `make doc-images` | The layout pictures in `doc/images`, from the routed layouts. |
@@ -90,16 +112,16 @@ cache folder. One `make signoff` rebuilds everything from a clean checkout,
 and `make handoff` then the views; `make release` does both and runs the
 release bars. CI runs six streams side by side with four threads each:
 sign-off's bench, mutants and coverage checks, the ECO level's bench
-(`make bench-eco`, added after the timing below and not yet timed in CI),
+(`make bench-eco`: `--only lock,design,bench` on `signoff/lapua_toe_eco.toml`),
 the white-box reset run, and the flow (synthesis to placement with its
-checks). `.ci/run` on a clean
-clone of commit e52ba21 with an empty HOME (2026-12-21, 00:26 to 01:00,
-nothing else running) took 1,979 s: mutants 1,978 s, coverage 1,829 s,
-bench 1,755 s, flow 991 s, white-box 933 s; on commit 466b343 (beside three
-sign-off runs of `--only`) it took 1,937 s. The last CI run before (the
-steps one after another) took 5,010 s. CI still needs about 33 minutes,
-over the 20 it aims at: each of sign-off's three simulation checks compiles
-the bench itself (about 25 minutes at four threads).
+checks). CI's run of commit 0880f85, the first with the ECO level's bench,
+passed in 2,060 s. Before it, `.ci/run` on a clean clone of commit e52ba21
+with an empty HOME (2026-12-21, 00:26 to 01:00, nothing else running, five
+streams) took 1,979 s: mutants 1,978 s, coverage 1,829 s, bench 1,755 s,
+flow 991 s, white-box 933 s. The last CI run with the steps one after
+another took 5,010 s. CI needs about 34 minutes, over the 20 it aims at:
+each of sign-off's simulation checks compiles the bench itself (about 25
+minutes at four threads).
 
 Tools: the installed `signoff` command is the sign-off, and only its
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
@@ -115,29 +137,40 @@ and never copied into the repository.
 | `doc/interface.rst` | Ports, descriptor, tuser, punt codes, ACK word, ring frames, registers and both resets, enough to verify from. |
 | `doc/integration.rst` | For the chip: pins, clocks and their insertion delays, port budgets, resets, scan, supply and IR drop, keep-outs and the hand-off views. |
 | `doc/design_review.rst` | The review findings DR-1 to DR-34, their fixes and the runs that cover them. |
+| `runs/2026-12-21_gap_eco.rst` | The GAP ECO on both released layouts: the change's cells and where they went, nets rerouted, timing before and after, the project's checks and the sign-off runs. |
 | `doc/verification.rst` | The bench, its runs and what each checks, mutants and coverage. |
 | `doc/model_checking.rst` | The Murphi models and what they found. |
 | `doc/floorplan.rst`, `doc/backend.rst`, `doc/dft.rst` | Floorplan derivation, the flow stage by stage with the SRAM clock schedule, scan. |
-| `runs/` | The run table, a record of each run that decided something, `signoff.csv` (the sign-off record of both revisions) and `signoff/` (excerpts of the whole sign-off reports). |
+| `runs/` | The run table, a record of each run that decided something, `signoff.csv` (the sign-off record of all four levels), `signoff/` (excerpts of the whole sign-off reports) and the release manifests (`release-1.0/`, `release-1.1/`, `release-1.2/`). |
 
 ## Open items
 
 Each item below is a miss, a weakness or a check not run, with its reason.
-No row is pending: the strip's starting utilization, pending in release
-1.0 at 47.50%, is 48.05% with the strip of 37 rows.
+No row of any sign-off configuration is pending: the strip's starting
+utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
+37 rows.
 
-- Release 1.2 (GAP requests, an ECO) is not signed off. Done: the
-  specification and review (DR-29 to DR-34), the RTL and bench patches in
-  `eco/` (sign-off's bench check on `lapua_toe_eco`: 16 of 16, 2026-12-21
-  07:37), and the ECO stage on both released layouts (base: 542 cells added,
-  0 start cells moved, 582 nets rerouted, setup +32.7 ps at SS and hold
-  +9.5 ps at FF by the flow's own timing; the ECO netlists of both levels
-  proven equal to the patched RTL with scan enable at 0, scan flush and
-  layout targets PASS, in a trial build of 08:30). Not done: the whole
-  sign-off runs of `lapua_toe_eco` and `lapua_toe_strip_eco` with
-  `--record`, their hand-off views, the run record of the ECO and the
-  release runs. Sign-off's coverage, mutant and gate-level checks have not
-  run on the patched RTL.
+- Release 1.2's release runs (`signoff run --release` on both ECO levels)
+  are not ended at this commit (started 2026-12-21 16:43).
+- The ECO levels' own weaknesses (run record of the GAP ECO): the signal
+  wire grew by 1.3% (base) and 1.6% (strip) by the flow's measure, as the
+  patch's nets cross the logic band; the repair's rebuffering placed 19 and
+  20 HB1 delay cells as buffers on changed paths; the worst slew at SS on
+  both ECO levels is at an ECO cell's input (280.3 ps and 260.8 ps against
+  the 320 ps limit); the base ECO's worst hold slack at FF fell from +9.2 to
+  +8.0 ps, on the path from the new flip-flop `lk_parked` to its scan chain
+  neighbour. Sign-off counts 1,136 and 1,117 nets rerouted, 12 and 16 more
+  than the stage's own new and rerouted nets; which nets make the
+  difference was not read out. Whether the DRC deck's sampled windows hold
+  the ECO cells was not established. Of sign-off's 50 mutants of the
+  patched RTL, one lies on a line that the patch adds; the change's own
+  mutants were built by hand outside sign-off (`doc/verification.rst`).
+- DR-34: no assertion guards that a PARK's forwarded word equals the word
+  read; the shadow compare that found no error is not part of the bench
+  (`doc/design_review.rst`).
+- The ECO levels' bench (patched) and the released bench differ, and the
+  patched bench exists only as `eco/gap_ack.tb.patch`: a change to `tb/`
+  must be carried into the patch by hand.
 
 - The strip revision's `clk` tree is 8 to 11 buffers deep against 6 to 7 in
   release 1.0's strip, so its registers are clocked about 80 ps later at SS
@@ -203,6 +236,28 @@ No row is pending: the strip's starting utilization, pending in release
 
 ## Release
 
+Release 1.2 (the GAP ECO levels) is commit b269e37. Its figures come
+from a fresh clone with an empty build folder: `make release-views` on
+commit 6222270 (2026-12-21, 14:08 to 14:54: synthesis, all four layouts,
+every project check including `make eco-checks`, the hand-off views of the
+four levels and the released layouts' identity with release 1.1), then,
+after the recording runs' rows were committed (commit b269e37, which
+changes only documents and `runs/`), the release runs `make -j2
+signoff-run-lapua_toe_eco signoff-run-lapua_toe_strip_eco
+SIGNOFF_RUN_FLAGS=--release SIGNOFF_JOBS=7` in the same clone on commit
+b269e37 from 16:43. `make release` runs the same steps in one command.
+
+| Level | Verdict | Hand-off views |
+|---|---|---|
+| `lapua_toe` | release 1.1: SIGNOFF PASS with the release bars (29 checks, record 20 of 20, 144 minutes, commit 23f93b2); layout identical to release 1.1's | 39 files, 10 view checks PASS; equal to release 1.1's views but for the logs' time stamps; `runs/release-1.2/lapua_toe.manifest.txt` |
+| `lapua_toe_strip` | release 1.1: SIGNOFF PASS with the release bars (30 checks, record 20 of 20, 151 minutes, commit 23f93b2); layout identical to release 1.1's | 40 files, 11 view checks PASS; the same; `runs/release-1.2/lapua_toe_strip.manifest.txt` |
+| `lapua_toe_eco` | recording run SIGNOFF PASS (29 checks, 140 minutes); release run started 16:43, not ended at this commit | 40 files, 11 view checks PASS (pins kept), `runs/release-1.2/lapua_toe_eco.manifest.txt` |
+| `lapua_toe_strip_eco` | recording run SIGNOFF PASS (29 checks, 135 minutes); release run started 16:43, not ended at this commit | 41 files, 12 view checks PASS (pins kept, pin comparison), `runs/release-1.2/lapua_toe_strip_eco.manifest.txt` |
+
+The recording runs of the ECO levels (2026-12-21 14:22 on the same
+layouts, SIGNOFF PASS, 140 and 135 minutes) wrote their rows of
+`runs/signoff.csv`, against which the release runs' record check compares.
+
 Release 1.1 is commit 23f93b2, both revisions. Its figures come from `make
 release SIGNOFF_JOBS=6` on a clean clone of that commit (2026-12-21, 06:48
 to 09:41; record in `runs/2026-12-21_release_1.1.rst`):
@@ -219,7 +274,7 @@ signoff` and then `make handoff BLOCK=...`) builds the views into
 of 37 rows, 294.84 x 137.43 um); the base's views equal release 1.0's
 layout. Release 1.0 (commit 90a3d12, strip of 34 rows) is recorded in
 `runs/2026-12-20_release.rst` with its manifests in `runs/release-1.0/`.
-Open with release 1.1: the items under "Open items".
+Open with release 1.2: the items under "Open items".
 
 ## RTL freeze
 
@@ -228,4 +283,7 @@ clock domain (DR-17) and the cases that its review found (DR-18 to DR-28),
 at commit fd09449. Later RTL changes need a reason from a report, a review or
 a failing test. The outline stays frozen: base 294.84 x 147.42 um (43,465
 um2). The strip revision's outline was changed once after release 1.0, to a
-strip of 37 rows: 294.84 x 137.43 um (40,520 um2).
+strip of 37 rows: 294.84 x 137.43 um (40,520 um2). Release 1.2 leaves the
+frozen RTL, bench, flow and layouts as they are: the GAP change is the RTL
+and bench patches in `eco/`, which make applies to a copy, and the ECO stage
+on the released final databases.
