@@ -285,5 +285,16 @@ routed again, apart from its 542 and 560 new nets; the sums (1,124 and
 difference was not read out; sign-off's closing notes say that the router
 also moves neighbouring wires.
 
-The DRC deck ran on its sample of windows, as for the released levels;
-whether the sampled windows hold the ECO cells was not established.
+The DRC deck ran on its sample of windows, as for the released levels.
+Read once from the extents of the window layouts that the runs left in
+their ``drc`` folders (each window's diffusion shapes), the windows hold
+324 of the base ECO's 542 added cells and 242 of the strip ECO's 560 by
+their placement origin, and neither new flip-flop. A second draw of
+windows, ``signoff run signoff/<level>.toml --only drc --seed 2 -j 3`` on
+both ECO layouts (2026-12-21, 17:47 to 18:34 and 18:31, at low priority
+beside the release runs), ran the deck on 90 and 84 other windows with 0
+violations (2,793 s and 2,648 s). With both draws, 476 of the base ECO's
+542 cells and 355 of the strip ECO's 560 lie in a window that the deck ran
+on, with ``lk_parked`` on the base and ``dec_parked`` on the strip. The
+other ECO cells were checked by the router's own rule check (0 violations)
+and sign-off's routing check only.

@@ -161,8 +161,16 @@ utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
   +8.0 ps, on the path from the new flip-flop `lk_parked` to its scan chain
   neighbour. Sign-off counts 1,136 and 1,117 nets rerouted, 12 and 16 more
   than the stage's own new and rerouted nets; which nets make the
-  difference was not read out. Whether the DRC deck's sampled windows hold
-  the ECO cells was not established. Of sign-off's 50 mutants of the
+  difference was not read out. The DRC deck's sampled windows of the
+  recording runs hold 324 of the base ECO's 542 cells and 242 of the strip
+  ECO's 560 (by each cell's placement origin, read once from the extents of
+  the window layouts in the runs' `drc` folders), and neither new
+  flip-flop. A second draw, `signoff run signoff/LEVEL.toml --only drc
+  --seed 2` on both ECO layouts (2026-12-21, 17:47 to 18:34, beside the
+  release runs), gave 0 violations; with both draws 476 of 542 and 355 of
+  560 ECO cells, and one of the two new flip-flops on each level, lie in a
+  window that the deck ran on. The others were checked by the router's
+  rule check and sign-off's routing check only. Of sign-off's 50 mutants of the
   patched RTL, one lies on a line that the patch adds; the change's own
   mutants were built by hand outside sign-off (`doc/verification.rst`).
 - DR-34: no assertion guards that a PARK's forwarded word equals the word
