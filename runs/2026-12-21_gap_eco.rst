@@ -298,3 +298,29 @@ violations (2,793 s and 2,648 s). With both draws, 476 of the base ECO's
 on, with ``lk_parked`` on the base and ``dec_parked`` on the strip. The
 other ECO cells were checked by the router's own rule check (0 violations)
 and sign-off's routing check only.
+
+Release runs
+------------
+
+In the fresh clone of the release build, pulled to commit b269e37 (the
+recording runs' rows of ``runs/signoff.csv``; it changes documents and
+``runs/`` only), ``make -j2 signoff-run-lapua_toe_eco
+signoff-run-lapua_toe_strip_eco SIGNOFF_RUN_FLAGS=--release
+SIGNOFF_JOBS=7`` from 2026-12-21 16:43, on the layouts that ``make
+release-views`` had built there. Verdict lines, as printed::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lapua_toe_strip_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lapua_toe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both ``report.json`` have ``"release": true`` and an empty ``not_run``
+list. The strip ECO's run ended at 18:53 (130 minutes), the base ECO's at
+18:57 (134 minutes); their figures lines equal the recording runs'. The
+two runs printed into one log; the excerpts
+``runs/signoff/lapua_toe_eco.release-1.2.txt`` and
+``runs/signoff/lapua_toe_strip_eco.release-1.2.txt`` take each run's lines
+by its check times in its ``report.json`` (``scripts/signoff_excerpt.py
+--name``). The released levels take no release run: their layouts, rebuilt
+in the same clone, are identical by sha256 to release 1.1's
+(``scripts/layout_identity.py``), whose release runs passed.

@@ -24,6 +24,35 @@ ITEMS = [
 ]
 
 
+def own_lines(lines, report, name, log):
+    """The lines of one run in a log that two runs printed into: its header
+    and verdict by name, each check line by the check's time in report.json
+    (the nearest before the verdict where both runs print the same line), and
+    the figures line just before the verdict."""
+    if report.get("name") != name:
+        raise SystemExit(f"signoff_excerpt: the report is of {report.get('name')}, not {name}")
+    verdict = [i for i, line in enumerate(lines) if re.match(rf"^SIGNOFF \S+ {re.escape(name)}[: ]", line)]
+    header = [i for i, line in enumerate(lines) if line.startswith("signoff ") and f": {name} (" in line]
+    if len(verdict) != 1 or len(header) != 1:
+        raise SystemExit(f"signoff_excerpt: {log} has {len(verdict)} verdicts and {len(header)} headers of {name}")
+    end = verdict[0]
+    chosen = [header[0]]
+    for check, entry in report["checks"].items():
+        if entry["status"] == "n/a":
+            pattern = rf"^N/A +{re.escape(check)} "
+        else:
+            pattern = rf"^(PASS|FAIL|OPEN) +{re.escape(check)} .*, {round(entry['seconds'])} s$"
+        found = [i for i, line in enumerate(lines[:end]) if re.match(pattern, line)]
+        if not found:
+            raise SystemExit(f"signoff_excerpt: no line of check {check} of {name} in {log}")
+        chosen.append(found[-1])
+    figures = [i for i, line in enumerate(lines[:end]) if line.startswith("figures: ")]
+    if not figures:
+        raise SystemExit(f"signoff_excerpt: no figures line before the verdict of {name} in {log}")
+    chosen.append(figures[-1])
+    return [lines[i] for i in sorted(chosen)] + [lines[end]]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--log", required=True, help="what signoff run printed")
@@ -32,17 +61,21 @@ def main():
     parser.add_argument("--layout", required=True, help="second comment line: the layout and commit it read")
     parser.add_argument("--also", action="append", default=[],
                         help="a further check whose items are all printed (frozen, for an ECO level)")
+    parser.add_argument("--name", help="the configuration's name, where two runs printed into one log: "
+                        "its lines are told apart by each check line's time in report.json")
     args = parser.parse_args()
 
     with open(args.log) as handle:
         lines = handle.read().splitlines()
+    with open(args.report) as handle:
+        report = json.load(handle)
+    if args.name:
+        lines = own_lines(lines, report, args.name, args.log)
     checks = [line for line in lines if re.match(r"^(PASS|FAIL|N/A|OPEN) +\S", line) or line.startswith("signoff ")]
     verdicts = [line for line in lines if line.startswith("SIGNOFF ")]
     figures = [line for line in lines if line.startswith("figures: ")]
     if len(verdicts) != 1 or not checks:
         raise SystemExit(f"signoff_excerpt: {args.log} has {len(verdicts)} verdict lines and {len(checks)} check lines")
-    with open(args.report) as handle:
-        report = json.load(handle)
 
     print(f"# Excerpt of the sign-off report: {args.title}")
     print(f"# {args.layout}. Check lines as printed, then chosen items of report.json (scripts/signoff_excerpt.py).")

@@ -23,7 +23,7 @@ specification, "GAP requests").
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: release 1.1 is signed off; release 1.2 (the GAP ECO levels) passed its recording runs, and its release runs had not ended at this commit.**** The released levels are release 1.1's:
+**Status: release 1.2; all four levels are signed off (SIGNOFF PASS with the release bars).** The released levels are release 1.1's:
 `make release` on a clean clone of commit 23f93b2 (2026-12-21, 06:48 to
 09:41) gave SIGNOFF PASS with the release bars for the base (29 checks
 passed) and the strip of 37 rows (30 checks passed), the record check equal
@@ -33,9 +33,12 @@ DEF and GDS, `scripts/layout_identity.py`). The ECO levels `lapua_toe_eco`
 and `lapua_toe_strip_eco` passed their whole recording runs (`signoff run
 --record`, 2026-12-21 14:22, SIGNOFF PASS, 29 checks passed each, with the
 frozen check on the released layout's ports, pins, outline and placement at
-0 changes; `runs/2026-12-21_gap_eco.rst`). The release runs of the ECO levels (`--release`, started 2026-12-21 16:43) had not ended at this commit. antenna (the
-kit has no antenna rules), rebuilt, levels and faults do not apply. No
-target of the specification is missed by a sign-off check.
+0 changes; `runs/2026-12-21_gap_eco.rst`). Their release runs (`signoff
+run --release`, 2026-12-21 16:43 to 18:57, in a fresh clone on commit
+b269e37) gave SIGNOFF PASS for both, 30 checks passed each, the record
+check 20 of 20 (see "Release"). antenna (the kit has no antenna rules),
+rebuilt, levels and faults do not apply. No target of the specification is
+missed by a sign-off check.
 
 ## Targets and results
 
@@ -71,7 +74,8 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 | Pins: west, east, south fixed, north shifted | | pin comparison PASS (1.0 um clearance to the north edge), north edge 9.99 um lower |
 
 ECO levels (release 1.2). Sign-off figures are from the recording runs of
-2026-12-21 14:22 (`--record`, SIGNOFF PASS, `runs/signoff.csv`); ECO stage
+2026-12-21 14:22 (`--record`, SIGNOFF PASS, `runs/signoff.csv`; the release
+runs of 16:43 printed the same figures); ECO stage
 figures from the stage's reports (`runs/2026-12-21_gap_eco.rst`).
 
 | Target (specification, and the ECO's goals) | `lapua_toe_eco` | `lapua_toe_strip_eco` |
@@ -150,8 +154,6 @@ No row of any sign-off configuration is pending: the strip's starting
 utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
 37 rows.
 
-- Release 1.2's release runs (`signoff run --release` on both ECO levels)
-  are not ended at this commit (started 2026-12-21 16:43).
 - The ECO levels' own weaknesses (run record of the GAP ECO): the signal
   wire grew by 1.3% (base) and 1.6% (strip) by the flow's measure, as the
   patch's nets cross the logic band; the repair's rebuffering placed 19 and
@@ -253,18 +255,23 @@ after the recording runs' rows were committed (commit b269e37, which
 changes only documents and `runs/`), the release runs `make -j2
 signoff-run-lapua_toe_eco signoff-run-lapua_toe_strip_eco
 SIGNOFF_RUN_FLAGS=--release SIGNOFF_JOBS=7` in the same clone on commit
-b269e37 from 16:43. `make release` runs the same steps in one command.
+b269e37 from 16:43. `make release` runs the same steps in one command; it
+was run here in these two parts, so that the release runs could compare
+with the committed record.
 
 | Level | Verdict | Hand-off views |
 |---|---|---|
 | `lapua_toe` | release 1.1: SIGNOFF PASS with the release bars (29 checks, record 20 of 20, 144 minutes, commit 23f93b2); layout identical to release 1.1's | 39 files, 10 view checks PASS; equal to release 1.1's views but for the logs' time stamps; `runs/release-1.2/lapua_toe.manifest.txt` |
 | `lapua_toe_strip` | release 1.1: SIGNOFF PASS with the release bars (30 checks, record 20 of 20, 151 minutes, commit 23f93b2); layout identical to release 1.1's | 40 files, 11 view checks PASS; the same; `runs/release-1.2/lapua_toe_strip.manifest.txt` |
-| `lapua_toe_eco` | recording run SIGNOFF PASS (29 checks, 140 minutes); release run started 16:43, not ended at this commit | 40 files, 11 view checks PASS (pins kept), `runs/release-1.2/lapua_toe_eco.manifest.txt` |
-| `lapua_toe_strip_eco` | recording run SIGNOFF PASS (29 checks, 135 minutes); release run started 16:43, not ended at this commit | 41 files, 12 view checks PASS (pins kept, pin comparison), `runs/release-1.2/lapua_toe_strip_eco.manifest.txt` |
+| `lapua_toe_eco` | SIGNOFF PASS with the release bars (30 checks passed, record 20 of 20, frozen 5 of 5, 134 minutes, 16:43 to 18:57); `runs/signoff/lapua_toe_eco.release-1.2.txt` | 40 files, 11 view checks PASS (pins kept), `runs/release-1.2/lapua_toe_eco.manifest.txt` |
+| `lapua_toe_strip_eco` | SIGNOFF PASS with the release bars (30 checks passed, record 20 of 20, frozen 5 of 5, 130 minutes, 16:43 to 18:53); `runs/signoff/lapua_toe_strip_eco.release-1.2.txt` | 41 files, 12 view checks PASS (pins kept, pin comparison), `runs/release-1.2/lapua_toe_strip_eco.manifest.txt` |
 
 The recording runs of the ECO levels (2026-12-21 14:22 on the same
 layouts, SIGNOFF PASS, 140 and 135 minutes) wrote their rows of
-`runs/signoff.csv`, against which the release runs' record check compares.
+`runs/signoff.csv`; the release runs' record check found every figure
+equal. The released levels' verdicts are release 1.1's: their layouts are
+rebuilt byte for byte, so release 1.2 runs no sign-off on them. The record
+of the ECO, with the release runs, is `runs/2026-12-21_gap_eco.rst`.
 
 Release 1.1 is commit 23f93b2, both revisions. Its figures come from `make
 release SIGNOFF_JOBS=6` on a clean clone of that commit (2026-12-21, 06:48
