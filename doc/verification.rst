@@ -1145,13 +1145,16 @@ Weaknesses of these cases:
 Open points
 -----------
 
-- The unit benches under ``tb/unit`` are not run by make or CI. Run by hand
-  on the released RTL (2026-12-21), ``rx_pipe_tb`` fails where an older ACK
-  moves ``snd_una`` in its own reference (the RTL keeps ``snd_una``, as the
-  interface specification says), and ``ctrl_path_tb`` fails with "2 words
-  left around a ring reset, expected 6", which we take to follow the reset
-  change of DR-17 to DR-28 but have not traced. The ECO's bench patch mends
-  the first in its copy; the locked bench keeps both.
+- The unit benches under ``tb/unit`` test each unit against stand-ins for
+  its neighbours, not at the block's ports. ``make unit`` (in CI as
+  ``ci-unit``) runs them at seeds 1 to 3 (``tests/unit/README.rst``). Both
+  failures on the released RTL were in the benches' own references and are
+  mended: ``rx_pipe_tb`` moved ``snd_una`` and ``snd_wnd`` on an ACK older
+  than ``snd_una`` (interface specification, "Header prediction", "Context
+  update"), and ``ctrl_path_tb`` expected a frame cut by a ring reset to go
+  on after it (interface specification, "Reset", "``ring_rst_n`` alone").
+  ``rx_pipe_tb`` and ``ctrl_path_tb`` build their unit with 16 tracker
+  entries where the design has 8.
 
 - The access-wait check in bankrun takes its 16-cycle margin (V's request on
   ``m_ack`` against the start of X's wait) from the bench, not from the

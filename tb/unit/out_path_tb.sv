@@ -145,7 +145,7 @@ module out_path_tb #(
     errors++;
     $display("BENCH ERROR at cycle %0d: %s", cycle, msg);
     if (errors > 20) begin
-      $display("BENCH FAIL");
+      $display("BENCH ABORT: more than 20 errors");
       $finish;
     end
   endtask
@@ -1050,8 +1050,7 @@ module out_path_tb #(
   // Watchdog
   initial begin
     repeat (400000) @(posedge clk);
-    $display("BENCH ERROR: watchdog");
-    $display("BENCH FAIL");
+    $display("BENCH ABORT: watchdog");
     $finish;
   end
 

@@ -147,9 +147,9 @@ module rx_pipe_tb;
 
   task automatic fail(input string what);
     errors++;
-    $display("ERROR %0t cycle %0d: %s", $time, cycle, what);
+    $display("BENCH ERROR at cycle %0d: %s", cycle, what);
     if (errors > 20) begin
-      $display("BENCH FAIL");
+      $display("BENCH ABORT: more than 20 errors");
       $finish;
     end
   endtask
@@ -324,6 +324,7 @@ module rx_pipe_tb;
   longint burst_first = 0;
   longint burst_last = 0;
   int count_forward = 0;
+  int count_old_ack = 0;
   int max_acc_wait = 0;
   logic measure_wait = 1'b0;
   int loop_pairs = 0;
@@ -434,6 +435,17 @@ module rx_pipe_tb;
     // Context update
     if (route == ROUTE_DELIVER && good) begin
       count_deliver++;
+
+      // An ACK older than snd_una, from a reordered segment, leaves snd_una
+      // and snd_wnd as they are (Lapua-TOE interface, "Header prediction",
+      // "Context update"). The descriptor's copy takes the context's values
+      // here, so that the two assignments below, which the ECO's bench patch
+      // rewrites, stay as they are.
+      if (seq_before(d[159:128], c[175:144])) begin
+        d[159:128] = c[175:144];
+        d[191:176] = c[191:176];
+        count_old_ack++;
+      end
       if (len > 96) begin
         count_late_commit++;
       end
@@ -1016,8 +1028,7 @@ module rx_pipe_tb;
   // Watchdog
   initial begin
     #(WATCHDOG * 1ns);
-    $display("watchdog expired");
-    $display("BENCH FAIL");
+    $display("BENCH ABORT: watchdog expired");
     $finish;
   end
 
@@ -1528,6 +1539,10 @@ module rx_pipe_tb;
     end
     if (max_acc_wait > 24) begin
       fail("access waited too long");
+    end
+    $display("delivered with an ACK older than snd_una %0d", count_old_ack);
+    if (count_old_ack < 10) begin
+      fail("too few delivered segments with an ACK older than snd_una");
     end
     if (errors == 0) begin
       $display("BENCH PASS");
