@@ -281,9 +281,9 @@ The [frozen] start is the released level's final DEF.
 Sign-off's ``nets_rerouted`` counts more nets than the ECO stage's own
 count of 582 and 541 rerouted nets: the stage counts the released nets it
 routed again, apart from its 542 and 560 new nets; the sums (1,124 and
-1,101) are 12 and 16 below sign-off's figures. Which nets make up the
-difference was not read out; sign-off's closing notes say that the router
-also moves neighbouring wires.
+1,101) are 12 and 16 below sign-off's figures. The nets that make up the
+difference are read out in section "Nets rerouted: sign-off against the
+stage".
 
 The DRC deck ran on its sample of windows, as for the released levels.
 Read once from the extents of the window layouts that the runs left in
@@ -324,3 +324,177 @@ by its check times in its ``report.json`` (``scripts/signoff_excerpt.py
 --name``). The released levels take no release run: their layouts, rebuilt
 in the same clone, are identical by sha256 to release 1.1's
 (``scripts/layout_identity.py``), whose release runs passed.
+
+Nets rerouted: sign-off against the stage
+-----------------------------------------
+
+Sign-off's help gives ``nets_rerouted`` only as a figure of the [frozen]
+check, which "compares the final layout with its start" (``signoff help
+logic``, section "frozen"); it does not say when a net counts as rerouted.
+Its closing notes on ECOs say that "the router also moves neighbours and
+the clock trunks" (``signoff help closing``, section "ECOs"). The stage
+counts a released net as rerouted when the length or the shape count of
+its database wire changed between the start and the end of the stage
+(``eco_wire_signature`` and ``eco_report`` in ``eco/lib/eco_cells.tcl``).
+It prints only the counts, not the nets (``eco_report.txt``, ``eco.log``).
+
+The nets were compared on 2026-12-21 with ``scripts/eco_net_diff.py``, one
+thread for each level (73 s and 69 s, 1.8 GB each). The script reads the
+NETS and SPECIALNETS sections of both DEFs, with their COMPONENTS, PINS and
+VIAS and the kit's LEFs, and sorts every net into one of these classes:
+new, removed, identical, or changed (its routing statements are not
+written the same)::
+
+    L=$FLOW_HOME/platforms/asap7/lef
+    python3 scripts/eco_net_diff.py build/lapua_toe/final/lapua_toe.def \
+      build/lapua_toe_eco/final/lapua_toe_eco.def \
+      --lef $L/asap7_tech_1x_201209.lef --lef $L/asap7sc7p5t_28_L_1x_220121a.lef \
+      --lef $L/asap7sc7p5t_28_R_1x_220121a.lef --lef $L/asap7sc7p5t_28_SL_1x_220121a.lef \
+      --lef $L/asap7sc7p5t_28_SRAM_1x_220121a.lef --lef $L/fakeram_256x128.lef \
+      --lef $L/fakeram7_256x256.lef \
+      --stage-report build/lapua_toe_eco/final/eco_report.txt --list base_nets.tsv
+
+The strip used the same command with its own DEFs and report. The DEFs were
+the released layouts rebuilt at 14:08 to 14:21 (sha256 ``68926dd9...`` and
+``5c8ea859...``) and the ECO layouts of section "Runs" (``88e2d399...``,
+``e0fec67f...``). They are byte for byte the ``start.def`` and
+``final.def`` that the recording runs wrote in
+``build/signoff/<level>/frozen/`` (compared with ``cmp``). The reports of
+those runs are still on this machine, with ``nets_rerouted`` 1,136 and
+1,117 in their ``report.json``.
+
+==============================================  ===============  ===============
+Nets (script's count)                           ``lapua_toe_     ``lapua_toe_
+                                                eco``            strip_eco``
+==============================================  ===============  ===============
+Start, ECO layout                               62,388, 62,930   64,923, 65,483
+New                                             542              560
+Removed                                         0                0
+Changed, with other pins                        448              412
+Changed, same pins: segments or vias            139              141
+Changed, same pins: the router's patches only   7                4
+Identical (supply nets: 2 of 2 identical)       61,794           64,366
+New and changed                                 1,136            1,117
+Sign-off's ``nets_rerouted``                    1,136            1,117
+Stage's new and rerouted                        542 + 582        560 + 541
+Changed, length and shape count kept            12               16
+==============================================  ===============  ===============
+
+Sign-off's figure equals the number of new nets plus the released nets
+whose routing statements differ, on both levels. Patch-only changes count:
+without them the sum would fall short by 7 and 4. The help does not state
+this rule; it is inferred from the match on both levels. No net's wiring
+changed only in the order of its statements, so nothing here shows whether
+sign-off would count such a net.
+
+The stage's count misses the changed nets whose length and shape count
+stay the same. To confirm this, the stage's own two figures
+(``[$wire getLength]`` and ``[$wire count]`` of each net) were written from
+all four DEFs by a throw-away Tcl script in a scratch folder outside the
+repository (``laypnr -no_splash -no_init -threads 1 -exit``, 2 to 3 s per
+DEF). The script reads the seven LEFs and the DEF, then prints these two
+figures for every net of ``[ord::get_db_block] getNets``. Compared start
+against end, these figures give 542 new and 582 rerouted on the base and
+560 and 541 on the strip, which are the stage's counts. The changed nets
+whose figures stay the same are exactly the 12 and 16 that the script
+lists with their length and shape count kept (its own figures from the
+DEF). None of these nets gained or lost a pin, none is a supply net, and
+the filler changes touch no net's wiring. In every one, a jog, a via stack,
+a pin access or a patch moved, and the path length and the number of
+shapes stayed the same. The last column is the distance from the removed
+wiring to the nearest wiring of a new net on the same layer (centre lines;
+the M2 pitch is 0.036 um). The route that moved each net, after the patch
+or after repair, is not recorded and was not read out.
+
+``lapua_toe_eco`` (12 nets):
+
+=========================================  =========================================  ==============================================  =========================
+Net                                        Driver                                     Change                                          New wire beside it (um)
+=========================================  =========================================  ==============================================  =========================
+``_0266_``                                 ``u_cmd_ctrl.cmd_data[233]`` QN, SDFHx2    M5 to M7 via stack 0.128 um north               ``net64452`` M6, 0
+``_0597_``                                 ``u_ctx_update.r6_word[114]`` QN, SDFHx1   jog of two M4 runs from M5 to M3, 0.351 um      ``eco_gap_net_0032`` M4,
+                                                                                      west                                            0.036
+``_0645_``                                 ``u_ctx_update.late_word[114]`` QN,        M4 to M6 via stack 0.096 um east                ``eco_gap_net_0032`` M6,
+                                           SDFHx1                                                                                     0.064
+``_2677_``                                 ``_3960_/Y``, AO22x2                       M2 patch to the other side of its via           ``eco_gap_net_0023`` M2,
+                                                                                                                                      0.250
+``net55549``                               ``load_slew55549/Y``, BUFx10               M5 to M7 via stack 0.128 um south               ``eco_gap_net_0032`` M6, 0
+``net56806``                               ``load_slew56806/Y``, BUFx24               M7 jog of two M6 runs 0.064 um west             ``eco_gap_net_0032`` M6,
+                                                                                                                                      0.092
+``net60808``                               ``hold60808/Y``, HB1xp67                   M3 jog of two M2 runs 0.216 um west             ``eco_gap_net_0088`` M2,
+                                                                                                                                      0.027
+``u_out_path._3679_``                      ``u_out_path._4915_/Y``, INVx1             M3 jog, M2 to M4, 0.216 um east                 ``eco_gap_net_0172`` M4,
+                                                                                                                                      0.576
+``u_ooo_track._04987_``                    ``u_ooo_track._12486_/Y``, OR5x1           M3 jog of two M4 runs 0.180 um west             ``eco_gap_net_0253`` M4,
+                                                                                                                                      0.036
+``u_ack_queue._0670_``                     ``u_ack_queue._1661_/Y``, AO221x2          M3 jog, M2 to M4, 0.108 um east                 ``eco_gap_net_0032`` M2,
+                                                                                                                                      0.036
+``u_ctx_update._0011_``                    ``u_ctx_update._1028_/Y``, OA21x2          M3 jog of two M2 runs 0.432 um east             ``eco_gap_net_0032`` M3,
+                                                                                                                                      0.027
+``u_payload_dly._04482_``                  ``u_payload_dly._07495_/Y``, NOR2x1        jog of two M4 runs from M3 to M5, 0.237 um      ``eco_gap_net_0173`` M3,
+                                                                                      west                                            0.031
+=========================================  =========================================  ==============================================  =========================
+
+``lapua_toe_strip_eco`` (16 nets):
+
+=========================================  =========================================  ==============================================  =========================
+Net                                        Driver                                     Change                                          New wire beside it (um)
+=========================================  =========================================  ==============================================  =========================
+``_2819_``                                 ``_4102_/Y``, INVx1                        jog of two M3 runs from M4 to M2, 0.363 um      ``eco_gap_net_0008`` M3,
+                                                                                      south                                           0.208
+``net7057``                                ``load_slew7057/Y``, BUFx2                 M3 to M7 via stack with its patches 0.192 um    ``net14642`` M6, 0
+                                                                                      south
+``net7453``                                ``rebuffer7453/Y``, INVx1                  M3 jog of two M2 runs 0.576 um west             ``eco_gap_net_0141`` M2, 0
+``net7485``                                ``rebuffer7485/Y``, INVx2                  M4 jog of two M3 runs 0.096 um north            ``eco_gap_net_0138`` M4, 0
+``net8165``                                ``rebuffer8165/Y``, INVx3                  M3 jog, M2 to M4, 0.144 um east                 ``eco_gap_net_0022`` M3,
+                                                                                                                                      0.072
+``u_out_path._3517_``                      ``u_out_path._4753_/Y``, INVx3             M4 jog, M3 to M5, 0.288 um south                ``eco_gap_net_0175`` M5,
+                                                                                                                                      0.068
+``u_out_path._3669_``                      ``u_out_path._4905_/Y``, INVx2             M2 patch to the other side of its via           ``eco_gap_net_0177`` M2,
+                                                                                                                                      0.189
+``u_out_path._3921_``                      ``u_out_path._5157_/Y``, INVx1             M3 to M5 via stack 0.192 um south, an M4 patch  ``eco_gap_net_0263`` M3,
+                                                                                      to the other side                               0.288
+``u_out_path._4155_``                      ``u_out_path._5391_/Y``, AND5x1            jog of two M4 runs from M5 to M3, 0.063 um      ``eco_gap_net_0273`` M5,
+                                                                                      west                                            0.048
+``u_ooo_track._00382_``                    ``u_ooo_track.unres_conn[8]`` QN, SDFHx1   access to ``_12422_`` pin B1 (M1 to M3) 0.072   ``eco_gap_net_0175`` M3,
+                                                                                      um north along the pin                          1.606
+``u_ooo_track._00943_``                    ``u_ooo_track._08482_/Y``, AND4x2          M4 jog, M3 to M5, 0.048 um north                ``eco_gap_net_0148`` M3,
+                                                                                                                                      0.036
+``u_ooo_track._01271_``                    ``u_ooo_track._08810_/Y``, INVx1           access to ``_09617_`` pin B2 (M1 to M3) 0.072   ``eco_gap_net_0286`` M3,
+                                                                                      um north along the pin                          0.036
+``u_ack_queue._0543_``                     ``u_ack_queue._1534_/Y``, AO221x2          M3 jog, M2 to M4, 0.108 um west                 ``net14643`` M2, 0.036
+``u_ctx_update._0997_``                    ``u_ctx_update._2011_/Y``, AND2x2          M5 jog of two M4 runs 0.192 um east             ``eco_gap_net_0055`` M5,
+                                                                                                                                      0.012
+``u_predict._0045_``                       ``u_predict._2049_/Y``, AO221x1            M4 patch to the other side of its via           ``eco_gap_net_r6_word_d_81``
+                                                                                                                                      M4, 0.084
+``u_predict._0441_``                       ``u_predict._2445_/Y``, AO221x1            M3 to M5 via stack with its patch 0.192 um      ``eco_gap_net_0121`` M4,
+                                                                                      south                                           0.036
+=========================================  =========================================  ==============================================  =========================
+
+Net and driver names are shortened to their last two levels; the ``--list``
+files give them in full. ``net64452``, ``net14642`` and ``net14643`` are
+nets of the repair's new cells, and the ``eco_gap_net_*`` nets are the
+patch's nets. Twenty-seven of the 28 changes lie within 0.6 um of a new
+net's wiring on their layer, most of them one or two tracks away, or on
+the very place that the old wiring held (distance 0). That is the router's
+pass over standing wires next to new ones. Three changes are patches that
+moved to the other side of their via (and a fourth moved along with a
+stack, on ``_3921_``). These nets come under the stage's note that the
+extraction drops the router's patches before the second route: a patch is
+put back, but not always on the side where it stood. This is consistent
+with what was read, not shown. On ``_01271_`` the pin's cell ``_09617_``
+abuts the new cell ``eco_gap_0765`` in the row below. ``_00382_`` is the
+one change with no new cell or new wire within 1.4 um. Its access point
+onto ``_12422_`` moved along the pin, and why the router moved it was not
+read out. No change comes from a filler, a supply net or a pin that the
+ECO added.
+
+The 12 and 16 nets are thus rerouted by sign-off's rule and are not
+counted by the stage's signature, and they explain the difference exactly.
+The stage's ``nets_rerouted`` is a lower bound on the nets whose wiring
+changed; sign-off's figure is the full count of the same change.
+``tests/scripts/test_eco_net_diff.sh`` checks the script on a pair of small
+DEFs. The script fails on a missing NETS section, an unparsable line, an
+unknown keyword, a count that disagrees, a malformed point, an unknown via,
+a pin of an unknown cell, a malformed supply wire, a stage report without
+its counts and a missing file. The test passed (24 cases, 3 s).
