@@ -253,37 +253,65 @@ coverage:
 # every landing: bench, mutants and coverage, synthesis with its equivalence
 # and early sign-off, the flow through placement with its target checks and
 # the placed netlist's equivalence, the scan flush and the project's own
-# scripts. The three simulation checks, the bench's white-box reset run and
-# the flow run side by side, each
-# with CI_JOBS threads; each step's log is printed whole when it ends.
-CI_JOBS ?= 4
+# scripts, the unit benches. Seven streams in five, sized to the machine
+# (CI_CORES, nproc's count): the short ones (unit benches, white-box reset
+# run, flow) run one after another in one stream of CI_SHORT_JOBS threads,
+# the flow at its own pinned thread counts (4, placement 8); sign-off's four
+# simulation checks run beside it and share the other cores, longest first
+# (mutants, coverage, bench, ECO bench), each taking its share of the cores
+# still free rounded up, and at least one. Each step's log is printed whole
+# when it ends, with its time.
+CI_CORES ?= $(shell nproc)
+CI_SHORT_JOBS ?= 4
+CI_SHORT_STREAMS = ci-unit ci-whitebox ci-flow
+CI_SPLIT = $(shell n=$$(( $(CI_CORES) - $(CI_SHORT_JOBS) )); k=4; \
+  while [ $$k -gt 0 ]; do j=$$(( (n + k - 1) / k )); [ $$j -ge 1 ] || j=1; \
+  echo $$j; n=$$(( n - j )); k=$$(( k - 1 )); done)
+CI_MUTANTS_JOBS ?= $(word 1,$(CI_SPLIT))
+CI_COVERAGE_JOBS ?= $(word 2,$(CI_SPLIT))
+CI_BENCH_JOBS ?= $(word 3,$(CI_SPLIT))
+CI_ECO_BENCH_JOBS ?= $(word 4,$(CI_SPLIT))
 ci:
-	$(MAKE) --output-sync=target -j 6 ci-bench ci-eco-bench ci-mutants ci-coverage ci-whitebox ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+	@for n in "$(CI_CORES)" "$(CI_SHORT_JOBS)" "$(CI_MUTANTS_JOBS)" "$(CI_COVERAGE_JOBS)" "$(CI_BENCH_JOBS)" "$(CI_ECO_BENCH_JOBS)"; do \
+	  case "$$n" in ''|*[!0-9]*|0) echo "ci: no thread count ('$$n'); CI_CORES is '$(CI_CORES)'"; exit 1;; esac; done
+	@echo "ci: $(CI_CORES) cores; threads: mutants $(CI_MUTANTS_JOBS), coverage $(CI_COVERAGE_JOBS), bench $(CI_BENCH_JOBS), ECO bench $(CI_ECO_BENCH_JOBS), and $(CI_SHORT_JOBS) for $(CI_SHORT_STREAMS) one after another"
+	@total=$$(( $(CI_MUTANTS_JOBS) + $(CI_COVERAGE_JOBS) + $(CI_BENCH_JOBS) + $(CI_ECO_BENCH_JOBS) + $(CI_SHORT_JOBS) )); \
+	  [ $$total -le $(CI_CORES) ] || echo "ci: note: $$total threads on $(CI_CORES) cores"
+	$(MAKE) --output-sync=target -j 5 ci-mutants ci-coverage ci-bench ci-eco-bench ci-short \
+	  CI_MUTANTS_JOBS=$(CI_MUTANTS_JOBS) CI_COVERAGE_JOBS=$(CI_COVERAGE_JOBS) CI_BENCH_JOBS=$(CI_BENCH_JOBS) \
+	  CI_ECO_BENCH_JOBS=$(CI_ECO_BENCH_JOBS) CI_SHORT_JOBS=$(CI_SHORT_JOBS)
 	@echo "ci: every step passed"
+
+# the short streams one after another; each runs even if one before failed
+.PHONY: ci-short
+ci-short:
+	@mkdir -p build && date +%s > build/ci-short.start
+	@status=0; for s in $(CI_SHORT_STREAMS); do $(MAKE) $$s SIGNOFF_JOBS=$(CI_SHORT_JOBS) UNIT_THREADS=$(CI_SHORT_JOBS) || { echo "ci: $$s failed"; status=1; }; done; \
+	  echo "ci: short streams $$(( $$(date +%s) - $$(cat build/ci-short.start) )) s"; exit $$status
 
 ci-bench:
 	@mkdir -p build && date +%s > build/ci-bench.start
-	$(MAKE) bench
+	$(MAKE) bench SIGNOFF_JOBS=$(CI_BENCH_JOBS)
 	@echo "ci: bench $$(( $$(date +%s) - $$(cat build/ci-bench.start) )) s"
 
 ci-eco-bench:
 	@mkdir -p build && date +%s > build/ci-eco-bench.start
-	$(MAKE) bench-eco
+	$(MAKE) bench-eco SIGNOFF_JOBS=$(CI_ECO_BENCH_JOBS)
 	@echo "ci: ECO bench $$(( $$(date +%s) - $$(cat build/ci-eco-bench.start) )) s"
 
 ci-mutants:
 	@mkdir -p build && date +%s > build/ci-mutants.start
-	$(MAKE) mutants
+	$(MAKE) mutants SIGNOFF_JOBS=$(CI_MUTANTS_JOBS)
 	@echo "ci: mutants $$(( $$(date +%s) - $$(cat build/ci-mutants.start) )) s"
 
 ci-coverage:
 	@mkdir -p build && date +%s > build/ci-coverage.start
-	$(MAKE) coverage
+	$(MAKE) coverage SIGNOFF_JOBS=$(CI_COVERAGE_JOBS)
 	@echo "ci: coverage $$(( $$(date +%s) - $$(cat build/ci-coverage.start) )) s"
 
 ci-whitebox:
 	@mkdir -p build && date +%s > build/ci-whitebox.start
-	$(MAKE) bench-whitebox WHITEBOX_THREADS=$(CI_JOBS)
+	$(MAKE) bench-whitebox WHITEBOX_THREADS=$(CI_SHORT_JOBS)
 	@echo "ci: white-box $$(( $$(date +%s) - $$(cat build/ci-whitebox.start) )) s"
 
 ci-flow:

@@ -3,18 +3,72 @@
 
 It lists every file of the folder with its SHA-256 and size, the sources it
 was made from with theirs, the git commit and state of the work tree, and the
-make run (command, start and end). Each check's report in the folder must end
-in PASS, or no manifest is written.
+make run (command, start and end), and each step of the run with its version
+key. Each check's report in the folder must end in PASS, or no manifest is
+written.
+
+Version lines. From release 1.3 a manifest names each step and its version
+key, 'step NAME key KEY' (for example 'step views key layout-0.25.0-a6fef608b6be');
+tools/README.rst (Version keys) maps each key to its tool and says how the
+key is made from the tool's version. The manifests of releases 1.0 to 1.2
+name the tools instead, 'tool VERSION LINE' as each tool printed it; they stay
+as written, and versions() reads both forms.
 """
 
 import argparse
 import datetime
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
 MANIFEST = "manifest.txt"
+STEP_NAME = re.compile(r"[a-z][a-z0-9_]*\Z")
+# ROLE-VERSION: the role of the tool, then its version's words joined by '-'
+VERSION_KEY = re.compile(r"[a-z][a-z0-9]*-[0-9][0-9A-Za-z.+_]*(-[0-9A-Za-z.+_]+)*\Z")
+# an old tool line holds a version number among its words
+OLD_VERSION = re.compile(r"[0-9]+(\.[0-9]+)+")
+
+
+def step_line(name, key):
+    """The manifest line of a step and its version key; ValueError if either is malformed."""
+    if not STEP_NAME.match(name):
+        raise ValueError(f"step name '{name}' is not lower-case letters, digits and '_'")
+    if not VERSION_KEY.match(key):
+        raise ValueError(f"version key '{key}' of step {name} is not ROLE-VERSION (such as layout-0.25.0-a6fef608b6be)")
+    return f"step {name} key {key}"
+
+
+def versions(text):
+    """The version lines of a manifest, checked: a list of ('step', NAME, KEY) or
+    ('tool', VERSION LINE, None). A malformed line, tool and step lines in one
+    manifest, a step named twice, or no version line at all is a ValueError."""
+    found = []
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0] not in ("tool", "step"):
+            continue
+        if words[0] == "step":
+            if len(words) != 4 or words[2] != "key":
+                raise ValueError(f"line {number}: '{line}' is not 'step NAME key KEY'")
+            try:
+                step_line(words[1], words[3])
+            except ValueError as error:
+                raise ValueError(f"line {number}: {error}") from None
+            if any(kind == "step" and name == words[1] for kind, name, _key in found):
+                raise ValueError(f"line {number}: step {words[1]} is named twice")
+            found.append(("step", words[1], words[3]))
+        else:
+            if len(words) < 2 or not any(OLD_VERSION.fullmatch(word) for word in words[1:]):
+                raise ValueError(f"line {number}: '{line}' names no version")
+            found.append(("tool", " ".join(words[1:]), None))
+    kinds = {kind for kind, _name, _key in found}
+    if not found:
+        raise ValueError("no step or tool line")
+    if len(kinds) > 1:
+        raise ValueError("both step and tool lines")
+    return found
 
 
 def sha256(path):
@@ -40,7 +94,8 @@ def main():
     parser.add_argument("--start", required=True, help="when the run started (UTC, ISO 8601)")
     parser.add_argument("--source", action="append", default=[], help="a file the views were made from")
     parser.add_argument("--checks", required=True, help="folder of the check reports, inside --dir")
-    parser.add_argument("--tool", action="append", default=[], help="a tool and its version, as it gives them")
+    parser.add_argument("--step", action="append", default=[],
+                        help="NAME=KEY: a step of the run and its version key (tools/README.rst, Version keys)")
     args = parser.parse_args()
 
     try:
@@ -79,10 +134,18 @@ def main():
             f"started {args.start}",
             f"finished {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%dT%H:%M:%SZ')}",
         ]
-        for tool in args.tool:
-            if not tool.strip():
-                raise RuntimeError("a tool gave no version")
-            lines.append(f"tool {tool.strip()}")
+        if not args.step:
+            raise RuntimeError("no step with its version key")
+        for step in args.step:
+            name, _, key = step.partition("=")
+            try:
+                lines.append(step_line(name, key))
+            except ValueError as error:
+                raise RuntimeError(str(error)) from None
+        try:
+            versions("\n".join(lines))
+        except ValueError as error:
+            raise RuntimeError(str(error)) from None
         for source in args.source:
             lines.append(f"source {sha256(source)} {os.path.getsize(source)} {source}")
         for name, last in results:

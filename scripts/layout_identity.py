@@ -5,7 +5,9 @@ The manifest is a hand-off manifest (written by scripts/handoff_manifest.py);
 its lines 'SHA256 SIZE layout/BLOCK.EXT' name the database, DEF and GDS that
 the release handed off. Each of them must be present in the manifest and the
 file of the same name in the layout folder must have the same SHA-256 and
-size.
+size. The manifest's version lines must be readable, in either form: 'tool'
+lines (releases 1.0 to 1.2) or 'step NAME key KEY' lines (from release 1.3),
+as handoff_manifest.versions() reads them.
 """
 
 import argparse
@@ -13,6 +15,8 @@ import hashlib
 import os
 import re
 import sys
+
+from handoff_manifest import versions
 
 EXTENSIONS = ("odb", "def", "gds")
 
@@ -41,6 +45,12 @@ def main():
     block = re.search(r"^block (\S+)$", text, re.M)
     if not block or block.group(1) != args.block:
         print(f"layout_identity: FAIL: {args.manifest} is no manifest of {args.block}")
+        return 1
+    try:
+        for kind, name, key in versions(text):
+            print(f"manifest: {kind} {name}" + (f" key {key}" if key else ""))
+    except ValueError as error:
+        print(f"layout_identity: FAIL: {args.manifest}: {error}")
         return 1
     listed = {}
     for sha, size, path in re.findall(r"^([0-9a-f]{64}) (\d+) (layout/\S+)$", text, re.M):

@@ -54,6 +54,11 @@ HANDOFF_CHECKS = $(addprefix $(HANDOFF_DIR)/check/,lef.txt pins.txt netlist.txt 
 
 .PHONY: handoff handoff-views handoff-checks test-handoff
 
+# handoff_version_key,ROLE,TOOL,COMMAND: the manifest's version key of a step
+# (tools README, section "Version keys"): ROLE, then the words of the first line that
+# COMMAND prints, without TOOL's own name and with NAME= cut off, joined by '-'
+handoff_version_key = $(1)-$$($(3) 2>&1 | head -1 | tr ' ' '\n' | grep -vx '$(2)' | sed 's/^[A-Za-z_]*=//' | paste -sd- -)
+
 # run_handoff,SCRIPT,LOG,VARIABLES: a hand-off run of the layout tool
 define run_handoff
 	@mkdir -p $(HANDOFF_DIR)/log
@@ -89,7 +94,8 @@ handoff:
 	@cmp -s $(HANDOFF_FINAL)/scan_chains.txt $(HANDOFF_SCAN) || { echo "handoff: the final scan chains changed during the run"; exit 1; }
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --block $(BLOCK) --checks $(HANDOFF_DIR)/check \
 	  --command "make handoff $(strip $(MAKEOVERRIDES))" --start $$(cat $(HANDOFF_DIR)/log/started.txt) \
-	  --tool "$$($(PNR) -version 2>&1 | head -1)" --tool "$$($(PYTHON) --version 2>&1)" \
+	  --step "views=$(call handoff_version_key,layout,laypnr,$(PNR) -version)" \
+	  --step "checks=$(call handoff_version_key,python,Python,$(PYTHON) --version)" \
 	  $(addprefix --source ,$(addprefix $(HANDOFF_FINAL)/,$(BLOCK).odb $(BLOCK).def $(BLOCK).gds scan_chains.txt $(HANDOFF_STAMP)) \
 	    $(foreach mode,$(HANDOFF_MODES),flow/constraints/$(HANDOFF_SDC_NAME).$(mode).sdc) \
 	    $(if $(HANDOFF_STRIP),$(HANDOFF_BASE_PINS)) $(if $(HANDOFF_ECO),$(HANDOFF_RELEASED_DEF)))
