@@ -17,14 +17,14 @@ include $(wildcard eco/*.mk)
 
 .DELETE_ON_ERROR:
 
-.PHONY: measure connectivity doc-images bench bench-eco ci-eco-bench mutants coverage ci ci-bench ci-mutants ci-coverage ci-whitebox ci-flow signoff signoff-build release release-views test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
+.PHONY: measure connectivity clock-picture doc-images bench bench-eco ci-eco-bench mutants coverage ci ci-bench ci-mutants ci-coverage ci-whitebox ci-flow signoff signoff-build release release-views test-scripts-slow floorplan floorplan-db place cts route eco final layout-targets final-targets place-early layout-checks layout-picture floorplan-picture pin-compare test-scripts FORCE
 
 # Content stamps: a stage reruns when the sum of its inputs' contents
 # changes; the stamp file is rewritten only then, so dates alone never
 # trigger a stage.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(BLOCK) $(NETLIST) $(SDC)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(BLOCK) $(NETLIST) $(SDC)$(if $(filter-out 1.1,$(FLOW_GENERATION)), generation $(FLOW_GENERATION))"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -98,7 +98,7 @@ $(BUILD)/place/utilization.txt: $(PLACE_DB) scripts/utilization.py
 	@cat $@
 
 # clock trees and repair at both corners
-CTS_SCRIPTS = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/timing.tcl flow/lib/cts.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
+CTS_SCRIPTS = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/timing.tcl flow/lib/cts.tcl flow/lib/outline.tcl flow/lib/clock_top.tcl flow/lib/hb_census.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
   $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl)
 CTS_DB = $(BUILD)/cts/$(BLOCK).odb
 
@@ -111,8 +111,8 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha
 cts: $(CTS_DB)
 
 # global and detailed routing
-ROUTE_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/route.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
-  $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl)
+ROUTE_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/route.tcl flow/lib/hb_census.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
+  flow/lapua_toe/eco.tcl $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl)
 ROUTE_DB = $(BUILD)/route/$(BLOCK).odb
 
 $(BUILD)/route/inputs.sha: $(CTS_DB) $(SDC) $(ROUTE_SCRIPTS) FORCE
@@ -124,7 +124,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha
 route: $(ROUTE_DB)
 
 # repair on the routed design
-ECO_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
+ECO_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/eco.tcl flow/lib/hb_census.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
   flow/lapua_toe/eco.tcl $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco.tcl)
 ECO_DB = $(BUILD)/eco/$(BLOCK).odb
 
@@ -137,7 +137,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha
 eco: $(ECO_DB)
 
 # filler, final database, DEF, netlist, GDS and parasitics
-FINAL_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/final.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
+FINAL_SCRIPTS = flow/lib/common.tcl flow/lib/timing.tcl flow/lib/final.tcl flow/lib/hb_census.tcl flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl \
   $(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl)
 FINAL_DB = $(BUILD)/final/$(BLOCK).odb
 
@@ -151,7 +151,7 @@ final: $(FINAL_DB)
 
 # insertion delay and skew of each tree over every register and macro clock
 # pin, and the routed wire length
-$(BUILD)/final/measure.txt: $(FINAL_DB) flow/lib/measure.tcl
+$(BUILD)/final/measure.txt: $(FINAL_DB) flow/lib/measure.tcl flow/lib/clock_top.tcl flow/lib/hb_census.tcl flow/lib/outline.tcl
 	$(call run_measure,measure)
 	@cat $@
 
@@ -171,6 +171,20 @@ doc-images:
 	PICTURE_WIDTH=1000 scripts/layout_picture build/lapua_toe/final/lapua_toe.def doc/images/lapua_toe.png $(UTILIZATION_LEFS)
 	PICTURE_WIDTH=1000 scripts/layout_picture build/lapua_toe_strip/final/lapua_toe_strip.def doc/images/lapua_toe_strip.png $(UTILIZATION_LEFS)
 floorplan-picture: $(BUILD)/floorplan/$(BLOCK).png
+
+# the top of the clk tree over the floorplan, three levels deep, with the
+# regions' edges as the floorplan stage's log gives them (a Python with the
+# klayout module draws it): make clock-picture BLOCK=... CLOCK_PICTURE=FILE.png
+CLOCK_PICTURE ?= $(BUILD)/final/clock_top.png
+CLOCK_PICTURE_LOG = $(BUILD)/floorplan/floorplan.log
+clock-picture: $(FINAL_DB)
+	@middle=$$(sed -n 's/^outline: middle channel \([0-9.]*\) to \([0-9.]*\) um.*/\1 \2/p' $(CLOCK_PICTURE_LOG)); \
+	band=$$(sed -n 's/^outline: band \([0-9.]*\) to .*/\1/p' $(CLOCK_PICTURE_LOG)); \
+	east=$$(sed -n 's/^outline: east block \([0-9.]*\) to .*/\1/p' $(CLOCK_PICTURE_LOG)); \
+	test -n "$$middle" -a -n "$$band" -a -n "$$east" || { echo "clock-picture: no outline figures in $(CLOCK_PICTURE_LOG)"; exit 1; }; \
+	$(ECO_PICTURE_PYTHON) scripts/clock_tree_picture.py --def $(BUILD)/final/$(BLOCK).def \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --port clk --levels 3 --middle $$middle --band-y0 $$band \
+	  --east-x0 $$east --width 1200 -o $(CLOCK_PICTURE)
 
 # pins of the two outlines
 # West and east pins keep the base's tracks, up to design(side_pin_top), and
@@ -200,11 +214,14 @@ layout-targets: $(PLACE_DB)
 	  --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --chains $(BUILD)/place/scan_chains.txt \
 	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS)
 
-# the same targets on the routed layout, whose signal wires must stay on M1 to M7
+# the same targets on the routed layout, whose signal wires must stay on M1 to M7;
+# from flow generation 1.3 every HB delay cell must come from hold repair
+HB_RECORD_CHECK = $(if $(filter-out 1.1,$(FLOW_GENERATION)),--hb-record $(1))
 final-targets: $(FINAL_DB)
 	$(PYTHON) scripts/check_layout_targets.py --def $(BUILD)/final/$(BLOCK).def \
 	  --floorplan-def $(BUILD)/floorplan/$(BLOCK).def --chains $(BUILD)/final/scan_chains.txt \
-	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS)
+	  --settings flow/$(BLOCK)/setup.tcl $(addprefix --lef ,$(UTILIZATION_LEFS)) $(LAYOUT_TARGET_ARGS) \
+	  $(call HB_RECORD_CHECK,$(BUILD)/final/hb_cells.txt)
 
 # layout part of the checks on every landing
 layout-checks: test-scripts

@@ -179,6 +179,73 @@ strip revision on the current layouts (26.5 to 14.2 ps and 48.5 to 22.2 ps).
 The 10 ps margin covers most of the base's loss and not the strip's, and setup
 is repaired again on the global routes and on the extracted wires.
 
+Designed top of the clk tree (flow generation 1.3)
+--------------------------------------------------
+
+The flow has two generations, chosen by ``FLOW_GENERATION`` (make passes it
+to every stage; a stage's content stamp names it when it is not 1.1). The
+default, 1.1, builds release 1.1's layouts and release 1.2's ECO levels
+byte for byte: the builder sets the top of each tree itself, and the HB
+delay cells are free for every repair after the tree. Generation 1.3
+designs the top of the ``clk`` tree and keeps the HB cells for hold repair
+(run record *Clock tree of both revisions*):
+
+- ``flow/lib/clock_top.tcl`` derives the root's place from the floorplan's
+  figures (``compute_outline``: the middle channel between the macro groups
+  and the foot of the band), the same in both revisions: a ``BUFx24``
+  (``design(clock_roots)`` in the clock script) at x 146.448, y 86.940 um,
+  where the pin's wire comes up the channel, which takes no cells. The
+  root drives every load that the port drove.
+- For the build the clock is taken from the root's output (a
+  ``create_clock`` on its pin with the same period), and the builder runs
+  without ``-root_buf``, so it builds one tree under the root over every
+  sink, the 11,400 registers behind the 79 clock gates included, and
+  balances them as one net. The constraints are read again after it. The
+  port's net gets the non-default rule that the builder gave the root's
+  net. ``ring_clk`` is built in the same call from its port; without
+  ``-root_buf`` its tree is 4 buffers deep instead of 5 to 6.
+- The SRAM schedule's search stops below the root (``designed_net``): the
+  port's net and the root's net are never offered to a twin, and the stage
+  stops if a chosen twin would hang on one. A twin may stand at the driver
+  of the net it taps instead of at its SRAM's pin; such a trial is taken
+  where it brings the SRAM within ``design(macro_clock_tolerance_ps)`` =
+  5 ps of the schedule, so that the tapped net carries one input, not the
+  wire to the SRAM. After the schedule the driver of each tapped net is
+  sized back toward its registers' mean arrival after the tree.
+- The tree stage logs the registers' spread, region means and depth after
+  the tree, after the schedule, after the sizing and after repair
+  (``clock regions`` lines). ``make measure`` reports the same on the
+  routed layout: for each clock the spread and mean at SS and FF, each
+  region's (band west, band east, east block, split at the middle channel
+  and the foot of the band) mean, how far apart the means lie, and the
+  depth in buffers from the pin.
+- HB cells serve only the hold repair: setup and electrical repair run
+  with them on the don't-use list, in calls of their own, at the tree
+  stage, the routing stage, the routed repair (a ``-skip_hold`` call, then
+  a hold call whose setup moves are threshold swaps) and in the GAP ECO.
+  ``flow/lib/hb_census.tcl`` records every HB cell with the stage and call
+  that placed it (``hb_cells.txt`` beside each stage's database); a stage
+  whose record does not match its layout stops. ``make measure`` counts
+  them by stage, call and kind, and ``make final-targets`` (with
+  ``FLOW_GENERATION=1.3``, and ``eco-layout-targets``) fails on an HB cell
+  that a setup or electrical repair placed.
+- The routing stage's setup repair aims at 40 ps and the routed repair's
+  at 50 ps (``design(route_setup_margin_1_3)``,
+  ``design(eco_setup_margin_1_3)``), since sign-off read setup at SS 7.7 ps
+  above the flow on release 1.1's base and 2.6 ps below it on its strip,
+  and the aim is release 1.1's base figure at sign-off on both revisions.
+
+``make clock-picture`` draws the top three levels of the ``clk`` tree over
+the floorplan (``scripts/clock_tree_picture.py``).
+
+.. image:: images/clock_top_lapua_toe_strip.png
+   :width: 100%
+
+The strip revision's ``clk`` tree of generation 1.3, three levels: root
+(red) at the channel's head, then its drivers (orange) and theirs (blue).
+Release 1.1's strip began at a buffer in the south-west corner of the east
+block (``images/clock_top_lapua_toe_strip.release-1.1.png``).
+
 SRAM clock schedule
 -------------------
 

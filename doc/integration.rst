@@ -99,16 +99,36 @@ since, and the strip's of 2026-12-21 04:31 on commit 1593166,
 20 ps ahead of the registers that launch into them at FF, on purpose
 (backend document, section "SRAM clock schedule").
 
-The strip revision's ``clk`` tree arrives about 80 ps later at SS than the
-base's (45 ps at FF), and its ``ring_clk`` tree about 40 ps later. With 37
-rows of strip the tree builder put the top of the ``clk`` tree further east
-(its first branch point at x 191.6, y 94.0 um, against x 147.3, y 87.5 um
-in release 1.0's strip) and a buffer on the long wire from the pin, which
-landed at the south-west corner of the east block. The tree came out 8 to
-11 levels deep, against 6 to 7. Its skew is as before (29 ps over the
-registers at SS), so only the chip's balancing of the strip revision
-changes. The run record of the 37-row strip gives the cost in hold delay
-cells.
+The strip revision's ``clk`` tree of release 1.1 arrives about 80 ps later
+at SS than the base's (45 ps at FF), and its ``ring_clk`` tree about 40 ps
+later: with 37 rows of strip the tree builder put the top of the ``clk``
+tree further east and a buffer on the long wire from the pin, at the
+south-west corner of the east block, and the tree came out 8 to 11 levels
+deep against 6 to 7. The run record of the 37-row strip gives the cost in
+hold delay cells.
+
+Layouts of the next release (flow generation 1.3, not yet released) design
+the top of the ``clk`` tree: a root buffer at the foot of the band above the
+middle channel, the same in both revisions, and one tree under it (backend
+document, "Designed top of the clk tree"). Their insertion, by the same
+measure on the layouts of 2026-12-21 20:33 (base) and 20:34 (strip):
+
+=========  ============  ====================  ===============  ===============
+Revision   Clock         Sinks                 SS (ps)          FF (ps)
+=========  ============  ====================  ===============  ===============
+Base       ``clk``       14,062 registers      272.2 to 301.7   136.7 to 154.2
+Base       ``clk``       10 SRAM clock pins    216.8 to 244.2   113.9 to 123.0
+Base       ``ring_clk``  1,447 registers       252.3 to 258.0   121.9 to 128.5
+Strip      ``clk``       14,062 registers      264.4 to 295.7   133.4 to 151.3
+Strip      ``clk``       10 SRAM clock pins    204.5 to 236.1   105.3 to 120.7
+Strip      ``ring_clk``  1,447 registers       298.2 to 303.2   144.3 to 151.6
+=========  ============  ====================  ===============  ===============
+
+The two revisions' mean ``clk`` register arrival then lies 10.7 ps apart at
+SS (287.1 and 276.4 ps) and 5.9 ps at FF (146.5 and 140.6 ps), against 81.2
+and 45.0 ps in release 1.1, so one balance of the chip's clock serves
+either revision to about 11 ps. These figures replace the table above when
+the release is made.
 
 Port budgets
 ------------

@@ -1039,3 +1039,48 @@ nearest ``clk`` chain of their clock gate, no placed cell moves, and the
 rows are filled again after an incremental route. The levels
 ``lapua_toe_eco`` and ``lapua_toe_strip_eco`` have sign-off configurations
 of their own.
+
+Clock tree of both revisions (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 left the top of the ``clk`` tree to the tree builder, which sets
+it at the centre of the sinks. Three rows less moved that centre east in the
+strip revision, the wire from the pin got a buffer at the corner of the east
+block, and the strip's tree came out 8 to 11 buffers deep against the base's
+6 to 7, its registers clocked about 80 ps later at SS, with 5,331 HB cells
+against the base's 3,676. Separately, the routing stage and the ECO script
+freed the HB delay cells before their setup repair, so rebuffering placed
+them as buffers on setup paths.
+
+- The top of the ``clk`` tree is designed. The clock stage places the root
+  buffer (``BUFx24``) at the foot of the band above the middle channel
+  between the macro groups, where the pin's wire comes up the channel that
+  takes no cells, at a point derived from the floorplan's figures, the same
+  in both revisions. The builder builds one tree under it over every sink,
+  gated or not, so that one net is balanced as a whole: for the build, the
+  clock is taken from the root's output. No first-level drivers by region
+  are placed.
+- The SRAM clock schedule (each SRAM 20 ps ahead of its launching registers
+  at FF) stays, but its search for a higher net stops below the root: the
+  port's net and the root's net are never offered to a twin, and the stage
+  stops if a twin would hang on one. A twin may stand at the driver of the
+  net it taps, where that brings its SRAM within 5 ps of the schedule, so
+  that the net carries one input rather than the wire to the SRAM.
+  ``ring_clk`` keeps its tree from its port.
+- HB delay cells serve only the hold repair, at every stage of the flow and
+  in the ECO script: setup and electrical repair run with them on the
+  don't-use list, in calls of their own. Each stage records every HB cell
+  with the call that placed it, and the layout target check fails on one
+  placed by a setup or electrical repair.
+- The base's layout changes with its tree, so all four levels are laid out
+  again: base and strip from the frozen netlist with release 1.1's pins,
+  outline, macro row and supply grid, then the GAP ECO on the new layouts.
+  Netlist, limits, bench and the ECO patches do not change.
+- Until release 1.3 is made, the designed top and the HB rule sit behind the
+  flow's generation setting (``FLOW_GENERATION=1.3``); the default (1.1)
+  rebuilds release 1.1's layouts and release 1.2's ECO levels byte for
+  byte.
+
+The aims, measured by the flow on the routed layouts of both revisions, and
+their results are in the design review (DR-35 to DR-39) and the run record
+of the change.

@@ -55,23 +55,25 @@ eco-patch: $(ECO_PATCH_DATA)
 ifneq ($(filter $(BLOCK),$(ECO_LEVELS)),)
 # the released level's final database, rebuilt by its own stages if stale
 ifeq ($(ECO_START_BUILD),build)
-$(ECO_START_DB) $(ECO_START_CHAINS) &: eco-force
+$(ECO_START_DB) $(ECO_START_CHAINS) $(ECO_START_DIR)/hb_cells.txt &: eco-force
 	$(MAKE) final BLOCK=$(ECO_START_BLOCK)
 endif
 
-ECO_LAYOUT_SCRIPTS = eco/lapua_toe_eco.tcl eco/lib/eco_cells.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/scan.tcl \
+ECO_LAYOUT_SCRIPTS = eco/lapua_toe_eco.tcl eco/lib/eco_cells.tcl flow/lib/common.tcl flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/hb_census.tcl \
   flow/lapua_toe/setup.tcl flow/lapua_toe/clock.tcl flow/lapua_toe/eco.tcl \
   $(wildcard flow/$(ECO_START_BLOCK)/setup.tcl flow/$(ECO_START_BLOCK)/clock.tcl flow/$(ECO_START_BLOCK)/eco.tcl)
 
-$(ECO_LAYOUT_DIR)/eco_inputs.sha: $(ECO_START_DB) $(ECO_START_CHAINS) $(ECO_PATCH_DATA) $(SDC) $(ECO_LAYOUT_SCRIPTS) eco-force
-	$(eco_stamp)
+$(ECO_LAYOUT_DIR)/eco_inputs.sha: $(ECO_START_DB) $(ECO_START_CHAINS) $(ECO_START_DIR)/hb_cells.txt $(ECO_PATCH_DATA) $(SDC) $(ECO_LAYOUT_SCRIPTS) eco-force
+	@mkdir -p $(@D)
+	@{ echo "$(@F)$(if $(filter-out 1.1,$(FLOW_GENERATION)), generation $(FLOW_GENERATION))"; sha256sum $(filter-out eco-force,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 
 # The design inside keeps its name (lapua_toe); the files take the level's.
 # A run whose checks fail writes none of them.
 $(ECO_LAYOUT_DEF): $(ECO_LAYOUT_DIR)/eco_inputs.sha
 	@rm -f $(addprefix $(ECO_LAYOUT_DIR)/$(BLOCK).,odb def v gds spef sdc) $(ECO_LAYOUT_DIR)/scan_chains.txt
 	@echo "layout: $(BLOCK) from $(ECO_START_DB)"
-	@FLOW_BLOCK=$(ECO_START_BLOCK) FLOW_BUILD=$(ECO_LAYOUT_BUILD)/$(BLOCK) FLOW_SDC=$(SDC) ECO_LEVEL=$(BLOCK) \
+	@FLOW_GENERATION=$(FLOW_GENERATION) FLOW_BLOCK=$(ECO_START_BLOCK) FLOW_BUILD=$(ECO_LAYOUT_BUILD)/$(BLOCK) FLOW_SDC=$(SDC) ECO_LEVEL=$(BLOCK) \
 	  ECO_PATCH=$(ECO_PATCH_DATA) ECO_START_DB=$(ECO_START_DB) ECO_START_CHAINS=$(ECO_START_CHAINS) \
 	  $(PNR) -threads $(ECO_THREADS) -no_splash -exit eco/lapua_toe_eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_LAYOUT_DIR)/eco.log; echo "layout: $(BLOCK) failed, see $(ECO_LAYOUT_DIR)/eco.log"; exit 1; }
@@ -106,7 +108,8 @@ eco-layout-targets: eco-layout-level
 	  $(addprefix --lef ,$(UTILIZATION_LEFS)) $(filter-out --scan-twin DFFHQN%,$(UTILIZATION_ARGS)) \
 	  --target $(UTILIZATION_TARGET_$(ECO_START_BLOCK)) \
 	  $(if $(UTILIZATION_FLOOR_$(ECO_START_BLOCK)),--floor $(UTILIZATION_FLOOR_$(ECO_START_BLOCK))) \
-	  --die $(DIE_$(ECO_START_BLOCK)) --chains-expected 8 --top-layer M7
+	  --die $(DIE_$(ECO_START_BLOCK)) --chains-expected 8 --top-layer M7 \
+	  $(call HB_RECORD_CHECK,$(ECO_LAYOUT_DIR)/hb_cells.txt)
 
 # the ECO netlist against the released level's final netlist: every released
 # logic cell kept, and an input changed only where an ECO cell now drives it
@@ -138,8 +141,10 @@ eco-measure: eco-layout-level
 	  test -s $(ECO_LAYOUT_DIR)/$(BLOCK).$$suffix || { echo "eco-measure: $(ECO_LAYOUT_DIR)/$(BLOCK).$$suffix is missing"; exit 1; }; \
 	  ln -s $(abspath $(ECO_LAYOUT_DIR)/$(BLOCK).$$suffix) $(ECO_MEASURE_DIR)/final/$(ECO_START_BLOCK).$$suffix; \
 	done
+	@test -s $(ECO_LAYOUT_DIR)/hb_cells.txt || { echo "eco-measure: $(ECO_LAYOUT_DIR)/hb_cells.txt is missing"; exit 1; }
+	@ln -s $(abspath $(ECO_LAYOUT_DIR)/hb_cells.txt) $(ECO_MEASURE_DIR)/final/hb_cells.txt
 	@echo "layout: $(BLOCK) measure"
-	@FLOW_BLOCK=$(ECO_START_BLOCK) FLOW_BUILD=$(ECO_MEASURE_DIR) FLOW_SDC=$(SDC) \
+	@FLOW_GENERATION=$(FLOW_GENERATION) FLOW_BLOCK=$(ECO_START_BLOCK) FLOW_BUILD=$(ECO_MEASURE_DIR) FLOW_SDC=$(SDC) \
 	  $(PNR) -threads $(ECO_THREADS) -no_splash -exit flow/lib/measure.tcl > $(ECO_MEASURE_DIR)/measure.log 2>&1 \
 	  || { tail -30 $(ECO_MEASURE_DIR)/measure.log; echo "layout: $(BLOCK) measure failed, see $(ECO_MEASURE_DIR)/measure.log"; exit 1; }
 	cat $(ECO_MEASURE_DIR)/final/measure.txt

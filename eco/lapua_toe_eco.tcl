@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 source flow/lib/scan.tcl
+source flow/lib/hb_census.tcl
 source flow/[flow_env FLOW_BLOCK]/setup.tcl
 source flow/[flow_env FLOW_BLOCK]/clock.tcl
 source flow/[flow_env FLOW_BLOCK]/eco.tcl
@@ -21,7 +22,13 @@ read_constraints_after_tree
 set_layer_parasitics
 set_dont_use $design(dont_use)
 set_opt_config -keep_logic 1
-unset_dont_use $design(hold_cells)
+# Release 1.2's ECO frees the HB cells for its whole repair; from flow
+# generation 1.3 only its hold repair gets them (eco_repair)
+if {[flow_generation] eq "1.1"} {
+  unset_dont_use $design(hold_cells)
+}
+# the HB cells of the released layout, by the repair that placed them
+hb_record_load_file [file join [file dirname [flow_env ECO_START_DB]] hb_cells.txt]
 
 # lookups
 # Registers by their RTL name, without the suffix that synthesis appends
@@ -615,6 +622,7 @@ if {$moved != 0 || $removed != 0 || $unrouted != 0 || $drc != 0 || $faults != 0}
 }
 
 # outputs, named for the level; the design inside keeps its name
+hb_record_save final
 write_db $directory/$level.odb
 write_def $directory/$level.def
 write_verilog -remove_cells $design(physical_cells) $directory/$level.v

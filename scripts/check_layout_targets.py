@@ -462,6 +462,46 @@ def check_layers(design, settings, args, faults, figures):
     figures["routing_layers"] = f"signal {setting(settings, 'signal_layers')} clock {setting(settings, 'clock_layers')}"
 
 
+def tcl_words(line):
+    """Words of a Tcl list on one line: bare words and brace-quoted ones."""
+    words = []
+    for match in re.finditer(r"\{([^{}]*)\}|(\S+)", line):
+        words.append(match.group(1) if match.group(1) is not None else match.group(2))
+    return words
+
+
+def check_hb_record(design, path, faults, figures):
+    """Every HB delay cell of the layout is in the flow's record, placed by hold repair."""
+    record = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = tcl_words(line)
+            if len(words) != 5:
+                raise CheckError(f"{path} line {number} is not 'instance master stage call kind': {line.strip()}")
+            name, master, stage, call, kind = words
+            if name in record:
+                raise CheckError(f"{path} line {number}: {name} is recorded twice")
+            record[name] = (master, stage, call, kind)
+    cells = {name: entry[0] for name, entry in design.components.items() if entry[0].startswith("HB")}
+    for name, master in sorted(cells.items()):
+        if name not in record:
+            faults.append(f"HB cell {name} ({master}) is not in the record {path}")
+        elif record[name][0] != master:
+            faults.append(f"HB cell {name} is {master}, the record has {record[name][0]}")
+    for name, (master, stage, call, kind) in sorted(record.items()):
+        if name not in cells:
+            faults.append(f"recorded HB cell {name} ({master}, {stage} {call}) is not in the layout")
+        elif kind != "hold":
+            faults.append(f"HB cell {name} ({master}) was placed by {kind} repair ({stage} {call}); only hold repair may place one")
+    kinds = {}
+    for master, stage, call, kind in record.values():
+        kinds[kind] = kinds.get(kind, 0) + 1
+    figures["hb_cells"] = f"{len(cells)} in the layout; by repair: " + (
+        ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
@@ -477,6 +517,8 @@ def main():
     parser.add_argument("--chains-expected", type=int, required=True)
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--floor", type=float, help="least starting utilization, percent")
+    parser.add_argument("--hb-record", help="the flow's record of HB delay cells by repair (hb_cells.txt): "
+                        "each HB cell must be in it, placed by hold repair")
     args = parser.parse_args()
 
     faults = []
@@ -491,6 +533,8 @@ def main():
         check_pins(design, settings, macros, args, faults, figures)
         check_chains(design, settings, args, faults, figures)
         check_layers(design, settings, args, faults, figures)
+        if args.hb_record:
+            check_hb_record(design, args.hb_record, faults, figures)
     except (CheckError, utilization.CheckError, OSError, ValueError) as error:
         print(f"layout_targets: FAIL: {error}")
         return 1

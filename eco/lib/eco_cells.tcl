@@ -468,11 +468,33 @@ proc eco_repair {setup_margin hold_margin} {
     dict set masters $name [[[[block] findInst $name] getMaster] getName]
   }
   eco_hold_start 1
-  set status [catch {
-    repair_design
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only \
-      -skip_cell_moves -skip_placing_again
-  } message]
+  if {[flow_generation] eq "1.1"} {
+    # release 1.2: limits, then setup and hold in one call, HB cells free
+    set status [catch {
+      hb_repair eco repair_design electrical {
+        repair_design
+      }
+      hb_repair eco repair_timing mixed {
+        repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only \
+          -skip_cell_moves -skip_placing_again
+      }
+    } message]
+  } else {
+    # limits and setup with the HB cells barred, then hold with them free
+    set status [catch {
+      hb_repair eco repair_design electrical {
+        repair_design
+      }
+      hb_repair eco repair_timing_setup setup {
+        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+      }
+      unset_dont_use $::design(hold_cells)
+      hb_repair eco repair_timing_hold hold {
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+      }
+      set_dont_use $::design(hold_cells)
+    } message]
+  }
   eco_hold_start 0
   if {$status} {
     error "eco: repair failed: $message"

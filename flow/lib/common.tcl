@@ -7,6 +7,18 @@ proc flow_env {name} {
   return $::env($name)
 }
 
+# The flow's generation: 1.1 builds the layouts of release 1.1 (the tree's
+# top left to the builder, HB delay cells free for every repair after the
+# tree); 1.3 builds the designed top of the clk tree and keeps HB cells for
+# hold repair alone (backend document, "Clock tree"). make passes it.
+proc flow_generation {} {
+  set generation [flow_env FLOW_GENERATION]
+  if {$generation ni {1.1 1.3}} {
+    error "flow: FLOW_GENERATION is $generation, not 1.1 or 1.3"
+  }
+  return $generation
+}
+
 proc stage_dir {stage} {
   return [file join [flow_env FLOW_BUILD] $stage]
 }

@@ -3,6 +3,9 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/timing.tcl
+source flow/lib/outline.tcl
+source flow/lib/clock_top.tcl
+source flow/lib/hb_census.tcl
 source flow/[flow_env FLOW_BLOCK]/setup.tcl
 source flow/[flow_env FLOW_BLOCK]/clock.tcl
 
@@ -153,7 +156,9 @@ proc launching_clock_pins {inst} {
   return $clocks
 }
 
-# The nets of the tree from a net up to the clock port, nearest first
+# The nets of the tree from a net up to the clock port, nearest first. With
+# a designed top the search stops below it: the net that the designed root
+# drives, and the port's net above it, are never offered to an SRAM twin.
 proc tree_nets_above {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -162,12 +167,30 @@ proc tree_nets_above {net} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [designed_net $net]} {
       break
     }
     lappend nets $net
   }
   return $nets
+}
+
+# A net of the designed top: the port's net of a designed clock and the net
+# that its root buffer drives
+proc designed_net {net} {
+  if {![info exists ::clock_roots]} {
+    return 0
+  }
+  foreach root $::clock_roots {
+    set inst [[block] findInst $root]
+    if {$inst eq "NULL"} {
+      error "cts: designed root $root is gone"
+    }
+    if {$net eq [[$inst findITerm A] getNet] || $net eq [[$inst findITerm Y] getNet]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Worst slack of the paths into or out of a macro at one corner, in ps
@@ -212,26 +235,42 @@ proc schedule_macro_clocks {} {
     }
     set fast_launch [tcl::mathfunc::min {*}$launch_min]
 
+    # Release 1.1's flow keeps each twin at its SRAM's clock pin. From
+    # generation 1.3 a twin may also stand at the driver of the net it taps,
+    # so that the net sees one input and the wire to the pin is the twin's
+    # own: twins at the pin loaded a band-west net after the builder had
+    # balanced it (six on one net left its registers 13 ps later at SS).
+    lassign [$twin getLocation] pin_x pin_y
+    set places [list [list pin $pin_x $pin_y]]
     set trials {}
     foreach net [lrange [tree_nets_above $start_net] 0 $::design(macro_clock_levels)] {
+      if {[flow_generation] ne "1.1"} {
+        lassign [[[output_driver $net] getInst] getLocation] driver_x driver_y
+        set places [list [list pin $pin_x $pin_y] [list driver $driver_x $driver_y]]
+      }
       foreach master_name $::design(cts_buffers) {
-        lappend trials [list $net $master_name]
+        foreach place $places {
+          lappend trials [list $net $master_name $place]
+        }
       }
     }
     set results {}
     foreach trial $trials {
-      lassign $trial net master_name
+      lassign $trial net master_name place
       $input disconnect
       $input connect $net
       $twin swapMaster [[ord::get_db] findMaster $master_name]
+      $twin setLocation [lindex $place 1] [lindex $place 2]
       estimate_parasitics -placement
       set arrival [clock_arrival $pin min]
       set hold [macro_slack min $fast -to $inputs]
       set setup_in [macro_slack max $slow -to $inputs]
       set setup_out [macro_slack max $slow -through $outputs]
-      lappend results [list $net $master_name $arrival $hold $setup_in $setup_out]
+      lappend results [list $net $master_name $arrival $hold $setup_in $setup_out $place]
     }
     set target [expr {$fast_launch - $::design(macro_clock_offset_ps)}]
+    # nearest the target; from generation 1.3 a twin at the driver that
+    # comes within the tolerance is taken before any at the pin
     set best ""
     foreach result $results {
       set arrival [lindex $result 2]
@@ -242,21 +281,177 @@ proc schedule_macro_clocks {} {
         set best $result
       }
     }
+    if {[flow_generation] ne "1.1"} {
+      set near ""
+      foreach result $results {
+        set arrival [lindex $result 2]
+        if {$arrival > $fast_launch || [lindex $result 6 0] ne "driver" \
+            || abs($arrival - $target) > $::design(macro_clock_tolerance_ps)} {
+          continue
+        }
+        if {$near eq "" || abs($arrival - $target) < abs([lindex $near 2] - $target)} {
+          set near $result
+        }
+      }
+      if {$near ne ""} {
+        set best $near
+      }
+    }
     if {$best eq ""} {
       error "cts: no trial clocks [$inst getName] ahead of its launching registers"
     }
-    lassign $best net master_name arrival hold setup_in setup_out
+    lassign $best net master_name arrival hold setup_in setup_out place
+    if {[designed_net $net]} {
+      error "cts: the twin of [$inst getName] would hang on the designed net [$net getName]"
+    }
     $input disconnect
     $input connect $net
     $twin swapMaster [[ord::get_db] findMaster $master_name]
+    $twin setLocation [lindex $place 1] [lindex $place 2]
     estimate_parasitics -placement
-    set line [format "%s: launching registers from %.1f ps (FF); pin at %.1f ps (FF), %.1f ahead; hold %.1f ps (FF), setup in %.1f, out %.1f ps (SS), before repair; twin %s on %s" \
-      $name $fast_launch $arrival [expr {$fast_launch - $arrival}] $hold $setup_in $setup_out $master_name [$net getName]]
+    set line [format "%s: launching registers from %.1f ps (FF); pin at %.1f ps (FF), %.1f ahead; hold %.1f ps (FF), setup in %.1f, out %.1f ps (SS), before repair; twin %s on %s at the %s" \
+      $name $fast_launch $arrival [expr {$fast_launch - $arrival}] $hold $setup_in $setup_out $master_name [$net getName] \
+      [expr {[lindex $place 0] eq "pin" ? "SRAM's clock pin" : "net's driver"}]]
     puts "cts: schedule $line"
     lappend lines $line
     incr index
   }
   return $lines
+}
+
+# Clock arrival of every register of a clock at the slow (latest) and the
+# fast corner (earliest): pin name to {slow fast}
+proc register_arrivals {clock} {
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock [get_clocks $clock] -clock_pins] {
+    if {[string match "fakeram*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    dict set arrivals [get_full_name $pin] [list [clock_arrival $pin max] [clock_arrival $pin min]]
+  }
+  return $arrivals
+}
+
+# Register clock pins under a tree net, through tree buffers and clock gates
+# (the SRAM twins left out)
+proc cone_register_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "clock_macro_*" [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp {^(BUF|CKINV|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend found {*}[cone_register_pins [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found {*}[cone_register_pins [[$inst findITerm GCLK] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found "[string map {\\ ""} [$inst getName]]/CLK"
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins side} {
+  set sum 0.0
+  foreach name $pins {
+    set sum [expr {$sum + [clock_arrival [get_pins $name] $side]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The SRAM twins load the tree nets they tap after the builder balanced
+# them: the registers under such a net come later (four twins on one band
+# west net left the band's registers 8 ps behind the other regions at SS).
+# The driver of each tapped net is sized so that the mean clock arrival of
+# its registers comes back nearest to where the builder put it, at SS and
+# FF together; no size that makes an SRAM pin later than its launching
+# registers' earliest clock is taken. Returns one line per net.
+proc rebalance_tapped_nets {baseline} {
+  set lines {}
+  set tapped [dict create]
+  set index 0
+  foreach inst [macro_instances] {
+    set twin [[block] findInst "clock_macro_$index"]
+    dict lappend tapped [[[$twin findITerm A] getNet] getName] $inst
+    incr index
+  }
+  dict for {net_name srams} $tapped {
+    set net [[block] findNet $net_name]
+    set driver [[output_driver $net] getInst]
+    set pins [cone_register_pins $net]
+    if {[llength $pins] == 0} {
+      error "cts: no registers under tapped net $net_name"
+    }
+    set slow0 0.0
+    set fast0 0.0
+    foreach name $pins {
+      lassign [dict get $baseline $name] slow fast
+      set slow0 [expr {$slow0 + $slow}]
+      set fast0 [expr {$fast0 + $fast}]
+    }
+    set slow0 [expr {$slow0 / [llength $pins]}]
+    set fast0 [expr {$fast0 / [llength $pins]}]
+    set limits {}
+    foreach sram $srams {
+      set launch_min {}
+      foreach clock_pin [launching_clock_pins $sram] {
+        lappend launch_min [clock_arrival $clock_pin min]
+      }
+      lappend limits [list [get_pins "[string map {\\ ""} [$sram getName]]/$::design(macro_clock_pin)"] \
+        [tcl::mathfunc::min {*}$launch_min]]
+    }
+    set start_master [[$driver getMaster] getName]
+    set best ""
+    foreach master_name [concat $::design(cts_buffers) [list $::design(cts_root_buffer)]] {
+      $driver swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set late 0
+      foreach limit $limits {
+        lassign $limit pin launch
+        if {[clock_arrival $pin min] > $launch} {
+          set late 1
+        }
+      }
+      if {$late} {
+        continue
+      }
+      set slow [mean_arrival $pins max]
+      set fast [mean_arrival $pins min]
+      set cost [expr {abs($slow - $slow0) + abs($fast - $fast0)}]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $master_name $cost $slow $fast]
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no size of [$driver getName] keeps the SRAMs on $net_name ahead of their registers"
+    }
+    lassign $best master_name cost slow fast
+    $driver swapMaster [[ord::get_db] findMaster $master_name]
+    set line [format "%s: %d SRAM twins, %d registers; their mean arrival %.1f ps (SS) %.1f ps (FF) after the tree; driver %s %s -> %s: %.1f ps (SS) %.1f ps (FF)" \
+      $net_name [llength $srams] [llength $pins] $slow0 $fast0 [$driver getName] $start_master $master_name $slow $fast]
+    puts "cts: rebalance $line"
+    lappend lines $line
+  }
+  estimate_parasitics -placement
+  return $lines
+}
+
+# The clk registers by region, on estimated wires, into the log
+proc report_clock_regions {when} {
+  if {[flow_generation] eq "1.1"} {
+    return
+  }
+  estimate_parasitics -placement
+  foreach line [clock_region_lines clk [list [lindex [timing_corners] 0] max [lindex [timing_corners] 1] min]] {
+    if {[string match "region_means*" $line] || [string match "clock *" $line] || [string match "depth*" $line]} {
+      puts "clock regions $when: $line"
+    }
+  }
 }
 
 proc report_clock_tree {file} {
@@ -282,12 +477,72 @@ set_dont_use $design(dont_use)
 set_opt_config -keep_logic 1
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 
+hb_record_load none
+
 # trees for the registers and clock gates
 disconnect_macro_clocks
-clock_tree_synthesis -buf_list $design(cts_buffers) -root_buf $design(cts_root_buffer) \
+set cts_options [list -buf_list $design(cts_buffers) \
   -sink_clustering_size $design(cts_sink_cluster_size) \
   -sink_clustering_max_diameter $design(cts_sink_cluster_diameter) \
-  -max_skew $design(cts_max_skew)
+  -max_skew $design(cts_max_skew)]
+if {[flow_generation] eq "1.1"} {
+  clock_tree_synthesis {*}$cts_options -root_buf $design(cts_root_buffer)
+} else {
+  # Designed top: the root buffer of each designed clock goes where the
+  # clock script's floorplan figures put it, and the builder builds one tree
+  # under it over every sink, gated or not, with the clock taken from the
+  # root's output for the build. The root is the tree's root buffer, so the
+  # builder adds none (ring_clk, which keeps its tree from its port, then
+  # gets none either).
+  set ::clock_roots {}
+  foreach {port master name} $design(clock_roots) {
+    set root [place_clock_root $port $master $name]
+    lappend ::clock_roots $name
+  }
+  detailed_placement
+  foreach {port master name} $design(clock_roots) {
+    set clock ""
+    foreach candidate [all_clocks] {
+      foreach source [get_property $candidate sources] {
+        if {[get_full_name $source] eq $port} {
+          set clock $candidate
+        }
+      }
+    }
+    if {$clock eq ""} {
+      error "cts: no clock on port $port"
+    }
+    set period [get_property $clock period]
+    set inst [[block] findInst $name]
+    lassign [$inst getLocation] x y
+    puts [format "clock top: %s legal at x %.3f y %.3f um" $name [to_um $x] [to_um $y]]
+    create_clock -name [get_name $clock] -period $period -waveform [list 0 [expr {$period / 2.0}]] [get_pins $name/Y]
+    set_dont_touch $name
+  }
+  clock_tree_synthesis {*}$cts_options
+  # The port's wire up the channel gets the rule that the builder gave the
+  # root's net (in release 1.1 the builder's own top net reached the port
+  # and had it), so that its delay stays as low
+  foreach {port master name} $design(clock_roots) {
+    set top [[[block] findInst $name] findITerm Y]
+    set rule [[$top getNet] getNonDefaultRule]
+    set port_net [[[block] findBTerm $port] getNet]
+    if {$rule ne "NULL"} {
+      $port_net setNonDefaultRule $rule
+      puts "clock top: net [$port_net getName] takes the rule [$rule getName] of [[$top getNet] getName]"
+    } else {
+      puts "clock top: [[$top getNet] getName] has no non-default rule; net [$port_net getName] keeps none"
+    }
+  }
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_clock_regions "after the tree"
+}
+if {[flow_generation] ne "1.1"} {
+  estimate_parasitics -placement
+  set tree_arrivals [register_arrivals clk]
+}
 hang_macro_clocks $design(macro_clock_port)
 file mkdir [stage_dir cts]
 set schedule_file [file join [stage_dir cts] macro_clock_schedule.txt]
@@ -296,6 +551,14 @@ puts $schedule "# SRAM clock pins scheduled $design(macro_clock_offset_ps) ps ah
 puts $schedule "# macro, launching registers' clock arrival (ps), the pin's before and after, the tree net and buffer of its twin"
 foreach line [schedule_macro_clocks] {
   puts $schedule $line
+}
+if {[flow_generation] ne "1.1"} {
+  report_clock_regions "after the SRAM schedule"
+  puts $schedule "# tapped tree nets, their drivers sized back to the registers' arrival after the tree"
+  foreach line [rebalance_tapped_nets $tree_arrivals] {
+    puts $schedule $line
+  }
+  report_clock_regions "after the tapped nets' sizing"
 }
 close $schedule
 # A frozen netlist keeps the chain order it came with
@@ -312,16 +575,26 @@ estimate_parasitics -placement
 report_round cts 1_tree both
 report_clock_tree [file join [stage_dir cts] clock_tree_1_tree.txt]
 
-# setup, then hold with delay cells, at both corners
-repair_timing -setup -setup_margin $design(cts_setup_margin)
+# setup, then hold with delay cells, at both corners; only the hold repair
+# may place HB cells
+hb_repair cts repair_timing_setup setup {
+  repair_timing -setup -setup_margin $design(cts_setup_margin)
+}
 unset_dont_use $design(hold_cells)
-repair_timing -hold -hold_margin $design(hold_margin)
+hb_repair cts repair_timing_hold hold {
+  repair_timing -hold -hold_margin $design(hold_margin)
+}
+if {[flow_generation] ne "1.1"} {
+  set_dont_use $design(hold_cells)
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
 report_round cts 2_repair both
+report_clock_regions "after repair"
 report_clock_tree [file join [stage_dir cts] clock_tree_2_repair.txt]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 save_stage cts
+hb_record_save cts

@@ -2,6 +2,7 @@
 # then timing on extracted wires
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
+source flow/lib/hb_census.tcl
 source flow/[flow_env FLOW_BLOCK]/setup.tcl
 source flow/[flow_env FLOW_BLOCK]/clock.tcl
 
@@ -21,6 +22,8 @@ detailed_route -check_only -output_drc $directory/drc.rpt
 set faults [check_wiring]
 puts "final: $faults wiring faults"
 save_stage final
+hb_record_load eco
+hb_record_save final
 file copy -force [file join [stage_dir cts] scan_chains.txt] $directory/scan_chains.txt
 write_sdc $directory/$design(name).sdc
 

@@ -2,6 +2,9 @@
 # over every register and macro clock pin (own extraction), and wire length
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
+source flow/lib/outline.tcl
+source flow/lib/clock_top.tcl
+source flow/lib/hb_census.tcl
 source flow/[flow_env FLOW_BLOCK]/setup.tcl
 source flow/[flow_env FLOW_BLOCK]/clock.tcl
 
@@ -30,7 +33,8 @@ proc spread {values} {
 set out [open [file join [stage_dir $stage] measure.txt] w]
 puts $out "# corner clock sinks kind count min_ps max_ps skew_ps (rising edge at the pin, propagated, own extraction)"
 # With the slow and the fast corner loaded, a pin's latest arrival is the
-# slow corner's and its earliest the fast corner's (the flow sets no derate)
+# slow corner's and its earliest the fast corner's, both with the functional
+# constraints' on-chip-variation derate (late 1.05, early 0.95) applied
 lassign [timing_corners] slow fast
 foreach {corner side} [list $slow max $fast min] {
   foreach clock [clock_names] {
@@ -57,6 +61,15 @@ foreach {corner side} [list $slow max $fast min] {
       lassign [spread $values] low high
       puts $out [format "%s %s %s %d %.1f %.1f %.1f" $corner $clock $kind [llength $values] $low $high [expr {$high - $low}]]
     }
+  }
+}
+
+# Registers of each clock by region (band west, band east, east block):
+# spread and mean at each corner, the regions' means, and the tree's depth
+# in buffers from the port to the register
+foreach clock [clock_names] {
+  foreach line [clock_region_lines $clock [list $slow max $fast min]] {
+    puts $out $line
   }
 }
 
@@ -116,6 +129,17 @@ foreach inst [[block] getInsts] {
   }
 }
 puts $out "hold_delay_cells $hold_cells"
+# the same cells by the repair that placed them, from the stages' record
+hb_record_load $stage
+set by_kind [dict create]
+dict for {key count} [hb_record_counts] {
+  lassign $key from call kind
+  puts $out "hb_cells $from $call $kind $count"
+  dict incr by_kind $kind $count
+}
+foreach kind {hold setup electrical setup_or_electrical} {
+  puts $out "hb_cells_by_kind $kind [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]"
+}
 
 # routed wire length of signal and clock nets
 if {$stage ne "final"} {

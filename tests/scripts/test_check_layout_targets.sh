@@ -42,6 +42,13 @@ run_case mixed_clock.def chains_good.txt setup.tcl 1 "chain 0: f1 is clocked fro
 run_case sync_last.def chains_sync_last.txt setup.tcl 1 "chain 0 ends on the synchronizer first stage u_sync.stage1"
 run_case good.def chains_good.txt setup_m8.tcl 1 "design(signal_layers) M2-M8 reaches outside M1 to M7"
 run_case good.def no_such_chains.txt setup.tcl 1 "No such file"
+# the record of HB delay cells by the repair that placed them
+run_case delay_cells.def chains_good.txt setup.tcl 0 "hb_cells 2 in the layout; by repair: hold 2" --hb-record "$cases/hb_hold.txt"
+run_case delay_cells.def chains_good.txt setup.tcl 1 "HB cell bo1 (HB1xp67_ASAP7_75t_L) was placed by setup repair (route repair_timing_setup)" --hb-record "$cases/hb_setup.txt"
+run_case delay_cells.def chains_good.txt setup.tcl 1 "HB cell bo1 (HB1xp67_ASAP7_75t_L) is not in the record" --hb-record "$cases/hb_missing.txt"
+run_case delay_cells.def chains_good.txt setup.tcl 1 "is not 'instance master stage call kind'" --hb-record "$cases/hb_malformed.txt"
+run_case good.def chains_good.txt setup.tcl 1 "recorded HB cell bo0" --hb-record "$cases/hb_hold.txt"
+run_case delay_cells.def chains_good.txt setup.tcl 1 "No such file" --hb-record "$cases/no_such_record.txt"
 
 if [ "$failures" -ne 0 ]; then
   echo "test_check_layout_targets: $failures case(s) failed"

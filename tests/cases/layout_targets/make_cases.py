@@ -43,7 +43,7 @@ def pins(west_y=40000):
 
 
 def write_def(path, order=None, west_orient="FN", west_y=40000, blockage=True, intruder=False,
-              broken_stitch=False, mixed_clock=False):
+              broken_stitch=False, mixed_clock=False, delay_cells=()):
     order = order or {index: [name for name, _ in flops] for index, flops in FLOPS.items()}
     clocks = {name: clock for flops in FLOPS.values() for name, clock in flops}
     if mixed_clock:
@@ -54,6 +54,9 @@ def write_def(path, order=None, west_orient="FN", west_y=40000, blockage=True, i
         for name in order[index]:
             cells.append((name, "SDFHx1_ASAP7_75t_L", 3.0))
     cells += [("bi0", "BUFx2_ASAP7_75t_L", 1.0), ("bo0", "BUFx2_ASAP7_75t_L", 1.0), ("bo1", "BUFx2_ASAP7_75t_L", 1.0)]
+    # buffers that stand as HB delay cells, for the record of their repairs
+    cells = [(name, "HB1xp67_ASAP7_75t_L" if name in delay_cells else master, weight)
+             for name, master, weight in cells]
     cells += [(f"g{i}", "INVx1_ASAP7_75t_L", 0.0) for i in range(FILL_CELLS)]
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN case ;",
@@ -64,7 +67,8 @@ def write_def(path, order=None, west_orient="FN", west_y=40000, blockage=True, i
 
     components = [f"    - ram_west fakeram_256x128 + FIXED ( 1080 2160 ) {west_orient} ;",
                   "    - ram_east fakeram_256x128 + FIXED ( 19960 2160 ) N ;"]
-    widths = {"SDFHx1_ASAP7_75t_L": 1350, "BUFx2_ASAP7_75t_L": 270, "INVx1_ASAP7_75t_L": 162}
+    widths = {"SDFHx1_ASAP7_75t_L": 1350, "BUFx2_ASAP7_75t_L": 270, "INVx1_ASAP7_75t_L": 162,
+              "HB1xp67_ASAP7_75t_L": 270}
     x, row = 1080, 0
     for name, master, _ in cells:
         if x + widths[master] > 1080 + SITES * SITE:
@@ -135,6 +139,24 @@ write_def("west_pin_high.def", west_y=86000)
 write_def("broken_stitch.def", broken_stitch=True)
 write_def("mixed_clock.def", mixed_clock=True)
 write_def("sync_last.def", order=sync_last)
+write_def("delay_cells.def", delay_cells=("bo0", "bo1"))
 write_chains("chains_good.txt")
 write_chains("chains_missing.txt", drop=(1,))
 write_chains("chains_sync_last.txt", order=sync_last)
+
+# records of the HB delay cells of delay_cells.def by the repair that placed
+# them (the flow's hb_cells.txt): all by hold repair; one by setup repair's
+# rebuffering; one cell left out; a line that is not five fields
+HB_HEADER = "# HB delay cells of the layout by the repair that placed them\n# instance master stage call kind\n"
+HB_RECORDS = {
+    "hb_hold.txt": ["bo0 HB1xp67_ASAP7_75t_L route repair_timing_hold hold",
+                    "bo1 HB1xp67_ASAP7_75t_L eco repair_routed_timing_hold hold"],
+    "hb_setup.txt": ["bo0 HB1xp67_ASAP7_75t_L route repair_timing_hold hold",
+                     "bo1 HB1xp67_ASAP7_75t_L route repair_timing_setup setup"],
+    "hb_missing.txt": ["bo0 HB1xp67_ASAP7_75t_L route repair_timing_hold hold"],
+    "hb_malformed.txt": ["bo0 HB1xp67_ASAP7_75t_L route hold",
+                         "bo1 HB1xp67_ASAP7_75t_L route repair_timing_hold hold"],
+}
+for name, lines in HB_RECORDS.items():
+    with open(os.path.join(HERE, name), "w") as handle:
+        handle.write(HB_HEADER + "".join(line + "\n" for line in lines))
