@@ -240,13 +240,21 @@ proc schedule_macro_clocks {} {
     # so that the net sees one input and the wire to the pin is the twin's
     # own: twins at the pin loaded a band-west net after the builder had
     # balanced it (six on one net left its registers 13 ps later at SS).
+    # A twin may also stay at the pin on a feeder of the net: a copy of the
+    # net's driver beside it, fed from the net above, which carries the
+    # twins' wires in place of the tapped net (not where the net above is
+    # a designed net).
     lassign [$twin getLocation] pin_x pin_y
     set places [list [list pin $pin_x $pin_y]]
     set trials {}
     foreach net [lrange [tree_nets_above $start_net] 0 $::design(macro_clock_levels)] {
       if {[flow_generation] ne "1.1"} {
-        lassign [[[output_driver $net] getInst] getLocation] driver_x driver_y
+        set driver_inst [[output_driver $net] getInst]
+        lassign [$driver_inst getLocation] driver_x driver_y
         set places [list [list pin $pin_x $pin_y] [list driver $driver_x $driver_y]]
+        if {![designed_net [[$driver_inst findITerm A] getNet]]} {
+          lappend places [list feeder $pin_x $pin_y]
+        }
       }
       foreach master_name $::design(cts_buffers) {
         foreach place $places {
@@ -258,7 +266,7 @@ proc schedule_macro_clocks {} {
     foreach trial $trials {
       lassign $trial net master_name place
       $input disconnect
-      $input connect $net
+      $input connect [twin_tap $net $place]
       $twin swapMaster [[ord::get_db] findMaster $master_name]
       $twin setLocation [lindex $place 1] [lindex $place 2]
       estimate_parasitics -placement
@@ -285,7 +293,7 @@ proc schedule_macro_clocks {} {
       set near ""
       foreach result $results {
         set arrival [lindex $result 2]
-        if {$arrival > $fast_launch || [lindex $result 6 0] ne "driver" \
+        if {$arrival > $fast_launch || [lindex $result 6 0] eq "pin" \
             || abs($arrival - $target) > $::design(macro_clock_tolerance_ps)} {
           continue
         }
@@ -305,18 +313,57 @@ proc schedule_macro_clocks {} {
       error "cts: the twin of [$inst getName] would hang on the designed net [$net getName]"
     }
     $input disconnect
-    $input connect $net
+    $input connect [twin_tap $net $place]
     $twin swapMaster [[ord::get_db] findMaster $master_name]
     $twin setLocation [lindex $place 1] [lindex $place 2]
     estimate_parasitics -placement
     set line [format "%s: launching registers from %.1f ps (FF); pin at %.1f ps (FF), %.1f ahead; hold %.1f ps (FF), setup in %.1f, out %.1f ps (SS), before repair; twin %s on %s at the %s" \
       $name $fast_launch $arrival [expr {$fast_launch - $arrival}] $hold $setup_in $setup_out $master_name [$net getName] \
-      [expr {[lindex $place 0] eq "pin" ? "SRAM's clock pin" : "net's driver"}]]
+      [dict get {pin "SRAM's clock pin" driver "net's driver" feeder "SRAM's clock pin, on a feeder of the net"} [lindex $place 0]]]
     puts "cts: schedule $line"
     lappend lines $line
     incr index
   }
+  remove_idle_feeders
   return $lines
+}
+
+# The net a twin's input takes for a trial: the tapped net itself, or the
+# output of that net's feeder, made when first asked for
+set ::clock_feeders [dict create]
+proc twin_tap {net place} {
+  if {[lindex $place 0] ne "feeder"} {
+    return $net
+  }
+  set key [$net getName]
+  if {![dict exists $::clock_feeders $key]} {
+    set driver [[output_driver $net] getInst]
+    set index [dict size $::clock_feeders]
+    set feeder [odb::dbInst_create [block] [$driver getMaster] "clock_feeder_$index"]
+    set out [odb::dbNet_create [block] "clock_feeder_${index}_net"]
+    $out setSigType CLOCK
+    [$feeder findITerm A] connect [[$driver findITerm A] getNet]
+    [$feeder findITerm Y] connect $out
+    lassign [$driver getLocation] x y
+    $feeder setLocation $x $y
+    $feeder setPlacementStatus PLACED
+    dict set ::clock_feeders $key $out
+  }
+  return [dict get $::clock_feeders $key]
+}
+
+# Feeders that no twin took come out again
+proc remove_idle_feeders {} {
+  dict for {key out} $::clock_feeders {
+    set driver [output_driver $out]
+    if {[llength [$out getITerms]] > 1} {
+      puts "cts: feeder [[$driver getInst] getName] of $key drives [expr {[llength [$out getITerms]] - 1}] twins"
+      continue
+    }
+    set inst [$driver getInst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
 }
 
 # Clock arrival of every register of a clock at the slow (latest) and the
@@ -377,8 +424,13 @@ proc rebalance_tapped_nets {baseline} {
   set index 0
   foreach inst [macro_instances] {
     set twin [[block] findInst "clock_macro_$index"]
-    dict lappend tapped [[[$twin findITerm A] getNet] getName] $inst
+    set tap [[$twin findITerm A] getNet]
     incr index
+    # a feeder's net loads no registers
+    if {[string match "clock_feeder_*" [$tap getName]]} {
+      continue
+    }
+    dict lappend tapped [$tap getName] $inst
   }
   dict for {net_name srams} $tapped {
     set net [[block] findNet $net_name]

@@ -8,8 +8,9 @@
 # several things at once ("mixed") is resolved by the name that the repair
 # gave the cell (hold* from hold repair, rebuffer* from setup repair's
 # rebuffering, anything else from setup or electrical repair, which one such
-# call cannot tell). A cell that a call sized into an HB master counts for
-# that call. The saved record must name every HB cell of the layout and no
+# call cannot tell). A new cell of a hold call that is not named hold* is
+# "unresolved". A cell that a call sized into an HB master counts for that
+# call, recorded as CALL/sized. The saved record must name every HB cell of the layout and no
 # other, or the stage fails.
 
 proc hb_is_delay_cell {master_name} {
@@ -108,6 +109,10 @@ proc hb_kind {call_kind name} {
 # (new, or sized into an HB master) and those it took out
 proc hb_repair {stage call kind script} {
   set before [hb_cells]
+  set existing [dict create]
+  foreach inst [[block] getInsts] {
+    dict set existing [$inst getName] 1
+  }
   set status [catch {uplevel 1 $script} message options]
   set after [hb_cells]
   set added [dict create]
@@ -116,7 +121,16 @@ proc hb_repair {stage call kind script} {
       continue
     }
     set resolved [hb_kind $kind $name]
-    dict set ::hb_record $name [list $master $stage $call $resolved]
+    set how $call
+    if {[dict exists $existing $name]} {
+      # a cell that was there before, sized into an HB master by the call
+      set how "$call/sized"
+    } elseif {$kind eq "hold" && ![string match "hold*" $name]} {
+      # a new cell of a hold call that hold repair did not name: a setup or
+      # electrical pass inside the call may have placed it
+      set resolved unresolved
+    }
+    dict set ::hb_record $name [list $master $stage $how $resolved]
     dict incr added $resolved
   }
   set removed 0

@@ -137,7 +137,7 @@ dict for {key count} [hb_record_counts] {
   puts $out "hb_cells $from $call $kind $count"
   dict incr by_kind $kind $count
 }
-foreach kind {hold setup electrical setup_or_electrical} {
+foreach kind {hold setup electrical setup_or_electrical unresolved} {
   puts $out "hb_cells_by_kind $kind [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]"
 }
 
