@@ -203,15 +203,21 @@ designs the top of the ``clk`` tree and keeps the HB cells for hold repair
   balances them as one net. The constraints are read again after it. The
   port's net gets the non-default rule that the builder gave the root's
   net. ``ring_clk`` is built in the same call from its port; without
-  ``-root_buf`` its tree is 4 buffers deep instead of 5 to 6.
+  ``-root_buf`` the builder picks its root buffer (``BUFx8`` on the base,
+  ``BUFx4`` on the strip, where release 1.1 had ``BUFx24``), and its
+  registers come about 4 and 6 ps later at SS.
 - The SRAM schedule's search stops below the root (``designed_net``): the
   port's net and the root's net are never offered to a twin, and the stage
   stops if a chosen twin would hang on one. A twin may stand at the driver
-  of the net it taps instead of at its SRAM's pin; such a trial is taken
-  where it brings the SRAM within ``design(macro_clock_tolerance_ps)`` =
-  5 ps of the schedule, so that the tapped net carries one input, not the
-  wire to the SRAM. After the schedule the driver of each tapped net is
-  sized back toward its registers' mean arrival after the tree.
+  of the net it taps instead of at its SRAM's pin, or stay at its pin on a
+  feeder (``clock_feeder_*``: a copy of the tapped net's driver beside it,
+  fed from the net above, made for the first twin that takes it and shared
+  by later ones); such trials are taken where they bring the SRAM within
+  ``design(macro_clock_tolerance_ps)`` = 5 ps of the schedule, so that the
+  tapped net carries one input, not the wires to the SRAMs. Feeders that no
+  twin takes come out again. After the schedule the driver of each net
+  still tapped is sized back toward its registers' mean arrival after the
+  tree.
 - The tree stage logs the registers' spread, region means and depth after
   the tree, after the schedule, after the sizing and after repair
   (``clock regions`` lines). ``make measure`` reports the same on the

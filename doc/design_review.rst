@@ -497,3 +497,359 @@ requests). Results stay pending until the test has run on the levels
        descriptor and 83 access compares took a PARK's forwarded word); the
        mutant gave 9 errors in the ``ooo`` run. The checker is not part of
        the bench
+
+Clock tree of both revisions (release 1.3)
+------------------------------------------
+
+One reading of the change by a fresh reviewer, from the requirements, the
+plan and the flow as released, found four serious faults and one minor; the
+plan's section "Changes after release 1.0", "Clock tree of both revisions
+(release 1.3)", takes the fixes. The implementation departs from that
+section in several points (the SRAM twins' places and feeders, the builder's
+root buffer and ``ring_clk``, the port net's rule, the raised setup margins,
+the routed repair's two calls, the census's rules and the ECO repair); a
+second fresh reader reviewed them, and found DR-40 to DR-48. Flow figures are from the
+layouts built with ``FLOW_GENERATION=1.3`` on 2026-12-21 (``make final``
+and ``make measure``, run E of the run record of the change, 21:05 to
+21:12 on the code of commit 44a65ca), release 1.1's from ``make measure``
+on its layouts rebuilt byte for byte the same evening.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-35
+     - Regional subtrees were never balanced against each other. Three
+       first-level drivers (band west, band east, east block), each given to
+       the builder as a net of its own, are balanced only inside each net;
+       the regions differ in size and port registers sit in all three, so a
+       region 20 ps off the mean takes 20 ps from the port budgets and every
+       path across a region edge. The one trial of a hand-placed root gave
+       725 ps of skew, unexplained.
+     - High
+     - One tree built by the builder under the designed root over every
+       sink; no regional drivers. The 725 ps trial was reproduced first
+       (761 ps at SS on the strip's placed database): with ``-clk_nets``
+       the builder builds only the listed net, and "nets behind gates and
+       buffers on them stay as they are" (its help); 11,400 of the 14,062
+       ``clk`` registers sit behind the 79 clock gates, whose nets kept the
+       fanout trees of the placement's electrical repair (3 to 21 buffers
+       deep, arrivals of 406 to 1,168 ps), and ``ring_clk`` got no tree.
+       Listing the gated nets too built them but left them 100 ps behind
+       the ungated registers (248 ps of spread). The tree is now built with
+       the clock taken from the root's output, so the builder balances the
+       gated branches with the rest (16.9 ps of spread at SS before the SRAM
+       schedule).
+     - ``make measure``: region means and whole-clock spread at SS and FF
+       on both revisions; sign-off's port skew
+     - flow (run E): spread 28.0 / 17.8 ps (base) and 26.7 / 13.8 ps
+       (strip) at SS / FF, region means 7.3 / 3.6 and 7.1 / 3.1 ps apart;
+       sign-off's port skew: see the run record
+   * - DR-36
+     - The SRAM schedule could hang clock twins on the designed nets. With a
+       designed root and a shallow tree, the search up to three nets above a
+       twin's leaf can reach the root's net, whose load then moves a whole
+       region after it was balanced.
+     - High
+     - The search stops below the designed root: the port's net and the
+       root's net are never offered to a twin, and the stage stops with an
+       error if a chosen twin hangs on one.
+     - the flow's SRAM clock report (``cts/macro_clock_schedule.txt``) lists
+       no twin on a designed net; SRAM pins 20 ps ahead at FF
+     - pass: no twin on ``clk`` or ``clk_root_net`` in either revision
+       (SRAM clock reports of run E); on the routed layouts the SRAMs lead
+       their launching registers by 16.5 to 26.6 ps (base) and 15.7 to
+       33.6 ps (strip) at FF (DR-41)
+   * - DR-37
+     - The aims failed as written or could pass falsely: a 25 ps skew aim
+       that release 1.1's own trees miss, read per net from the builder's
+       log; a mean aim blind to one region early and one late; fewer HB
+       cells than the strip's 5,331; a setup aim silent on the ECO levels.
+     - High
+     - Aims on the whole-clock spread at SS and FF no wider than release
+       1.1's base (33.8 and 20.8 ps), region means within 10 ps, HB cells
+       at most the base's 3,676, each naming the levels it binds; the ECO
+       levels keep their own targets. ``make measure`` reports the regions,
+       their means, the depth and the HB cells by the repair that placed
+       them.
+     - the run record's before-and-after table
+     - flow figures in the run record of the change; sign-off figures
+       pending
+   * - DR-38
+     - Releases 1.1 and 1.2 could no longer be rebuilt once the shared
+       scripts (``cts.tcl``, the routing stage, the ECO repair) changed.
+     - High
+     - The designed top and the HB rule sit behind the flow's generation
+       setting (``FLOW_GENERATION``, default 1.1); a stage's content stamp
+       names the generation when it is not 1.1.
+     - rebuild of the released layouts at the default on the final scripts
+     - pass for the released revisions: ``make final`` at the default on
+       2026-12-21 (20:44 to 20:52) rebuilt both layouts identical by sha256
+       (odb, DEF, GDS) to release 1.1's manifests; ECO levels and the
+       clean-clone ``make release-views`` pending
+   * - DR-39
+     - The ECO was not "the same script": its repair ran electrical, setup
+       and hold repair with HB cells freed, so release 1.2's evidence does
+       not carry over.
+     - Low
+     - The ECO script's repair calls change (electrical, setup with HB
+       cells barred, then hold); both ECO levels get whole new sign-off
+       runs.
+     - whole recording and release runs of both ECO levels; a DRC draw
+       over the added cells
+     - pending
+   * - DR-40
+     - The SRAM twins still load the tree after it was balanced, and the
+       sizing of the tapped nets' drivers does not take the load back. On
+       the strip six twins hang on one level-3 band-west net
+       (``clknet_3_3__f``), four of them at their SRAM's pin because no
+       trial at the driver came within the 5 ps tolerance; its 2,431
+       registers end 13.2 ps (SS) and 7.0 ps (FF) later than right after
+       the tree, and the sizing keeps its ``BUFx16f``. One of the strip's
+       three tapped drivers and none of the base's five changed size; the
+       base's worst tapped net (``clknet_3_0_0``, four twins at the pin)
+       stays 8.9 ps late at SS. The strip's regions, 0.2 ps apart at SS
+       after the tree, are 8.3 ps apart after the schedule and 11.7 ps on
+       the routed layout, over the 10 ps aim; the schedule alone takes the
+       whole-clock spread at SS from 16.9 to 31.3 ps (base 16.8 to 27.4),
+       close to the 33.8 ps aim (tree stage's log and SRAM clock report of
+       the generation 1.3 layouts of 2026-12-21).
+     - High
+     - The schedule weighs what a twin does to the tree: each trial is
+       scored by its SRAM's distance from the target and by the shift of
+       the mean clock arrival of the registers under the tapped net and its
+       parent at SS and FF; a trial that moves them by more than 3 ps is
+       taken only when no other keeps the SRAM within the tolerance. Where
+       the load stays, the twins of one net hang on a buffer of their own
+       beside the tapped net's driver, fed from the net above, or the
+       untapped siblings are sized or padded to match (the plan's "by
+       sizing or padding"). The clock stage fails when a tapped net's
+       registers end more than 5 ps from their arrival after the tree.
+     - ``make measure``: region means within 10 ps at SS and FF on both
+       revisions; the tree stage's log: every tapped net within 3 ps of its
+       arrival after the tree, region means after the schedule
+     - fixed in part by feeders (run E of the run record): the strip's
+       band-west lag after the schedule 3.6 ps (8.3 in run D); on the routed
+       layouts region means 7.3 / 3.6 ps (base) and 7.1 / 3.1 ps (strip)
+       apart at SS / FF, within the 10 ps aim. The stage check on a tapped
+       net's shift is not made
+   * - DR-41
+     - The schedule's leads are estimates that the routed layout does not
+       keep, most for twins at the driver. Such a twin drives 19 to 40 um of
+       wire to its SRAM (a twin at the pin about 1.5 um), priced at the tree
+       stage on placement estimates. On the routed layouts, timed with
+       their own parasitics, the SRAMs with a twin at the driver lead their
+       launching registers at FF by 22.0 to 27.6 ps (base) and 28.3 to
+       32.2 ps (strip), against 15.4 to 23.2 and 15.2 to 19.9 ps in the
+       SRAM clock report: up to 13.1 ps more than scheduled, beyond the
+       20 ps schedule and its 5 ps tolerance; twins at the pin moved by
+       3 ps at most (16.1 to 20.7 ps). The SRAM clocks at SS spread over
+       31.6 ps on the strip (release 1.1: 10.0) and 27.3 ps on the base
+       (20.5); each ps of extra lead comes off setup into the SRAM's inputs
+       and goes to hold. The preference takes a driver trial up to 5 ps off
+       the target before a pin trial nearer it (base ``g_bank[2].u_low`` at
+       15.4 ps). The SRAM clock report, which DR-36's test reads, gives each
+       lead at that SRAM's own trial, before later twins on the same net and
+       the drivers' sizing, and nothing checks the lead on the routed
+       layout. Slew at the SRAM clock pins is not at fault: 33 to 47 ps at
+       SS behind a twin at the driver, 64 ps at most behind any twin.
+     - Medium
+     - The twins' output wires are priced as they will be routed (the layer
+       estimate that the tree's trunks get, or global routes of the twin
+       nets) before a trial is chosen, and a driver trial is preferred only
+       when it is at least as near the target as the best pin trial.
+       ``make measure`` reports each SRAM's lead over its launching
+       registers at FF on the routed layout, with 15 to 25 ps as the aim;
+       the SRAM clock report says that its leads are trial estimates.
+     - ``make measure`` on both revisions: every SRAM's lead at FF within
+       15 to 25 ps; setup into the SRAM inputs at SS and hold at FF beside
+       release 1.1's
+     - measured, not fixed: ``make measure`` reports each SRAM's lead at
+       FF on the routed layout (``sram_clock_lead``): 16.5 to 26.6 ps
+       (base), 15.7 to 33.6 ps (strip, where the two ``g_bank[3]`` SRAMs with
+       twins at the driver lead by 32.8 and 33.6 ps), against 17.2 to 28.4
+       and 15.0 to 20.8 ps in release 1.1; setup into the SRAM inputs at
+       sign-off: see the run record
+   * - DR-42
+     - The tapped drivers' sizing guards the schedule only in part. It
+       refuses a size that makes an SRAM on the same net later than its
+       launching registers, read once before the sizes are tried, so a
+       sizing that moves those registers as well is judged against stale
+       figures; SRAMs whose twins tap another net but whose launching
+       registers sit under the resized net are not looked at; and the bound
+       is 0 ps, not the 20 ps schedule. Case: an SRAM 20 ps ahead, its twin
+       on net A, its launching registers under net B; B's driver one size
+       up brings them 8 ps earlier and the SRAM is 12 ps ahead, which no
+       check sees. Not seen in the generation 1.3 layouts (one driver
+       resized; every SRAM 16.1 ps or more ahead on the routed layouts).
+     - Low
+     - After each size tried, every SRAM's launching registers are read
+       again and each SRAM's lead must stay within the schedule's tolerance
+       (15 to 25 ps at FF), not merely above 0; the tree stage's log gives
+       each SRAM's lead after the sizing.
+     - a trial run that forces a driver two sizes up: the stage refuses it;
+       the tree stage's log lists every SRAM's lead after the sizing
+     - open
+   * - DR-43
+     - ``ring_clk`` does not keep its tree. Built in the same call without
+       ``-root_buf``, it still gets a root buffer, of the builder's choice:
+       ``BUFx8`` on the base and ``BUFx4`` on the strip, against
+       ``BUFx24`` in release 1.1 (final DEF, ``clkbuf_0_ring_clk``); the
+       clock stage's comment says it gets none. Its registers come 4.8
+       (base) and 7.1 ps (strip) later at SS on average, depth 4 and 5 (4
+       and 5 to 6), spread 5.7 and 5.1 ps (6.4 and 7.3), slew at the root's
+       output 43 ps at SS (27 to 29). No failing case found: the crossings
+       are bounded with ``-ignore_clock_latency`` and have no hold check,
+       the ring ports' budgets follow the ring tree's mean arrival, and
+       ``ring_clk`` setup at SS has 1.7 ns of slack; but the plan says
+       ``ring_clk`` keeps its tree.
+     - Low
+     - The plan's section and the integration notes state the change with
+       these figures, and the comment is corrected; if release 1.1's tree
+       is wanted, ``ring_clk`` gets a designed root too, placed where
+       release 1.1's builder put it (``-root_buf`` is no cure: it adds a
+       second root under the designed one, run record of the change).
+     - the final DEF's ``ring_clk`` root; ``make measure`` ``ring_clk``
+       rows on both revisions; sign-off crossings and the ring ports'
+       timing
+     - stated, not changed: the plan's section, the back-end document and
+       the clock stage's comment give ``ring_clk``'s root buffer of the
+       builder's choice and its later arrival; no designed root for it
+   * - DR-44
+     - The raised setup margins (40 ps in the routing stage, 50 ps in the
+       routed repair) rest on thin ground and cost cells. The offsets they
+       answer (sign-off 7.7 ps above the flow on release 1.1's base, 2.6 ps
+       below on its strip) come from one pair of layouts, and the flow's
+       setup moved by 20 ps between runs with no change to the repair (run
+       record of the change). Needed by those offsets: about +33 (base) and
+       +44 ps (strip) in the flow; reached: +52.9 and +86.6 ps. The routing
+       stage took the base from -28.3 ps on global routes to +40.2 ps after
+       its repair; the routed repair found +52.9 and +86.5 ps at its start
+       and did nothing, so its 50 ps had no effect on these layouts. SLVT
+       cells in the base's final netlist rose from 1,755 to 3,062 (strip
+       4,454 to 2,195; 5.1 % and 3.7 % of cells against the 28 % cap), and
+       flow hold at FF fell from 9.3 to 6.8 ps (strip 8.6 to 7.0); power
+       at SS against release 1.1's is not yet known. The margins also raise
+       the ECO's repair margin, which is the released level's slack
+       (DR-45).
+     - Medium
+     - The margins are set from sign-off of the generation 1.3 layouts, not
+       from release 1.1's offsets: if sign-off setup clears +40.9 ps with
+       room, they come down per revision (a trial at 20 and 25 ps); the
+       record gives SLVT count and power at SS with each setting.
+     - sign-off setup and power at SS on both revisions; SLVT count of the
+       final netlists; a layout run at lower margins beside it
+     - open: sign-off setup and power of the layouts are in the run
+       record once their runs end; no trial at lower margins
+   * - DR-45
+     - The ECO cannot meet the plan's aim that its repair end within 2 ps
+       of its released level's setup slack, and spends cells trying. The
+       ECO repair aims at the released level's flow slack, now +52.9 (base)
+       and +86.6 ps (strip) after the raised margins, and may change only
+       its own cells and nets. Base: the patch leaves +16.9 ps, the setup
+       repair (HB cells barred) reaches +24.1 ps with 37 buffers and 107
+       sizings and stops (RSZ-9933), and the level ends at +22.5 ps, 30.4
+       ps below its released level; strip: +35.0 ps, 51.6 ps below. In
+       release 1.2 both ended 0.5 ps below. Cells added: 562 of the 571 of
+       the goal on the base (release 1.2: 542), 41 from repair (25); a trial
+       with a higher price on period added 579 (run record of the change).
+       Moved 0 and removed 0 hold. The split hold call also warns on both
+       levels (RSZ-0064), its margin being the released hold slack itself.
+     - High
+     - The ECO's setup aim is fixed before the release runs at a figure its
+       own cells can reach: either its repair may size (not move) start
+       cells on the paths through its cells, with the netlist comparison
+       accepting a changed master on those cells by name, or the plan's aim
+       becomes a fixed sign-off figure (for instance no worse than release
+       1.2's ECO levels) instead of the released level's slack, and the
+       repair's margin follows that figure so that it stops spending cells
+       on an aim it cannot reach.
+     - the ECO levels' recording runs: sign-off setup at SS against the
+       chosen aim; cells added against 571, moved and removed 0
+     - in part: in run E the base ECO took 576 cells (over 571) chasing
+       +60.0 ps, so its setup repair now runs as a trial, made again
+       without new buffers when it would take the cells added past 561 (the
+       goal less 10 for hold repair). The aim of ending within 2 ps of the
+       released level's slack stays missed (run record, "ECO levels on the
+       new layouts"); the plan's aim is not changed here
+   * - DR-46
+     - The routed repair's second call frees the HB cells for a call that
+       still makes setup moves, and it has not been exercised: on the
+       generation 1.3 layouts neither call found setup or hold to repair
+       (the strip's first call mended two slews). A
+       ``repair_timing -setup`` call makes hold and electrical moves of its
+       own (release 1.1's routing-stage setup call placed HB cells named
+       ``hold*``, 2 and 68, ``load_slew*``, 10 and 13, ``output*``,
+       ``input*`` and ``fanout*``; the clock stage's setup call of
+       generation 1.3 inserted 3 hold buffers). The layout tool's help says
+       that ``-sequence`` limits the kinds of setup moves and
+       ``-repair_args`` reach ``repair_timing -setup``; it does not say
+       whether those passes follow it, and the routed repair's rerouting of
+       late nets on faster layers is not skipped. An HB cell from such a
+       pass is recorded as hold (the call's kind) and passes the target
+       check. At a 50 ps margin the swaps would turn every cell on paths
+       under 50 ps to SLVT, and the call's hold repair can take setup slack
+       that only swaps may give back.
+     - Medium
+     - Hold on extracted wires is repaired in a call with no setup part
+       (``repair_timing -hold`` on the extracted parasitics, then the
+       router, as the ECO script does), or the second call's setup margin
+       is 0; the census refuses, in a hold call, a new HB cell whose name
+       is not ``hold*``.
+     - the routed repair run on a database with work for it (run C's, at
+       +28.8 ps, or D's with a 60 ps margin): setup after each call, the
+       second call's swaps, the names of the HB cells it places; a census
+       case with a ``load_slew*`` HB cell in a hold call, seen to fail
+     - open
+   * - DR-47
+     - The census attributes some cells by call or name rather than by
+       move. A call that sizes an existing cell into an HB master keeps the
+       cell's old name, and hold repair does this to port buffers: the hold
+       calls of generation 1.3 turned 69 ``input*`` cells into HB cells at
+       the base's clock stage (221 hold buffers inserted, 290 HB cells
+       recorded) and 75 at the strip's routing stage; in a mixed call the
+       name rule records such a cell as ``setup_or_electrical`` (one in
+       release 1.1's strip routed repair). A setup call's own hold passes
+       are counted as setup (68 of the 232 cells of release 1.1's strip
+       routing stage), so the figures "placed by a setup or electrical
+       repair" (17, 233, 36, 256) count hold passes too. In generation 1.3
+       those passes insert non-HB hold buffers, which no HB figure counts.
+       No cell escapes: every save compares the record with the layout.
+     - Low
+     - The record names the move where it is known: ``hold*`` cells count
+       as hold in any call; an existing cell sized into HB is recorded as
+       sized by its call, with its former master; a mixed call's other
+       cells are "unresolved", not guessed; the release 1.1 table splits
+       the setup calls' hold passes.
+     - census cases in the layout tool on a small netlist (an ``input*``
+       cell sized into HB in a mixed call, a ``hold*`` cell from a setup
+       call), each giving the expected kind and failing the target check
+       where it should
+     - in part: a cell sized into an HB master is recorded as
+       ``CALL/sized``, and a new HB cell of a hold call not named ``hold*``
+       as ``unresolved``, which ``make measure`` counts and the target check
+       fails; the setup calls' own hold passes in release 1.1's figures are
+       not split
+   * - DR-48
+     - The documents name one departure where the flow has several. The
+       review's introduction says that the implementation departs from the
+       plan's section in one point; the plan's subsection names the twin at
+       the driver and the clock taken from the root's output, but not the
+       tapped drivers' sizing, the port net's rule, ``ring_clk``'s smaller
+       root buffer (DR-43), the 40 and 50 ps setup margins (DR-44), the
+       routed repair's second call with HB cells free and threshold swaps
+       only (DR-46), nor the ECO repair's split and its margin rule
+       (DR-45), though the plan says that setup and electrical repair run
+       with HB cells barred, in calls of their own.
+     - Low
+     - Each departure goes into the plan's subsection with its reason, and
+       the review's introduction names them.
+     - the plan's subsection read against the change to the flow
+     - done: the plan's subsection names each departure with its reason,
+       and the review's introduction points to DR-40 to DR-48

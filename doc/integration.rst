@@ -111,23 +111,23 @@ Layouts of the next release (flow generation 1.3, not yet released) design
 the top of the ``clk`` tree: a root buffer at the foot of the band above the
 middle channel, the same in both revisions, and one tree under it (backend
 document, "Designed top of the clk tree"). Their insertion, by the same
-measure on the layouts of 2026-12-21 20:33 (base) and 20:34 (strip):
+measure on the layouts of 2026-12-21 21:12 (base) and 21:11 (strip), commit 44a65ca:
 
 =========  ============  ====================  ===============  ===============
 Revision   Clock         Sinks                 SS (ps)          FF (ps)
 =========  ============  ====================  ===============  ===============
-Base       ``clk``       14,062 registers      272.2 to 301.7   136.7 to 154.2
-Base       ``clk``       10 SRAM clock pins    216.8 to 244.2   113.9 to 123.0
-Base       ``ring_clk``  1,447 registers       252.3 to 258.0   121.9 to 128.5
-Strip      ``clk``       14,062 registers      264.4 to 295.7   133.4 to 151.3
-Strip      ``clk``       10 SRAM clock pins    204.5 to 236.1   105.3 to 120.7
-Strip      ``ring_clk``  1,447 registers       298.2 to 303.2   144.3 to 151.6
+Base       ``clk``       14,062 registers      272.3 to 300.3   136.9 to 154.7
+Base       ``clk``       10 SRAM clock pins    226.5 to 244.5   115.6 to 125.5
+Base       ``ring_clk``  1,447 registers       251.8 to 257.2   121.1 to 128.1
+Strip      ``clk``       14,062 registers      267.9 to 294.6   136.0 to 149.8
+Strip      ``clk``       10 SRAM clock pins    207.5 to 241.2   106.4 to 124.3
+Strip      ``ring_clk``  1,447 registers       296.2 to 302.9   143.7 to 151.1
 =========  ============  ====================  ===============  ===============
 
-The two revisions' mean ``clk`` register arrival then lies 10.7 ps apart at
-SS (287.1 and 276.4 ps) and 5.9 ps at FF (146.5 and 140.6 ps), against 81.2
+The two revisions' mean ``clk`` register arrival then lies 8.3 ps apart at
+SS (287.6 and 279.3 ps) and 5.3 ps at FF (146.9 and 141.6 ps), against 81.2
 and 45.0 ps in release 1.1, so one balance of the chip's clock serves
-either revision to about 11 ps. These figures replace the table above when
+either revision to about 8 ps. These figures replace the table above when
 the release is made.
 
 Port budgets

@@ -1058,20 +1058,35 @@ them as buffers on setup paths.
   takes no cells, at a point derived from the floorplan's figures, the same
   in both revisions. The builder builds one tree under it over every sink,
   gated or not, so that one net is balanced as a whole: for the build, the
-  clock is taken from the root's output. No first-level drivers by region
-  are placed.
+  clock is taken from the root's output, and the builder is not given a
+  root buffer of its own. No first-level drivers by region are placed. The
+  port's net gets the builder's non-default rule, as the builder's own top
+  net had it in release 1.1.
 - The SRAM clock schedule (each SRAM 20 ps ahead of its launching registers
   at FF) stays, but its search for a higher net stops below the root: the
   port's net and the root's net are never offered to a twin, and the stage
-  stops if a twin would hang on one. A twin may stand at the driver of the
-  net it taps, where that brings its SRAM within 5 ps of the schedule, so
-  that the net carries one input rather than the wire to the SRAM.
-  ``ring_clk`` keeps its tree from its port.
+  stops if a twin would hang on one. Twins hung at their SRAM's pins loaded
+  the nets they tapped after the builder had balanced them (up to six on
+  one band-west net, its registers 13 ps later), so a twin may also stand at
+  the driver of the net it taps, or stay at its pin on a feeder (a copy of
+  that driver beside it, fed from the net above); such trials are taken
+  where they bring the SRAM within 5 ps of the schedule, and the drivers of
+  nets still tapped are sized back toward their registers' arrival.
+  ``ring_clk`` keeps a tree from its port, built in the same call; its root
+  buffer is the builder's choice (``BUFx8`` and ``BUFx4`` in place of
+  ``BUFx24``), and its registers come about 4 and 6 ps later at SS.
 - HB delay cells serve only the hold repair, at every stage of the flow and
   in the ECO script: setup and electrical repair run with them on the
   don't-use list, in calls of their own. Each stage records every HB cell
   with the call that placed it, and the layout target check fails on one
-  placed by a setup or electrical repair.
+  placed by a setup or electrical repair. The routed repair runs a call
+  without hold repair, then a hold call whose own setup moves are held to
+  threshold swaps, which cannot make an HB cell; the ECO's repair runs
+  electrical repair, setup repair and hold repair in three calls.
+- The routing stage's setup repair aims at 40 ps and the routed repair's at
+  50 ps (5 ps in release 1.1), so that sign-off setup at SS reaches release
+  1.1's base figure on both revisions: sign-off read 7.7 ps above the flow
+  on release 1.1's base and 2.6 ps below it on its strip.
 - The base's layout changes with its tree, so all four levels are laid out
   again: base and strip from the frozen netlist with release 1.1's pins,
   outline, macro row and supply grid, then the GAP ECO on the new layouts.

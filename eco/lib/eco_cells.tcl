@@ -485,8 +485,25 @@ proc eco_repair {setup_margin hold_margin} {
       hb_repair eco repair_design electrical {
         repair_design
       }
+      # The setup repair aims at the released level's slack, which the ECO's
+      # own cells may not reach; a run that would take the cells added past
+      # the ECO's goal, less a reserve for hold repair, is taken back and
+      # made again without new buffers (sizing only)
+      set cap [expr {$::design(eco_cells_goal) - $::design(eco_cells_reserve)}]
+      begin_trial
       hb_repair eco repair_timing_setup setup {
         repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+      }
+      set would [expr {[llength $::eco(new_cells)] + [llength [eco_unlisted_cells]]}]
+      if {$would > $cap} {
+        end_trial -undo
+        puts "eco: setup repair would bring the cells added to $would, over $cap; made again without buffering"
+        hb_repair eco repair_timing_setup_sizing setup {
+          repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_buffering
+        }
+      } else {
+        end_trial -keep
+        puts "eco: setup repair brings the cells added to $would, within $cap"
       }
       unset_dont_use $::design(hold_cells)
       hb_repair eco repair_timing_hold hold {

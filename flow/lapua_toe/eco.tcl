@@ -15,3 +15,8 @@ set design(eco_max_transition_ps) 288
 set design(route_setup_margin_1_3) 40
 set design(eco_setup_margin_1_3) 50
 
+# The GAP ECO's goal on cells added (its sign-off configuration: the patch's
+# 511 cells and at most 60 of repair), and what its setup repair leaves of
+# it for the hold repair after it (flow generation 1.3)
+set design(eco_cells_goal) 571
+set design(eco_cells_reserve) 10

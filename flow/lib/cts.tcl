@@ -544,8 +544,9 @@ if {[flow_generation] eq "1.1"} {
   # clock script's floorplan figures put it, and the builder builds one tree
   # under it over every sink, gated or not, with the clock taken from the
   # root's output for the build. The root is the tree's root buffer, so the
-  # builder adds none (ring_clk, which keeps its tree from its port, then
-  # gets none either).
+  # builder is not given -root_buf (ring_clk, built from its port in the
+  # same call, then gets a root buffer of the builder's own choice, BUFx8 or
+  # BUFx4 where release 1.1's had BUFx24).
   set ::clock_roots {}
   foreach {port master name} $design(clock_roots) {
     set root [place_clock_root $port $master $name]

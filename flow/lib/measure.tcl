@@ -108,6 +108,33 @@ foreach master [lsort -unique [lmap cell $macro_cells {get_property $cell ref_na
   }
   puts $out [format "sram %s read setup_%s_ps %.1f" $master $slow [worst_slack max $slow -through $outputs]]
 }
+# each SRAM's clock lead at FF over the registers that launch into it (the
+# schedule's aim is 20 ps): the earliest launching register's clock arrival
+# less the SRAM's clock pin arrival, both at the fast corner
+set leads {}
+foreach cell $macro_cells {
+  set name [get_full_name $cell]
+  set inputs {}
+  foreach pattern {addr_in* we_in ce_in wd_in*} {
+    lappend inputs {*}[get_pins -quiet "$name/$pattern"]
+  }
+  set launch {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[string match "*/CLK" [get_full_name $start]]} {
+      lappend launch [get_property $start arrival_min_rise]
+    }
+  }
+  if {[llength $launch] == 0} {
+    error "measure: no register launches into $name"
+  }
+  set pin_arrival [get_property [get_pins "$name/clk"] arrival_min_rise]
+  set lead [expr {[tcl::mathfunc::min {*}$launch] - $pin_arrival}]
+  lappend leads $lead
+  puts $out [format "sram_clock_lead %s %s_ps %.1f" $name $fast $lead]
+}
+set leads [lsort -real $leads]
+puts $out [format "sram_clock_leads %s min_ps %.1f max_ps %.1f" $fast [lindex $leads 0] [lindex $leads end]]
+
 # hold delay cells within four cells upstream of an SRAM input pin
 set all_inputs {}
 foreach cell $macro_cells {

@@ -1,0 +1,245 @@
+Clock tree of both revisions: designed top, HB cells for hold only
+==================================================================
+
+Runs of 2026-12-21 (from 19:45) for the change of the plan's section
+"Changes after release 1.0", "Clock tree of both revisions (release 1.3)",
+and its review (design review, DR-35 to DR-40). Layout tool laypnr 0.25.0 at
+8 threads for every stage; the layouts of generation 1.3 were built with
+``make final FLOW_GENERATION=1.3`` in a separate build folder and measured
+with ``make measure``; release 1.1's layouts were rebuilt at the default
+generation (byte for byte the same as release 1.1's manifests) and measured
+with the same script. Every figure below names its source; "flow" figures
+are the flow's own timing on its own extraction, with the functional
+constraints' derate of 0.95 early and 1.05 late.
+
+Diagnosis on the released layouts
+---------------------------------
+
+HB delay cells by the repair that placed them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage of the flow now keeps a record of its HB cells with the call that
+placed them (``hb_cells.txt`` beside the stage's database,
+``flow/lib/hb_census.tcl``). Rebuilding release 1.1's layouts and release
+1.2's ECO levels at the default generation (identical by sha256 to their
+manifests) gave the record of the released layouts. A call that repairs
+setup and hold at once (release 1.1's routed repair, release 1.2's ECO
+repair) is told apart by the names that the repair gives its cells
+(``hold*`` from hold repair, ``rebuffer*`` from setup repair).
+
+=============================  ============  ============  ============  ============
+Stage, call (kind)             Base 1.1      Strip 1.1     Base ECO 1.2  Strip ECO 1.2
+=============================  ============  ============  ============  ============
+cts, hold repair               570           599           as released   as released
+route, setup repair            17            232           as released   as released
+route, hold repair             2,804         2,902         as released   as released
+eco, routed repair: hold       285           1,597         as released   as released
+eco, routed repair: other      0             1             as released   as released
+GAP ECO, repair_design         --            --            0             2
+GAP ECO, repair_timing: setup  --            --            19            20
+GAP ECO, repair_timing: hold   --            --            0             1
+GAP ECO, repair_timing: other  --            --            0             1
+All HB cells                   3,676         5,331         3,695         5,355
+Placed by a setup or           17            233           36            256
+electrical repair
+=============================  ============  ============  ============  ============
+
+The ECO levels' rows add to their released level's. The base's 17
+route-stage cells are 15 cells that the setup call sized into HB masters and 2 from its own hold passes; the strip's 232
+are 144 ``rebuffer`` cells (67 in chains after the ``s_axis`` data and keep
+ports, 77 splitting nets of the context memory's bank logic, the context
+update, prediction and the tracker), 68 ``hold*`` cells from the setup
+call's own hold passes, 13 ``load_slew``, 6 port buffers and 1 ``fanout``;
+25 of the 232 are earlier cells sized into HB.
+
+The hand-placed root of 725 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reproduced on the strip's placed database of release 1.1
+(``runs/trials/clock_top_trial.tcl``, ``EXP_MODE=clknets``): a ``BUFx24``
+root at the foot of the band above the middle channel and the builder run
+with ``-clk_nets`` on the root's net gave 761 ps of spread at SS over the
+``clk`` registers (406 to 1,168 ps). The builder's help says of
+``-clk_nets``: "nets behind gates and buffers on them stay as they are".
+11,400 of the 14,062 ``clk`` registers hang behind the 79 clock gates, whose
+nets kept the fanout trees that the placement's electrical repair had built
+(3 to 21 buffers deep); the 2,662 ungated registers got a tree 22 buffers
+deep, balanced against nothing; ``ring_clk``, not listed, got no tree at all
+(1,187 to 2,930 ps). Listing the 79 gated nets as well
+(``EXP_MODE=clknets_all``) built them but did not balance them with the
+root's net: gated registers at 384 to 526 ps, ungated at 278 to 288 ps, 248
+ps of spread. The structure was not at fault; the way the tree was asked
+for was.
+
+The strip's extra hold cells, traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 run record took the 5 % derate on the strip's longer clock
+paths to be the cause. The route and eco databases of both revisions were
+timed again (extracted as the routed repair does, FF hold, all endpoints;
+1,432 register pairs timed on both revisions). No endpoint of either
+revision misses the 5 ps margin before the routed repair: its 1,597 cells
+in the strip (285 in the base) pad endpoints that the repair judges to meet
+hold "too narrowly for coupling and variation" (RSZ-9495), 1,754 endpoints
+in the strip against 308 in the base. For the 1,364 padded strip endpoints
+whose register pair exists in the base, the mean FF hold slack falls from
+23.4 to 13.7 ps: 5.0 ps because the base's paths carry 623 route-stage HB
+cells where the strip's carry 19, 4.4 ps of clock skew (half of it nominal,
+half, 2.2 ps, the derate on a clock path 100.5 ps long below the common
+point against 76.5 ps), 1.3 ps of other data delay, and 0.9 ps back from
+the hold time. The derate explains about 2.2 of the 9.75 ps. The pairs split
+high in the deeper tree, and the strip's scan links (the base's placement
+order, frozen) cross clock leaves 3,625 times against 1,193 in the base.
+laypnr does not document its padding rule; a fit (slack under 8 ps plus
+0.08 times the capture clock's delay below the common point) misses 294 of
+the strip's 1,500 padded endpoints.
+
+Trials at the tree stage
+------------------------
+
+On the placed databases of release 1.1 (unchanged by this change), with the
+trial script above, judged on placement-estimated wires right after the
+tree, before the SRAM schedule (``clk`` registers; spread and mean at SS,
+depth in buffers from the pin):
+
+=======================================  ========  ===========  =========  ==========
+Trial (strip unless named)               Spread    Mean         Depth      Regions
+                                         SS, ps    SS, ps                  apart, SS
+=======================================  ========  ===========  =========  ==========
+builder from the port (release 1.1)      11.6      396.9        7 to 11    1.4
+root placed, ``-clk_nets`` on its net    761.3     858.4        3 to 22    91.4
+the same, 79 gated nets listed too       247.9     415.9        5 to 11    56.6
+root kept by ``set_dont_touch``, tree    10.6      405.0        7 to 9     0.3
+from the port (first buffer again at
+the east block's corner)
+clock from the root's output,            16.6      358.4        6 to 9     2.7
+``-root_buf`` kept
+the same, base                           12.3      404.6        8 to 10    1.9
+clock from the root's output, no         16.9      324.3        5 to 7     0.2
+``-root_buf`` (taken)
+the same, base                           16.8      336.4        5 to 7     1.9
+the same, ``-distance_between_buffers``  14.4      368.7        6 to 9     1.4
+100
+the same, clusters of 30 within 40 um    21.6      337.3        5 to 7     1.2
+builder from the port, base (release     18.1      304.6        5 to 6     0.5
+1.1)
+=======================================  ========  ===========  =========  ==========
+
+With ``-root_buf`` the builder adds a root buffer of its own under the
+designed one and a top of fan-out 1 and 2, two levels more. The flow takes
+the clock from the root's output for the build, without ``-root_buf``.
+
+Layouts of generation 1.3
+-------------------------
+
+Five layout runs of both revisions, each judged on its routed layout before
+the next. Figures from ``make measure`` and the final stage's timing (flow),
+base / strip:
+
+=========================  =============  =============  =============  =============  =============
+Figure                     A              B              C              D              E (taken)
+=========================  =============  =============  =============  =============  =============
+Spread SS, ps              30.1 / 30.8    27.9 / --      28.4 / 30.6    29.4 / 31.3    28.0 / 26.7
+Spread FF, ps              17.9 / 18.1    17.7 / --      17.2 / 16.9    17.6 / 18.0    17.8 / 13.8
+Regions apart SS, ps       6.7 / 12.3     6.5 / --       6.3 / 11.2     6.6 / 11.7     7.3 / 7.1
+Regions apart FF, ps       3.3 / 5.9      3.1 / --       3.2 / 5.2      3.2 / 5.6      3.6 / 3.1
+Mean insertion SS, ps      288.1 / 277.0  286.2 / --     287.2 / 277.3  287.1 / 276.4  287.6 / 279.3
+HB cells                   3,300 / 2,828  3,368 / --     3,380 / 2,727  3,377 / 2,719  3,297 / 2,925
+Setup SS, flow, ps         45.8 / 62.1    26.2 / --      28.8 / 50.3    52.9 / 86.6    60.0 / 84.9
+Hold FF, flow, ps          6.0 / 6.4      6.6 / --       6.5 / 8.0      6.8 / 7.0      7.2 / 7.5
+=========================  =============  =============  =============  =============  =============
+
+- A: the designed top and the HB rule.
+- B: A, the port's net given the builder's rule, and every SRAM twin at the
+  driver of the net it taps. It failed in the strip: no trial brought
+  ``g_bank[0].u_high`` ahead of its launching registers (``cts: no trial
+  clocks ... ahead of its launching registers``); the base's setup fell by
+  20 ps with no change to the repair.
+- C: A, the port's rule, a twin at the driver only where that brings its
+  SRAM within 5 ps of the schedule, and the drivers of tapped nets sized back
+  toward their registers' arrival after the tree (no size did better than
+  the builder's on the strip's most tapped net).
+- D: C with the routing stage's setup repair aimed at 40 ps and the routed
+  repair's at 50 ps, since setup had moved by 20 ps between A, B and C on the
+  checksum accumulator paths (``u_csum.group_sum``, ``u_csum.acc``) with no
+  change to the repair. Its whole sign-off runs were started and stopped
+  after 39 minutes, when E was ready.
+- E: D with twins that may stay at their pin on a feeder: a copy of the
+  tapped net's driver beside it, fed from the net above, which carries the
+  twins' wires in place of the tapped net. Feeder and driver trials within
+  5 ps of the schedule are taken before pin trials.
+
+The band-west lag came from the SRAM schedule. In D the strip's regions
+were 0.2 ps apart right after the tree, 8.6 ps after the twins were hung
+and scheduled (up to six of them on one level-3 band-west net, 2,431
+registers under it 13.2 ps later at SS), and 11.7 ps on the routed layout
+(tree stage's ``clock regions`` log lines). In E the strip's five twins on
+that net hang on one feeder: 3.6 ps apart after the schedule, 7.1 ps on the
+routed layout. The base keeps 7.3 ps on the routed layout (5.6 after its
+schedule): band west lies 7 ps behind band east there, as in release 1.1
+(11.8 ps), which routing adds to.
+
+Before and after
+----------------
+
+Release 1.1 (built again, identical) against E; flow figures:
+
+============================================ =============== =============== =============== ===============
+Figure                                       Base 1.1        Base 1.3        Strip 1.1       Strip 1.3
+============================================ =============== =============== =============== ===============
+``clk`` depth, buffers pin to register       5 to 6          5 to 7          7 to 11         5 to 7
+``clk`` registers, SS, ps (min to max)       270.7-304.5     272.3-300.3     356.1-385.3     267.9-294.6
+spread / mean, SS, ps                        33.8 / 285.3    28.0 / 287.6    29.2 / 366.5    26.7 / 279.3
+``clk`` registers, FF, ps (min to max)       138.6-159.4     136.9-154.7     184.4-203.6     136.0-149.8
+spread / mean, FF, ps                        20.8 / 147.1    17.8 / 146.9    19.2 / 192.1    13.8 / 141.6
+region means SS: band west, band east,       293.9, 282.1,   291.9, 284.7,   373.6, 364.3,   283.6, 278.8,
+east block, ps                               279.6           286.2           363.2           276.5
+region means apart, SS / FF, ps              14.2 / 4.3      7.3 / 3.6       10.4 / 5.5      7.1 / 3.1
+SRAM clock pins, SS, ps                      220.2-240.8     226.5-244.5     318.3-328.3     207.5-241.2
+``ring_clk`` registers, SS, ps               247.3-253.7     251.8-257.2     290.2-297.5     296.2-302.9
+HB cells (setup or electrical)               3,676 (17)      3,297 (0)       5,331 (233)     2,925 (0)
+HB cells within four cells of an SRAM input  10              0               48              0
+setup SS / hold FF, flow, ps                 33.2 / 9.3      60.0 / 7.2      30.6 / 8.6      84.9 / 7.5
+wire, signal / clock, mm                     758.4 / 40.4    761.7 / 40.5    756.2 / 36.8    739.8 / 35.6
+tracks over the derated capacity (global,    374             376             221             207
+after the routing stage's repair)
+============================================ =============== =============== =============== ===============
+
+Sign-off figures (setup, hold, power, IR drop) follow the recording runs
+below.
+
+ECO levels on the new layouts
+-----------------------------
+
+``make eco-layout FLOW_GENERATION=1.3`` on the layouts of E (flow; the
+last two columns on D's layouts, before the cell guard below):
+
+============================================  =============  =============  =============  =============
+Figure                                        Base ECO, E    Strip ECO, E   Base ECO, D    Strip ECO, D
+============================================  =============  =============  =============  =============
+cells added / moved / removed                 525 / 0 / 0    520 / 0 / 0    562 / 0 / 0    520 / 0 / 0
+repair: cells added; HB cells placed          6; 0           8; 0           41; 0          9; 0
+nets rerouted (the stage's count)             540            582            551            590
+changed paths, setup SS: released / patched   64.4 / 22.0    108.6 / -34.9  62.0 / 16.9    98.7 / -25.8
+design setup SS / hold FF, ps                 26.2 / 7.2     30.1 / 7.7     22.5 / 6.8     35.0 / 7.0
+released level's setup SS, ps                 60.0           84.9           52.9           86.6
+router check                                  0 violations   0 violations   0 violations   0 violations
+============================================  =============  =============  =============  =============
+
+The ECO's repair aims at its released level's setup slack and may only size
+and add cells on its own nets (no start cell moves or changes). On D's base
+it stopped at +24.1 ps on the late-verdict lane's word
+(``u_ctx_update.late_word[180]``) with 37 buffers and 107 sizings, the
+repair judging further steps not worth their area (RSZ-9933); on the strip
+its setup repair changed nothing after the electrical repair. A trial with a
+higher price on period (``set_opt_config -area_per_period 20``) ended at the
+same +24.1 ps on D's base and took 579 cells, over the goal of 571; it was
+not kept. On E's base the setup repair reached +44.7 ps but took the cells
+added to 576: the ECO script now runs its setup repair as a trial
+(``begin_trial``) and, when the cells added would pass 561 (the goal less
+10 left for hold repair), takes it back and repairs again by sizing alone,
+which gave 525 cells and +26.2 ps. In release 1.2, with the released levels
+at +33.2 and +30.6 ps, the ECO ended within 0.5 ps of them; with the
+released levels now at +60.0 and +84.9 ps, it ends 33.8 and 54.8 ps below.
+The plan's aim for the ECO levels (within 2 ps) is missed; the ECO levels'
+own goals (cells added at most 571, moved 0, removed 0) are met.
