@@ -247,6 +247,7 @@ test-scripts:
 	tests/scripts/test_cell_count.sh
 	tests/scripts/test_reset_x.sh
 	tests/scripts/test_eco_net_diff.sh
+	tests/scripts/test_hb_census.sh
 
 # the flush test's own failure cases take about eight minutes
 test-scripts-slow:
