@@ -488,15 +488,24 @@ requests). Results stay pending until the test has run on the levels
        write of zero, which the specification did not say.
      - Low
      - The plan states the forward and why it is safe; the specification
-       says that the threshold is read at prediction. Not done: an
-       assertion that a PARK's R6 word equals the word read.
+       says that the threshold is read at prediction. The ECO's bench patch
+       adds an assertion that a PARK's forwarded R6 word equals the word
+       read, as a white-box check outside the sign-off bench
+       (``tb/eco/park_forward_check.svh``).
      - shadow compare of every R4 compare and ACK number against a copy of
        the context table, bound to the patched RTL, on the twelve runs and
-       five mixed stress seeds; a mutant whose PARK word moves ``rcv_nxt``
+       five mixed stress seeds; a mutant whose PARK word moves ``rcv_nxt``.
+       The assertion on the five runs that forward a PARK's word, and on an
+       RTL copy whose PARK word is the word a delivery writes (must fail)
      - pass: 26,262 compares with 0 errors (1,737 known-verdict PARKs, 871
        descriptor and 83 access compares took a PARK's forwarded word); the
-       mutant gave 9 errors in the ``ooo`` run. The checker is not part of
-       the bench
+       mutant gave 9 errors in the ``ooo`` run. The shadow checker is not
+       part of the bench. Assertion (2026-12-21): pass, 127 PARK words
+       forwarded at seed 1; with the written word, ``ooo`` at seed 1
+       stopped at 633 ns with "park forward: index 32 forwards an R6 word
+       that is not the word read at prediction (seen/read: rcv_nxt
+       94396e11/94396ce5, ...)". Run by hand, not in CI (verification,
+       ECO levels: GAP requests)
 
 Clock tree of both revisions (release 1.3)
 ------------------------------------------

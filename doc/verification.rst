@@ -1124,6 +1124,59 @@ inverted in ``count_request | gap_request``, caught by the ``csum`` run),
 counted against the patch's added lines in ``mutants.csv``. The hand-built
 mutants above remain the mutants of the change itself.
 
+The PARK forward of DR-34 has a white-box check, since a PARK's forwarded
+word reaches the ports only through a later segment of its connection, and
+only where it changes that segment's outcome. The patch adds
+``tb/eco/park_forward_check.svh``, a module bound into ``rx_pipe`` that
+carries the context word read at R4 along with its slot and asserts, in
+every cycle in which R6 holds a PARK's word with the forward flag set, that
+all 256 bits equal that word. Like ``tb/reset/whitebox.sv`` it is not in the
+ECO's bench file list, because the sign-off bench may not reach inside the
+design and gate-level simulation runs it on flat netlists. It has the
+include suffix only because ``eco/eco_design.py`` refuses any other new
+bench file; nothing includes it. A run in which no PARK forwarded its word
+fails in the module's final block, so only the five runs that forward one
+are used. That failure is an error line in the log, after BENCH PASS, and
+the simulator's exit status stays 0, so the log must be read; a failed
+assertion stops the run with status 1.
+
+The check was run in a Verilator build (``--binary --timing``, split and
+compiled at -O1 as sign-off does) of the ECO's design files, its bench
+files, the checker, ``tb/macros/*.sv`` and ``tb/cells/*.sv``, taken from a
+copy written by ``make eco-source ECO_BUILD=DIR``. Each run was started
+as sign-off starts it, for example
+``bench +verilator+seed+1 +test=ooo +period_ns=1``. On the patched RTL
+(build of 2026-12-21, 1,800 s beside other jobs) the five runs pass with 127 PARK words forwarded and 4,349
+cycles checked: ooo 6, punts 2, backpressure 3, ack 10 and age 106. The
+other seven runs forward none, and their bench checks pass. The assertion
+was seen to fail on an RTL copy in which a plusarg puts fields that a
+delivery writes into a PARK's word (with no plusarg the five runs pass as
+above). "Run on" means the same run again with
+``+verilator+error+limit+100000``, which lets it go past the assertion:
+
+=========================================  ====================================
+Fault in the RTL copy                      Check seen failing
+=========================================  ====================================
+A PARK's R6 word is the word a delivery    The assertion, at the first PARK
+writes: ``rcv_nxt`` at the segment's end,  forward of each of the five runs
+``ack_count`` stepped, ``snd_una`` and     (``ooo`` at 633 ns: "park forward:
+``snd_wnd`` moved                          index 32 forwards an R6 word that
+(``+park_fault_written``)                  is not the word read at prediction
+                                           (seen/read: rcv_nxt
+                                           94396e11/94396ce5, rcv_wnd
+                                           ffff/ffff, snd_una
+                                           70976acd/fe2d418d, ack_count
+                                           0/1)"). Run on, the bench's GAP
+                                           checks fail too.
+A PARK's R6 word carries the peer's        The assertion in ooo, backpressure,
+``snd_una`` and ``snd_wnd`` only           ack and age (``ooo`` at 633 ns,
+(``+park_fault_snd_una``)                  "snd_una 70976acd/fe2d418d"), not
+                                           in punts, whose PARKs carry no
+                                           newer ACK. Run on, the bench passes
+                                           ooo and backpressure and fails ack
+                                           and age.
+=========================================  ====================================
+
 Weaknesses of these cases:
 
 - Two rules cannot be seen at the ports: that a GAP request clears the
@@ -1141,6 +1194,10 @@ Weaknesses of these cases:
   equivalence proof of the ECO netlists covers that path.
 - The full-window park branch is reached once a run, by timing; the case
   fails if the window is never reached, not if nothing is parked in it.
+- The PARK forward check is run by hand: no make target or CI stream runs
+  it, and it names ``rx_pipe`` signals, so a rename there breaks its build,
+  not the bench. It covers the descriptor lane's forward only. PARKs whose
+  verdict comes late use the late lane and are not checked by it.
 
 Open points
 -----------
