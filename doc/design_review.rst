@@ -754,8 +754,14 @@ on its layouts rebuilt byte for byte the same evening.
        record gives SLVT count and power at SS with each setting.
      - sign-off setup and power at SS on both revisions; SLVT count of the
        final netlists; a layout run at lower margins beside it
-     - open: sign-off setup and power of the layouts are in the run
-       record once their runs end; no trial at lower margins
+     - confirmed in part by sign-off (recording runs of run E's
+       layouts): setup at SS +59.4 ps on the base (flow +60.0) and +90.1 ps
+       on the strip (flow +84.9); the base's power at SS 78.76 mW, above
+       release 1.1's 78.14 mW, with 4,503 SLVT cells against 1,755; the
+       strip's 78.40 mW, below its 79.66. Open: margins per revision, and a
+       trial that keeps hold at FF at release 1.1's figure without more HB
+       cells (run F, margins 25 / 45 ps and a hold margin of 11 ps on
+       extracted wires, took the base to 4,601 HB cells; run record)
    * - DR-45
      - The ECO cannot meet the plan's aim that its repair end within 2 ps
        of its released level's setup slack, and spends cells trying. The

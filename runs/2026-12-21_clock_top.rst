@@ -208,6 +208,60 @@ after the routing stage's repair)
 Sign-off figures (setup, hold, power, IR drop) follow the recording runs
 below.
 
+Sign-off of the layouts of E
+----------------------------
+
+Whole recording runs (``signoff run signoff/LEVEL.toml --record -j 7``) of
+both revisions on the layouts of E, from 21:14, side by side and, from
+21:32 and 22:50, beside the ECO levels' runs; each in the build folder of
+the generation 1.3 layouts (sha256 in ``runs/generation-1.3/layouts.sha256``,
+rows in ``runs/generation-1.3/signoff.csv``, excerpts in
+``runs/signoff/LEVEL.generation-1.3.txt``). Both ended SIGNOFF PASS at
+23:31: base 28 checks passed, strip 29 (the record check does not apply to
+a recording run; the release runs of release 1.1 passed 29 and 30 with it).
+Release 1.1's figures are those of its release runs.
+
+=======================================  ============  ============  ============  ============
+Sign-off figure                          Base 1.1      Base 1.3 (E)  Strip 1.1     Strip 1.3 (E)
+=======================================  ============  ============  ============  ============
+setup, SS (func), ps                     +40.9         +59.4         +28.0         +90.1
+hold, FF (func), ps                      +9.2          +7.2          +8.6          +7.3
+power, SS, workload, mW                  78.14         78.76         79.66         78.40
+IR drop, VDD / VSS, %                    2.45 / 2.07   2.49 / 2.25   2.45 / 2.05   2.45 / 2.04
+port skew, ``clk``, SS, ps               14.6          6.5           16.5          12.8
+cell area, um2                           10,239        10,244        10,427        10,261
+wire length, mm                          798.0         801.3         792.1         774.5
+DRC (sampled windows), router            0, 0          0, 0          0, 0          0, 0
+=======================================  ============  ============  ============  ============
+
+Against the aims: setup at SS of at least +40.9 ps is met on both (+59.4,
++90.1), and hold at FF is met on both; power at SS is below release 1.1's
+on the strip (78.40 against 79.66 mW) and above it on the base (78.76
+against 78.14 mW, missed). Hold at FF is 2.0 and 1.3 ps lower than release
+1.1's on the base and the strip: met, but lower, so by the issue's rule
+(a revision worse than release 1.1 on setup, hold, HB cells or power is
+not released) neither revision is released as it stands. The base's power
+follows its threshold voltages: the routing stage's repair, aimed at 40 ps,
+left 4,503 SLVT cells in its final netlist against 1,755 in release 1.1
+(the strip 2,511 against 4,454), while its HB cells fell from 3,676 to
+3,297. The flow's setup figure and sign-off's agree within 0.6 ps on the
+base (+60.0 and +59.4) and differ by 5.2 ps on the strip (+84.9 and +90.1),
+so the 40 and 50 ps margins overshoot the aim by about 18 ps on the base.
+
+Run F (a trial, not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To bring the base's power and both hold slacks back to release 1.1's, F
+lowers the routing stage's setup margin to 25 ps and the routed repair's to
+45 ps, lets the routed repair's setup call give slack back for area
+(``-recover``) and aims its hold at 11 ps on extracted wires (5 before),
+in a build folder of its own. Base, by the flow: setup +51.0 ps, hold at FF
++13.3 ps, 4,236 SLVT cells (4,503 in E), HB cells 4,601 (3,297 in E, the
+aim at most 3,676), mean insertion 287.4 ps, regions 7.0 ps apart at SS.
+The hold margin costs 1,300 HB cells; ``-recover`` gave back little, the
+slack being within 10 ps of the margin. F was not signed off and not
+adopted.
+
 ECO levels on the new layouts
 -----------------------------
 

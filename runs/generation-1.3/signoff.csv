@@ -1,0 +1,38 @@
+# rows that the recording runs of flow generation 1.3 wrote (signoff run --record, 2026-12-21, build folder of their own); runs/signoff.csv keeps the released levels' record until release 1.3
+name,figure,value
+lapua_toe,bench_bits_per_cycle,256
+lapua_toe,bench_cycles_per_segment,2
+lapua_toe,bench_latency_max,11
+lapua_toe,bench_latency_min,11
+lapua_toe,cell_area_um2,10244.5
+lapua_toe,core_area_um2,42198.6
+lapua_toe,die_area_um2,43465.3
+lapua_toe,excepted_endpoints,1310
+lapua_toe,exceptions,14
+lapua_toe,hold_slack_ns,0.007236
+lapua_toe,latency_spread,0
+lapua_toe,max_delays_ns,1
+lapua_toe,period_ns,1
+lapua_toe,power_mw,78.7592
+lapua_toe,setup_slack_ns,0.059401
+lapua_toe,synth_cells,50661
+lapua_toe,timed_endpoints,66904
+lapua_toe,wire_length_um,801335
+lapua_toe_strip,bench_bits_per_cycle,256
+lapua_toe_strip,bench_cycles_per_segment,2
+lapua_toe_strip,bench_latency_max,11
+lapua_toe_strip,bench_latency_min,11
+lapua_toe_strip,cell_area_um2,10260.7
+lapua_toe_strip,core_area_um2,39274.7
+lapua_toe_strip,die_area_um2,40519.9
+lapua_toe_strip,excepted_endpoints,1310
+lapua_toe_strip,exceptions,14
+lapua_toe_strip,hold_slack_ns,0.007282
+lapua_toe_strip,latency_spread,0
+lapua_toe_strip,max_delays_ns,1
+lapua_toe_strip,period_ns,1
+lapua_toe_strip,power_mw,78.4033
+lapua_toe_strip,setup_slack_ns,0.090124
+lapua_toe_strip,synth_cells,50661
+lapua_toe_strip,timed_endpoints,66904
+lapua_toe_strip,wire_length_um,774493

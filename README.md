@@ -40,6 +40,20 @@ check 20 of 20 (see "Release"). antenna (the kit has no antenna rules),
 rebuilt, levels and faults do not apply. No target of the specification is
 missed by a sign-off check.
 
+**Release 1.3 in progress (designed `clk` top, HB cells for hold only).**
+The flow's generation 1.3 (`FLOW_GENERATION=1.3`) builds a `clk` tree
+under a root placed at the foot of the band above the middle channel, 5 to
+7 buffers deep in both revisions (release 1.1's strip: 7 to 11), with no HB
+cell placed by a setup or electrical repair. Its layouts (run E of
+`runs/2026-12-21_clock_top.rst`) passed whole recording runs: base and
+strip SIGNOFF PASS (2026-12-21 21:14 to 23:31, 28 and 29 checks), setup at
+SS +59.4 and +90.1 ps, hold at FF +7.2 and +7.3 ps, power at SS 78.76 and
+78.40 mW. The base's power is above release 1.1's (78.14 mW) and both hold
+slacks are below release 1.1's (+9.2, +8.6 ps), so release 1.3 is not made
+from these layouts; the released levels stay release 1.1's and 1.2's, and
+the default generation (1.1) still rebuilds them byte for byte (all four
+checked by sha256 against their manifests on 2026-12-21).
+
 ## Targets and results
 
 Sign-off figures are from the release 1.1 runs named above (equal to the
@@ -101,31 +115,39 @@ figures from the stage's reports (`runs/2026-12-21_gap_eco.rst`).
 | `make signoff` | Both revisions from the RTL to GDS, the pin comparison, the layout target, connectivity, scan (both revisions) and reset checks, both ECO levels and their checks (`make eco-checks`), then the whole `signoff run` of the two released levels side by side and then of the two ECO levels. |
 | `make release` | Release 1.2: the same build and scripts (`make signoff-build`), the hand-off views of all four levels, the released levels' layouts checked byte for byte against release 1.1's manifests (`scripts/layout_identity.py`), then the whole runs of the two ECO levels with the release bars (`signoff run --release`), side by side. `make release-views` is the same without the sign-off runs. |
 | `make final` / `make final BLOCK=lapua_toe_strip` | The layout of one revision, stage by stage; a stage reruns only when its inputs' content changes. |
+| `make final FLOW_GENERATION=1.3` (any layout target) | The flow of the coming release 1.3: the designed top of the `clk` tree and HB delay cells for hold repair only (back-end document, "Designed top of the clk tree"). The default, 1.1, rebuilds release 1.1's layouts and release 1.2's ECO levels byte for byte. Use a build folder of its own for each generation. |
+| `make clock-picture BLOCK=...` | The top three levels of the `clk` tree over the floorplan (`scripts/clock_tree_picture.py`). |
+| `make unit` | The unit benches of `tb/unit` at seeds 1 to 3, against `tests/unit/known_misses.txt` (empty); `tests/unit/README.rst`. |
 | `make handoff BLOCK=lapua_toe` / `BLOCK=lapua_toe_strip` / `BLOCK=lapua_toe_eco` / `BLOCK=lapua_toe_strip_eco` | The hand-off views of one level from its final layout, each checked against the database, into `build/BLOCK/handoff/` with a manifest (`make test-handoff` shows the checks failing on bad copies); an ECO level's pins are checked against its released level's (`pins_kept`). |
 | `make synth`, `make bench`, `make mutants`, `make coverage` | One step alone. |
 | `make eco-source`, `make bench-eco`, `make eco-synth` | The ECO levels' copy of the RTL, bench and model with the patches in `eco/` applied, sign-off's bench check on it, and its synthesis (the ECO levels' equivalence reference). |
 | `make eco-layout BLOCK=lapua_toe_eco` / `BLOCK=lapua_toe_strip_eco` | The ECO stage on a released final layout (`eco/lapua_toe_eco.tcl`), into `build/BLOCK/final/`; `eco-layout-equivalence`, `eco-layout-scan`, `eco-layout-targets` and `eco-layout-connectivity` check it. |
 | `make eco-checks` | Both ECO levels and every project check on them: equivalence with the patched RTL (scan enable at 0), scan flush, layout targets, connectivity against the released netlist, pin comparisons (`eco-pin-compare`), the four-state reset test of the patched RTL (`eco-reset-x`) and the flow's measures (`eco-measure`). |
 | `make eco-images` | The pictures of the ECO cells on each ECO layout in `doc/images` (`scripts/eco_picture.py`). |
-| `make measure` / `make measure BLOCK=lapua_toe_strip` | Clock insertion and spread over every register and SRAM clock pin at SS and FF, SRAM path slacks, hold delay cells and wire length, on the final layout (`build/BLOCK/final/measure.txt`). |
+| `make measure` / `make measure BLOCK=lapua_toe_strip` | Clock insertion and spread over every register and SRAM clock pin at SS and FF, the registers' spread, mean and region means (band west, band east, east block) and the tree's depth, each SRAM's clock lead over its launching registers, SRAM path slacks, HB delay cells by the repair that placed them (`hb_cells.txt` of each stage) and wire length, on the final layout (`build/BLOCK/final/measure.txt`). |
 | `make model` | The Murphi models of the ring and of the update pipeline (outside CI; needs the `rumur` package). |
 | `make doc-images` | The layout pictures in `doc/images`, from the routed layouts. |
 
 `build/` holds every result and is never committed; it may be a link to a
 cache folder. One `make signoff` rebuilds everything from a clean checkout,
 and `make handoff` then the views; `make release` does both and runs the
-release bars. CI runs six streams side by side with four threads each:
-sign-off's bench, mutants and coverage checks, the ECO level's bench
-(`make bench-eco`: `--only lock,design,bench` on `signoff/lapua_toe_eco.toml`),
-the white-box reset run, and the flow (synthesis to placement with its
-checks). CI's run of commit 0880f85, the first with the ECO level's bench,
-passed in 2,060 s. Before it, `.ci/run` on a clean clone of commit e52ba21
-with an empty HOME (2026-12-21, 00:26 to 01:00, nothing else running, five
-streams) took 1,979 s: mutants 1,978 s, coverage 1,829 s, bench 1,755 s,
-flow 991 s, white-box 933 s. The last CI run with the steps one after
-another took 5,010 s. CI needs about 34 minutes, over the 20 it aims at:
-each of sign-off's simulation checks compiles the bench itself (about 25
-minutes at four threads).
+release bars. CI runs its seven streams in five, sized to the cores that
+`nproc` reports (`CI_CORES`; `make ci` prints the split first): the unit
+benches (`make ci-unit`), the white-box reset run and the flow (synthesis
+to placement with its checks) one after another in one stream of four
+threads (`CI_SHORT_JOBS`), and beside it sign-off's mutants, coverage and
+bench checks and the ECO level's bench (`make bench-eco`: `--only
+lock,design,bench` on `signoff/lapua_toe_eco.toml`), longest first, each
+taking its share of the cores still free (3, 3, 3 and 2 on 15 cores). The
+flow keeps its pinned thread counts (four; eight in floorplan and
+placement), since its layouts repeat exactly only at those. No CI run with
+this split has been timed here: the machine ran sign-off runs all through
+the session that made it. Before it, with six streams of four threads, CI's
+run of commit 0880f85 passed in 2,060 s, and `.ci/run` on a clean clone of
+commit e52ba21 with an empty HOME (2026-12-21, 00:26 to 01:00, nothing else
+running) took 1,979 s: mutants 1,978 s, coverage 1,829 s, bench 1,755 s,
+flow 991 s, white-box 933 s. CI needs about 33 minutes, over the 20 it aims
+at: each of sign-off's simulation checks compiles the bench itself.
 
 Tools: the installed `signoff` command is the sign-off, and only its
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
@@ -140,7 +162,8 @@ and never copied into the repository.
 | `doc/plan.rst` | The specification: pipeline, unit contract and each unit group. |
 | `doc/interface.rst` | Ports, descriptor, tuser, punt codes, ACK word, ring frames, registers and both resets, enough to verify from. |
 | `doc/integration.rst` | For the chip: pins, clocks and their insertion delays, port budgets, resets, scan, supply and IR drop, keep-outs and the hand-off views. |
-| `doc/design_review.rst` | The review findings DR-1 to DR-34, their fixes and the runs that cover them. |
+| `doc/design_review.rst` | The review findings DR-1 to DR-48, their fixes and the runs that cover them. |
+| `runs/2026-12-21_clock_top.rst` | The designed top of the `clk` tree and HB cells for hold only (release 1.3 in progress): the diagnosis on the released layouts, the trials, the layouts of generation 1.3 before and after, the ECO levels on them, and their sign-off runs. |
 | `runs/2026-12-21_gap_eco.rst` | The GAP ECO on both released layouts: the change's cells and where they went, nets rerouted, timing before and after, the project's checks and the sign-off runs. |
 | `doc/verification.rst` | The bench, its runs and what each checks, mutants and coverage. |
 | `doc/model_checking.rst` | The Murphi models and what they found. |
@@ -162,8 +185,11 @@ utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
   the 320 ps limit); the base ECO's worst hold slack at FF fell from +9.2 to
   +8.0 ps, on the path from the new flip-flop `lk_parked` to its scan chain
   neighbour. Sign-off counts 1,136 and 1,117 nets rerouted, 12 and 16 more
-  than the stage's own new and rerouted nets; which nets make the
-  difference was not read out. The DRC deck's sampled windows of the
+  than the stage's own new and rerouted nets: they are nets whose jogs, via
+  stacks, access points or patches moved at equal length and shape count,
+  which the stage's signature of a wire cannot see (run record of the GAP
+  ECO, "Nets rerouted: sign-off against the stage"). The DRC deck's sampled
+  windows of the
   recording runs hold 324 of the base ECO's 542 cells and 242 of the strip
   ECO's 560 (by each cell's placement origin, read once from the extents of
   the window layouts in the runs' `drc` folders), and neither new
@@ -175,19 +201,35 @@ utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
   rule check and sign-off's routing check only. Of sign-off's 50 mutants of the
   patched RTL, one lies on a line that the patch adds; the change's own
   mutants were built by hand outside sign-off (`doc/verification.rst`).
-- DR-34: no assertion guards that a PARK's forwarded word equals the word
-  read; the shadow compare that found no error is not part of the bench
-  (`doc/design_review.rst`).
+- DR-34: the assertion that a PARK's forwarded word equals the word read
+  is in the ECO's bench patch as a white-box checker bound to `rx_pipe`
+  (`tb/eco/park_forward_check.svh`), outside the sign-off bench, which may
+  not reach inside the design. It passed on the patched RTL (127 forwards
+  at seed 1) and failed on a copy whose PARK word is the one a delivery
+  writes; it is run by hand (about 30 minutes to build), not by make or CI,
+  and the late lane's PARK rule has no check (`doc/verification.rst`).
 - The ECO levels' bench (patched) and the released bench differ, and the
   patched bench exists only as `eco/gap_ack.tb.patch`: a change to `tb/`
   must be carried into the patch by hand.
 
-- The strip revision's `clk` tree is 8 to 11 buffers deep against 6 to 7 in
-  release 1.0's strip, so its registers are clocked about 80 ps later at SS
-  and the layout holds 5,331 hold delay cells against 2,645. The tree
-  builder put the tree's top further east and a buffer on the long wire
-  from the pin, at the east block's corner. Two trials did not cure it,
-  and the tree stands as built (`runs/2026-12-21_strip_37_rows.rst`).
+- Release 1.3 is not made. The layouts of flow generation 1.3 (designed
+  `clk` top, HB cells for hold only) passed their recording runs, but the
+  base's power at SS (78.76 mW) is above release 1.1's (78.14 mW), and hold
+  at FF (+7.2 and +7.3 ps) is below release 1.1's (+9.2 and +8.6 ps) on
+  both revisions, which the change's rule does not allow in a release. The
+  cause on the base is the routing stage's setup margin of 40 ps (4,503
+  SLVT cells against 1,755; setup +59.4 ps where +40.9 is the aim). Other
+  aims missed, by the flow: the base's mean register insertion at SS is
+  287.6 ps, 2.3 ps later than release 1.1's base; the ECO levels' repair
+  ends 33.8 and 54.8 ps below their released levels' setup slack, not
+  within 2 ps, since the ECO may change only its own cells and its limiting
+  path (the late-verdict lane's word) does not reach +60.0 and +84.9 ps.
+  Findings of the second review still open: DR-41 (SRAM leads of twins at
+  a driver, up to 33.6 ps at FF), DR-42, DR-44, DR-46 (the routed repair's
+  hold call not yet exercised) and parts of DR-40, DR-45 and DR-47
+  (`doc/design_review.rst`). The released levels' strip keeps its `clk`
+  tree 8 to 11 buffers deep and 5,331 HB cells (233 placed by setup repair)
+  until release 1.3 (`runs/2026-12-21_strip_37_rows.rst`).
 - The base starts at 40.19% utilization, 0.19 points over the 40% target.
   The outline was frozen at 40% with the RTL; the reset change (DR-17 to
   DR-28) then added cells, and the outline may not grow. The layout-target
