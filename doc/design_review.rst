@@ -821,7 +821,12 @@ on its layouts rebuilt byte for byte the same evening.
        +28.8 ps, or D's with a 60 ps margin): setup after each call, the
        second call's swaps, the names of the HB cells it places; a census
        case with a ``load_slew*`` HB cell in a hold call, seen to fail
-     - open
+     - exercised in run F (run record), on the base with a hold margin of
+       11 ps: the hold call found 69 endpoints under it and placed 1,302 HB
+       cells (1,298 inserted, 6 sized), every new one named ``hold*`` (none
+       unresolved in the census), with setup held at +51.0 ps; its setup part
+       had no work above its margin, so a threshold swap by it was not seen.
+       Still open: a hold call with no setup part at all
    * - DR-47
      - The census attributes some cells by call or name rather than by
        move. A call that sizes an existing cell into an HB master keeps the

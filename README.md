@@ -226,7 +226,7 @@ utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
   path (the late-verdict lane's word) does not reach +60.0 and +84.9 ps.
   Findings of the second review still open: DR-41 (SRAM leads of twins at
   a driver, up to 33.6 ps at FF), DR-42, DR-44, DR-46 (the routed repair's
-  hold call not yet exercised) and parts of DR-40, DR-45 and DR-47
+  hold call keeps a setup part) and parts of DR-40, DR-45 and DR-47
   (`doc/design_review.rst`). The released levels' strip keeps its `clk`
   tree 8 to 11 buffers deep and 5,331 HB cells (233 placed by setup repair)
   until release 1.3 (`runs/2026-12-21_strip_37_rows.rst`).
