@@ -255,9 +255,13 @@ To bring the base's power and both hold slacks back to release 1.1's, F
 lowers the routing stage's setup margin to 25 ps and the routed repair's to
 45 ps, lets the routed repair's setup call give slack back for area
 (``-recover``) and aims its hold at 11 ps on extracted wires (5 before),
-in a build folder of its own. Base, by the flow: setup +51.0 ps, hold at FF
+in a build folder of its own. By the flow: base setup +51.0 ps, hold at FF
 +13.3 ps, 4,236 SLVT cells (4,503 in E), HB cells 4,601 (3,297 in E, the
-aim at most 3,676), mean insertion 287.4 ps, regions 7.0 ps apart at SS.
+aim at most 3,676), mean insertion 287.4 ps, regions 7.0 ps apart at SS;
+strip setup +63.3 ps, hold +13.0 ps, HB cells 5,614 (2,925 in E), mean
+insertion 278.4 ps, regions 8.2 ps apart. The routed repair's hold call
+found 69 endpoints of the base under 11 ps and padded them with 1,298
+cells.
 The hold margin costs 1,300 HB cells; ``-recover`` gave back little, the
 slack being within 10 ps of the margin. F was not signed off and not
 adopted.
