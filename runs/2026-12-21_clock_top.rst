@@ -282,7 +282,20 @@ changed paths, setup SS: released / patched   64.4 / 22.0    108.6 / -34.9  62.0
 design setup SS / hold FF, ps                 26.2 / 7.2     30.1 / 7.7     22.5 / 6.8     35.0 / 7.0
 released level's setup SS, ps                 60.0           84.9           52.9           86.6
 router check                                  0 violations   0 violations   0 violations   0 violations
+HB cells placed by the ECO                    0              0              --             --
 ============================================  =============  =============  =============  =============
+
+On E's ECO levels ``make eco-measure`` reads: ``clk`` mean insertion at SS
+287.8 and 279.6 ps, regions 7.1 ps apart on both, SRAM leads at FF 16.6 to
+26.5 ps and 15.8 to 33.7 ps, HB cells 3,297 and 2,925 (all from hold
+repair, none from the ECO; release 1.2's ECO levels placed 19 and 24, 36 and
+256 of the levels' HB cells by setup or electrical repair), signal wire
+771.6 and 751.8 mm (+1.3 % and +1.6 % over their released levels). The
+project's checks on them: equivalence with the patched RTL (scan enable at
+0) EQUIVALENT on both (82 and 83 s), connectivity against the released
+netlists PASS, layout targets with the HB record PASS, scan flush through
+all 8 chains PASS on all four generation 1.3 netlists (2,073 shifts on the
+base and strip, 2,074 on the ECO levels).
 
 The ECO's repair aims at its released level's setup slack and may only size
 and add cells on its own nets (no start cell moves or changes). On D's base
