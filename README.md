@@ -45,7 +45,8 @@ The flow's generation 1.3 (`FLOW_GENERATION=1.3`) builds a `clk` tree
 under a root placed at the foot of the band above the middle channel, 5 to
 7 buffers deep in both revisions (release 1.1's strip: 7 to 11), with no HB
 cell placed by a setup or electrical repair. Its layouts (run E of
-`runs/2026-12-21_clock_top.rst`) passed whole recording runs: base and
+`runs/2026-12-21_clock_top.rst`, scripts of commit 44a65ca, sha256 in
+`runs/generation-1.3/layouts.sha256`) passed whole recording runs: base and
 strip SIGNOFF PASS (2026-12-21 21:14 to 23:31, 28 and 29 checks), setup at
 SS +59.4 and +90.1 ps, hold at FF +7.2 and +7.3 ps, power at SS 78.76 and
 78.40 mW. The base's power is above release 1.1's (78.14 mW) and both hold
@@ -287,6 +288,10 @@ utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
   base's placed netlist (23:42).
 
 ## Release
+
+Release 1.3 (the designed `clk` top and HB cells for hold only, all four
+levels laid out again) is not made: see the status above and "Open items".
+Until it is, the default flow generation rebuilds the released layouts.
 
 Release 1.2 (the GAP ECO levels) is commit b269e37. Its figures come
 from a fresh clone with an empty build folder: `make release-views` on
