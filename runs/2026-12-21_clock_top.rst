@@ -248,6 +248,20 @@ left 4,503 SLVT cells in its final netlist against 1,755 in release 1.1
 base (+60.0 and +59.4) and differ by 5.2 ps on the strip (+84.9 and +90.1),
 so the 40 and 50 ps margins overshoot the aim by about 18 ps on the base.
 
+Where the base's power went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own power report (``report_power -corner SS`` on each final
+layout with its extraction, default switching activity, not the workload
+that sign-off uses) follows sign-off's direction: release 1.1's base 109 mW
+and E's 110 mW, release 1.1's strip 107 mW and E's 106 mW. On the base the
+combinational cells take 1.0 mW more (39.8 to 40.8 mW, their leakage 0.42
+to 0.56 mW) and the clock network 0.37 mW more (7.57 to 7.94 mW); sequential
+cells and macros are unchanged. On the strip the clock network takes 1.1 mW
+less (8.14 to 7.05 mW). The base's excess thus comes mostly from the setup
+repair's threshold swaps and sizing toward the 40 ps margin, and a third
+of it from its tree.
+
 Run F (a trial, not adopted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
