@@ -280,6 +280,13 @@ The hold margin costs 1,300 HB cells; ``-recover`` gave back little, the
 slack being within 10 ps of the margin. F was not signed off and not
 adopted.
 
+Run G, on the base alone, lowers only the margins (20 ps at the routing
+stage, 40 ps in the routed repair, hold margin 5 ps as in E): setup +51.0
+ps, hold at FF +8.4 ps, 4,195 SLVT cells, HB cells 3,827 (the routed
+repair's hold call padded 527 where E's padded none), and the flow's power
+report 111 mW against E's 110 mW. Lower margins alone did not bring the
+base's power down; G was not signed off and not adopted.
+
 ECO levels on the new layouts
 -----------------------------
 
