@@ -588,8 +588,12 @@ on its layouts rebuilt byte for byte the same evening.
        their means, the depth and the HB cells by the repair that placed
        them.
      - the run record's before-and-after table
-     - flow figures in the run record of the change; sign-off figures
-       pending
+     - the run record's tables: flow figures of the five layout runs and of
+       release 1.1, and sign-off figures of the recording runs of run E's
+       base and strip (SIGNOFF PASS, 2026-12-21 23:31). Against the aims:
+       spread, region means, depth, HB cells, setup and hold met on both;
+       the base's mean insertion (287.6 against 285.3 ps) and its power
+       (78.76 against 78.14 mW) missed
    * - DR-38
      - Releases 1.1 and 1.2 could no longer be rebuilt once the shared
        scripts (``cts.tcl``, the routing stage, the ECO repair) changed.
@@ -598,10 +602,13 @@ on its layouts rebuilt byte for byte the same evening.
        setting (``FLOW_GENERATION``, default 1.1); a stage's content stamp
        names the generation when it is not 1.1.
      - rebuild of the released layouts at the default on the final scripts
-     - pass for the released revisions: ``make final`` at the default on
-       2026-12-21 (20:44 to 20:52) rebuilt both layouts identical by sha256
-       (odb, DEF, GDS) to release 1.1's manifests; ECO levels and the
-       clean-clone ``make release-views`` pending
+     - pass for the layouts: at the default generation, ``make final`` and
+       ``make eco-layout`` on the scripts of commit 5a90d6a (2026-12-21,
+       21:33 to 21:40) rebuilt all four released levels identical by sha256
+       (odb, DEF, GDS) to release 1.1's and 1.2's manifests; the committed
+       scripts of commit 31230e5 rebuilt generation 1.3's layouts of run D
+       identical in a clean clone. The clean-clone ``make release-views``
+       was not run
    * - DR-39
      - The ECO was not "the same script": its repair ran electrical, setup
        and hold repair with HB cells freed, so release 1.2's evidence does
