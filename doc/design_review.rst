@@ -607,8 +607,10 @@ on its layouts rebuilt byte for byte the same evening.
        21:33 to 21:40) rebuilt all four released levels identical by sha256
        (odb, DEF, GDS) to release 1.1's and 1.2's manifests; the committed
        scripts of commit 31230e5 rebuilt generation 1.3's layouts of run D
-       identical in a clean clone. The clean-clone ``make release-views``
-       was not run
+       identical in a clean clone, and those of commit 6be129c rebuilt all
+       four layouts of run E that the recording runs signed off identical
+       by sha256 in a clean clone (00:36 to 01:00). The clean-clone
+       ``make release-views`` was not run
    * - DR-39
      - The ECO was not "the same script": its repair ran electrical, setup
        and hold repair with HB cells freed, so release 1.2's evidence does

@@ -211,6 +211,13 @@ below.
 Sign-off of the layouts of E
 ----------------------------
 
+A clean clone of commit 6be129c with an empty build folder for the layout
+stages (synthesis, floorplan and placement copied from E's folder, whose
+stages the generation does not touch) rebuilt all four layouts of E
+identical by sha256 to ``runs/generation-1.3/layouts.sha256`` (``make
+final`` and ``make eco-layout`` with ``FLOW_GENERATION=1.3``, 2026-12-22
+00:36 to 01:00).
+
 Whole recording runs (``signoff run signoff/LEVEL.toml --record -j 7``) of
 both revisions on the layouts of E, from 21:14, side by side and, from
 21:32 and 22:50, beside the ECO levels' runs; each in the build folder of
