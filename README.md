@@ -142,8 +142,8 @@ lock,design,bench` on `signoff/lapua_toe_eco.toml`), longest first, each
 taking its share of the cores still free (3, 3, 3 and 2 on 15 cores). The
 flow keeps its pinned thread counts (four; eight in floorplan and
 placement), since its layouts repeat exactly only at those. No CI run with
-this split has been timed here: the machine ran sign-off runs all through
-the session that made it. Before it, with six streams of four threads, CI's
+this split has been timed here: the machine was running whole sign-off
+runs from the change of the split on. Before it, with six streams of four threads, CI's
 run of commit 0880f85 passed in 2,060 s, and `.ci/run` on a clean clone of
 commit e52ba21 with an empty HOME (2026-12-21, 00:26 to 01:00, nothing else
 running) took 1,979 s: mutants 1,978 s, coverage 1,829 s, bench 1,755 s,
