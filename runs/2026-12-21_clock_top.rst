@@ -342,3 +342,14 @@ at +33.2 and +30.6 ps, the ECO ended within 0.5 ps of them; with the
 released levels now at +60.0 and +84.9 ps, it ends 33.8 and 54.8 ps below.
 The plan's aim for the ECO levels (within 2 ps) is missed; the ECO levels'
 own goals (cells added at most 571, moved 0, removed 0) are met.
+
+Recording run of the base ECO level (``signoff run
+signoff/lapua_toe_eco.toml --record -j 4``, from 21:32 beside the other
+runs, 2026-12-22 01:36): SIGNOFF PASS, 29 checks passed, frozen 5 of 5 at 0
+changes, goals 8 of 8 (cells added 525, moved 0, removed 0), nets rerouted
+1,081; setup at SS +35.1 ps on the late-verdict lane's word
+(``u_ctx_update.late_word[180]``), 24.3 ps below its released level's
++59.4 ps; hold at FF +7.2 ps; power at SS 78.96 mW; IR drop 2.49 %
+(excerpt ``runs/signoff/lapua_toe_eco.generation-1.3.txt``). The strip ECO
+level's recording run, started at 22:50 with three threads, had not ended
+when this record was written; it is to be run again.

@@ -1,4 +1,4 @@
-# rows that the recording runs of flow generation 1.3 wrote (signoff run --record, 2026-12-21, build folder of their own); runs/signoff.csv keeps the released levels' record until release 1.3
+# rows that the recording runs of flow generation 1.3 wrote (signoff run --record, 2026-12-21/22, build folder of their own): base, strip and base ECO; runs/signoff.csv keeps the released levels' record until release 1.3
 name,figure,value
 lapua_toe,bench_bits_per_cycle,256
 lapua_toe,bench_cycles_per_segment,2
@@ -36,3 +36,21 @@ lapua_toe_strip,setup_slack_ns,0.090124
 lapua_toe_strip,synth_cells,50661
 lapua_toe_strip,timed_endpoints,66904
 lapua_toe_strip,wire_length_um,774493
+lapua_toe_eco,bench_bits_per_cycle,256
+lapua_toe_eco,bench_cycles_per_segment,2
+lapua_toe_eco,bench_latency_max,11
+lapua_toe_eco,bench_latency_min,11
+lapua_toe_eco,cell_area_um2,10298.2
+lapua_toe_eco,core_area_um2,42198.6
+lapua_toe_eco,die_area_um2,43465.3
+lapua_toe_eco,excepted_endpoints,1310
+lapua_toe_eco,exceptions,14
+lapua_toe_eco,hold_slack_ns,0.007236
+lapua_toe_eco,latency_spread,0
+lapua_toe_eco,max_delays_ns,1
+lapua_toe_eco,period_ns,1
+lapua_toe_eco,power_mw,78.9634
+lapua_toe_eco,setup_slack_ns,0.035099
+lapua_toe_eco,synth_cells,50468
+lapua_toe_eco,timed_endpoints,66912
+lapua_toe_eco,wire_length_um,811208

@@ -49,7 +49,9 @@ cell placed by a setup or electrical repair. Its layouts (run E of
 `runs/generation-1.3/layouts.sha256`) passed whole recording runs: base and
 strip SIGNOFF PASS (2026-12-21 21:14 to 23:31, 28 and 29 checks), setup at
 SS +59.4 and +90.1 ps, hold at FF +7.2 and +7.3 ps, power at SS 78.76 and
-78.40 mW. The base's power is above release 1.1's (78.14 mW) and both hold
+78.40 mW; the base ECO level's recording run on them passed too (SIGNOFF
+PASS, 29 checks, cells added 525, setup +35.1 ps); the strip ECO's was
+not finished. The base's power is above release 1.1's (78.14 mW) and both hold
 slacks are below release 1.1's (+9.2, +8.6 ps), so release 1.3 is not made
 from these layouts; the released levels stay release 1.1's and 1.2's, and
 the default generation (1.1) still rebuilds them byte for byte (all four
