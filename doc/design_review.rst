@@ -621,7 +621,10 @@ on its layouts rebuilt byte for byte the same evening.
        runs.
      - whole recording and release runs of both ECO levels; a DRC draw
        over the added cells
-     - pending
+     - in part: the base ECO level's recording run on generation 1.3's
+       layouts passed (SIGNOFF PASS, 29 checks, 2026-12-22 01:36; cells
+       added 525); the strip ECO's recording run, both release runs and the
+       DRC draw over the added cells are still to run
    * - DR-40
      - The SRAM twins still load the tree after it was balanced, and the
        sizing of the tapped nets' drivers does not take the load back. On
