@@ -7,6 +7,9 @@
   `include "review/old_ack.svh"
   `include "review/punt_gate_reset.svh"
 
+  // Directed cases of later fixes
+  `include "lapua_toe_cases.svh"
+
   task automatic test_review();
     review_age_run_end();
     review_pure_ack();
@@ -14,4 +17,5 @@
     review_ring_pass();
     review_old_ack();
     review_punt_gate_reset();
+    test_cases();
   endtask

@@ -1,0 +1,5 @@
+// Directed cases of later fixes, included by the review cases' file. Each group of cases
+// lives in a file of its own under cases/, and test_cases() runs every group in turn.
+
+  task automatic test_cases();
+  endtask
