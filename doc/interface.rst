@@ -184,7 +184,7 @@ DELIVER also moves ``rcv_nxt`` and counts the segment:
   segment. Otherwise ``rcv_nxt = end``.
 - ``ack_count`` grows by one plus the number of drained entries, stopping
   at 255, and the connection's ACK-pending bit is set.
-- When the new ``ack_count`` reaches ``ACK_THRESHOLD`` (and that register is
+- When the new ``ack_count`` is at least ``ACK_THRESHOLD`` (and that register is
   not zero), an ACK request with reason COUNT is sent, ``ack_count`` is
   cleared and the ACK-pending bit is cleared.
 - In release 1.2, a DELIVER on a connection that has parked data at its
@@ -224,8 +224,10 @@ such a segment is either of the two.
 Every ``2^AGE_SHIFT`` cycles each entry's age grows by one. An entry whose age
 reaches ``AGE_LIMIT`` (when that register is not zero) is released to
 ``m_punt`` with code ``AGED``, unless a drain has claimed it. The order of
-released segments on ``m_punt`` relative to live punts is free, but each
-segment's beats stay together.
+released segments on ``m_punt``, among themselves and relative to live punts,
+is free, but each segment's beats stay together. An entry released to
+``m_punt`` (aged or flushed) stays in use until its segment has been sent, as
+a drained one does.
 
 Output streams
 --------------
@@ -250,7 +252,8 @@ parked. Its descriptor beat and payload equal the parked segment's, with
 
 In-order latency: with no drain, release, ring stall or east backpressure in
 the way, every beat of a delivered or punted segment appears on its east port
-exactly 11 cycles after the cycle in which it was accepted on the west port.
+12 cycles after the cycle in which it was accepted on the west port, 11 cycles
+from the input register to the output register.
 
 ACK request word (``m_ack_tdata``):
 
@@ -441,7 +444,8 @@ first edge in reset. ``clk`` runs at 1 GHz and ``ring_clk`` at 250 MHz or
 slower; a ``ring_clk`` faster than about 330 MHz leaves no margin there. A
 stopped ``ring_clk`` is allowed: the windows below are counted in
 ``ring_clk`` edges, not in time, so after a long stop they close only once
-the clock runs again.
+the clock runs again. A command whose last word was taken before ``ring_clk``
+stops is carried out, and its response waits for the clock.
 
 Each side's reset also reaches the other side through a two-flop
 synchronizer. The two command and response queues between the sides are

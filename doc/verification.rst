@@ -173,7 +173,8 @@ checks a property or settles the order from what it sees:
 
 Besides the exact comparisons, these property checks run wherever they
 apply: no two descriptors are accepted in consecutive cycles; every in-order
-beat of the workload leaves exactly 11 cycles after acceptance; every ring word
+beat of the workload reaches the output register 11 cycles after the input
+register took it (offered in the 12th cycle after its acceptance); every ring word
 returns one ring cycle after it went in; the port checks around the resets
 (above); in the reset run, a frame for this node that reaches it before the sweep ends comes
 back BUSY, and one that reaches it more than 16 ring cycles after the sweep
@@ -1326,10 +1327,12 @@ Open points
     for the causes that the interface specification lists (Segment input),
     none of which is the ring clock;
     the rate of one beat in three cycles is the bench's.
-  - Not specified and not tested: whether a command TAKEN before the ring
-    clock stops is carried out while it stands, and when. Read from the RTL,
-    the ``clk`` side reads the command queue in ``clk`` behind a pointer
-    already synchronized, so it would be; no run checks it.
+  - Not tested: that a command TAKEN before the ring clock stops is carried
+    out while it stands, its response waiting for the clock (interface
+    specification, Reset). Read from the RTL, the ring side writes the
+    command queue at the edge that takes the last word, and the ``clk`` side
+    reads the queue in ``clk`` behind the synchronized write pointer; no run
+    checks it.
   - The outcome "reset in full" of a ``ring_rst_n`` pulse inside a stop is
     allowed and has checks of its own (the FETCH cut, no response left), but
     the design never takes it (its synchronizer samples only at ring edges),

@@ -73,7 +73,7 @@ rest on the SRAM models (typical views only, no layout) are estimates.
 | Ring clock 250 MHz | met (sign-off slack and clocks) | met |
 | Modes func and shift | both timed by sign-off, met | both timed, met |
 | West input 450 ps, east output 500 ps, ring 1.6 ns | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) |
-| In-order latency at most 11 cycles, same for every beat | 11 and 11 (bench workload) | same netlist |
+| In-order latency at most 11 cycles, same for every beat | 11 and 11 cycles from the input register to the output register (bench workload; the east handshake comes 12 edges after the west one) | same netlist |
 | One segment every two cycles | 2.000 cycles per segment | same netlist |
 | 256 bits every cycle | 256.0 bits per cycle | same netlist |
 | SLVT at most 28% of cells | 2.65% synthesized | same netlist |
@@ -266,8 +266,9 @@ utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
   sign-off's bench does not include and which names RTL signals; DR-24 is
   met only at the slow ring clock of `SC_SLOW_RING`; which DR-18 outcome a
   FETCH takes within five ring cycles of the reset is not checked (both are
-  allowed); when a command taken before `ring_clk` stops is carried out is
-  not specified by the interface and not tested; the "reset in full" branch
+  allowed); that a command taken before `ring_clk` stops is carried out, with
+  its response waiting for the clock (interface specification, Reset), is
+  not tested; the "reset in full" branch
   of a ring reset inside a stopped ring clock never ran. The reset scenarios
   added after release 1.0 (`SC_RING_STOP`, the nine `SC_FETCH_RESET` cases)
   have been through sign-off's bench, mutants and coverage checks (CI's runs
