@@ -281,10 +281,12 @@ do, and keep the rules above without this section.
 GAP requests are sent only while ``ACK_THRESHOLD`` is not zero, as read at
 the segment's prediction, in the same way as COUNT requests. A segment
 predicted before a write of zero to the register can still send its
-request after the write (at most two such requests, below the ACK queue's
-stall level). With the threshold and ``ACK_TICK`` both zero, the block
-offers no further ACK request, so firmware that makes its own ACKs may leave
-``m_ack_tready`` low.
+request after the write (at most two such requests). A timer read started
+before a write of zero to ``ACK_TICK`` takes effect can still send its
+TIMER request after it (at most one, see the ACK timer under Register
+ring). Once both writes have taken effect, the block offers no ACK request
+beyond these three, fewer than the four that reach the ACK queue's stall
+level, so firmware that makes its own ACKs may leave ``m_ack_tready`` low.
 
 A connection has parked data at a segment's prediction when the tracker holds
 an entry of it that the ``OVERLAP`` check of step 5 compares against. Entries
@@ -415,7 +417,16 @@ addresses return zero.
 ACK timer: every ``ACK_TICK`` cycles a scan starts over the ACK-pending map.
 For each pending connection it reads the context through the update path,
 sends an ACK request with reason TIMER, clears ``ack_count`` and clears the
-bit. A tick that comes while a scan is running is dropped.
+bit. A tick that comes while a scan is running is dropped. The scan reads
+only connections whose bit is set with every earlier update applied: a
+timer read of a connection that comes before an INSTALL or FLUSH of it
+sends its request on the old context, and the command's word then stands;
+after the command, the connection is read only once a later segment has
+set its bit again. A write of zero to ``ACK_TICK`` ends a running scan
+when it takes effect, and no timer read starts after that. A timer read
+already started then can still send its TIMER request, so at most one
+TIMER request leaves after the write, even after a READ_REG of
+``ACK_TICK`` has returned zero.
 
 Reset
 -----

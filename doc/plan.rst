@@ -753,10 +753,17 @@ The tick counter loads ``ACK_TICK`` and counts down, ticking every
 A tick starts a scan if none is running. The scan reads word 0 to word 31 in
 turn, two cycles a word, into a pending mask, and offers the lowest pending
 bit for an ``ACC_TIMER`` access. A bit leaves the mask when the access
-requester takes it or when the map bit is cleared meanwhile, so no index is requested
-twice in one scan, and, with one access outstanding, never before its earlier
-access is done. A bit set in a word the scan has passed waits for the next
-scan. An empty scan takes 64 cycles.
+requester takes it, when the map bit is cleared meanwhile, or as soon as a
+clear of it is on its way to the map, at an update port or in the update
+registers; so no index is requested twice in one scan, and, with one access
+outstanding, never before its earlier access is done. An install's or
+flush's clear reaches the map two edges after ``acc_done``, and the command
+controller frees the access port one edge after it: the mask has dropped the
+bit by then, so the timer never reads a connection after a command that
+cleared its bit. A bit set in a word the scan has passed waits for the next
+scan. An empty scan takes 64 cycles. While ``ACK_TICK`` is 0 the scanner
+offers nothing and a running scan ends; the one timer access that the
+requester may have taken before the write still runs.
 
 Context path
 ------------

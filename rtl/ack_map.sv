@@ -3,7 +3,8 @@
 // behind its own clock gate. The context update sets and clears bits, and
 // installs and flushes clear them. Every ACK_TICK cycles a scan walks the
 // words in order and offers each pending connection for a timer access, one
-// at a time; bits cleared meanwhile are skipped.
+// at a time. A bit is offered only while no clear of it is on its way to the
+// map, and ACK_TICK at 0 ends a running scan.
 module ack_map (
   input  logic        clk,
   input  logic        rst,
@@ -122,6 +123,18 @@ module ack_map (
   assign live_word = map[scan_word];
   assign lowest = pending & (~pending + 32'd1);
 
+  // Bits of the scanned word whose clear is on its way to the map: at the
+  // update ports, or registered and applied at the next edge. A command's
+  // clear reaches the map two edges after its access is done, and the access
+  // port is free again after one, so the mask drops such a bit before the
+  // scanner can offer it.
+  logic [31:0] clearing;
+
+  assign clearing = ({32{clr_valid & (clr_index[9:5] == scan_word)}} & (32'd1 << clr_index[4:0]))
+                  | ({32{am_valid & ~am_set & (am_index[9:5] == scan_word)}} & (32'd1 << am_index[4:0]))
+                  | ({32{upd_clr_valid & (upd_clr_index[9:5] == scan_word)}} & clr_bit)
+                  | ({32{upd_am_valid & ~upd_am_set & (upd_am_index[9:5] == scan_word)}} & am_bit);
+
   always_comb begin
     lowest_index = '0;
     for (int i = 0; i < 32; i++) begin
@@ -131,7 +144,11 @@ module ack_map (
     end
   end
 
-  assign scan_want = scan_active & ~scan_load & (pending != 32'd0);
+  // ACK_TICK at 0 stops the timer at once: no offer, and a running scan ends
+  logic timer_on;
+
+  assign timer_on = reg_ack_tick != 24'd0;
+  assign scan_want = scan_active & timer_on & ~scan_load & (pending != 32'd0);
   assign scan_index = {scan_word, lowest_index};
 
   always_ff @(posedge clk) begin
@@ -140,6 +157,9 @@ module ack_map (
       scan_load <= 1'b0;
       scan_word <= '0;
       pending <= '0;
+    end else if (~timer_on) begin
+      scan_active <= 1'b0;
+      scan_load <= 1'b0;
     end else if (~scan_active) begin
       if (tick) begin
         scan_active <= 1'b1;
@@ -148,7 +168,7 @@ module ack_map (
       end
     end else if (scan_load) begin
       scan_load <= 1'b0;
-      pending <= live_word;
+      pending <= live_word & ~clearing;
     end else if (pending == 32'd0) begin
       if (scan_word == 5'd31) begin
         scan_active <= 1'b0;
@@ -157,9 +177,9 @@ module ack_map (
         scan_word <= scan_word + 5'd1;
       end
     end else if (scan_take) begin
-      pending <= pending & live_word & ~lowest;
+      pending <= pending & live_word & ~clearing & ~lowest;
     end else begin
-      pending <= pending & live_word;
+      pending <= pending & live_word & ~clearing;
     end
   end
 
