@@ -355,7 +355,17 @@ review          The five cases of the second reading of the plan (DR-12 to
                 ``m_punt`` output registers, both resets follow, and
                 ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` of both streams
                 must then read zero, since every flip-flop is reset
-                (interface specification, Reset).
+                (interface specification, Reset). ACK timer (directed cases
+                of later fixes, ``tb/cases``): threshold 0, 64 connections
+                pending, ``ACK_TICK`` written 0 and read back at the first
+                TIMER request, then ``m_ack_tready`` held low: 192 in-order
+                segments pass within two cycles each plus 200, and at most
+                one TIMER request leaves after the readback; threshold 255,
+                40 trials with ``ACK_TICK`` 1 to 30 and a wait of up to
+                ``ACK_TICK`` + 20 cycles after one segment, then two FLUSHes
+                (the same word; ``ack_count`` as counted when no TIMER
+                request left) or an INSTALL with ``ack_count`` 105 and a
+                FLUSH (105 read back, no TIMER request on the new word).
 ==============  ===============================================================
 
 Reset scenarios
