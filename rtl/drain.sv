@@ -15,8 +15,6 @@ module drain
   input  logic              adv,
 
   input  beat_t             r10_beat,
-  input  logic              dec_valid,
-  input  logic [9:0]        dec_conn,
   input  logic              res_valid,
   input  route_t            res_route,
   input  logic [9:0]        res_conn,
@@ -36,8 +34,8 @@ module drain
   output logic              eng_stall,
 
   // Tracker
-  input  logic              rel_blocked,
   input  logic              rel_any,
+  input  logic              rel_left,
   input  logic              age_any,
   output logic              find_drain,
   output logic              find_flush,
@@ -119,7 +117,6 @@ module drain
   logic punt_beat;
   logic punt_boundary;
   logic rel_open;
-  logic rel_quiet;
   logic flush_empty;
   logic flush_job;
   logic age_job;
@@ -144,10 +141,10 @@ module drain
     end
   end
 
-  // A flush waits for every pending drain and unresolved segment of its connection
-  assign rel_open    = rel_req & rel_seen & ~rel_done & ~rel_blocked & ~claim_valid;
-  assign rel_quiet   = ~(dec_valid & (dec_conn == rel_conn)) & ~(res_valid & (res_conn == rel_conn));
-  assign flush_empty = (state == S_IDLE) & rel_open & ~rel_any & rel_quiet;
+  // A flush or install is done when none of its owed entries is left: those
+  // not claimed are sent by flush jobs, the claimed ones by their drains
+  assign rel_open    = rel_req & rel_seen & ~rel_done;
+  assign flush_empty = (state == S_IDLE) & rel_open & ~rel_left;
   assign flush_job   = rel_open & rel_any;
   assign age_job     = age_any & ~flush_job;
 
@@ -234,9 +231,9 @@ module drain
                 state <= (find_found && job_cur != job_end) ? S_SEND : S_END;
               end
               JOB_FLUSH: begin
-                // A connection that became busy again is retried later
-                state    <= (find_found && !rel_blocked) ? S_SEND : S_END;
-                job_done <= !find_found && !rel_blocked;
+                // Owed entries not yet ready, claimed or protected are left for later
+                state    <= find_found ? S_SEND : S_END;
+                job_done <= !find_found && !rel_left;
               end
               default: begin
                 state <= find_found ? S_SEND : S_END;

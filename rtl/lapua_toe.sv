@@ -139,6 +139,12 @@ module lapua_toe #(
   logic [9:0]     rel_conn;
   logic           rel_done;
 
+  // An install or flush access at R4, where its parked entries become owed
+  logic           acc4_valid;
+  logic           rel_mark;
+
+  assign rel_mark = acc4_valid & (acc_op != ACC_TIMER);
+
   rx_pipe #(
     .OOO_ENTRIES (OOO_ENTRIES)
   ) u_rx_pipe (
@@ -162,6 +168,7 @@ module lapua_toe #(
     .acc_done_op       (acc_done_op),
     .acc_done_index    (acc_done_index),
     .acc_done_word     (acc_done_word),
+    .acc4_valid        (acc4_valid),
     .lk3_valid         (lk3_valid),
     .lk3_conn          (lk3_conn),
     .lk3_seq           (lk3_seq),
@@ -243,6 +250,7 @@ module lapua_toe #(
     .trk_used          (trk_used),
     .rel_req           (rel_req),
     .rel_conn          (rel_conn),
+    .rel_mark          (rel_mark),
     .rel_done          (rel_done),
     .m_dlv_tdata       (m_dlv_tdata),
     .m_dlv_tkeep       (m_dlv_tkeep),

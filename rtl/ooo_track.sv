@@ -4,7 +4,8 @@
 // be at R4 and registers the overlap, run and free results, forwarding an
 // insertion or claim shown in that same cycle. Entries are allocated at the
 // PARK outcome, inserted at a good resolution, claimed by a good gap filler,
-// aged, and freed one at a time by the replay engine.
+// aged, marked as owed to a flush or install, and freed one at a time by the
+// replay engine.
 module ooo_track
   import lapua_pkg::*;
 #(
@@ -59,8 +60,9 @@ module ooo_track
 
   // Release status
   input  logic [9:0]         rel_conn,
-  output logic               rel_blocked,
+  input  logic               rel_mark,
   output logic               rel_any,
+  output logic               rel_left,
   output logic               age_any,
 
   // Search for the replay engine
@@ -118,6 +120,7 @@ module ooo_track
   logic [COUNT_W-1:0]   run_left  [N];
   logic [7:0]           age       [N];
   logic [255:0]         desc      [N];
+  logic [N-1:0]         owed;
 
   logic [N-1:0]         free_vec;
   assign free_vec = ~valid & ~alloc;
@@ -142,6 +145,24 @@ module ooo_track
   assign bad_now    = res_valid & (res_route == ROUTE_PARK) & ~res_good & ~res_same;
   assign claim_now  = res_valid & (res_route == ROUTE_DELIVER) & res_good & res_run_hit;
   assign ins_slot   = res_same ? alloc_slot : pend_slot;
+
+  // Entries owed to a flush or install: while the command's access is at R4
+  // (rel_mark), every entry of rel_conn, and the entry that an outcome of
+  // rel_conn allocates then, becomes owed. Later lookups and joins leave owed
+  // entries out, so only a segment predicted before the command's write can
+  // claim one.
+  logic [N-1:0] rel_eq;
+  logic [N-1:0] hold;
+  logic         mark_alloc;
+  logic         ins_owed;
+
+  for (genvar i = 0; i < N; i++) begin : g_rel_eq
+    assign rel_eq[i] = (conn[i] == rel_conn);
+  end
+
+  assign hold       = owed | ({N{rel_mark}} & rel_eq);
+  assign mark_alloc = rel_mark & (dec_conn == rel_conn);
+  assign ins_owed   = (rel_mark & (res_conn == rel_conn)) | (~res_same & owed[pend_slot]);
 
   // Pending free from the replay engine, applied when no resolution is shown
   logic               fp_pend;
@@ -212,8 +233,8 @@ module ooo_track
   logic [31:0]        new_run_end;
   logic [COUNT_W-1:0] new_run_left;
 
-  assign right_hit = valid & ~claimed & cmp_conn_eq & cmp_start_eq;
-  assign left_run  = {N{ins_now}} & valid & ~claimed & cmp_conn_eq & cmp_join_eq;
+  assign right_hit = {N{~ins_owed}} & valid & ~claimed & ~hold & cmp_conn_eq & cmp_start_eq;
+  assign left_run  = {N{ins_now & ~ins_owed}} & valid & ~claimed & ~hold & cmp_conn_eq & cmp_join_eq;
   assign claim_vec = {N{claim_now}} & valid & ~claimed & cmp_conn_eq & cmp_claim_eq;
   assign right_any = |right_hit;
 
@@ -270,13 +291,13 @@ module ooo_track
   for (genvar i = 0; i < N; i++) begin : g_lookup
     assign q_conn_eq[i] = (conn[i] == q_conn);
     assign q_overlap[i] = live[i] & q_conn_eq[i] & seq_before(seq_start[i], q_end) & seq_before(q_seq, seq_end[i]);
-    assign q_hit[i]     = live[i] & q_conn_eq[i] & (seq_start[i] == q_end);
+    assign q_hit[i]     = live[i] & ~hold[i] & q_conn_eq[i] & (seq_start[i] == q_end);
   end
 
   // Entry inserted in this cycle
   assign n_conn_eq = ins_now & (res_conn == q_conn);
   assign n_overlap = n_conn_eq & seq_before(res_seq, q_end) & seq_before(q_seq, res_end);
-  assign n_hit     = n_conn_eq & (res_seq == q_end);
+  assign n_hit     = n_conn_eq & ~ins_owed & (res_seq == q_end);
 
   // The hit entry's run, as it stands after an insertion of this cycle
   always_comb begin
@@ -313,21 +334,20 @@ module ooo_track
     end
   end
 
-  // Unresolved outcome and its allocation
-  logic       unres;
-  logic [9:0] unres_conn;
+  // Unresolved claim: a DELIVER with a run hit whose resolution is still to
+  // come, shown meanwhile on res_* (from the cycle after its dec_valid), and
+  // the allocation of an unresolved PARK
+  logic claim_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      unres      <= 1'b0;
-      unres_conn <= '0;
+      claim_wait <= 1'b0;
       pend_slot  <= '0;
     end else begin
-      if (dec_valid & ~res_valid & (park_dec | ((dec_route == ROUTE_DELIVER) & dec_run_hit))) begin
-        unres      <= 1'b1;
-        unres_conn <= dec_conn;
+      if (dec_valid & ~res_valid & (dec_route == ROUTE_DELIVER) & dec_run_hit) begin
+        claim_wait <= 1'b1;
       end else if (res_valid) begin
-        unres      <= 1'b0;
+        claim_wait <= 1'b0;
       end
       if (alloc_take) begin
         pend_slot <= alloc_slot;
@@ -421,6 +441,7 @@ module ooo_track
         alloc[i]     <= 1'b0;
         claimed[i]   <= 1'b0;
         ready[i]     <= 1'b0;
+        owed[i]      <= 1'b0;
         run_end[i]   <= '0;
         run_left[i]  <= '0;
         age[i]       <= '0;
@@ -430,6 +451,10 @@ module ooo_track
           alloc[i]   <= 1'b1;
           claimed[i] <= 1'b0;
           ready[i]   <= 1'b0;
+          owed[i]    <= mark_alloc;
+        end
+        if (rel_mark & rel_eq[i] & (valid[i] | alloc[i])) begin
+          owed[i] <= 1'b1;
         end
         if (ins_now & (ins_slot == SLOT_W'(i))) begin
           valid[i]     <= 1'b1;
@@ -442,6 +467,7 @@ module ooo_track
         end
         if (bad_now & (pend_slot == SLOT_W'(i))) begin
           alloc[i] <= 1'b0;
+          owed[i]  <= 1'b0;
         end
 
         // The run the new entry joins at its end
@@ -458,6 +484,7 @@ module ooo_track
           valid[i]   <= 1'b0;
           claimed[i] <= 1'b0;
           ready[i]   <= 1'b0;
+          owed[i]    <= 1'b0;
         end
         if (split_vec[i]) begin
           run_end[i]  <= fp_start;
@@ -532,45 +559,40 @@ module ooo_track
     end
   end
 
-  // Release candidates
+  // Release candidates. An entry is protected while the unresolved claim's
+  // run is its run, since that claim will take it. Owed entries are left to
+  // their flush or install.
   logic [N-1:0] aged;
   logic [N-1:0] protect;
   logic [N-1:0] age_cand;
-  logic [N-1:0] rel_eq;
+  logic [N-1:0] owed_cand;
   logic         adv_q;
   logic         event_q;
 
-  for (genvar i = 0; i < N; i++) begin : g_release
-    assign protect[i] = (lk3_valid & (conn[i] == lk3_conn))
-                      | (lk4_valid & (conn[i] == lk4_conn))
-                      | (unres & (conn[i] == unres_conn));
-    assign rel_eq[i]  = (conn[i] == rel_conn);
-  end
+  assign protect = {N{claim_wait}} & cmp_conn_eq & cmp_claim_eq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      aged        <= '0;
-      age_cand    <= '0;
-      rel_blocked <= 1'b0;
-      rel_any     <= 1'b0;
-      adv_q       <= 1'b0;
-      event_q     <= 1'b0;
+      aged      <= '0;
+      age_cand  <= '0;
+      owed_cand <= '0;
+      rel_any   <= 1'b0;
+      adv_q     <= 1'b0;
+      event_q   <= 1'b0;
     end else begin
       for (int i = 0; i < N; i++) begin
         aged[i] <= (reg_age_limit != 8'd0) & (age[i] >= reg_age_limit);
       end
-      age_cand    <= aged & ~protect;
-      rel_blocked <= (|(rel_eq & (alloc | (valid & (claimed | ~ready)))))
-                   | (unres & (unres_conn == rel_conn))
-                   | (dec_valid & (dec_conn == rel_conn))
-                   | (res_valid & (res_conn == rel_conn));
-      rel_any     <= |(rel_eq & valid & ~claimed & ready);
-      adv_q       <= adv;
-      event_q     <= dec_valid | res_valid;
+      age_cand  <= aged & ~protect & ~owed;
+      owed_cand <= owed & ~protect;
+      rel_any   <= |(owed & ~protect & valid & ~claimed & ready);
+      adv_q     <= adv;
+      event_q   <= dec_valid | res_valid;
     end
   end
 
-  assign age_any = |(age_cand & valid & ~claimed & ready);
+  assign age_any  = |(age_cand & valid & ~claimed & ready & ~owed);
+  assign rel_left = |(owed & (valid | alloc));
 
   // Search: waits until resolutions, frees and the pipeline have settled
   logic [N-1:0] find_vec;
@@ -582,9 +604,9 @@ module ooo_track
     if (find_drain) begin
       find_vec = valid & claimed & eng_conn_eq & eng_start_eq;
     end else if (find_flush) begin
-      find_vec = valid & ~claimed & ready & rel_eq;
+      find_vec = owed_cand & valid & ~claimed & ready;
     end else if (find_age) begin
-      find_vec = age_cand & valid & ~claimed & ready;
+      find_vec = age_cand & valid & ~claimed & ready & ~owed;
     end
   end
 

@@ -52,6 +52,7 @@ module out_path
 
   input  logic          rel_req,
   input  logic [9:0]    rel_conn,
+  input  logic          rel_mark,
   output logic          rel_done,
 
   output logic [255:0]  m_dlv_tdata,
@@ -74,8 +75,8 @@ module out_path
 );
 
   // Tracker to replay engine
-  logic              rel_blocked;
   logic              rel_any;
+  logic              rel_left;
   logic              age_any;
   logic              find_drain;
   logic              find_flush;
@@ -156,8 +157,9 @@ module out_path
     .reg_age_shift (reg_age_shift),
     .trk_used      (trk_used),
     .rel_conn      (rel_conn),
-    .rel_blocked   (rel_blocked),
+    .rel_mark      (rel_mark),
     .rel_any       (rel_any),
+    .rel_left      (rel_left),
     .age_any       (age_any),
     .find_drain    (find_drain),
     .find_flush    (find_flush),
@@ -200,8 +202,6 @@ module out_path
     .rst          (rst),
     .adv          (adv),
     .r10_beat     (r10_beat),
-    .dec_valid    (dec_valid),
-    .dec_conn     (dec_conn),
     .res_valid    (res_valid),
     .res_route    (res_route),
     .res_conn     (res_conn),
@@ -216,8 +216,8 @@ module out_path
     .dlv_count    (dlv_count),
     .punt_count   (punt_count),
     .eng_stall    (eng_stall),
-    .rel_blocked  (rel_blocked),
     .rel_any      (rel_any),
+    .rel_left     (rel_left),
     .age_any      (age_any),
     .find_drain   (find_drain),
     .find_flush   (find_flush),

@@ -26,6 +26,7 @@ module rx_pipe #(
   output lapua_pkg::acc_op_t    acc_done_op,
   output logic [9:0]            acc_done_index,
   output logic [255:0]          acc_done_word,
+  output logic                  acc4_valid,
 
   output logic                  lk3_valid,
   output logic [9:0]            lk3_conn,
@@ -254,6 +255,7 @@ module rx_pipe #(
   assign lk3_conn  = r3_index;
   assign lk3_seq   = r3_data[D_SEQ +: 32];
   assign lk3_end   = r3_end;
+  assign acc4_valid = r4_acc;
   assign lk4_valid = r4_desc;
   assign lk4_conn  = r4_index;
   assign lk4_seq   = r4_data[D_SEQ +: 32];
