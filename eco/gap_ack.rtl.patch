@@ -229,7 +229,7 @@
  
    // Prediction outcome at R5, and its resolution with the checksum verdict
    logic           dec_valid;
-@@ -175,6 +176,7 @@
+@@ -182,6 +183,7 @@
      .lk_run_end        (lk_run_end),
      .lk_run_count      (lk_run_count),
      .lk_free           (lk_free),
@@ -237,7 +237,7 @@
      .dec_valid         (dec_valid),
      .dec_route         (dec_route),
      .dec_conn          (dec_conn),
-@@ -220,6 +222,7 @@
+@@ -227,6 +229,7 @@
      .lk_run_end        (lk_run_end),
      .lk_run_count      (lk_run_count),
      .lk_free           (lk_free),
@@ -247,22 +247,24 @@
      .dec_conn          (dec_conn),
 --- a/rtl/ooo_track.sv
 +++ b/rtl/ooo_track.sv
-@@ -1,10 +1,10 @@
+@@ -1,11 +1,11 @@
  // Out-of-order tracker. Each entry holds one parked segment: its connection,
  // range, the end and length of the run it belongs to, its descriptor beat and
  // the state of its payload slot. Every cycle it looks up the segment that will
 -// be at R4 and registers the overlap, run and free results, forwarding an
 -// insertion or claim shown in that same cycle. Entries are allocated at the
 -// PARK outcome, inserted at a good resolution, claimed by a good gap filler,
--// aged, and freed one at a time by the replay engine.
+-// aged, marked as owed to a flush or install, and freed one at a time by the
+-// replay engine.
 +// be at R4 and registers the overlap, run, free and parked results,
 +// forwarding an insertion or claim shown in that same cycle. Entries are
 +// allocated at the PARK outcome, inserted at a good resolution, claimed by a
-+// good gap filler, aged, and freed one at a time by the replay engine.
++// good gap filler, aged, marked as owed to a flush or install, and freed one
++// at a time by the replay engine.
  module ooo_track
    import lapua_pkg::*;
  #(
-@@ -31,6 +31,7 @@
+@@ -32,6 +32,7 @@
    output logic [31:0]        lk_run_end,
    output logic [COUNT_W-1:0] lk_run_count,
    output logic               lk_free,
@@ -270,7 +272,7 @@
  
    // Outcome and resolution
    input  logic               dec_valid,
-@@ -258,6 +259,7 @@
+@@ -279,6 +280,7 @@
    logic [31:0]        run_end_d;
    logic [COUNT_W-1:0] run_count_d;
    logic               free_d;
@@ -278,7 +280,7 @@
  
    assign q_valid = adv ? lk3_valid : lk4_valid;
    assign q_conn  = adv ? lk3_conn  : lk4_conn;
-@@ -296,6 +298,7 @@
+@@ -317,6 +319,7 @@
    assign run_end_d   = (n_hit | hit_join) ? new_run_end : hit_run_end;
    assign run_count_d = n_hit ? new_run_left : hit_run_left;
    assign free_d      = free_two | ((|free_vec) & ~alloc_take) | bad_now | fp_apply;
@@ -286,7 +288,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -304,12 +307,14 @@
+@@ -325,12 +328,14 @@
        lk_run_end   <= '0;
        lk_run_count <= '0;
        lk_free      <= 1'b0;
@@ -311,7 +313,7 @@
  
    input  logic          dec_valid,
    input  route_t        dec_route,
-@@ -136,6 +137,7 @@
+@@ -137,6 +138,7 @@
      .lk_run_end    (lk_run_end),
      .lk_run_count  (lk_run_count),
      .lk_free       (lk_free),
@@ -360,7 +362,7 @@
  
 --- a/rtl/rx_pipe.sv
 +++ b/rtl/rx_pipe.sv
-@@ -40,6 +40,7 @@
+@@ -41,6 +41,7 @@
    input  logic [31:0]           lk_run_end,
    input  logic [$clog2(OOO_ENTRIES):0] lk_run_count,
    input  logic                  lk_free,
@@ -368,7 +370,7 @@
  
    output logic                  dec_valid,
    output lapua_pkg::route_t     dec_route,
-@@ -109,6 +110,7 @@
+@@ -110,6 +111,7 @@
    logic [COUNT_W-1:0] r5_run_count;
    logic [255:0] r5_ctx;
    logic [3:0]   dec_code;
@@ -376,7 +378,7 @@
  
    // Beats
    logic [5:1]   stage_valid;
-@@ -280,6 +282,7 @@
+@@ -282,6 +284,7 @@
      .lk_run_end     (lk_run_end),
      .lk_run_count   (lk_run_count),
      .lk_free        (lk_free),
@@ -384,7 +386,7 @@
      .verdict_seen   (verdict_seen),
      .verdict_good   (r3_good),
      .r5_desc        (r5_desc),
-@@ -297,7 +300,8 @@
+@@ -299,7 +302,8 @@
      .dec_conn       (dec_conn),
      .dec_end        (dec_end),
      .dec_run_hit    (dec_run_hit),
@@ -394,7 +396,7 @@
    );
  
    assign dec_seq = r5_data[D_SEQ +: 32];
-@@ -324,6 +328,7 @@
+@@ -326,6 +330,7 @@
      .dec_end           (dec_end),
      .dec_run_hit       (dec_run_hit),
      .dec_run_end       (dec_run_end),
