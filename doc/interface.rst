@@ -223,7 +223,9 @@ such a segment is either of the two.
 
 Every ``2^AGE_SHIFT`` cycles each entry's age grows by one. An entry whose age
 reaches ``AGE_LIMIT`` (when that register is not zero) is released to
-``m_punt`` with code ``AGED``, unless a drain has claimed it. The order of
+``m_punt`` with code ``AGED``, unless a drain has claimed it, a gap filler
+whose checksum verdict is still to come will claim it, or a FLUSH or INSTALL
+is releasing it. It does not wait for other segments of its connection. The order of
 released segments on ``m_punt`` relative to live punts is free, but each
 segment's beats stay together.
 
@@ -365,13 +367,14 @@ Commands:
 op             Action
 =============  ===============================================================
 INSTALL        Words 1 to 8 (word 1 is context bits 31:0) are written as the
-               context word at ``index``. Parked entries of that index are
-               released to ``m_punt`` with code ``FLUSHED``, and its ACK-pending
-               bit is cleared.
+               context word at ``index``. The entries of that index parked by
+               segments predicted before the write are released to ``m_punt``
+               with code ``FLUSHED``, and its ACK-pending bit is cleared.
 FLUSH          ``fast_path`` at ``index`` is cleared. Segments of that index
                already past prediction leave, a drain of that index ends,
-               parked entries of that index are released with code
-               ``FLUSHED``, the ACK-pending bit is cleared, and the context
+               the entries of that index parked by segments predicted before
+               the write are released with code ``FLUSHED``, the ACK-pending
+               bit is cleared, and the context
                word (with ``fast_path`` clear) is queued as a response.
 WRITE_REG      Word 1 is written to the register at ``index``.
 READ_REG       The register at ``index`` is queued as a response in word 1.
@@ -381,7 +384,15 @@ FETCH          The oldest response is removed from the queue and written
 =============  ===============================================================
 
 Commands are carried out one at a time in the order the node takes them, so
-a resent BUSY frame runs after every command taken before it. Firmware that
+a resent BUSY frame runs after every command taken before it. A segment
+predicted after an INSTALL's or FLUSH's write is handled under the new
+context; if it parks, it stays parked until a gap filler drains it, it ages
+out, or a later FLUSH or INSTALL releases it. A FLUSH or INSTALL waits only
+for the segments predicted before its write and for ``m_punt``, never for
+later segment traffic: with every east ``tready`` high it completes within
+1,200 cycles of its write (eight entries of 2,048 bytes drained or released,
+behind one live punted segment of 2,048 bytes on ``m_punt``), and the
+commands behind it then start. Firmware that
 needs two commands in order sends the second only after the first has
 returned TAKEN. Up to five commands can wait, four in the command queue and
 one in the command processor, and the response queue holds two responses. A

@@ -196,13 +196,16 @@ commit sets a connection's ACK-pending bit, and low when a commit clears it.
 Releases
 ~~~~~~~~
 
-For a flush or install, ``ctrl_path`` first has its ``ACC_CLEAR`` or
-``ACC_INSTALL`` access done, then raises ``rel_req`` with ``rel_conn`` and
-holds it until ``rel_done``. ``out_path`` waits for any pending or running
-drain of that connection to end, sends each of its parked entries to
-``m_punt`` with code ``FLUSHED``, frees them, and pulses ``rel_done``.
-Releases for age-out skip entries claimed for a drain, and entries of a
-connection that has a segment between R3 and an unresolved R5 outcome.
+For a flush or install, ``rel_conn`` is the command's index. While the
+command's ``ACC_CLEAR`` or ``ACC_INSTALL`` access is at R4 (``rel_mark``:
+``rx_pipe``'s access lane at R4 and ``acc_op`` not ``ACC_TIMER``), the
+tracker marks the entries of ``rel_conn`` as owed to it. ``ctrl_path`` raises
+``rel_req`` after the access is done and holds it until ``rel_done``.
+``out_path`` sends each owed entry that is not claimed to ``m_punt`` with code
+``FLUSHED``, lets the drains send the claimed ones, and pulses ``rel_done``
+when no owed entry is left. Releases for age-out skip entries claimed for a
+drain, owed entries, and the entries of the run that an unresolved gap
+filler will claim.
 
 Tracker and east outputs
 ------------------------
@@ -363,17 +366,19 @@ therefore comes 1 to ``2^AGE_SHIFT`` cycles later.
 Two registers stand between an age and its release:
 
 - ``aged``: ``AGE_LIMIT`` is not zero and ``age >= AGE_LIMIT``.
-- ``age_cand``: ``aged``, less the entries of a protected connection.
-  Protected connections are those of a descriptor slot at R3 (``lk3_valid``)
-  or at R4 (``lk4_valid``), and the connection of the unresolved outcome. The
-  unresolved outcome is a PARK, or a DELIVER with a run hit, from the cycle
-  after its ``dec_valid`` (when its resolution did not come beside it) until
-  its resolution.
+- ``age_cand``: ``aged``, less owed entries and protected entries. An entry
+  is protected while an unresolved claim will take it: ``claim_wait`` is high
+  from the cycle after the ``dec_valid`` of a DELIVER with a run hit whose
+  resolution did not come beside it, until its resolution, and meanwhile
+  ``res_*`` show that segment; the protected entries are those that the claim
+  compare (``res_conn`` and ``res_run_end``) matches.
 
-``age_any`` is high when a candidate is still valid, unclaimed and ready. An
-aged entry is thus skipped while it is claimed, while its payload is not yet
-written, and while a segment of its connection is at R3 or R4 or has an
-unresolved outcome. The release itself is a job of the replay engine.
+``age_any`` is high when a candidate is still valid, unclaimed, ready and not
+owed. An aged entry is thus skipped while it is claimed or owed, while its
+payload is not yet written, and while an unresolved gap filler will claim it.
+It does not wait for other segments of its connection: a segment at R3 or R4
+is looked up again while the replay engine holds the pipeline, so its result
+already reflects the free. The release itself is a job of the replay engine.
 
 The ready flag
 ~~~~~~~~~~~~~~
@@ -391,26 +396,44 @@ left R10 before the filler's last beat started the drain.
 Releases for flush and install
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker registers two flags in every cycle against ``rel_conn``:
+Each entry has an ``owed`` flag. In every cycle in which ``rel_mark`` is
+high, every valid or allocated entry of ``rel_conn`` becomes owed, and so does
+the entry that a PARK outcome of ``rel_conn`` allocates in that cycle. The
+access enters R4 at an advancing edge; the segment in the slot ahead of it
+shows its ``dec_valid`` in the next cycle, and every earlier segment of the
+index has its outcome and, since the access waited for its verdict, its
+resolution. So the owed entries are exactly those parked by segments predicted
+before the write. A segment behind the access has its lookup after that edge.
+From then on the lookup leaves owed entries (and, in the ``rel_mark`` cycles,
+every entry of ``rel_conn``) out of the run hit, the inserted entry is left
+out of the run hit when it is owed, and no insertion joins an owed entry to a
+run or an owed insertion to another entry. Owed entries still count for
+overlap, so runs of owed and other entries never share an end, and a claim of
+a later segment never takes an owed entry. A claim of an earlier segment may;
+the entry then leaves in its drain. ``owed`` is cleared at allocation (unless
+set there), at a bad resolution and at the free.
 
-- ``rel_any``: a valid, unclaimed, ready entry of ``rel_conn`` exists.
-- ``rel_blocked``: an entry of ``rel_conn`` is allocated, or is valid and
-  either claimed or not ready, or the unresolved outcome is on ``rel_conn``,
-  or ``dec_valid`` or ``res_valid`` was high for ``rel_conn``.
+The tracker gives the engine two flags:
 
-Because both flags are registered, the engine counts ``rel_req`` only from its
-second cycle on. The request is *open* when ``rel_done`` is low,
-``rel_blocked`` is low and the claim queue is empty, whatever the connection
-of the queued claims. The empty queue means that no drain is pending, and a
-running drain keeps the engine busy anyway.
+- ``rel_any``, registered: an owed, valid, unclaimed, ready entry exists that
+  no unresolved claim protects.
+- ``rel_left``: an owed entry is valid or allocated.
 
-- Open with no entries to send: in idle, and with no ``dec_valid`` or
-  ``res_valid`` for ``rel_conn`` in that cycle, ``rel_done`` pulses in the
-  next cycle. The pipeline does not stop.
-- Open with entries: a flush job, described below. ``rel_done`` pulses as the
-  engine returns to idle after the last entry. If the search finds
-  ``rel_blocked`` set again, the job ends without ``rel_done``, and the
-  request waits until it is open again.
+The engine counts ``rel_req`` from its second cycle on; the request is then
+*open* until ``rel_done``.
+
+- Open with no owed entry left: in idle, ``rel_done`` pulses in the next
+  cycle. The pipeline does not stop.
+- Open with ``rel_any``: a flush job, described below. ``rel_done`` pulses as
+  the engine returns to idle when the search finds nothing and no owed entry
+  is left. Owed entries still not ready, claimed (their drain sends them) or
+  protected end the job without ``rel_done``, and the request waits.
+
+The request waits for nothing else. Owed entries not yet ready have their last
+beat ahead of the access, at R6 to R10 when ``rel_req`` rises; owed claimed
+entries belong to drains whose fillers are ahead of the access. With the east
+streams ready, the wait is bounded by those entries and one live punted
+segment on ``m_punt``, whatever the segment traffic behind the access.
 
 Replay engine
 ~~~~~~~~~~~~~
@@ -448,10 +471,11 @@ while a free is pending. It then takes the lowest-numbered match:
 - drain: a valid, claimed entry of the job's connection that starts at the
   current point. The engine sends it if it is found and the current point is
   not the run end. Otherwise it goes to the end state.
-- flush: a valid, unclaimed, ready entry of ``rel_conn``. The engine sends it
-  if it is found and ``rel_blocked`` is low. When nothing is found and nothing
-  is blocked, the job is complete.
-- age: a valid, unclaimed, ready age candidate of any connection.
+- flush: an owed, valid, unclaimed, ready entry that no unresolved claim
+  protected in the previous cycle. When nothing is found and no owed entry is
+  left, the job is complete.
+- age: a valid, unclaimed, ready age candidate of any connection that is not
+  owed.
 
 After each entry the current point moves to the entry's end, and the engine
 searches again. A flush thus sends every entry of its connection in one burst,
@@ -575,13 +599,13 @@ Deviations from the unit contract
 - Stall: east backpressure stops the pipeline only when a stream holds two or
   more words. A refused beat alone in the output register does not stop it.
   The second skid entry takes the beat that arrives meanwhile.
-- Releases: ``out_path`` waits for an empty claim queue, whatever the
-  connections of the queued claims, not only for drains of ``rel_conn``. It
-  also waits while an entry of ``rel_conn`` is allocated or not yet ready, and
-  while a segment of ``rel_conn`` has an unresolved outcome or shows
-  ``dec_valid`` or ``res_valid``. ``rel_req`` counts from its second cycle.
-- Age-out releases also skip entries whose payload is not yet written. The R3,
-  R4 and unresolved-outcome protection is sampled one cycle before the search.
+- Releases: ``out_path`` marks the entries owed to a flush or install when
+  the command's access is at R4 (``rel_mark``, an input beside ``rel_conn``),
+  and waits while an owed entry is not yet ready or is claimed.
+  ``rel_req`` counts from its second cycle.
+- Age-out releases also skip entries whose payload is not yet written, and
+  owed entries. The unresolved-claim protection is sampled one cycle before
+  the search.
   Against the interface specification: only ready, unclaimed entries age, the
   age stops at 255, and the first step after insertion can come after a single
   cycle, because the timer runs freely.

@@ -117,6 +117,7 @@ module out_path_tb #(
     .trk_used      (trk_used),
     .rel_req       (rel_req),
     .rel_conn      (rel_conn),
+    .rel_mark      (rel_req),
     .rel_done      (rel_done),
     .m_dlv_tdata   (m_dlv_tdata),
     .m_dlv_tkeep   (m_dlv_tkeep),
