@@ -375,18 +375,18 @@ SIGNOFF_RUN_FLAGS ?=
 signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_RUN_FLAGS) --out build/signoff/$* -j $(SIGNOFF_JOBS)
 
-# release 1.2: the same build and the hand-off views of every level; the
-# released levels' layouts must be release 1.1's, byte for byte, so only the
-# ECO levels take whole sign-off runs with the release bars
-RELEASE_BASELINE = runs/release-1.1
+# release 2.0: the same build and the hand-off views of every level; the four
+# layouts must be those that the recording runs signed off, byte for byte
+# (RELEASE_LAYOUTS, sha256 of each database, DEF and GDS), and all four levels
+# take whole sign-off runs with the release bars, two at a time
+RELEASE_LAYOUTS = runs/release-2.0/layouts.sha256
 RELEASED_LEVELS = lapua_toe lapua_toe_strip
 # (make release-views is the part before the sign-off runs)
 release-views: signoff-build
 	for level in $(RELEASED_LEVELS) $(ECO_LEVELS); do $(MAKE) handoff BLOCK=$$level || exit 1; done
-	for level in $(RELEASED_LEVELS); do \
-	  $(PYTHON) scripts/layout_identity.py --manifest $(RELEASE_BASELINE)/$$level.manifest.txt \
-	    --layout-dir build/$$level/final --block $$level || exit 1; \
-	done
+	test -f $(RELEASE_LAYOUTS) || { echo "release: no $(RELEASE_LAYOUTS)"; exit 1; }
+	grep -v '^#' $(RELEASE_LAYOUTS) | sha256sum --strict -c -
 
 release: release-views
+	$(MAKE) -j2 signoff-run-lapua_toe signoff-run-lapua_toe_strip SIGNOFF_RUN_FLAGS=--release
 	$(MAKE) -j2 signoff-run-lapua_toe_eco signoff-run-lapua_toe_strip_eco SIGNOFF_RUN_FLAGS=--release

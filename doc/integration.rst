@@ -83,31 +83,33 @@ registers, and the Liberty models carry the insertion in their arcs.
 =========  ============  ====================  ===============  ===============
 Revision   Clock         Sinks                 SS (ps)          FF (ps)
 =========  ============  ====================  ===============  ===============
-Base       ``clk``       14,062 registers      270.7 to 304.5   138.6 to 159.4
-Base       ``clk``       10 SRAM clock pins    220.2 to 240.8   113.9 to 124.8
-Base       ``ring_clk``  1,447 registers       247.3 to 253.7   120.2 to 129.8
-Strip      ``clk``       14,062 registers      356.1 to 385.3   184.4 to 203.6
-Strip      ``clk``       10 SRAM clock pins    318.3 to 328.3   168.1 to 174.9
-Strip      ``ring_clk``  1,447 registers       290.2 to 297.5   146.6 to 153.9
+Base       ``clk``       14,067 registers      332.6 to 364.9   172.9 to 196.9
+Base       ``clk``       10 SRAM clock pins    287.7 to 306.6   155.8 to 158.4
+Base       ``ring_clk``  1,447 registers       249.5 to 254.3   124.5 to 129.6
+Strip      ``clk``       14,067 registers      328.9 to 367.1   166.3 to 194.3
+Strip      ``clk``       10 SRAM clock pins    272.5 to 309.5   149.4 to 167.0
+Strip      ``ring_clk``  1,447 registers       261.2 to 271.5   129.0 to 140.0
 =========  ============  ====================  ===============  ===============
 
 The figures are the rising edge at each clock pin from the block's port,
 with propagated clocks on the flow's own extraction (``make measure`` on the
-current final layouts, the base's of 2026-12-20 14:57, rebuilt identical
-since, and the strip's of 2026-12-21 04:31 on commit 1593166,
-``build/<block>/final/measure.txt``). The SRAM clock pins are clocked about
-20 ps ahead of the registers that launch into them at FF, on purpose
+layouts of release 2.0, commit 2e2bd1a, 2026-12-22,
+``build/<block>/final/measure.txt``). The SRAM clock pins are clocked 16 to
+19 ps (base) and 6 to 22 ps (strip) ahead of the registers that launch into
+them at FF, on purpose
 (backend document, section "SRAM clock schedule").
 
-The strip revision's ``clk`` tree of release 1.1 arrives about 80 ps later
-at SS than the base's (45 ps at FF), and its ``ring_clk`` tree about 40 ps
-later: with 37 rows of strip the tree builder put the top of the ``clk``
-tree further east and a buffer on the long wire from the pin, at the
-south-west corner of the east block, and the tree came out 8 to 11 levels
-deep against 6 to 7. The run record of the 37-row strip gives the cost in
-hold delay cells.
+The two revisions' mean ``clk`` register arrival lies 5.2 ps apart at SS
+(345.0 and 339.8 ps) and 5.0 ps at FF (181.3 and 176.3 ps), so one balance
+of the chip's clock serves either revision to about 5 ps. The trees are 7
+to 10 (base) and 6 to 9 (strip) buffers deep. Release 1.1's layouts, on the
+RTL before release 2.0, had the base's tree at 270.7 to 304.5 ps (SS) and
+the strip's at 356.1 to 385.3 ps, 8 to 11 buffers deep (run record of the
+37-row strip); the base's tree of release 2.0 arrives about 60 ps later
+than release 1.1's, the strip's about 25 ps earlier.
 
-Layouts of the next release (flow generation 1.3, not yet released) design
+Layouts of flow generation 1.3 (not released; built on the RTL before
+release 2.0) design
 the top of the ``clk`` tree: a root buffer at the foot of the band above the
 middle channel, the same in both revisions, and one tree under it (backend
 document, "Designed top of the clk tree"). Their insertion, by the same
@@ -127,8 +129,8 @@ Strip      ``ring_clk``  1,447 registers       296.2 to 302.9   143.7 to 151.1
 The two revisions' mean ``clk`` register arrival then lies 8.3 ps apart at
 SS (287.6 and 279.3 ps) and 5.3 ps at FF (146.9 and 141.6 ps), against 81.2
 and 45.0 ps in release 1.1, so one balance of the chip's clock serves
-either revision to about 8 ps. These figures replace the table above when
-the release is made.
+either revision to about 8 ps. They are not figures of any released
+layout.
 
 Port budgets
 ------------

@@ -1,0 +1,155 @@
+Four defects at the ports: the mend, its cases and the layouts of release 2.0
+=============================================================================
+
+Four defects of the RTL were seen at the block's ports, on the released RTL
+and on the ECO levels' patched RTL: the ACK timer ran on after ``ACK_TICK``
+was written 0; the timer acted on an ACK-pending bit that a FLUSH or INSTALL
+had just cleared; an INSTALL released segments that had parked after its
+context write; and releases and age-outs of a connection waited as long as
+it received one segment every two cycles, holding every ring command behind
+them. Each breaks a rule of the interface specification (Registers; Register
+ring and its ACK timer; Out-of-order tracker; Segment input). The mends are
+RTL changes, so both revisions were laid out again from the RTL with the
+released flow (generation 1.1), and the GAP ECO was applied to the new
+layouts by its unchanged stage. This record gives the cases, the runs and
+their figures; the causes and mends are in the commit messages named below.
+
+Changes
+-------
+
+=========  ====================================================================
+Commit     Change
+=========  ====================================================================
+9e61a6b    The locked review cases include the project's directed-case file
+           ``tb/lapua_toe_cases.svh``; each group of cases is a file under
+           ``tb/cases/``.
+2e25c54    ACK timer cases (``tb/cases/ack_timer.svh``), seen failing on the
+           unmended RTL.
+95dc4d4    ``ack_map``: ``ACK_TICK`` at 0 ends a running scan and bars new
+           timer offers; the scanner no longer offers a bit whose clear (a
+           command's, or the update's) is on its way to the map.
+2b6a418    ``ooo_track``, ``drain``: entries of a connection become *owed*
+           to a FLUSH or INSTALL while its access is at R4; later lookups and
+           joins leave owed entries out, the release sends exactly the owed
+           entries not claimed and ends when none is left; the waits for a
+           quiet connection are gone. Age-outs wait only for an unresolved
+           gap filler that will claim the entry. Release cases
+           (``tb/cases/release.svh``), seen failing on the unmended RTL.
+d5e1c90    The GAP ECO's RTL patch regenerated for the tracker's new header
+           comment (its added and removed lines unchanged).
+1d9a03e    Interface specification and plan follow the mended design.
+2e2bd1a    Both changes merged: the commit whose layouts are below.
+=========  ====================================================================
+
+Directed cases
+--------------
+
+Run in the review run of the bench (``+test=review``), in the simulator at
+seeds 1 to 3 on the unmended RTL (commit 9e61a6b with the cases added) and on
+the mended RTL, and in sign-off's bench check of both benches on commit
+2e2bd1a (``make bench``, ``make bench-eco``: 16 of 16 each).
+
+======================  ==========================================  ==========================================
+Case                    Unmended RTL                                Mended RTL
+======================  ==========================================  ==========================================
+ACK timer off           seed 1: 177 of 192 segments still waiting   6 TIMER requests before the readback,
+(64 pending, write of   584 cycles after the readback with          none after; every segment accepted in
+0 mid-scan)             ``m_ack_tready`` low; 38 TIMER requests     time (seeds 1 to 3)
+                        after the readback (seeds 1 to 3 alike)
+ACK timer beside        failing trials: 9 of 40 (seed 2), 2 of 40   40 of 40 trials pass (seeds 1 to 3)
+FLUSH and INSTALL       (seed 3); e.g. "FLUSH after INSTALL read
+                        back ack_count 0, expected 105", "two
+                        FLUSHes read back ack_count 13 then 0"
+3a: INSTALL, then       "2 segments parked after the INSTALL's      28 of 42 segments parked after the write,
+segments                write were released FLUSHED" (seed 1, 2)    none released; fillers drain them
+3b: parked before,      "3 entries released FLUSHED, expected       only the earlier entry released
+``m_punt`` held         only the one parked before the write"
+4a: commands during     "the command behind the first never took    184 and 92 cycles between the commands'
+one segment every two   effect while 1328 segments followed it"     writes (limit 400), 1,240 segments after
+cycles
+4b: age-out during      "the aged entry did not leave during 3005   aged entry out 40 cycles after it was
+the same traffic        cycles of traffic"                          offered (limit 400)
+======================  ==========================================  ==========================================
+
+Layouts
+-------
+
+``make final`` of both revisions on commit 2e2bd1a, 2026-12-22 21:16 to
+21:35 (synthesis, then the base in about 11 minutes and the strip in about
+6, eight threads), and ``make eco-layout`` of both ECO levels on them
+(21:36 to 21:46). The same commit rebuilt the base in a second build folder
+at 21:50 with a database and DEF identical by sha256. Before it, the
+unmended RTL (commit 9e61a6b) rebuilt release 1.1's base byte for byte on
+this machine (sha256 of the database, DEF and GDS against the release 1.1
+manifest, ``scripts/layout_identity.py``, 20:23 to 20:35).
+
+=============================  =================  =================  =================  =================
+Figure (flow)                  Base, release 1.1  Base, 2e2bd1a      Strip, release     Strip, 2e2bd1a
+                                                                     1.1
+=============================  =================  =================  =================  =================
+Cells at synthesis             50,661             50,790             same netlist       same netlist
+Flip-flops                     15,509             15,514
+Utilization at the start       40.19 %            40.16 %            48.05 %            48.06 %
+Utilization placed             43.78 %            44.01 %            50.95 %            49.89 %
+Setup at SS (flow, clk)        +33.2 ps           +18.4 ps                              +52.6 ps
+Hold at FF (flow, clk)         +9.3 ps            +9.3 ps                               +9.0 ps
+clk registers at SS            270.7 to 304.5 ps  332.6 to 364.9 ps  356.1 to 385.3 ps  328.9 to 367.1 ps
+clk registers at FF            138.6 to 159.4 ps  172.9 to 196.9 ps  184.4 to 203.6 ps  166.3 to 194.3 ps
+clk tree depth (buffers)                          7 to 10            8 to 11            6 to 9
+SRAM clock leads at FF                            16.4 to 19.2 ps                       6.3 to 22.0 ps
+HB delay cells                 3,676              3,815 (180 by      5,331              2,904 (136 by
+                                                  setup repair)                         setup repair)
+Wire length                    797.95 mm          796.9 mm (flow)    792.14 mm          773.8 mm (flow)
+=============================  =================  =================  =================  =================
+
+Release 1.1's columns are from the README of release 1.2 (flow and sign-off
+figures as listed there); the new columns are from ``build/*/final/measure.txt``
+and ``timing_1_final.txt`` of these layouts. The base's worst setup paths
+at SS are in the checksum accumulator (``u_csum.acc``, +18.4 ps), the
+context lookup's end (``r2_end``) and the tracker lookup's run count
+(``lk_run_count``, +25.2 ps, which now also compares each entry with the
+released connection). The base's ``clk`` tree came out about 60 ps later than
+release 1.1's and one to three buffers deeper; the strip's tree came out
+shallower and earlier than its release 1.1 tree, with 2,427 fewer HB
+cells. Nothing in the flow changed: the difference comes from the netlist
+(129 cells more) and the placement that follows from it; the tree builder's
+choices were not traced further.
+
+ECO levels
+----------
+
+The ECO stage applied the unchanged GAP patch module (509 gates and two
+flip-flops) to each new layout:
+
+======================================  =================  =======================
+Figure (ECO stage)                      ``lapua_toe_eco``  ``lapua_toe_strip_eco``
+======================================  =================  =======================
+Cells added (goal at most 571)          563                563
+Cells removed, moved                    0, 0               0, 0
+Nets rerouted (stage's count)           540                527
+Router violations                       0                  0
+Setup at SS: released level, patched,   +33.0, -67.2,      +67.3, -31.9,
+after repair (ECO endpoints)            +3.6 ps            +51.5 ps
+Hold at FF after repair                 +25.5 ps           +29.8 ps
+======================================  =================  =======================
+
+The base ECO's repair, aiming at the released level's own slack (18.4 ps),
+stopped at +3.6 ps ("unable to repair all setup violations", 31 cells added
+by the repair): its
+worst path runs from the payload delay line through the update's
+late-verdict word logic to ``u_ctx_update.r6_word[155]``, and on it stand
+three HB1 hold cells that the released layout's own hold repair placed
+before the ECO's ``eco_gap_0430``; the ECO may not change or remove cells of
+the released layout.
+
+Project checks
+--------------
+
+On these layouts (commit 2e2bd1a, 21:47 to 22:10): pin comparison PASS;
+final layout targets PASS on both revisions (start utilization 40.16 % and
+48.06 %, 0.16 and 0.06 points over the targets); netlist connectivity PASS;
+scan flush PASS (8 chains, 2,074 shifts; 2,075 on the ECO levels); four-state
+reset test PASS (428 ``clk`` and 105 ``ring_clk`` checks); ``make
+eco-checks``: equivalence of each ECO layout's netlist with the patched RTL,
+scan flush, layout targets, connectivity, pin comparisons and the patched
+RTL's reset test, all PASS.
