@@ -618,11 +618,14 @@ Deviations from the unit contract
 The unit bench of ``out_path`` drives the group from a behavioural R0 to R10
 pipeline with a reference tracker. It compares every ``lk_*`` result at the R5
 load, every east beat, and the ACK words. It checks the stall rule on
-``m_dlv``, ages against the protection rules and ``AGE_LIMIT``, and
-``trk_used``. East ``tready`` is random. Its reference frees a drained entry
-when the filler's last beat leaves R10. That matches the design, because the
-pipeline stands still until the free. The bench defaults to 16 entries. It was
-read for this section, not run.
+``m_dlv``, ages against the claim protection, owed entries and ``AGE_LIMIT``,
+flushed entries against the owed ones, and ``trk_used``. East ``tready`` is
+random. Its pipeline has an access lane whose FLUSH or INSTALL access drives
+``rel_mark`` at R4 and ``rel_req`` after R6, and it shows an unresolved
+outcome on ``res_*`` as the context update does. Its reference frees a
+drained entry when the filler's last beat leaves R10. That matches the
+design, because the pipeline stands still until the free. The bench defaults
+to 16 entries; ``make unit`` runs it at seeds 1 to 3.
 
 Ring and control
 ----------------

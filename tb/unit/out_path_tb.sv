@@ -1,4 +1,5 @@
-// Unit bench of the output group: a behavioural R0-R10 pipeline drives it as rx_pipe would
+// Unit bench of the output group: a behavioural R0-R10 pipeline drives it as rx_pipe would,
+// with an access lane whose FLUSH or INSTALL access marks the tracker at R4 (rel_mark)
 module out_path_tb #(
   parameter int unsigned ENTRIES = 16
 );
@@ -56,6 +57,7 @@ module out_path_tb #(
   logic [SLOT_W:0] trk_used;
   logic            rel_req = 1'b0;
   logic [9:0]      rel_conn = '0;
+  logic            rel_mark;
   logic            rel_done;
   logic [255:0]    m_dlv_tdata;
   logic [31:0]     m_dlv_tkeep;
@@ -117,7 +119,7 @@ module out_path_tb #(
     .trk_used      (trk_used),
     .rel_req       (rel_req),
     .rel_conn      (rel_conn),
-    .rel_mark      (rel_req),
+    .rel_mark      (rel_mark),
     .rel_done      (rel_done),
     .m_dlv_tdata   (m_dlv_tdata),
     .m_dlv_tkeep   (m_dlv_tkeep),
@@ -165,6 +167,7 @@ module out_path_tb #(
     bit           decided;
     bit           verdict;
     bit           resolved;
+    bit           owed;
   } seg_t;
 
   seg_t         segs [int];
@@ -214,6 +217,7 @@ module out_path_tb #(
     s.decided   = 1'b0;
     s.verdict   = 1'b0;
     s.resolved  = 1'b0;
+    s.owed      = 1'b0;
     segs[id]    = s;
     for (int k = 1; k <= beats_of(len); k++) begin
       pay[id * 128 + k] = rand256();
@@ -230,13 +234,19 @@ module out_path_tb #(
   bit          installed [1024];
   localparam logic [31:0] WINDOW = 32'd65535;
 
-  // Parked entries of the reference
+  // Parked entries of the reference. rend is the end of the entry's run: an
+  // insertion joins the runs at its two ends unless it or they are owed to a
+  // FLUSH or INSTALL (Lapua-TOE interface, Out-of-order tracker; Register
+  // ring), and a release splits its run (Lapua-TOE design plan, Releases for
+  // flush and install)
   typedef struct {
     int          seg;
     logic [9:0]  conn;
     logic [31:0] s;
     logic [31:0] e;
+    logic [31:0] rend;
     bit          claimed;
+    bit          owed;
     longint      t_ins;
   } ment_t;
 
@@ -249,9 +259,20 @@ module out_path_tb #(
     return d[31];
   endfunction
 
+  // Unclaimed entry of conn starting at s that a lookup or join may use: not owed
   function automatic int find_start(input logic [9:0] conn, input logic [31:0] s);
     foreach (ments[i]) begin
-      if (!ments[i].claimed && ments[i].conn == conn && ments[i].s == s) begin
+      if (!ments[i].claimed && !ments[i].owed && ments[i].conn == conn && ments[i].s == s) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Next unclaimed entry of the run ending at rend, starting at s
+  function automatic int find_next(input logic [9:0] conn, input logic [31:0] s, input logic [31:0] rend);
+    foreach (ments[i]) begin
+      if (!ments[i].claimed && ments[i].conn == conn && ments[i].s == s && ments[i].rend == rend) begin
         return i;
       end
     end
@@ -274,18 +295,36 @@ module out_path_tb #(
     hit  = (j >= 0);
     rend = e;
     cnt  = 0;
-    while (j >= 0) begin
-      cnt++;
-      rend = ments[j].e;
-      j    = find_start(conn, rend);
+    if (hit) begin
+      logic [31:0] cur;
+      rend = ments[j].rend;
+      while (j >= 0) begin
+        cnt++;
+        cur = ments[j].e;
+        j   = (cur == rend) ? -1 : find_next(conn, cur, rend);
+      end
+      if (cur != rend) fail($sformatf("reference run of conn %0d breaks at %0h before its end %0h", conn, cur, rend));
     end
     fr = (ments.size() + allocated) < ENTRIES;
   endtask
 
-  // Behavioural pipeline R0 to R10
+  // Behavioural pipeline R0 to R10, with the access lane (pacc) beside the beats
   bit pv [11];
   int pid [11];
   int pk [11];
+  bit pacc [11];
+
+  // The command's access: wanted, marked at R4, done (rel_req) after R6
+  bit          cmd_busy = 1'b0;
+  bit          acc_want = 1'b0;
+  bit          acc_marked = 1'b0;
+  bit          acc_install = 1'b0;
+  logic [31:0] acc_nxt = '0;
+  int          acc_conn = 0;
+  int          acc_pair_pct = 0;
+  longint      t_mark = 0;
+
+  assign rel_mark = pacc[4];
 
   int  cur_id = -1;
   int  cur_k  = 0;
@@ -390,6 +429,11 @@ module out_path_tb #(
   int n_ack = 0;
   int n_ack_stall = 0;
   int n_forward = 0;
+  int n_owed = 0;
+  int n_owed_claimed = 0;
+  int n_park_after_mark = 0;
+  int n_paired = 0;
+  int n_aged_beside = 0;
 
   // Resolutions shown in the cycle that registers the next lookup of that connection
   always @(posedge clk) begin
@@ -402,6 +446,9 @@ module out_path_tb #(
   int  ack_pct = 0;
   logic [59:0] exp_ack [$];
   int  edges_since_desc = 9;
+  bit  acc_go = 1'b0;
+  int  wait_load = -1;
+  int  n_wait_shown = 0;
   int  res_pending_lag = 0;
 
   task automatic decide(input int id);
@@ -450,6 +497,10 @@ module out_path_tb #(
     end
     s.decided = 1'b1;
     segs[id]  = s;
+    // A resolution still to come shows on res_* from the next cycle on, as
+    // the context update's waiting registers show it (Lapua-TOE design plan,
+    // Ageing: the unresolved claim)
+    if (s.route == ROUTE_PARK || (s.route == ROUTE_DELIVER && s.run_hit)) wait_load = id;
 
     dec_valid   <= 1'b1;
     dec_route   <= s.route;
@@ -471,16 +522,27 @@ module out_path_tb #(
     if (s.route == ROUTE_DELIVER && !s.bad && s.len > 0) begin
       rcv_nxt[s.conn] = s.run_hit ? s.run_end : e;
       if (s.run_hit) begin
+        // The claim takes the run whose end the lookup gave, owed or not: a
+        // segment predicted before a FLUSH's or INSTALL's write may claim its
+        // owed entries, a later one never finds them in its lookup
         logic [31:0] cur;
         int          j;
+        int          n;
         cur = e;
-        j   = find_start(s.conn, cur);
+        n   = 0;
+        j   = find_next(s.conn, cur, s.run_end);
         while (j >= 0) begin
           ments[j].claimed = 1'b1;
+          n++;
           cur = ments[j].e;
-          j   = find_start(s.conn, cur);
+          j   = (cur == s.run_end) ? -1 : find_next(s.conn, cur, s.run_end);
         end
         if (cur != s.run_end) fail($sformatf("seg %0d run claimed to %0h, run end %0h", id, cur, s.run_end));
+        foreach (ments[i]) begin
+          if (!ments[i].claimed && ments[i].conn == s.conn && ments[i].rend == s.run_end) begin
+            fail($sformatf("seg %0d left entry %0h of its run %0h unclaimed", id, ments[i].s, s.run_end));
+          end
+        end
       end
     end
     if (s.route == ROUTE_DELIVER && s.bad && s.run_hit) begin
@@ -489,12 +551,26 @@ module out_path_tb #(
     if (s.route == ROUTE_PARK) begin
       allocated--;
       if (!s.bad) begin
+        int j;
         m.seg     = id;
         m.conn    = s.conn;
         m.s       = s.seq;
         m.e       = e;
+        m.rend    = e;
         m.claimed = 1'b0;
+        m.owed    = s.owed;
         m.t_ins   = cycle;
+        if (!s.owed) begin
+          // Joins: the run starting at its end, and the runs ending at its start
+          j = find_start(s.conn, e);
+          if (j >= 0) m.rend = ments[j].rend;
+          foreach (ments[i]) begin
+            if (!ments[i].claimed && !ments[i].owed && ments[i].conn == s.conn && ments[i].rend == s.seq) begin
+              ments[i].rend = m.rend;
+            end
+          end
+        end
+        if (cmd_busy && !s.owed && s.conn == 10'(acc_conn) && acc_marked) n_park_after_mark++;
         ments.push_back(m);
       end
     end
@@ -538,8 +614,25 @@ module out_path_tb #(
     dec_valid    <= 1'b0;
     res_valid    <= 1'b0;
     ackreq_valid <= 1'b0;
+    // The waiting segment loaded at the edge after its outcome, unless it was
+    // resolved beside it; a resolution at this edge overrides below
+    if (wait_load >= 0) begin
+      if (!segs[wait_load].resolved) begin
+        res_route   <= segs[wait_load].route;
+        res_conn    <= segs[wait_load].conn;
+        res_seq     <= segs[wait_load].seq;
+        res_end     <= segs[wait_load].seq + 32'(segs[wait_load].len);
+        res_run_hit <= segs[wait_load].run_hit;
+        res_run_end <= segs[wait_load].run_end;
+        n_wait_shown++;
+      end
+      wait_load = -1;
+    end
     if (rst) begin
-      for (int i = 0; i <= 10; i++) pv[i] <= 1'b0;
+      for (int i = 0; i <= 10; i++) begin
+        pv[i]   <= 1'b0;
+        pacc[i] <= 1'b0;
+      end
     end else if (adv) begin
       int resolved_id;
       // R5 load
@@ -586,13 +679,27 @@ module out_path_tb #(
         pid[i] <= pid[i - 1];
         pk[i]  <= pk[i - 1];
       end
+      for (int i = 10; i >= 1; i--) pacc[i] <= pacc[i - 1];
       edges_since_desc++;
-      pv[0] <= 1'b0;
-      if (cur_id < 0 && stim.size() > 0 && edges_since_desc >= desc_gap && ($urandom % 100) >= bubble_pct) begin
-        cur_id = stim.pop_front();
-        cur_k  = 0;
+      pv[0]   <= 1'b0;
+      pacc[0] <= 1'b0;
+      // A waiting access enters alone where a descriptor would, or paired with a
+      // descriptor of another bank (index bits 1:0), never beside a descriptor of
+      // its own index, and not while a segment of its index is still open
+      // (Lapua-TOE design plan, Segment input, the access grant)
+      acc_go = 1'b0;
+      if (acc_want && !(cur_id >= 0 && int'(segs[cur_id].conn) == acc_conn)) begin
+        acc_go = 1'b1;
       end
-      if (cur_id >= 0 && (cur_k > 0 || edges_since_desc >= desc_gap) && (cur_k == 0 || ($urandom % 100) >= bubble_pct)) begin
+      if (cur_id < 0 && stim.size() > 0 && edges_since_desc >= desc_gap && ($urandom % 100) >= bubble_pct) begin
+        if (!acc_go || (segs[stim[0]].conn[1:0] != 2'(acc_conn) && ($urandom % 100) < acc_pair_pct)) begin
+          cur_id = stim.pop_front();
+          cur_k  = 0;
+          if (acc_go) n_paired++;
+        end
+      end
+      if (cur_id >= 0 && (cur_k > 0 || edges_since_desc >= desc_gap) && (cur_k == 0 || ($urandom % 100) >= bubble_pct)
+          && !(acc_go && cur_k == 0 && segs[cur_id].conn[1:0] == 2'(acc_conn))) begin
         pv[0]  <= 1'b1;
         pid[0] <= cur_id;
         pk[0]  <= cur_k;
@@ -603,6 +710,39 @@ module out_path_tb #(
           cur_k++;
         end
       end
+      if (acc_go) begin
+        pacc[0] <= 1'b1;
+        acc_want = 1'b0;
+      end
+
+      // The access enters R4: segments decided from now on see the new context,
+      // and the entries of its index, with the allocation of a PARK decided at
+      // this edge, become owed
+      if (pacc[3]) begin
+        foreach (ments[i]) begin
+          if (int'(ments[i].conn) == acc_conn) begin
+            if (!ments[i].owed) n_owed++;
+            if (!ments[i].owed && ments[i].claimed) n_owed_claimed++;
+            ments[i].owed = 1'b1;
+          end
+        end
+        foreach (segs[i]) begin
+          if (segs[i].decided && !segs[i].resolved && segs[i].route == ROUTE_PARK && int'(segs[i].conn) == acc_conn) begin
+            segs[i].owed = 1'b1;
+            n_owed++;
+          end
+        end
+        if (acc_install) begin
+          installed[acc_conn] = 1'b1;
+          rcv_nxt[acc_conn]   = acc_nxt;
+        end else begin
+          installed[acc_conn] = 1'b0;
+        end
+        acc_marked = 1'b1;
+        t_mark     = cycle;
+      end
+      // acc_done at R6, registered into rel_req
+      if (pacc[6]) rel_req <= 1'b1;
 
       // ACK requests from the context update
       if (ack_pct > 0 && ($urandom % 100) < ack_pct) begin
@@ -628,7 +768,7 @@ module out_path_tb #(
   bit     dlv_mid = 1'b0;
   bit     punt_mid_seg = 1'b0;
   longint age_min_cycles = 0;
-  int     flush_conn = -1;
+  longint rel_took = 0;
 
   function automatic obeat_t pack_dlv();
     return {m_dlv_tdata, m_dlv_tkeep, m_dlv_tlast, m_dlv_tuser};
@@ -652,22 +792,34 @@ module out_path_tb #(
     if (ments[j].claimed) fail("claimed entry released to m_punt");
     if (b.user[3:0] == PUNT_AGED) begin
       n_aged++;
-      if ((lk3_valid && lk3_conn == ments[j].conn) || (lk4_valid && lk4_conn == ments[j].conn)) begin
-        fail($sformatf("entry of conn %0d aged out with a segment of it at R3 or R4", ments[j].conn));
-      end
-      for (int i = 5; i <= 10; i++) begin
-        if (pv[i] && pk[i] == 0 && segs[pid[i]].conn == ments[j].conn && !segs[pid[i]].resolved
-            && (segs[pid[i]].route == ROUTE_PARK || (segs[pid[i]].route == ROUTE_DELIVER && segs[pid[i]].run_hit))) begin
-          fail($sformatf("entry of conn %0d aged out beside an unresolved segment of it", ments[j].conn));
+      // An age-out waits for no segment of its connection, only for an
+      // unresolved gap filler whose claim will take the entry (Lapua-TOE
+      // interface, Out-of-order tracker), and leaves owed entries alone
+      if (ments[j].owed) fail($sformatf("entry of conn %0d aged out while owed to a FLUSH or INSTALL", ments[j].conn));
+      foreach (segs[i]) begin
+        if (segs[i].decided && !segs[i].resolved && segs[i].route == ROUTE_DELIVER && segs[i].run_hit
+            && segs[i].conn == ments[j].conn && segs[i].run_end == ments[j].rend
+            && !seq_lt(ments[j].s, segs[i].seq + 32'(segs[i].len)) && seq_lt(ments[j].s, segs[i].run_end)) begin
+          fail($sformatf("entry of conn %0d aged out while the unresolved gap filler seg %0d will claim it", ments[j].conn, i));
         end
+      end
+      for (int i = 3; i <= 10; i++) begin
+        if (pv[i] && pk[i] == 0 && segs[pid[i]].conn == ments[j].conn) n_aged_beside++;
       end
       if (reg_age_limit == 0) fail("aged release with AGE_LIMIT 0");
       if (cycle - ments[j].t_ins < age_min_cycles) fail($sformatf("entry aged after %0d cycles", cycle - ments[j].t_ins));
     end else if (b.user[3:0] == PUNT_FLUSHED) begin
       n_flushed++;
       if (!rel_req || rel_conn != ments[j].conn) fail("flushed entry without its release request");
+      if (!ments[j].owed) fail($sformatf("entry of conn %0d parked after the write released FLUSHED", ments[j].conn));
     end else begin
       fail($sformatf("replayed punt code %0d", b.user[3:0]));
+    end
+    // The release splits its run: the entries ahead of it end where it started
+    foreach (ments[i]) begin
+      if (i != j && ments[i].conn == ments[j].conn && ments[i].rend == ments[j].rend && seq_lt(ments[i].s, ments[j].s)) begin
+        ments[i].rend = ments[j].s;
+      end
     end
     exp_rel.delete();
     for (int k = 0; k <= beats_of(segs[ments[j].seg].len); k++) begin
@@ -773,32 +925,48 @@ module out_path_tb #(
     if (rst && (m_dlv_tvalid || m_punt_tvalid || m_ack_tvalid)) fail("output valid during reset");
   end
 
-  // Release request held until done
-  task automatic release_conn(input int conn);
+  // A FLUSH (install_new 0) or INSTALL of conn as the top level carries it
+  // out: rel_conn is the command's index from before its access, the access
+  // enters the access lane and marks the tracker at R4 (rel_mark), where the
+  // write takes effect for the segments decided after it, rel_req rises after
+  // the access's R6 and is held until rel_done
+  task automatic command(input int conn, input bit install_new, input logic [31:0] nxt);
     longint t0;
-    installed[conn] = 1'b0;
-    flush_conn = conn;
-    // Driven away from the clock edge, as a flip-flop output would be
+    while (cmd_busy) @(posedge clk);
+    cmd_busy    = 1'b1;
+    acc_marked  = 1'b0;
+    acc_conn    = conn;
+    acc_install = install_new;
+    acc_nxt     = nxt;
     @(negedge clk);
-    rel_req  <= 1'b1;
     rel_conn <= 10'(conn);
+    @(negedge clk);
+    acc_want = 1'b1;
     t0 = cycle;
     forever begin
       @(posedge clk);
-      if (rel_done) break;
+      if (rel_req && rel_done) break;
       if (cycle - t0 > 20000) begin
         fail($sformatf("no rel_done for conn %0d", conn));
         break;
       end
     end
     rel_req <= 1'b0;
+    rel_took = cycle - t_mark;
     // Wait for the released beats to leave
     repeat (4) @(posedge clk);
     while (punt_in_seg || exp_rel.size() > 0 || m_punt_tvalid) @(posedge clk);
     foreach (ments[i]) begin
-      if (ments[i].conn == 10'(conn)) fail($sformatf("entry of conn %0d left after its release", conn));
+      if (ments[i].conn == 10'(conn) && ments[i].owed) fail($sformatf("owed entry of conn %0d left after its release", conn));
     end
-    flush_conn = -1;
+    foreach (segs[i]) begin
+      if (segs[i].owed && !segs[i].resolved) fail($sformatf("owed allocation of seg %0d unresolved after its release", i));
+    end
+    cmd_busy = 1'b0;
+  endtask
+
+  task automatic release_conn(input int conn);
+    command(conn, 1'b0, '0);
   endtask
 
   task automatic install(input int conn, input logic [31:0] nxt);
@@ -1012,6 +1180,7 @@ module out_path_tb #(
     punt_stall_pct = 20;
     ack_pct        = 10;
     bubble_pct     = 10;
+    acc_pair_pct   = 50;
     reg_age_shift  = 4'd5;
     reg_age_limit  = 8'd12;
     age_min_cycles = 11 * 32;
@@ -1033,12 +1202,28 @@ module out_path_tb #(
         seq = rcv_nxt[c] - 32'(1 + $urandom % 100);
       end
       send(c, seq, len, ($urandom % 100) < 8);
-      if (($urandom % 100) < 3) begin
-        release_conn(c);
-        install(c, $urandom);
+      // A FLUSH and INSTALL, or an INSTALL alone, while the segments go on
+      if (!cmd_busy && ($urandom % 100) < 3) begin
+        logic [31:0] nxt;
+        nxt = (($urandom % 2) == 0) ? rcv_nxt[c] : $urandom;
+        if (($urandom % 2) == 0) begin
+          fork
+            begin
+              command(c, 1'b0, '0);
+              command(c, 1'b1, nxt);
+            end
+          join_none
+        end else begin
+          fork
+            command(c, 1'b1, nxt);
+          join_none
+        end
+        @(posedge clk);
       end
       while (stim.size() > 3) @(posedge clk);
     end
+    settle(40000);
+    while (cmd_busy) @(posedge clk);
     settle(40000);
     reg_age_limit  = 8'd0;
     dlv_stall_pct  = 0;
@@ -1046,6 +1231,87 @@ module out_path_tb #(
     ack_pct        = 0;
     bubble_pct     = 0;
     for (int c = 0; c < 4; c++) release_conn(c);
+  endtask
+
+  task automatic case_owed();
+    // INSTALL of conn 2 with two entries parked before its write and two
+    // segments right behind its access, each adjacent to an owed entry: the
+    // owed ones leave FLUSHED, the later ones stay parked, unjoined, and join
+    // a segment sent after the command
+    int fl0;
+    install(2, 32'd0);
+    send(2, 32'd200, 100, 0);
+    send(2, 32'd400, 100, 0);
+    settle(4000);
+    fl0 = n_flushed;
+    fork
+      command(2, 1'b1, 32'd0);
+    join_none
+    @(posedge clk);
+    while (!acc_want) @(posedge clk);
+    while (acc_want) @(posedge clk);
+    send(2, 32'd300, 100, 0);
+    send(2, 32'd500, 100, 0);
+    @(posedge clk);
+    while (cmd_busy) @(posedge clk);
+    settle(4000);
+    if (n_flushed - fl0 != 2) fail($sformatf("INSTALL of conn 2 released %0d entries, expected the 2 owed", n_flushed - fl0));
+    if (ments.size() != 2) fail($sformatf("%0d entries parked after the INSTALL, expected 2", ments.size()));
+    send(2, 32'd400, 100, 0);
+    send(2, 32'd0, 300, 0);
+    settle(4000);
+    if (rcv_nxt[2] != 32'd600) fail($sformatf("rcv_nxt of conn 2 after the INSTALL's later run: %0d", rcv_nxt[2]));
+    check_used();
+  endtask
+
+  task automatic case_release_traffic();
+    // A FLUSH and an INSTALL amid zero-length segments of their index, one
+    // every second cycle, with an entry parked before each write: each
+    // completes within 400 cycles of its write (every east tready high)
+    install(1, 32'd0);
+    for (int r = 0; r < 2; r++) begin
+      send(1, 32'd1000, 100, 0);
+      settle(4000);
+      for (int i = 0; i < 40; i++) send(1, rcv_nxt[1], 0, 0);
+      fork
+        command(1, r == 1, 32'd0);
+      join_none
+      @(posedge clk);
+      for (int i = 0; i < 300; i++) begin
+        send(1, rcv_nxt[1], 0, 0);
+        while (stim.size() > 40) @(posedge clk);
+      end
+      while (cmd_busy) @(posedge clk);
+      if (stim.size() == 0) fail("release under traffic: the segments ended before the release");
+      $display("release under traffic: %0s of conn 1 done %0d cycles after its write, %0d segments still queued",
+               (r == 1) ? "INSTALL" : "FLUSH", rel_took, stim.size());
+      if (rel_took > 400) fail($sformatf("release of conn 1 under traffic took %0d cycles from its write", rel_took));
+      settle(4000);
+      if (r == 0) install(1, 32'd0);
+    end
+    check_used();
+  endtask
+
+  task automatic case_age_traffic();
+    // An aged entry leaves while zero-length segments of its connection come
+    // every second cycle
+    longint t0;
+    int     ag0;
+    reg_age_shift  = 4'd2;
+    reg_age_limit  = 8'd4;
+    age_min_cycles = 12;
+    install(3, 32'd0);
+    ag0 = n_aged;
+    send(3, 32'd1000, 100, 0);
+    for (int i = 0; i < 400; i++) send(3, 32'd0, 0, 0);
+    t0 = cycle;
+    while (n_aged == ag0 && stim.size() > 0) @(posedge clk);
+    if (n_aged == ag0) fail("aged entry of conn 3 did not leave during the traffic of its connection");
+    else if (cycle - t0 > 300) fail($sformatf("aged entry of conn 3 left %0d cycles after parking", cycle - t0));
+    $display("age under traffic: aged entry out %0d cycles after it was sent, %0d segments still queued", cycle - t0, stim.size());
+    settle(8000);
+    reg_age_limit = 8'd0;
+    check_used();
   endtask
 
   // Watchdog
@@ -1061,9 +1327,10 @@ module out_path_tb #(
       rcv_nxt[c]   = '0;
     end
     for (int i = 0; i <= 10; i++) begin
-      pv[i]  = 1'b0;
-      pid[i] = 0;
-      pk[i]  = 0;
+      pv[i]   = 1'b0;
+      pid[i]  = 0;
+      pk[i]   = 0;
+      pacc[i] = 1'b0;
     end
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -1080,6 +1347,9 @@ module out_path_tb #(
     case_drop();
     case_full();
     case_ack();
+    case_owed();
+    case_release_traffic();
+    case_age_traffic();
     case_random(600);
     settle(40000);
     check_used();
@@ -1088,8 +1358,11 @@ module out_path_tb #(
              n_dlv_beats, n_punt_beats, n_drained, n_aged, n_flushed, n_full, n_run2, n_bad_filler);
     $display("coverage: dlv stalls mid %0d punt stalls mid %0d ack %0d ack stall %0d forwarded %0d",
              n_dlv_stall_mid, n_punt_stall_mid, n_ack, n_ack_stall, n_forward);
+    $display("coverage: owed %0d owed claimed %0d parked after a write %0d paired accesses %0d aged beside a segment %0d",
+             n_owed, n_owed_claimed, n_park_after_mark, n_paired, n_aged_beside);
     if (n_drained == 0 || n_aged == 0 || n_flushed == 0 || n_full == 0 || n_run2 == 0 || n_bad_filler == 0
-        || n_dlv_stall_mid == 0 || n_punt_stall_mid == 0 || n_ack_stall == 0 || n_forward == 0) begin
+        || n_dlv_stall_mid == 0 || n_punt_stall_mid == 0 || n_ack_stall == 0 || n_forward == 0
+        || n_owed == 0 || n_park_after_mark == 0 || n_aged_beside == 0) begin
       fail("a directed case did not reach its condition");
     end
     if (errors == 0) begin
