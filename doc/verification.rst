@@ -367,6 +367,30 @@ review          The five cases of the second reading of the plan (DR-12 to
                 (the same word; ``ack_count`` as counted when no TIMER
                 request left) or an INSTALL with ``ack_count`` 105 and a
                 FLUSH (105 read back, no TIMER request on the new word).
+                Releases (directed cases of later fixes, ``tb/cases``;
+                ``+release_case=`` 3a, 3b, 4a or 4b runs one group): 3a,
+                FLUSH then INSTALL with window 30000, two good 100-byte
+                segments at ``rcv_nxt`` + 300 and + 500 offered 30 to 70
+                cycles (in steps of 2) after the INSTALL is posted: none is
+                released FLUSHED, the tracker holds exactly those that did
+                not punt NO_CONN, gap fillers then drain them in order, and
+                at least one segment of the sweep parked after the write;
+                3b, one entry parked before an INSTALL, ``m_punt`` held low
+                with a NO_CONN punt waiting, the same two segments offered
+                200 cycles after the INSTALL and ``m_punt`` freed 300 cycles
+                later: the earlier entry alone leaves FLUSHED, the two later
+                ones stay parked, and a later FLUSH releases both; 4a, 1,500
+                zero-length segments of one index, one every second cycle,
+                with FLUSH, READ_REG 0 and INSTALL of that index (or an
+                INSTALL with ``fast_path`` clear, then one with it set)
+                posted among them: every segment reaches the east
+                ports, the last command's write shows in the outcomes within
+                400 cycles of the first's while the traffic goes on, and the
+                model takes the commands where the outcomes changed; 4b,
+                ``AGE_SHIFT`` 2 and ``AGE_LIMIT`` 4, one parked segment
+                followed by 1,500 zero-length segments of its connection:
+                its AGED release leaves during the traffic, within 400
+                cycles of the offer.
 ==============  ===============================================================
 
 Reset scenarios
@@ -791,6 +815,37 @@ Weaknesses of these tests, as found while writing them:
 - A pure ACK that set only the ACK-pending bit, without the count, would
   still send no TIMER request, since the scan also needs a count above zero;
   the timer check catches a raised count, not a lone pending bit.
+
+Directed cases of later fixes
+-----------------------------
+
+The ACK timer and release cases of the review run (``tb/cases``) were each
+seen failing on the RTL before the fix they test and passing after it
+(``poppy sim``, ``+test=review``: the ACK timer cases at seeds 1, 2 and 3,
+the release cases at seeds 1 and 2 before and 1 to 3 after). Weaknesses of
+these cases, as found while writing them:
+
+- Release 3a sweeps the offer by clock cycles after the INSTALL is posted on
+  the ring, but the cycle of the INSTALL's write follows the ``ring_clk``
+  phase, so which delays straddle the write, and whether a segment lands
+  right behind the access, changes from run to run. The case requires only
+  that some segment of the sweep parked after the write.
+- The specification bounds a FLUSH or INSTALL at 1,200 cycles from its write
+  by reasoning (eight entries of 2,048 bytes and one live punted segment of
+  2,048 bytes), not by a measurement. The cases check 400 cycles with small
+  segments (100-byte entries, zero-length traffic), so that worst case is
+  not run.
+- The ACK timer case beside FLUSH and INSTALL is random: 40 trials with the
+  tick and the wait drawn. On the RTL before the fix it failed at all three
+  seeds, but at seed 3 in only 2 of the 40 trials, so a seed or a shorter
+  run could pass a faulty design.
+- The scanner's clearing mask has registered terms (``upd_clr_*`` and
+  ``upd_am_*``, a clear applied at the next edge). Nothing shows that the
+  cases reach a scan load while such a clear is in the update registers, so
+  those terms may not be reached.
+- In release 4a the READ_REG's response is not timed directly: only the
+  INSTALL behind it shows that the commands moved on, and the response is
+  fetched after the traffic.
 
 Model-checking findings
 -----------------------
@@ -1222,7 +1277,12 @@ Open points
   update"), and ``ctrl_path_tb`` expected a frame cut by a ring reset to go
   on after it (interface specification, "Reset", "``ring_rst_n`` alone").
   ``rx_pipe_tb`` and ``ctrl_path_tb`` build their unit with 16 tracker
-  entries where the design has 8.
+  entries where the design has 8. ``out_path_tb`` follows the owed-entry
+  releases: its access lane drives ``rel_mark`` at R4 as the top level does,
+  and its reference tracker keeps owed entries and run ends. It cannot reach
+  the ``alloc`` term of ``rel_left`` (an owed entry allocated but not yet
+  inserted), since an access waits for the verdicts of its index; a copy of
+  ``ooo_track`` without that term passed it.
 
 - The access-wait check in bankrun takes its 16-cycle margin (V's request on
   ``m_ack`` against the start of X's wait) from the bench, not from the
