@@ -93,8 +93,10 @@ states them:
 - The drain of the claimed run behind a good gap filler, one entry per stalled
   cycle.
 - Flush (ACC_CLEAR, release, then ACC_INSTALL at the read-back ``rcv_nxt``),
-  the install's own release, one timer access, and age-out of any entry the
-  plan allows.
+  the install's own release, one timer access, and age-out of any entry that
+  the model's age-out rule allows. Both the releases and the age-out follow
+  the design plan's rules from before the owed-entry releases, not the
+  design's current ones (see "The models and the owed-entry releases" below).
 
 The context word is reduced to ``fast_path`` and ``rcv_nxt``. Beside the
 design, the model keeps a reference context that takes each decided write in
@@ -163,6 +165,35 @@ Run                               Result               States      Rules fired  
 ``pipeline_flush_no_wait``        counterexample       423,413     587,401      2 s
 ================================  ===================  ==========  ===========  ====
 
+The models and the owed-entry releases
+--------------------------------------
+
+``model/murphi/pipeline.m`` encodes the release and age-out rules of the
+design plan as they stood before the owed-entry releases. The design no
+longer follows them, and the model has not been changed or rerun since: the
+results above are from the ``make model`` run of 2026-12-19, and they say
+nothing about the current rules.
+
+- Age-out (rule "cycle, entry aged out", function ``busy_seg``): the model
+  skips an entry while any segment of its connection is at R3 to R5 or has an
+  unresolved PARK or gap-filler outcome. The design skips only claimed
+  entries, owed entries, entries whose payload is not yet written, and the
+  entries of the run that an unresolved gap filler will claim; an entry ages
+  out beside later segments of its connection (interface specification,
+  Out-of-order tracker; design plan, Ageing).
+- Flush and install releases (``start_release``, ``release_one``): the model
+  starts a release only when no drain of its connection is pending or running
+  (``FLUSH_WAITS_DRAIN``) and every entry of the index is written, then frees
+  every valid entry of the index that it finds, including one parked by a
+  segment after the command's write. The design marks the entries parked by
+  segments predicted before the write as owed when the command's access is
+  at R4, sends the owed entries that are not claimed, leaves the claimed ones
+  to their drains, and completes when no owed entry is left; entries parked
+  after the write stay (interface specification, Register ring; design plan,
+  Releases for flush and install). In the model a segment behind an
+  ACC_CLEAR punts (``fast_path`` clear), so only the install's release can
+  meet an entry parked after the write.
+
 What the models leave out
 -------------------------
 
@@ -178,7 +209,8 @@ What the models leave out
   reasons, which never change the context, are left out too.
 - Three of the four banks. The two indices share one bank, which is the
   worst case for the bank schedule. The 16-cycle access wait is cut to two.
-- Age counters. Aging is a free choice among the entries the plan allows.
+- Age counters. Aging is a free choice among the entries that the model's
+  (earlier) age-out rule allows.
 - The tracker's stored run ends. The model computes a run from the entries.
 - In the ring: WRITE_REG and READ_REG (READ_REG queues a response like FLUSH),
   the ring words between header and last word, a reset of the ``ring_clk``
@@ -243,8 +275,9 @@ F3: A release can read a payload slot before the parked segment is written
 Run ``pipeline_early_release``. Segment P parks with a good verdict. Its entry
 becomes valid at its resolution (R5), while its beats are still in R5 to R10.
 Age-out picks the entry at once and reads the slot before P's payload is
-written. None of the plan's exclusions applies, since the entry is not claimed
-and no segment of the connection is between R3 and an unresolved outcome. The
+written. None of the exclusions of the plan of that time applied, since the
+entry was not claimed and no segment of the connection was between R3 and an
+unresolved outcome. The
 trace is an age-out, but a flush can do the same: its ACC_CLEAR waits only for
 P's verdict, so its release can start about five cycles later, when P's last
 beat is near R9. The design plan (section Releases) and the interface
@@ -370,7 +403,11 @@ Run                               Review  Check that fails
 
 In ``pipeline_access_no_wait`` the check that a slot reads only after every
 earlier commit of its index is decided is relaxed for accesses, so that the
-run reaches the overwrite itself. The bench tests for these rules are the ones
+run reaches the overwrite itself. The DR-6 rule as modelled (a flush's release
+waits for the drains of its connection) is the earlier one: the design now
+leaves a claimed owed entry to its drain and waits only for that entry, so
+``pipeline_flush_no_wait`` shows that a release must not free a claimed
+entry, not the design's present way of avoiding it. The bench tests for these rules are the ones
 listed with each item in the design review.
 
 Decisions made in writing the models
@@ -386,7 +423,9 @@ Decisions made in writing the models
   bad verdict it supplies the old word.
 - A flush's release waits for pending and running drains of its connection and
   for the payload of every entry it frees, then stops the pipeline for one
-  cycle per entry.
+  cycle per entry. This is the earlier release rule; the design's owed-entry
+  release waits for neither the drains nor the connection (see "The models
+  and the owed-entry releases").
 - A reset of ``rst_n`` resets both sides together. The ``clk`` side alone is
   busy only during its init sweep.
 - The ring side counts a freed command queue place only once the read pointer

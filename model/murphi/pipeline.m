@@ -1,4 +1,8 @@
 -- Context update pipeline, tracker, drain and releases, one rule per clk cycle
+-- The releases (start_release, release_one) and the age-out rule (busy_seg)
+-- encode the design plan's rules from before the owed-entry releases, not the
+-- design's current ones (Model checking, "The models and the
+-- owed-entry releases")
 
 const
   NIDX: 2;
