@@ -847,6 +847,15 @@ these cases, as found while writing them:
   INSTALL behind it shows that the commands moved on, and the response is
   fetched after the traffic.
 
+Sign-off's coverage check on the RTL with the owed-entry releases and the ACK
+timer fix, with these cases in the review run (``signoff run
+signoff/lapua_toe.toml --only coverage``, 2026-12-22 21:36, three threads
+beside other runs, 2,466 s): pass, lines 99.82 % (1,106 of 1,108), branches
+99.41 % (508 of 511). The uncovered places are the earlier ones
+(``cmd_ctrl.sv`` lines 193 and 194, the state machine's default;
+``ctx_update.sv`` line 96, the count's saturation; ``drain.sv`` line 256,
+its ``else``); none lies on a line that the two fixes added or changed.
+
 Model-checking findings
 -----------------------
 
