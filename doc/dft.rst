@@ -22,13 +22,14 @@ latch.
 =====  ============  ====================================  ================
 Chain  Domain        Ports                                 Flip-flops
 =====  ============  ====================================  ================
-0-6    ``clk``       ``scan_in[0:6]``, ``scan_out[0:6]``   2,008 (chain 0)
-                                                           or 2,009
+0-6    ``clk``       ``scan_in[0:6]``, ``scan_out[0:6]``   2,009 (chains 0,
+                                                           2, 4) or 2,010
 7      ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``       1,447
 =====  ============  ====================================  ================
 
-The lengths are those of the current final chain files of both revisions
-(15,509 flip-flops). The flush runs of 00:55 and 01:02 below read an earlier
+The lengths are those of the final chain files of both revisions in
+release 2.0 (15,514 flip-flops; release 1.1 had 15,509, chains of 2,008 or
+2,009). The flush runs of 00:55 and 01:02 below read an earlier
 netlist of 15,407 flip-flops, whose chains held 1,994 or 1,995 and 1,445.
 
 The kit's scan flip-flop has only the ``QN`` output, so each stage inverts.

@@ -204,16 +204,17 @@ Every flip-flop is a mux-scan flip-flop on one of eight chains, and every
 clock gate is held open while ``scan_en`` is high. Each chain holds one
 clock domain, so no chain needs a lockup latch.
 
-======  ============  ===============  ================  =======  ==========
-Chain   Clock         Scan input       Scan output       Length   Inversions
-======  ============  ===============  ================  =======  ==========
-0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   2,008    even
-1 to 6  ``clk``       ``scan_in[i]``   ``scan_out[i]``   2,009    odd
-7       ``ring_clk``  ``scan_in[7]``   ``scan_out[7]``   1,447    odd
-======  ============  ===============  ================  =======  ==========
+==========  ============  ===============  ================  =======  ==========
+Chain       Clock         Scan input       Scan output       Length   Inversions
+==========  ============  ===============  ================  =======  ==========
+0, 2, 4     ``clk``       ``scan_in[i]``   ``scan_out[i]``   2,009    odd
+1, 3, 5, 6  ``clk``       ``scan_in[i]``   ``scan_out[i]``   2,010    even
+7           ``ring_clk``  ``scan_in[7]``   ``scan_out[7]``   1,447    odd
+==========  ============  ===============  ================  =======  ==========
 
 The lengths are those of both revisions' final chain files
-(``build/<block>/final/scan_chains.txt``). The kit's scan flip-flop has only
+(``build/<block>/final/scan_chains.txt``) in release 2.0; the scan flush
+read them on 2026-12-22 (``make scan-flush``, 2,074 shift cycles, PASS). The kit's scan flip-flop has only
 the inverting output, so every stage inverts, and a chain of odd length
 returns its data inverted at ``scan_out``. The chain file gives each
 flip-flop's position and the parity of inversions from ``scan_in`` to its
@@ -224,7 +225,7 @@ revision keeps the placement order), so each needs its own chain file.
 To shift, ``scan_en`` is driven high and both ``clk`` and ``ring_clk`` run at
 up to 100 MHz with both resets held high. The constraints do not relate the
 two shift clocks, so they may come from one source or two. A full load of
-the longest chain takes 2,009 shift cycles, 20.09 us at 100 MHz. The design
+the longest chain takes 2,010 shift cycles, 20.10 us at 100 MHz. The design
 for test document describes the chain flush that checks the chains on the
 netlist.
 
@@ -462,26 +463,26 @@ Views, clocks and timing
   flip-flops hang on existing leaf nets of the ``clk`` tree, each beside a
   register of the same clock gate. The insertion at the registers is within
   1.0 ps of the released level's (``make eco-measure``, the flow's
-  extraction, 2026-12-21 10:36, against ``make measure`` on the released
-  layouts):
+  extraction, on the ECO layouts of release 2.0, 2026-12-22, against
+  ``make measure`` on the released levels' layouts):
 
   =========================  ====================  ===============  ===============
   Level                      ``clk`` sinks         SS (ps)          FF (ps)
   =========================  ====================  ===============  ===============
-  ``lapua_toe_eco``          14,064 registers      270.7 to 304.6   138.7 to 159.5
-  ``lapua_toe_eco``          10 SRAM clock pins    220.3 to 240.8   113.9 to 124.8
-  ``lapua_toe_strip_eco``    14,064 registers      356.3 to 386.3   184.6 to 204.4
-  ``lapua_toe_strip_eco``    10 SRAM clock pins    318.8 to 329.2   168.4 to 175.4
+  ``lapua_toe_eco``          14,069 registers      332.9 to 365.2   172.9 to 197.0
+  ``lapua_toe_eco``          10 SRAM clock pins    287.8 to 306.8   155.9 to 158.4
+  ``lapua_toe_strip_eco``    14,069 registers      329.4 to 368.0   166.4 to 194.9
+  ``lapua_toe_strip_eco``    10 SRAM clock pins    273.3 to 310.5   150.1 to 167.6
   =========================  ====================  ===============  ===============
 
-  ``ring_clk`` reads the same figures as on the released levels (the ECO
-  adds nothing on its side).
+  ``ring_clk`` reads within 0.3 ps of the released levels (the ECO adds
+  nothing on its side).
 - Scan: the two flip-flops join ``clk`` chains, so the ECO levels' chain
-  files differ from the released ones. On ``lapua_toe_eco`` chain 3 holds
-  2,011 flip-flops (odd inversions); on ``lapua_toe_strip_eco`` chain 0 holds
-  2,009 (now odd) and chain 3 holds 2,010 (now even). A full load takes 2,011
-  and 2,010 shift cycles. The test program reads each level's own chain file
-  from its hand-off.
+  files differ from the released ones. On ``lapua_toe_eco`` chain 2 holds
+  2,010 flip-flops (now even inversions) and chain 3 holds 2,011 (now odd);
+  on ``lapua_toe_strip_eco`` chain 2 holds 2,011 (still odd). A full load
+  takes 2,011 shift cycles on both (scan flush of 2026-12-22, PASS). The test
+  program reads each level's own chain file from its hand-off.
 - Timing: the port budgets and constraints are the released ones. The
   timing models of the ECO levels are written from their own layouts; the
   chip should time with the models of the level it takes. Sign-off's

@@ -12,11 +12,10 @@ north edge installs, flushes and reads back connections. Each clock domain
 has its own reset (`rst_n`, `ring_rst_n`), so either side can be reset alone.
 The block comes in two outlines from one scan-inserted netlist: `lapua_toe`
 and `lapua_toe_strip` (the same less a strip of 37 rows, 9.99 um, at the
-north edge). Release 1.2 adds two ECO levels, `lapua_toe_eco` and
-`lapua_toe_strip_eco`: the same layouts with a scripted ECO that sends an
-immediate ACK request (reason GAP) when a segment is parked out of order or
-fills all or part of a gap, as TCP's receiver rules ask (interface
-specification, "GAP requests").
+north edge). Two ECO levels, `lapua_toe_eco` and `lapua_toe_strip_eco`, are
+the same layouts with a scripted ECO that sends an immediate ACK request
+(reason GAP) when a segment is parked out of order or fills all or part of a
+gap, as TCP's receiver rules ask (interface specification, "GAP requests").
 
 ![Routed base revision](doc/images/lapua_toe.png)
 
@@ -116,9 +115,9 @@ figures from the stage's reports (`runs/2026-12-21_gap_eco.rst`).
 |---|---|
 | `make ci` | The test command (what `.ci/run` runs): sign-off's lock, design and bench checks, mutants and coverage, the white-box reset run (`make bench-whitebox`), synthesis with its equivalence proof and early sign-off of both modes, the flow through placement with its target and connectivity checks, early sign-off of the placed design and the placed netlist's equivalence proof, the scan chain flush and the four-state reset test, and the project's own scripts against bad inputs. |
 | `make signoff` | Both revisions from the RTL to GDS, the pin comparison, the layout target, connectivity, scan (both revisions) and reset checks, both ECO levels and their checks (`make eco-checks`), then the whole `signoff run` of the two released levels side by side and then of the two ECO levels. |
-| `make release` | Release 1.2: the same build and scripts (`make signoff-build`), the hand-off views of all four levels, the released levels' layouts checked byte for byte against release 1.1's manifests (`scripts/layout_identity.py`), then the whole runs of the two ECO levels with the release bars (`signoff run --release`), side by side. `make release-views` is the same without the sign-off runs. |
+| `make release` | Release 2.0: the same build and scripts (`make signoff-build`), the hand-off views of all four levels, the four layouts checked byte for byte against the layouts that the recording runs signed off (`runs/release-2.0/layouts.sha256`), then the whole runs of all four levels with the release bars (`signoff run --release`), two at a time. `make release-views` is the same without the sign-off runs. |
 | `make final` / `make final BLOCK=lapua_toe_strip` | The layout of one revision, stage by stage; a stage reruns only when its inputs' content changes. |
-| `make final FLOW_GENERATION=1.3` (any layout target) | The flow of the coming release 1.3: the designed top of the `clk` tree and HB delay cells for hold repair only (back-end document, "Designed top of the clk tree"). The default, 1.1, rebuilds release 1.1's layouts and release 1.2's ECO levels byte for byte. Use a build folder of its own for each generation. |
+| `make final FLOW_GENERATION=1.3` (any layout target) | Flow generation 1.3, not in any release: the designed top of the `clk` tree and HB delay cells for hold repair only (back-end document, "Designed top of the clk tree"). The default, 1.1, is the released flow: on the RTL of each release it builds that release's layouts (release 1.1's and 1.2's were rebuilt byte for byte on their commits). Use a build folder of its own for each generation. |
 | `make clock-picture BLOCK=...` | The top three levels of the `clk` tree over the floorplan (`scripts/clock_tree_picture.py`). |
 | `make unit` | The unit benches of `tb/unit` at seeds 1 to 3, against `tests/unit/known_misses.txt` (empty); `tests/unit/README.rst`. |
 | `make handoff BLOCK=lapua_toe` / `BLOCK=lapua_toe_strip` / `BLOCK=lapua_toe_eco` / `BLOCK=lapua_toe_strip_eco` | The hand-off views of one level from its final layout, each checked against the database, into `build/BLOCK/handoff/` with a manifest (`make test-handoff` shows the checks failing on bad copies); an ECO level's pins are checked against its released level's (`pins_kept`). |
@@ -177,7 +176,7 @@ and never copied into the repository.
 
 Each item below is a miss, a weakness or a check not run, with its reason.
 No row of any sign-off configuration is pending: the strip's starting
-utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
+utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
 37 rows.
 
 - The ECO levels' own weaknesses (run record of the GAP ECO): the signal
@@ -215,25 +214,38 @@ utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
   patched bench exists only as `eco/gap_ack.tb.patch`: a change to `tb/`
   must be carried into the patch by hand.
 
-- Release 1.3 is not made. The layouts of flow generation 1.3 (designed
-  `clk` top, HB cells for hold only) passed their recording runs, but the
-  base's power at SS (78.76 mW) is above release 1.1's (78.14 mW), and hold
-  at FF (+7.2 and +7.3 ps) is below release 1.1's (+9.2 and +8.6 ps) on
-  both revisions, which the change's rule does not allow in a release. The
-  cause on the base is the routing stage's setup margin of 40 ps (4,503
-  SLVT cells against 1,755; setup +59.4 ps where +40.9 is the aim). Other
-  aims missed, by the flow: the base's mean register insertion at SS is
-  287.6 ps, 2.3 ps later than release 1.1's base; the ECO levels' repair
-  ends 33.8 and 54.8 ps below their released levels' setup slack, not
-  within 2 ps, since the ECO may change only its own cells and its limiting
-  path (the late-verdict lane's word) does not reach +60.0 and +84.9 ps.
-  Findings of the second review still open: DR-41 (SRAM leads of twins at
-  a driver, up to 33.6 ps at FF), DR-42, DR-44, DR-46 (the routed repair's
-  hold call keeps a setup part) and parts of DR-40, DR-45 and DR-47
-  (`doc/design_review.rst`). The released levels' strip keeps its `clk`
-  tree 8 to 11 buffers deep and 5,331 HB cells (233 placed by setup repair)
-  until release 1.3 (`runs/2026-12-21_strip_37_rows.rst`).
-- The base starts at 40.19% utilization, 0.19 points over the 40% target.
+- Flow generation 1.3 (designed `clk` top, HB cells for hold only) is in
+  no release. Its layouts, built on the RTL before release 2.0, passed their
+  recording runs (2026-12-21), but the base's power at SS (78.76 mW) was
+  above release 1.1's (78.14 mW) and hold at FF (+7.2 and +7.3 ps) below
+  release 1.1's (+9.2 and +8.6 ps), which the change's rule does not allow
+  in a release; the cause on the base is the routing stage's setup margin of
+  40 ps (4,503 SLVT cells against 1,755). The ECO levels' repair on them
+  ended 33.8 and 54.8 ps below their released levels' setup slack, since the
+  ECO may change only its own cells. Findings of the second review still
+  open: DR-41, DR-42, DR-44, DR-46 and parts of DR-40, DR-45 and DR-47
+  (`doc/design_review.rst`). The generation has not been run on the RTL of
+  release 2.0 (`runs/2026-12-21_clock_top.rst`).
+- Release 2.0's own open points (`runs/2026-12-22_port_defects.rst`):
+  `make release` (a clean clone rebuilding all four layouts, checked against
+  `runs/release-2.0/layouts.sha256`, the hand-off views and the runs with
+  the release bars) has not been run; the bound of 1,200 cycles on a FLUSH
+  or INSTALL (interface specification, Register ring) is reasoned from the
+  design, and the directed cases check 400 cycles with short segments; the
+  case of segments parked after an INSTALL's write finds its window by a
+  sweep that depends on the ring's phase; the ACK timer case beside FLUSH
+  and INSTALL draws 40 random trials (on the unmended RTL it failed at three
+  seeds, with 2 failing trials at seed 3); the scanner's masking of clears
+  still in its update registers may not be reached by any run; a READ_REG's
+  response is not timed directly in the traffic case; the Murphi model of
+  the update pipeline still encodes the earlier release and age-out rules and
+  was not rerun (`doc/model_checking.rst`); the out_path unit bench passes a
+  copy of the tracker whose count of owed entries ignores entries allocated
+  but not yet inserted, a state its stimulus cannot reach
+  (`tests/unit/README.rst`).
+- The base starts at 40.16% utilization, 0.16 points over the 40% target
+  (release 2.0's layout; 40.19% in release 1.1), and the strip at 48.06%,
+  0.06 points over its 48%.
   The outline was frozen at 40% with the RTL; the reset change (DR-17 to
   DR-28) then added cells, and the outline may not grow. The layout-target
   check now holds the die to the frozen figures and reports the starting
@@ -292,9 +304,24 @@ utilization, pending in release 1.0 at 47.50%, is 48.05% with the strip of
 
 ## Release
 
-Release 1.3 (the designed `clk` top and HB cells for hold only, all four
-levels laid out again) is not made: see the status above and "Open items".
-Until it is, the default flow generation rebuilds the released layouts.
+Release 2.0 (the four port defects mended in the RTL, all four levels laid
+out again with the released flow) is commit 2e2bd1a for its RTL, bench,
+flow and layouts; its sign-off record is the recording runs of 2026-12-22
+(`runs/signoff.csv`, excerpts `runs/signoff/*.txt`, run record
+`runs/2026-12-22_port_defects.rst`), and the sha256 of the four layouts
+that those runs read is `runs/release-2.0/layouts.sha256`. `make release`,
+which rebuilds everything in a clean clone, checks the layouts against that
+list, writes the hand-off views and runs all four levels with the release
+bars, has not been run for release 2.0: see "Open items".
+
+Releases 1.0 to 1.2 carry the four port defects that release 2.0 mends.
+Their scripts stay in the tree as they were at their commits, outside the
+build and CI where the new layouts no longer use them: `make release` of
+commit b269e37 rebuilds release 1.2 (its released levels checked byte for
+byte against release 1.1's manifests by `scripts/layout_identity.py`, the
+ECO stage on them), commit 23f93b2 release 1.1, and commit 90a3d12 release
+1.0. The designed `clk` top (flow generation 1.3, `FLOW_GENERATION=1.3`) is
+in no release.
 
 Release 1.2 (the GAP ECO levels) is commit b269e37. Its figures come
 from a fresh clone with an empty build folder: `make release-views` on
@@ -343,12 +370,15 @@ Open with release 1.2: the items under "Open items".
 
 ## RTL freeze
 
-The RTL was frozen at commit 2491e1b and reopened once, for one reset per
+The RTL was frozen at commit 2491e1b and reopened twice: for one reset per
 clock domain (DR-17) and the cases that its review found (DR-18 to DR-28),
-at commit fd09449. Later RTL changes need a reason from a report, a review or
-a failing test. The outline stays frozen: base 294.84 x 147.42 um (43,465
+at commit fd09449; and for four defects seen at the ports (the ACK timer
+after a write of zero to `ACK_TICK`, the timer beside a FLUSH or INSTALL,
+releases of entries parked after a command's write, and releases and
+age-outs held up by traffic), at commits 95dc4d4 and 2b6a418 (release 2.0,
+`runs/2026-12-22_port_defects.rst`). Later RTL changes need a reason from a
+report, a review or a failing test. The outline stays frozen: base 294.84 x 147.42 um (43,465
 um2). The strip revision's outline was changed once after release 1.0, to a
-strip of 37 rows: 294.84 x 137.43 um (40,520 um2). Release 1.2 leaves the
-frozen RTL, bench, flow and layouts as they are: the GAP change is the RTL
-and bench patches in `eco/`, which make applies to a copy, and the ECO stage
-on the released final databases.
+strip of 37 rows: 294.84 x 137.43 um (40,520 um2). The GAP change of the
+ECO levels is the RTL and bench patches in `eco/`, which make applies to a
+copy, and the ECO stage on the released final databases.
