@@ -112,14 +112,14 @@ Level                    Flip-flop       Clock net                  Chain, after
 Where the cells went
 --------------------
 
-.. image:: ../doc/images/lapua_toe_eco.cells.png
+.. image:: ../doc/images/lapua_toe_eco.cells.release-1.2.png
 
 *lapua_toe_eco: the 542 added cells in red (drawn 0.6 um larger on each
 side so that single cells show), the released logic cells grey, the SRAM
 macros green; made by make eco-images (scripts/eco_picture.py) from the ECO
 DEF of 09:35.*
 
-.. image:: ../doc/images/lapua_toe_strip_eco.cells.png
+.. image:: ../doc/images/lapua_toe_strip_eco.cells.release-1.2.png
 
 *lapua_toe_strip_eco: the 560 added cells, drawn the same way.*
 

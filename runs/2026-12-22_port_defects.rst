@@ -153,3 +153,18 @@ reset test PASS (428 ``clk`` and 105 ``ring_clk`` checks); ``make
 eco-checks``: equivalence of each ECO layout's netlist with the patched RTL,
 scan flush, layout targets, connectivity, pin comparisons and the patched
 RTL's reset test, all PASS.
+
+Pictures
+--------
+
+``make doc-images`` and ``make eco-images`` on these layouts (2026-12-22
+23:05): the routed base and strip, and the ECO cells (red) over each ECO
+level's placement.
+
+.. image:: ../doc/images/lapua_toe.png
+
+.. image:: ../doc/images/lapua_toe_strip.png
+
+.. image:: ../doc/images/lapua_toe_eco.cells.png
+
+.. image:: ../doc/images/lapua_toe_strip_eco.cells.png
