@@ -357,7 +357,7 @@ review          The five cases of the second reading of the plan (DR-12 to
                 ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` of both streams
                 must then read zero, since every flip-flop is reset
                 (interface specification, Reset). ACK timer (directed cases
-                of later fixes, ``tb/cases``): threshold 0, 64 connections
+                of later fixes, ``tb/lapua_toe_cases.svh``): threshold 0, 64 connections
                 pending, ``ACK_TICK`` written 0 and read back at the first
                 TIMER request, then ``m_ack_tready`` held low: 192 in-order
                 segments pass within two cycles each plus 200, and at most
@@ -367,7 +367,7 @@ review          The five cases of the second reading of the plan (DR-12 to
                 (the same word; ``ack_count`` as counted when no TIMER
                 request left) or an INSTALL with ``ack_count`` 105 and a
                 FLUSH (105 read back, no TIMER request on the new word).
-                Releases (directed cases of later fixes, ``tb/cases``;
+                Releases (directed cases of later fixes, ``tb/lapua_toe_cases.svh``;
                 ``+release_case=`` 3a, 3b, 4a or 4b runs one group): 3a,
                 FLUSH then INSTALL with window 30000, two good 100-byte
                 segments at ``rcv_nxt`` + 300 and + 500 offered 30 to 70
@@ -819,7 +819,7 @@ Weaknesses of these tests, as found while writing them:
 Directed cases of later fixes
 -----------------------------
 
-The ACK timer and release cases of the review run (``tb/cases``) were each
+The ACK timer and release cases of the review run (``tb/lapua_toe_cases.svh``) were each
 seen failing on the RTL before the fix they test and passing after it
 (``poppy sim``, ``+test=review``: the ACK timer cases at seeds 1, 2 and 3,
 the release cases at seeds 1 and 2 before and 1 to 3 after). Weaknesses of

@@ -21,10 +21,8 @@ Changes
 Commit     Change
 =========  ====================================================================
 9e61a6b    The locked review cases include the project's directed-case file
-           ``tb/lapua_toe_cases.svh``; each group of cases is a file under
-           ``tb/cases/``.
-2e25c54    ACK timer cases (``tb/cases/ack_timer.svh``), seen failing on the
-           unmended RTL.
+           ``tb/lapua_toe_cases.svh``.
+2e25c54    ACK timer cases, seen failing on the unmended RTL.
 95dc4d4    ``ack_map``: ``ACK_TICK`` at 0 ends a running scan and bars new
            timer offers; the scanner no longer offers a bit whose clear (a
            command's, or the update's) is on its way to the map.
@@ -33,12 +31,17 @@ Commit     Change
            joins leave owed entries out, the release sends exactly the owed
            entries not claimed and ends when none is left; the waits for a
            quiet connection are gone. Age-outs wait only for an unresolved
-           gap filler that will claim the entry. Release cases
-           (``tb/cases/release.svh``), seen failing on the unmended RTL.
+           gap filler that will claim the entry. Release cases, seen
+           failing on the unmended RTL.
 d5e1c90    The GAP ECO's RTL patch regenerated for the tracker's new header
            comment (its added and removed lines unchanged).
 1d9a03e    Interface specification and plan follow the mended design.
 2e2bd1a    Both changes merged: the commit whose layouts are below.
+7a8c7a5    The out_path unit bench's reference follows the owed-entry
+           releases (``make unit`` passes at seeds 1 to 3).
+(below)    The cases of both groups written out in the directed-case file
+           itself (they were two files that it included); no case changed.
+           The review run passes at seeds 1 to 3 in the simulator.
 =========  ====================================================================
 
 Directed cases
