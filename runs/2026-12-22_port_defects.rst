@@ -39,7 +39,7 @@ d5e1c90    The GAP ECO's RTL patch regenerated for the tracker's new header
 2e2bd1a    Both changes merged: the commit whose layouts are below.
 7a8c7a5    The out_path unit bench's reference follows the owed-entry
            releases (``make unit`` passes at seeds 1 to 3).
-(below)    The cases of both groups written out in the directed-case file
+10851c8    The cases of both groups written out in the directed-case file
            itself (they were two files that it included); no case changed.
            The review run passes at seeds 1 to 3 in the simulator.
 =========  ====================================================================

@@ -22,72 +22,69 @@ gap, as TCP's receiver rules ask (interface specification, "GAP requests").
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: release 1.2; all four levels are signed off (SIGNOFF PASS with the release bars).** The released levels are release 1.1's:
-`make release` on a clean clone of commit 23f93b2 (2026-12-21, 06:48 to
-09:41) gave SIGNOFF PASS with the release bars for the base (29 checks
-passed) and the strip of 37 rows (30 checks passed), the record check equal
-on every figure (`runs/2026-12-21_release_1.1.rst`), and release 1.2's build
-rebuilds both layouts identical to release 1.1's (sha256 of the database,
-DEF and GDS, `scripts/layout_identity.py`). The ECO levels `lapua_toe_eco`
-and `lapua_toe_strip_eco` passed their whole recording runs (`signoff run
---record`, 2026-12-21 14:22, SIGNOFF PASS, 29 checks passed each, with the
-frozen check on the released layout's ports, pins, outline and placement at
-0 changes; `runs/2026-12-21_gap_eco.rst`). Their release runs (`signoff
-run --release`, 2026-12-21 16:43 to 18:57, in a fresh clone on commit
-b269e37) gave SIGNOFF PASS for both, 30 checks passed each, the record
-check 20 of 20 (see "Release"). antenna (the kit has no antenna rules),
-rebuilt, levels and faults do not apply. No target of the specification is
-missed by a sign-off check.
+**Status: release 2.0 (RTL of commit 2e2bd1a): base and strip signed off (SIGNOFF PASS, recording runs); ECO levels: @@ECO@@; the release runs with the release bars have not been run.**
 
-**Release 1.3 in progress (designed `clk` top, HB cells for hold only).**
-The flow's generation 1.3 (`FLOW_GENERATION=1.3`) builds a `clk` tree
-under a root placed at the foot of the band above the middle channel, 5 to
-7 buffers deep in both revisions (release 1.1's strip: 7 to 11), with no HB
-cell placed by a setup or electrical repair. Its layouts (run E of
-`runs/2026-12-21_clock_top.rst`, scripts of commit 44a65ca, sha256 in
-`runs/generation-1.3/layouts.sha256`) passed whole recording runs: base and
-strip SIGNOFF PASS (2026-12-21 21:14 to 23:31, 28 and 29 checks), setup at
-SS +59.4 and +90.1 ps, hold at FF +7.2 and +7.3 ps, power at SS 78.76 and
-78.40 mW; the base ECO level's recording run on them passed too (SIGNOFF
-PASS, 29 checks, cells added 525, setup +35.1 ps); the strip ECO's was
-not finished. The base's power is above release 1.1's (78.14 mW) and both hold
-slacks are below release 1.1's (+9.2, +8.6 ps), so release 1.3 is not made
-from these layouts; the released levels stay release 1.1's and 1.2's, and
-the default generation (1.1) still rebuilds them byte for byte (all four
-checked by sha256 against their manifests on 2026-12-21).
+Release 2.0 mends four defects that were seen at the block's ports (run
+record `runs/2026-12-22_port_defects.rst`): the ACK timer ran on after
+`ACK_TICK` was written 0, and with `m_ack_tready` low could stop the input
+for good; the timer could act on an ACK-pending bit that a FLUSH or INSTALL
+had just cleared; an INSTALL or FLUSH released segments that had parked
+after its context write; and a connection receiving one segment every two
+cycles held up its releases and age-outs, and every ring command behind
+them, for as long as the traffic lasted. Each has a directed case in the
+bench's review run, seen failing on the unmended RTL and passing on the
+mended one. Both revisions were laid out again from the RTL with the
+released flow (generation 1.1), and the GAP ECO's unchanged stage made the
+two ECO levels on the new layouts. The recording runs (`signoff run
+--record`, from 2026-12-22 21:36 in one build folder on commit 2e2bd1a;
+sha256 of the layouts in `runs/release-2.0/layouts.sha256`) gave SIGNOFF
+PASS for the base (28 checks passed) and the strip (29), with setup at SS
++20.2 and +55.0 ps, hold at FF +9.2 and +8.9 ps and power at SS 78.62 and
+78.53 mW. @@ECORUNS@@ antenna (the kit has no antenna rules), rebuilt,
+levels and faults do not apply, and record does not apply to a recording
+run. No target of the specification is missed by a sign-off check; the
+mutants check passed with four survivors (26 of 30, bar 85%), which get
+better tests (see "Open items").
+
+Releases 1.0 to 1.2 (commits 90a3d12, 23f93b2, b269e37) carry the four
+defects; their layouts and sign-off records are kept in `runs/` (see
+"Release").
 
 ## Targets and results
 
-Sign-off figures are from the release 1.1 runs named above (equal to the
-recording runs' figures);
+Sign-off figures are from the recording runs of release 2.0's layouts
+(`signoff run --record`, 2026-12-22 21:36 to 00:14 for base and strip,
+SIGNOFF PASS; `runs/signoff.csv`, excerpts `runs/signoff/*.release-2.0.txt`);
 "flow" figures from the flow's own reports on the same layouts (`make
 final`, `make measure`, `make final-targets`); bench figures from the bench
-check of the base's release run. Timing is at SS 0.63 V 100 C unless a corner is named. Figures that
-rest on the SRAM models (typical views only, no layout) are estimates.
+check of the base's run. Timing is at SS 0.63 V 100 C unless a corner is
+named. Figures that rest on the SRAM models (typical views only, no layout)
+are estimates.
 
 | Target (specification) | Base `lapua_toe` | Strip `lapua_toe_strip` |
 |---|---|---|
-| Core clock 1.0 GHz, setup uncertainty 30 ps | sign-off: +40.9 ps SS, +172.8 ps TT, +231.8 ps FF (func); +716.0 ps SS (shift) | sign-off: +28.0 ps SS, +155.6 ps TT, +222.9 ps FF (func); +714.5 ps SS (shift) |
-| Hold, uncertainty 8 ps | sign-off: +9.2 ps FF, +13.7 ps TT, +24.8 ps SS (func and shift) | sign-off: +8.6 ps FF, +12.5 ps TT, +23.5 ps SS (func and shift) |
+| Core clock 1.0 GHz, setup uncertainty 30 ps | sign-off: +20.2 ps SS, +142.8 ps TT, +211.3 ps FF (func); +696.6 ps SS (shift) | sign-off: +55.0 ps SS, +173.2 ps TT, +231.2 ps FF (func); +725.7 ps SS (shift) |
+| Hold, uncertainty 8 ps | sign-off: +9.2 ps FF, +13.4 ps TT, +24.5 ps SS (func and shift) | sign-off: +8.9 ps FF, +14.4 ps TT, +24.9 ps SS (func and shift) |
 | Ring clock 250 MHz | met (sign-off slack and clocks) | met |
 | Modes func and shift | both timed by sign-off, met | both timed, met |
 | West input 450 ps, east output 500 ps, ring 1.6 ns | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) | sdc, constrained and exceptions pass (sign-off, 23, 19 and 3 items) |
 | In-order latency at most 11 cycles, same for every beat | 11 and 11 cycles from the input register to the output register (bench workload; the east handshake comes 12 edges after the west one) | same netlist |
 | One segment every two cycles | 2.000 cycles per segment | same netlist |
 | 256 bits every cycle | 256.0 bits per cycle | same netlist |
-| SLVT at most 28% of cells | 2.65% synthesized | same netlist |
-| Utilization 40% at the start; 48% after the strip | 40.19% start (0.19 points over, see open items), 43.78% final (flow) | 48.05% start, 50.95% final (flow) |
-| Static IR drop at most 3% per rail at SS | VDD 2.45% (15.4 mV), VSS 2.07% (13.0 mV), sign-off | VDD 2.45% (15.4 mV), VSS 2.05% (12.9 mV), sign-off |
-| Power at SS | 78.1 mW on the workload run, sign-off | 79.7 mW on the workload run, sign-off |
-| About 47,000 cells | 50,661 cells at synthesis (15,509 flip-flops, `OOO_ENTRIES` = 8), 60,169 placed with tree, repair and taps (flow) | 62,704 placed (4.2% more than the base, mostly hold delay cells) |
+| SLVT at most 28% of cells | 2.82% synthesized (1,431 of 50,780 cells) | same netlist |
+| Utilization 40% at the start; 48% after the strip | 40.16% start (0.16 points over, see open items), 44.01% placed (flow) | 48.06% start, 49.89% placed (flow) |
+| Static IR drop at most 3% per rail at SS | VDD 2.47% (15.5 mV), VSS 2.15% (13.6 mV), sign-off | VDD 2.45% (15.4 mV), VSS 2.05% (12.9 mV), sign-off |
+| Power at SS | 78.62 mW on the workload run, sign-off | 78.53 mW on the workload run, sign-off |
+| About 47,000 cells | 50,780 cells at synthesis by sign-off's count (15,514 flip-flops, `OOO_ENTRIES` = 8); 60,680 cells placed with tree and repair, not counting the 2,604 tap cells and the fillers (DEF) | 59,722 placed, not counting 2,326 tap cells and the fillers |
 | 12 SRAM macros | 10: eight context, two payload (`OOO_ENTRIES` = 8) | 10 |
 | Outline frozen at RTL freeze: die at most 43,500 um2 (base), 40,800 um2 (strip) | 294.84 x 147.42 um, 43,465 um2 (2.0:1) | 294.84 x 137.43 um, 40,520 um2 |
-| Routing M1 to M7 | no gcell edge short of tracks, 0 router violations, sign-off routing pass | no gcell edge short of tracks, 0 router violations, sign-off routing pass |
+| Routing M1 to M7 | 0 router violations; sign-off routing pass (0 opens of 62,897 signal nets, 0 shorts) | 0 router violations; sign-off routing pass (0 of 61,939) |
 | DRC and LVS | DRC 0 violations (deck on 90 of the die's 450 windows), LVS pass (SRAMs as black boxes), sign-off | DRC 0 violations (deck on 84 of the die's 420 windows), LVS pass (SRAMs as black boxes), sign-off |
-| Clock trees (flow, own extraction, late rising arrival at SS, early at FF) | clk registers 270.7 to 304.5 ps SS, 138.6 to 159.4 ps FF; SRAM clock pins 220.2 to 240.8 ps SS, 113.9 to 124.8 ps FF (scheduled 20 ps ahead at FF); ring_clk 247.3 to 253.7 ps SS | clk registers 356.1 to 385.3 ps SS, 184.4 to 203.6 ps FF (a deeper tree, see open items); SRAM clock pins 318.3 to 328.3 ps SS, 168.1 to 174.9 ps FF; ring_clk 290.2 to 297.5 ps SS |
-| Hold delay cells (flow) | 3,676, 10 of them within four cells of an SRAM input | 5,331, 48 at SRAM inputs |
-| Wire length | 797.95 mm (sign-off) | 792.14 mm (sign-off) |
+| Clock trees (flow, own extraction, late rising arrival at SS, early at FF) | clk registers 332.6 to 364.9 ps SS, 172.9 to 196.9 ps FF, 7 to 10 buffers deep; SRAM clock pins 287.7 to 306.6 ps SS, 155.8 to 158.4 ps FF (16 to 19 ps ahead at FF); ring_clk 249.5 to 254.3 ps SS | clk registers 328.9 to 367.1 ps SS, 166.3 to 194.3 ps FF, 6 to 9 buffers deep; SRAM clock pins 272.5 to 309.5 ps SS, 149.4 to 167.0 ps FF (6 to 22 ps ahead at FF); ring_clk 261.2 to 271.5 ps SS |
+| Hold delay cells (flow) | 3,815 HB cells (3,633 placed by hold repair, 180 by setup repair), 79 within four cells of an SRAM input | 2,904 (2,766 by hold repair, 136 by setup repair), 9 at SRAM inputs |
+| Wire length | 796.12 mm (sign-off) | 772.89 mm (sign-off) |
 | Pins: west, east, south fixed, north shifted | | pin comparison PASS (1.0 um clearance to the north edge), north edge 9.99 um lower |
+| Bench, mutants, coverage, gate level (sign-off) | 16 of 16; 26 of 30 and 20 of 20 (four survivors, see open items); lines 99.82%, branches 99.41%; 24 of 24 | the same draw and verdicts |
 
 ECO levels (release 1.2). Sign-off figures are from the recording runs of
 2026-12-21 14:22 (`--record`, SIGNOFF PASS, `runs/signoff.csv`; the release
@@ -165,12 +162,13 @@ and never copied into the repository.
 | `doc/interface.rst` | Ports, descriptor, tuser, punt codes, ACK word, ring frames, registers and both resets, enough to verify from. |
 | `doc/integration.rst` | For the chip: pins, clocks and their insertion delays, port budgets, resets, scan, supply and IR drop, keep-outs and the hand-off views. |
 | `doc/design_review.rst` | The review findings DR-1 to DR-48, their fixes and the runs that cover them. |
-| `runs/2026-12-21_clock_top.rst` | The designed top of the `clk` tree and HB cells for hold only (release 1.3 in progress): the diagnosis on the released layouts, the trials, the layouts of generation 1.3 before and after, the ECO levels on them, and their sign-off runs. |
+| `runs/2026-12-22_port_defects.rst` | Release 2.0: the four port defects, their directed cases seen failing and passing, the layouts of both revisions and the ECO levels on the mended RTL, the project's checks and the sign-off runs. |
+| `runs/2026-12-21_clock_top.rst` | The designed top of the `clk` tree and HB cells for hold only (flow generation 1.3, not released): the diagnosis on release 1.1's layouts, the trials, the layouts of generation 1.3 before and after, the ECO levels on them, and their sign-off runs. |
 | `runs/2026-12-21_gap_eco.rst` | The GAP ECO on both released layouts: the change's cells and where they went, nets rerouted, timing before and after, the project's checks and the sign-off runs. |
 | `doc/verification.rst` | The bench, its runs and what each checks, mutants and coverage. |
 | `doc/model_checking.rst` | The Murphi models and what they found. |
 | `doc/floorplan.rst`, `doc/backend.rst`, `doc/dft.rst` | Floorplan derivation, the flow stage by stage with the SRAM clock schedule, scan. |
-| `runs/` | The run table, a record of each run that decided something, `signoff.csv` (the sign-off record of all four levels), `signoff/` (excerpts of the whole sign-off reports) and the release manifests (`release-1.0/`, `release-1.1/`, `release-1.2/`). |
+| `runs/` | The run table, a record of each run that decided something, `signoff.csv` (the sign-off record of all four levels), `signoff/` (excerpts of the whole sign-off reports), the release manifests (`release-1.0/`, `release-1.1/`, `release-1.2/`) and release 2.0's layout list (`release-2.0/layouts.sha256`). |
 
 ## Open items
 
