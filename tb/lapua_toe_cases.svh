@@ -451,7 +451,152 @@
     rel_log_on = 1'b0;
   endtask
 
+// ---------------------------------------------------------------------------------------------
+  // Tracker slots, ACK timer beside a parked entry, and a waiting access under long segments
+  // (interface specification, sections "Out-of-order tracker" and "Register ring"; design
+  // plan, the access grant)
+
+  // Every tracker entry ages out: OOO_ENTRIES segments of one connection parked at once, with
+  // AGE_SHIFT 4 and AGE_LIMIT 6, all leave m_punt with code AGED within the age bound
+  task automatic slots_all_age();
+    tb_conn c;
+    longint start;
+    int     n;
+    c = conn_in_bank($urandom_range(3));
+    install(c);
+    write_reg(3, 4);
+    write_reg(2, 6);
+    wait_quiet(10);
+    rel_log.delete();
+    for (int i = 0; i < OOO_ENTRIES; i++) send(at_offset(c, 200 * (i + 1), 64));
+    start = cyc;
+    while (rel_count(c.index, CODE_AGED) < OOO_ENTRIES && cyc - start < 6 * 16 + 600) @(posedge clk);
+    n = rel_count(c.index, CODE_AGED);
+    wait_quiet(10);
+    if (n != OOO_ENTRIES || model.entries_in_use() != 0)
+      fail($sformatf("slots all age (idx %0d): %0d of %0d parked entries left AGED within %0d cycles, %0d still parked",
+                     c.index, n, OOO_ENTRIES, cyc - start, model.entries_in_use()));
+    else
+      $display("review: slots all age: %0d entries parked at once, all AGED within %0d cycles", n, cyc - start);
+    write_reg(2, 0);
+    write_reg(3, 10);
+    if (model.entries_in_use() != 0) flush_readback(c.index);
+    wait_quiet(10);
+  endtask
+
+  // A TIMER access while an entry of the index that the last command (an INSTALL) wrote is
+  // parked: the entry is owed to no command, so the gap filler that follows drains it on m_dlv.
+  // The timer reads another connection, made ACK-pending after the park (on the GAP levels a
+  // segment of the parked connection sends a GAP request, which clears its pending bit).
+  task automatic timer_beside_parked();
+    tb_conn     c;
+    tb_conn     p;
+    bit [31:0]  parked;
+    int         t0;
+    longint     start;
+    bit         drained;
+    c = conn_in_bank($urandom_range(3));
+    p = conn_in_bank($urandom_range(3));
+    write_reg(1, 0);
+    install(p, 1'b1, 8'd0);
+    write_reg(1, 8);
+    // the last command is the INSTALL of c's index
+    install(c, 1'b1, 8'd0);
+    wait_quiet(10);
+    rel_log.delete();
+    parked = c.nxt + 32'd300;
+    send(at_offset(c, 300, 100));
+    wait_quiet(10);
+    t0 = ack_timer_of[p.index];
+    send(next_segment(p, 10));
+    start = cyc;
+    while (ack_timer_of[p.index] == t0 && cyc - start < 2000) @(posedge clk);
+    if (ack_timer_of[p.index] == t0) begin
+      fail($sformatf("timer beside parked (idx %0d): no TIMER request within 2,000 cycles, ACK_TICK 8", p.index));
+      write_reg(1, 0);
+      return;
+    end
+    wait_quiet(10);
+    send(next_segment(c, 300));
+    start = cyc;
+    drained = 1'b0;
+    while (!drained && cyc - start < 400) begin
+      @(posedge clk);
+      foreach (rel_log[i]) if (rel_log[i].index == c.index && rel_log[i].seq == parked && !rel_log[i].punt &&
+                               rel_log[i].replay) drained = 1'b1;
+    end
+    if (!drained)
+      fail($sformatf("timer beside parked (idx %0d): the entry parked at rcv_nxt + 300 was not drained on m_dlv within 400 cycles of its gap filler, after a TIMER request of idx %0d",
+                     c.index, p.index));
+    else
+      $display("review: timer beside parked: entry drained %0d cycles after its gap filler was offered, behind a TIMER request",
+               cyc - start);
+    write_reg(1, 0);
+    if (drained) wait_quiet(10);
+  endtask
+
+  // A FLUSH of the index of back-to-back segments of 34 beats each, 1,056 payload bytes: the
+  // access waits for the segment open on its index, is passed over by the next descriptor and
+  // then counts every cycle of that segment, more than 32, so it gets in at the end of the
+  // segment after the one it waited for. Counted in segments of the index seen on the east
+  // ports: the first NO_CONN punt comes at most LONG_SEG_BOUND segments after those that had
+  // left when the FLUSH returned TAKEN.
+  localparam int LONG_SEG_BEATS = 34;
+  localparam int LONG_SEG_COUNT = 18;
+  localparam int LONG_SEG_BOUND = 3;
+
+  task automatic access_under_long_segments();
+    tb_conn c;
+    int     at_take;
+    int     live;
+    longint taken;
+    c = conn_in_bank($urandom_range(3));
+    install(c);
+    wait_quiet(10);
+    rel_log.delete();
+    defer_mode = 1'b1;
+    for (int i = 0; i < LONG_SEG_COUNT; i++) send(next_segment(c, 32 * (LONG_SEG_BEATS - 1)));
+    clocks(4 * LONG_SEG_BEATS + $urandom_range(0, LONG_SEG_BEATS - 1));
+    command(OP_FLUSH, c.index, random256());
+    taken = cyc;
+    wait_sent();
+    clocks(50);
+    ring_quiet();
+    clocks(50);
+    at_take = 0;
+    live = 0;
+    foreach (rel_log[i]) if (rel_log[i].index == c.index && !rel_log[i].replay) begin
+      if (rel_log[i].cycle <= taken) at_take++;
+      if (!rel_log[i].punt) live++;
+    end
+    if (live - at_take > LONG_SEG_BOUND)
+      fail($sformatf("long segments (idx %0d): FLUSH returned TAKEN after %0d segments of its index, took effect only after %0d of %0d (bound %0d more)",
+                     c.index, at_take, live, LONG_SEG_COUNT, LONG_SEG_BOUND));
+    else
+      $display("review: long segments of %0d beats (idx %0d): FLUSH returned TAKEN after %0d segments, took effect after %0d of %0d",
+               LONG_SEG_BEATS, c.index, at_take, live, LONG_SEG_COUNT);
+    resolve_deferred(live);
+    wait_quiet(10);
+    fetch();
+    install(c);
+    wait_quiet(10);
+  endtask
+
+  task automatic cases_slots();
+    bit [7:0] threshold;
+    threshold = model.ack_threshold;
+    rel_log_on = 1'b1;
+    write_reg(0, 200);
+    slots_all_age();
+    timer_beside_parked();
+    access_under_long_segments();
+    access_under_long_segments();
+    write_reg(0, 32'(threshold));
+    rel_log_on = 1'b0;
+  endtask
+
   task automatic test_cases();
     cases_ack_timer();
     cases_release();
+    cases_slots();
   endtask
