@@ -390,7 +390,18 @@ review          The five cases of the second reading of the plan (DR-12 to
                 ``AGE_SHIFT`` 2 and ``AGE_LIMIT`` 4, one parked segment
                 followed by 1,500 zero-length segments of its connection:
                 its AGED release leaves during the traffic, within 400
-                cycles of the offer.
+                cycles of the offer. Tracker slots and access grant
+                (directed cases of later fixes, ``tb/lapua_toe_cases.svh``):
+                ``OOO_ENTRIES`` segments of one connection parked at once
+                with ``AGE_SHIFT`` 4 and ``AGE_LIMIT`` 6, every one of them
+                leaves ``AGED``; an INSTALL of C as the last command, one
+                entry of C parked, a TIMER request of another connection
+                (``ACK_TICK`` 8), then C's gap filler: the parked entry is
+                drained on ``m_dlv`` within 400 cycles; twice, a FLUSH
+                posted amid 18 back-to-back 34-beat segments of its index
+                takes effect (first NO_CONN punt) at most three segments
+                after those that had left the east ports when it returned
+                TAKEN.
 ==============  ===============================================================
 
 Reset scenarios
@@ -846,6 +857,44 @@ these cases, as found while writing them:
 - In release 4a the READ_REG's response is not timed directly: only the
   INSTALL behind it shows that the commands moved on, and the response is
   fetched after the traffic.
+
+The tracker slot and access grant cases (``cases_slots``) answer three
+mutants that survived sign-off's mutants check of 2026-12-22 on the RTL of
+commit 2e2bd1a. Each was seen failing on a copy of the RTL with that one
+mutation and passing on the RTL and on the ECO levels' patched RTL and bench
+(``poppy sim``, ``+test=review``, seeds 1, 2 and 3):
+
+- all slots age (mutant 8, slot 7 never an age candidate): 7 of 8 entries
+  left ``AGED``;
+- timer beside a parked entry (mutant 23, a TIMER access at R4 marks the
+  entries of the last command's index owed): the entry was not drained
+  behind its gap filler;
+- access under long segments (mutant 11, the access wait count no longer
+  saturates at 16): the FLUSH took effect 7 or 8 segments later than on the
+  RTL.
+
+Weaknesses of these cases, as found while writing them:
+
+- The access case works only because 34 beats is more than 32 counted
+  cycles a segment; with 33-beat segments the mutant's wrapped count still
+  reaches 16 at the first boundary and the case passes on it. The bound is
+  counted from the FLUSH's TAKEN frame, so the ring and command queue
+  latency is inside it.
+- The timer case reads another connection, not C: on the ECO levels a
+  segment of C with an entry parked sends a GAP request, which clears C's
+  ACK-pending bit, so C itself is never read by the timer there.
+- Mutant 9 (every drain and age job computes ``job_done`` as a flush job
+  does) has no case. Its extra ``rel_done`` pulse comes at the end of a
+  drain or age job whose last search saw no owed entry left. The pipeline
+  is stopped from the cycle after a job starts to the first cycle after it
+  ends, so no access reaches R4 or R6 and no entry is allocated meanwhile,
+  and the owed entries can only decrease; a command's owed entries are
+  all marked at R4, before its release is requested. So the pulse ends a
+  release only when none of its owed entries is left, as ``flush_empty``
+  would in the next idle cycle. It can come one cycle earlier, or before
+  an age job that starts in that idle cycle instead of after it; the
+  specification fixes neither timing, so no port check against the
+  specification can fail on it.
 
 Sign-off's coverage check on the RTL with the owed-entry releases and the ACK
 timer fix, with these cases in the review run (``signoff run
