@@ -273,32 +273,24 @@ rest of the 3 % is what the chip's grid may take up to those pins:
 ===============  ==============================  ===========  ===========  ===========
 Layout           Figure                          Value        VDD          VSS
 ===============  ==============================  ===========  ===========  ===========
-Base             Power at SS, workload run       78.14 mW
-Base             Static IR drop in the block                  2.45 %       2.07 %
-                                                              (15.4 mV)    (13.0 mV)
-Base             Left for the chip's grid                     0.55 %       0.93 %
-                                                              (3.5 mV)     (5.9 mV)
-Strip, earlier   Power at SS, workload run       78.34 mW
-Strip, earlier   Static IR drop in the block                  3.07 %       2.84 %
-                                                              (19.4 mV),   (17.9 mV)
-                                                              over the
-                                                              limit
-Strip, earlier   Left for the chip's grid                     none         0.16 %
-                                                                           (1.0 mV)
-Strip            Power at SS, workload run       78.16 mW
-Strip            Static IR drop in the block                  2.45 %       2.04 %
+Base             Power at SS, workload run       78.62 mW
+Base             Static IR drop in the block                  2.47 %       2.15 %
+                                                              (15.5 mV)    (13.6 mV)
+Base             Left for the chip's grid                     0.53 %       0.85 %
+                                                              (3.4 mV)     (5.3 mV)
+Strip            Power at SS, workload run       78.53 mW
+Strip            Static IR drop in the block                  2.45 %       2.05 %
                                                               (15.4 mV)    (12.9 mV)
-Strip            Left for the chip's grid                     0.55 %       0.96 %
+Strip            Left for the chip's grid                     0.55 %       0.95 %
                                                               (3.5 mV)     (6.0 mV)
 ===============  ==============================  ===========  ===========  ===========
 
-The base figures and "Strip, earlier" come from the whole sign-off runs of
-2026-12-20 16:11 on commit 938b50d: the base's current layout, and the
-earlier strip layout, built before the extra M5 pair, which failed the IR
-check on ``VDD`` and is no longer the strip's layout. The strip figures come
-from the whole sign-off run of 17:56 on its current layout (commit 509e244),
-which ended SIGNOFF PASS. The release runs of release 1.0 (commit 90a3d12, started 20:45),
-on layouts rebuilt identical to these, gave the same figures.
+The figures come from the recording runs of release 2.0's layouts
+(2026-12-22 21:36, commit 2e2bd1a), which ended SIGNOFF PASS. The supply grid
+has not changed since release 1.0: an earlier strip layout, built before the
+strip's extra M5 pair at the west end, failed the IR check on ``VDD`` at
+3.07 % (whole sign-off run of 2026-12-20 16:11, commit 938b50d), and the
+pair has been in every strip layout since (commit 509e244).
 
 Routing layers and keep-outs
 ----------------------------

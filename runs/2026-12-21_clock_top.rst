@@ -353,3 +353,30 @@ changes, goals 8 of 8 (cells added 525, moved 0, removed 0), nets rerouted
 (excerpt ``runs/signoff/lapua_toe_eco.generation-1.3.txt``). The strip ECO
 level's recording run, started at 22:50 with three threads, had not ended
 when this record was written; it is to be run again.
+
+Generation 1.3 on the RTL of release 2.0 (flow only)
+-----------------------------------------------------
+
+The RTL changed after these runs (release 2.0, run record of the four port
+defects). ``make final FLOW_GENERATION=1.3`` and ``make measure`` of both
+revisions on the mended RTL (commit 09d7397, whose RTL is 2e2bd1a's), in a
+build folder of their own, 2026-12-23 00:22 to 00:31; no sign-off run, and
+the layouts are not kept. Flow figures against release 2.0's layouts
+(generation 1.1, same RTL):
+
+==============================  ================  ================  ================  ================
+Figure (flow)                   Base, 2.0         Base, gen. 1.3    Strip, 2.0        Strip, gen. 1.3
+==============================  ================  ================  ================  ================
+Setup at SS (clk)               +18.4 ps          +57.2 ps          +52.6 ps          +64.9 ps
+Hold at FF (clk)                +9.3 ps           +7.7 ps           +9.0 ps           +6.0 ps
+clk registers, mean at SS       345.0 ps          295.8 ps          339.8 ps          282.3 ps
+clk spread at SS / FF           32.3 / 24.0 ps    24.1 / 15.6 ps    38.2 / 28.0 ps    30.8 / 13.6 ps
+clk tree depth (buffers)        7 to 10           6 to 9            6 to 9            5 to 7
+HB cells (by setup repair)      3,815 (180)       2,642 (0)         2,904 (136)       3,409 (0)
+SRAM clock leads at FF          16.4 to 19.2 ps   10.3 to 18.1 ps   6.3 to 22.0 ps    19.1 to 33.1 ps
+==============================  ================  ================  ================  ================
+
+As on the earlier RTL, the generation's trees are shallower and earlier and
+place no HB cell by setup repair, and its hold slack at FF is lower than the
+released flow's on both revisions (here by 1.6 and 3.0 ps), which the
+change's rule does not allow in a release. Power was not compared.
