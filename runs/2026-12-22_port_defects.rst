@@ -157,6 +157,51 @@ eco-checks``: equivalence of each ECO layout's netlist with the patched RTL,
 scan flush, layout targets, connectivity, pin comparisons and the patched
 RTL's reset test, all PASS.
 
+Sign-off
+--------
+
+Whole recording runs in the build folder of the layouts above (commit
+2e2bd1a): ``signoff run signoff/lapua_toe.toml --record -j 7`` and the same
+for ``lapua_toe_strip``, side by side from 2026-12-22 21:36; the two ECO
+levels with ``-j 4`` from 21:59 beside them. Excerpts in
+``runs/signoff/*.release-2.0.txt``.
+
+======================  =========================  =========================
+Figure (sign-off)       ``lapua_toe``              ``lapua_toe_strip``
+======================  =========================  =========================
+Verdict                 SIGNOFF PASS, 28 checks    SIGNOFF PASS, 29 checks
+                        (00:12)                    (00:14)
+Setup at SS, TT, FF     +20.2, +142.8, +211.3 ps   +55.0, +173.2, +231.2 ps
+Setup at SS, shift      +696.6 ps                  +725.7 ps
+Hold at FF, TT, SS      +9.2, +13.4, +24.5 ps      +8.9, +14.4, +24.9 ps
+Power at SS, workload   78.62 mW                   78.53 mW
+IR drop VDD, VSS        2.47 %, 2.15 %             2.45 %, 2.05 %
+Wire length             796.12 mm                  772.89 mm
+DRC                     0 (90 of 450 windows)      0 (84 of 420 windows)
+Bench, gate level       16 of 16, 24 of 24         16 of 16, 24 of 24
+Coverage                lines 99.82 %, branches    the same
+                        99.41 %
+Mutants                 26 of 30, control 20 of    the same draw and
+                        20                         verdicts
+======================  =========================  =========================
+
+Against release 1.1's record (``runs/signoff.csv`` before these runs): the
+base's setup slack at SS fell from +40.9 to +20.2 ps (its worst paths are in
+the checksum accumulator, the context lookup's end and the tracker lookup's
+run count) and its power rose from 78.14 to 78.62 mW with a ``clk`` tree
+about 60 ps later; the strip's setup rose from +28.0 to +55.0 ps and its
+power fell from 79.66 to 78.53 mW with 2,427 fewer HB cells. Hold at FF is
+within 0.3 ps of release 1.1's on both.
+
+The four surviving mutants: bit 7 of the tracker's age candidates stuck at
+0 (slot 7 never ages), the replay engine's flush case match stuck at 1 in
+its done flag, the access starvation count of ``rx_in`` not saturating, and
+``rel_mark`` set by TIMER accesses too. The first, third and fourth now
+have directed cases that catch them (commit f87af93, verification
+document); the second is explained there and listed as a survivor.
+
+@@ECOSIGNOFF@@
+
 Pictures
 --------
 

@@ -224,6 +224,20 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   open: DR-41, DR-42, DR-44, DR-46 and parts of DR-40, DR-45 and DR-47
   (`doc/design_review.rst`). The generation has not been run on the RTL of
   release 2.0 (`runs/2026-12-21_clock_top.rst`).
+- Sign-off's mutants check on release 2.0's RTL (whole runs of base and
+  strip, 2026-12-22) caught 26 of 30 mutants (bar 85%) and 20 of 20 control
+  mutants. Three survivors now have directed cases that catch them, each
+  seen failing on a copy with that mutation and passing on the RTL and on
+  the ECO levels' patched RTL (`doc/verification.rst`): slot 7 never aging
+  (`ooo_track`), a TIMER access marking entries owed (`lapua_toe`), the
+  access starvation count not saturating (`rx_in`). The fourth, every job of
+  the replay engine computing its done flag as a flush job does (`drain`),
+  has no case: the extra `rel_done` pulse it gives can only end a release
+  with nothing owed left, which the design would end one cycle later or
+  after an age job, a timing the interface specification leaves open; a
+  monitor on a copy found none while a release was requested. It is listed
+  as a survivor, not as equivalent. The whole runs read the bench before
+  these cases; `@@MUTRUN@@`
 - Release 2.0's own open points (`runs/2026-12-22_port_defects.rst`):
   `make release` (a clean clone rebuilding all four layouts, checked against
   `runs/release-2.0/layouts.sha256`, the hand-off views and the runs with
