@@ -477,15 +477,13 @@ Views, clocks and timing
   program reads each level's own chain file from its hand-off.
 - Timing: the port budgets and constraints are the released ones. The
   timing models of the ECO levels are written from their own layouts; the
-  chip should time with the models of the level it takes. Sign-off's
-  recording runs of the ECO levels (2026-12-21 14:22, ``runs/signoff.csv``)
-  give worst setup slack +39.3 ps (base ECO) and +28.5 ps (strip ECO) at SS
-  against +40.9 and +28.0 ps on the released levels, and worst hold slack
-  +8.0 and +8.6 ps at FF against +9.2 and +8.6 ps. The base ECO's worst
-  hold path runs from the new flip-flop ``lk_parked`` to the scan input of
-  its chain neighbour, inside the block. Power on the workload run at SS is
-  78.35 and 79.88 mW (released 78.14 and 79.66 mW); static IR drop is
-  unchanged at 2.45 % (VDD) and 2.07 or 2.05 % (VSS).
+  chip should time with the models of the level it takes. On release 2.0's
+  layouts the base ECO's slack check (recording run of 2026-12-22 21:59)
+  gives worst setup slack +17.6 ps at SS and worst hold slack +9.7 ps at FF,
+  against +20.2 and +9.2 ps on the base; the ECO stage's own report puts its
+  changed paths at +3.6 ps (base) and +51.5 ps (strip) at SS. The strip
+  ECO's sign-off figures, and both ECO levels' power and IR drop, are not
+  yet measured: their recording runs had not ended (the README's open items).
 
 The ECO levels' views are built as the released ones are, into
 ``build/<level>/handoff/``, named for the level. The design inside keeps the

@@ -200,7 +200,16 @@ its done flag, the access starvation count of ``rx_in`` not saturating, and
 have directed cases that catch them (commit f87af93, verification
 document); the second is explained there and listed as a survivor.
 
-@@ECOSIGNOFF@@
+The ECO levels' runs (``-j 4``, from 21:59) passed every check they had
+reached when this record was written (2026-12-23 01:25): on
+``lapua_toe_eco`` the lock, size, structure, placement, design, frozen (5 of
+5 at 0 changes), equiv, crossings, LVS, grid, rtl, macros, parasitics,
+electrical, slack (setup at SS +17.6 ps, hold at FF +9.7 ps), corners and
+power checks; on ``lapua_toe_strip_eco`` the lock, size, placement,
+structure, design, grid, equiv, frozen (5 of 5), LVS, crossings and rtl
+checks. Both were compiling their gate-level benches then; they had not
+ended, so the ECO levels of release 2.0 have no verdict yet, and
+``runs/signoff.csv`` keeps release 1.2's rows for them.
 
 Pictures
 --------

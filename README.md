@@ -22,7 +22,7 @@ gap, as TCP's receiver rules ask (interface specification, "GAP requests").
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: release 2.0 (RTL of commit 2e2bd1a): base and strip signed off (SIGNOFF PASS, recording runs); ECO levels: @@ECO@@; the release runs with the release bars have not been run.**
+**Status: release 2.0 in preparation (RTL of commit 2e2bd1a): base and strip signed off (SIGNOFF PASS, recording runs); ECO levels laid out and checked, their sign-off runs not finished; `make release` with the release bars not run. The last release made is 1.2, which carries the four defects below.**
 
 Release 2.0 mends four defects that were seen at the block's ports (run
 record `runs/2026-12-22_port_defects.rst`): the ACK timer ran on after
@@ -40,15 +40,19 @@ two ECO levels on the new layouts. The recording runs (`signoff run
 sha256 of the layouts in `runs/release-2.0/layouts.sha256`) gave SIGNOFF
 PASS for the base (28 checks passed) and the strip (29), with setup at SS
 +20.2 and +55.0 ps, hold at FF +9.2 and +8.9 ps and power at SS 78.62 and
-78.53 mW. @@ECORUNS@@ antenna (the kit has no antenna rules), rebuilt,
-levels and faults do not apply, and record does not apply to a recording
-run. No target of the specification is missed by a sign-off check; the
-mutants check passed with four survivors (26 of 30, bar 85%), which get
-better tests (see "Open items").
+78.53 mW; antenna (the kit has no antenna rules), rebuilt, levels and
+faults do not apply, and record does not apply to a recording run. No
+target of the specification is missed by a sign-off check; the mutants
+check passed with four survivors (26 of 30, bar 85%), three of which now
+have directed cases that catch them (see "Open items"). The ECO levels'
+recording runs (from 21:59, four threads each) had passed every check they
+had reached (frozen at 0 changes, equivalence, LVS and, on the base ECO,
+slack at +17.6 ps setup and +9.7 ps hold) but had not ended when this was
+written, so the ECO levels of release 2.0 are not signed off.
 
 Releases 1.0 to 1.2 (commits 90a3d12, 23f93b2, b269e37) carry the four
-defects; their layouts and sign-off records are kept in `runs/` (see
-"Release").
+defects; their manifests, sign-off excerpts and run records are kept in
+`runs/` (see "Release").
 
 ## Targets and results
 
@@ -86,25 +90,21 @@ are estimates.
 | Pins: west, east, south fixed, north shifted | | pin comparison PASS (1.0 um clearance to the north edge), north edge 9.99 um lower |
 | Bench, mutants, coverage, gate level (sign-off) | 16 of 16; 26 of 30 and 20 of 20 (four survivors, see open items); lines 99.82%, branches 99.41%; 24 of 24 | the same draw and verdicts |
 
-ECO levels (release 1.2). Sign-off figures are from the recording runs of
-2026-12-21 14:22 (`--record`, SIGNOFF PASS, `runs/signoff.csv`; the release
-runs of 16:43 printed the same figures); ECO stage
-figures from the stage's reports (`runs/2026-12-21_gap_eco.rst`).
+ECO levels on release 2.0's layouts. The figures are the ECO stage's
+(`make eco-layout`, 2026-12-22 21:36 to 21:46, commit 2e2bd1a), the
+project's checks (`make eco-checks`) and, where marked, the sign-off
+checks that had ended in the recording runs of 21:59 when this was written;
+those runs had not ended (see "Open items").
 
 | Target (specification, and the ECO's goals) | `lapua_toe_eco` | `lapua_toe_strip_eco` |
 |---|---|---|
-| Core clock 1.0 GHz | sign-off: +39.3 ps SS, +159.6 ps TT, +222.3 ps FF (func); +716.0 ps SS (shift) | sign-off: +28.5 ps SS, +155.1 ps TT, +221.6 ps FF (func); +714.5 ps SS (shift) |
-| Hold | sign-off: +8.0 ps FF, +14.2 ps TT, +25.6 ps SS | sign-off: +8.6 ps FF, +12.9 ps TT, +24.1 ps SS |
-| Changed paths, setup at SS (flow, before the ECO, after the patch, after repair) | +62.6, -28.4, +34.3 ps | +73.0, -25.0, +51.5 ps |
-| Latency, rate, bus width | 11 and 11 cycles, 2 cycles per segment, 256 bits per cycle (sign-off bench) | same netlist |
-| Static IR drop, power at SS | VDD 2.45%, VSS 2.07%; 78.35 mW | VDD 2.45%, VSS 2.05%; 79.88 mW |
-| Cells added (goal at most 571), removed and moved (goal 0) | 542 (509 patch gates, 2 scan flip-flops, 31 buffers and repair cells), 0, 0 (sign-off) | 560 (509, 2, 49), 0, 0 (sign-off) |
-| Pins, pin order, outline, placement of the released level (frozen) | 0 changes (sign-off) | 0 changes (sign-off) |
-| Nets rerouted | 1,136 (sign-off); the stage rerouted 582 released nets and routed 542 new ones | 1,117 (sign-off); 541 and 560 |
-| HB delay cells added (flow) | 19 HB1, placed by the repair's rebuffering; none by the hold repair | 24 (23 HB1, 1 HB2), one of them by the hold repair |
-| Wire length | 807.80 mm (sign-off), 1.2% over the released level's | 804.01 mm, 1.5% over |
-| DRC and LVS | DRC 0 violations (90 of 450 windows), LVS pass, routing pass (sign-off) | DRC 0 violations (84 of 420 windows), LVS pass, routing pass |
-| Bench, mutants, coverage, gate level | 16 of 16; 30 of 30 and 20 of 20; lines 99.82%, branches 99.41%; 24 of 24 (sign-off) | the same |
+| Core clock 1.0 GHz | sign-off slack check: +17.6 ps SS, +143.0 ps TT, +211.3 ps FF (func) | not yet reached by its run |
+| Hold | sign-off slack check: +9.7 ps FF, +14.0 ps TT, +25.5 ps SS | not yet reached |
+| Changed paths, setup at SS (flow, released level, after the patch, after repair) | +33.0, -67.2, +3.6 ps (the repair stopped short of the released level's slack) | +67.3, -31.9, +51.5 ps |
+| Cells added (goal at most 571), removed and moved (goal 0) | 563 (509 patch gates, 2 scan flip-flops, 52 buffers and repair cells), 0, 0 (ECO stage) | 563, 0, 0 |
+| Pins, pin order, outline, placement of the released level (frozen) | 0 changes (sign-off frozen check, 5 of 5) | 0 changes (sign-off frozen check, 5 of 5) |
+| Nets rerouted (ECO stage) | 540 released nets, and the 563 new ones | 527 |
+| Equivalence with the patched RTL, scan flush, targets, connectivity | PASS (project's checks; sign-off equiv 6 of 6, LVS 7 of 7) | PASS (project's checks; sign-off equiv and LVS pass) |
 
 ## Build and test
 
@@ -139,13 +139,13 @@ bench checks and the ECO level's bench (`make bench-eco`: `--only
 lock,design,bench` on `signoff/lapua_toe_eco.toml`), longest first, each
 taking its share of the cores still free (3, 3, 3 and 2 on 15 cores). The
 flow keeps its pinned thread counts (four; eight in floorplan and
-placement), since its layouts repeat exactly only at those. No CI run with
-this split has been timed here: the machine was running whole sign-off
-runs from the change of the split on. Before it, with six streams of four threads, CI's
+placement), since its layouts repeat exactly only at those. CI's run of commit
+8d6bcc6, the first with this split, passed in 2,034 s. Before it, with six
+streams of four threads, CI's
 run of commit 0880f85 passed in 2,060 s, and `.ci/run` on a clean clone of
 commit e52ba21 with an empty HOME (2026-12-21, 00:26 to 01:00, nothing else
 running) took 1,979 s: mutants 1,978 s, coverage 1,829 s, bench 1,755 s,
-flow 991 s, white-box 933 s. CI needs about 33 minutes, over the 20 it aims
+flow 991 s, white-box 933 s. CI needs about 34 minutes, over the 20 it aims
 at: each of sign-off's simulation checks compiles the bench itself.
 
 Tools: the installed `signoff` command is the sign-off, and only its
@@ -177,30 +177,19 @@ No row of any sign-off configuration is pending: the strip's starting
 utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
 37 rows.
 
-- The ECO levels' own weaknesses (run record of the GAP ECO): the signal
-  wire grew by 1.3% (base) and 1.6% (strip) by the flow's measure, as the
-  patch's nets cross the logic band; the repair's rebuffering placed 19 and
-  20 HB1 delay cells as buffers on changed paths; the worst slew at SS on
-  both ECO levels is at an ECO cell's input (280.3 ps and 260.8 ps against
-  the 320 ps limit); the base ECO's worst hold slack at FF fell from +9.2 to
-  +8.0 ps, on the path from the new flip-flop `lk_parked` to its scan chain
-  neighbour. Sign-off counts 1,136 and 1,117 nets rerouted, 12 and 16 more
-  than the stage's own new and rerouted nets: they are nets whose jogs, via
-  stacks, access points or patches moved at equal length and shape count,
-  which the stage's signature of a wire cannot see (run record of the GAP
-  ECO, "Nets rerouted: sign-off against the stage"). The DRC deck's sampled
-  windows of the
-  recording runs hold 324 of the base ECO's 542 cells and 242 of the strip
-  ECO's 560 (by each cell's placement origin, read once from the extents of
-  the window layouts in the runs' `drc` folders), and neither new
-  flip-flop. A second draw, `signoff run signoff/LEVEL.toml --only drc
-  --seed 2` on both ECO layouts (2026-12-21, 17:47 to 18:34, beside the
-  release runs), gave 0 violations; with both draws 476 of 542 and 355 of
-  560 ECO cells, and one of the two new flip-flops on each level, lie in a
-  window that the deck ran on. The others were checked by the router's
-  rule check and sign-off's routing check only. Of sign-off's 50 mutants of the
-  patched RTL, one lies on a line that the patch adds; the change's own
-  mutants were built by hand outside sign-off (`doc/verification.rst`).
+- The ECO levels of release 2.0 are not signed off: their recording runs
+  (`signoff run signoff/lapua_toe_eco.toml --record -j 4` and the same for
+  the strip, from 2026-12-22 21:59 beside the base's and strip's runs) had
+  passed every check they reached, but spent the last hour compiling their
+  gate-level benches and had not ended when this was written; they are to
+  be run again, with more threads and alone. Until then `runs/signoff.csv` keeps release 1.2's rows for the ECO
+  levels. On the base ECO the stage's repair stopped at +3.6 ps on the
+  changed paths (flow), against the released level's +18.4 ps, on a path
+  through three hold delay cells of the released layout that the ECO may
+  not change; sign-off's slack check put the whole level at +17.6 ps.
+  Release 1.2's ECO weaknesses (wire growth, HB1 cells as buffers, slew at
+  ECO cells, the DRC windows that held ECO cells) are in the run record of
+  the GAP ECO and were not measured again on these layouts.
 - DR-34: the assertion that a PARK's forwarded word equals the word read
   is in the ECO's bench patch as a white-box checker bound to `rx_pipe`
   (`tb/eco/park_forward_check.svh`), outside the sign-off bench, which may
@@ -237,7 +226,7 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   after an age job, a timing the interface specification leaves open; a
   monitor on a copy found none while a release was requested. It is listed
   as a survivor, not as equivalent. The whole runs read the bench before
-  these cases; `@@MUTRUN@@`
+  these cases; @@MUTRUN@@
 - Release 2.0's own open points (`runs/2026-12-22_port_defects.rst`):
   `make release` (a clean clone rebuilding all four layouts, checked against
   `runs/release-2.0/layouts.sha256`, the hand-off views and the runs with
@@ -282,7 +271,7 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   release layouts (2026-12-20, 22:44 to 00:09), also passed on both
   revisions with 0 violations; how many windows the draws share is not
   reported, so part of the die has still not been run through the deck.
-- CI takes about 33 minutes (see "Build and test"), not the 20 it aims at:
+- CI takes about 34 minutes (see "Build and test"), not the 20 it aims at:
   sign-off's bench, mutants and coverage checks each compile the bench.
 - Bench weaknesses, listed in `doc/verification.rst` (Weaknesses): the
   DR-20 and DR-24 fixes change nothing at the ports and are seen failing
@@ -317,14 +306,16 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
 ## Release
 
 Release 2.0 (the four port defects mended in the RTL, all four levels laid
-out again with the released flow) is commit 2e2bd1a for its RTL, bench,
-flow and layouts; its sign-off record is the recording runs of 2026-12-22
-(`runs/signoff.csv`, excerpts `runs/signoff/*.txt`, run record
-`runs/2026-12-22_port_defects.rst`), and the sha256 of the four layouts
-that those runs read is `runs/release-2.0/layouts.sha256`. `make release`,
-which rebuilds everything in a clean clone, checks the layouts against that
-list, writes the hand-off views and runs all four levels with the release
-bars, has not been run for release 2.0: see "Open items".
+out again with the released flow) is in preparation. Its layouts are those
+of commit 2e2bd1a (sha256 in `runs/release-2.0/layouts.sha256`); later
+commits change the bench's directed cases, the unit bench, the ECO's bench
+patch, the release target and documents only. Its sign-off record so far is the recording runs
+of the base and strip of 2026-12-22 (`runs/signoff.csv`, excerpts
+`runs/signoff/*.release-2.0.txt`, run record
+`runs/2026-12-22_port_defects.rst`). Still to run: the ECO levels'
+recording runs, then `make release`, which rebuilds everything in a clean
+clone, checks the four layouts against that list, writes the hand-off views
+and runs all four levels with the release bars.
 
 Releases 1.0 to 1.2 carry the four port defects that release 2.0 mends.
 Their scripts stay in the tree as they were at their commits, outside the
