@@ -507,17 +507,17 @@ requests). Results stay pending until the test has run on the levels
        94396e11/94396ce5, ...)". Run by hand, not in CI (verification,
        ECO levels: GAP requests)
 
-Clock tree of both revisions (release 1.3)
-------------------------------------------
+Clock tree of both revisions (flow generation 1.3, not released)
+-----------------------------------------------------------------
 
-One reading of the change by a fresh reviewer, from the requirements, the
-plan and the flow as released, found four serious faults and one minor; the
-plan's section "Changes after release 1.0", "Clock tree of both revisions
-(release 1.3)", takes the fixes. The implementation departs from that
+One fresh reading of the change, from the requirements, the plan and the
+flow as released, found four serious faults and one minor; the plan's
+section "Changes after release 1.0", "Clock tree of both revisions (flow
+generation 1.3, not released)", takes the fixes. The implementation departs from that
 section in several points (the SRAM twins' places and feeders, the builder's
 root buffer and ``ring_clk``, the port net's rule, the raised setup margins,
 the routed repair's two calls, the census's rules and the ECO repair); a
-second fresh reader reviewed them, and found DR-40 to DR-48. Flow figures are from the
+second fresh reading of them found DR-40 to DR-48. Flow figures are from the
 layouts built with ``FLOW_GENERATION=1.3`` on 2026-12-21 (``make final``
 and ``make measure``, run E of the run record of the change, 21:05 to
 21:12 on the code of commit 44a65ca), release 1.1's from ``make measure``

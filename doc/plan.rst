@@ -1074,8 +1074,8 @@ rows are filled again after an incremental route. The levels
 ``lapua_toe_eco`` and ``lapua_toe_strip_eco`` have sign-off configurations
 of their own.
 
-Clock tree of both revisions (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock tree of both revisions (flow generation 1.3, not released)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 left the top of the ``clk`` tree to the tree builder, which sets
 it at the centre of the sinks. Three rows less moved that centre east in the
@@ -1125,10 +1125,11 @@ them as buffers on setup paths.
   again: base and strip from the frozen netlist with release 1.1's pins,
   outline, macro row and supply grid, then the GAP ECO on the new layouts.
   Netlist, limits, bench and the ECO patches do not change.
-- Until release 1.3 is made, the designed top and the HB rule sit behind the
-  flow's generation setting (``FLOW_GENERATION=1.3``); the default (1.1)
-  rebuilds release 1.1's layouts and release 1.2's ECO levels byte for
-  byte.
+- Until a release takes them, the designed top and the HB rule sit behind
+  the flow's generation setting (``FLOW_GENERATION=1.3``); the default
+  (1.1) is the released flow, which built release 2.0's layouts and, on
+  the RTL of their commits, rebuilds release 1.1's layouts and release
+  1.2's ECO levels byte for byte.
 
 The aims, measured by the flow on the routed layouts of both revisions, and
 their results are in the design review (DR-35 to DR-39) and the run record

@@ -2,7 +2,7 @@ Clock tree of both revisions: designed top, HB cells for hold only
 ==================================================================
 
 Runs of 2026-12-21 (from 19:45) for the change of the plan's section
-"Changes after release 1.0", "Clock tree of both revisions (release 1.3)",
+"Changes after release 1.0", "Clock tree of both revisions (flow generation 1.3, not released)",
 and its review (design review, DR-35 to DR-40). Layout tool laypnr 0.25.0 at
 8 threads for every stage; the layouts of generation 1.3 were built with
 ``make final FLOW_GENERATION=1.3`` in a separate build folder and measured
