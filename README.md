@@ -226,7 +226,9 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   after an age job, a timing the interface specification leaves open; a
   monitor on a copy found none while a release was requested. It is listed
   as a survivor, not as equivalent. The whole runs read the bench before
-  these cases; @@MUTRUN@@
+  these cases, and sign-off's mutants check on the bench with them
+  (`signoff run signoff/lapua_toe.toml --only mutants`, started 2026-12-23
+  01:05 on commit 1cee708) had not ended when this was written.
 - Release 2.0's own open points (`runs/2026-12-22_port_defects.rst`):
   `make release` (a clean clone rebuilding all four layouts, checked against
   `runs/release-2.0/layouts.sha256`, the hand-off views and the runs with
