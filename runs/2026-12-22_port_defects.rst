@@ -199,6 +199,10 @@ its done flag, the access starvation count of ``rx_in`` not saturating, and
 ``rel_mark`` set by TIMER accesses too. The first, third and fourth now
 have directed cases that catch them (commit f87af93, verification
 document); the second is explained there and listed as a survivor.
+Sign-off's mutants check on the bench with these cases (``signoff run
+signoff/lapua_toe.toml --only mutants -j 6``, commit 1cee708, 2026-12-23
+01:05 to 01:54, a folder of its own) caught 29 of 30 and 20 of 20 control
+mutants; the drain mutant is the only survivor.
 
 The ECO levels' runs (``-j 4``, from 21:59) passed every check they had
 reached when this record was written (2026-12-23 01:25): on

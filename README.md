@@ -44,7 +44,8 @@ PASS for the base (28 checks passed) and the strip (29), with setup at SS
 faults do not apply, and record does not apply to a recording run. No
 target of the specification is missed by a sign-off check; the mutants
 check passed with four survivors (26 of 30, bar 85%), three of which now
-have directed cases that catch them (see "Open items"). The ECO levels'
+have directed cases that catch them: the mutants check on the bench with
+them caught 29 of 30 (see "Open items"). The ECO levels'
 recording runs (from 21:59, four threads each) had passed every check they
 had reached (frozen at 0 changes, equivalence, LVS and, on the base ECO,
 slack at +17.6 ps setup and +9.7 ps hold) but had not ended when this was
@@ -226,9 +227,10 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   after an age job, a timing the interface specification leaves open; a
   monitor on a copy found none while a release was requested. It is listed
   as a survivor, not as equivalent. The whole runs read the bench before
-  these cases, and sign-off's mutants check on the bench with them
-  (`signoff run signoff/lapua_toe.toml --only mutants`, started 2026-12-23
-  01:05 on commit 1cee708) had not ended when this was written.
+  these cases; sign-off's mutants check on the bench with them (`signoff
+  run signoff/lapua_toe.toml --only mutants -j 6`, 2026-12-23 01:05 to
+  01:54, on commit 1cee708 in a folder of its own) passed with 29 of 30
+  caught, the drain survivor alone, and 20 of 20 control mutants.
 - Release 2.0's own open points (`runs/2026-12-22_port_defects.rst`):
   `make release` (a clean clone rebuilding all four layouts, checked against
   `runs/release-2.0/layouts.sha256`, the hand-off views and the runs with
