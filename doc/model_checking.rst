@@ -7,8 +7,10 @@ BUSY resends, responses and resets meet, and the context update pipeline,
 where a segment reads the context at R4 and writes it at R6 or later, beside
 the tracker, the drain and the releases. We describe both in Murphi and check
 them exhaustively with rumur at the smallest sizes at which requests collide.
-The models come from the interface specification and the design plan, not from
-the RTL.
+The models come from the interface specification and the design plan. The
+release and age-out rules of the pipeline model, which changed with the
+owed-entry releases, were also read off the tracker and replay engine RTL
+(``ooo_track``, ``drain``), see "The models and the owed-entry releases".
 
 Running the models
 ------------------
@@ -88,15 +90,26 @@ states them:
   shows in the cycle after the last beat enters R3, and a DELIVER commits at
   R6 or at that verdict, whichever is later.
 - A two-entry tracker. The R3 lookup sees the resolutions shown in the same
-  cycle. PARK reserves an entry at R5, and a good resolution makes it valid.
-  The payload counts as written when the last beat leaves R10.
+  cycle, and while the pipeline is stopped the slot at R4 is looked up again
+  in every cycle. PARK reserves an entry at R5, and a good resolution makes
+  it valid. The payload counts as written when the last beat leaves R10.
 - The drain of the claimed run behind a good gap filler, one entry per stalled
   cycle.
-- Flush (ACC_CLEAR, release, then ACC_INSTALL at the read-back ``rcv_nxt``),
-  the install's own release, one timer access, and age-out of any entry that
-  the model's age-out rule allows. Both the releases and the age-out follow
-  the design plan's rules from before the owed-entry releases, not the
-  design's current ones (see "The models and the owed-entry releases" below).
+- One command, either a FLUSH (``ACC_CLEAR``, its release, then
+  ``ACC_INSTALL`` at the read-back ``rcv_nxt`` and the install's own release)
+  or an INSTALL of a connection in use, and one timer access.
+- The owed-entry releases. While a FLUSH's or INSTALL's access is at R4, every
+  entry of its index becomes owed. Lookups leave owed entries out of the run
+  hit, and a run never joins owed and other entries, so only a gap filler
+  predicted before the write can claim an owed entry. A release job sends,
+  one per stalled cycle, the owed entries that are written, not claimed and
+  not in the run of an unresolved gap filler. Claimed owed entries leave in
+  their drains. The release completes, without stopping the pipeline, when no
+  owed entry is left, and entries parked after the write stay parked.
+- Age-out of any valid entry that is not claimed, not owed, written, and not
+  in the run that an unresolved gap filler will claim. It does not wait for
+  other segments of the connection. A release job that could start goes
+  first.
 
 The context word is reduced to ``fast_path`` and ``rcv_nxt``. Beside the
 design, the model keeps a reference context that takes each decided write in
@@ -116,14 +129,22 @@ Checks:
   order (DR-3 shows up here when the claim ignores the verdict).
 - A commit is never older than a write already made to its index (DR-5). A
   write marks every older slot of that index with a commit still pending.
-- A release never frees a claimed entry (DR-6). No drain or release reads a
-  slot before its payload is written.
+- A release never frees a claimed entry (DR-6). No drain, release or age-out
+  reads a slot before its payload is written.
+- Beside the owed flag, the model marks each segment, and the entry it parks,
+  as predicted before or after the open command's write. A release never
+  sends an entry parked after the write, and a claim takes an owed entry only
+  for a gap filler predicted before the write.
+- An aged entry is never owed. A run hit used at R4 is still the run that the
+  lookup found.
+- At rest, no owed entry is left, so every release has completed with all
+  that it owed sent or drained.
 - The posted writes and the slot table never overflow, and no slot leaves with
   its commit undecided.
 - Deadlock: once every budget is spent, the model starts over from reset, so a
   state whose every rule leaves it unchanged is a deadlock (rumur
   ``stuttering``). The access-sized run also proves that rest is reachable
-  from every state.
+  from every state, and rest includes a completed release.
 
 Two sizes are run. A first run with two indices, four segments and both
 accesses had explored 52 million states when the five-minute limit stopped it,
@@ -133,66 +154,127 @@ so the model is split:
 Run                      Size
 =======================  ===========================================================
 ``pipeline_segments``    one index, five segments, no ring or timer access
-``pipeline_access``      two indices in one bank, two segments, one flush with its
-                         install, one timer access
+``pipeline_access``      two indices in one bank, two segments, one FLUSH with its
+                         install or one INSTALL, one timer access
 =======================  ===========================================================
 
 Results
 -------
 
-From the ``make model`` run of 2026-12-19 on the build machine, 4 threads.
-The whole target took 5 min 41 s, most of it compiling the 14 verifiers. The
-time below is the verifier's own. A broken-rule run stops at its first error,
-and since rumur's threads reach it in a different order each time, its state
-count changes from run to run.
+From the ``make model`` run of 2026-12-23 on the build machine, 4 threads,
+on the model with the owed-entry releases. The whole target took 10 min 19 s,
+most of it compiling the 21 verifiers. The time below is the verifier's own. A
+broken-rule run stops at its first error, and since rumur's threads reach it
+in a different order each time, its state count changes from run to run.
 
-================================  ===================  ==========  ===========  ====
-Run                               Result               States      Rules fired  Time
-================================  ===================  ==========  ===========  ====
-``ring``                          no error             223,920     752,536      3 s
-``pipeline_segments``             no error             6,349,863   11,401,492   61 s
-``pipeline_access``               no error             1,399,094   2,096,663    80 s
-``ring_window2``                  counterexample (F5)  1,647       3,009        0 s
-``ring_late_fetch``               counterexample (F6)  51,200      156,656      1 s
-``ring_reset_in_flight``          counterexample (F7)  2,638       5,591        0 s
-``pipeline_r6_only``              counterexample (F1)  19,083      21,058       0 s
-``pipeline_retained_r6``          counterexample (F2)  342,168     492,062      2 s
-``pipeline_early_release``        counterexample (F3)  7,619       7,783        0 s
-``pipeline_no_run_advance``       counterexample       65,739      73,475       0 s
-``pipeline_park_behind_drain``    counterexample       148,037     172,982      0 s
-``pipeline_claim_on_bad``         counterexample       2,127,761   3,089,471    18 s
-``pipeline_access_no_wait``       counterexample       262,115     313,349      1 s
-``pipeline_flush_no_wait``        counterexample       423,413     587,401      2 s
-================================  ===================  ==========  ===========  ====
+==================================  ===================  ==========  ===========  =====
+Run                                 Result               States      Rules fired  Time
+==================================  ===================  ==========  ===========  =====
+``ring``                            no error             223,920     752,536      3 s
+``pipeline_segments``               no error             7,239,749   13,739,360   76 s
+``pipeline_access``                 no error             2,362,561   3,650,721    151 s
+``ring_window2``                    counterexample (F5)  2,789       5,474        0 s
+``ring_late_fetch``                 counterexample (F6)  51,200      156,656      0 s
+``ring_reset_in_flight``            counterexample (F7)  2,084       4,063        0 s
+``pipeline_r6_only``                counterexample (F1)  3,648       3,647        0 s
+``pipeline_retained_r6``            counterexample (F2)  153,429     174,975      1 s
+``pipeline_early_release``          counterexample (F3)  59,235      66,555       0 s
+``pipeline_no_run_advance``         counterexample       707,208     827,784      5 s
+``pipeline_park_behind_drain``      counterexample       132,380     155,277      1 s
+``pipeline_claim_on_bad``           counterexample       2,433,035   3,659,625    21 s
+``pipeline_access_no_wait``         counterexample       102,603     113,106      0 s
+``pipeline_flush_no_wait``          counterexample       637,282     849,070      3 s
+``pipeline_no_lookup_again``        counterexample       69,099      75,901       0 s
+``pipeline_owed_at_write``          counterexample       992,990     1,419,294    5 s
+``pipeline_release_stuck``          counterexample       666,759     864,718      3 s
+``pipeline_release_not_owed``       counterexample       507,338     681,540      2 s
+``pipeline_release_done_early``     counterexample       58,550      67,056       0 s
+``pipeline_age_owed``               counterexample       11,759      12,757       0 s
+``pipeline_age_protected``          counterexample       22,104      24,392       0 s
+==================================  ===================  ==========  ===========  =====
+
+``pipeline_access`` is the run nearest its time limit. It took 151 s here, and
+143 to 195 s in three earlier runs of that day on versions of the model that
+differ from this one only in checks, with the same state count, so it uses up
+to two thirds of the five minutes. All but about 16 s of it is the liveness
+proof, which runs on one thread. After this run, each broken-rule verifier was
+run 12 more times, and each ended in its own check every time.
+
+Before the model was changed, the target was run twice on the unchanged model
+on 2026-12-23, the second time with ``make -k``. Both runs gave the states and
+rules of the pass runs of 2026-12-19 (``ring`` 223,920 states and 752,536
+rules, ``pipeline_segments`` 6,349,863 and 11,401,492, ``pipeline_access``
+1,399,094 and 2,096,663, in 62 to 109 s). In the first run,
+``pipeline_access_no_wait`` ended in "release reads a slot before its payload
+is written" instead of its own check, so the target failed. Of six further
+runs of that verifier, five ended in its own check and one in "release of an
+entry claimed by a drain". Without the access wait, an entry of the index
+could become valid or claimed after that model's release had started, and that
+release took every entry of the index it found. In the second run every run
+ended as expected. With the current release, which sends only written and
+unclaimed entries, those two checks are reached only with their own rules
+switched off. While the model was being changed,
+``pipeline_release_done_early`` once ended in "no parked entry stranded at
+rcv_nxt", since an owed entry left over can also be stranded, so the check for
+owed entries at rest now comes first.
 
 The models and the owed-entry releases
 --------------------------------------
 
-``model/murphi/pipeline.m`` encodes the release and age-out rules of the
-design plan as they stood before the owed-entry releases. The design no
-longer follows them, and the model has not been changed or rerun since: the
-results above are from the ``make model`` run of 2026-12-19, and they say
-nothing about the current rules.
+Since the run of 2026-12-23, ``model/murphi/pipeline.m`` encodes the release
+and age-out rules of the owed-entry releases, as the tracker and replay engine
+RTL carry them out and the design plan states them (sections "Releases for
+flush and install" and "Ageing"). The earlier rules are no longer in the
+model. Age-out does not wait for the other segments of the connection, and a
+release neither waits for the drains of its connection nor frees every entry
+of the index that it finds. The checks on the new rules rest on the
+before-or-after mark of each segment and entry, which the model keeps apart
+from the owed flag, so they do not take the rule they check for granted.
 
-- Age-out (rule "cycle, entry aged out", function ``busy_seg``): the model
-  skips an entry while any segment of its connection is at R3 to R5 or has an
-  unresolved PARK or gap-filler outcome. The design skips only claimed
-  entries, owed entries, entries whose payload is not yet written, and the
-  entries of the run that an unresolved gap filler will claim; an entry ages
-  out beside later segments of its connection (interface specification,
-  Out-of-order tracker; design plan, Ageing).
-- Flush and install releases (``start_release``, ``release_one``): the model
-  starts a release only when no drain of its connection is pending or running
-  (``FLUSH_WAITS_DRAIN``) and every entry of the index is written, then frees
-  every valid entry of the index that it finds, including one parked by a
-  segment after the command's write. The design marks the entries parked by
-  segments predicted before the write as owed when the command's access is
-  at R4, sends the owed entries that are not claimed, leaves the claimed ones
-  to their drains, and completes when no owed entry is left; entries parked
-  after the write stay (interface specification, Register ring; design plan,
-  Releases for flush and install). In the model a segment behind an
-  ACC_CLEAR punts (``fast_path`` clear), so only the install's release can
-  meet an entry parked after the write.
+These simplifications remain:
+
+- An INSTALL on its own writes back the ``rcv_nxt`` it finds at R4, with
+  ``fast_path`` set, so that the delivered-byte checks hold across it. An
+  INSTALL that moves ``rcv_nxt`` is checked only at the end of a FLUSH, and
+  nothing is owed to that one, since every segment behind the ``ACC_CLEAR``
+  is punted.
+- One command a run. A release that meets entries parked after an earlier
+  command's write, and two commands of one index in flight, are not checked.
+- An access has a slot of its own, two advancing edges behind the slot
+  ahead. The tracker's marking of an entry allocated in the cycle of the mark
+  and the paired access (in the slot of a descriptor on another bank) are
+  therefore not exercised. An owed entry that is allocated but not yet valid
+  is never reached either, since an access waits for the verdicts of its
+  index (a probe that forbids it held over the access-sized state space).
+- Runs are computed from the entries. A run ends where an owed entry meets
+  one that is not owed, which stands for the rule that the two never join.
+- Release and age jobs start in a cycle of free choice, which stands for the
+  wait for ``m_punt`` to be between segments. A release completes at the end
+  of a cycle in which no owed entry is left. The one-cycle delay before the
+  replay engine counts a request is not modelled.
+- The model protects the run of every gap filler with a run hit that is not
+  yet resolved, including one whose resolution comes with its outcome. The
+  design protects a gap filler with a late verdict through ``claim_wait``, and
+  one resolved with its outcome through the search's wait for settled
+  outcomes. The release's own protection test never decides anything in the
+  model, since the access waits for the verdicts of its index, so every gap
+  filler of the index is resolved before its release opens (a probe that
+  forbids a protected owed entry while a release is open held).
+- The lookup counts a claimed entry for overlap, and the design leaves it
+  out. A segment at a claimed entry's sequence number is behind ``rcv_nxt``
+  at R4 and punted either way (a probe at R4 held in both sizes), and the
+  model keeps no punt codes.
+
+The probes named here were run once on 2026-12-23, each on a copy of the model
+with one invariant or assert added, and are not part of ``make model``.
+Others, each seen to fail on the access-sized model, showed that the pass run
+reaches the cases that the new rules are about: a written entry parked after
+the write while the release is open, a release job running beside such an
+entry, an owed entry claimed by an earlier gap filler, a protected entry, an
+INSTALL's release that sends an owed entry, a release or an age-out while a
+later segment of the connection is between R3 and R5 or has an outcome still
+to resolve (the age-out also in the segment-only size), and rest after an
+INSTALL with an entry still parked.
 
 What the models leave out
 -------------------------
@@ -209,8 +291,8 @@ What the models leave out
   reasons, which never change the context, are left out too.
 - Three of the four banks. The two indices share one bank, which is the
   worst case for the bank schedule. The 16-cycle access wait is cut to two.
-- Age counters. Aging is a free choice among the entries that the model's
-  (earlier) age-out rule allows.
+- Age counters, ``AGE_LIMIT`` and ``AGE_SHIFT``. Age-out is a free choice
+  among the entries that the age-out rule allows.
 - The tracker's stored run ends. The model computes a run from the entries.
 - In the ring: WRITE_REG and READ_REG (READ_REG queues a response like FLUSH),
   the ring words between header and last word, a reset of the ``ring_clk``
@@ -403,12 +485,57 @@ Run                               Review  Check that fails
 
 In ``pipeline_access_no_wait`` the check that a slot reads only after every
 earlier commit of its index is decided is relaxed for accesses, so that the
-run reaches the overwrite itself. The DR-6 rule as modelled (a flush's release
-waits for the drains of its connection) is the earlier one: the design now
-leaves a claimed owed entry to its drain and waits only for that entry, so
-``pipeline_flush_no_wait`` shows that a release must not free a claimed
-entry, not the design's present way of avoiding it. The bench tests for these rules are the ones
-listed with each item in the design review.
+run reaches the overwrite itself. For DR-6 the model now follows the
+owed-entry release: the release leaves a claimed owed entry to its drain and
+completes only once that drain has sent it. ``pipeline_flush_no_wait`` lets
+the release take a claimed owed entry, and in its trace a gap filler
+predicted before a FLUSH claims the entry that the FLUSH's release then
+frees. The bench tests for these rules are the ones listed with each item in
+the design review.
+
+The rules of the owed-entry releases (design plan, "Releases for flush and
+install", "Ageing" and "Lookup") each have a broken-rule run too:
+
+==================================  ============================================  =======================================
+Run                                 Rule switched off (what the run does)         Check that fails
+==================================  ============================================  =======================================
+``pipeline_owed_at_write``          entries become owed at the access's R4 (the   claim of an owed entry by a segment
+                                    run marks them one cycle later, at the        predicted after the write
+                                    write)
+``pipeline_release_stuck``          a release job sends the owed entries that     deadlock (stuttering)
+                                    it can (the run never starts one)
+``pipeline_release_not_owed``       a release sends owed entries only (the run    release of an entry parked after the
+                                    sends any entry of the index)                 write
+``pipeline_release_done_early``     a release completes when no owed entry is     no owed entry left at rest
+                                    left (the run completes once nothing can be
+                                    sent)
+``pipeline_age_owed``               age-out skips owed entries                    aged entry owed to a flush or install
+``pipeline_age_protected``          age-out skips the run of an unresolved gap    claimed run differs from the committed
+                                    filler                                        rcv_nxt
+``pipeline_no_lookup_again``        the slot at R4 is looked up again while the   run hit on a run that has changed
+                                    pipeline is stopped                           since its lookup
+==================================  ============================================  =======================================
+
+In the traces of the run of 2026-12-23, ``pipeline_owed_at_write`` delivers
+a gap filler behind an INSTALL with a run hit on an entry parked before it,
+because its lookup came in the cycle between the access's R4 and its write.
+In ``pipeline_release_not_owed`` the release job starts only after a segment
+parked behind an INSTALL has been written, and it sends that entry together
+with the owed one. In ``pipeline_release_done_early`` the INSTALL's release
+completes while its owed entry is not yet written, and the entry then stays,
+left out of lookups and age-out. ``pipeline_age_owed`` ages an entry between
+the FLUSH's mark at R4 and its write, where the release opens. In
+``pipeline_age_protected`` and ``pipeline_no_lookup_again`` an entry of a run
+ages out while a gap filler with a hit on that run waits for its resolution
+or is at R4. The ``pipeline_age_protected`` trace uses a one-beat gap filler,
+whose resolution the model shows one cycle after its outcome. In the design
+that resolution comes with the outcome and the search's wait covers it, so
+the trace stands for the late-verdict case that ``claim_wait`` protects.
+
+These counterexamples have not been turned into bench tests. The bench's
+directed release cases (commit 2b6a418) were written for the same rules from
+sequences of their own, and whether they reach these traces has not been
+checked.
 
 Decisions made in writing the models
 ------------------------------------
@@ -421,11 +548,18 @@ Decisions made in writing the models
 - The forwarding register also carries PUNT and PARK slots (their word is
   unchanged). Its word is used only once the slot's write is decided. For a
   bad verdict it supplies the old word.
-- A flush's release waits for pending and running drains of its connection and
-  for the payload of every entry it frees, then stops the pipeline for one
-  cycle per entry. This is the earlier release rule; the design's owed-entry
-  release waits for neither the drains nor the connection (see "The models
-  and the owed-entry releases").
+- A segment counts as predicted after a command's write when it reaches R4
+  after the command's access has. That is where it first sees the command's
+  word.
+- A release job stops the pipeline for one cycle per entry it sends, and one
+  more to find nothing left. A release with nothing owed completes without
+  stopping the pipeline.
+- The design plan's sections "The ready flag" and "Replay engine" still say
+  that an entry not yet written blocks a release of its connection and that
+  a flush sends every entry of its connection. The model follows the RTL and
+  the plan's section "Releases for flush and install": only owed entries are
+  sent, and an owed entry not yet written keeps the release open without
+  holding back the others.
 - A reset of ``rst_n`` resets both sides together. The ``clk`` side alone is
   busy only during its init sweep.
 - The ring side counts a freed command queue place only once the read pointer

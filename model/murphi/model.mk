@@ -13,7 +13,9 @@ MURPHI_PASS := ring pipeline_segments pipeline_access
 MURPHI_FAIL := ring_window2 ring_late_fetch ring_reset_in_flight \
   pipeline_r6_only pipeline_retained_r6 pipeline_early_release \
   pipeline_no_run_advance pipeline_park_behind_drain pipeline_claim_on_bad \
-  pipeline_access_no_wait pipeline_flush_no_wait
+  pipeline_access_no_wait pipeline_flush_no_wait pipeline_no_lookup_again \
+  pipeline_owed_at_write pipeline_release_stuck pipeline_release_not_owed \
+  pipeline_release_done_early pipeline_age_owed pipeline_age_protected
 
 # The ring model ends in a firmware idle loop, so only a state without any
 # rule is a deadlock there. The pipeline model starts over at rest, so a
@@ -25,7 +27,7 @@ murphi_deadlock_pipeline := stuttering
 # state graph is too deep for the liveness proof within the time limit, so
 # that run relies on the stuttering check alone.
 murphi_segments := -e 's/NIDX: 2;/NIDX: 1;/' -e 's/MAX_SEGS: 2;/MAX_SEGS: 5;/' \
-  -e 's/MAX_FLUSH: 1;/MAX_FLUSH: 0;/' -e 's/MAX_TIMER: 1;/MAX_TIMER: 0;/' \
+  -e 's/MAX_CMDS: 1;/MAX_CMDS: 0;/' -e 's/MAX_TIMER: 1;/MAX_TIMER: 0;/' \
   -e '/^liveness "pipeline comes to rest"/,/quiet();/d'
 
 murphi_src_ring := ring
@@ -81,8 +83,36 @@ murphi_sed_pipeline_access_no_wait := -e 's/ACCESS_WAITS_VERDICT: true;/ACCESS_W
 murphi_expect_pipeline_access_no_wait := late commit overwrites a later write
 
 murphi_src_pipeline_flush_no_wait := pipeline
-murphi_sed_pipeline_flush_no_wait := -e 's/FLUSH_WAITS_DRAIN: true;/FLUSH_WAITS_DRAIN: false;/'
+murphi_sed_pipeline_flush_no_wait := -e 's/RELEASE_LEAVES_CLAIMED: true;/RELEASE_LEAVES_CLAIMED: false;/'
 murphi_expect_pipeline_flush_no_wait := release of an entry claimed by a drain
+
+murphi_src_pipeline_no_lookup_again := pipeline
+murphi_sed_pipeline_no_lookup_again := $(murphi_segments) -e 's/LOOKUP_WHEN_STOPPED: true;/LOOKUP_WHEN_STOPPED: false;/'
+murphi_expect_pipeline_no_lookup_again := run hit on a run that has changed since its lookup
+
+murphi_src_pipeline_owed_at_write := pipeline
+murphi_sed_pipeline_owed_at_write := -e 's/OWED_AT_R4: true;/OWED_AT_R4: false;/'
+murphi_expect_pipeline_owed_at_write := claim of an owed entry by a segment predicted after the write
+
+murphi_src_pipeline_release_stuck := pipeline
+murphi_sed_pipeline_release_stuck := -e 's/RELEASE_SENDS: true;/RELEASE_SENDS: false;/'
+murphi_expect_pipeline_release_stuck := deadlock
+
+murphi_src_pipeline_release_not_owed := pipeline
+murphi_sed_pipeline_release_not_owed := -e 's/RELEASE_OWED_ONLY: true;/RELEASE_OWED_ONLY: false;/'
+murphi_expect_pipeline_release_not_owed := release of an entry parked after the write
+
+murphi_src_pipeline_release_done_early := pipeline
+murphi_sed_pipeline_release_done_early := -e 's/RELEASE_WAITS_OWED: true;/RELEASE_WAITS_OWED: false;/'
+murphi_expect_pipeline_release_done_early := no owed entry left at rest
+
+murphi_src_pipeline_age_owed := pipeline
+murphi_sed_pipeline_age_owed := -e 's/AGE_SKIPS_OWED: true;/AGE_SKIPS_OWED: false;/'
+murphi_expect_pipeline_age_owed := aged entry owed to a flush or install
+
+murphi_src_pipeline_age_protected := pipeline
+murphi_sed_pipeline_age_protected := $(murphi_segments) -e 's/AGE_SKIPS_PROTECTED: true;/AGE_SKIPS_PROTECTED: false;/'
+murphi_expect_pipeline_age_protected := claimed run differs from the committed rcv_nxt
 
 .PHONY: model model-pass model-fail murphi-tools
 model: model-pass model-fail

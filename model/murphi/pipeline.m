@@ -1,8 +1,4 @@
 -- Context update pipeline, tracker, drain and releases, one rule per clk cycle
--- The releases (start_release, release_one) and the age-out rule (busy_seg)
--- encode the design plan's rules from before the owed-entry releases, not the
--- design's current ones (Model checking, "The models and the
--- owed-entry releases")
 
 const
   NIDX: 2;
@@ -12,21 +8,30 @@ const
   NSLOT: 7;
   POSTED: 2;
   MAX_SEGS: 2;
-  MAX_FLUSH: 1;
+  MAX_CMDS: 1;
   MAX_TIMER: 1;
   WAIT_LIMIT: 2;
   -- word at R4: 0 from the R6 register or the read data, 1 also from the
   -- posted writes, with read data replaced by bank writes, 2 as 0 but the
   -- forwarding register keeps the last word that passed R6
   BYPASS: 1;
-  -- a release waits until the payload of every entry it frees is written
+  -- a release or age-out takes an entry only once its payload is written
   RELEASE_COMPLETE_ONLY: true;
   -- rules from the design review, each switchable to show its check failing
   ADVANCE_OVER_RUN: true;
   DELIVER_BEHIND_DRAIN: true;
   CLAIM_NEEDS_GOOD: true;
   ACCESS_WAITS_VERDICT: true;
-  FLUSH_WAITS_DRAIN: true;
+  -- the slot at R4 is looked up again in every stopped cycle
+  LOOKUP_WHEN_STOPPED: true;
+  -- owed-entry releases, switchable in the same way
+  OWED_AT_R4: true;             -- false: owed from the command's write
+  RELEASE_SENDS: true;          -- false: a release job never starts
+  RELEASE_OWED_ONLY: true;      -- false: it takes any entry of the index
+  RELEASE_LEAVES_CLAIMED: true; -- false: it takes claimed entries too
+  RELEASE_WAITS_OWED: true;     -- false: done once nothing can be sent
+  AGE_SKIPS_OWED: true;
+  AGE_SKIPS_PROTECTED: true;    -- false: it takes an unresolved claim's run
 
 type
   idx_t: scalarset(NIDX);
@@ -56,6 +61,7 @@ type
     beats: 1..6;
     good: boolean;
     op: acc_t;
+    keep: boolean;
     wdata: seq_t;
     data: word_t;
     lk_overlap: boolean;
@@ -69,6 +75,7 @@ type
     commit: commit_t;
     resolved: boolean;
     overtaken: boolean;
+    late: boolean;
   end;
 
   tracker_rec: record
@@ -77,6 +84,8 @@ type
     seq: seq_t;
     claimed: boolean;
     written: boolean;
+    owed: boolean;
+    late: boolean;
   end;
 
   posted_rec: record
@@ -112,6 +121,7 @@ var
   acc_req: boolean;
   acc_op: acc_t;
   acc_idx: idx_t;
+  acc_keep: boolean;
   acc_wdata: seq_t;
   acc_wait: 0..WAIT_LIMIT;
   flush: fstate_t;
@@ -119,13 +129,17 @@ var
   readback: seq_t;
 
   segs: 0..MAX_SEGS;
-  flushes: 0..MAX_FLUSH;
+  cmds: 0..MAX_CMDS;
   timers: 0..MAX_TIMER;
 
   -- reference: the context with every decided slot applied in slot order,
   -- and the end of the bytes delivered to the host
   ref: array [idx_t] of word_t;
   dlv_end: array [idx_t] of seq_t;
+
+  -- the open command's access has passed R4, so a segment of its index
+  -- predicted from now on is behind its write (late)
+  marked: boolean;
 
 function beats_of(b: beat_choice_t): 1..6;
 begin
@@ -152,8 +166,8 @@ begin
   return s.dec = D_PARK | (s.dec = D_DELIVER & s.lk_hit);
 end;
 
--- first entry of the run that starts at seq, or ENTRIES
-function entry_at(conn: idx_t; seq: seq_t): 0..ENTRIES;
+-- unclaimed entry that starts at seq, or ENTRIES
+function first_at(conn: idx_t; seq: seq_t): 0..ENTRIES;
 begin
   for e: entry_t do
     if tracker[e].state = E_VALID & tracker[e].conn = conn & tracker[e].seq = seq & !tracker[e].claimed then
@@ -161,6 +175,19 @@ begin
     end;
   end;
   return ENTRIES;
+end;
+
+-- the same, owed or not as asked; owed and other entries never share a run
+function entry_at(conn: idx_t; seq: seq_t; owed: boolean): 0..ENTRIES;
+var e: 0..ENTRIES;
+begin
+  e := first_at(conn, seq);
+  if e < ENTRIES then
+    if tracker[e].owed != owed then
+      return ENTRIES;
+    end;
+  end;
+  return e;
 end;
 
 function entry_at_claimed(conn: idx_t; seq: seq_t): 0..ENTRIES;
@@ -173,16 +200,56 @@ begin
   return ENTRIES;
 end;
 
-function run_end(conn: idx_t; seq: seq_t): seq_t;
+function run_end(conn: idx_t; seq: seq_t; owed: boolean): seq_t;
 var cur: seq_t;
 begin
   cur := seq;
   for k: entry_t do
-    if entry_at(conn, cur) < ENTRIES then
+    if entry_at(conn, cur, owed) < ENTRIES then
       cur := seq_add(cur, 1);
     end;
   end;
   return cur;
+end;
+
+-- end of the run that a claim from seq takes, owed or not
+function claim_end(conn: idx_t; seq: seq_t): seq_t;
+var first: 0..ENTRIES;
+begin
+  first := first_at(conn, seq);
+  if first = ENTRIES then
+    return seq;
+  end;
+  return run_end(conn, seq, tracker[first].owed);
+end;
+
+-- the entries that slot n's claim takes: the run that starts behind it
+function in_claim(n: slot_t; e: entry_t): boolean;
+var first: 0..ENTRIES;
+var cur: seq_t;
+begin
+  cur := seq_add(slots[n].seq, 1);
+  first := first_at(slots[n].idx, cur);
+  if first = ENTRIES then
+    return false;
+  end;
+  return tracker[e].state = E_VALID & tracker[e].conn = slots[n].idx & !tracker[e].claimed
+    & tracker[e].owed = tracker[first].owed
+    & seq_diff(tracker[e].seq, cur) < seq_diff(claim_end(slots[n].idx, cur), cur);
+end;
+
+-- an unresolved gap filler will claim the entry
+function protected(e: entry_t): boolean;
+begin
+  for n: slot_t do
+    if n < nslots & slots[n].kind = SK_SEG & slots[n].dec = D_DELIVER & slots[n].lk_hit
+       & !slots[n].resolved then
+      if in_claim(n, e) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function drain_pending(conn: idx_t): boolean;
@@ -192,17 +259,6 @@ begin
   end;
   for e: entry_t do
     if tracker[e].state = E_VALID & tracker[e].conn = conn & tracker[e].claimed then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-function busy_seg(conn: idx_t): boolean;
-begin
-  for i: slot_t do
-    if i < nslots & slots[i].kind = SK_SEG & slots[i].idx = conn & slots[i].pos >= 3
-       & (slots[i].pos <= 5 | (needs_res(slots[i]) & !slots[i].resolved)) then
       return true;
     end;
   end;
@@ -287,6 +343,7 @@ end;
 procedure resolve(n: slot_t);
 var e: 0..ENTRIES;
 var cur: seq_t;
+var owed: boolean;
 begin
   if slots[n].dec = D_PARK then
     if slots[n].good then
@@ -298,9 +355,15 @@ begin
   elsif slots[n].good | !CLAIM_NEEDS_GOOD then
     -- claim the run behind the gap filler
     cur := seq_add(slots[n].seq, 1);
+    e := first_at(slots[n].idx, cur);
+    owed := false;
+    if e < ENTRIES then
+      owed := tracker[e].owed;
+    end;
     for k: entry_t do
-      e := entry_at(slots[n].idx, cur);
+      e := entry_at(slots[n].idx, cur, owed);
       if e < ENTRIES then
+        assert !(tracker[e].owed & slots[n].late) "claim of an owed entry by a segment predicted after the write";
         tracker[e].claimed := true;
         cur := seq_add(cur, 1);
       end;
@@ -405,15 +468,93 @@ begin
   return w.fp = ref[i].fp & w.nxt = ref[i].nxt;
 end;
 
+-- entries owed to the open flush or install
+procedure mark_owed(i: idx_t);
+begin
+  for e: entry_t do
+    if tracker[e].state != E_FREE & tracker[e].conn = i then
+      tracker[e].owed := true;
+    end;
+  end;
+end;
+
+-- an entry that the release sends next
+function releasable(e: entry_t): boolean;
+begin
+  return tracker[e].state = E_VALID & tracker[e].conn = flush_idx
+    & (tracker[e].owed | !RELEASE_OWED_ONLY)
+    & (!tracker[e].claimed | !RELEASE_LEAVES_CLAIMED)
+    & (tracker[e].written | !RELEASE_COMPLETE_ONLY)
+    & !protected(e);
+end;
+
+function release_any(): boolean;
+begin
+  for e: entry_t do
+    if releasable(e) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function owed_left(): boolean;
+begin
+  for e: entry_t do
+    if tracker[e].state != E_FREE & tracker[e].owed then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function release_complete(): boolean;
+begin
+  if RELEASE_WAITS_OWED then
+    return !owed_left();
+  else
+    return !release_any();
+  end;
+end;
+
+procedure finish_release();
+begin
+  marked := false;
+  for e: entry_t do
+    if tracker[e].state != E_FREE then
+      tracker[e].late := false;
+    end;
+  end;
+  for n: slot_t do
+    if n < nslots & slots[n].kind = SK_SEG then
+      slots[n].late := false;
+    end;
+  end;
+  if flush = FL_RELEASE then
+    flush := FL_INSTALL;
+    acc_req := true;
+    acc_op := ACC_INSTALL;
+    acc_idx := flush_idx;
+    acc_keep := false;
+    acc_wdata := readback;
+    acc_wait := 0;
+  else
+    flush := FL_IDLE;
+    undefine flush_idx;
+    undefine readback;
+  end;
+end;
+
 -- releases: one parked segment to the punt stream a cycle
 procedure release_one();
 var found: boolean;
 begin
   found := false;
   for e: entry_t do
-    if !found & tracker[e].state = E_VALID & tracker[e].conn = flush_idx then
+    if !found & releasable(e) then
       assert !tracker[e].claimed "release of an entry claimed by a drain";
       assert tracker[e].written "release reads a slot before its payload is written";
+      assert !tracker[e].late "release of an entry parked after the write";
       undefine tracker[e];
       tracker[e].state := E_FREE;
       found := true;
@@ -421,29 +562,10 @@ begin
   end;
   if !found then
     release_active := false;
-    if flush = FL_RELEASE then
-      flush := FL_INSTALL;
-      acc_req := true;
-      acc_op := ACC_INSTALL;
-      acc_idx := flush_idx;
-      acc_wdata := readback;
-      acc_wait := 0;
-    else
-      flush := FL_IDLE;
-      undefine flush_idx;
-      undefine readback;
+    if release_complete() then
+      finish_release();
     end;
   end;
-end;
-
-function all_written(conn: idx_t): boolean;
-begin
-  for e: entry_t do
-    if tracker[e].state = E_VALID & tracker[e].conn = conn & !tracker[e].written then
-      return false;
-    end;
-  end;
-  return true;
 end;
 
 procedure drain_one();
@@ -463,6 +585,44 @@ begin
   end;
 end;
 
+procedure lookup(n: slot_t);
+var free: boolean;
+begin
+  for k: slot_t do
+    if k < n & slots[k].idx = slots[n].idx & slots[k].kind = SK_SEG then
+      assert !(needs_res(slots[k]) & !slots[k].resolved) "lookup before an earlier resolution";
+    end;
+  end;
+  slots[n].lk_overlap := false;
+  free := false;
+  for e: entry_t do
+    if tracker[e].state = E_VALID & tracker[e].conn = slots[n].idx & tracker[e].seq = slots[n].seq then
+      slots[n].lk_overlap := true;
+    end;
+    if tracker[e].state = E_FREE then
+      free := true;
+    end;
+  end;
+  slots[n].lk_free := free;
+  -- owed entries are left out of the run hit
+  slots[n].lk_hit := entry_at(slots[n].idx, seq_add(slots[n].seq, 1), false) < ENTRIES;
+  if slots[n].lk_hit then
+    slots[n].lk_end := run_end(slots[n].idx, seq_add(slots[n].seq, 1), false);
+  else
+    undefine slots[n].lk_end;
+  end;
+end;
+
+-- the pipeline is stopped: the slot at R4 is looked up again
+procedure relookup();
+begin
+  for i: slot_t do
+    if i < nslots & slots[i].kind = SK_SEG & slots[i].pos = 4 then
+      lookup(i);
+    end;
+  end;
+end;
+
 procedure stalled_cycle();
 begin
   resolutions();
@@ -473,13 +633,23 @@ begin
   elsif release_active then
     release_one();
   end;
+  if LOOKUP_WHEN_STOPPED then
+    relookup();
+  end;
 end;
 
+function release_open(): boolean;
+begin
+  return (flush = FL_RELEASE | flush = FL_INST_RELEASE) & !release_active & !drain_active;
+end;
+
+-- an open release with nothing owed completes without stopping the pipeline
 procedure start_release();
 begin
-  if (flush = FL_RELEASE | flush = FL_INST_RELEASE) & !release_active & !drain_active
-     & (!FLUSH_WAITS_DRAIN | !drain_pending(flush_idx)) & (all_written(flush_idx) | !RELEASE_COMPLETE_ONLY) then
-    release_active := true;
+  if release_open() then
+    if release_complete() then
+      finish_release();
+    end;
   end;
 end;
 
@@ -498,6 +668,9 @@ begin
       assert slots[k].commit != CM_WAIT | (!ACCESS_WAITS_VERDICT & s.kind = SK_ACC)
         "context read before an earlier commit is decided";
     end;
+  end;
+  if s.kind = SK_SEG & s.lk_hit then
+    assert claim_end(s.idx, seq_add(s.seq, 1)) = s.lk_end "run hit on a run that has changed since its lookup";
   end;
 
   if BYPASS = 1 then
@@ -522,12 +695,25 @@ begin
   s.commit := CM_NONE;
   s.resolved := false;
   s.overtaken := false;
+  s.late := false;
+  if marked & s.kind = SK_SEG then
+    s.late := s.idx = flush_idx;
+  end;
   if s.kind = SK_ACC then
     if s.op = ACC_INSTALL then
       s.new.fp := true;
-      s.new.nxt := s.wdata;
+      if !s.keep then
+        s.new.nxt := s.wdata;
+      end;
     elsif s.op = ACC_CLEAR then
       s.new.fp := false;
+    end;
+    if s.op != ACC_TIMER then
+      -- from here on, segments of the index are behind the write
+      marked := true;
+      if OWED_AT_R4 then
+        mark_owed(s.idx);
+      end;
     end;
     s.commit := CM_WAIT;
     s.dec := D_NONE;
@@ -557,6 +743,8 @@ begin
     tracker[s.entry].seq := s.seq;
     tracker[s.entry].claimed := false;
     tracker[s.entry].written := false;
+    tracker[s.entry].owed := false;
+    tracker[s.entry].late := s.late;
   else
     s.dec := D_PUNT;
   end;
@@ -568,31 +756,6 @@ begin
   undefine s.lk_overlap;
   undefine s.lk_free;
   slots[n] := s;
-end;
-
-procedure lookup(n: slot_t);
-var free: boolean;
-begin
-  for k: slot_t do
-    if k < n & slots[k].idx = slots[n].idx & slots[k].kind = SK_SEG then
-      assert !(needs_res(slots[k]) & !slots[k].resolved) "lookup before an earlier resolution";
-    end;
-  end;
-  slots[n].lk_overlap := false;
-  free := false;
-  for e: entry_t do
-    if tracker[e].state = E_VALID & tracker[e].conn = slots[n].idx & tracker[e].seq = slots[n].seq then
-      slots[n].lk_overlap := true;
-    end;
-    if tracker[e].state = E_FREE then
-      free := true;
-    end;
-  end;
-  slots[n].lk_free := free;
-  slots[n].lk_hit := entry_at(slots[n].idx, seq_add(slots[n].seq, 1)) < ENTRIES;
-  if slots[n].lk_hit then
-    slots[n].lk_end := run_end(slots[n].idx, seq_add(slots[n].seq, 1));
-  end;
 end;
 
 -- R5 to R6: forwarding register and the write
@@ -607,6 +770,9 @@ begin
   if slots[n].commit = CM_WAIT then
     if slots[n].kind = SK_ACC then
       commit_slot(n);
+      if !OWED_AT_R4 & slots[n].op != ACC_TIMER then
+        mark_owed(slots[n].idx);
+      end;
       if slots[n].op = ACC_CLEAR then
         readback := slots[n].new.nxt;
         flush := FL_RELEASE;
@@ -661,6 +827,7 @@ begin
   slots[nslots].good := ngood;
   slots[nslots].dec := D_NONE;
   slots[nslots].commit := CM_NONE;
+  slots[nslots].late := false;
   nslots := nslots + 1;
   segs := segs + 1;
 end;
@@ -676,6 +843,9 @@ begin
     if slots[n].commit != CM_WAIT then
       undefine slots[n].new;
       slots[n].overtaken := false;
+    end;
+    if !(needs_res(slots[n]) & !slots[n].resolved) then
+      slots[n].late := false;
     end;
     if slots[n].dec = D_PUNT then
       undefine slots[n].seq;
@@ -769,13 +939,18 @@ begin
       slots[nslots].pos := 1;
       slots[nslots].idx := acc_idx;
       slots[nslots].op := acc_op;
+      slots[nslots].late := false;
       if acc_op = ACC_INSTALL then
-        slots[nslots].wdata := acc_wdata;
+        slots[nslots].keep := acc_keep;
+        if !acc_keep then
+          slots[nslots].wdata := acc_wdata;
+        end;
       end;
       nslots := nslots + 1;
       acc_req := false;
       undefine acc_op;
       undefine acc_idx;
+      undefine acc_keep;
       undefine acc_wdata;
       acc_wait := 0;
     elsif acc_wait < WAIT_LIMIT then
@@ -817,13 +992,15 @@ begin
   acc_req := false;
   undefine acc_op;
   undefine acc_idx;
+  undefine acc_keep;
   undefine acc_wdata;
   acc_wait := 0;
   flush := FL_IDLE;
   undefine flush_idx;
   undefine readback;
+  marked := false;
   segs := 0;
-  flushes := 0;
+  cmds := 0;
   timers := 0;
 end;
 
@@ -858,31 +1035,64 @@ begin
   stalled_cycle();
 end;
 
+-- Age-out skips claimed and owed entries, entries not yet written, and the
+-- run that an unresolved gap filler will claim, but not later segments of
+-- the connection, since the slot at R4 is looked up again. A release job
+-- that could start goes first.
 ruleset e: entry_t do
   rule "cycle, entry aged out"
-    !drain_active & !release_active & tracker[e].state = E_VALID & !tracker[e].claimed
-      & !busy_seg(tracker[e].conn) & (tracker[e].written | !RELEASE_COMPLETE_ONLY)
+    !drain_active & !release_active & !(release_open() & !release_complete() & release_any())
+      & tracker[e].state = E_VALID & !tracker[e].claimed
+      & (!tracker[e].owed | !AGE_SKIPS_OWED) & (!protected(e) | !AGE_SKIPS_PROTECTED)
+      & (tracker[e].written | !RELEASE_COMPLETE_ONLY)
   ==>
   begin
     assert tracker[e].written "age-out reads a slot before its payload is written";
+    assert !tracker[e].owed "aged entry owed to a flush or install";
     undefine tracker[e];
     tracker[e].state := E_FREE;
     stalled_cycle();
   end;
 end;
 
+-- A release job starts in a cycle of free choice once it has an entry to
+-- send, since the design starts it only where m_punt is between segments.
+-- Claimed owed entries leave in their drains, and the rest waits for its
+-- payload.
+rule "release job starts"
+  RELEASE_SENDS & release_open() & !release_complete() & release_any()
+==>
+begin
+  release_active := true;
+end;
+
 -- firmware and the ACK timer
 ruleset i: idx_t do
   rule "flush requested"
-    flush = FL_IDLE & !acc_req & flushes < MAX_FLUSH
+    flush = FL_IDLE & !acc_req & cmds < MAX_CMDS
   ==>
   begin
-    flushes := flushes + 1;
+    cmds := cmds + 1;
     flush := FL_CLEAR;
     flush_idx := i;
     acc_req := true;
     acc_op := ACC_CLEAR;
     acc_idx := i;
+    acc_wait := 0;
+  end;
+
+  -- an INSTALL of a connection in use, at the rcv_nxt it finds at R4
+  rule "install requested"
+    flush = FL_IDLE & !acc_req & cmds < MAX_CMDS
+  ==>
+  begin
+    cmds := cmds + 1;
+    flush := FL_INSTALL;
+    flush_idx := i;
+    acc_req := true;
+    acc_op := ACC_INSTALL;
+    acc_idx := i;
+    acc_keep := true;
     acc_wait := 0;
   end;
 
@@ -901,13 +1111,19 @@ end;
 -- with every budget spent, the block starts over, so that a state that can
 -- only repeat itself shows as a deadlock
 rule "at rest, start over"
-  quiet() & segs = MAX_SEGS & flushes = MAX_FLUSH & timers = MAX_TIMER
+  quiet() & segs = MAX_SEGS & cmds = MAX_CMDS & timers = MAX_TIMER
 ==>
 begin
   clear_all();
 end;
 
--- checks at rest
+-- checks at rest; an owed entry left over is named first, since it can
+-- also be a stranded one
+invariant "no owed entry left at rest"
+  quiet() -> forall e: entry_t do
+    !(tracker[e].state != E_FREE & tracker[e].owed)
+  end;
+
 invariant "rcv_nxt equals the end of delivered bytes"
   quiet() -> forall i: idx_t do
     store_matches_ref(i) & (ref[i].fp -> ref[i].nxt = dlv_end[i])
