@@ -61,9 +61,10 @@ covers it. A row stays open until its result is in.
      - Flush, age-out and drain raced for one parked entry and for the punt
        stream.
      - High
-     - A flush waits for a drain of its connection, claimed entries are
-       neither aged nor flushed, release bursts stop the pipeline at a punt
-       boundary.
+     - A release never frees a claimed entry: a claimed entry owed to a
+       FLUSH or INSTALL leaves in its drain, and the release completes when
+       no owed entry is left; claimed entries are neither aged nor flushed,
+       release bursts stop the pipeline at a punt boundary.
      - bench runs ``ring`` and ``age``
      - pass: ``ring`` and ``age`` (as DR-1)
    * - DR-7

@@ -224,8 +224,9 @@ such a segment is either of the two.
 Every ``2^AGE_SHIFT`` cycles each entry's age grows by one. An entry whose age
 reaches ``AGE_LIMIT`` (when that register is not zero) is released to
 ``m_punt`` with code ``AGED``, unless a drain has claimed it, a gap filler
-whose checksum verdict is still to come will claim it, or a FLUSH or INSTALL
-is releasing it. It does not wait for other segments of its connection. The
+whose checksum verdict is still to come will claim it, or it was parked by a
+segment predicted before the write of a FLUSH or INSTALL of its index that has
+not yet completed, which releases it. It does not wait for other segments of its connection. The
 order of released segments on ``m_punt``, among themselves and relative to
 live punts, is free, but each segment's beats stay together. An entry
 released to ``m_punt`` (aged or flushed) stays in use until its segment has
@@ -374,11 +375,14 @@ op             Action
 INSTALL        Words 1 to 8 (word 1 is context bits 31:0) are written as the
                context word at ``index``. The entries of that index parked by
                segments predicted before the write are released to ``m_punt``
-               with code ``FLUSHED``, and its ACK-pending bit is cleared.
+               with code ``FLUSHED``, but for those that a drain has already
+               claimed, which the drain sends on ``m_dlv``; the ACK-pending
+               bit is cleared.
 FLUSH          ``fast_path`` at ``index`` is cleared. Segments of that index
                already past prediction leave, a drain of that index ends,
                the entries of that index parked by segments predicted before
-               the write are released with code ``FLUSHED``, the ACK-pending
+               the write are released with code ``FLUSHED`` (but for those
+               that a drain has already claimed), the ACK-pending
                bit is cleared, and the context
                word (with ``fast_path`` clear) is queued as a response.
 WRITE_REG      Word 1 is written to the register at ``index``.

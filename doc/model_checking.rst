@@ -554,12 +554,10 @@ Decisions made in writing the models
 - A release job stops the pipeline for one cycle per entry it sends, and one
   more to find nothing left. A release with nothing owed completes without
   stopping the pipeline.
-- The design plan's sections "The ready flag" and "Replay engine" still say
-  that an entry not yet written blocks a release of its connection and that
-  a flush sends every entry of its connection. The model follows the RTL and
-  the plan's section "Releases for flush and install": only owed entries are
-  sent, and an owed entry not yet written keeps the release open without
-  holding back the others.
+- Only owed entries are sent, and an owed entry not yet written keeps the
+  release open without holding back the others, as in the RTL and the design
+  plan (sections "The ready flag", "Replay engine" and "Releases for flush
+  and install").
 - A reset of ``rst_n`` resets both sides together. The ``clk`` side alone is
   busy only during its init sweep.
 - The ring side counts a freed command queue place only once the read pointer

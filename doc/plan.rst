@@ -387,8 +387,9 @@ An entry is inserted at its resolution, while its beats are still in the delay
 line: the resolution comes at ``dec_valid`` or when the verdict shows at R3 of
 the last beat. ``ready`` is cleared at allocation, insertion and free, and set
 at the edge that writes the last payload beat. A valid entry that is not ready
-does not age, is not an age candidate, is not found by a flush, and blocks a
-release of its connection. So no entry is sent to ``m_punt`` before its last
+does not age, is not an age candidate, is not found by a flush, and, if it is
+owed, keeps the release of its connection open, since a release completes
+only when no owed entry is left. So no entry is sent to ``m_punt`` before its last
 payload beat has been written. The drain search does not test ``ready``: the
 entries of a claimed run were parked ahead of their filler, so their beats
 left R10 before the filler's last beat started the drain.
@@ -478,8 +479,8 @@ while a free is pending. It then takes the lowest-numbered match:
   owed.
 
 After each entry the current point moves to the entry's end, and the engine
-searches again. A flush thus sends every entry of its connection in one burst,
-and an age job sends every candidate.
+searches again. A flush job thus sends every owed entry that it can take in
+one burst, and an age job sends every candidate.
 
 The send state issues the descriptor beat, then ``ceil(payload_len / 32)``
 payload words, with ``payload_len`` taken from the stored descriptor. It
