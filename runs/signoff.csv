@@ -21,20 +21,20 @@ lapua_toe_eco,bench_bits_per_cycle,256
 lapua_toe_eco,bench_cycles_per_segment,2
 lapua_toe_eco,bench_latency_max,11
 lapua_toe_eco,bench_latency_min,11
-lapua_toe_eco,cell_area_um2,10293.9
+lapua_toe_eco,cell_area_um2,10349.7
 lapua_toe_eco,core_area_um2,42198.6
 lapua_toe_eco,die_area_um2,43465.3
 lapua_toe_eco,excepted_endpoints,1310
 lapua_toe_eco,exceptions,14
-lapua_toe_eco,hold_slack_ns,0.008047
+lapua_toe_eco,hold_slack_ns,0.009662
 lapua_toe_eco,latency_spread,0
 lapua_toe_eco,max_delays_ns,1
 lapua_toe_eco,period_ns,1
-lapua_toe_eco,power_mw,78.3464
-lapua_toe_eco,setup_slack_ns,0.039298
-lapua_toe_eco,synth_cells,50468
-lapua_toe_eco,timed_endpoints,66912
-lapua_toe_eco,wire_length_um,807797
+lapua_toe_eco,power_mw,78.8138
+lapua_toe_eco,setup_slack_ns,0.017383
+lapua_toe_eco,synth_cells,50789
+lapua_toe_eco,timed_endpoints,66932
+lapua_toe_eco,wire_length_um,805929
 lapua_toe_strip,bench_bits_per_cycle,256
 lapua_toe_strip,bench_cycles_per_segment,2
 lapua_toe_strip,bench_latency_max,11
@@ -57,17 +57,17 @@ lapua_toe_strip_eco,bench_bits_per_cycle,256
 lapua_toe_strip_eco,bench_cycles_per_segment,2
 lapua_toe_strip_eco,bench_latency_max,11
 lapua_toe_strip_eco,bench_latency_min,11
-lapua_toe_strip_eco,cell_area_um2,10482.7
+lapua_toe_strip_eco,cell_area_um2,10267.3
 lapua_toe_strip_eco,core_area_um2,39274.7
 lapua_toe_strip_eco,die_area_um2,40519.9
 lapua_toe_strip_eco,excepted_endpoints,1310
 lapua_toe_strip_eco,exceptions,14
-lapua_toe_strip_eco,hold_slack_ns,0.008579
+lapua_toe_strip_eco,hold_slack_ns,0.00885
 lapua_toe_strip_eco,latency_spread,0
 lapua_toe_strip_eco,max_delays_ns,1
 lapua_toe_strip_eco,period_ns,1
-lapua_toe_strip_eco,power_mw,79.8847
-lapua_toe_strip_eco,setup_slack_ns,0.028517
-lapua_toe_strip_eco,synth_cells,50468
-lapua_toe_strip_eco,timed_endpoints,66912
-lapua_toe_strip_eco,wire_length_um,804009
+lapua_toe_strip_eco,power_mw,78.7309
+lapua_toe_strip_eco,setup_slack_ns,0.055038
+lapua_toe_strip_eco,synth_cells,50789
+lapua_toe_strip_eco,timed_endpoints,66932
+lapua_toe_strip_eco,wire_length_um,785229
