@@ -283,10 +283,18 @@ Strip            Static IR drop in the block                  2.45 %       2.05 
                                                               (15.4 mV)    (12.9 mV)
 Strip            Left for the chip's grid                     0.55 %       0.95 %
                                                               (3.5 mV)     (6.0 mV)
+Base ECO         Power at SS, workload run       78.81 mW
+Base ECO         Static IR drop in the block                  2.47 %       2.15 %
+                                                              (15.5 mV)    (13.6 mV)
+Strip ECO        Power at SS, workload run       78.73 mW
+Strip ECO        Static IR drop in the block                  2.45 %       2.05 %
+                                                              (15.4 mV)    (12.9 mV)
 ===============  ==============================  ===========  ===========  ===========
 
-The figures come from the recording runs of release 2.0's layouts
-(2026-12-22 21:36, commit 2e2bd1a), which ended SIGNOFF PASS. The supply grid
+The figures come from the recording runs of release 2.0's layouts, which
+ended SIGNOFF PASS: base and strip from 2026-12-22 21:36 (commit 2e2bd1a),
+the ECO levels from 2026-12-23 03:21 (commit 7c654be, the same layouts). The
+ECO levels' worst drop is at the same places as their released levels'. The supply grid
 has not changed since release 1.0: an earlier strip layout, built before the
 strip's extra M5 pair at the west end, failed the IR check on ``VDD`` at
 3.07 % (whole sign-off run of 2026-12-20 16:11, commit 938b50d), and the
@@ -478,12 +486,12 @@ Views, clocks and timing
 - Timing: the port budgets and constraints are the released ones. The
   timing models of the ECO levels are written from their own layouts; the
   chip should time with the models of the level it takes. On release 2.0's
-  layouts the base ECO's slack check (recording run of 2026-12-22 21:59)
-  gives worst setup slack +17.6 ps at SS and worst hold slack +9.7 ps at FF,
-  against +20.2 and +9.2 ps on the base; the ECO stage's own report puts its
-  changed paths at +3.6 ps (base) and +51.5 ps (strip) at SS. The strip
-  ECO's sign-off figures, and both ECO levels' power and IR drop, are not
-  yet measured: their recording runs had not ended (the README's open items).
+  layouts the ECO levels' recording runs (2026-12-23 03:21, SIGNOFF PASS)
+  give worst setup slack at SS of +17.4 ps on the base ECO, on a changed
+  path into ``u_ctx_update.r6_word[155]``, against +20.2 ps on the base, and
+  +55.0 ps on the strip ECO, as on the strip; worst hold slack at FF is
+  +9.7 and +8.9 ps, against +9.2 and +8.9 ps. The ECO stage's own report
+  puts the changed paths at +3.6 ps (base) and +51.5 ps (strip) at SS.
 
 The ECO levels' views are built as the released ones are, into
 ``build/<level>/handoff/``, named for the level. The design inside keeps the

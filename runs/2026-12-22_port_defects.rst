@@ -204,16 +204,54 @@ signoff/lapua_toe.toml --only mutants -j 6``, commit 1cee708, 2026-12-23
 01:05 to 01:54, a folder of its own) caught 29 of 30 and 20 of 20 control
 mutants; the drain mutant is the only survivor.
 
-The ECO levels' runs (``-j 4``, from 21:59) passed every check they had
-reached when this record was written (2026-12-23 01:25): on
-``lapua_toe_eco`` the lock, size, structure, placement, design, frozen (5 of
-5 at 0 changes), equiv, crossings, LVS, grid, rtl, macros, parasitics,
-electrical, slack (setup at SS +17.6 ps, hold at FF +9.7 ps), corners and
-power checks; on ``lapua_toe_strip_eco`` the lock, size, placement,
-structure, design, grid, equiv, frozen (5 of 5), LVS, crossings and rtl
-checks. Both were compiling their gate-level benches then; they had not
-ended, so the ECO levels of release 2.0 have no verdict yet, and
-``runs/signoff.csv`` keeps release 1.2's rows for them.
+The ECO levels' first runs (``-j 4``, from 2026-12-22 21:59, beside the
+base's and strip's) passed every check they reached but had not ended at
+01:25, while compiling their gate-level benches, and were stopped. They were
+run again in the same build folder, with the layouts checked first against
+``runs/release-2.0/layouts.sha256`` (all twelve files OK) and the patched RTL
+and bench made again by ``make eco-source`` on commit 7c654be (the patched
+RTL equal to that of the first runs): ``signoff run
+signoff/lapua_toe_eco.toml --record -j 7`` and the same for
+``lapua_toe_strip_eco``, side by side from 2026-12-23 03:21. From 03:42 to
+05:57 two runs of base and strip with the release bars (``--release -j 4``)
+ran beside them and were stopped unfinished, since the four runs together
+left the ECO levels' runs at 15 and 19 passed checks of their 29 after two and a half
+hours. Excerpts in ``runs/signoff/*_eco.release-2.0.txt``.
+
+======================  =========================  =========================
+Figure (sign-off)       ``lapua_toe_eco``          ``lapua_toe_strip_eco``
+======================  =========================  =========================
+Verdict                 SIGNOFF PASS, 29 checks    SIGNOFF PASS, 29 checks
+                        (06:24)                    (06:22)
+Frozen                  5 of 5, 0 changes          5 of 5, 0 changes
+Goals                   563 cells added, 0         563, 0, 0
+                        removed, 0 moved
+Setup at SS, TT, FF     +17.4, +143.0, +211.3 ps   +55.0, +170.8, +230.8 ps
+Setup at SS, shift      +696.6 ps                  +725.7 ps
+Hold at FF, TT, SS      +9.7, +14.0, +25.5 ps      +8.9, +14.4, +24.9 ps
+Power at SS, workload   78.81 mW                   78.73 mW
+IR drop VDD, VSS        2.47 %, 2.15 %             2.45 %, 2.05 %
+Wire length             805.93 mm                  785.23 mm
+Routing                 0 opens of 63,460 nets     0 opens of 62,502 nets
+DRC                     0 (90 of 450 windows)      0 (84 of 420 windows)
+Bench, gate level       16 of 16, 24 of 24         16 of 16, 24 of 24
+Coverage                lines 99.82 %, branches    the same
+                        99.42 %
+Mutants                 29 of 30, control 20 of    the same draw and
+                        20                         verdicts
+======================  =========================  =========================
+
+The base ECO's worst setup path at SS is the changed path that the ECO
+stage's repair left at +3.6 ps in the flow's timing, from the payload delay
+line to ``u_ctx_update.r6_word[155]``; sign-off puts it at +17.4 ps. The
+strip ECO's worst setup and hold paths are those of the strip, at the same
+slack. Against release 1.2's ECO levels (``runs/signoff.csv`` before these
+runs): setup at SS +39.3 to +17.4 ps on the base ECO and +28.5 to +55.0 ps
+on the strip ECO, following their released levels; hold at FF +8.0 to +9.7
+and +8.6 to +8.9 ps; power 78.35 to 78.81 and 79.88 to 78.73 mW. The
+mutants check on the patched bench with the directed cases caught 29 of 30,
+the drain survivor again. ``runs/signoff.csv`` now holds the rows of all
+four levels of release 2.0.
 
 Pictures
 --------

@@ -27,5 +27,5 @@ date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns
 2026-12-21 09:37,lapua_toe_strip_eco,0bf95cc,released final layout of lapua_toe_strip with the ECO patch,eco,30.1,0,8.6,,0,48.05,51.22,63264,,"ECO stage (GAP requests): 560 cells added, 0 moved, 541 nets rerouted by the stage; DEF rebuilt identical at 14:21 and in the clean-clone build of 6222270; signoff run --record of 14:22: SIGNOFF PASS"
 2026-12-22 21:28,lapua_toe,2e2bd1a,synthesis 21:17 (mended RTL of release 2.0),final,18.4,0,9.3,,0,40.16,44.01,60680,,"release 2.0: make final; rebuilt identical (sha256 of odb, DEF and GDS) in a second build folder at 21:54; signoff run --record of 21:36: SIGNOFF PASS, setup +20.2 ps, hold +9.2 ps; std_cells counted from the DEF without tap cells and fillers"
 2026-12-22 21:35,lapua_toe_strip,2e2bd1a,base placement of the same build,final,52.6,0,9.0,,0,48.06,49.89,59722,,"release 2.0: make final; signoff run --record of 21:36: SIGNOFF PASS, setup +55.0 ps, hold +8.9 ps; std_cells counted as for the base"
-2026-12-22 21:37,lapua_toe_eco,2e2bd1a,final layout of lapua_toe of 21:28 with the ECO patch,eco,3.6,0,,,0,40.16,44.25,,,"setup on the ECO's endpoints (flow); ECO stage (GAP requests) on release 2.0's base: 563 cells added, 0 moved, 540 nets rerouted by the stage; repair stopped at +3.6 ps (flow); signoff run --record of 21:59"
-2026-12-22 21:38,lapua_toe_strip_eco,2e2bd1a,final layout of lapua_toe_strip of 21:35 with the ECO patch,eco,51.5,0,,,0,48.06,,,,"setup on the ECO's endpoints (flow); ECO stage (GAP requests) on release 2.0's strip: 563 cells added, 0 moved, 527 nets rerouted by the stage; signoff run --record of 21:59"
+2026-12-22 21:37,lapua_toe_eco,2e2bd1a,final layout of lapua_toe of 21:28 with the ECO patch,eco,3.6,0,,,0,40.16,44.25,,,"setup on the ECO's endpoints (flow); ECO stage (GAP requests) on release 2.0's base: 563 cells added, 0 moved, 540 nets rerouted by the stage; repair stopped at +3.6 ps (flow); signoff run --record of 21:59 not ended (stopped); signoff run --record of 2026-12-23 03:21 (commit 7c654be): SIGNOFF PASS, setup +17.4 ps, hold +9.7 ps"
+2026-12-22 21:38,lapua_toe_strip_eco,2e2bd1a,final layout of lapua_toe_strip of 21:35 with the ECO patch,eco,51.5,0,,,0,48.06,,,,"setup on the ECO's endpoints (flow); ECO stage (GAP requests) on release 2.0's strip: 563 cells added, 0 moved, 527 nets rerouted by the stage; signoff run --record of 21:59 not ended (stopped); signoff run --record of 2026-12-23 03:21 (commit 7c654be): SIGNOFF PASS, setup +55.0 ps, hold +8.9 ps"

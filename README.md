@@ -22,7 +22,7 @@ gap, as TCP's receiver rules ask (interface specification, "GAP requests").
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: release 2.0 in preparation (RTL of commit 2e2bd1a): base and strip signed off (SIGNOFF PASS, recording runs); ECO levels laid out and checked, their sign-off runs not finished; `make release` with the release bars not run. The last release made is 1.2, which carries the four defects below.**
+**Status: release 2.0 in preparation (RTL of commit 2e2bd1a): all four levels signed off (SIGNOFF PASS in their recording runs); the whole runs with the release bars and `make release` in a clean clone not run to the end. The last release made is 1.2, which carries the four defects below.**
 
 Release 2.0 mends four defects that were seen at the block's ports (run
 record `runs/2026-12-22_port_defects.rst`): the ACK timer ran on after
@@ -45,11 +45,11 @@ faults do not apply, and record does not apply to a recording run. No
 target of the specification is missed by a sign-off check; the mutants
 check passed with four survivors (26 of 30, bar 85%), three of which now
 have directed cases that catch them: the mutants check on the bench with
-them caught 29 of 30 (see "Open items"). The ECO levels'
-recording runs (from 21:59, four threads each) had passed every check they
-had reached (frozen at 0 changes, equivalence, LVS and, on the base ECO,
-slack at +17.6 ps setup and +9.7 ps hold) but had not ended when this was
-written, so the ECO levels of release 2.0 are not signed off.
+them caught 29 of 30 (see "Open items"). The ECO levels' recording runs
+(`signoff run --record -j 7`, 2026-12-23 03:21 to 06:24 on commit 7c654be,
+the same layouts) gave SIGNOFF PASS for both (29 checks each, frozen 5 of 5
+at 0 changes), with setup at SS +17.4 and +55.0 ps, hold at FF +9.7 and
++8.9 ps, power at SS 78.81 and 78.73 mW, and 29 of 30 mutants caught.
 
 Releases 1.0 to 1.2 (commits 90a3d12, 23f93b2, b269e37) carry the four
 defects; their manifests, sign-off excerpts and run records are kept in
@@ -91,21 +91,26 @@ are estimates.
 | Pins: west, east, south fixed, north shifted | | pin comparison PASS (1.0 um clearance to the north edge), north edge 9.99 um lower |
 | Bench, mutants, coverage, gate level (sign-off) | 16 of 16; 26 of 30 and 20 of 20 (four survivors, see open items); lines 99.82%, branches 99.41%; 24 of 24 | the same draw and verdicts |
 
-ECO levels on release 2.0's layouts. The figures are the ECO stage's
-(`make eco-layout`, 2026-12-22 21:36 to 21:46, commit 2e2bd1a), the
-project's checks (`make eco-checks`) and, where marked, the sign-off
-checks that had ended in the recording runs of 21:59 when this was written;
-those runs had not ended (see "Open items").
+ECO levels on release 2.0's layouts. Sign-off figures are from their
+recording runs (`signoff run --record -j 7`, 2026-12-23 03:21 to 06:24,
+commit 7c654be, SIGNOFF PASS, 29 checks each; excerpts
+`runs/signoff/*_eco.release-2.0.txt`); stage figures from the ECO stage
+(`make eco-layout`, 2026-12-22 21:36 to 21:46, commit 2e2bd1a) and the
+project's checks (`make eco-checks`).
 
 | Target (specification, and the ECO's goals) | `lapua_toe_eco` | `lapua_toe_strip_eco` |
 |---|---|---|
-| Core clock 1.0 GHz | sign-off slack check: +17.6 ps SS, +143.0 ps TT, +211.3 ps FF (func) | not yet reached by its run |
-| Hold | sign-off slack check: +9.7 ps FF, +14.0 ps TT, +25.5 ps SS | not yet reached |
+| Core clock 1.0 GHz | sign-off: +17.4 ps SS, +143.0 ps TT, +211.3 ps FF (func); +696.6 ps SS (shift) | sign-off: +55.0 ps SS, +170.8 ps TT, +230.8 ps FF (func); +725.7 ps SS (shift) |
+| Hold | sign-off: +9.7 ps FF, +14.0 ps TT, +25.5 ps SS | sign-off: +8.9 ps FF, +14.4 ps TT, +24.9 ps SS |
 | Changed paths, setup at SS (flow, released level, after the patch, after repair) | +33.0, -67.2, +3.6 ps (the repair stopped short of the released level's slack) | +67.3, -31.9, +51.5 ps |
-| Cells added (goal at most 571), removed and moved (goal 0) | 563 (509 patch gates, 2 scan flip-flops, 52 buffers and repair cells), 0, 0 (ECO stage) | 563, 0, 0 |
+| Cells added (goal at most 571), removed and moved (goal 0) | 563 (509 patch gates, 2 scan flip-flops, 52 buffers and repair cells), 0, 0 (sign-off goals and ECO stage) | 563, 0, 0 |
 | Pins, pin order, outline, placement of the released level (frozen) | 0 changes (sign-off frozen check, 5 of 5) | 0 changes (sign-off frozen check, 5 of 5) |
+| Power at SS, IR drop | 78.81 mW; VDD 2.47%, VSS 2.15% (sign-off) | 78.73 mW; VDD 2.45%, VSS 2.05% (sign-off) |
+| Routing, DRC, LVS | 0 opens of 63,460 signal nets; DRC 0 (90 of 450 windows); LVS 7 of 7 (sign-off) | 0 of 62,502; DRC 0 (84 of 420 windows); LVS 7 of 7 |
+| Wire length | 805.93 mm (sign-off; 796.12 mm on the base) | 785.23 mm (772.89 mm on the strip) |
 | Nets rerouted (ECO stage) | 540 released nets, and the 563 new ones | 527 |
-| Equivalence with the patched RTL, scan flush, targets, connectivity | PASS (project's checks; sign-off equiv 6 of 6, LVS 7 of 7) | PASS (project's checks; sign-off equiv and LVS pass) |
+| Bench, gate level, coverage, mutants (patched bench, sign-off) | 16 of 16, 24 of 24; lines 99.82%, branches 99.42%; 29 of 30 and 20 of 20 | the same |
+| Equivalence with the patched RTL, scan flush, targets, connectivity | PASS (project's checks; sign-off equiv 6 of 6) | PASS (project's checks; sign-off equiv 6 of 6) |
 
 ## Build and test
 
@@ -178,19 +183,23 @@ No row of any sign-off configuration is pending: the strip's starting
 utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
 37 rows.
 
-- The ECO levels of release 2.0 are not signed off: their recording runs
-  (`signoff run signoff/lapua_toe_eco.toml --record -j 4` and the same for
-  the strip, from 2026-12-22 21:59 beside the base's and strip's runs) had
-  passed every check they reached, but spent the last hour compiling their
-  gate-level benches and had not ended when this was written; they are to
-  be run again, with more threads and alone. Until then `runs/signoff.csv` keeps release 1.2's rows for the ECO
-  levels. On the base ECO the stage's repair stopped at +3.6 ps on the
-  changed paths (flow), against the released level's +18.4 ps, on a path
-  through three hold delay cells of the released layout that the ECO may
-  not change; sign-off's slack check put the whole level at +17.6 ps.
+- Release 2.0 has no whole run with the release bars yet, and `make
+  release` has not been run in a clean clone: every level has its recording
+  run (SIGNOFF PASS), but the runs with `--release` of base and strip started
+  beside the ECO levels' recording runs (2026-12-23 03:42) were stopped
+  unfinished at 05:57 so that those could end, and the ECO levels' release
+  runs have not been started. The layouts were checked against
+  `runs/release-2.0/layouts.sha256` before the ECO levels' runs, in the build
+  folder where they were made, not rebuilt in a clean clone.
+- On the base ECO the stage's repair stopped at +3.6 ps on the changed paths
+  (flow), against the released level's +18.4 ps, on a path through three
+  hold delay cells of the released layout that the ECO may not change;
+  sign-off's slack check puts the whole level at +17.4 ps, on that path.
   Release 1.2's ECO weaknesses (wire growth, HB1 cells as buffers, slew at
   ECO cells, the DRC windows that held ECO cells) are in the run record of
-  the GAP ECO and were not measured again on these layouts.
+  the GAP ECO and were not measured again on these layouts, except the wire
+  length (sign-off: 805.93 mm against the base's 796.12 mm, 785.23 mm against
+  the strip's 772.89 mm).
 - DR-34: the assertion that a PARK's forwarded word equals the word read
   is in the ECO's bench patch as a white-box checker bound to `rx_pipe`
   (`tb/eco/park_forward_check.svh`), outside the sign-off bench, which may
@@ -212,8 +221,10 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   ended 33.8 and 54.8 ps below their released levels' setup slack, since the
   ECO may change only its own cells. Findings of the second review still
   open: DR-41, DR-42, DR-44, DR-46 and parts of DR-40, DR-45 and DR-47
-  (`doc/design_review.rst`). The generation has not been run on the RTL of
-  release 2.0 (`runs/2026-12-21_clock_top.rst`).
+  (`doc/design_review.rst`). On the RTL of release 2.0 it was laid out once,
+  without a sign-off run (2026-12-23 00:22, flow figures): setup at SS +57.2
+  and +64.9 ps, hold at FF +7.7 and +6.0 ps, again below the released flow's
+  +9.3 and +9.0 ps on the same RTL (`runs/2026-12-21_clock_top.rst`).
 - Sign-off's mutants check on release 2.0's RTL (whole runs of base and
   strip, 2026-12-22) caught 26 of 30 mutants (bar 85%) and 20 of 20 control
   mutants. Three survivors now have directed cases that catch them, each
@@ -230,11 +241,11 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   these cases; sign-off's mutants check on the bench with them (`signoff
   run signoff/lapua_toe.toml --only mutants -j 6`, 2026-12-23 01:05 to
   01:54, on commit 1cee708 in a folder of its own) passed with 29 of 30
-  caught, the drain survivor alone, and 20 of 20 control mutants.
-- Release 2.0's own open points (`runs/2026-12-22_port_defects.rst`):
-  `make release` (a clean clone rebuilding all four layouts, checked against
-  `runs/release-2.0/layouts.sha256`, the hand-off views and the runs with
-  the release bars) has not been run; the bound of 1,200 cycles on a FLUSH
+  caught, the drain survivor alone, and 20 of 20 control mutants; the ECO
+  levels' recording runs (2026-12-23, patched bench with the cases) caught
+  29 of 30 (the same drain survivor) and 20 of 20 too.
+- Release 2.0's own open points (`runs/2026-12-22_port_defects.rst`),
+  beside the release runs above: the bound of 1,200 cycles on a FLUSH
   or INSTALL (interface specification, Register ring) is reasoned from the
   design, and the directed cases check 400 cycles with short segments; the
   case of segments parked after an INSTALL's write finds its window by a
@@ -243,8 +254,17 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   seeds, with 2 failing trials at seed 3); the scanner's masking of clears
   still in its update registers may not be reached by any run; a READ_REG's
   response is not timed directly in the traffic case; the Murphi model of
-  the update pipeline still encodes the earlier release and age-out rules and
-  was not rerun (`doc/model_checking.rst`); the out_path unit bench passes a
+  the update pipeline now encodes the owed-entry releases and the current
+  age-out rule (`make model` of 2026-12-23: 3 runs with no error, 18
+  broken-rule runs each ending in its own check), with the simplifications
+  that `doc/model_checking.rst` lists (one command a run, no paired
+  accesses, runs computed from the entries), and its counterexamples have
+  not been turned into bench cases; the design plan's statement (Releases
+  for flush and install) that the segment in the slot ahead of a command's
+  access shows its `dec_valid` in the next cycle is in doubt: a reading of
+  `rx_in`'s slot spacing puts that segment at least two stages ahead, so its
+  `dec_valid` came earlier and the same-cycle marking term may never act on
+  the index; this was not settled by a run; the out_path unit bench passes a
   copy of the tracker whose count of owed entries ignores entries allocated
   but not yet inserted, a state its stimulus cannot reach
   (`tests/unit/README.rst`).
@@ -313,13 +333,15 @@ Release 2.0 (the four port defects mended in the RTL, all four levels laid
 out again with the released flow) is in preparation. Its layouts are those
 of commit 2e2bd1a (sha256 in `runs/release-2.0/layouts.sha256`); later
 commits change the bench's directed cases, the unit bench, the ECO's bench
-patch, the release target and documents only. Its sign-off record so far is the recording runs
-of the base and strip of 2026-12-22 (`runs/signoff.csv`, excerpts
+patch, the Murphi model, the release target and documents only. Its
+sign-off record is the recording runs of all four levels, SIGNOFF PASS:
+base and strip from 2026-12-22 21:36 (commit 2e2bd1a), the ECO levels from
+2026-12-23 03:21 (commit 7c654be) (`runs/signoff.csv`, excerpts
 `runs/signoff/*.release-2.0.txt`, run record
-`runs/2026-12-22_port_defects.rst`). Still to run: the ECO levels'
-recording runs, then `make release`, which rebuilds everything in a clean
-clone, checks the four layouts against that list, writes the hand-off views
-and runs all four levels with the release bars.
+`runs/2026-12-22_port_defects.rst`). Still to run: `make release`, which
+rebuilds everything in a clean clone, checks the four layouts against that
+list, writes the hand-off views and runs all four levels with the release
+bars.
 
 Releases 1.0 to 1.2 carry the four port defects that release 2.0 mends.
 Their scripts stay in the tree as they were at their commits, outside the
