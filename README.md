@@ -22,7 +22,7 @@ gap, as TCP's receiver rules ask (interface specification, "GAP requests").
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: release 2.0 in preparation (RTL of commit 2e2bd1a): all four levels signed off (SIGNOFF PASS in their recording runs); the whole runs with the release bars and `make release` in a clean clone not run to the end. The last release made is 1.2, which carries the four defects below.**
+**Status: release 2.0 in preparation (RTL of commit 2e2bd1a): all four levels signed off (SIGNOFF PASS in their recording runs); `make release-views` in a clean clone rebuilt all four layouts byte for byte and wrote their hand-off views; the whole runs with the release bars not run to the end. The last release made is 1.2, which carries the four defects below.**
 
 Release 2.0 mends four defects that were seen at the block's ports (run
 record `runs/2026-12-22_port_defects.rst`): the ACK timer ran on after
@@ -146,12 +146,14 @@ lock,design,bench` on `signoff/lapua_toe_eco.toml`), longest first, each
 taking its share of the cores still free (3, 3, 3 and 2 on 15 cores). The
 flow keeps its pinned thread counts (four; eight in floorplan and
 placement), since its layouts repeat exactly only at those. CI's run of commit
-8d6bcc6, the first with this split, passed in 2,034 s. Before it, with six
+8d6bcc6, the first with this split, passed in 2,034 s; its run of commit
+fffcae9, whose bench has release 2.0's directed cases, passed in 3,070 s
+(the steps' own times of that run are not kept). Before it, with six
 streams of four threads, CI's
 run of commit 0880f85 passed in 2,060 s, and `.ci/run` on a clean clone of
 commit e52ba21 with an empty HOME (2026-12-21, 00:26 to 01:00, nothing else
 running) took 1,979 s: mutants 1,978 s, coverage 1,829 s, bench 1,755 s,
-flow 991 s, white-box 933 s. CI needs about 34 minutes, over the 20 it aims
+flow 991 s, white-box 933 s. CI needs about 51 minutes, over the 20 it aims
 at: each of sign-off's simulation checks compiles the bench itself.
 
 Tools: the installed `signoff` command is the sign-off, and only its
@@ -174,7 +176,7 @@ and never copied into the repository.
 | `doc/verification.rst` | The bench, its runs and what each checks, mutants and coverage. |
 | `doc/model_checking.rst` | The Murphi models and what they found. |
 | `doc/floorplan.rst`, `doc/backend.rst`, `doc/dft.rst` | Floorplan derivation, the flow stage by stage with the SRAM clock schedule, scan. |
-| `runs/` | The run table, a record of each run that decided something, `signoff.csv` (the sign-off record of all four levels), `signoff/` (excerpts of the whole sign-off reports), the release manifests (`release-1.0/`, `release-1.1/`, `release-1.2/`) and release 2.0's layout list (`release-2.0/layouts.sha256`). |
+| `runs/` | The run table, a record of each run that decided something, `signoff.csv` (the sign-off record of all four levels), `signoff/` (excerpts of the whole sign-off reports), the release manifests (`release-1.0/`, `release-1.1/`, `release-1.2/`, `release-2.0/`) and release 2.0's layout list (`release-2.0/layouts.sha256`). |
 
 ## Open items
 
@@ -183,14 +185,12 @@ No row of any sign-off configuration is pending: the strip's starting
 utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
 37 rows.
 
-- Release 2.0 has no whole run with the release bars yet, and `make
-  release` has not been run in a clean clone: every level has its recording
-  run (SIGNOFF PASS), but the runs with `--release` of base and strip started
-  beside the ECO levels' recording runs (2026-12-23 03:42) were stopped
-  unfinished at 05:57 so that those could end, and the ECO levels' release
-  runs have not been started. The layouts were checked against
-  `runs/release-2.0/layouts.sha256` before the ECO levels' runs, in the build
-  folder where they were made, not rebuilt in a clean clone.
+- Release 2.0 has no whole run with the release bars yet: every level has
+  its recording run (SIGNOFF PASS), and `make release-views` in a clean
+  clone rebuilt the four layouts byte for byte (see "Release"), but the runs
+  with `--release` of base and strip started beside the ECO levels'
+  recording runs (2026-12-23 03:42) were stopped unfinished at 05:57 so that
+  those could end, and the ECO levels' release runs have not been started.
 - On the base ECO the stage's repair stopped at +3.6 ps on the changed paths
   (flow), against the released level's +18.4 ps, on a path through three
   hold delay cells of the released layout that the ECO may not change;
@@ -295,7 +295,7 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   release layouts (2026-12-20, 22:44 to 00:09), also passed on both
   revisions with 0 violations; how many windows the draws share is not
   reported, so part of the die has still not been run through the deck.
-- CI takes about 34 minutes (see "Build and test"), not the 20 it aims at:
+- CI takes about 51 minutes (see "Build and test"), not the 20 it aims at:
   sign-off's bench, mutants and coverage checks each compile the bench.
 - Bench weaknesses, listed in `doc/verification.rst` (Weaknesses): the
   DR-20 and DR-24 fixes change nothing at the ports and are seen failing
@@ -341,7 +341,24 @@ base and strip from 2026-12-22 21:36 (commit 2e2bd1a), the ECO levels from
 `runs/2026-12-22_port_defects.rst`). Still to run: `make release`, which
 rebuilds everything in a clean clone, checks the four layouts against that
 list, writes the hand-off views and runs all four levels with the release
-bars.
+bars. Its first part, `make release-views`, was run in a fresh clone of
+commit ab79893 with an empty build folder (2026-12-23 06:33 to 07:14,
+beside two sign-off runs, at low priority): synthesis, both revisions from
+the RTL, both ECO levels, every project check of `make signoff-build`
+(including `make eco-checks`) and the hand-off views of the four levels
+passed, and all twelve files of `runs/release-2.0/layouts.sha256` (database,
+DEF and GDS of each level) were equal to those that the recording runs
+signed off. The manifests are committed in `runs/release-2.0/`:
+
+| Level | Hand-off views |
+|---|---|
+| `lapua_toe` | 39 files, 10 view checks PASS, `runs/release-2.0/lapua_toe.manifest.txt` |
+| `lapua_toe_strip` | 40 files, 11 view checks PASS (pin comparison), `runs/release-2.0/lapua_toe_strip.manifest.txt` |
+| `lapua_toe_eco` | 40 files, 11 view checks PASS (pins kept), `runs/release-2.0/lapua_toe_eco.manifest.txt` |
+| `lapua_toe_strip_eco` | 41 files, 12 view checks PASS (pins kept, pin comparison), `runs/release-2.0/lapua_toe_strip_eco.manifest.txt` |
+
+The runs with the release bars, the rest of `make release`, have not ended
+(see "Open items").
 
 Releases 1.0 to 1.2 carry the four port defects that release 2.0 mends.
 Their scripts stay in the tree as they were at their commits, outside the
