@@ -253,6 +253,37 @@ mutants check on the patched bench with the directed cases caught 29 of 30,
 the drain survivor again. ``runs/signoff.csv`` now holds the rows of all
 four levels of release 2.0.
 
+Release views in a clean clone
+------------------------------
+
+``make release-views`` in a fresh clone of commit ab79893 with an empty
+build folder, 2026-12-23 06:33 to 07:14, at low priority beside the runs
+with the release bars below: synthesis, both revisions from the RTL, the
+ECO stage on both, every project check of ``make signoff-build`` (pin
+comparison, final layout targets, measures, connectivity, scan flush of both
+revisions, four-state reset test and ``make eco-checks``) and the hand-off
+views of all four levels, every check PASS. All twelve files listed in
+``runs/release-2.0/layouts.sha256`` were equal to the ones that the
+recording runs read. The manifests are ``runs/release-2.0/*.manifest.txt``
+(39, 40, 40 and 41 files; 10, 11, 11 and 12 view checks PASS).
+
+Runs with the release bars
+--------------------------
+
+``signoff run signoff/lapua_toe.toml --release -j 7`` and the same for
+``lapua_toe_strip``, side by side in the build folder of the recording runs
+from 2026-12-23 06:31, on commit caf918c, whose bench has the directed cases
+as they stand (the recording runs of base and strip read the bench of commit
+2e2bd1a). Neither ended: both were stopped at 08:59, with every check they
+had ended passed and none failed. The base had passed lock, size,
+structure, placement, design, crossings, LVS, grid, equiv, rtl, electrical,
+parasitics, corners, slack and macros (15 checks); the strip the same 15
+and also frozen and bench (17 checks; bench 16 of 16 on the bench as it
+stands). From about 07:40 both were compiling their
+gate-level and coverage benches, single-threaded compiles of 30 to 45
+minutes each. The ECO levels' runs with the release bars were not started,
+so release 2.0 has no run with the release bars.
+
 Pictures
 --------
 

@@ -187,10 +187,16 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
 
 - Release 2.0 has no whole run with the release bars yet: every level has
   its recording run (SIGNOFF PASS), and `make release-views` in a clean
-  clone rebuilt the four layouts byte for byte (see "Release"), but the runs
-  with `--release` of base and strip started beside the ECO levels'
-  recording runs (2026-12-23 03:42) were stopped unfinished at 05:57 so that
-  those could end, and the ECO levels' release runs have not been started.
+  clone rebuilt the four layouts byte for byte (see "Release"), but no run
+  with `--release` has ended. Those of base and strip started beside the ECO
+  levels' recording runs (2026-12-23 03:42) were stopped at 05:57 so that
+  those could end; started again at 06:31 (commit caf918c, `-j 7`, side by
+  side), they were stopped unfinished at 08:59 with every check they had
+  ended passed (15 on the base, 17 on the strip, among them the strip's
+  bench check, 16 of 16, on the bench as it stands), while compiling their
+  gate-level and coverage benches. The ECO levels' release runs have not
+  been started. A run with the release bars took about 2.5 hours for each
+  pair of levels in earlier releases.
 - On the base ECO the stage's repair stopped at +3.6 ps on the changed paths
   (flow), against the released level's +18.4 ps, on a path through three
   hold delay cells of the released layout that the ECO may not change;
@@ -358,7 +364,7 @@ signed off. The manifests are committed in `runs/release-2.0/`:
 | `lapua_toe_strip_eco` | 41 files, 12 view checks PASS (pins kept, pin comparison), `runs/release-2.0/lapua_toe_strip_eco.manifest.txt` |
 
 The runs with the release bars, the rest of `make release`, have not ended
-(see "Open items").
+(see "Open items"; run record, "Runs with the release bars").
 
 Releases 1.0 to 1.2 carry the four port defects that release 2.0 mends.
 Their scripts stay in the tree as they were at their commits, outside the
