@@ -399,9 +399,11 @@ context; if it parks, it stays parked until a gap filler drains it, it ages
 out, or a later FLUSH or INSTALL releases it. A FLUSH or INSTALL waits only
 for the segments predicted before its write and for ``m_punt``, never for
 later segment traffic: with every east ``tready`` high it completes within
-1,200 cycles of its write (eight entries of 2,048 bytes drained or released,
-behind one live punted segment of 2,048 bytes on ``m_punt``), and the
-commands behind it then start. Firmware that
+150 x ``OOO_ENTRIES`` cycles of its write (1,200 at the 8 entries of this
+design; that many entries of 2,048 bytes drained or released, each a
+descriptor and 64 payload beats at one beat a cycle, behind one live punted
+segment of 2,048 bytes on ``m_punt``), and the commands behind it then
+start. Firmware that
 needs two commands in order sends the second only after the first has
 returned TAKEN. Up to five commands can wait, four in the command queue and
 one in the command processor, and the response queue holds two responses. A

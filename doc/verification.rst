@@ -841,11 +841,12 @@ these cases, as found while writing them:
   phase, so which delays straddle the write, and whether a segment lands
   right behind the access, changes from run to run. The case requires only
   that some segment of the sweep parked after the write.
-- The specification bounds a FLUSH or INSTALL at 1,200 cycles from its write
-  by reasoning (eight entries of 2,048 bytes and one live punted segment of
-  2,048 bytes), not by a measurement. The cases check 400 cycles with small
-  segments (100-byte entries, zero-length traffic), so that worst case is
-  not run.
+- The specification bounds a FLUSH or INSTALL at 150 x ``OOO_ENTRIES``
+  cycles from its write (1,200 at this design's 8 entries) by reasoning
+  (that many entries of 2,048 bytes and one live punted segment of 2,048
+  bytes), not by a measurement. The cases check 400 cycles with small
+  segments (100-byte entries, zero-length traffic) at 8 entries, so that
+  worst case is not run, and no run uses another depth.
 - The ACK timer case beside FLUSH and INSTALL is random: 40 trials with the
   tick and the wait drawn. On the RTL before the fix it failed at all three
   seeds, but at seed 3 in only 2 of the 40 trials, so a seed or a shorter

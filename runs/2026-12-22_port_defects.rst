@@ -284,6 +284,20 @@ gate-level and coverage benches, single-threaded compiles of 30 to 45
 minutes each. The ECO levels' runs with the release bars were not started,
 so release 2.0 has no run with the release bars.
 
+Bound on a FLUSH or INSTALL
+---------------------------
+
+The interface specification (Register ring) gave the bound on a FLUSH or
+INSTALL with every east ``tready`` high as 1,200 cycles of its write. That
+figure holds only at the 8 entries of this design: the tracker's depth
+``OOO_ENTRIES`` is a parameter of the top level, and the requirements accept
+8 to 24 entries. The reasoning behind the figure counts the owed entries,
+each a descriptor and 64 payload beats at one beat a cycle, behind one live
+punted segment, so it grows with the depth. The specification now gives the
+bound as 150 x ``OOO_ENTRIES`` cycles (1,200 at 8), and the verification
+plan and the README's open items follow. This is a change to the documents
+alone: no case was run for it, and no case measures the bound at any depth.
+
 Pictures
 --------
 

@@ -251,9 +251,10 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   levels' recording runs (2026-12-23, patched bench with the cases) caught
   29 of 30 (the same drain survivor) and 20 of 20 too.
 - Release 2.0's own open points (`runs/2026-12-22_port_defects.rst`),
-  beside the release runs above: the bound of 1,200 cycles on a FLUSH
-  or INSTALL (interface specification, Register ring) is reasoned from the
-  design, and the directed cases check 400 cycles with short segments; the
+  beside the release runs above: the bound of 150 x `OOO_ENTRIES` cycles
+  (1,200 at 8 entries) on a FLUSH or INSTALL (interface specification,
+  Register ring) is reasoned from the design, and the directed cases check
+  400 cycles with short segments at 8 entries; the
   case of segments parked after an INSTALL's write finds its window by a
   sweep that depends on the ring's phase; the ACK timer case beside FLUSH
   and INSTALL draws 40 random trials (on the unmended RTL it failed at three
