@@ -270,19 +270,61 @@ recording runs read. The manifests are ``runs/release-2.0/*.manifest.txt``
 Runs with the release bars
 --------------------------
 
-``signoff run signoff/lapua_toe.toml --release -j 7`` and the same for
-``lapua_toe_strip``, side by side in the build folder of the recording runs
-from 2026-12-23 06:31, on commit caf918c, whose bench has the directed cases
-as they stand (the recording runs of base and strip read the bench of commit
-2e2bd1a). Neither ended: both were stopped at 08:59, with every check they
-had ended passed and none failed. The base had passed lock, size,
-structure, placement, design, crossings, LVS, grid, equiv, rtl, electrical,
-parasitics, corners, slack and macros (15 checks); the strip the same 15
-and also frozen and bench (17 checks; bench 16 of 16 on the bench as it
-stands). From about 07:40 both were compiling their
-gate-level and coverage benches, single-threaded compiles of 30 to 45
-minutes each. The ECO levels' runs with the release bars were not started,
-so release 2.0 has no run with the release bars.
+First attempt. ``signoff run signoff/lapua_toe.toml --release -j 7`` and the
+same for ``lapua_toe_strip``, side by side in the build folder of the
+recording runs from 2026-12-23 06:31, on commit caf918c, whose bench has the
+directed cases as they stand (the recording runs of base and strip read the
+bench of commit 2e2bd1a). Neither ended: both were stopped at 08:59, with
+every check they had ended passed and none failed (15 checks on the base,
+17 on the strip, among them the strip's bench, 16 of 16). From about 07:40
+both were compiling their gate-level and coverage benches, single-threaded
+compiles of 30 to 45 minutes each.
+
+Second attempt, 2026-12-23, in the same build folder, whose twelve layout
+files were equal to ``runs/release-2.0/layouts.sha256`` (12 of 12 OK at
+11:50 and again at 15:25). Each run is ``signoff run signoff/LEVEL.toml
+--release --out build/signoff/LEVEL_release``. Commit 724e965 differs from
+99c58bb in documents only.
+
+=======================  ===========================  ===========================================
+Level                    Started                      Result
+=======================  ===========================  ===========================================
+``lapua_toe``            11:56, ``-j 7``, 99c58bb     SIGNOFF PASS at 14:55 (10,728 s): 29 checks,
+                                                      record 20 of 20; setup +20.2 ps at SS, hold
+                                                      +9.2 ps at FF, 78.62 mW, IR drop 2.47 %
+                                                      (VDD); mutants 29 of 30 (the drain
+                                                      survivor), control 20 of 20; coverage
+                                                      99.82 % of lines, 99.41 % of branches
+``lapua_toe_strip_eco``  13:24, ``-j 5``, 724e965     SIGNOFF PASS at 16:57 (12,783 s): 30 checks,
+                                                      record 20 of 20, frozen 5 of 5 at 0
+                                                      changes, goals 8 of 8 (563 cells added, 0
+                                                      removed, 0 moved); setup +55.0 ps, hold
+                                                      +8.9 ps, 78.73 mW, IR drop 2.45 %; mutants
+                                                      29 of 30 (the drain survivor)
+``lapua_toe_strip``      11:56, ``-j 7``, 99c58bb     killed at 13:33 by the kernel's
+                                                      out-of-memory killer, 18 checks passed and
+                                                      none failed; started again at 14:17
+                                                      (``-j 4``, 724e965), stopped unfinished at
+                                                      17:27 with 10 checks passed and none
+                                                      failed, compiling its activity bench
+``lapua_toe_eco``        13:24, ``-j 5``, 724e965     killed at 13:35 by the out-of-memory
+                                                      killer, 5 checks passed and none failed;
+                                                      started again at 14:17 (``-j 4``), stopped
+                                                      unfinished at 17:27 with 14 checks passed
+                                                      and none failed, compiling its gate-level
+                                                      bench
+=======================  ===========================  ===========================================
+
+The kills: from 13:24 four runs ran side by side. The ECO levels' runs were
+started while base and strip were in single-threaded compiles with eleven
+cores idle. Each run's own process holds 6 to 7 GB, and its timing checks
+start several timing processes of about 2.5 GB each; together they passed
+the machine's 47 GB, and the kernel killed the two largest processes, the
+runs of the strip and of the base ECO. A swap file of 24 GB was then added
+to the machine (14:16; it is not part of the repository). Sampled every 5 s
+from 14:17, memory in use peaked at 45.8 GB (14:26) and no swap was used.
+Release 2.0 thus has runs with the release bars that passed for two of its
+four levels; the strip and the base ECO have none that ended.
 
 Bound on a FLUSH or INSTALL
 ---------------------------

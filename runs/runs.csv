@@ -25,7 +25,7 @@ date,block,commit,netlist,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns
 2026-12-21 06:56,lapua_toe_strip,23f93b2,base placement 06:50 (clean clone),final,30.6,0,8.6,0 short (221 tracks over the adjusted capacity),0,48.05,50.95,62704,27316,"release 1.1: make release from a clean clone; DEF identical in sha256 to the layout of 04:31; signoff run --release of 07:10: SIGNOFF PASS"
 2026-12-21 09:35,lapua_toe_eco,0bf95cc,released final layout of lapua_toe with the ECO patch,eco,32.7,0,9.5,,0,40.19,44.01,60711,,"ECO stage (GAP requests): 542 cells added, 0 moved, 582 nets rerouted by the stage; DEF rebuilt identical at 14:21 and in the clean-clone build of 6222270; signoff run --record of 14:22: SIGNOFF PASS"
 2026-12-21 09:37,lapua_toe_strip_eco,0bf95cc,released final layout of lapua_toe_strip with the ECO patch,eco,30.1,0,8.6,,0,48.05,51.22,63264,,"ECO stage (GAP requests): 560 cells added, 0 moved, 541 nets rerouted by the stage; DEF rebuilt identical at 14:21 and in the clean-clone build of 6222270; signoff run --record of 14:22: SIGNOFF PASS"
-2026-12-22 21:28,lapua_toe,2e2bd1a,synthesis 21:17 (mended RTL of release 2.0),final,18.4,0,9.3,,0,40.16,44.01,60680,,"release 2.0: make final; rebuilt identical (sha256 of odb, DEF and GDS) in a second build folder at 21:54; signoff run --record of 21:36: SIGNOFF PASS, setup +20.2 ps, hold +9.2 ps; std_cells counted from the DEF without tap cells and fillers"
-2026-12-22 21:35,lapua_toe_strip,2e2bd1a,base placement of the same build,final,52.6,0,9.0,,0,48.06,49.89,59722,,"release 2.0: make final; signoff run --record of 21:36: SIGNOFF PASS, setup +55.0 ps, hold +8.9 ps; std_cells counted as for the base"
-2026-12-22 21:37,lapua_toe_eco,2e2bd1a,final layout of lapua_toe of 21:28 with the ECO patch,eco,3.6,0,,,0,40.16,44.25,,,"setup on the ECO's endpoints (flow); ECO stage (GAP requests) on release 2.0's base: 563 cells added, 0 moved, 540 nets rerouted by the stage; repair stopped at +3.6 ps (flow); signoff run --record of 21:59 not ended (stopped); signoff run --record of 2026-12-23 03:21 (commit 7c654be): SIGNOFF PASS, setup +17.4 ps, hold +9.7 ps"
-2026-12-22 21:38,lapua_toe_strip_eco,2e2bd1a,final layout of lapua_toe_strip of 21:35 with the ECO patch,eco,51.5,0,,,0,48.06,,,,"setup on the ECO's endpoints (flow); ECO stage (GAP requests) on release 2.0's strip: 563 cells added, 0 moved, 527 nets rerouted by the stage; signoff run --record of 21:59 not ended (stopped); signoff run --record of 2026-12-23 03:21 (commit 7c654be): SIGNOFF PASS, setup +55.0 ps, hold +8.9 ps"
+2026-12-22 21:28,lapua_toe,2e2bd1a,synthesis 21:17 (mended RTL of release 2.0),final,18.4,0,9.3,,0,40.16,44.01,60680,,"release 2.0: make final; rebuilt identical (sha256 of odb, DEF and GDS) in a second build folder at 21:54; signoff run --record of 21:36: SIGNOFF PASS, setup +20.2 ps, hold +9.2 ps; std_cells counted from the DEF without tap cells and fillers; signoff run --release of 2026-12-23 11:56 (commit 99c58bb): SIGNOFF PASS, 29 checks, record 20 of 20"
+2026-12-22 21:35,lapua_toe_strip,2e2bd1a,base placement of the same build,final,52.6,0,9.0,,0,48.06,49.89,59722,,"release 2.0: make final; signoff run --record of 21:36: SIGNOFF PASS, setup +55.0 ps, hold +8.9 ps; std_cells counted as for the base; signoff run --release of 2026-12-23 11:56 killed by the out-of-memory killer at 13:33 (18 checks passed), run of 14:17 not ended (stopped)"
+2026-12-22 21:37,lapua_toe_eco,2e2bd1a,final layout of lapua_toe of 21:28 with the ECO patch,eco,3.6,0,,,0,40.16,44.25,,,"setup on the ECO's endpoints (flow); ECO stage (GAP requests) on release 2.0's base: 563 cells added, 0 moved, 540 nets rerouted by the stage; repair stopped at +3.6 ps (flow); signoff run --record of 21:59 not ended (stopped); signoff run --record of 2026-12-23 03:21 (commit 7c654be): SIGNOFF PASS, setup +17.4 ps, hold +9.7 ps; signoff run --release of 2026-12-23 13:24 killed by the out-of-memory killer at 13:35 (5 checks passed), run of 14:17 not ended (stopped)"
+2026-12-22 21:38,lapua_toe_strip_eco,2e2bd1a,final layout of lapua_toe_strip of 21:35 with the ECO patch,eco,51.5,0,,,0,48.06,,,,"setup on the ECO's endpoints (flow); ECO stage (GAP requests) on release 2.0's strip: 563 cells added, 0 moved, 527 nets rerouted by the stage; signoff run --record of 21:59 not ended (stopped); signoff run --record of 2026-12-23 03:21 (commit 7c654be): SIGNOFF PASS, setup +55.0 ps, hold +8.9 ps; signoff run --release of 2026-12-23 13:24 (commit 724e965): SIGNOFF PASS, 30 checks, record 20 of 20"

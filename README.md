@@ -22,7 +22,7 @@ gap, as TCP's receiver rules ask (interface specification, "GAP requests").
 *Routed base revision (make doc-images on the layout named below): context
 macros west, payload macros east, the logic band above.*
 
-**Status: release 2.0 in preparation (RTL of commit 2e2bd1a): all four levels signed off (SIGNOFF PASS in their recording runs); `make release-views` in a clean clone rebuilt all four layouts byte for byte and wrote their hand-off views; the whole runs with the release bars not run to the end. The last release made is 1.2, which carries the four defects below.**
+**Status: release 2.0 in preparation (RTL of commit 2e2bd1a): all four levels signed off (SIGNOFF PASS in their recording runs); `make release-views` in a clean clone rebuilt all four layouts byte for byte and wrote their hand-off views; the whole runs with the release bars passed for the base and the strip ECO (SIGNOFF PASS, 2026-12-23), and have not ended for the strip and the base ECO. The last release made is 1.2, which carries the four defects below.**
 
 Release 2.0 mends four defects that were seen at the block's ports (run
 record `runs/2026-12-22_port_defects.rst`): the ACK timer ran on after
@@ -147,13 +147,14 @@ taking its share of the cores still free (3, 3, 3 and 2 on 15 cores). The
 flow keeps its pinned thread counts (four; eight in floorplan and
 placement), since its layouts repeat exactly only at those. CI's run of commit
 8d6bcc6, the first with this split, passed in 2,034 s; its run of commit
-fffcae9, whose bench has release 2.0's directed cases, passed in 3,070 s
-(the steps' own times of that run are not kept). Before it, with six
+fffcae9, whose bench has release 2.0's directed cases, passed in 3,070 s,
+and its run of commit 99c58bb in 2,929 s (the steps' own times of those
+runs are not kept). Before it, with six
 streams of four threads, CI's
 run of commit 0880f85 passed in 2,060 s, and `.ci/run` on a clean clone of
 commit e52ba21 with an empty HOME (2026-12-21, 00:26 to 01:00, nothing else
 running) took 1,979 s: mutants 1,978 s, coverage 1,829 s, bench 1,755 s,
-flow 991 s, white-box 933 s. CI needs about 51 minutes, over the 20 it aims
+flow 991 s, white-box 933 s. CI needs 49 to 51 minutes, over the 20 it aims
 at: each of sign-off's simulation checks compiles the bench itself.
 
 Tools: the installed `signoff` command is the sign-off, and only its
@@ -185,18 +186,19 @@ No row of any sign-off configuration is pending: the strip's starting
 utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
 37 rows.
 
-- Release 2.0 has no whole run with the release bars yet: every level has
-  its recording run (SIGNOFF PASS), and `make release-views` in a clean
-  clone rebuilt the four layouts byte for byte (see "Release"), but no run
-  with `--release` has ended. Those of base and strip started beside the ECO
-  levels' recording runs (2026-12-23 03:42) were stopped at 05:57 so that
-  those could end; started again at 06:31 (commit caf918c, `-j 7`, side by
-  side), they were stopped unfinished at 08:59 with every check they had
-  ended passed (15 on the base, 17 on the strip, among them the strip's
-  bench check, 16 of 16, on the bench as it stands), while compiling their
-  gate-level and coverage benches. The ECO levels' release runs have not
-  been started. A run with the release bars took about 2.5 hours for each
-  pair of levels in earlier releases.
+- Release 2.0's whole runs with the release bars have ended for two of
+  its four levels (run record, "Runs with the release bars"): the base
+  (SIGNOFF PASS, 29 checks, 2026-12-23 11:56 to 14:55, commit 99c58bb) and
+  the strip ECO (SIGNOFF PASS, 30 checks, 13:24 to 16:57, commit 724e965,
+  which differs from 99c58bb in documents only). The strip's and the base
+  ECO's runs were killed by the kernel's out-of-memory killer at 13:33 and
+  13:35, when four runs side by side passed the machine's 47 GB (18 and 5
+  checks passed, none failed); started again at 14:17, they had not ended
+  when they were stopped at 17:27 (10 and 14 checks passed, none failed). Every level has its recording run
+  (SIGNOFF PASS), and `make release-views` in a clean clone rebuilt the four
+  layouts byte for byte (see "Release"). Run no more than two whole runs
+  side by side on a machine of this size: each holds 6 to 7 GB in its own
+  process, and its timing checks add about 2.5 GB for each job.
 - On the base ECO the stage's repair stopped at +3.6 ps on the changed paths
   (flow), against the released level's +18.4 ps, on a path through three
   hold delay cells of the released layout that the ECO may not change;
@@ -302,7 +304,7 @@ utilization, pending in release 1.0 at 47.50%, is 48.06% with the strip of
   release layouts (2026-12-20, 22:44 to 00:09), also passed on both
   revisions with 0 violations; how many windows the draws share is not
   reported, so part of the die has still not been run through the deck.
-- CI takes about 51 minutes (see "Build and test"), not the 20 it aims at:
+- CI takes 49 to 51 minutes (see "Build and test"), not the 20 it aims at:
   sign-off's bench, mutants and coverage checks each compile the bench.
 - Bench weaknesses, listed in `doc/verification.rst` (Weaknesses): the
   DR-20 and DR-24 fixes change nothing at the ports and are seen failing
@@ -364,8 +366,16 @@ signed off. The manifests are committed in `runs/release-2.0/`:
 | `lapua_toe_eco` | 40 files, 11 view checks PASS (pins kept), `runs/release-2.0/lapua_toe_eco.manifest.txt` |
 | `lapua_toe_strip_eco` | 41 files, 12 view checks PASS (pins kept, pin comparison), `runs/release-2.0/lapua_toe_strip_eco.manifest.txt` |
 
-The runs with the release bars, the rest of `make release`, have not ended
-(see "Open items"; run record, "Runs with the release bars").
+The runs with the release bars, the rest of `make release`, passed for two
+levels and have not ended for the other two (see "Open items"; run record,
+"Runs with the release bars"):
+
+| Level | Run with the release bars |
+|---|---|
+| `lapua_toe` | SIGNOFF PASS, 29 checks, record 20 of 20, 2026-12-23 11:56 to 14:55 (commit 99c58bb); `runs/signoff/lapua_toe.release-2.0-bars.txt` |
+| `lapua_toe_strip` | not ended: killed by the out-of-memory killer at 13:33 (18 checks passed, none failed); started again at 14:17 and stopped unfinished at 17:27 with 10 checks passed, none failed |
+| `lapua_toe_eco` | not ended: killed by the out-of-memory killer at 13:35 (5 checks passed, none failed); started again at 14:17 and stopped unfinished at 17:27 with 14 checks passed, none failed |
+| `lapua_toe_strip_eco` | SIGNOFF PASS, 30 checks, record 20 of 20, frozen 5 of 5, 2026-12-23 13:24 to 16:57 (commit 724e965); `runs/signoff/lapua_toe_strip_eco.release-2.0-bars.txt` |
 
 Releases 1.0 to 1.2 carry the four port defects that release 2.0 mends.
 Their scripts stay in the tree as they were at their commits, outside the
